@@ -1,0 +1,239 @@
+Lucca-CMS interface
+===================
+
+This page gives what is seen at the ports and registers of ``lucca_cms``
+and at the boundary between the top and each ``lucca_lane``. A bench can be
+written from it alone. Numbers are exact unless a range is given.
+
+Clocks and the rotation
+-----------------------
+
+``core_clk`` runs at 1,066 MHz (0.938 ns). The top keeps a rotation count
+``rot`` from 0 to 15 that advances on every core edge. All divided clocks are
+decoded from it by one flop each:
+
+* ``half_clk`` (seen at ``axi_clk``, ``qdr0_clk`` and ``qdr1_clk``) is high
+  while ``rot`` is even, so it rises on the edges where ``rot`` becomes even.
+* Each lane's quarter clock (seen at ``laneN_pclk``) is high while ``rot``
+  mod 4 is 0 or 1, so it rises on the edges where ``rot`` becomes 0, 4, 8
+  and 12.
+
+A quarter cycle is numbered by the rotation that holds it and its phase
+``q`` (0 to 3): quarter phase ``q`` of rotation ``r`` starts at the edge
+where ``rot`` becomes ``4q`` in rotation ``r``.
+
+Sync and align events
+~~~~~~~~~~~~~~~~~~~~~
+
+``sync`` is sampled on every core edge. A pulse sampled at edge ``S`` asks for
+``rot`` to become 0 at edge ``S + 3``.
+
+* If the free-running count already does that, nothing changes, so the chip
+  may repeat the pulse.
+* Otherwise the pulse starts an align event. From edge ``S + 1`` no new
+  lookups are issued and every key captured by a lane and not yet reported
+  is dropped (no report, one ``key_drop`` each, counted in ``DROPPED``). The
+  count runs on to its next value of 3 mod 4, holds there, and becomes 0 at
+  edge ``S + 19``. Every divided clock therefore stays low until edge
+  ``S + 19``, where all nine rise together, and no phase is ever shorter
+  than nominal.
+* Table updates of keys that were already issued when the event began may or
+  may not take place (the outcome is free). Keys captured from edge
+  ``S + 19`` on are handled normally.
+
+The dividers are never reset. After scan shift the rotation count holds
+shifted data. The divider flops follow the count within one core cycle, so
+the nine clocks agree from the second cycle on, and the first sync pulse
+after ``core_rst_n`` realigns the rotation to the chip.
+
+Resets
+------
+
+Each reset input is asynchronous and is synchronized by two flops in its own
+domain before it is used.
+
+========================  =============================================  ==========================================
+Input                     Synchronized on                                Effect
+========================  =============================================  ==========================================
+``core_rst_n``            ``core_clk``                                   Core and half datapaths, every register
+                                                                         behind the AXI slave, every lane's core
+                                                                         side. Dividers and ``rot`` keep running.
+``axi_aresetn``           half clock                                     AXI slave handshake state only. Seeds,
+                                                                         threshold, control and counters survive.
+``laneN_rst_n``           lane ``N``'s quarter clock                     Lane ``N``'s parser side only.
+========================  =============================================  ==========================================
+
+The internal core reset ends at the second core edge that samples
+``core_rst_n`` high (edge ``F``). Until the first rotation start at or after
+``F + 16``:
+
+* every lane behaves as in lane reset (keys ignored, no reports),
+* the AXI slave holds ``s_axi_awready``, ``s_axi_wready`` and
+  ``s_axi_arready`` low. An address or data beat accepted before the reset
+  began is kept, and its write completes after this point.
+
+A lane reset takes effect at the second rising edge of the lane's quarter
+clock that samples ``laneN_rst_n`` low. While it is in effect the lane
+captures no key and reports nothing. Keys captured before it are never
+reported, even after it ends, and their table updates may or may not take
+place. A key is captured at the first quarter edge whose synchronizer output
+is high again, that is the second edge that samples ``laneN_rst_n`` high.
+
+Parser ports (one set per lane, quarter clock)
+----------------------------------------------
+
+=========================  =====  ======  =================================================
+Port                       Dir    Bits    Meaning
+=========================  =====  ======  =================================================
+``laneN_pclk``             out    1       quarter clock forwarded to the parser
+``laneN_rst_n``            in     1       lane reset, active low, asynchronous
+``laneN_key_valid``        in     1       a key is present in this quarter cycle
+``laneN_key_data``         in     128     flow key
+``laneN_key_len``          in     16      packet length in bytes
+``laneN_rpt_valid``        out    1       a report is present in this quarter cycle
+``laneN_rpt_data``         out    128     the reported key
+``laneN_rpt_estimate``     out    32      byte estimate after this key's update
+``laneN_rpt_new_flow``     out    1       at least one bloom bit of the key was clear
+``laneN_rpt_heavy``        out    1       estimate is at least the threshold
+=========================  =====  ======  =================================================
+
+The parser drives the key ports from the rising edge of ``laneN_pclk`` and
+the lane captures them at the next rising edge. There is no ready. The lane
+takes the first key captured in each rotation and issues it in the next
+rotation. A second key captured in the same rotation is dropped (one
+``key_drop`` pulse, counted in ``DROPPED``) and never reported.
+
+A key captured at quarter edge ``k`` is reported from quarter edge
+``k + L`` with ``L = 22``: the lane's report registers update at that edge,
+so the parser sees ``rpt_valid`` high at edge ``k + 23``. Every key and lane
+has the same ``L``. ``rpt_valid`` is high for exactly one quarter cycle per
+key.
+
+Table behaviour
+---------------
+
+Keys are ordered by issue rotation, then by lane number. The outcome of every
+lookup equals applying the keys one at a time in that order:
+
+Hashes
+  Hash ``h`` (0 to K+1) is the CRC-32 of the 128 key bits, bit 127 first,
+  unreflected, no final XOR, with polynomial ``h`` of the list 0x04C11DB7,
+  0x1EDC6F41, 0x741B8CD7, 0x814141AB, 0xF4ACFB13, 0xA833982B, and with the
+  start value ``SEEDh``. Hashes 0 to K-1 serve bloom groups 0 to K-1, hash K
+  serves sketch row 0 and hash K+1 sketch row 1.
+
+Bloom
+  Group ``g`` holds 4,096 words of 32 bits. Index bits [16:5] of hash ``g``
+  select the word and bits [4:0] the bit. The key reads the bit (its old
+  bit) and sets it. ``rpt_new_flow`` is 1 when any of the K old bits was 0.
+
+Sketch
+  Row ``j`` holds 2M counters of a 32-bit count and a 4-bit tag. Index bits
+  [20:0] of hash K+j select the counter. A counter whose tag is not the
+  key's epoch tag counts as 0. The estimate is min(count0, count1) plus the
+  key's length, saturating at 2^32 - 1. Each row writes max(count, estimate)
+  with the key's tag. ``rpt_heavy`` is 1 when the estimate is at least the
+  threshold in force for the key's issue rotation.
+
+Epoch clear and bloom sweep
+  A clear takes effect at a rotation start ``B``. Keys issued in rotations
+  ``B`` to ``B + 128`` are in the sweep: their K old bits read as 0, so
+  ``rpt_new_flow`` is 1, and they set no bloom bit. Each is counted once in
+  ``SWEEP_KEYS``. Their sketch update is normal. From rotation ``B`` the
+  epoch tag is one more (mod 16) and the staged seeds are in force.
+
+Start-up pass
+  Every sketch slot writes count 0 with the current tag at the next address,
+  in both rows, whatever was read, for all 2M addresses (2M half cycles, 3.9
+  ms). A bloom sweep starts with it. Keys issued while it runs are refused:
+  they report estimate 0, ``rpt_new_flow`` 0 and ``rpt_heavy`` 0, touch
+  neither table, and are counted in ``REFUSED``.
+
+Scrub
+  Every sketch slot that carries no key rewrites one counter address in both
+  rows with the current tag (a stale count becomes 0). The scrub address
+  walks 0 to 2^21 - 1 and wraps. A pass starts at address 0.
+
+Hold of a clear
+  A clear into the next tag is allowed only when a complete scrub pass has
+  both started and finished since the end of the epoch that last used that
+  tag (scrub age at most 14, see the registers). A clear or a start-up
+  request is also held while a bloom sweep or a start-up pass runs. While a
+  clear is held, ``STATUS.clear_pending`` is 1. Keys refused by a start-up
+  pass count only in ``REFUSED``, even in its sweep.
+
+SEC-DED
+  A single-bit error in a bloom word is corrected and counted in
+  ``CORRECTED``. A double-bit error is counted in ``UNCORRECTABLE`` and the
+  word is taken as all ones, so its old bit reads 1, and it is written back
+  as all ones with good check bits. An error is counted once, for a read
+  whose data no forward replaces.
+
+Lane and top boundary (core clock)
+----------------------------------
+
+===================  =========  =====================================================================
+Lane port            Dir        Meaning
+===================  =========  =====================================================================
+``rot_slot[3:0]``    in         during core cycle ``t``, the value ``rot`` will have in cycle ``t + 1``
+``sync_phase``       in         high while an align event is in progress (edges ``S + 1`` to ``S + 19``)
+``core_rst``         in         synchronized core reset, active high
+``pclk``             out        the lane's quarter clock from its divider, bypassed in scan
+``qclk``             in         the same clock as wired back by the top, clocks the quarter registers
+``bl_req_*``         out        K bloom indices of the key, before the seed term
+``sk_req_*``         out        two sketch indices and the length, before the seed term
+``key_drop``         out        one-cycle pulse per dropped key
+``bl_rsp_old``       in         the K old bits of the key
+``sk_rsp_estimate``  in         the estimate
+``sk_rsp_heavy``     in         the heavy flag
+===================  =========  =====================================================================
+
+The lane's request registers update only at the edge where ``rot`` becomes
+1, and carry the key captured in the previous rotation (valid low when there
+was none). The top samples them at the edge where ``rot`` becomes 2. The top
+updates lane ``N``'s answer registers for the request of rotation ``R`` at the
+edge where ``rot`` becomes 3 in rotation ``R + 4``, and the lane samples them
+at the edge where ``rot`` becomes 4.
+
+Registers (AXI4-Lite, half clock)
+---------------------------------
+
+The slave has a 12-bit byte address and 32-bit data, and takes one read and
+one write at a time. Write address and data may come in either order. Every
+response is OKAY. ``s_axi_wstrb`` is ignored, so every write sets a whole
+register. Unmapped addresses read as 0 and ignore writes.
+
+======  ==============  ====  =========  =======================================================
+Offset  Name            Type  Reset      Fields
+======  ==============  ====  =========  =======================================================
+0x000   CTRL            W     0          [0] clear, [1] startup, [2] rows_clean: write 1 to request
+0x004   STATUS          R     \-         [0] clear_pending, [1] startup_busy, [2] sweep_busy,
+                                         [7:4] epoch tag, [12:8] scrub age
+0x008   THRESHOLD       RW    0xFFFFFFFF heavy threshold, in force from the first rotation start
+                                         after the write's BVALID
+0x010   SEED0..SEED5    RW    0          staged seeds at 0x010 + 4h, in force from the next
+                                         clear or start-up pass; SEEDh for h > K+1 reads 0
+0x040   CORRECTED       R     0          corrected SEC-DED words, saturating
+0x044   UNCORRECTABLE   R     0          uncorrectable SEC-DED words, saturating
+0x048   DROPPED         R     0          dropped keys, saturating
+0x04C   SWEEP_KEYS      R     0          keys issued during a bloom sweep, saturating
+0x050   REFUSED         R     0          keys refused during a start-up pass, saturating
+======  ==============  ====  =========  =======================================================
+
+A clear request takes effect at the first rotation start after the core
+edge at which its BVALID is first high, or later while it is held. The scrub
+age counts the clears since the start of the newest complete scrub pass,
+saturating at 15, and is 15 after core reset. ``rows_clean`` sets it to 0,
+for use when the rows are known to hold no current-tag count (after the PHY
+has zeroed them). A start-up pass sets it to 0 when it finishes.
+
+QDR-II+ controller ports (half clock, forwarded)
+------------------------------------------------
+
+Each row's port carries one read and one write command per half cycle.
+``qdrN_rd_data`` returns the row's word for a read command exactly 12 half
+cycles after it: a command driven from half edge ``h`` is answered by data
+sampled at half edge ``h + 12``. A write driven from edge ``h`` updates the
+row at edge ``h + 1``. A read and a write driven from the same edge to one
+address return the old word. Word bits [31:0] are the count and [35:32] the
+tag.

@@ -1,0 +1,50 @@
+package lucca_pkg;
+
+  // Sizing
+  parameter int BLOOM_HASHES = 3;
+  parameter int LANES = 8;
+  parameter int KEY_BITS = 128;
+  parameter int LEN_BITS = 16;
+  parameter int COUNT_BITS = 32;
+  parameter int TAG_BITS = 4;
+  parameter int QDR_BITS = COUNT_BITS + TAG_BITS;
+  parameter int BLOOM_INDEX_BITS = 17;
+  parameter int BLOOM_WORD_BITS = 12;
+  parameter int BLOOM_ROW_BITS = 11;
+  parameter int SKETCH_INDEX_BITS = 21;
+  parameter int SRAM_BITS = 39;
+  parameter int HASHES = BLOOM_HASHES + 2;
+
+  // Rotation and lane timing, in core cycles
+  parameter int ROTATION = 16;
+  parameter int REQUEST_LOAD_COUNT = 1;
+  parameter int RESPONSE_ROTATIONS = 4;
+  parameter int RESPONSE_COUNT = 4;
+  parameter int REPORT_LATENCY_QUARTERS = 22;
+
+  // CRC-32 polynomials, taken in this order
+  parameter logic [31:0] POLYNOMIAL [6] = '{
+    32'h04C11DB7,
+    32'h1EDC6F41,
+    32'h741B8CD7,
+    32'h814141AB,
+    32'hF4ACFB13,
+    32'hA833982B
+  };
+
+  // MSB-first, unreflected, no final XOR; key bit 127 enters first
+  function automatic logic [31:0] crc32(input logic [31:0] polynomial, input logic [31:0] start, input logic [KEY_BITS-1:0] key);
+    logic [31:0] state;
+    logic feedback;
+    state = start;
+    for (int i = KEY_BITS - 1; i >= 0; i--) begin
+      feedback = state[31] ^ key[i];
+      state = {state[30:0], 1'b0};
+      if (feedback) begin
+        state = state ^ polynomial;
+      end
+    end
+    return state;
+  endfunction
+
+endpackage
