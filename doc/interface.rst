@@ -133,7 +133,9 @@ Sketch
   key's epoch tag counts as 0. The estimate is min(count0, count1) plus the
   key's length, saturating at 2^32 - 1. Each row writes max(count, estimate)
   with the key's tag. ``rpt_heavy`` is 1 when the estimate is at least the
-  threshold in force for the key's issue rotation.
+  threshold. A new threshold is in force for every key issued from the
+  fourth rotation start after its write's BVALID. Keys issued before that
+  BVALID use the old value, and keys issued in between may use either.
 
 Epoch clear and bloom sweep
   A clear takes effect at a rotation start ``B``. Keys issued in rotations
@@ -209,8 +211,8 @@ Offset  Name            Type  Reset      Fields
 0x000   CTRL            W     0          [0] clear, [1] startup, [2] rows_clean: write 1 to request
 0x004   STATUS          R     \-         [0] clear_pending, [1] startup_busy, [2] sweep_busy,
                                          [7:4] epoch tag, [12:8] scrub age
-0x008   THRESHOLD       RW    0xFFFFFFFF heavy threshold, in force from the first rotation start
-                                         after the write's BVALID
+0x008   THRESHOLD       RW    0xFFFFFFFF heavy threshold (see Sketch above for when it
+                                         is in force)
 0x010   SEED0..SEED5    RW    0          staged seeds at 0x010 + 4h, in force from the next
                                          clear or start-up pass; SEEDh for h > K+1 reads 0
 0x040   CORRECTED       R     0          corrected SEC-DED words, saturating

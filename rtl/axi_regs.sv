@@ -46,8 +46,8 @@ module axi_regs
   input  logic [BLOOM_HASHES-1:0]      corrected_event,
   input  logic [BLOOM_HASHES-1:0]      uncorrectable_event,
   input  logic [LANES-1:0]             drop_event,
-  input  logic                         sweep_key_event,
-  input  logic                         refused_key_event
+  input  logic [LANES-1:0]             sweep_key_event,
+  input  logic [LANES-1:0]             refused_key_event
 );
 
 endmodule
