@@ -1,0 +1,13 @@
+# Lucca-CMS build: each stage writes under build/ and is redone when its inputs change
+
+SHELL := /bin/bash
+BUILD := build
+
+.PHONY: all model bench lane cms signoff clean
+
+include flow/lane.mk
+include flow/cms.mk
+include model/model.mk
+
+clean:
+	rm -rf $(BUILD)/*
