@@ -1,0 +1,726 @@
+Lucca-CMS specification
+=======================
+
+Lucca-CMS counts flows for the eight 50GbE ports of our network telemetry
+chip. Each port's parser hands its lane a 128-bit flow key and the packet
+length. The lane hashes the key and asks two shared tables about it. A
+partitioned bloom filter in six SRAMs says whether the flow has been seen in
+this epoch, and a conservative-update count-min sketch in two external
+QDR-II+ rows says how many bytes it has sent. The answers come back to the
+lane, which reports the key with a 32-bit estimate, a new-flow flag and a
+heavy-hitter flag, 22 quarter cycles after it took the key.
+
+The block is built on ASAP7 at 1,066 MHz with OpenROAD-flow-scripts. What is
+seen at its ports and registers is fixed in *Lucca-CMS interface*, which the
+testbench is written from. This document explains how the block does it and
+where its sizes and margins come from.
+
+Levels and units
+----------------
+
+We harden the lane once and place it eight times. Everything else is flat at
+the top.
+
+==============  ==============  ==============  =====================================================
+Level           Module          Planned cells   Units
+==============  ==============  ==============  =====================================================
+lane (x 8)      ``lucca_lane``  24,000 each     ``lane_clocking``, ``key_ingress``, ``flow_hash``,
+                                                ``key_store``, ``lane_issue``, ``report_egress``
+top             ``lucca_cms``   19,000 own      ``cms_clocking``, ``cms_rotation``, ``bloom_group``
+                                                (x K), ``sketch_port`` (x 2), ``sketch_update``,
+                                                ``epoch_ctrl``, ``axi_regs``, ``sram_2048x39``
+                                                (x 2K)
+==============  ==============  ==============  =====================================================
+
+The planned total is 8 x 24,000 + 19,000 = 211,000 placed cells and six
+SRAMs. SRAMs, clock gates, clock muxes and synchronizers sit behind the
+wrappers ``sram_2048x39`` (around ``fakeram7_2048x39``), ``clock_gate``,
+``clock_mux``, ``sync_2ff`` and ``reset_sync``.
+
+The sizing parameter is ``BLOOM_HASHES`` (K) in ``lucca_pkg``. It is planned
+at 3 and accepted from 2 to 4. Each lane computes K + 2 CRCs and the top has
+K bloom groups of two macros, so K = 3 gives five CRCs and six SRAMs.
+Throughput does not depend on K. At the first synthesis we count cells,
+project the placed count from the growth measured through placement, and set
+K to the value whose projected total is nearest 211,000. If the design is
+still off with K set, the planned sizes in this document are corrected.
+Nothing is padded or cut to reach them. The floorplan scripts find the macros
+by query, so they follow K.
+
+Rotation and slots
+------------------
+
+A rotation is 16 core cycles, which is eight half cycles or four quarter
+cycles. The top keeps a rotation count ``rot`` from 0 to 15, and every
+divided clock is decoded from it (see Clocks and modes). Each lane owns a
+fixed share of every shared resource in each rotation, so banks never
+conflict and nothing needs arbitration.
+
+=====  ====  =======  ===================  ==========================
+Count  Half  Quarter  Bloom access (each   Sketch slot (both rows)
+                      group)
+=====  ====  =======  ===================  ==========================
+0      high  high     read, lane 0         lane 0
+1      low   high     write, lane 6        lane 0
+2      high  low      read, lane 1         lane 1
+3      low   low      write, lane 7        lane 1
+4      high  high     read, lane 2         lane 2
+5      low   high     write, lane 0        lane 2
+6      high  low      read, lane 3         lane 3
+7      low   low      write, lane 1        lane 3
+8      high  high     read, lane 4         lane 4
+9      low   high     write, lane 2        lane 4
+10     high  low      read, lane 5         lane 5
+11     low   low      write, lane 3        lane 5
+12     high  high     read, lane 6         lane 6
+13     low   high     write, lane 4        lane 6
+14     high  low      read, lane 7         lane 7
+15     low   low      write, lane 5        lane 7
+=====  ====  =======  ===================  ==========================
+
+Lane n reads each bloom group at count 2n and writes the word back five
+cycles later, at an odd count (the writes at counts 1 and 3 belong to the
+previous rotation's lanes 6 and 7). Reads fall on even counts and writes on
+odd ones, so a single-port macro never sees both in one cycle. One index bit
+picks the macro, and the other macro of the group is idle in that cycle. In
+the sketch, lane n owns half cycle n of both rows.
+
+Eight keys every 16 core cycles of 0.938 ns give 8 / 15.0 ns = 533 Mkeys/s,
+one key per two core cycles. Eight 50GbE ports at 80-byte packets (100 bytes
+on the wire with preamble and gap) send 500 Mpackets/s, so at the rated mix
+about one slot in 16 (6.25%) is idle.
+
+A key issued in rotation R leaves the lane at count 1 of R and the top samples
+it at count 2. Its bloom and sketch slots fall in rotation R + 1. Its answers
+are in the top's answer registers at count 3 of R + 4, and the lane samples
+them at count 4.
+
+Lane pipeline
+-------------
+
+``lane_clocking`` holds the lane's quarter divider, one flop decoded from
+``rot_slot``, and the scan bypass mux. Its output leaves on ``pclk``, and the
+top wires that net to the parser and back into ``qclk``, which clocks the
+lane's quarter registers.
+
+``key_ingress`` captures the key ports on ``qclk``, keeps the first key of
+each rotation and moves it into the core domain. A second key in the same
+rotation is dropped with a one-cycle ``key_drop`` pulse in the core domain.
+
+``flow_hash`` computes K + 2 CRC-32s over the 128 key bits from a zero
+start, each with its own polynomial in the order of ``lucca_pkg``. Hash h
+(0 to K - 1) serves bloom group h, and hashes K and K + 1 serve sketch rows
+0 and 1. A bloom index is the low 17 bits of its CRC (12-bit word, 5-bit bit)
+and a sketch index the low 21 bits. We use a different polynomial for each
+hash because one polynomial with several seeds gives hashes that differ only
+by a constant, and two keys that collide in one of them would then collide in
+all. A CRC is linear, so the CRC from start value ``SEEDh`` is the unseeded
+CRC XOR the CRC of 128 zero bits from ``SEEDh``. The top XORs that term in
+after its slot mux, so no seed wires reach the lanes.
+
+``key_store`` keeps the key and length of every key in flight, six at most
+because L is five and a half rotations. ``lane_issue`` loads the request
+registers at count 1. ``report_egress`` joins the K old bits and the sketch
+answer, moves them to the quarter domain and reports at the fixed latency.
+
+Latency
+~~~~~~~
+
+The latency L counts quarter edges from the edge ``k`` that captures the key
+to the edge at which the report registers update. The worst key is one
+captured at phase 0, at count 0 of rotation r:
+
+==================================================  ==================
+Step                                                Core cycles after
+                                                    capture
+==================================================  ==================
+capture at count 0 of r                             0
+request registers at count 1 of R = r + 1           17
+top samples the request at count 2 of R             18
+answers in the top's registers at count 3 of R + 4  83
+lane samples the answers at count 4 of R + 4        84
+next quarter edge, count 8 of R + 4                 88
+==================================================  ==================
+
+The report registers are quarter registers, and the first quarter edge after
+the lane has sampled its answers is count 8. That gives 88 core cycles, which
+is L = 22 quarter cycles, against the specification's limit of 24. A key
+captured at a later phase gets its answers sooner, and ``key_store`` holds it
+until ``k + 22``, so every key and lane has the same L. Seen from the parser,
+which drives the key one quarter edge before ``k`` and samples the report one
+edge after ``k + 22``, the round trip is 24 quarter cycles.
+
+A key captured at phase 3 (count 12) must reach the request registers at
+count 1 of the next rotation, five core cycles later. The crossing into the
+core domain and the hash therefore fit in five core cycles. The first plan's
+budget of 20 quarter cycles let each lane issue in its own slot. With one request
+count and one answer count for all lanes, the latency is 22.
+
+Bloom groups
+------------
+
+Each group holds 128 Kbit as 4,096 words of 32 data bits and 7 SEC-DED check
+bits, in two 2048x39 macros. Index bits [16:5] select the word, and one of
+them selects the macro. A lookup reads its word, sets its bit and writes the
+word back. The read-set-write loop is five core cycles from the read address
+to the write address at the macro, which meets the specification's limit of
+five with the SRAM read included.
+
+====  =========================================================================
+Edge  Stage
+====  =========================================================================
+E0    macro samples the read address (lane slot, after the seed term)
+E1    read data registered beside the macro
+E2    syndrome and single-bit correction
+E3    forward compare and merge against the two older lookups, then set the
+      bit and record the old bit
+E4    check bits encoded
+E5    macro samples the write
+====  =========================================================================
+
+A lookup read at E0 cannot see the writes of the lookups read at E0 - 2 and
+E0 - 4, because those land at E0 + 3 and E0 + 1. Older lookups have written
+before E0. At the moment of its merge the newer of the two sits in the E4
+register, and the older has already left the pipeline with its write. A
+write-history register (word, address, valid) is loaded with every write and
+compared at E3 behind the E4 register, and the newer match wins. For
+example, lanes 0, 1 and 2 all hit word W with different bits. Lane 2's read
+at count 4 misses both older writes. At its merge, lane 1's word (which
+already merged lane 0's) is in the E4 register and is taken. Had lane 1 hit
+another word, lane 0's write would be taken from the history register.
+
+The loop-carried path is one core cycle, from the E4 register through the
+compare and merge into the E3 register. It runs beside macros 166.6 um tall,
+so each group's stages are placed up the channel between its two macros in
+loop order (see Floorplan).
+
+A word with an uncorrectable error carries a flag down the pipeline and
+through the forward. It merges as all ones, so it can only give false
+positives, and it is written back with good check bits. Errors are counted
+once, for reads whose data no forward replaces. A single-bit error is
+corrected and the corrected word is written back. The old bit goes to the
+lane, which sets ``rpt_new_flow`` when any of its K old bits was 0.
+
+When a sweep starts, the history register and the E4 forward are
+invalidated. Without that, the first lookup after the sweep that matched the
+history register would merge the last word written before it and bring old
+bits back.
+
+Sketch
+------
+
+Each row holds 2M counters behind a PHY controller port on the half clock. A
+36-bit word holds a 32-bit count and a 4-bit epoch tag. ``sketch_port`` 0 at
+the west edge and 1 at the east edge hold only the port registers and one
+register hop toward the centre in each direction. ``sketch_update`` sits
+beside the macro cluster and does the rest in the half domain.
+
+For each key, each row merges the newest write still in flight to the same
+address from its window. A count, read or forwarded, whose tag is not the
+key's own tag then counts as 0. The estimate is min(count0, count1) plus the
+length, saturating at 2^32 - 1. Each row writes max(count, estimate) with the
+key's tag, and the heavy flag is estimate >= threshold. The merge, min, add
+and max of one key fit in one half cycle, so back-to-back keys to one counter
+are exact. Window entries keep their own tags, so a count written in the old
+epoch reads as 0 for a key of the new one even when it comes from the window.
+
+Window depth
+~~~~~~~~~~~~
+
+Take a key whose read command is registered in ``sketch_update`` at half edge
+``t``. Its operation then passes these half edges:
+
+==========  ==========================================================
+Half edge   Event
+==========  ==========================================================
+t + 1       hop register toward the PHY
+t + 2       port register, command driven to the PHY
+t + 14      port register samples the read data (12 half cycles)
+t + 15      hop register toward the centre
+t + 16      merge, estimate and write command registered
+t + 18      write driven to the PHY, row updated at t + 19
+==========  ==========================================================
+
+A later read registered at ``t + 16`` is driven from ``t + 18``, the same
+edge as the write, and gets the old word. A read registered at ``t + 17``
+gets the new one. So the window must hold the writes of the 16 newer
+operations. In general
+
+   W = P + h_out + h_in + m
+
+with P = 12 the PHY's read return, h_out the registers between the update's
+command register and the pin (2), h_in those between the port's sampling
+register and the merge (1), and m the update stages ending in the write
+register (1). The first plan estimated about 19. With one hop each way the formula
+gives W = 16, and the RTL's register count sets the final figure by the same
+formula.
+
+W is also bounded by the answer timing. Lane 7's command is registered at
+count 14 of rotation R + 1, 30 core cycles after the start of R, and its
+estimate is ready 2W core cycles later. The answer register loads at count 3
+of R + 4, 67 core cycles after the start of R, and needs the estimate at
+least one core cycle earlier, so 30 + 2W <= 66 and W <= 18.
+
+Epochs
+------
+
+A clear request takes effect at a rotation start B (the first after the
+request's BVALID edge, or later while it is held). From B the epoch tag is
+one more, mod 16, and the staged seeds are in force. Every key is stamped
+with the epoch of its issue rotation, and both tables use that stamp, so a
+key sees one epoch in the bloom groups and in the sketch. Old counts then read
+as zero without a sweep of the rows, because their tag is no longer the
+key's.
+
+Seed writes are staged and applied at the next clear or start-up pass,
+because a hash that changes inside an epoch would lose counts and mark old
+flows new.
+
+A new threshold is in force for keys issued from the fourth rotation start
+after its write's BVALID. The write crosses into the core domain and is
+applied at a rotation start, and a key meets the threshold in the update up
+to three rotations after its issue. Keys issued in between may see either
+value.
+
+Scrub
+~~~~~
+
+Every sketch slot that carries no key carries a scrub operation, an update
+with length 0 and the current tag. It rewrites one address in both rows, so a
+stale count becomes 0 with the current tag. The scrub address walks 0 to
+2^21 - 1 and wraps, and a pass starts at address 0. The scrub goes through
+the window like a key.
+
+Hold of a clear
+~~~~~~~~~~~~~~~
+
+A 4-bit tag aliases after 16 clears. A counter untouched for 16 epochs would
+carry the current tag again and report its old count. A clear into the next
+tag is therefore allowed only when a complete scrub pass has both started and
+finished since the end of the epoch that last used that tag. Until then the
+clear is held and ``STATUS.clear_pending`` is 1. The scrub age in ``STATUS``
+counts the clears since the start of the newest complete pass, and a clear
+may go ahead when it is at most 14.
+
+The first plan only asked for a pass that finished within the last 15 epochs. That
+counted a pass already under way when the tag's last epoch ended, whose early
+writes still carried that tag, so a later clear could make them current
+again.
+
+At the rated mix 6.25% of the 533 million slots per second are idle, so a
+pass of 2^21 idle slots takes
+
+   D = 2^21 / (0.0625 x 533 M/s) = 63 ms.
+
+Passes run back to back. The 15 epochs between the end of the tag's last
+epoch and the next clear must hold a complete pass, and in the worst phase a
+pass has just begun when that window opens, so the next one ends 2D later.
+Clears at a steady period T are never held when 15 T >= 2D, which gives
+
+   T_min = 2D / 15 = 8.4 ms
+
+at the rated mix. That is twice the first plan's 4.2 ms (D / 15). With no traffic
+every slot scrubs, D = 2^21 x 1.876 ns = 3.9 ms and T_min = 0.52 ms. At full
+load no slot is idle, the scrub stops and clears wait.
+
+Start-up pass
+~~~~~~~~~~~~~
+
+After power-up the rows hold arbitrary data, and one counter in 16 would
+carry the current tag. Software zeroes them with a start-up pass. Every
+sketch slot then writes count 0 with the current tag at the next address in
+both rows, whatever was read, for all 2^21 addresses (2^21 half cycles,
+3.9 ms). The write is unconditional so that no old count survives because its
+tag happened to match. A bloom sweep starts with the pass. Keys issued while
+it runs are refused (estimate 0, both flags 0, neither table touched) and
+counted. When the pass finishes the scrub age is 0. Where the PHY has zeroed
+the rows itself, ``CTRL.rows_clean`` sets the scrub age to 0 instead.
+
+Bloom sweep
+~~~~~~~~~~~
+
+The bloom groups have no tags, so every clear sweeps them. The sweep waits
+for the write of the last lookup issued before B (read at count 14 of B, write
+five cycles later), which is six cycles after that read, and then writes
+zeros through both macros of every group in exactly 2,048 cycles. The sweep
+takes 2,054 core cycles (1.93 us), and the keys of 129 rotations, B to
+B + 128, fall in it (2,064 core cycles, 1.94 us).
+
+A lookup in the sweep reads as all zeros and writes nothing, so its key
+reports new-flow set and is not inserted, and it is counted in
+``SWEEP_KEYS``. A flow seen in that window reports new-flow again after it.
+Inserting exactly during the sweep would need a 4,096-bit swept map per group,
+about 30,000 cells at the top, so we keep the window and count the keys in
+it.
+
+Configuration
+-------------
+
+``axi_regs`` is an AXI4-Lite slave on the half clock with one read and one
+write outstanding. It holds the staged seeds and threshold, epoch control and
+status, and the counters of corrected and uncorrectable SEC-DED words,
+dropped keys, keys in a sweep and refused keys. The active copies of the
+seeds and threshold live in the core and half datapaths. The ``key_drop``
+pulses are counted in the core domain at the top and the counts cross to the
+half clock inside ``axi_regs``. The register map is in *Lucca-CMS
+interface*, section Registers.
+
+Resets
+------
+
+Each reset input is asynchronous, synchronized by two flops in its own domain
+and applied synchronously, because ASAP7 scan flops have no asynchronous
+reset. No reset stops a clock, since the dividers and the rotation count are
+never reset.
+
+===============  =====================================================================
+Reset            What it does alone
+===============  =====================================================================
+``core_rst_n``   Resets the core and half datapaths, every register behind the AXI
+                 slave and every lane's core side. While it is asserted and for one
+                 rotation after, every lane's parser side behaves as in lane reset and
+                 the AXI slave holds AWREADY, WREADY and ARREADY low. An address or
+                 data beat accepted before the reset is kept and its write completes
+                 afterwards. The PHY ports issue no command. Sync pulses are ignored.
+``axi_aresetn``  Resets only the AXI slave's handshake state. Seeds, threshold,
+                 control and counters survive, so traffic goes on with the same
+                 hashes.
+``laneN_rst_n``  Resets one lane's parser side. The lane ignores keys, flushes the keys
+                 in flight so that no report of a key taken before the reset comes out
+                 after it, and leaves its slots idle. The other lanes are untouched.
+===============  =====================================================================
+
+The core reset holds WREADY as well as the address readies, because a data
+beat accepted alone during the reset would otherwise be lost and the next
+write address would pair with the wrong data. The edges at which each reset
+takes effect and ends are given in *Lucca-CMS interface*, section Resets.
+
+Align events
+------------
+
+A sync pulse asks for ``rot`` to become 0 three core edges later. If the
+count already does that, nothing changes, so the chip may repeat the pulse.
+Otherwise it starts an align event. The slots go idle, the bloom loop drains
+and the keys in flight are dropped and counted. The count runs on to its next
+value of 3 mod 4, holds there, and becomes 0 sixteen edges after the
+requested edge. Every divided clock is low while the count holds, so no phase
+is ever shorter than nominal and all nine dividers rise together.
+
+The event logic times its edges from the pulse, not from ``rot``, and loads
+``rot`` with 0 at the end of the window after every pulse, aligned or not.
+For an aligned pulse that load changes nothing. In a four-state simulation,
+where ``rot`` starts unknown because it has no reset, the first pulse makes
+the count known.
+
+Each of the nine dividers is a single flop whose input is decoded from the
+next value of the top's rotation count (``rot_slot`` in the lanes). The half
+clock is high on even counts and each quarter clock is high on counts 0 and 1
+mod 4. A divider holds no state of its own, so the dividers cannot disagree
+with each other. After scan shift the count holds shifted data, the dividers
+follow it from the first functional edge, and the first sync pulse after core
+reset realigns the rotation to the chip. No align event depends on seeing
+``test_mode`` fall, because the synchronizer of ``test_mode`` is itself in a
+scan chain and its fall can be missed.
+
+Clocks and modes
+----------------
+
+=====================================  ==========================================  ===========  ================================
+SDC clock                              Source                                      Period (ns)  Domain
+=====================================  ==========================================  ===========  ================================
+``core_clk``                           top port, south edge beside the keep-out    0.938        lanes' core logic, bloom groups,
+                                                                                                rotation, SRAMs
+``half_clk``                           divider flop in ``cms_clocking``            1.876        AXI slave, sketch
+``qdr0_clk``, ``qdr1_clk``,            forwarded ``half_clk`` on output ports      1.876        PHY ports, AXI master
+``axi_clk``
+``quarter_clk`` (lane, on ``qclk``),   divider flop in each ``lane_clocking``      3.752        key ingress, report egress
+``quarter_clk0`` to ``quarter_clk7``
+(top)
+``pclk`` (lane), ``lane0_pclk`` to     forwarded quarter clock                     3.752        parser
+``lane7_pclk`` (top)
+``scan_clk``                           top port                                    10.0         mode ``scan`` only
+=====================================  ==========================================  ===========  ================================
+
+The modes are ``func`` and ``scan`` (shift, with ``test_mode`` and
+``scan_en`` at 1). In ``scan`` a clock mux at the root selects ``scan_clk``,
+every divider is bypassed by its own mux, and each lane sees the scan clock
+on ``core_clk``. ``test_mode`` changes only while the test controller holds
+both clocks stopped, so the root mux is a plain mux cell. Each lane has two
+scan chains and the top four, each with its own port pair (20 in all). Clock
+gates come from the ``clock_gate`` wrapper, and ``scan_en`` holds them open
+during shift.
+
+The core, half and quarter clocks are one synchronous family. Every
+cross-ratio path is timed as one core cycle, and none has a multicycle
+exception.
+
+=======================  ==========  ======================================================
+Crossing                 Level       Paths
+=======================  ==========  ======================================================
+core to half             top         sampled requests into ``sketch_update``, epoch stamp
+                                     and threshold, status and counts into ``axi_regs``
+half to core             top         sketch answers into the answer registers, scrub
+                                     progress into ``epoch_ctrl``, register requests
+quarter to core          lane        ``key_ingress``, the port reset
+core to quarter          lane        ``report_egress``
+=======================  ==========  ======================================================
+
+No crossing spans a level. The lane's parser ports are timed against its
+``qclk`` port, because OpenSTA's timing model writes arcs only to clocks on
+ports.
+
+Timing targets
+~~~~~~~~~~~~~~
+
+Timing is signed off at SS, 0.63 V, 100 C with OCV, and hold also at FF.
+
+==============================================  =========================================
+Item                                            Limit
+==============================================  =========================================
+setup uncertainty                               30 ps core, 55 ps half, 110 ps quarter
+hold uncertainty                                8 ps
+key inputs, report outputs                      1.7 ns in, 1.5 ns out (quarter)
+AXI4-Lite                                       840 ps each way (half)
+``sync``                                        420 ps in (core)
+PHY ports, against ``qdrN_clk`` at the pin      out 840 ps max and 60 ps min, in 900 ps
+                                                max and 150 ps min
+insertion delay                                 600 ps core, 710 ps divided clocks
+skew                                            100 ps in each domain and across every
+                                                cross-ratio path
+SLVT share                                      at most 35% of cells
+bloom read-to-write loop                        at most 5 core cycles
+key-to-report latency                           at most 24 quarter cycles
+==============================================  =========================================
+
+Floorplan
+---------
+
+The die is about 640 x 320 um. The chip's core PLL takes a hard placement
+and routing blockage at x 256 to 384, y 0 to 80, a fifth of the width by a
+quarter of the height, in the middle of the south edge.
+
+Lane outline
+~~~~~~~~~~~~
+
+We assume an average placed ASAP7 cell of 0.112 um2 (0.41 um of the 0.27 um
+row), a mix of two-input gates at 0.04 to 0.13 um2 and scan flops at
+0.37 um2. The first synthesis replaces this figure. A lane's 24,000 cells
+then take 2,688 um2, which at 56% utilization is an outline of 4,800 um2.
+The lane's length comes from the south edge (below), 114 um, so its height is
+4,800 / 114 = 42 um, or 155 rows. The strip of 114 x 42 um holds the cells at
+56%.
+
+Die outline
+~~~~~~~~~~~
+
+The south edge is the tightest. On each side of the keep-out there is 0.4 W
+of width for two lanes, the 12 um channel between them, a 4 um corner margin
+and a 12 um pin window beside the keep-out. For W = 640 that is
+2 x 114 + 12 + 4 + 12 = 256 um, which sets the lane length.
+
+The height is W / 2 = 320 um. The upright macros are 166.6 um tall and stand
+12 um above the keep-out, from y 92 to 258.6. The north lanes take y 278 to
+320, which leaves 19 um between the cluster and the north lanes for the top's
+routing. A narrower die fails here. At W = 600 the lanes would be 106 x 45 um
+and the gap would shrink to about 1 um.
+
+The north edge holds four lanes and three channels in 4 x 114 + 3 x 12 =
+492 um, centred, with 74 um at each end. The top's own 19,000 cells take
+about 2,100 um2, far less than the middle band, which leaves room for the
+repeaters of the long wires and the clock spine.
+
+Placement
+~~~~~~~~~
+
+==============================  ===================================================================
+Object                          Place
+==============================  ===================================================================
+lanes 0 to 3                    north edge, x 74 to 566, y 278 to 320
+lanes 4 and 5                   south edge, x 4 to 244, y 0 to 42, mirrored about the x axis
+lanes 6 and 7                   south edge, x 396 to 636, y 0 to 42, mirrored about the x axis
+bloom macros                    K pairs from x 256 eastward, y 92 to 258.6, 12 um between pairs
+``sketch_update``               middle band, east of the macro cluster
+``sketch_port`` 0 and 1         west and east edges beside their PHY pins, at mid height
+``axi_regs``, ``epoch_ctrl``    above lanes 4 and 5, beside the keep-out and the south pins
+and the sync register
+==============================  ===================================================================
+
+Every lane's parser pins face its die edge, and its core-side pins are on
+its inner edge, centred. Channels between lanes are 12 um, the
+specification's maximum.
+
+Each pair of macros is mirrored (MY and R0) so both pin columns face a 24 um
+channel between them, which holds that group's pipeline. The macro's pins
+are on M4 along one edge, read data in the lower 68 um, write data from 70
+to 138 um and address and controls above. The group's stages are therefore
+placed up the channel in loop order. E1 and E2 sit low beside the read data,
+E3 and E4 above them, and the write data and address registers at the
+heights of their pins. A pair is 64.7 um wide, so K = 3 spans x 256 to 474
+and K = 4 would reach x 551.
+
+Pins
+~~~~
+
+The top has 2,868 signal pins (K does not change them).
+
+========  =======  ==========================================================================
+Edge      Pins     Contents
+========  =======  ==========================================================================
+north     1,240    lanes 0 to 3, 310 each (key 145, report 163, ``pclk``, ``rst_n``), on M5,
+                   each group in front of its lane
+south     1,240    lanes 4 to 7 in the same way, split around the keep-out
+south     114      west window beside the keep-out: ``core_clk``, ``core_rst_n``, ``sync``
+                   and the 108 AXI pins, on M5 and M7 at about 0.2 um per layer
+south     3        east window beside the keep-out: ``scan_clk``, ``test_mode``, ``scan_en``
+west      137      PHY 0 port (117), ``scan_in[9:0]``, ``scan_out[9:0]``, on M4
+east      137      PHY 1 port (117), ``scan_in[19:10]``, ``scan_out[19:10]``, on M4
+========  =======  ==========================================================================
+
+A lane has 311 pins on its outer edge (the 310 parser pins and ``qclk``,
+placed next to ``pclk`` to keep the clock loop short) and 161 on its inner
+edge for K = 3, all on M5.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+Lanes route on M1 to M6 and the top on M1 to M7, supply included. Over a lane
+the top has only M7, which runs vertically, so the top crosses a lane north to
+south and otherwise routes in the channels and the middle band. The macros
+block M1 to M4, so the top crosses the cluster on M5 to M7.
+
+Clock trees
+-----------
+
+The core clock enters at its pin in the west window beside the keep-out. The
+spine runs north from it along the keep-out's west side and the cluster's
+west edge, about 60 um west of the centre line, and branches to the four
+north lanes, the four south lanes, the cluster, the two PHY edges and the half
+divider. The keep-out pushes the spine off centre, so the eastern lanes and
+PHY 1 have the longest branches, and the branches are balanced to them.
+
+Nine divider flops (one half, eight quarter) root nine trees. A register on a
+cross-ratio path must land within 100 ps of its partner at both corners.
+Because a divided leaf carries the divider's clock-to-output on top of the
+core path, each divider is clocked from a point of the core tree earlier than
+the core leaves it trades with, which is why the divided clocks have a larger
+insertion limit (710 ps against 600 ps). The pairs are balanced with like
+structure (the same buffer types and wire layers) and never with delay cells
+alone, since delay cells and wires scale differently from SS to FF.
+
+In each lane the path runs from the lane's core tree through its divider to
+``pclk``, through the top's wire and back into ``qclk``, and on into the
+quarter tree. The lane's SDC states this loop's latency, flat timing checks
+it, and the lane's timing view must show setup arcs on ``key_*`` against
+``qclk`` before the top floorplan is made.
+
+The PHY ports are timed against ``qdrN_clk`` at the pin. A port register
+launches its data one clock-to-output after its clock, at least 32 ps at FF,
+but the PHY needs the data to trail the clock at the pin by 60 ps plus 8 ps
+of hold uncertainty. We therefore take ``qdrN_clk`` from the half tree at a
+point that leads the port registers' clock by at least 36 ps. Read data come
+back at least 150 ps after the clock at the pin, so the same lead must stay
+below about 140 ps less the input register's hold time. We aim for 40 to
+130 ps at both corners. Setup is not at risk, because the outputs keep
+1,876 - 840 - 55 = 981 ps and the inputs 921 ps for clock-to-output, wires
+and setup time.
+
+Power grid
+----------
+
+The supply stays within each level's layers, so the lane's grid ends on M6
+and the top's on M7.
+
+============  ======================================================================
+Level         Grid
+============  ======================================================================
+lane          ASAP7 rails on M1 and M2, straps on M5 (vertical) and M6 (horizontal),
+              supply pins on M6
+top           horizontal M6 straps in its own area and over the macros (whose
+              obstruction ends at M4), vertical M7 straps over everything, joining
+              the lanes' M6 pins, and a vertical M5 macro grid that reaches the
+              SRAMs' M4 supply stripes and joins the M6 straps
+============  ======================================================================
+
+M5 and M7 both run vertically and never meet, so the macro grid reaches the
+top's supply through M6. The top is fed on its M7 straps where the chip's M8
+grid crosses them, not at every strap.
+
+The static IR limit is 3% per rail, 18.9 mV at 0.63 V. The drops of the two
+levels add, so the limit is shared as 0.5% (3.15 mV) for the lane and 2.5%
+(15.75 mV) for the top. Each SRAM counts 4.5 mW, which over its 3,387 um2 is
+1.33 W/mm2 or 2.1 A/mm2 at 0.63 V. Until the workload run gives the logic's
+own power we take that density everywhere.
+
+Feed pitch
+~~~~~~~~~~
+
+The top's M6 and M7 straps are 0.288 um wide with one VDD and one VSS strap
+every 5.4 um. With the platform's layer resistance of about 0.4 ohm per
+square, each net's strap layer acts as a sheet of 0.4 x 5.4 / 0.288 =
+7.5 ohm per square. Current flows on M6 to the nearest fed M7 strap and on M7
+to the nearest M8 crossing. With feeds p apart in both directions the
+first-order drop is
+
+   V = J (R6 + R7) p^2 / 8
+
+and with J = 2.1 uA/um2 and R6 + R7 = 14.6 ohm that is 3.9 uV x p^2 for p in
+um. The top's 15.75 mV allows p up to 64 um. We ask the chip for M8 straps at most
+50 um apart over the block and feed every 50 um along them, which gives about
+9.7 mV (1.5%) and leaves margin for the vias and the macro grid, which this
+estimate leaves out.
+
+The lane's grid is fed by the top's M7 straps at every 5.4 um crossing. The
+same estimate gives about 0.1 mV in the M1 and M2 rails between M5 straps,
+0.16 mV in the M5 straps and 0.06 mV in the M6 straps, about 0.3 mV in all,
+a tenth of the lane's share. Both estimates are replaced by ``signoff ir`` at
+each level, and a script of our own adds the two drops and checks the sum
+against 3%.
+
+Verification
+------------
+
+The reference model and this specification come before the RTL. The testbench
+drives the top alone (the lane is tested where it stands) and checks every
+report, counter and PHY command against the reference model. It has a
+QDR-II+ row model with the fixed 12 half-cycle return, eight parser drivers
+and an AXI master. None of the runs below has been run yet.
+
+=================  =============================================================================
+Run                What it checks
+=================  =============================================================================
+workload           sustained traffic on all lanes at the rated mix, every report against the
+                   model, prints the throughput and latency figures and gives the activity for
+                   power
+bloom_collide      lookups to one word at offsets of 2 and 4 cycles, through the E4 register and
+                   the history register
+sketch_window      back-to-back keys to one counter from several lanes, window forwarding
+sweep              flags during and after a sweep, ``SWEEP_KEYS``, the history register after
+                   a sweep
+epoch_clear        an elephant flow across a clear, epoch stamps in both tables
+clear_hold         back-to-back clears at full load, the hold and its release, scrub age
+startup            the start-up pass over rows with matching tags, refused keys, ``rows_clean``
+seeds              hash vectors of every polynomial with seeds, seeds applied at a clear
+ingress            keys at every phase, back to back across rotation edges, a second key in one
+                   rotation, ``DROPPED``
+resets             each reset alone in mid-traffic and an access in the first cycle after it ends
+sync_align         aligned and misaligned sync pulses, the first pulse after scan shift
+secded             single and double errors through the SRAM model on a word in flight
+=================  =============================================================================
+
+A full scrub or start-up pass is 2^21 half cycles, about 4.2 million core
+cycles, which dominates the bench's time. Only the startup and clear_hold
+runs wait for one.
+
+The sync_align run is also simulated on the netlist to show all nine dividers
+rising on the same core edge after a sync and again after leaving scan shift.
+Our own scripts add a scan shift simulation through every chain, a short
+four-state simulation in which no control output is unknown after reset, flat
+timing across the hierarchy, the sum of the two IR drops, and the cross-ratio
+table (worst setup and hold at both corners, launch-to-capture skew).
+
+Two small Murphi models run under ``make model`` before the bloom and sketch
+RTL. One covers the bloom loop with its two forwarding sources, the history
+register and the sweep. The other covers the sketch window against the
+fixed-latency return, with epoch stamps across a clear. Every
+counterexample becomes a bench test. Sign-off is the ``signoff`` command for
+the lane and the top.
