@@ -1,0 +1,171 @@
+Lucca-CMS design review
+=======================
+
+Before any design work the plan was reviewed against the requirements by
+working concrete cases through it and recomputing its budgets. Only faults
+that could be shown with a failing case were kept (R1 to R13). A second
+reading of the corrected plan found five more (S1 to S5). Every fix below is
+part of the design as the specification states it. No run has been made yet,
+so every cover is planned. Bench runs are named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 33 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - An elephant flow at 1,000,000 bytes crosses a clear. The first key of
+       the new epoch reads before the last old-epoch write lands, takes that
+       write from the window and starts the new epoch at 1,003,000 with heavy
+       set. The bloom groups and the sketch also switched epochs at different
+       times.
+     - high
+     - Every key carries the epoch of its issue rotation, window entries keep
+       their tags, and the tag test applies to the merged count.
+     - ``+test=epoch_clear``, sketch Murphi model (planned)
+   * - R2
+     - At full load the scrub never runs, and after 16 clears an untouched
+       counter's tag is current again, so a new flow reports millions of
+       bytes. At power-up one counter in 16 matches the tag.
+     - high
+     - A clear is held until a scrub pass makes its tag safe (rule corrected
+       by S1), and a start-up pass zeroes the rows with keys refused.
+     - ``+test=clear_hold``, ``+test=startup`` (planned)
+   * - R3
+     - Lane 7 takes a key at quarter phase 3 and the next at phase 0 of the
+       following rotation. Both want the same slot and the second is dropped,
+       although each rotation held one key.
+     - high
+     - A key taken in rotation r is issued in r + 1, and only a second key in
+       one rotation is dropped.
+     - ``+test=ingress`` (planned)
+   * - R4
+     - A flow on lane 2 reports new-flow on every one of its keys during the
+       sweep and again after it, because none of them was inserted.
+     - medium
+     - None. Exact insertion would need a 4,096-bit swept map per group,
+       about 30,000 cells. The window is specified and its keys are counted.
+     - ``+test=sweep`` (planned)
+   * - R5
+     - In core reset alone the parser sides kept taking keys and the AXI
+       slave accepted an epoch write. AXI reset alone put the seeds back to
+       their defaults in traffic, so a flow's next key went to other counters.
+       A short lane reset let keys from before it report after it.
+     - high
+     - Core reset holds the parser sides and the AXI readies until one
+       rotation after it. AXI reset clears only handshake state, seeds apply
+       at a clear, and a lane reset flushes the lane's keys.
+     - ``+test=resets`` (planned)
+   * - R6
+     - A sync at count 8 reloaded a divider at count 2, which gave a 2.81 ns
+       quarter period. The rotation jumped, a read landed on a write cycle and
+       the forward missed. After scan shift the dividers held shifted values.
+     - high
+     - A misaligned sync is an align event. The slots go idle, keys in flight
+       are dropped and counted, and the clocks hold low and restart together.
+       The scan case is settled by S3.
+     - ``+test=sync_align`` on RTL and netlist (planned)
+   * - R7
+     - A word with a 2-bit upset is read by two lookups two cycles apart. The
+       first write-back re-encodes it, or the second takes it through the
+       forward as good, so the damage becomes silent and is counted twice.
+     - medium
+     - The uncorrectable flag travels with the word and through the forward.
+       The word merges as all ones, is rewritten, and is counted once.
+     - ``+test=secded`` (planned)
+   * - R8
+     - K + 2 CRCs need K + 2 polynomials and the list was one short. A reused
+       polynomial makes two hashes differ by a constant.
+     - medium
+     - Six polynomials in a fixed order, of which the first K + 2 are used.
+     - ``+test=seeds`` (planned)
+   * - R9
+     - With the quarter clock created inside the lane, the lane's timing
+       model gives the 145 key inputs no setup check and the 163 report
+       outputs no clock-to-output arc, and 2,464 top paths are unconstrained.
+     - high
+     - The lane's divider drives ``pclk``, and the top wires it back into
+       ``qclk``, which clocks the quarter registers.
+     - lane timing view read before the top floorplan, flat timing (planned)
+   * - R10
+     - A key dropped in the lane has no way to its counter, and a direct path
+       would cross levels and ratios over about 510 um.
+     - medium
+     - A registered core-domain ``key_drop`` output, counted at the top in
+       the core domain and crossed to the half clock locally.
+     - ``+test=ingress`` (planned)
+   * - R11
+     - M8 and M9 straps break the top's M7 limit and have no resistance in
+       the platform. Without them the M5 macro grid and the M7 straps both run
+       vertically and never meet, so the SRAMs are unfed.
+     - high
+     - Horizontal M6 straps in the top's area and over the macros join the
+       M5 macro grid to the vertical M7 straps. The top is fed on M7 at the
+       chip's M8 crossings.
+     - ``signoff`` grid and ir at the top, CI layer check (planned)
+   * - R12
+     - Lanes 0 and 2 set different bits of one word four cycles apart. Lane
+       0's write has left the pipeline before lane 2 merges, so lane 2's
+       write-back erases lane 0's bit.
+     - high
+     - A write-history register, loaded with every write and compared at E3
+       behind the E4 register.
+     - ``+test=bloom_collide``, bloom Murphi model (planned)
+   * - R13
+     - At 4.5 mW a macro dissipates 1.33 W/mm2, which puts the top's drop
+       over the SRAMs above a 2.0% share.
+     - medium
+     - Shares of 0.5% for the lane and 2.5% for the top, and feeds on M7 at
+       the chip's M8 crossings at a derived pitch.
+     - ``signoff`` ir at both levels, own sum of the two drops (planned)
+   * - S1
+     - A scrub pass that began before the tag's last epoch ended was taken as
+       the pass that made the tag safe. Its early writes still carried that
+       tag, so the next clear into it made those counts current again.
+     - high
+     - A pass must both start and finish after the end of the epoch that last
+       used the next tag (scrub age at most 14). The shortest sustained epoch
+       at the rated mix becomes 8.4 ms.
+     - ``+test=clear_hold`` (planned)
+   * - S2
+     - The start-up pass only rewrote stale tags, so a counter whose power-up
+       tag matched the current one kept its arbitrary count.
+     - high
+     - The start-up pass writes count 0 with the current tag at every
+       address, whatever was read.
+     - ``+test=startup`` (planned)
+   * - S3
+     - The fall of ``test_mode`` was an align event, but its synchronizer is
+       in a scan chain and can hold 0 after shift. The fall is then missed
+       and the dividers stay out of step with each other.
+     - high
+     - Each divider is one flop decoded from the rotation count, so all nine
+       agree from the second cycle after shift. The first sync after core
+       reset realigns the count.
+     - ``+test=sync_align`` on the netlist after scan shift (planned)
+   * - S4
+     - In core reset the AXI slave held only AWREADY and ARREADY low. A write
+       data beat could be accepted and lost, and the next address would pair
+       with the wrong data.
+     - high
+     - WREADY is held low with the address readies until one rotation after
+       the reset, and an address or data beat accepted before it is kept.
+     - ``+test=resets`` (planned)
+   * - S5
+     - After a sweep the write-history register still held the last word
+       written before it, and the first lookup to that word merged its old
+       bits back.
+     - medium
+     - The history register and the E4 forward are invalidated when a sweep
+       starts.
+     - ``+test=sweep``, bloom Murphi model (planned)
+
+Later findings
+--------------
+
+Later work that changes the architecture is reviewed in the same way, and its
+findings are added here with the same columns. There are none so far.
