@@ -1,0 +1,155 @@
+Lucca-CMS integration notes
+===========================
+
+Lucca-CMS sits between the eight port parsers, the two QDR-II+ PHYs and the
+AXI4-Lite configuration bus. It takes the core clock from the chip PLL and
+makes every other clock it needs itself. These notes cover what the chip
+must do around the block. The ports, registers and exact edges are in
+*Lucca-CMS interface*, and the timing targets and floorplan in *Lucca-CMS
+specification*.
+
+Clocks
+------
+
+``core_clk`` (1,066 MHz) comes from the chip PLL. Its pin is on the south
+edge, just west of the PLL keep-out. The block divides it and forwards the
+results, and each neighbour must be clocked by the clock it is given:
+
+=====================  ===========  ==========================================
+Output                 MHz          Clocks
+=====================  ===========  ==========================================
+``axi_clk``            533          the AXI4-Lite master
+``qdr0_clk``           533          PHY 0 controller port (west)
+``qdr1_clk``           533          PHY 1 controller port (east)
+``lane0_pclk`` to      266.5        the parser of each port
+``lane7_pclk``
+=====================  ===========  ==========================================
+
+All of them have their rising edges on ``core_clk`` edges. The PHY port
+budgets are taken against ``qdrN_clk`` at the block's pin, and the parser
+budgets against ``laneN_pclk``.
+
+The sync pulse
+~~~~~~~~~~~~~~
+
+``sync`` phases the rotation of 16 core cycles, and with it the half and
+quarter clocks, to the rest of the chip. A pulse is high for one core cycle
+and asks for the rotation to restart three core edges later, where all the
+quarter clocks rise. A pulse that agrees with the running phase changes
+nothing, so the chip may send it periodically. A pulse that disagrees starts
+an align event of 18 core cycles. The keys in flight are dropped and counted
+in ``DROPPED``, and the divided clocks hold low and then restart together, so
+no clock phase is ever short.
+
+Pulses must be at least 20 core cycles apart, so that none falls inside an
+align event. Pulses are ignored during core reset, so the chip must send one
+after ``core_rst_n`` has been released. Until then the divided clocks run at
+full rate but at an arbitrary phase.
+
+Scan
+~~~~
+
+``test_mode`` may change only while the test controller holds both
+``core_clk`` and ``scan_clk`` stopped, because the root clock mux is a plain
+mux cell. In scan shift every divided clock and forwarded clock carries
+``scan_clk``. There are 20 chains, with ports on the west and east edges.
+After scan the clocks run at an arbitrary phase until the first sync pulse
+after core reset.
+
+Reset sequence and start-up pass
+--------------------------------
+
+The dividers are never reset, so the forwarded clocks keep running through
+every reset.
+
+#. Assert ``core_rst_n`` with ``core_clk`` running, long enough for two core
+   edges to sample it low, then release it.
+#. Until one rotation after the release, the lanes ignore keys and the AXI
+   slave holds its readies low. The PHY ports issue nothing during the
+   reset.
+#. Send a sync pulse.
+#. Write the seeds and the threshold.
+#. Write ``CTRL.startup``. The start-up pass writes count 0 with the current
+   tag to all 2M addresses of both rows and sweeps the bloom groups. It
+   takes 3.9 ms. Keys sent meanwhile are refused (estimate 0, both flags 0)
+   and counted in ``REFUSED``. ``STATUS.startup_busy`` is 1 until it ends,
+   and the staged seeds are in force from its start.
+
+Until a start-up pass has finished, the rows and the bloom words hold
+whatever they held at power-up, and reports are meaningless. Where the PHY
+has already zeroed the rows, software may write ``CTRL.rows_clean`` and then
+``CTRL.clear`` instead, which sweeps only the bloom groups (about 2 us).
+
+``axi_aresetn`` alone resets only the AXI slave's handshake, and the seeds,
+threshold and counters survive it, so traffic is not disturbed. A lane reset
+(``laneN_rst_n``) stops one parser's lane and flushes its keys in flight.
+The other lanes and the tables go on.
+
+Epoch clears and the sweep window
+---------------------------------
+
+Software starts a new epoch by writing ``CTRL.clear``. The clear takes effect
+at the next rotation start, from which the epoch tag is one more and the
+staged seeds are in force. Old counts then read as zero without touching the
+rows. A new threshold is in force for keys issued from the fourth rotation
+start after its write.
+
+A clear is held, with ``STATUS.clear_pending`` at 1, until the background
+scrub has made the next tag safe to reuse, and while a sweep or start-up pass
+runs. The scrub uses only slots that carry no key. At the rated 80-byte mix
+clears can be sustained every 8.4 ms, and with no traffic every 0.52 ms. At
+full load the scrub stops and clears wait, so software should read
+``STATUS.clear_pending`` rather than assume that a clear has happened.
+
+Every clear sweeps the bloom groups. The keys of the 129 rotations starting
+at the clear (1.94 us) are in the sweep. They report ``rpt_new_flow`` set,
+are not inserted, and are counted in ``SWEEP_KEYS``. Their sketch update is
+normal. A flow whose keys fall only in that window reports new-flow again on
+its first key after it. Software that compares new-flow reports against the
+flow count should allow for ``SWEEP_KEYS``.
+
+Pin sides
+---------
+
+=============================  =============================================================
+Edge                           Interfaces
+=============================  =============================================================
+north                          parsers of lanes 0 to 3, each group of 310 pins in front of
+                               its lane
+south                          parsers of lanes 4 to 7, two each side of the PLL keep-out
+south, west of the keep-out    ``core_clk``, ``core_rst_n``, ``sync`` and AXI4-Lite
+south, east of the keep-out    ``scan_clk``, ``test_mode`` and ``scan_en``
+west                           PHY 0 port, scan chains 0 to 9
+east                           PHY 1 port, scan chains 10 to 19
+=============================  =============================================================
+
+The PLL keep-out is x 256 to 384 um, y 0 to 80 um of a die of about 640 x
+320 um. The block routes on M1 to M7 and its supply ends on M7.
+
+Power
+-----
+
+The block is fed on its vertical M7 straps where the chip's horizontal M8
+straps cross them. The chip must run M8 VDD and VSS straps over the block at
+most 50 um apart. The block keeps its static IR drop within 3% of the supply
+per rail, measured from those crossings. Each SRAM is taken at 4.5 mW.
+
+Hand-off views
+--------------
+
+All views are planned and none has been built yet. ``make`` builds them from
+the signed-off databases.
+
+==========================  ===============================================
+View                        Contents
+==========================  ===============================================
+GDS                         the top, with the eight lanes and six SRAMs
+LEF                         the top's abstract, and the lane's
+Liberty                     timing models of the top and of the lane
+netlist                     Verilog of the top and the lane
+SPEF                        parasitics of the top and the lane
+SDC                         constraints for the ``func`` and ``scan`` modes
+cross-ratio table           core to half and core to quarter in both
+                            directions, worst setup and hold at both
+                            corners, launch-to-capture skew
+==========================  ===============================================
