@@ -46,6 +46,13 @@ shifted data. The divider flops follow the count within one core cycle, so
 the nine clocks agree from the second cycle on, and the first sync pulse
 after ``core_rst_n`` realigns the rotation to the chip.
 
+Each pulse is high for one core cycle. The chip must not pulse ``sync``
+during an align event (edges ``S + 1`` to ``S + 19``), so repeated pulses are
+at least 20 core cycles apart. Pulses sampled while the internal core reset
+is in effect are ignored. Because ``rot`` has no reset, a four-state
+simulation may show the divided clocks unknown until edge ``S + 19`` of the
+first pulse after core reset.
+
 Resets
 ------
 
@@ -63,8 +70,10 @@ Input                     Synchronized on                                Effect
 ``laneN_rst_n``           lane ``N``'s quarter clock                     Lane ``N``'s parser side only.
 ========================  =============================================  ==========================================
 
-The internal core reset ends at the second core edge that samples
-``core_rst_n`` high (edge ``F``). Until the first rotation start at or after
+The internal core reset takes effect at the second core edge that samples
+``core_rst_n`` low, and ends at the second core edge that samples
+``core_rst_n`` high (edge ``F``). While it is in effect ``qdrN_rd_en`` and
+``qdrN_wr_en`` are low. Until the first rotation start at or after
 ``F + 16``:
 
 * every lane behaves as in lane reset (keys ignored, no reports),
@@ -76,8 +85,17 @@ A lane reset takes effect at the second rising edge of the lane's quarter
 clock that samples ``laneN_rst_n`` low. While it is in effect the lane
 captures no key and reports nothing. Keys captured before it are never
 reported, even after it ends, and their table updates may or may not take
-place. A key is captured at the first quarter edge whose synchronizer output
-is high again, that is the second edge that samples ``laneN_rst_n`` high.
+place, and whether they count in ``DROPPED`` is free. A key is captured at
+the first quarter edge whose synchronizer output is high again, that is the
+second edge that samples ``laneN_rst_n`` high.
+
+The AXI reset takes effect at the second rising edge of ``axi_clk`` that
+samples ``axi_aresetn`` low, and ends at the second that samples it high.
+While it is in effect the slave holds ``s_axi_awready``, ``s_axi_wready``,
+``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` low. A transfer
+whose response has not been accepted when it takes effect is abandoned, and
+its write may or may not have taken place. After it ends the slave accepts
+transfers again, unless the core reset holds it.
 
 Parser ports (one set per lane, quarter clock)
 ----------------------------------------------
@@ -107,7 +125,7 @@ A key captured at quarter edge ``k`` is reported from quarter edge
 ``k + L`` with ``L = 22``: the lane's report registers update at that edge,
 so the parser sees ``rpt_valid`` high at edge ``k + 23``. Every key and lane
 has the same ``L``. ``rpt_valid`` is high for exactly one quarter cycle per
-key.
+key. While ``rpt_valid`` is low the other report outputs carry no meaning.
 
 Table behaviour
 ---------------
@@ -142,7 +160,11 @@ Epoch clear and bloom sweep
   ``B`` to ``B + 128`` are in the sweep: their K old bits read as 0, so
   ``rpt_new_flow`` is 1, and they set no bloom bit. Each is counted once in
   ``SWEEP_KEYS``. Their sketch update is normal. From rotation ``B`` the
-  epoch tag is one more (mod 16) and the staged seeds are in force.
+  epoch tag is one more (mod 16) and the staged seeds are in force. A seed
+  write whose BVALID comes at least one rotation before ``B`` is in force
+  from ``B``, one whose BVALID comes at or after ``B`` waits for the next
+  clear or start-up pass, and one in between may take either. The same holds
+  for the rotation start at which a start-up pass begins.
 
 Start-up pass
   Every sketch slot writes count 0 with the current tag at the next address,
@@ -162,7 +184,17 @@ Hold of a clear
   tag (scrub age at most 14, see the registers). A clear or a start-up
   request is also held while a bloom sweep or a start-up pass runs. While a
   clear is held, ``STATUS.clear_pending`` is 1. Keys refused by a start-up
-  pass count only in ``REFUSED``, even in its sweep.
+  pass count only in ``REFUSED``, even in its sweep. A clear requested while
+  another is held is merged with it, and so is a start-up request while
+  another is held. When a clear and a start-up pass could begin at the same
+  rotation start, which goes first is free.
+
+Power-up
+  The rows and the bloom words hold arbitrary data after power-up. Until a
+  start-up pass has finished, keys report arbitrary estimates and flags, and
+  ``CORRECTED`` and ``UNCORRECTABLE`` may count. When the PHY has zeroed the
+  rows, ``rows_clean`` followed by a clear serves instead, and keys issued
+  after that clear's sweep are handled exactly.
 
 SEC-DED
   A single-bit error in a bloom word is corrected and counted in
@@ -205,29 +237,38 @@ one write at a time. Write address and data may come in either order. Every
 response is OKAY. ``s_axi_wstrb`` is ignored, so every write sets a whole
 register. Unmapped addresses read as 0 and ignore writes.
 
-======  ==============  ====  =========  =======================================================
-Offset  Name            Type  Reset      Fields
-======  ==============  ====  =========  =======================================================
-0x000   CTRL            W     0          [0] clear, [1] startup, [2] rows_clean: write 1 to request
-0x004   STATUS          R     \-         [0] clear_pending, [1] startup_busy, [2] sweep_busy,
-                                         [7:4] epoch tag, [12:8] scrub age
-0x008   THRESHOLD       RW    0xFFFFFFFF heavy threshold (see Sketch above for when it
-                                         is in force)
-0x010   SEED0..SEED5    RW    0          staged seeds at 0x010 + 4h, in force from the next
-                                         clear or start-up pass; SEEDh for h > K+1 reads 0
-0x040   CORRECTED       R     0          corrected SEC-DED words, saturating
-0x044   UNCORRECTABLE   R     0          uncorrectable SEC-DED words, saturating
-0x048   DROPPED         R     0          dropped keys, saturating
-0x04C   SWEEP_KEYS      R     0          keys issued during a bloom sweep, saturating
-0x050   REFUSED         R     0          keys refused during a start-up pass, saturating
-======  ==============  ====  =========  =======================================================
+======  ==============  ====  ==========  =======================================================
+Offset  Name            Type  Reset       Fields
+======  ==============  ====  ==========  =======================================================
+0x000   CTRL            W     0           [0] clear, [1] startup, [2] rows_clean: write 1 to request
+0x004   STATUS          R     \-          [0] clear_pending, [1] startup_busy, [2] sweep_busy,
+                                          [7:4] epoch tag, [12:8] scrub age
+0x008   THRESHOLD       RW    0xFFFFFFFF  heavy threshold (see Sketch above for when it
+                                          is in force)
+0x010   SEED0..SEED5    RW    0           staged seeds at 0x010 + 4h, in force from the next
+                                          clear or start-up pass; SEEDh for h > K+1 reads 0
+0x040   CORRECTED       R     0           corrected SEC-DED words, saturating
+0x044   UNCORRECTABLE   R     0           uncorrectable SEC-DED words, saturating
+0x048   DROPPED         R     0           dropped keys, saturating
+0x04C   SWEEP_KEYS      R     0           keys issued during a bloom sweep, saturating
+0x050   REFUSED         R     0           keys refused during a start-up pass, saturating
+======  ==============  ====  ==========  =======================================================
 
 A clear request takes effect at the first rotation start after the core
 edge at which its BVALID is first high, or later while it is held. The scrub
 age counts the clears since the start of the newest complete scrub pass,
 saturating at 15, and is 15 after core reset. ``rows_clean`` sets it to 0,
 for use when the rows are known to hold no current-tag count (after the PHY
-has zeroed them). A start-up pass sets it to 0 when it finishes.
+has zeroed them). A start-up pass sets it to 0 when it finishes. After core
+reset the epoch tag is 0.
+
+``CTRL`` reads as 0, and writes to read-only registers are ignored. A write
+sets its register no later than the edge at which its BVALID rises, so a read
+whose address is accepted after that edge returns the new value, and one
+accepted earlier may return either. Reading a counter does not clear it. The
+counters clear only at core reset. Every counted event belongs to a key, and
+it shows in its counter no later than 64 core cycles after quarter edge
+``k + L`` of that key, whether or not the key is reported.
 
 QDR-II+ controller ports (half clock, forwarded)
 ------------------------------------------------
