@@ -153,8 +153,8 @@ edge after ``k + 22``, the round trip is 24 quarter cycles.
 A key captured at phase 3 (count 12) must reach the request registers at
 count 1 of the next rotation, five core cycles later. The crossing into the
 core domain and the hash therefore fit in five core cycles. The first plan's
-budget of 20 quarter cycles let each lane issue in its own slot. With one request
-count and one answer count for all lanes, the latency is 22.
+budget of 20 quarter cycles let each lane issue in its own slot. With one
+request count and one answer count for all lanes, the latency is 22.
 
 Bloom groups
 ------------
@@ -251,9 +251,9 @@ operations. In general
 with P = 12 the PHY's read return, h_out the registers between the update's
 command register and the pin (2), h_in those between the port's sampling
 register and the merge (1), and m the update stages ending in the write
-register (1). The first plan estimated about 19. With one hop each way the formula
-gives W = 16, and the RTL's register count sets the final figure by the same
-formula.
+register (1). The first plan estimated about 19. With one hop each way the
+formula gives W = 16, and the RTL's register count sets the final figure by
+the same formula.
 
 W is also bounded by the answer timing. Lane 7's command is registered at
 count 14 of rotation R + 1, 30 core cycles after the start of R, and its
@@ -302,10 +302,10 @@ clear is held and ``STATUS.clear_pending`` is 1. The scrub age in ``STATUS``
 counts the clears since the start of the newest complete pass, and a clear
 may go ahead when it is at most 14.
 
-The first plan only asked for a pass that finished within the last 15 epochs. That
-counted a pass already under way when the tag's last epoch ended, whose early
-writes still carried that tag, so a later clear could make them current
-again.
+The first plan only asked for a pass that finished within the last 15
+epochs. That counted a pass already under way when the tag's last epoch
+ended, whose early writes still carried that tag, so a later clear could make
+them current again.
 
 At the rated mix 6.25% of the 533 million slots per second are idle, so a
 pass of 2^21 idle slots takes
@@ -319,9 +319,9 @@ Clears at a steady period T are never held when 15 T >= 2D, which gives
 
    T_min = 2D / 15 = 8.4 ms
 
-at the rated mix. That is twice the first plan's 4.2 ms (D / 15). With no traffic
-every slot scrubs, D = 2^21 x 1.876 ns = 3.9 ms and T_min = 0.52 ms. At full
-load no slot is idle, the scrub stops and clears wait.
+at the rated mix. That is twice the first plan's 4.2 ms (D / 15). With no
+traffic every slot scrubs, D = 2^21 x 1.876 ns = 3.9 ms and T_min = 0.52 ms.
+At full load no slot is idle, the scrub stops and clears wait.
 
 Start-up pass
 ~~~~~~~~~~~~~
@@ -602,8 +602,8 @@ Nine divider flops (one half, eight quarter) root nine trees. A register on a
 cross-ratio path must land within 100 ps of its partner at both corners.
 Because a divided leaf carries the divider's clock-to-output on top of the
 core path, each divider is clocked from a point of the core tree earlier than
-the core leaves it trades with, which is why the divided clocks have a larger
-insertion limit (710 ps against 600 ps). The pairs are balanced with like
+the core leaves it trades with. The divided clocks' larger insertion limit
+(710 ps against 600 ps) leaves room for that. The pairs are balanced with like
 structure (the same buffer types and wire layers) and never with delay cells
 alone, since delay cells and wires scale differently from SS to FF.
 
@@ -664,10 +664,10 @@ first-order drop is
    V = J (R6 + R7) p^2 / 8
 
 and with J = 2.1 uA/um2 and R6 + R7 = 14.6 ohm that is 3.9 uV x p^2 for p in
-um. The top's 15.75 mV allows p up to 64 um. We ask the chip for M8 straps at most
-50 um apart over the block and feed every 50 um along them, which gives about
-9.7 mV (1.5%) and leaves margin for the vias and the macro grid, which this
-estimate leaves out.
+um. The top's 15.75 mV allows p up to 64 um. We ask the chip for M8 straps
+at most 50 um apart over the block and feed every 50 um along them. That
+gives about 9.7 mV (1.5%) and leaves margin for the vias and the macro grid,
+which this estimate leaves out.
 
 The lane's grid is fed by the top's M7 straps at every 5.4 um crossing. The
 same estimate gives about 0.1 mV in the M1 and M2 rails between M5 straps,
