@@ -46,9 +46,9 @@ shifted data. The divider flops follow the count within one core cycle, so
 the nine clocks agree from the second cycle on, and the first sync pulse
 after ``core_rst_n`` realigns the rotation to the chip.
 
-Each pulse is high for one core cycle. The chip must not pulse ``sync``
-during an align event (edges ``S + 1`` to ``S + 19``), so repeated pulses are
-at least 20 core cycles apart. Pulses sampled while the internal core reset
+Each pulse is high for one core cycle. A pulse sampled during an align
+event (edges ``S + 1`` to ``S + 19``) is ignored, so the chip may pulse
+``sync`` as often as once a rotation. Pulses sampled while the internal core reset
 is in effect are ignored. Because ``rot`` has no reset, a four-state
 simulation may show the divided clocks unknown until edge ``S + 19`` of the
 first pulse after core reset.
