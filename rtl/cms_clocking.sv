@@ -1,0 +1,64 @@
+// Root clock selection, the half-clock divider and the top's reset synchronizers.
+// The divider follows the rotation count one cycle ahead, so the half clock is high while rot is even.
+// In scan shift both muxes select the scan clock, which bypasses the divider.
+module cms_clocking (
+  input  logic core_clk,
+  input  logic scan_clk,
+  input  logic test_mode,
+  input  logic rot_next_odd,
+  input  logic core_rst_n,
+  input  logic axi_aresetn,
+  output logic root_clk,
+  output logic half_clk,
+  output logic core_rst_sync,
+  output logic core_rst,
+  output logic half_rst,
+  output logic axi_rst
+);
+
+  logic u_half_divider;
+
+  // Root mux
+  clock_mux u_root_mux (
+    .clk0    (core_clk),
+    .clk1    (scan_clk),
+    .select  (test_mode),
+    .clk_out (root_clk)
+  );
+
+  // Half divider, never reset, so no reset can stop the half clock
+  always_ff @(posedge root_clk) begin
+    u_half_divider <= ~rot_next_odd;
+  end
+
+  clock_mux u_half_mux (
+    .clk0    (u_half_divider),
+    .clk1    (root_clk),
+    .select  (test_mode),
+    .clk_out (half_clk)
+  );
+
+  // Core reset
+  reset_sync u_core_reset_sync (
+    .clk       (root_clk),
+    .rst_n_raw (core_rst_n),
+    .rst       (core_rst_sync)
+  );
+
+  // One distribution register feeds the lanes and the top alike
+  always_ff @(posedge root_clk) begin
+    core_rst <= core_rst_sync;
+  end
+
+  always_ff @(posedge half_clk) begin
+    half_rst <= core_rst;
+  end
+
+  // AXI reset
+  reset_sync u_axi_reset_sync (
+    .clk       (half_clk),
+    .rst_n_raw (axi_aresetn),
+    .rst       (axi_rst)
+  );
+
+endmodule

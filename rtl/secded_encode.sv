@@ -1,0 +1,24 @@
+// Hsiao (39,32) check bits: check[r] is the parity of the data bits set in CHECK_MASK[r]
+module secded_encode (
+  input  logic [31:0] data,
+  output logic [6:0]  check
+);
+
+  // Every data column has weight 3, and no two columns are equal
+  localparam logic [31:0] CHECK_MASK [7] = '{
+    32'h00001FFF,
+    32'h007FE007,
+    32'h1F81E078,
+    32'h638E2389,
+    32'hACB24C92,
+    32'hD5549524,
+    32'hFA691A40
+  };
+
+  always_comb begin
+    for (int r = 0; r < 7; r++) begin
+      check[r] = ^(data & CHECK_MASK[r]);
+    end
+  end
+
+endmodule
