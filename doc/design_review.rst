@@ -168,4 +168,118 @@ Later findings
 --------------
 
 Later work that changes the architecture is reviewed in the same way, and its
-findings are added here with the same columns. There are none so far.
+findings are added here with the same columns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 33 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C1
+     - Lane 2 takes keys at quarter phase 3 of rotation a and at phase 0 of
+       rotations a + 1 to a + 6, each the first key of its rotation. The first
+       is reported at quarter edge 4a + 25, after the seventh was captured at
+       edge 4a + 24, so seven keys are in flight at once. ``key_store`` is
+       sized for six because L was taken as five and a half rotations, so one
+       key is lost or reported with another key's data.
+     - high
+     - open
+     - open
+   * - C2
+     - The BVALID of a THRESHOLD write rises at count 4 of rotation R0, and
+       lane 5's key was issued at count 1 of R0. Its heavy flag is decided at
+       count 10 of R0 + 3, while the specification applies the new value at a
+       rotation start once the write has crossed into the core domain, which
+       can be the start of R0 + 1. The key then uses the new threshold,
+       although the interface promises the old one for keys issued before the
+       BVALID. Both promises hold only if the new value is applied at the start
+       of R0 + 4, R0 + 5 or R0 + 6.
+     - medium
+     - open
+     - open
+   * - C3
+     - Clear n takes effect at rotation start B and ends the last epoch with
+       tag T. A scrub pass starts at address 0 in lane 1's idle slot of
+       rotation B with the new tag, but lane 7's key issued in B - 1 still
+       carries T and has row 0 index 0, so its write of its length with tag T
+       lands after the scrub's. The pass began after clear n, so the scrub age
+       is 14 before clear n + 15, which goes ahead into T and makes that count
+       current again. Keys keep writing the old tag for one rotation after B,
+       and the age rule does not cover those writes.
+     - low
+     - open
+     - open
+   * - C4
+     - With the epoch tag at 5, traffic stops and a clear moves the tag to 6,
+       so the rows hold tag-5 counts and no tag-6 count, which meets the stated
+       condition for ``rows_clean``. Software writes ``rows_clean`` just after
+       a scrub pass has begun, and the age of 0 lets fifteen clears through
+       within about 31 us while the scrub rewrites only about 16,000 of the 2M
+       addresses. The fifteenth clear moves the tag to 5, and every tag-5
+       counter the scrub has not reached reports its old count. The safe
+       condition is that every nonzero count carries the current tag, as after
+       the PHY has zeroed the rows.
+     - medium
+     - open
+     - open
+   * - C5
+     - In the required four-state simulation ``rot`` and the divider flops
+       start unknown, and sync pulses during core reset are ignored, so the
+       half and quarter clocks stay unknown and make no edge for the whole
+       reset. The half-domain registers apply the synchronized core reset only
+       at half edges, so ``s_axi_awready``, ``s_axi_bvalid``, ``qdr0_rd_en``
+       and the others are still unknown when the reset ends. The first sync
+       after reset makes the clocks known at edge S + 19, but nothing resets
+       these registers after that, so a single core reset fails the check that
+       no control output is unknown.
+     - medium
+     - open
+     - open
+   * - C6
+     - Scan shift leaves a divider flop at 1, and ``test_mode`` falls while the
+       test controller holds the clocks low. The divider's bypass mux then
+       switches from the stopped clock to the flop's 1, so that half or quarter
+       tree rises on no core edge while the other trees stay low. The required
+       netlist simulation after scan shift shows this edge, and the registers
+       on that tree take one capture that no test pattern expects. The reason
+       given for a plain root mux does not hold for the divider muxes, because
+       their functional input is a level that is not stopped.
+     - medium
+     - open
+     - open
+   * - C7
+     - A misaligned sync with ``rot`` at 3 at edge S + 1 holds ``qdr0_clk`` and
+       ``qdr1_clk`` low from S + 1 to S + 19, 18 core cycles where one is
+       nominal. A read driven just before the hold is sampled at forwarded edge
+       h + 12, which comes 17 core cycles late if the PHY returns its data a
+       fixed time after the command. The plan does not state that the PHY
+       accepts a stopped clock, and a scrub read in flight then writes back
+       whatever word it sampled with the current tag, which the free outcome
+       for issued keys does not cover.
+     - medium
+     - open
+     - open
+   * - C8
+     - A CTRL write of 0x5 (clear and ``rows_clean``) just after core reset,
+       with the scrub age at 15, has no stated outcome. If the clear sees the
+       age before ``rows_clean`` it is held for up to two scrub passes, and
+       otherwise it takes effect at the next rotation start and the age reads
+       1. When a scrub pass that started before a ``rows_clean`` write finishes
+       after it, the interface also does not say whether the age keeps counting
+       from 0 or becomes the clears since that pass began.
+     - low
+     - open
+     - open
+   * - C9
+     - A read of DROPPED whose address is accepted at the half edge before the
+       core reset takes effect has its data taken while the counter is cleared.
+       The interface keeps and completes a write accepted before the reset, but
+       gives no rule for such a read. A bench cannot tell whether RVALID waits
+       for the end of the hold or whether RDATA is the old count or 0.
+     - low
+     - open
+     - open
