@@ -20,4 +20,42 @@ module sketch_port (
   input  logic [35:0] qdr_rd_data
 );
 
+  logic        hop_rd_en;
+  logic [20:0] hop_rd_addr;
+  logic        hop_wr_en;
+  logic [20:0] hop_wr_addr;
+  logic [35:0] hop_wr_data;
+  logic [35:0] edge_rd_data;
+
+  // Command enables
+  always_ff @(posedge half_clk) begin
+    if (half_rst) begin
+      hop_rd_en <= 1'b0;
+      hop_wr_en <= 1'b0;
+      qdr_rd_en <= 1'b0;
+      qdr_wr_en <= 1'b0;
+    end else begin
+      hop_rd_en <= rd_en;
+      hop_wr_en <= wr_en;
+      qdr_rd_en <= hop_rd_en;
+      qdr_wr_en <= hop_wr_en;
+    end
+  end
+
+  // Command address and data
+  always_ff @(posedge half_clk) begin
+    hop_rd_addr <= rd_addr;
+    hop_wr_addr <= wr_addr;
+    hop_wr_data <= wr_data;
+    qdr_rd_addr <= hop_rd_addr;
+    qdr_wr_addr <= hop_wr_addr;
+    qdr_wr_data <= hop_wr_data;
+  end
+
+  // Read data
+  always_ff @(posedge half_clk) begin
+    edge_rd_data <= qdr_rd_data;
+    rd_data <= edge_rd_data;
+  end
+
 endmodule
