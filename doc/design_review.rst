@@ -187,8 +187,9 @@ findings are added here with the same columns.
        sized for six because L was taken as five and a half rotations, so one
        key is lost or reported with another key's data.
      - high
-     - open
-     - open
+     - ``key_store`` holds seven keys, the most that L = 22 lets a lane
+       hold in flight.
+     - ``+test=ingress``, a phase 3 key then six phase 0 keys (planned)
    * - C2
      - The BVALID of a THRESHOLD write rises at count 4 of rotation R0, and
        lane 5's key was issued at count 1 of R0. Its heavy flag is decided at
@@ -199,8 +200,10 @@ findings are added here with the same columns.
        BVALID. Both promises hold only if the new value is applied at the start
        of R0 + 4, R0 + 5 or R0 + 6.
      - medium
-     - open
-     - open
+     - A new threshold is applied at exactly the fourth rotation start after
+       its BVALID edge. Keys issued before that start use the old value, and
+       keys issued from it on use the new one.
+     - ``+test=seeds``, threshold part (planned)
    * - C3
      - Clear n takes effect at rotation start B and ends the last epoch with
        tag T. A scrub pass starts at address 0 in lane 1's idle slot of
@@ -211,8 +214,10 @@ findings are added here with the same columns.
        current again. Keys keep writing the old tag for one rotation after B,
        and the age rule does not cover those writes.
      - low
-     - open
-     - open
+     - A scrub pass that starts in the first four rotations of an epoch
+       counts as begun in the previous epoch, so its scrub age starts at 1,
+       because old-tag writes land up to three rotations after the clear.
+     - sketch Murphi model, ``+test=clear_hold`` (planned)
    * - C4
      - With the epoch tag at 5, traffic stops and a clear moves the tag to 6,
        so the rows hold tag-5 counts and no tag-6 count, which meets the stated
@@ -224,8 +229,10 @@ findings are added here with the same columns.
        condition is that every nonzero count carries the current tag, as after
        the PHY has zeroed the rows.
      - medium
-     - open
-     - open
+     - Software may write ``rows_clean`` only when every nonzero count in
+       both rows carries the current tag, as after the PHY has zeroed the
+       rows or right after a start-up pass.
+     - ``+test=startup`` (planned)
    * - C5
      - In the required four-state simulation ``rot`` and the divider flops
        start unknown, and sync pulses during core reset are ignored, so the
@@ -237,8 +244,12 @@ findings are added here with the same columns.
        these registers after that, so a single core reset fails the check that
        no control output is unknown.
      - medium
-     - open
-     - open
+     - Sync pulses act as always during core reset. The reset sequence
+       pulses ``sync`` at least 20 core cycles before ``core_rst_n`` is
+       released, so the divided clocks are known and running while the reset
+       acts.
+     - four-state simulation, a project script, and ``+test=resets``
+       (planned)
    * - C6
      - Scan shift leaves a divider flop at 1, and ``test_mode`` falls while the
        test controller holds the clocks low. The divider's bypass mux then
@@ -249,8 +260,12 @@ findings are added here with the same columns.
        given for a plain root mux does not hold for the divider muxes, because
        their functional input is a level that is not stopped.
      - medium
-     - open
-     - open
+     - The nine divider flops are left out of the scan chains, and each
+       one's input is forced to 0 while ``scan_en`` is 1. Every divided clock
+       is then low when shift ends, and the fall of ``test_mode`` makes no
+       edge.
+     - divider netlist simulation after scan shift, a project script
+       (planned)
    * - C7
      - A misaligned sync with ``rot`` at 3 at edge S + 1 holds ``qdr0_clk`` and
        ``qdr1_clk`` low from S + 1 to S + 19, 18 core cycles where one is
@@ -261,8 +276,12 @@ findings are added here with the same columns.
        whatever word it sampled with the current tag, which the free outcome
        for issued keys does not cover.
      - medium
-     - open
-     - open
+     - The PHY ports are clocked only by ``qdrN_clk`` and count the 12 half
+       cycles of the return in its edges, so a held clock delays the return
+       by the edges it misses. The integration notes require this of the
+       PHY.
+     - ``+test=sync_align``, whose row model counts ``qdrN_clk`` edges
+       (planned)
    * - C8
      - A CTRL write of 0x5 (clear and ``rows_clean``) just after core reset,
        with the scrub age at 15, has no stated outcome. If the clear sees the
@@ -272,8 +291,11 @@ findings are added here with the same columns.
        after it, the interface also does not say whether the age keeps counting
        from 0 or becomes the clears since that pass began.
      - low
-     - open
-     - open
+     - In one ``CTRL`` write, ``rows_clean`` acts before the clear. The age
+       counts the clears since the later of the newest complete pass's start
+       and the last ``rows_clean``, so a pass that spans a ``rows_clean``
+       leaves the age as ``rows_clean`` set it.
+     - ``+test=clear_hold`` (planned)
    * - C9
      - A read of DROPPED whose address is accepted at the half edge before the
        core reset takes effect has its data taken while the counter is cleared.
@@ -281,5 +303,7 @@ findings are added here with the same columns.
        gives no rule for such a read. A bench cannot tell whether RVALID waits
        for the end of the hold or whether RDATA is the old count or 0.
      - low
-     - open
-     - open
+     - Such a read or write completes after the hold, at the first rotation
+       start at or after F + 16. A read returns the reset value, and RVALID
+       or BVALID rises no earlier than that start.
+     - ``+test=resets`` (planned)

@@ -29,6 +29,13 @@ All of them have their rising edges on ``core_clk`` edges. The PHY port
 budgets are taken against ``qdrN_clk`` at the block's pin, and the parser
 budgets against ``laneN_pclk``.
 
+Each PHY's controller port must be clocked by its ``qdrN_clk`` alone, and it
+must count the 12 half cycles of its read return in rising edges of that
+clock, not in time. An align event holds ``qdrN_clk`` low for up to 18 core
+cycles, and a read in flight must then return as many edges late as the
+clock missed. A PHY that returns its data a fixed time after the command
+would hand a wrong word to the block, which writes it back to the row.
+
 The sync pulse
 ~~~~~~~~~~~~~~
 
@@ -42,19 +49,21 @@ in ``DROPPED``, and the divided clocks hold low and then restart together, so
 no clock phase is ever short.
 
 Pulses must be at least 20 core cycles apart, so that none falls inside an
-align event. Pulses are ignored during core reset, so the chip must send one
-after ``core_rst_n`` has been released. Until then the divided clocks run at
-full rate but at an arbitrary phase.
+align event. Pulses act in the same way during core reset, and the reset
+sequence below sends one while ``core_rst_n`` is low. Until the first pulse
+the divided clocks run at full rate but at an arbitrary phase.
 
 Scan
 ~~~~
 
 ``test_mode`` may change only while the test controller holds both
-``core_clk`` and ``scan_clk`` stopped, because the root clock mux is a plain
-mux cell. In scan shift every divided clock and forwarded clock carries
-``scan_clk``. There are 20 chains, with ports on the west and east edges.
-After scan the clocks run at an arbitrary phase until the first sync pulse
-after core reset.
+``core_clk`` and ``scan_clk`` stopped low, because the root clock mux and the
+divider bypass muxes are plain mux cells. In scan shift every divided clock
+and forwarded clock carries ``scan_clk``. There are 20 chains, with ports on
+the west and east edges. The nine divider flops are left out of the chains
+and are forced to 0 while ``scan_en`` is 1, so every divided clock is low
+when shift ends and makes no edge when ``test_mode`` falls. After scan the
+clocks run at an arbitrary phase until the sync pulse of the reset sequence.
 
 Reset sequence and start-up pass
 --------------------------------
@@ -62,12 +71,14 @@ Reset sequence and start-up pass
 The dividers are never reset, so the forwarded clocks keep running through
 every reset.
 
-#. Assert ``core_rst_n`` with ``core_clk`` running, long enough for two core
-   edges to sample it low, then release it.
-#. Until one rotation after the release, the lanes ignore keys and the AXI
-   slave holds its readies low. The PHY ports issue nothing during the
+#. Assert ``core_rst_n`` with ``core_clk`` running.
+#. While ``core_rst_n`` is still low, send a sync pulse at least 20 core
+   cycles before its release. The rotation, and with it the half and
+   quarter clocks, are then known and running while the reset acts.
+#. Release ``core_rst_n``, after at least two core edges have sampled it
+   low. Until one rotation after the release, the lanes ignore keys and the
+   AXI slave holds its readies low. The PHY ports issue nothing during the
    reset.
-#. Send a sync pulse.
 #. Write the seeds and the threshold.
 #. Write ``CTRL.startup``. The start-up pass writes count 0 with the current
    tag to all 2M addresses of both rows and sweeps the bloom groups. It
@@ -79,6 +90,8 @@ Until a start-up pass has finished, the rows and the bloom words hold
 whatever they held at power-up, and reports are meaningless. Where the PHY
 has already zeroed the rows, software may write ``CTRL.rows_clean`` and then
 ``CTRL.clear`` instead, which sweeps only the bloom groups (about 2 us).
+``rows_clean`` may be written only under the rule in *Lucca-CMS interface*,
+section Registers.
 
 ``axi_aresetn`` alone resets only the AXI slave's handshake, and the seeds,
 threshold and counters survive it, so traffic is not disturbed. A lane reset
@@ -91,8 +104,8 @@ Epoch clears and the sweep window
 Software starts a new epoch by writing ``CTRL.clear``. The clear takes effect
 at the next rotation start, from which the epoch tag is one more and the
 staged seeds are in force. Old counts then read as zero without touching the
-rows. A new threshold is in force for keys issued from the fourth rotation
-start after its write.
+rows. A new threshold is applied at the fourth rotation start after its
+write's BVALID.
 
 A clear is held, with ``STATUS.clear_pending`` at 1, until the background
 scrub has made the next tag safe to reuse, and while a sweep or start-up pass

@@ -41,17 +41,19 @@ Sync and align events
   may not take place (the outcome is free). Keys captured from edge
   ``S + 19`` on are handled normally.
 
-The dividers are never reset. After scan shift the rotation count holds
-shifted data. The divider flops follow the count within one core cycle, so
-the nine clocks agree from the second cycle on, and the first sync pulse
-after ``core_rst_n`` realigns the rotation to the chip.
+The dividers are never reset. They are not in the scan chains, and each
+divider's input is forced to 0 while ``scan_en`` is 1, so every divided clock
+is low when shift ends and none makes an edge when ``test_mode`` falls. After
+scan shift the rotation count holds shifted data. The divider flops follow
+the count from the first functional core edge, so the nine clocks agree, and
+the next sync pulse realigns the rotation to the chip.
 
 Each pulse is high for one core cycle. A pulse sampled during an align
 event (edges ``S + 1`` to ``S + 19``) is ignored, so the chip may pulse
-``sync`` as often as once a rotation. Pulses sampled while the internal core reset
-is in effect are ignored. Because ``rot`` has no reset, a four-state
-simulation may show the divided clocks unknown until edge ``S + 19`` of the
-first pulse after core reset.
+``sync`` as often as once a rotation. Pulses act in the same way while the
+internal core reset is in effect. Because ``rot`` has no reset, a four-state
+simulation shows the divided clocks unknown until edge ``S + 19`` of the
+first pulse.
 
 Resets
 ------
@@ -78,8 +80,13 @@ The internal core reset takes effect at the second core edge that samples
 
 * every lane behaves as in lane reset (keys ignored, no reports),
 * the AXI slave holds ``s_axi_awready``, ``s_axi_wready`` and
-  ``s_axi_arready`` low. An address or data beat accepted before the reset
-  began is kept, and its write completes after this point.
+  ``s_axi_arready`` low.
+
+A read or write address, or a write data beat, accepted before the core
+reset began is kept. Its transfer completes after that rotation start, and
+its ``s_axi_rvalid`` or ``s_axi_bvalid`` rises no earlier than it. Such a
+read returns the register's value at that rotation start, which is its reset
+value.
 
 A lane reset takes effect at the second rising edge of the lane's quarter
 clock that samples ``laneN_rst_n`` low. While it is in effect the lane
@@ -151,9 +158,10 @@ Sketch
   key's epoch tag counts as 0. The estimate is min(count0, count1) plus the
   key's length, saturating at 2^32 - 1. Each row writes max(count, estimate)
   with the key's tag. ``rpt_heavy`` is 1 when the estimate is at least the
-  threshold. A new threshold is in force for every key issued from the
-  fourth rotation start after its write's BVALID. Keys issued before that
-  BVALID use the old value, and keys issued in between may use either.
+  threshold. A new threshold is applied at exactly the fourth rotation start
+  after the core edge at which its write's BVALID rises. Keys issued before
+  that rotation start use the old value, and keys issued from it on use the
+  new one.
 
 Epoch clear and bloom sweep
   A clear takes effect at a rotation start ``B``. Keys issued in rotations
@@ -179,15 +187,13 @@ Scrub
   walks 0 to 2^21 - 1 and wraps. A pass starts at address 0.
 
 Hold of a clear
-  A clear into the next tag is allowed only when a complete scrub pass has
-  both started and finished since the end of the epoch that last used that
-  tag (scrub age at most 14, see the registers). A clear or a start-up
-  request is also held while a bloom sweep or a start-up pass runs. While a
-  clear is held, ``STATUS.clear_pending`` is 1. Keys refused by a start-up
-  pass count only in ``REFUSED``, even in its sweep. A clear requested while
-  another is held is merged with it, and so is a start-up request while
-  another is held. When a clear and a start-up pass could begin at the same
-  rotation start, which goes first is free.
+  A clear is allowed only when the scrub age is at most 14 (see Registers).
+  A clear or a start-up request is also held while a bloom sweep or a
+  start-up pass runs. While a clear is held, ``STATUS.clear_pending`` is 1.
+  Keys refused by a start-up pass count only in ``REFUSED``, even in its
+  sweep. A clear requested while another is held is merged with it, and so
+  is a start-up request while another is held. When a clear and a start-up
+  pass could begin at the same rotation start, which goes first is free.
 
 Power-up
   The rows and the bloom words hold arbitrary data after power-up. Until a
@@ -255,12 +261,22 @@ Offset  Name            Type  Reset       Fields
 ======  ==============  ====  ==========  =======================================================
 
 A clear request takes effect at the first rotation start after the core
-edge at which its BVALID is first high, or later while it is held. The scrub
-age counts the clears since the start of the newest complete scrub pass,
-saturating at 15, and is 15 after core reset. ``rows_clean`` sets it to 0,
-for use when the rows are known to hold no current-tag count (after the PHY
-has zeroed them). A start-up pass sets it to 0 when it finishes. After core
+edge at which its BVALID is first high, or later while it is held. After core
 reset the epoch tag is 0.
+
+The scrub age counts the clears since the later of the start of the newest
+complete scrub pass and the last ``rows_clean``. It saturates at 15 and is
+15 after core reset. A scrub pass that starts in the first four rotations of
+an epoch (rotations ``B`` to ``B + 3`` of the clear at ``B``) counts as begun
+in the previous epoch, so its age starts at 1, not 0. A pass that began
+before a ``rows_clean`` and finishes after it leaves the age as
+``rows_clean`` set it. A start-up pass sets the age to 0 when it finishes.
+
+``rows_clean`` sets the scrub age to 0. Software may write it only when every
+nonzero count in both rows carries the current tag, as after the PHY has
+zeroed the rows or right after a start-up pass. In one ``CTRL`` write,
+``rows_clean`` acts before ``clear``, so a write of 0x5 just after core reset
+is not held by the age, and the clear leaves the age at 1.
 
 ``CTRL`` reads as 0, and writes to read-only registers are ignored. A write
 sets its register no later than the edge at which its BVALID rises, so a read
@@ -273,10 +289,13 @@ it shows in its counter no later than 64 core cycles after quarter edge
 QDR-II+ controller ports (half clock, forwarded)
 ------------------------------------------------
 
-Each row's port carries one read and one write command per half cycle.
-``qdrN_rd_data`` returns the row's word for a read command exactly 12 half
-cycles after it: a command driven from half edge ``h`` is answered by data
-sampled at half edge ``h + 12``. A write driven from edge ``h`` updates the
-row at edge ``h + 1``. A read and a write driven from the same edge to one
-address return the old word. Word bits [31:0] are the count and [35:32] the
-tag.
+Each row's port carries one read and one write command per half cycle. The
+port is clocked by ``qdrN_clk`` alone, and its half edges are the rising
+edges of that clock. ``qdrN_rd_data`` returns the row's word for a read
+command exactly 12 half cycles after it: a command driven from half edge
+``h`` is answered by data sampled at half edge ``h + 12``. The 12 half
+cycles are counted in edges and not in time, so an align event that holds
+``qdrN_clk`` low delays the return by as many edges as the clock misses. A
+write driven from edge ``h`` updates the row at edge ``h + 1``. A read and
+a write driven from the same edge to one address return the old word. Word
+bits [31:0] are the count and [35:32] the tag.

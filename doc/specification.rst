@@ -118,10 +118,12 @@ all. A CRC is linear, so the CRC from start value ``SEEDh`` is the unseeded
 CRC XOR the CRC of 128 zero bits from ``SEEDh``. The top XORs that term in
 after its slot mux, so no seed wires reach the lanes.
 
-``key_store`` keeps the key and length of every key in flight, six at most
-because L is five and a half rotations. ``lane_issue`` loads the request
-registers at count 1. ``report_egress`` joins the K old bits and the sketch
-answer, moves them to the quarter domain and reports at the fixed latency.
+``key_store`` keeps the key and length of every key in flight, seven at
+most. A key stays until ``k + 22``, and a key captured at phase 3 can be
+followed by a key at phase 0 of each of the next six rotations, the last of
+them captured at ``k + 21``. ``lane_issue`` loads the request registers at
+count 1. ``report_egress`` joins the K old bits and the sketch answer, moves
+them to the quarter domain and reports at the fixed latency.
 
 Latency
 ~~~~~~~
@@ -276,11 +278,13 @@ Seed writes are staged and applied at the next clear or start-up pass,
 because a hash that changes inside an epoch would lose counts and mark old
 flows new.
 
-A new threshold is in force for keys issued from the fourth rotation start
-after its write's BVALID. The write crosses into the core domain and is
-applied at a rotation start, and a key meets the threshold in the update up
-to three rotations after its issue. Keys issued in between may see either
-value.
+A new threshold is applied at exactly the fourth rotation start after the
+core edge at which its write's BVALID rises. Keys issued before that rotation
+start use the old value, and keys issued from it on use the new one. The
+value crosses into the core domain and waits for that rotation start. A key
+meets the threshold in the update up to three rotations after its issue, so
+the update keeps the old value until the first key issued at that rotation
+start reaches the compare.
 
 Scrub
 ~~~~~
@@ -299,8 +303,14 @@ carry the current tag again and report its old count. A clear into the next
 tag is therefore allowed only when a complete scrub pass has both started and
 finished since the end of the epoch that last used that tag. Until then the
 clear is held and ``STATUS.clear_pending`` is 1. The scrub age in ``STATUS``
-counts the clears since the start of the newest complete pass, and a clear
-may go ahead when it is at most 14.
+counts the clears since the later of the start of the newest complete pass
+and the last ``rows_clean``, and a clear may go ahead when it is at most 14.
+
+Keys issued before a clear still carry the old tag, and their writes land up
+to three rotations after the clear's rotation start B. A scrub pass that
+starts in rotations B to B + 3 can therefore be overtaken by an old-tag
+write to an address it has already rewritten. Such a pass counts as begun
+in the previous epoch, so its scrub age starts at 1, not 0.
 
 The first plan only asked for a pass that finished within the last 15
 epochs. That counted a pass already under way when the tag's last epoch
@@ -333,8 +343,15 @@ both rows, whatever was read, for all 2^21 addresses (2^21 half cycles,
 3.9 ms). The write is unconditional so that no old count survives because its
 tag happened to match. A bloom sweep starts with the pass. Keys issued while
 it runs are refused (estimate 0, both flags 0, neither table touched) and
-counted. When the pass finishes the scrub age is 0. Where the PHY has zeroed
-the rows itself, ``CTRL.rows_clean`` sets the scrub age to 0 instead.
+counted. When the pass finishes the scrub age is 0.
+
+``CTRL.rows_clean`` sets the scrub age to 0 without a pass. Software may
+write it only when every nonzero count in both rows carries the current tag,
+as after the PHY has zeroed the rows or right after a start-up pass. A count
+with any other tag would become current again within the next 15 clears,
+which the age of 0 lets through. In one ``CTRL`` write, ``rows_clean`` acts
+before ``clear``. A scrub pass that began before a ``rows_clean`` and
+finishes after it leaves the age as ``rows_clean`` set it.
 
 Bloom sweep
 ~~~~~~~~~~~
@@ -380,8 +397,9 @@ Reset            What it does alone
                  slave and every lane's core side. While it is asserted and for one
                  rotation after, every lane's parser side behaves as in lane reset and
                  the AXI slave holds AWREADY, WREADY and ARREADY low. An address or
-                 data beat accepted before the reset is kept and its write completes
-                 afterwards. The PHY ports issue no command. Sync pulses are ignored.
+                 data beat accepted before the reset is kept, and its read or write
+                 completes after that rotation, a read returning the reset value.
+                 The PHY ports issue no command.
 ``axi_aresetn``  Resets only the AXI slave's handshake state. Seeds, threshold,
                  control and counters survive, so traffic goes on with the same
                  hashes.
@@ -408,19 +426,31 @@ is ever shorter than nominal and all nine dividers rise together.
 
 The event logic times its edges from the pulse, not from ``rot``, and loads
 ``rot`` with 0 at the end of the window after every pulse, aligned or not.
-For an aligned pulse that load changes nothing. In a four-state simulation,
-where ``rot`` starts unknown because it has no reset, the first pulse makes
-the count known.
+For an aligned pulse that load changes nothing. Sync pulses act in the same
+way during core reset. In a four-state simulation, where ``rot`` starts
+unknown because it has no reset, the first pulse makes the count known. The
+reset sequence sends that pulse while ``core_rst_n`` is still low (see
+*Lucca-CMS integration notes*), so the half and quarter clocks are known and
+running while the reset acts, and the half and quarter registers, which apply
+the reset at their own edges, come out of it known.
 
 Each of the nine dividers is a single flop whose input is decoded from the
 next value of the top's rotation count (``rot_slot`` in the lanes). The half
 clock is high on even counts and each quarter clock is high on counts 0 and 1
 mod 4. A divider holds no state of its own, so the dividers cannot disagree
 with each other. After scan shift the count holds shifted data, the dividers
-follow it from the first functional edge, and the first sync pulse after core
-reset realigns the rotation to the chip. No align event depends on seeing
+follow it from the first functional edge, and the sync pulse of the reset
+sequence realigns the rotation to the chip. No align event depends on seeing
 ``test_mode`` fall, because the synchronizer of ``test_mode`` is itself in a
 scan chain and its fall can be missed.
+
+The nine divider flops are not scan flops and are left out of the scan chains
+on purpose. Each divider's input is forced to 0 while ``scan_en`` is 1, so
+every divided clock is low when shift ends. When ``test_mode`` then falls,
+each bypass mux moves from a stopped low clock to a low divider, and no
+divided tree sees an edge. A divider loaded with shifted data could hold 1
+and raise its tree alone at that moment, which would give its registers a
+capture that no pattern expects.
 
 Clocks and modes
 ----------------
@@ -445,10 +475,11 @@ The modes are ``func`` and ``scan`` (shift, with ``test_mode`` and
 ``scan_en`` at 1). In ``scan`` a clock mux at the root selects ``scan_clk``,
 every divider is bypassed by its own mux, and each lane sees the scan clock
 on ``core_clk``. ``test_mode`` changes only while the test controller holds
-both clocks stopped, so the root mux is a plain mux cell. Each lane has two
-scan chains and the top four, each with its own port pair (20 in all). Clock
-gates come from the ``clock_gate`` wrapper, and ``scan_en`` holds them open
-during shift.
+both clocks stopped low, so the root mux is a plain mux cell, and so are the
+divider bypass muxes, whose functional inputs are then low as well (see
+Align events). Each lane has two scan chains and the top four, each with its
+own port pair (20 in all). Clock gates come from the ``clock_gate`` wrapper,
+and ``scan_en`` holds them open during shift.
 
 The core, half and quarter clocks are one synchronous family. Every
 cross-ratio path is timed as one core cycle, and none has a multicycle
@@ -682,8 +713,9 @@ Verification
 The reference model and this specification come before the RTL. The testbench
 drives the top alone (the lane is tested where it stands) and checks every
 report, counter and PHY command against the reference model. It has a
-QDR-II+ row model with the fixed 12 half-cycle return, eight parser drivers
-and an AXI master. None of the runs below has been run yet.
+QDR-II+ row model whose 12 half-cycle return is counted in ``qdrN_clk``
+edges, eight parser drivers and an AXI master. None of the runs below has
+been run yet.
 
 =================  =============================================================================
 Run                What it checks
@@ -699,7 +731,8 @@ sweep              flags during and after a sweep, ``SWEEP_KEYS``, the history r
 epoch_clear        an elephant flow across a clear, epoch stamps in both tables
 clear_hold         back-to-back clears at full load, the hold and its release, scrub age
 startup            the start-up pass over rows with matching tags, refused keys, ``rows_clean``
-seeds              hash vectors of every polynomial with seeds, seeds applied at a clear
+seeds              hash vectors of every polynomial with seeds, seeds applied at a clear,
+                   threshold writes against the keys issued on each side of the switch
 ingress            keys at every phase, back to back across rotation edges, a second key in one
                    rotation, ``DROPPED``
 resets             each reset alone in mid-traffic and an access in the first cycle after it ends
@@ -713,10 +746,12 @@ runs wait for one.
 
 The sync_align run is also simulated on the netlist to show all nine dividers
 rising on the same core edge after a sync and again after leaving scan shift.
-Our own scripts add a scan shift simulation through every chain, a short
-four-state simulation in which no control output is unknown after reset, flat
-timing across the hierarchy, the sum of the two IR drops, and the cross-ratio
-table (worst setup and hold at both corners, launch-to-capture skew).
+Our own scripts add a scan shift simulation through every chain, a netlist
+simulation of the dividers through scan shift in which no divided clock has
+an edge when ``test_mode`` falls, a short four-state simulation of the reset
+sequence in which no control output is unknown after reset, flat timing
+across the hierarchy, the sum of the two IR drops, and the cross-ratio table
+(worst setup and hold at both corners, launch-to-capture skew).
 
 Two small Murphi models run under ``make model`` before the bloom and sketch
 RTL. One covers the bloom loop with its two forwarding sources, the history
