@@ -48,8 +48,8 @@ an align event of 18 core cycles. The keys in flight are dropped and counted
 in ``DROPPED``, and the divided clocks hold low and then restart together, so
 no clock phase is ever short.
 
-Pulses must be at least 20 core cycles apart, so that none falls inside an
-align event. Pulses act in the same way during core reset, and the reset
+A pulse that falls inside an align event is ignored, so the chip may pulse
+as often as once a rotation. Pulses act in the same way during core reset, and the reset
 sequence below sends one while ``core_rst_n`` is low. Until the first pulse
 the divided clocks run at full rate but at an arbitrary phase.
 
