@@ -1,1 +1,80 @@
-# placeholder
+# Lane partition lucca_lane through ORFS: synthesis, floorplan, placement and the views for the top.
+# Each stage keeps its database under build/lane and runs again only when the content of its inputs changes.
+
+include flow/common/stages.mk
+
+FLOW_HOME ?= /opt/orfs/flow
+LANE_BUILD := $(BUILD)/lane
+LANE_WORK := $(LANE_BUILD)/orfs
+LANE_RESULTS := $(LANE_WORK)/results/asap7/lucca_lane/base
+LANE_VIEWS := $(LANE_BUILD)/views
+
+# The lane's sources are those of its design description
+LANE_DESIGN := designs/lucca_lane.json
+LANE_RTL := $(if $(wildcard $(LANE_DESIGN)),$(shell python3 -c "import json; print(' '.join(json.load(open('$(LANE_DESIGN)'))['files']))"))
+LANE_SDC := constraints/lucca_lane.func.sdc constraints/lucca_lane.scan.sdc
+LANE_CONFIG := flow/lane/config.mk flow/common/asap7.mk flow/common/stages.mk
+
+lane_orfs = $(call orfs,flow/lane/config.mk,$(LANE_WORK),LANE_RTL='$(abspath $(LANE_RTL))' $(1))
+
+.PHONY: lane lane-synth lane-floorplan lane-place lane-views
+
+lane: lane-views
+
+# Synthesis
+$(LANE_BUILD)/synth.hash: rehash
+	@test -n "$(LANE_RTL)" || { echo "lane: no sources, $(LANE_DESIGN) is missing"; exit 1; }
+	@$(call content_hash,$(LANE_DESIGN) $(LANE_RTL) $(LANE_SDC) $(LANE_CONFIG))
+
+$(LANE_BUILD)/synth.odb: $(LANE_BUILD)/synth.hash
+	rm -f $(LANE_RESULTS)/1_* $(LANE_RESULTS)/clock_period.txt
+	$(call lane_orfs,do-yosys-canonicalize do-yosys do-1_synth)
+	cp $(LANE_RESULTS)/1_2_yosys.v $(LANE_BUILD)/synth.v
+	cp $(LANE_RESULTS)/1_synth.odb $@
+
+lane-synth: $(LANE_BUILD)/synth.odb
+
+# Floorplan: outline, pins, scan flops, taps and the supply grid
+LANE_FLOORPLAN_INPUTS := flow/lane/pins.tcl flow/lane/floorplan.tcl flow/lane/pdn.tcl flow/common/scan_swap.tcl
+
+$(LANE_BUILD)/floorplan.hash: $(LANE_BUILD)/synth.hash rehash
+	@$(call content_hash,$(LANE_BUILD)/synth.hash $(LANE_FLOORPLAN_INPUTS))
+
+$(LANE_BUILD)/floorplan.odb: $(LANE_BUILD)/floorplan.hash $(LANE_BUILD)/synth.odb
+	rm -f $(LANE_RESULTS)/2_* $(LANE_RESULTS)/3_*
+	$(call lane_orfs,do-floorplan)
+	cp $(LANE_RESULTS)/2_floorplan.odb $@
+
+lane-floorplan: $(LANE_BUILD)/floorplan.odb
+
+# Placement, with the chains stitched after global placement
+LANE_PLACE_INPUTS := flow/lane/global_place.tcl flow/common/scan_stitch.tcl flow/lane/report.tcl flow/common/vt_report.tcl
+
+$(LANE_BUILD)/place.hash: $(LANE_BUILD)/floorplan.hash rehash
+	@$(call content_hash,$(LANE_BUILD)/floorplan.hash $(LANE_PLACE_INPUTS))
+
+$(LANE_BUILD)/placed.odb: $(LANE_BUILD)/place.hash $(LANE_BUILD)/floorplan.odb
+	rm -f $(LANE_RESULTS)/3_*
+	$(call lane_orfs,do-place)
+	$(call lane_orfs,run RUN_SCRIPT=$(abspath flow/lane/report.tcl) REPORT_DB=$(abspath $(LANE_RESULTS)/3_place.odb) \
+	  RUN_LOG_NAME_STEM=3_report) > $(LANE_BUILD)/placed_timing.rpt
+	$(call lane_orfs,run RUN_SCRIPT=$(abspath flow/common/vt_report.tcl) VT_REPORT_DB=$(abspath $(LANE_RESULTS)/3_place.odb) \
+	  RUN_LOG_NAME_STEM=3_vt) > $(LANE_BUILD)/placed_vt.rpt
+	cp $(LANE_RESULTS)/3_place.sdc $(LANE_BUILD)/placed.sdc
+	cp $(LANE_RESULTS)/3_place.odb $@
+
+lane-place: $(LANE_BUILD)/placed.odb
+
+# Views for the top, one session for each corner
+$(LANE_BUILD)/views.hash: $(LANE_BUILD)/place.hash rehash
+	@$(call content_hash,$(LANE_BUILD)/place.hash flow/lane/views.tcl)
+
+$(LANE_VIEWS)/lucca_lane.lef: $(LANE_BUILD)/views.hash $(LANE_BUILD)/placed.odb
+	mkdir -p $(LANE_VIEWS)
+	for corner in slow typical fast; do \
+	  $(call lane_orfs,run RUN_SCRIPT=$(abspath flow/lane/views.tcl) VIEW_CORNER=$$corner \
+	    VIEW_DB=$(abspath $(LANE_BUILD)/placed.odb) VIEW_DIR=$(abspath $(LANE_VIEWS)) RUN_LOG_NAME_STEM=views_$$corner) \
+	    > $(LANE_VIEWS)/views_$$corner.log || exit 1; \
+	done
+
+lane-views: $(LANE_VIEWS)/lucca_lane.lef

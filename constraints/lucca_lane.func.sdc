@@ -1,0 +1,83 @@
+# lucca_lane, functional mode (ps, fF)
+
+set core_period 938
+set quarter_period [expr {4 * $core_period}]
+
+# Core clock
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# Quarter divider and forwarded parser clock
+# The divided clock sits on the mux after the divider flop, because the tree builder crashes on a generated clock at a flop's own output.
+set pclk_mux [get_cells -hierarchical -filter "ref_name =~ AO22*" *u_pclk_mux*]
+set pclk_mux_out [get_pins -of_objects $pclk_mux -filter "direction == output"]
+create_generated_clock -name quarter_div -source [get_ports core_clk] -divide_by 4 $pclk_mux_out
+create_generated_clock -name pclk -source $pclk_mux_out -master_clock quarter_div -combinational [get_ports pclk]
+
+# Quarter clock as wired back by the top
+# The top returns pclk to qclk, so the quarter registers see the core clock delayed by the loop: lane tree to the divider,
+# divider, mux and port buffer (95 ps at SS, 55 at FF after placement) and the top's wire back (about 40 and 25).
+create_clock -name quarter_clk -period $quarter_period [get_ports qclk]
+set_clock_latency -source -late 135 [get_clocks quarter_clk]
+set_clock_latency -source -early 80 [get_clocks quarter_clk]
+set_clock_uncertainty -setup 110 [get_clocks {quarter_div pclk quarter_clk}]
+set_clock_uncertainty -hold 8 [get_clocks {quarter_div pclk quarter_clk}]
+
+# Mode
+# Functional mode: the mux passes the divider, not the core clock.
+set_case_analysis 0 [get_ports test_mode]
+# The flow leaves scan_en free so that shift paths get hold repair at the core clock.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Electrical limits
+# 200 ps keeps slews well inside the 320 ps range of the SS tables
+set_max_transition 200 [current_design]
+set_max_fanout 24 [current_design]
+
+# Outside drivers and loads
+# Timing views are written with ::writing_views set, because write_timing_model would count the driver into every arc.
+if {!([info exists ::writing_views] && $::writing_views)} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 4.0 [all_outputs]
+
+# Port budgets, from the mean clock arrival at the lane's registers
+source /opt/signoff/sdc.tcl
+
+# Parser ports
+set parser_keys [get_ports {key_valid key_data* key_len*}]
+set parser_reports [get_ports rpt_*]
+set quarter_edge [at_mean_arrival quarter_clk]
+set_input_delay {*}$quarter_edge -max 1700 $parser_keys
+set_input_delay {*}$quarter_edge -min 0 $parser_keys
+set_output_delay {*}$quarter_edge -max 1500 $parser_reports
+set_output_delay {*}$quarter_edge -min 0 $parser_reports
+
+# Core ports toward the top
+# Inputs give the lane 60% of the cycle, since the reset and the slot count fan out inside it.
+# Outputs leave from registers, so the top keeps 60% for its wires to the bloom groups and the sketch.
+set core_inputs [get_ports {rot_slot* sync_phase core_rst bl_rsp_old* sk_rsp_* scan_in*}]
+set core_outputs [get_ports {bl_req_* sk_req_* key_drop scan_out*}]
+set core_edge [at_mean_arrival core_clk]
+set_input_delay {*}$core_edge -max [expr {0.4 * $core_period}] $core_inputs
+set_input_delay {*}$core_edge -min 0 $core_inputs
+set_output_delay {*}$core_edge -max [expr {0.6 * $core_period}] $core_outputs
+set_output_delay {*}$core_edge -min 0 $core_outputs
+if {![info exists ::env(SIGNOFF_MODE)]} {
+  set_input_delay {*}$core_edge -max [expr {0.4 * $core_period}] [get_ports scan_en]
+  set_input_delay {*}$core_edge -min 0 [get_ports scan_en]
+}
+
+# Lane reset
+# port_rst_n is asynchronous and meets only its synchronizer, so it has a bound of one core cycle and no hold check.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports port_rst_n]
+set_false_path -hold -from [get_ports port_rst_n]

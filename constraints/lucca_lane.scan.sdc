@@ -1,0 +1,47 @@
+# lucca_lane, scan shift (ps, fF)
+
+set scan_period 10000
+
+# Scan clock
+# In shift the mux passes core_clk, which carries the scan clock, to pclk, and the top returns it on qclk.
+create_clock -name scan_clk -period $scan_period [get_ports {core_clk qclk}]
+set_clock_latency -source -late 95 [get_ports qclk]
+set_clock_latency -source -early 55 [get_ports qclk]
+set_clock_uncertainty -setup 110 [get_clocks scan_clk]
+set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+
+# Mode
+# Shift: the mux passes the scan clock and every scan flop takes its chain input.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Electrical limits
+set_max_transition 200 [current_design]
+set_max_fanout 24 [current_design]
+
+# Outside drivers and loads
+if {!([info exists ::writing_views] && $::writing_views)} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 4.0 [all_outputs]
+
+# Port budgets, 40% of the scan period outside the lane
+source /opt/signoff/sdc.tcl
+set data_inputs [get_ports {key_valid key_data* key_len* rot_slot* sync_phase core_rst bl_rsp_old* sk_rsp_* scan_in*}]
+set data_outputs [get_ports {rpt_* bl_req_* sk_req_* key_drop scan_out*}]
+set scan_edge [at_mean_arrival scan_clk]
+set_input_delay {*}$scan_edge -max [expr {0.4 * $scan_period}] $data_inputs
+set_input_delay {*}$scan_edge -min 0 $data_inputs
+set_output_delay {*}$scan_edge -max [expr {0.4 * $scan_period}] $data_outputs
+set_output_delay {*}$scan_edge -min 0 $data_outputs
+
+# Lane reset
+# port_rst_n is asynchronous and meets only its synchronizer, so it has a bound of one core cycle and no hold check.
+set_max_delay 938 -ignore_clock_latency -from [get_ports port_rst_n]
+set_false_path -hold -from [get_ports port_rst_n]

@@ -1,0 +1,157 @@
+# Scan chains stitched by location after global placement, QN to SI, so every chain inverts at each flop.
+# Chains split the flops by x into equal halves (one band for each chain), and run as a serpentine of columns
+# from the middle of the die outward. A chain never ends on a synchronizer's first stage.
+#
+# SCAN_IN_PORTS: chain inputs, one bit for each chain, lowest first (default scan_in)
+# SCAN_OUT_PORTS: chain outputs, in the same order (default scan_out)
+# SCAN_COLUMN_UM: width of one serpentine column (default 6)
+# SCAN_NOT_LAST: instance name pattern that may not end a chain (default *stage1*)
+# SCAN_PORT_BUFFER: buffer placed at each scan port (default BUFx2_ASAP7_75t_R)
+
+proc scan_setting {name default} {
+  return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
+}
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set in_base [scan_setting SCAN_IN_PORTS scan_in]
+set out_base [scan_setting SCAN_OUT_PORTS scan_out]
+set column [ord::microns_to_dbu [scan_setting SCAN_COLUMN_UM 6]]
+set not_last [scan_setting SCAN_NOT_LAST *stage1*]
+set buffer_master [$db findMaster [scan_setting SCAN_PORT_BUFFER BUFx2_ASAP7_75t_R]]
+
+# Chain ports
+set scan_ins {}
+set scan_outs {}
+for {set i 0} {[$block findBTerm "$in_base\[$i\]"] ne "NULL"} {incr i} {
+  lappend scan_ins [$block findBTerm "$in_base\[$i\]"]
+  lappend scan_outs [$block findBTerm "$out_base\[$i\]"]
+}
+set chains [llength $scan_ins]
+if {$chains == 0 || "NULL" in $scan_outs} {
+  utl::error FLW 911 "scan stitch: ports $in_base and $out_base do not pair up"
+}
+
+# Scan flops by location
+set flops {}
+foreach inst [$block getInsts] {
+  if {[regexp {^SDF[HL]x} [[$inst getMaster] getName]]} {
+    lassign [$inst getLocation] x y
+    lappend flops [list $inst $x $y]
+  }
+}
+set flops [lsort -integer -index 1 $flops]
+set count [llength $flops]
+if {$count < $chains} {
+  utl::error FLW 912 "scan stitch: $count scan flops for $chains chains"
+}
+
+# Removes a net that nothing reads any more, with the ties and buffers that only drove it
+proc drop_unread {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return
+  }
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+    lappend drivers [$iterm getInst]
+  }
+  odb::dbNet_destroy $net
+  foreach inst $drivers {
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    foreach input $inputs {
+      drop_unread $input
+    }
+  }
+}
+
+# A buffer at a scan port, placed on the port
+proc port_buffer {name bterm from_net to_net master} {
+  set buffer [odb::dbInst_create [ord::get_db_block] $master $name]
+  [$buffer findITerm A] connect $from_net
+  [$buffer findITerm Y] connect $to_net
+  set box [lindex [$bterm getBPins] 0]
+  set shape [$box getBBox]
+  $buffer setLocation [$shape xMin] [$shape yMin]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+set per_chain [expr {$count / $chains}]
+set extra [expr {$count % $chains}]
+set start 0
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set size [expr {$per_chain + ($chain < $extra ? 1 : 0)}]
+  set members [lrange $flops $start [expr {$start + $size - 1}]]
+  incr start $size
+
+  # Serpentine of columns, starting at the column nearest the middle
+  set middle [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
+  set ordered {}
+  set columns {}
+  foreach flop $members {
+    dict lappend columns [expr {[lindex $flop 1] / $column}] $flop
+  }
+  set keys [lsort -integer [dict keys $columns]]
+  if {abs([lindex $keys end] * $column - $middle) < abs([lindex $keys 0] * $column - $middle)} {
+    set keys [lreverse $keys]
+  }
+  set upward 1
+  foreach key $keys {
+    set column_flops [lsort -integer -index 2 [dict get $columns $key]]
+    if {!$upward} {
+      set column_flops [lreverse $column_flops]
+    }
+    lappend ordered {*}$column_flops
+    set upward [expr {!$upward}]
+  }
+
+  # The last flop may not be a synchronizer's first stage
+  set last [expr {[llength $ordered] - 1}]
+  for {set i $last} {$i > 0 && [string match $not_last [[lindex $ordered $i 0] getName]]} {incr i -1} {}
+  if {$i != $last} {
+    set ordered [concat [lreplace $ordered $i $i] [list [lindex $ordered $i]]]
+  }
+
+  # Chain input through a port buffer
+  set scan_in [lindex $scan_ins $chain]
+  set in_net [$scan_in getNet]
+  if {$in_net eq "NULL"} {
+    set in_net [odb::dbNet_create $block [$scan_in getName]]
+    $scan_in connect $in_net
+  }
+  set previous [odb::dbNet_create $block "scan_chain${chain}_in"]
+  port_buffer "scan_chain${chain}_in_buffer" $scan_in $in_net $previous $buffer_master
+
+  foreach flop $ordered {
+    set inst [lindex $flop 0]
+    [$inst findITerm SI] connect $previous
+    set qn [$inst findITerm QN]
+    set previous [$qn getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "[$inst getName]_scan_qn"]
+      $qn connect $previous
+    }
+  }
+
+  # Chain output through a port buffer, in place of the tie that the RTL left there
+  set scan_out [lindex $scan_outs $chain]
+  set old_net [$scan_out getNet]
+  set out_net [odb::dbNet_create $block "scan_chain${chain}_out"]
+  if {$old_net ne "NULL"} {
+    $scan_out disconnect
+    drop_unread $old_net
+  }
+  $scan_out connect $out_net
+  port_buffer "scan_chain${chain}_out_buffer" $scan_out $previous $out_net $buffer_master
+
+  utl::info FLW 913 "scan stitch: chain $chain has [llength $ordered] flops, ends on [[lindex $ordered end 0] getName]"
+}

@@ -1,0 +1,34 @@
+# Timing view of the placed lane at one corner, with its abstract, for the top.
+# Each corner has a session of its own: with several loaded, every view gets the slow clock-to-output.
+#
+# VIEW_CORNER: slow, typical or fast
+# VIEW_DB: the placed database
+# VIEW_DIR: where the views go
+
+source $::env(PLATFORM_TCL)
+
+set corner $::env(VIEW_CORNER)
+set lib_files [dict get {slow WC_NLDM_LIB_FILES typical TC_NLDM_LIB_FILES fast BC_NLDM_LIB_FILES} $corner]
+foreach lib $::env($lib_files) {
+  read_liberty $lib
+}
+read_db $::env(VIEW_DB)
+
+# The view leaves out the outside driver, which write_timing_model would count into every arc
+set ::writing_views 1
+read_sdc $::env(LANE_SDC)
+
+# The top's own clock arrives at qclk, so the view carries no source latency of the loop
+set_clock_latency -source 0 [get_clocks quarter_clk]
+
+# pclk leaves as a clock-to-output arc from core_clk, which the top's divided clocks can trace.
+# write_timing_model gives a clock created on an output port only arcs to itself.
+delete_generated_clock [get_clocks {pclk quarter_div}]
+set_output_delay 0 -clock core_clk [get_ports pclk]
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+write_timing_model -library_name lucca_lane_$corner -cell_name lucca_lane $::env(VIEW_DIR)/lucca_lane_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/lucca_lane.lef
+}
