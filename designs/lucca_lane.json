@@ -1,0 +1,101 @@
+{
+  "top": "lucca_lane",
+  "files": [
+    "rtl/lucca_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/clock_mux.sv",
+    "rtl/reset_sync.sv",
+    "rtl/lane_clocking.sv",
+    "rtl/key_ingress.sv",
+    "rtl/flow_hash.sv",
+    "rtl/key_store.sv",
+    "rtl/lane_issue.sv",
+    "rtl/report_egress.sv",
+    "rtl/lucca_lane.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.938,
+      "target_ns": 0.938
+    },
+    {
+      "port": "qclk",
+      "period_ns": 3.752,
+      "target_ns": 3.752
+    }
+  ],
+  "reset": {
+    "port": "core_rst",
+    "active": "high",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "port_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "lucca_cms_tb",
+    "files": [
+      "rtl/sync_2ff.sv",
+      "rtl/sram_2048x39.sv",
+      "rtl/secded_encode.sv",
+      "rtl/secded_decode.sv",
+      "rtl/cms_clocking.sv",
+      "rtl/cms_rotation.sv",
+      "rtl/request_sample.sv",
+      "rtl/bloom_group.sv",
+      "rtl/sketch_port.sv",
+      "rtl/sketch_update.sv",
+      "rtl/epoch_ctrl.sv",
+      "rtl/axi_regs.sv",
+      "rtl/lane_answers.sv",
+      "rtl/lucca_cms.sv",
+      "tb/lucca_tb_pkg.sv",
+      "tb/qdr_row_model.sv",
+      "tb/lucca_cms_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "instance": "dut.u_lane0",
+    "plusargs": [
+      "+test=workload",
+      "+test=bloom_collide",
+      "+test=sketch_window",
+      "+test=sweep",
+      "+test=epoch_clear",
+      "+test=clear_hold",
+      "+test=startup",
+      "+test=seeds",
+      "+test=ingress",
+      "+test=resets",
+      "+test=sync_align",
+      "+test=secded"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/",
+  "macros": [
+    {
+      "name": "fakeram7_2048x39",
+      "model": "tb/fakeram7_2048x39.sv"
+    }
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": null,
+    "sdc": null
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
