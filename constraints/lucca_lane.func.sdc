@@ -8,21 +8,20 @@ create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
-# Quarter divider and forwarded parser clock
-# The divided clock sits on the mux after the divider flop, because the tree builder crashes on a generated clock at a flop's own output.
-set pclk_mux [get_cells -hierarchical -filter "ref_name =~ AO22*" *u_pclk_mux*]
-set pclk_mux_out [get_pins -of_objects $pclk_mux -filter "direction == output"]
-create_generated_clock -name quarter_div -source [get_ports core_clk] -divide_by 4 $pclk_mux_out
-create_generated_clock -name pclk -source $pclk_mux_out -master_clock quarter_div -combinational [get_ports pclk]
+# Forwarded parser clock
+# The divided clock is created on the port, after the divider flop and its bypass mux, because the tree builder
+# crashes on a generated clock at a flop's own output.
+create_generated_clock -name pclk -source [get_ports core_clk] -divide_by 4 [get_ports pclk]
 
 # Quarter clock as wired back by the top
-# The top returns pclk to qclk, so the quarter registers see the core clock delayed by the loop: lane tree to the divider,
-# divider, mux and port buffer (95 ps at SS, 55 at FF after placement) and the top's wire back (about 40 and 25).
+# The quarter registers see the core clock late by the loop through the divider, pclk and the top's wire back to qclk.
+# At SS (FF): core_clk to pclk 130 (65) ps as placed with the divider's clock ideal, an early tap of the lane's tree
+# for the divider 30 (15) and the top's wire 30 (15).
 create_clock -name quarter_clk -period $quarter_period [get_ports qclk]
-set_clock_latency -source -late 135 [get_clocks quarter_clk]
-set_clock_latency -source -early 80 [get_clocks quarter_clk]
-set_clock_uncertainty -setup 110 [get_clocks {quarter_div pclk quarter_clk}]
-set_clock_uncertainty -hold 8 [get_clocks {quarter_div pclk quarter_clk}]
+set_clock_latency -source -late 190 [get_clocks quarter_clk]
+set_clock_latency -source -early 95 [get_clocks quarter_clk]
+set_clock_uncertainty -setup 110 [get_clocks {pclk quarter_clk}]
+set_clock_uncertainty -hold 8 [get_clocks {pclk quarter_clk}]
 
 # Mode
 # Functional mode: the mux passes the divider, not the core clock.

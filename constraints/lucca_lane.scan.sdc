@@ -3,12 +3,15 @@
 set scan_period 10000
 
 # Scan clock
-# In shift the mux passes core_clk, which carries the scan clock, to pclk, and the top returns it on qclk.
-create_clock -name scan_clk -period $scan_period [get_ports {core_clk qclk}]
-set_clock_latency -source -late 95 [get_ports qclk]
-set_clock_latency -source -early 55 [get_ports qclk]
-set_clock_uncertainty -setup 110 [get_clocks scan_clk]
-set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+# In shift the mux passes core_clk, which carries the scan clock, to pclk. The top returns it on qclk late by the
+# functional loop less the divider's clock-to-output, so qclk has a clock of its own with that latency.
+create_clock -name scan_clk -period $scan_period [get_ports core_clk]
+create_generated_clock -name pclk -source [get_ports core_clk] -combinational [get_ports pclk]
+create_clock -name scan_qclk -period $scan_period [get_ports qclk]
+set_clock_latency -source -late 140 [get_clocks scan_qclk]
+set_clock_latency -source -early 70 [get_clocks scan_qclk]
+set_clock_uncertainty -setup 110 [get_clocks {scan_clk pclk scan_qclk}]
+set_clock_uncertainty -hold 8 [get_clocks {scan_clk pclk scan_qclk}]
 
 # Mode
 # Shift: the mux passes the scan clock and every scan flop takes its chain input.

@@ -23,7 +23,7 @@ set_clock_latency -source 0 [get_clocks quarter_clk]
 
 # pclk leaves as a clock-to-output arc from core_clk, which the top's divided clocks can trace.
 # write_timing_model gives a clock created on an output port only arcs to itself.
-delete_generated_clock [get_clocks {pclk quarter_div}]
+delete_generated_clock [get_clocks pclk]
 set_output_delay 0 -clock core_clk [get_ports pclk]
 
 source $::env(PLATFORM_DIR)/setRC.tcl
