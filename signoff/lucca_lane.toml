@@ -5,3 +5,57 @@ design = "designs/lucca_lane.json"
 [[macro]]
 name = "fakeram7_2048x39"
 model = ["tb/fakeram7_2048x39.sv"]
+
+# Flow outputs
+[files]
+synth = "build/lane/synth.v"
+odb = "build/lane/final.odb"
+gds = "build/lane/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/lucca_lane.func.sdc"]
+
+[[mode]]
+name = "scan"
+sdc = ["constraints/lucca_lane.scan.sdc"]
+
+# The scan clock as the top returns it on qclk
+[[timing.clock]]
+name = "scan_qclk"
+modes = ["scan"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.110]
+
+# Lane port budgets: parser ports against the quarter clock, core ports against the core clock
+[[timing.port]]
+name = "key_*"
+modes = ["func"]
+input_ns = [0.0, 1.7]
+
+[[timing.port]]
+name = "rpt_*"
+modes = ["func"]
+output_ns = [0.0, 1.5]
+
+[[timing.port]]
+name = ["rot_slot*", "sync_phase", "core_rst", "bl_rsp_old*", "sk_rsp_*", "scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.3752]
+
+[[timing.port]]
+name = ["bl_req_*", "sk_req_*", "key_drop", "scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.5628]
+
+[[timing.port]]
+name = "*"
+modes = ["scan"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
