@@ -1,11 +1,13 @@
 # Scan chains stitched by location after global placement, QN to SI, so every chain inverts at each flop.
 # Chains split the flops by x into equal halves (one band for each chain), and run as a serpentine of columns
-# from the middle of the die outward. A chain never ends on a synchronizer's first stage.
+# from the middle of the die outward. A chain never ends on a synchronizer's first stage, and its first and last flops
+# are clocked from the clock port that the scan ports are timed against.
 #
 # SCAN_IN_PORTS: chain inputs, one bit for each chain, lowest first (default scan_in)
 # SCAN_OUT_PORTS: chain outputs, in the same order (default scan_out)
 # SCAN_COLUMN_UM: width of one serpentine column (default 6)
 # SCAN_NOT_LAST: instance name pattern that may not end a chain (default *stage1*)
+# SCAN_PORT_CLOCK: clock input port of the flops at a chain's ends (default core_clk)
 # SCAN_PORT_BUFFER: buffer placed at each scan port (default BUFx2_ASAP7_75t_R)
 
 proc scan_setting {name default} {
@@ -18,6 +20,7 @@ set in_base [scan_setting SCAN_IN_PORTS scan_in]
 set out_base [scan_setting SCAN_OUT_PORTS scan_out]
 set column [ord::microns_to_dbu [scan_setting SCAN_COLUMN_UM 6]]
 set not_last [scan_setting SCAN_NOT_LAST *stage1*]
+set port_clock [scan_setting SCAN_PORT_CLOCK core_clk]
 set buffer_master [$db findMaster [scan_setting SCAN_PORT_BUFFER BUFx2_ASAP7_75t_R]]
 
 # Chain ports
@@ -44,6 +47,34 @@ set flops [lsort -integer -index 1 $flops]
 set count [llength $flops]
 if {$count < $chains} {
   utl::error FLW 912 "scan stitch: $count scan flops for $chains chains"
+}
+
+# The port at the root of a flop's clock, through buffers, inverters and clock gates
+proc clock_root {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]] > 0} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set clock_in [$driver findITerm CLK]
+    if {$clock_in eq "NULL"} {
+      set clock_in [$driver findITerm A]
+    }
+    if {$clock_in eq "NULL"} {
+      return ""
+    }
+    set net [$clock_in getNet]
+  }
+  return ""
 }
 
 # Removes a net that nothing reads any more, with the ties and buffers that only drove it
@@ -114,12 +145,17 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set upward [expr {!$upward}]
   }
 
-  # The last flop may not be a synchronizer's first stage
+  # Ends on the port clock, and never on a synchronizer's first stage
+  for {set i 0} {$i < [llength $ordered] - 1 && [clock_root [lindex $ordered $i 0]] ne $port_clock} {incr i} {}
+  set ordered [concat [list [lindex $ordered $i]] [lreplace $ordered $i $i]]
   set last [expr {[llength $ordered] - 1}]
-  for {set i $last} {$i > 0 && [string match $not_last [[lindex $ordered $i 0] getName]]} {incr i -1} {}
-  if {$i != $last} {
-    set ordered [concat [lreplace $ordered $i $i] [list [lindex $ordered $i]]]
+  for {set i $last} {$i > 1} {incr i -1} {
+    set inst [lindex $ordered $i 0]
+    if {[clock_root $inst] eq $port_clock && ![string match $not_last [$inst getName]]} {
+      break
+    }
   }
+  set ordered [concat [lreplace $ordered $i $i] [list [lindex $ordered $i]]]
 
   # Chain input through a port buffer
   set scan_in [lindex $scan_ins $chain]
@@ -153,5 +189,6 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   $scan_out connect $out_net
   port_buffer "scan_chain${chain}_out_buffer" $scan_out $previous $out_net $buffer_master
 
-  utl::info FLW 913 "scan stitch: chain $chain has [llength $ordered] flops, ends on [[lindex $ordered end 0] getName]"
+  utl::info FLW 913 "scan stitch: chain $chain has [llength $ordered] flops, from [[lindex $ordered 0 0] getName]\
+    to [[lindex $ordered end 0] getName]"
 }

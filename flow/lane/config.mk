@@ -17,9 +17,10 @@ export ABC_CLOCK_PERIOD_IN_PS = 938
 export SYNTH_HIERARCHICAL = 0
 
 # Floorplan
-# A strip with its parser side on the die edge; the sizes are derived in the floorplan document.
-export DIE_AREA ?= 0 0 114.048 42.12
-export CORE_AREA ?= 1.08 1.08 112.968 41.04
+# The length is the plan's 114 um. The placed lane takes 1,264 um2 of cells, which at 56% needs 2,257 um2 of core,
+# so the core is 111.888 um by 75 rows (20.25 um) inside a margin of four rows.
+export DIE_AREA ?= 0 0 114.048 22.41
+export CORE_AREA ?= 1.08 1.08 112.968 21.33
 export FOOTPRINT_TCL = $(LANE_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(LANE_DIR)/floorplan.tcl
 export PDN_TCL = $(LANE_DIR)/pdn.tcl
