@@ -1,0 +1,27 @@
+// Quarter divider, parser clock and the lane's copy of the rotation count
+module lane_clocking (
+  input  logic       core_clk,
+  input  logic [3:0] rot_slot,
+  input  logic       test_mode,
+  output logic       pclk,
+  output logic [3:0] rot
+);
+
+  // The divider is never reset. It follows the top's count within one
+  // cycle, so it is high while rot mod 4 is 0 or 1.
+  logic u_divider;
+
+  always_ff @(posedge core_clk) begin
+    u_divider <= ~rot_slot[1];
+    rot <= rot_slot;
+  end
+
+  // Scan shift bypasses the divider
+  clock_mux u_pclk_mux (
+    .clk0    (u_divider),
+    .clk1    (core_clk),
+    .select  (test_mode),
+    .clk_out (pclk)
+  );
+
+endmodule
