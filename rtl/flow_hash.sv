@@ -39,7 +39,7 @@ module flow_hash
   logic              stage_clk;
 
   for (genvar h = 0; h < HASHES; h++) begin : g_hash
-    localparam logic [32*KEY_BITS-1:0] MATRIX = crc_matrix(POLYNOMIAL[h]);
+    localparam logic [32*KEY_BITS-1:0] MATRIX = crc_matrix(polynomial(h));
     for (genvar b = 0; b < 32; b++) begin : g_bit
       for (genvar s = 0; s < SLICES; s++) begin : g_slice
         assign partial_next[h][b][s] = ^(key[s*SLICE_BITS +: SLICE_BITS] & MATRIX[b*KEY_BITS + s*SLICE_BITS +: SLICE_BITS]);

@@ -23,14 +23,16 @@ package lucca_pkg;
   parameter int REPORT_LATENCY_QUARTERS = 22;
 
   // CRC-32 polynomials, taken in this order
-  parameter logic [31:0] POLYNOMIAL [6] = '{
-    32'h04C11DB7,
-    32'h1EDC6F41,
-    32'h741B8CD7,
-    32'h814141AB,
-    32'hF4ACFB13,
-    32'hA833982B
-  };
+  function automatic logic [31:0] polynomial(input int hash);
+    case (hash)
+      0: return 32'h04C11DB7;
+      1: return 32'h1EDC6F41;
+      2: return 32'h741B8CD7;
+      3: return 32'h814141AB;
+      4: return 32'hF4ACFB13;
+      default: return 32'hA833982B;
+    endcase
+  endfunction
 
   // MSB-first, unreflected, no final XOR; key bit 127 enters first
   function automatic logic [31:0] crc32(input logic [31:0] polynomial, input logic [31:0] start, input logic [KEY_BITS-1:0] key);
