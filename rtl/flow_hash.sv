@@ -17,7 +17,7 @@ module flow_hash
   localparam int SLICES = KEY_BITS / SLICE_BITS;
 
   // Row b of the matrix sits at [b*KEY_BITS +: KEY_BITS], one bit per key bit
-  function automatic logic [32*KEY_BITS-1:0] crc_matrix(input logic [31:0] polynomial);
+  function automatic logic [32*KEY_BITS-1:0] crc_matrix(input logic [31:0] divisor);
     logic [32*KEY_BITS-1:0] matrix;
     logic [KEY_BITS-1:0] unit_key;
     logic [31:0] column;
@@ -25,7 +25,7 @@ module flow_hash
     for (int i = 0; i < KEY_BITS; i++) begin
       unit_key = '0;
       unit_key[i] = 1'b1;
-      column = crc32(polynomial, 32'd0, unit_key);
+      column = crc32(divisor, 32'd0, unit_key);
       for (int b = 0; b < 32; b++) begin
         matrix[b*KEY_BITS + i] = column[b];
       end

@@ -35,7 +35,7 @@ package lucca_pkg;
   endfunction
 
   // MSB-first, unreflected, no final XOR; key bit 127 enters first
-  function automatic logic [31:0] crc32(input logic [31:0] polynomial, input logic [31:0] start, input logic [KEY_BITS-1:0] key);
+  function automatic logic [31:0] crc32(input logic [31:0] divisor, input logic [31:0] start, input logic [KEY_BITS-1:0] key);
     logic [31:0] state;
     logic feedback;
     state = start;
@@ -43,7 +43,7 @@ package lucca_pkg;
       feedback = state[31] ^ key[i];
       state = {state[30:0], 1'b0};
       if (feedback) begin
-        state = state ^ polynomial;
+        state = state ^ divisor;
       end
     end
     return state;
