@@ -232,8 +232,16 @@ The lane's request registers update only at the edge where ``rot`` becomes
 1, and carry the key captured in the previous rotation (valid low when there
 was none). The top samples them at the edge where ``rot`` becomes 2. The top
 updates lane ``N``'s answer registers for the request of rotation ``R`` at the
-edge where ``rot`` becomes 3 in rotation ``R + 4``, and the lane samples them
-at the edge where ``rot`` becomes 4.
+edge where ``rot`` becomes 3 in rotation ``R + 4`` and holds them for a
+rotation. The lane samples them at the edge where ``rot`` becomes 5.
+
+A register of a divided clock never samples a core register that changes on
+the same edge. In silicon it would take the old value, but in a zero-delay
+simulation the divided clock rises after the core registers of that edge
+have updated and would take the new one. So every core register read by a
+quarter register changes only on edges where ``rot`` becomes 1 mod 4, and
+every core register read by a half-clock register changes only on odd
+edges, or holds across the half edge at which it is read.
 
 Registers (AXI4-Lite, half clock)
 ---------------------------------
