@@ -1,1 +1,93 @@
-# placeholder
+# Top level lucca_cms through ORFS: synthesis, floorplan and placement.
+# Each stage keeps its database under build/cms and runs again only when the content of its
+# inputs changes, whatever their time stamps say.
+
+include flow/common/stages.mk
+
+FLOW_HOME ?= /opt/orfs/flow
+CMS_BUILD := $(BUILD)/cms
+CMS_WORK := $(CMS_BUILD)/orfs
+CMS_RESULTS := $(CMS_WORK)/results/asap7/lucca_cms/base
+CMS_PROVISIONAL := $(CMS_BUILD)/provisional
+CMS_LANE_VIEWS := $(BUILD)/lane/views
+
+.PHONY: cms-synth cms-floorplan cms-place cms-image
+
+# Lane views
+# The lane's own abstract and timing views once the lane flow has written them, until then an
+# abstract of the planned outline with no timing. Only the port list of the lane's RTL is read.
+CMS_LANE_PORTS := $(CMS_PROVISIONAL)/lucca_lane_ports.sv
+ifneq ($(wildcard $(CMS_LANE_VIEWS)/lucca_lane.lef),)
+CMS_LANE_LEF := $(CMS_LANE_VIEWS)/lucca_lane.lef
+CMS_LANE_LIBS := $(CMS_LANE_VIEWS)/lucca_lane_slow.lib $(CMS_LANE_VIEWS)/lucca_lane_fast.lib
+else
+CMS_LANE_LEF := $(CMS_PROVISIONAL)/lucca_lane.lef
+CMS_LANE_LIBS :=
+endif
+
+cms_orfs = $(call orfs,flow/cms/config.mk,$(CMS_WORK),CMS_LANE_PORTS=$(abspath $(CMS_LANE_PORTS)) \
+  CMS_LANE_LEF=$(abspath $(CMS_LANE_LEF)) \
+  $(if $(CMS_LANE_LIBS),CMS_LANE_SLOW_LIB=$(abspath $(word 1,$(CMS_LANE_LIBS))) CMS_LANE_FAST_LIB=$(abspath $(word 2,$(CMS_LANE_LIBS)))) $(1))
+
+CMS_RTL := $(filter-out rtl/lucca_lane.sv,$(sort $(wildcard rtl/*.sv)))
+CMS_SDC := constraints/lucca_cms.func.sdc constraints/lucca_cms.scan.sdc
+CMS_CONFIG := flow/cms/config.mk flow/common/asap7.mk flow/common/stages.mk
+CMS_VIEWS := $(CMS_LANE_LEF) $(CMS_LANE_LIBS)
+
+# Provisional lane abstract and the lane's port list
+$(CMS_PROVISIONAL)/lucca_lane.lef $(CMS_LANE_PORTS) &: flow/cms/provisional_lane.tcl rtl/lucca_lane.sv rtl/lucca_pkg.sv
+	mkdir -p $(CMS_PROVISIONAL)
+	LANE_LEF=$(CMS_PROVISIONAL)/lucca_lane.lef yosys -q -c flow/cms/provisional_lane.tcl
+
+# Synthesis
+$(CMS_BUILD)/synth.hash: rehash | $(CMS_LANE_PORTS) $(CMS_VIEWS)
+	@$(call content_hash,$(CMS_RTL) $(CMS_LANE_PORTS) $(CMS_SDC) $(CMS_VIEWS) $(CMS_CONFIG))
+
+$(CMS_BUILD)/synth.v: $(CMS_BUILD)/synth.hash
+	rm -f $(CMS_RESULTS)/1_* $(CMS_RESULTS)/clock_period.txt
+	$(call cms_orfs,do-yosys-canonicalize do-yosys do-1_synth)
+	cp $(CMS_RESULTS)/1_synth.odb $(CMS_BUILD)/synth.odb
+	cp $(CMS_RESULTS)/1_2_yosys.v $@
+
+cms-synth: $(CMS_BUILD)/synth.v
+
+# Floorplan: die, keep-out, lanes and SRAMs, pins, scan flops, taps and the supply grid
+CMS_FLOORPLAN_INPUTS := flow/cms/die.tcl flow/cms/keepout.tcl flow/cms/macros.tcl flow/cms/pins.tcl \
+  flow/cms/pdn.tcl flow/common/scan_swap.tcl
+
+$(CMS_BUILD)/floorplan.hash: $(CMS_BUILD)/synth.v rehash
+	@$(call content_hash,$(CMS_BUILD)/synth.v $(CMS_BUILD)/synth.hash $(CMS_FLOORPLAN_INPUTS))
+
+$(CMS_BUILD)/floorplan.odb: $(CMS_BUILD)/floorplan.hash
+	rm -f $(CMS_RESULTS)/2_* $(CMS_RESULTS)/3_*
+	$(call cms_orfs,do-floorplan)
+	cp $(CMS_RESULTS)/2_floorplan.odb $@
+
+cms-floorplan: $(CMS_BUILD)/floorplan.odb
+
+# Placement, with the top's chains stitched after global placement, and its timing and Vt mix
+CMS_PLACE_INPUTS := flow/cms/scan.tcl flow/common/scan_stitch.tcl flow/cms/report.tcl flow/common/vt_report.tcl
+
+$(CMS_BUILD)/place.hash: $(CMS_BUILD)/floorplan.odb rehash
+	@$(call content_hash,$(CMS_BUILD)/floorplan.hash $(CMS_PLACE_INPUTS))
+
+$(CMS_BUILD)/placed.odb: $(CMS_BUILD)/place.hash
+	rm -f $(CMS_RESULTS)/3_*
+	$(call cms_orfs,do-place)
+	$(call cms_orfs,run RUN_SCRIPT=$(abspath flow/cms/report.tcl) REPORT_DB=$(abspath $(CMS_RESULTS)/3_place.odb) \
+	  RUN_LOG_NAME_STEM=3_report) > $(CMS_BUILD)/placed_timing.rpt
+	$(call cms_orfs,run RUN_SCRIPT=$(abspath flow/common/vt_report.tcl) VT_REPORT_DB=$(abspath $(CMS_RESULTS)/3_place.odb) \
+	  RUN_LOG_NAME_STEM=3_vt) > $(CMS_BUILD)/placed_vt.rpt
+	cp $(CMS_RESULTS)/3_place.sdc $(CMS_BUILD)/placed.sdc
+	cp $(CMS_RESULTS)/3_place.odb $@
+
+cms-place: $(CMS_BUILD)/placed.odb
+
+# Layout picture of the placed top
+doc/images/cms_placed.png: $(CMS_BUILD)/placed.odb flow/cms/image.tcl flow/cms/image.py
+	mkdir -p $(dir $@)
+	$(call cms_orfs,run RUN_SCRIPT=$(abspath flow/cms/image.tcl) IMAGE_DB=$(abspath $<) \
+	  IMAGE_DEF=$(abspath $(CMS_BUILD)/placed.def) RUN_LOG_NAME_STEM=3_image)
+	klayout -zz -rd def=$(CMS_BUILD)/placed.def -rd image=$@ -r flow/cms/image.py
+
+cms-image: doc/images/cms_placed.png

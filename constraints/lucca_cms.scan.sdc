@@ -1,0 +1,56 @@
+# lucca_cms scan shift mode, times in ps and loads in fF
+
+set lanes {0 1 2 3 4 5 6 7}
+
+# Scan clock
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+set_clock_uncertainty -setup 110 [get_clocks scan_clk]
+set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+
+# Lane quarter registers
+# In shift every lane bypasses its divider and drives the scan clock out on pclk, which the top
+# wires back into qclk. The lane's view has no arc for that bypass, so the clock is named there.
+foreach lane $lanes {
+  create_generated_clock -name scan_qclk$lane -source [get_ports scan_clk] -divide_by 1 [get_pins u_lane$lane/pclk]
+  set_clock_uncertainty -setup 110 [get_clocks scan_qclk$lane]
+  set_clock_uncertainty -hold 8 [get_clocks scan_qclk$lane]
+}
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# Mode
+# The root mux selects scan_clk and every divider is bypassed.
+set_case_analysis 1 [get_ports test_mode]
+# Shift: every scan flop takes its scan input.
+set_case_analysis 1 [get_ports scan_en]
+
+# Port drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# Electrical limits, as in the lane
+set_max_transition 200 [current_design]
+set_max_fanout 24 [current_design]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+# The SRAM has only a typical view, so it gets twice the derate of the corner libraries.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_2048x39]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_2048x39]
+
+source /opt/signoff/sdc.tcl
+
+# Every data port against the tester's clock
+set tester [at_mean_arrival scan_clk]
+set clock_ports [get_ports {core_clk scan_clk test_mode scan_en}]
+set data_inputs [remove_from_collection [all_inputs] $clock_ports]
+set data_outputs [remove_from_collection [all_outputs] [get_ports {lane*_pclk qdr*_clk axi_clk}]]
+set_input_delay {*}$tester -max 2000 $data_inputs
+set_input_delay {*}$tester -min 0 $data_inputs
+set_output_delay {*}$tester -max 2000 $data_outputs
+set_output_delay {*}$tester -min 0 $data_outputs

@@ -1,0 +1,59 @@
+# lucca_cms top level on ASAP7, run by flow/cms.mk
+
+CMS_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export PROJECT_ROOT := $(abspath $(CMS_FLOW)/../..)
+include $(PROJECT_ROOT)/flow/common/asap7.mk
+
+export DESIGN_NAME = lucca_cms
+export DESIGN_NICKNAME = lucca_cms
+
+# Sources
+# The lane is a black box here that comes in through its own views, so only the port list of
+# its RTL is read (CMS_LANE_PORTS, cut from rtl/lucca_lane.sv by provisional_lane.tcl).
+export VERILOG_FILES = $(PROJECT_ROOT)/rtl/lucca_pkg.sv \
+  $(filter-out %/lucca_pkg.sv %/lucca_lane.sv,$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))) $(CMS_LANE_PORTS)
+export SDC_FILE = $(PROJECT_ROOT)/constraints/lucca_cms.func.sdc
+
+# Lane and SRAM views
+SRAM_LEF = $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef
+SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib
+export ADDITIONAL_LEFS = $(SRAM_LEF) $(CMS_LANE_LEF)
+ifeq ($(CMS_LANE_SLOW_LIB),)
+export SYNTH_BLACKBOXES = lucca_lane
+export ADDITIONAL_LIBS = $(SRAM_LIB)
+else
+export ADDITIONAL_LIBS = $(SRAM_LIB) $(CMS_LANE_SLOW_LIB)
+endif
+
+# Corners
+# Both corners carry the SRAM's single typical view.
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB) $(CMS_LANE_SLOW_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(or $(CMS_LANE_FAST_LIB),$(CMS_LANE_SLOW_LIB))
+
+# Synthesis
+export ABC_CLOCK_PERIOD_IN_PS = 938
+
+# Floorplan
+export PRE_FLOORPLAN_TCL = $(CMS_FLOW)/die.tcl
+export FOOTPRINT_TCL = $(CMS_FLOW)/keepout.tcl
+export MACRO_PLACEMENT_TCL = $(CMS_FLOW)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(CMS_FLOW)/pins.tcl
+export PDN_TCL = $(CMS_FLOW)/pdn.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/common/scan_swap.tcl
+export MAX_ROUTING_LAYER = M7
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+
+# Placement
+export PLACE_DENSITY = 0.60
+# The top is mostly empty and its congestion estimate is dominated by the lanes, which block
+# M1 to M6, so the routability loop only costs time.
+export GPL_ROUTABILITY_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(CMS_FLOW)/scan.tcl
+# The top's flops take their clock through the root mux, which the stitch does not trace, so
+# any flop may end a chain (a synchronizer's first stage aside).
+export SCAN_PORT_CLOCK =
+
+# Run
+export NUM_CORES = 5
+export OR_SEED = 7
