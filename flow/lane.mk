@@ -65,16 +65,18 @@ $(LANE_BUILD)/placed.odb: $(LANE_BUILD)/place.hash $(LANE_BUILD)/floorplan.odb
 
 lane-place: $(LANE_BUILD)/placed.odb
 
-# Views for the top, one session for each corner
+# Views for the top, one session for each corner, read back to check that the parser ports are timed against qclk
 $(LANE_BUILD)/views.hash: $(LANE_BUILD)/place.hash rehash
-	@$(call content_hash,$(LANE_BUILD)/place.hash flow/lane/views.tcl)
+	@$(call content_hash,$(LANE_BUILD)/place.hash flow/lane/views.tcl flow/lane/view_check.tcl)
 
 $(LANE_VIEWS)/lucca_lane.lef: $(LANE_BUILD)/views.hash $(LANE_BUILD)/placed.odb
 	mkdir -p $(LANE_VIEWS)
 	for corner in slow typical fast; do \
 	  $(call lane_orfs,run RUN_SCRIPT=$(abspath flow/lane/views.tcl) VIEW_CORNER=$$corner \
 	    VIEW_DB=$(abspath $(LANE_BUILD)/placed.odb) VIEW_DIR=$(abspath $(LANE_VIEWS)) RUN_LOG_NAME_STEM=views_$$corner) \
-	    > $(LANE_VIEWS)/views_$$corner.log || exit 1; \
+	    > $(LANE_VIEWS)/views_$$corner.log || { rm -f $@; exit 1; }; \
 	done
+	tclsh flow/lane/view_check.tcl $(LANE_VIEWS)/lucca_lane_slow.lib $(LANE_VIEWS)/lucca_lane_typical.lib \
+	  $(LANE_VIEWS)/lucca_lane_fast.lib | tee $(LANE_VIEWS)/view_check.txt; test $${PIPESTATUS[0]} -eq 0 || { rm -f $@; exit 1; }
 
 lane-views: $(LANE_VIEWS)/lucca_lane.lef
