@@ -7,7 +7,7 @@
 # SCAN_OUT_PORTS: chain outputs, in the same order (default scan_out)
 # SCAN_COLUMN_UM: width of one serpentine column (default 6)
 # SCAN_NOT_LAST: instance name pattern that may not end a chain (default *stage1*)
-# SCAN_PORT_CLOCK: clock input port of the flops at a chain's ends (default core_clk)
+# SCAN_PORT_CLOCK: clock input port of the flops at a chain's ends; empty for any (default core_clk)
 # SCAN_PORT_BUFFER: buffer placed at each scan port (default BUFx2_ASAP7_75t_R)
 
 proc scan_setting {name default} {
@@ -146,12 +146,17 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
 
   # Ends on the port clock, and never on a synchronizer's first stage
-  for {set i 0} {$i < [llength $ordered] - 1 && [clock_root [lindex $ordered $i 0]] ne $port_clock} {incr i} {}
+  set any_clock [expr {$port_clock eq ""}]
+  for {set i 0} {$i < [llength $ordered] - 1} {incr i} {
+    if {$any_clock || [clock_root [lindex $ordered $i 0]] eq $port_clock} {
+      break
+    }
+  }
   set ordered [concat [list [lindex $ordered $i]] [lreplace $ordered $i $i]]
   set last [expr {[llength $ordered] - 1}]
   for {set i $last} {$i > 1} {incr i -1} {
     set inst [lindex $ordered $i 0]
-    if {[clock_root $inst] eq $port_clock && ![string match $not_last [$inst getName]]} {
+    if {($any_clock || [clock_root $inst] eq $port_clock) && ![string match $not_last [$inst getName]]} {
       break
     }
   }
