@@ -122,6 +122,9 @@
     {
       "name": "fakeram7_2048x39",
       "model": "tb/fakeram7_2048x39.sv"
+    },
+    {
+      "name": "lucca_lane"
     }
   ],
   "platform": "asap7",

@@ -269,6 +269,7 @@ module lucca_cms_tb;
   longint sync_edge = -1000000;
   longint align_end = -1000000;
   bit align_active = 1'b0;
+  bit align_hold = 1'b0;
   longint event_from = -1000000;
   longint event_until = -1000000;
   bit align_flush = 1'b0;
@@ -424,15 +425,20 @@ module lucca_cms_tb;
   // Counter events: the core core_edge at which each is known, and whether it must have happened
   typedef struct {
     int counter;
+    int generation;
     longint earliest;
     longint latest;
     bit certain;
   } counter_event_t;
 
+  // Counters restart at every core reset
+  int generation = 0;
+
   counter_event_t counter_events [$];
 
   typedef struct {
     int counter;
+    int generation;
     logic [31:0] value;
     longint address_edge;
     longint response_edge;
@@ -528,6 +534,7 @@ module lucca_cms_tb;
   function automatic void count_event(input int counter, input longint earliest, input longint latest, input bit certain);
     counter_event_t event_entry;
     event_entry.counter = counter;
+    event_entry.generation = generation;
     event_entry.earliest = earliest;
     event_entry.latest = latest;
     event_entry.certain = certain;
@@ -550,7 +557,7 @@ module lucca_cms_tb;
     low = 0;
     high = 0;
     for (int i = 0; i < counter_events.size(); i++) begin
-      if (counter_events[i].counter != read.counter) begin
+      if (counter_events[i].counter != read.counter || counter_events[i].generation != read.generation) begin
         continue;
       end
       if (counter_events[i].certain && counter_events[i].latest <= read.address_edge) begin
@@ -693,7 +700,7 @@ module lucca_cms_tb;
     note_status(STATUS_SWEEP_BUSY, core_edge, 0);
     note_status(STATUS_AGE, core_edge, 15);
     note_epoch(core_edge);
-    counter_events.delete();
+    generation++;
   endfunction
 
   function automatic void core_reset_end(input longint core_edge);
@@ -824,8 +831,15 @@ module lucca_cms_tb;
   function automatic void check_report(input int lane, input record_t record, input longint quarter);
     logic [31:0] estimate;
     string rule;
+    string state;
     estimate = rpt_estimate[lane];
     rule = "interface, Table behaviour";
+    state = "";
+    if (record.outcome.refused) begin
+      state = ", refused";
+    end else if (record.outcome.in_sweep) begin
+      state = ", in a sweep";
+    end
     if (!record.applied) begin
       fail("bench", $sformatf("lane %0d reports a key the model has not applied", lane));
       return;
@@ -834,13 +848,11 @@ module lucca_cms_tb;
       fail("interface, Parser ports", $sformatf("lane %0d reports key %s, expected %s", lane, hex128(rpt_data[lane]), hex128(record.key)));
     end
     if (estimate < record.outcome.estimate_low || estimate > record.outcome.estimate_high) begin
-      fail(rule, $sformatf("lane %0d key %s estimate %0d, expected %0d to %0d (length %0d, epoch %0d%s%s)", lane, hex128(record.key), estimate,
-           record.outcome.estimate_low, record.outcome.estimate_high, record.length, record.outcome.epoch,
-           record.outcome.refused ? ", refused" : "", record.outcome.in_sweep ? ", in a sweep" : ""));
+      fail(rule, $sformatf("lane %0d key %s estimate %0d, expected %0d to %0d (length %0d, epoch %0d%s)", lane, hex128(record.key), estimate,
+           record.outcome.estimate_low, record.outcome.estimate_high, record.length, record.outcome.epoch, state));
     end
     if (record.outcome.new_flow != 2 && rpt_new_flow[lane] !== record.outcome.new_flow[0]) begin
-      fail(rule, $sformatf("lane %0d key %s new_flow %0d, expected %0d%s%s", lane, hex128(record.key), rpt_new_flow[lane], record.outcome.new_flow,
-           record.outcome.refused ? " (refused)" : "", record.outcome.in_sweep ? " (in a sweep)" : ""));
+      fail(rule, $sformatf("lane %0d key %s new_flow %0d, expected %0d%s", lane, hex128(record.key), rpt_new_flow[lane], record.outcome.new_flow, state));
     end
     if (record.outcome.refused) begin
       if (rpt_heavy[lane] !== 1'b0) begin
@@ -853,7 +865,7 @@ module lucca_cms_tb;
     end
     latency_seen = int'(quarter - record.capture);
     reports_checked++;
-    if (rotation >= measure_from && rotation < measure_to) begin
+    if ((record.capture >>> 2) >= measure_from && (record.capture >>> 2) < measure_to) begin
       measured_reports++;
     end
   endfunction
@@ -955,17 +967,22 @@ module lucca_cms_tb;
     lane_in_reset[lane] = in_reset;
 
     if (key_valid[lane] && !in_reset && lanes_released) begin
-      if (align_active) begin
+      if (in_event(core_edge)) begin
         count_event(DROPPED, core_edge, align_end + 4 * REPORT_LATENCY + 64, 1'b1);
         keys_dropped++;
       end else if (rot_known) begin
         capture(lane, quarter, core_edge);
       end
     end
-    if (rot_known && !align_active) begin
+    if (rot_known && !in_event(core_edge)) begin
       report_step(lane, quarter);
     end
     drive_lane(lane, quarter + 1);
+  endfunction
+
+  // Edges S + 1 to S + 19 of a misaligned pulse; the pulse's own edge S is still an ordinary one
+  function automatic bit in_event(input longint core_edge);
+    return align_active && core_edge > sync_edge;
   endfunction
 
   // Divided clocks: equal, rising together, phases never short, and decoded from the count
@@ -1139,6 +1156,7 @@ module lucca_cms_tb;
       end
     end else if (op.address >= REG_CORRECTED && op.address <= REG_REFUSED && op.address[1:0] == 2'b00) begin
       deferred.counter = int'((op.address - REG_CORRECTED) >> 2);
+      deferred.generation = generation;
       deferred.value = value;
       deferred.address_edge = op.address_edge;
       deferred.response_edge = op.response_edge;
@@ -1294,19 +1312,20 @@ module lucca_cms_tb;
       core_reset_end(core_edge);
     end
 
-    // Rotation count, sync pulses and align events
+    // Rotation count, sync pulses and align events; in an event the count runs on at least once to a value of 3 mod 4 and holds
     if (rot_known) begin
-      if (align_active && core_edge > sync_edge && core_edge < align_end) begin
-        if (rot % 4 != 3) begin
-          rot = rot + 1;
+      if (align_active && core_edge > sync_edge && core_edge <= align_end) begin
+        if (!align_hold && core_edge < align_end) begin
+          rot = (rot + 1) % 16;
+          align_hold = rot % 4 == 3;
         end
       end else begin
         rot = (rot + 1) % 16;
       end
     end
     if (core_edge == align_end) begin
-      if (rot_known && rot != 0) begin
-        fail("interface, Sync and align events", "rot does not become 0 at S + 19");
+      if (rot_known && !align_active && rot != 0) begin
+        fail("interface, Sync and align events", "rot does not become 0 at S + 19 after an aligned pulse");
       end
       rot = 0;
       rot_known = 1'b1;
@@ -1325,6 +1344,7 @@ module lucca_cms_tb;
         aligned_pulses++;
       end else begin
         align_active = rot_known;
+        align_hold = 1'b0;
         align_flush = rot_known;
         event_from = core_edge;
         event_until = core_edge + 19;
@@ -1344,7 +1364,7 @@ module lucca_cms_tb;
       fail("interface, Resets", "a PHY port issues a command while the core reset is in effect");
     end
 
-    if (rot_known && rot == 0 && !align_active) begin
+    if (rot_known && rot == 0 && !in_event(core_edge)) begin
       on_rotation_start(core_edge);
     end
     if (sweep_first_edge + SWEEP_CYCLES - 16 == core_edge) begin
@@ -1598,7 +1618,7 @@ module lucca_cms_tb;
       waited++;
       busy = issued.size() != 0;
       for (int lane = 0; lane < LANES; lane++) begin
-        if (queue_size(lane) != 0 || plan[lane].size() != 0) begin
+        if (queue_size(lane) != 0 || plan[lane].size() != 0 || key_valid[lane]) begin
           busy = 1'b1;
         end
       end
@@ -1718,7 +1738,7 @@ module lucca_cms_tb;
   task automatic run_workload();
     longint first;
     int length;
-    length = 600;
+    length = 1500;
     start_up(1'b1);
     axi_write(REG_THRESHOLD, 32'd20000);
     wait_sweep();
@@ -1727,13 +1747,14 @@ module lucca_cms_tb;
     end
     elephant_percent = 6;
     returning_percent = 40;
+    // keys captured in whole rotations of steady state, counted as they report
     set_traffic(1);
     first = rotation + 1;
-    measure_from = first + 7;
-    measure_to = first + length + 4;
+    measure_from = first + 2;
+    measure_to = first + length - 2;
     rotations(length);
     set_traffic(0);
-    until_rotation(measure_to + 1);
+    drain();
     $display("FIGURE throughput_mkeys %.2f", 1000.0 * measured_reports / (16.0 * period_ns * (measure_to - measure_from)));
     $display("FIGURE latency_qcycles %0d", latency_seen);
     if (latency_seen != REPORT_LATENCY) begin
@@ -2153,6 +2174,19 @@ module lucca_cms_tb;
     for (int h = 0; h < 6; h++) begin
       axi_read(REG_SEED0 + 12'(4 * h), value);
     end
+
+    // read-only and unmapped registers ignore writes, and CTRL reads as 0
+    axi_write(REG_STATUS, $urandom());
+    axi_write(REG_DROPPED, $urandom());
+    axi_write(REG_SWEEP_KEYS, $urandom());
+    axi_write(12'h0C0, $urandom());
+    axi_write(12'hFFC, $urandom());
+    axi_write(REG_CTRL, 32'h0);
+    axi_read(REG_CTRL, value);
+    axi_read(12'h0C0, value);
+    axi_read(12'hFFC, value);
+    axi_read(12'h00C, value);
+    read_all_registers();
     rotations(30);
     clear_and_wait();
     rotations(60);
@@ -2235,7 +2269,7 @@ module lucca_cms_tb;
       lane_rst_n[3] = 1'b1;
       traffic[3] = 0;
       for (int i = 1; i <= 8; i++) begin
-        plan_key(3, current_quarter() + i, random_key(), short_length());
+        plan_key(3, current_quarter() + 1 + i, random_key(), short_length());
       end
       rotations(4);
       traffic[3] = 1;
@@ -2306,6 +2340,10 @@ module lucca_cms_tb;
       pulse_sync(misaligned[i]);
       rotations(10);
       axi_read(REG_DROPPED, value);
+      set_traffic(0);
+      rotations(20);
+      axi_read(REG_DROPPED, value);
+      set_traffic(1);
     end
 
     // scan shift with both functional clocks stopped, then core reset and the first sync
@@ -2364,6 +2402,7 @@ module lucca_cms_tb;
     logic [127:0] second;
     int unsigned writes_before [SRAM_SLOTS];
     int found [$];
+    int unsigned rows_found [$];
     longint base;
     logic [38:0] mask;
     int flip;
@@ -2384,15 +2423,22 @@ module lucca_cms_tb;
       send(0, rotation + 1, -1, probe, short_length());
       drain();
       found.delete();
+      rows_found.delete();
       for (int i = 0; i < int'(sram_instances); i++) begin
         if (sram_writes[i] != writes_before[i]) begin
           found.push_back(i);
+          rows_found.push_back(sram_last_write_row[i]);
         end
       end
       if (found.size() != GROUPS) begin
         fail("bench", $sformatf("one lookup wrote %0d macros, not %0d", found.size(), GROUPS));
         continue;
       end
+
+      // The forwarding registers keep the last word written, so a lookup of other words
+      // goes in between; otherwise the next read of this word would not come from the macro.
+      send(1, rotation + 1, -1, key_on_word((word + 1 + $urandom_range(BLOOM_WORDS - 2)) % BLOOM_WORDS, 1'b1), short_length());
+      drain();
 
       // one or two bits flipped in each group's copy of the word
       for (int i = 0; i < GROUPS; i++) begin
@@ -2401,7 +2447,7 @@ module lucca_cms_tb;
         if (trial % 2 == 1) begin
           mask = mask | (39'h1 << ((flip + 1 + $urandom_range(37)) % 39));
         end
-        sram_flip(found[i], sram_last_write_row[found[i]], mask);
+        sram_flip(found[i], rows_found[i], mask);
         model.inject(i, word, trial % 2 == 1 ? 2 : 1);
       end
       steps(2);
