@@ -100,7 +100,9 @@
       "tb/lucca_cms_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "plusargs": [
       "+test=workload",
       "+test=bloom_collide",

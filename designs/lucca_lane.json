@@ -60,7 +60,9 @@
       "tb/lucca_cms_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "instance": "dut.u_lane0",
     "plusargs": [
       "+test=workload",

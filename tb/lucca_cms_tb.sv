@@ -2485,10 +2485,49 @@ module lucca_cms_tb;
     rotations(40);
   endtask
 
+  // Hash vectors of the reference model: key and unseeded CRCs, then seeds and their terms, in the interface's polynomial order
+  logic [319:0] hash_vectors [0:255];
+  logic [223:0] seed_terms [0:255];
+
+  task automatic check_vectors();
+    int vectors;
+    int terms;
+    for (int i = 0; i < 256; i++) begin
+      hash_vectors[i] = '1;
+      seed_terms[i] = '1;
+    end
+    $readmemh("tests/cases/hash_vectors.hex", hash_vectors);
+    $readmemh("tests/cases/seed_terms.hex", seed_terms);
+    vectors = 0;
+    terms = 0;
+    for (int i = 0; i < 256 && hash_vectors[i] != '1; i++) begin
+      vectors++;
+      for (int h = 0; h < 6; h++) begin
+        if (crc32(h, 32'h0, hash_vectors[i][319:192]) != hash_vectors[i][191 - 32 * h -: 32]) begin
+          fail("interface, Hashes", $sformatf("hash vector %0d, polynomial %h: the bench gives %h, the model %h", i, POLYNOMIAL[h],
+               crc32(h, 32'h0, hash_vectors[i][319:192]), hash_vectors[i][191 - 32 * h -: 32]));
+        end
+      end
+    end
+    for (int i = 0; i < 256 && seed_terms[i] != '1; i++) begin
+      terms++;
+      for (int h = 0; h < 6; h++) begin
+        if (crc32(h, seed_terms[i][223:192], 128'h0) != seed_terms[i][191 - 32 * h -: 32]) begin
+          fail("interface, Hashes", $sformatf("seed term %0d, polynomial %h: the bench gives %h, the model %h", i, POLYNOMIAL[h],
+               crc32(h, seed_terms[i][223:192], 128'h0), seed_terms[i][191 - 32 * h -: 32]));
+        end
+      end
+    end
+    if (vectors < 8 || terms < 8) begin
+      fail("interface, Hashes", $sformatf("only %0d hash vectors and %0d seed terms read", vectors, terms));
+    end
+  endtask
+
   initial begin
     model = new();
     build_tables();
     check_hashes();
+    check_vectors();
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
