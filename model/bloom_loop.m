@@ -57,7 +57,7 @@ type
 var
   read_edge: boolean;
   stage: array [age] of operation;
-  near: forward;
+  e4_forward: forward;
   history: forward;
   memory: array [address] of cell;
   reference: array [address] of cell;
@@ -125,7 +125,7 @@ end;
 function word_busy(a: address): boolean;
 begin
   return (exists s: age do stage[s].valid & !stage[s].sweep & stage[s].addr = a endexists)
-       | (near.valid & near.addr = a)
+       | (e4_forward.valid & e4_forward.addr = a)
        | (history.valid & history.addr = a);
 end;
 
@@ -177,8 +177,8 @@ begin
   end;
 
   -- Forward newer first: E4 register, then the write-history register
-  if near.valid & near.addr = o.addr then
-    source := near.data;
+  if e4_forward.valid & e4_forward.addr = o.addr then
+    source := e4_forward.data;
     cover o.fault = DOUBLE "double error replaced by the E4 forward";
   elsif USE_HISTORY & history.valid & history.addr = o.addr then
     source := history.data;
@@ -215,7 +215,7 @@ ruleset first: 0..3; second: 0..3 do
 
     read_edge := true;
     for a: age do clear_operation(stage[a]); end;
-    clear_forward(near);
+    clear_forward(e4_forward);
     clear_forward(history);
     corrected := 0;
     uncorrectable := 0;
@@ -253,7 +253,7 @@ ruleset choice: 0..WORDS*BITS; request_clear: boolean do
         sweep := SWEEP_ZEROING;
         sweep_row := 0;
         if INVALIDATE = INVALIDATE_AT_ZEROING then
-          clear_forward(near);
+          clear_forward(e4_forward);
           clear_forward(history);
         end;
       else
@@ -287,9 +287,9 @@ ruleset choice: 0..WORDS*BITS; request_clear: boolean do
 
     -- E4 register keeps its last op as a forward source
     if stage[3].valid & !stage[3].sweep then
-      near.valid := true;
-      near.addr := stage[3].addr;
-      near.data := stage[3].data;
+      e4_forward.valid := true;
+      e4_forward.addr := stage[3].addr;
+      e4_forward.data := stage[3].data;
     end;
 
     for a := LOOP-1 to 1 by -1 do
@@ -307,7 +307,7 @@ ruleset choice: 0..WORDS*BITS; request_clear: boolean do
         reference[w].fault := CLEAN;
       end;
       if INVALIDATE = INVALIDATE_AT_CLEAR then
-        clear_forward(near);
+        clear_forward(e4_forward);
         clear_forward(history);
       end;
     end;
