@@ -13,7 +13,7 @@ const
   SWEEP_WAIT: 4;
   SWEEP_SLOTS: 3;
 
-  -- Variants that must fail (see README.rst)
+  -- Each variant below must fail
   USE_HISTORY: true;
   INVALIDATE_NEVER: 0;
   INVALIDATE_AT_CLEAR: 1;

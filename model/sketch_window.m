@@ -11,7 +11,7 @@ const
   -- holds the three updates before the returning op.
   LATENCY: 3;
 
-  -- Variants that must fail (see README.rst)
+  -- Each variant below must fail
   ORIGINAL_HOLD: false;
   STARTUP_AS_SCRUB: false;
   TAG_CHECK_READ_ONLY: false;
