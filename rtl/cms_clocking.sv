@@ -17,6 +17,7 @@ module cms_clocking (
 );
 
   logic u_half_divider;
+  logic core_rst_odd;
 
   // Root mux
   clock_mux u_root_mux (
@@ -50,8 +51,16 @@ module cms_clocking (
     core_rst <= core_rst_sync;
   end
 
+  // The half copy passes a register that changes only on odd edges, so no half-clock register
+  // reads a core register on the edge where it changes.
+  always_ff @(posedge root_clk) begin
+    if (rot_next_odd) begin
+      core_rst_odd <= core_rst;
+    end
+  end
+
   always_ff @(posedge half_clk) begin
-    half_rst <= core_rst;
+    half_rst <= core_rst_odd;
   end
 
   // AXI reset

@@ -99,7 +99,9 @@ module cms_rotation (
     answer_enable <= (rot_slot_next == 4'd3);
   end
 
-  // Ports accept from the first rotation start at least 16 edges after the internal reset ends
+  // Ports accept from the first rotation start at least 16 edges after the internal reset ends.
+  // The enable rises one edge after that start, on an odd edge, because half-clock registers
+  // read it and must never see it change on their own edge.
   always_ff @(posedge clk) begin
     if (rst) begin
       settle_count <= 4'd0;
@@ -108,7 +110,7 @@ module cms_rotation (
       if (settle_count != 4'd15) begin
         settle_count <= settle_count + 4'd1;
       end
-      if (rot_slot == 4'd0 && settle_count >= 4'd14) begin
+      if (rot_slot == 4'd1 && settle_count == 4'd15) begin
         accept_enable <= 1'b1;
       end
     end

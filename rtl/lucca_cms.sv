@@ -222,7 +222,6 @@ module lucca_cms
   logic [4:0]                             scrub_age;
 
   // Sketch
-  logic                                   startup_start_held;
   logic                                   startup_start_half;
   logic                                   scrub_pass_start_half;
   logic                                   scrub_pass_done_half;
@@ -531,6 +530,7 @@ module lucca_cms
     .sample_enable     (sample_enable),
     .align_start       (align_start),
     .sync_phase        (sync_phase),
+    .odd_edge          (rot_slot[0]),
     .bl_req_valid      (bl_req_valid),
     .bl_req_index      (bl_req_index),
     .sk_req_valid      (sk_req_valid),
@@ -636,13 +636,15 @@ module lucca_cms
     .qdr_rd_data (qdr1_rd_data)
   );
 
-  // Core pulses to the half clock. A pulse in the first core cycle of a half cycle is held
-  // for the second, so the next half edge sees it exactly once, even across an align event.
+  // Core pulse to the half clock. epoch_ctrl pulses in the cycle after a rotation start, which
+  // ends on an odd edge, and the copy changes only on odd edges, so exactly one half edge sees it.
   always_ff @(posedge root_clk) begin
-    startup_start_held <= (startup_start | startup_start_held) & rot_slot[0];
+    if (core_rst) begin
+      startup_start_half <= 1'b0;
+    end else if (rot_slot[0]) begin
+      startup_start_half <= startup_start;
+    end
   end
-
-  assign startup_start_half = startup_start | startup_start_held;
 
   // Half pulses to the core clock, taken in the first core cycle of their half cycle
   assign scrub_pass_start = scrub_pass_start_half & ~rot[0];

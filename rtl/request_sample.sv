@@ -10,6 +10,7 @@ module request_sample
   input  logic                                        sample_enable,
   input  logic                                        align_start,
   input  logic                                        sync_phase,
+  input  logic                                        odd_edge,
 
   // Lane requests
   input  logic [LANES-1:0]                            bl_req_valid,
@@ -86,13 +87,19 @@ module request_sample
     sample_refused <= keys_refused;
   end
 
-  // Valid bits
+  // Valid bits. The sketch copy is read on half edges, so an align event clears it on an odd edge.
   always_ff @(posedge clk) begin
     if (rst || align_start || sync_phase) begin
       bloom_valid <= '0;
-      sketch_valid <= '0;
     end else if (take) begin
       bloom_valid <= bl_req_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || ((align_start || sync_phase) && odd_edge)) begin
+      sketch_valid <= '0;
+    end else if (take) begin
       sketch_valid <= sk_req_valid;
     end
   end
