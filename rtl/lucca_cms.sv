@@ -223,9 +223,6 @@ module lucca_cms
 
   // Sketch
   logic                                   startup_start_half;
-  logic                                   scrub_pass_start_half;
-  logic                                   scrub_pass_done_half;
-  logic                                   startup_done_half;
   logic                                   scrub_pass_start;
   logic                                   scrub_pass_done;
   logic                                   startup_done;
@@ -589,9 +586,9 @@ module lucca_cms
     .req_refused      (sample_refused),
     .threshold        (threshold_active),
     .startup_start    (startup_start_half),
-    .scrub_pass_start (scrub_pass_start_half),
-    .scrub_pass_done  (scrub_pass_done_half),
-    .startup_done     (startup_done_half),
+    .scrub_pass_start (scrub_pass_start),
+    .scrub_pass_done  (scrub_pass_done),
+    .startup_done     (startup_done),
     .row_rd_en        (row_rd_en),
     .row_rd_addr      (row_rd_addr),
     .row_wr_en        (row_wr_en),
@@ -645,11 +642,6 @@ module lucca_cms
       startup_start_half <= startup_start;
     end
   end
-
-  // Half pulses to the core clock, taken in the first core cycle of their half cycle
-  assign scrub_pass_start = scrub_pass_start_half & ~rot[0];
-  assign scrub_pass_done = scrub_pass_done_half & ~rot[0];
-  assign startup_done = startup_done_half & ~rot[0];
 
   // Epoch and configuration
   epoch_ctrl u_epoch_ctrl (
