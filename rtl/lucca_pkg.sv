@@ -1,7 +1,7 @@
 package lucca_pkg;
 
   // Sizing
-  parameter int BLOOM_HASHES = 3;
+  parameter int BLOOM_HASHES = 4;
   parameter int LANES = 8;
   parameter int KEY_BITS = 128;
   parameter int LEN_BITS = 16;
