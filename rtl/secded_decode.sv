@@ -6,14 +6,14 @@ module secded_decode (
   output logic        uncorrectable
 );
 
-  localparam logic [31:0] CHECK_MASK [7] = '{
-    32'h00001FFF,
-    32'h007FE007,
-    32'h1F81E078,
-    32'h638E2389,
-    32'hACB24C92,
+  localparam logic [7*32-1:0] CHECK_MASK = {
+    32'hFA691A40,
     32'hD5549524,
-    32'hFA691A40
+    32'hACB24C92,
+    32'h638E2389,
+    32'h1F81E078,
+    32'h007FE007,
+    32'h00001FFF
   };
 
   logic [6:0]  expected;
@@ -34,7 +34,7 @@ module secded_decode (
   always_comb begin
     for (int i = 0; i < 32; i++) begin
       for (int r = 0; r < 7; r++) begin
-        column[r] = CHECK_MASK[r][i];
+        column[r] = CHECK_MASK[32*r + i];
       end
       flip[i] = (syndrome == column);
     end
