@@ -144,7 +144,7 @@ module bloom_group
     end
   end
 
-  // Macro ports: reads on even cycles, write-backs on odd ones, the sweep alone while it runs
+  // Reads on even cycles, write-backs on odd ones, the sweep alone while it runs
   assign encoded_any = encoded_write[0] | encoded_write[1];
   assign macro_enable = issue_read | encoded_write | {2{sweep_active}};
   assign macro_write = encoded_write | {2{sweep_active}};
@@ -213,8 +213,9 @@ module bloom_group
     data_bit <= read_bit;
   end
 
-  // E2, correction and forward selects. The op two ahead is in the merged stage now and will
-  // be in the encoded stage at this op's merge; the history holds the op four ahead until then.
+  // E2, correction and forward selects. The lookup two ahead is in the merged stage now and
+  // will be in the encoded stage at this lookup's merge. The history holds the lookup four
+  // ahead until then.
   secded_decode u_decode (
     .codeword      (data_codeword),
     .data          (decoded),

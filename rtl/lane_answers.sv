@@ -1,4 +1,4 @@
-// Answer registers of every lane, loaded at the edge where rot becomes 3; the lane samples them one edge later
+// Answer registers of every lane, loaded at the edge where rot becomes 3 and held for a rotation
 module lane_answers
   import lucca_pkg::*;
 (

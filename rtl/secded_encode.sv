@@ -1,4 +1,4 @@
-// Hsiao (39,32) check bits: check[r] is the parity of the data bits set in word r of CHECK_MASK
+// Hsiao (39,32) check bits, each the parity of the data bits set in its word of CHECK_MASK
 module secded_encode (
   input  logic [31:0] data,
   output logic [6:0]  check
