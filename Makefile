@@ -3,11 +3,14 @@
 SHELL := /bin/bash
 BUILD := build
 
-.PHONY: all model bench lane cms signoff clean
+.PHONY: all model bench lane cms signoff ci clean
 
 include flow/lane.mk
 include flow/cms.mk
 include model/model.mk
+
+ci:
+	scripts/ci.sh
 
 clean:
 	rm -rf $(BUILD)/*
