@@ -1199,7 +1199,7 @@ module lucca_cms_tb;
       end
       if (s_axi_bready && bvalid_before) begin
         if (!b_noted) begin
-          fail("AXI4-Lite", "write response clears_before its address and data");
+          fail("AXI4-Lite", "write response before its address and data");
         end
         if (bresp_before != 2'b00) begin
           fail("interface, Registers", "write response is not OKAY");
@@ -1228,7 +1228,7 @@ module lucca_cms_tb;
       end
       if (s_axi_rready && rvalid_before) begin
         if (!ar_done) begin
-          fail("AXI4-Lite", "read data clears_before its address");
+          fail("AXI4-Lite", "read data before its address");
         end
         if (rresp_before != 2'b00) begin
           fail("interface, Registers", "read response is not OKAY");
@@ -1928,7 +1928,7 @@ module lucca_cms_tb;
     wait_sweep();
     rotations(40);
 
-    // lane 7 takes a new key every rotation, so the last key clears_before the next clear is known afterwards
+    // lane 7 takes a new key every rotation, so the last key before the next clear is known afterwards
     base = rotation + 2;
     for (longint r = base; r < base + 40; r++) begin
       candidates[r] = random_key();
@@ -1943,7 +1943,7 @@ module lucca_cms_tb;
     end
     last_before = candidates[clear_rotation - 2];
 
-    // the first lookup after the sweep hits the words of the last write clears_before it, then that key comes again
+    // the first lookup after the sweep hits the words of the last write before it, then that key comes again
     traffic[0] = 0;
     traffic[5] = 0;
     for (int g = 0; g < 4; g++) begin
@@ -2052,6 +2052,36 @@ module lucca_cms_tb;
     rotations(150);
   endtask
 
+  function automatic void check_scrub(input logic [3:0] tag);
+    logic [20:0] expected;
+    logic [35:0] old;
+    int count;
+    count = row0.logged_address.size();
+    if (count < 700 || row1.logged_address.size() != count) begin
+      fail("interface, Scrub", $sformatf("%0d and %0d scrub writes in 100 idle rotations", count, row1.logged_address.size()));
+      return;
+    end
+    // the first writes belong to reads made before the rows were filled
+    expected = row0.logged_address[24];
+    for (int i = 24; i < count; i++) begin
+      if (row0.logged_address[i] != expected || row1.logged_address[i] != expected) begin
+        fail("interface, Scrub", $sformatf("scrub write %0d goes to %0d and %0d, expected %0d", i, row0.logged_address[i], row1.logged_address[i], expected));
+        return;
+      end
+      old = row0.logged_old[i];
+      if (row0.logged_data[i] != {tag, old[35:32] == tag ? old[31:0] : 32'h0}) begin
+        fail("interface, Scrub", $sformatf("row 0 address %0d held %h and was scrubbed to %h", expected, old, row0.logged_data[i]));
+        return;
+      end
+      old = row1.logged_old[i];
+      if (row1.logged_data[i] != {tag, old[35:32] == tag ? old[31:0] : 32'h0}) begin
+        fail("interface, Scrub", $sformatf("row 1 address %0d held %h and was scrubbed to %h", expected, old, row1.logged_data[i]));
+        return;
+      end
+      expected = expected + 1;
+    end
+  endfunction
+
   // The start-up pass over rows with random and matching tags
   task automatic run_startup();
     logic [31:0] status;
@@ -2065,20 +2095,34 @@ module lucca_cms_tb;
     start_up(1'b0);
     axi_read(REG_STATUS, status);
     tag = status[7:4];
+    if (tag != 0) begin
+      fail("interface, Registers", $sformatf("epoch tag %0d after core reset", tag));
+    end
     rows_enabled = 1'b0;
     row0.fill(1, tag);
-    row1.fill(2, tag + 4'd1);
+    row1.fill(2, tag);
     row0.clear_log();
     row1.clear_log();
     rows_enabled = 1'b1;
-    set_traffic(1);
-    rotations(4);
+
+    // with no keys every slot scrubs: consecutive addresses in both rows, stale counts become 0 with the tag
+    row0.log_writes = 1'b1;
+    row1.log_writes = 1'b1;
+    rotations(100);
+    row0.log_writes = 1'b0;
+    row1.log_writes = 1'b0;
+    check_scrub(tag);
+    row0.clear_log();
+    row1.clear_log();
+
+    // keys before the pass report arbitrary counts, so they start with it and are refused
     row0.log_writes = 1'b1;
     row1.log_writes = 1'b1;
     axi_write(REG_CTRL, CTRL_STARTUP);
     while (!startup_running) begin
       @(tick);
     end
+    set_traffic(1);
     pass_rotation = rotation;
     pass_half_edge = row0.half_edges;
     rotations(4);
@@ -2103,7 +2147,7 @@ module lucca_cms_tb;
     row0.log_writes = 1'b0;
     row1.log_writes = 1'b0;
 
-    // the pass writes count 0 with the tag at consecutive addresses from 0, and nothing else is written
+    // the pass starts at address 0 and then writes count 0 with the tag at consecutive addresses, and nothing else
     first_write = -1;
     checked = 0;
     for (int i = 0; i < row0.logged_address.size(); i++) begin
@@ -2111,27 +2155,23 @@ module lucca_cms_tb;
         continue;
       end
       if (first_write < 0) begin
-        if (row0.logged_data[i] != {tag, 32'h0}) begin
+        if (row0.logged_address[i] != 0 || row0.logged_data[i] != {tag, 32'h0}) begin
+          if (row0.logged_edge[i] > pass_half_edge + 64) begin
+            fail("interface, Scrub", "no start-up pass write to address 0 within 64 half cycles of the pass");
+            break;
+          end
           continue;
         end
         first_write = i;
-        expected_address = row0.logged_address[i];
-        if (expected_address != 0) begin
-          fail("specification, Scrub", $sformatf("the start-up pass starts at address %0d, not 0", expected_address));
-        end
+        expected_address = 0;
       end
-      if (row0.logged_data[i] != {tag, 32'h0} && row0.logged_edge[i] > pass_half_edge + 40) begin
-        fail("interface, Start-up pass", $sformatf("row 0 is written %h at address %0d during the pass", row0.logged_data[i], row0.logged_address[i]));
+      if (row0.logged_address[i] != expected_address || row0.logged_data[i] != {tag, 32'h0}) begin
+        fail("interface, Start-up pass", $sformatf("pass write %0d: address %0d data %h, expected address %0d data %h",
+             checked, row0.logged_address[i], row0.logged_data[i], expected_address, {tag, 32'h0}));
         break;
       end
-      if (row0.logged_data[i] == {tag, 32'h0}) begin
-        if (row0.logged_address[i] != expected_address) begin
-          fail("interface, Start-up pass", $sformatf("pass write %0d goes to address %0d, expected %0d", checked, row0.logged_address[i], expected_address));
-          break;
-        end
-        expected_address = expected_address + 1;
-        checked++;
-      end
+      expected_address = expected_address + 1;
+      checked++;
     end
     if (checked < 4096) begin
       fail("interface, Start-up pass", $sformatf("only %0d consecutive pass writes seen in row 0", checked));
@@ -2294,14 +2334,16 @@ module lucca_cms_tb;
       rotations(8);
     end
 
-    // core alone: an address accepted clears_before it, its data after, and accesses as soon as it ends
+    // core alone: an address accepted before it, its data after, a sync pulse inside it, and accesses as soon as it ends
     write_id = axi_start(1'b1, REG_THRESHOLD, 32'd777, 0, 12);
     while (axi_ops[write_id].address_edge < 0) begin
       @(tick);
     end
     steps(4);
     core_rst_n = 1'b0;
-    steps(20 + $urandom_range(9));
+    steps(8);
+    pulse_sync(-1);
+    steps(12 + $urandom_range(9));
     core_rst_n = 1'b1;
     read_id = axi_start(1'b0, REG_STATUS, 32'h0, 0, 0);
     while (!lanes_released) begin
@@ -2312,7 +2354,7 @@ module lucca_cms_tb;
     axi_wait(read_id);
     axi_read(REG_THRESHOLD, value);
     if (value != 32'd777) begin
-      fail("interface, Resets", $sformatf("a write whose address came clears_before core reset reads back %0d", value));
+      fail("interface, Resets", $sformatf("a write whose address came before core reset reads back %0d", value));
     end
     axi_write(REG_CTRL, CTRL_ROWS_CLEAN);
     clear_and_wait();
@@ -2338,6 +2380,11 @@ module lucca_cms_tb;
     rotations(8);
     for (int i = 0; i < 9; i++) begin
       pulse_sync(misaligned[i]);
+      if (i % 3 == 1) begin
+        // a pulse inside the event is ignored
+        steps(2 + 4 * i / 3);
+        pulse_sync(-1);
+      end
       rotations(10);
       axi_read(REG_DROPPED, value);
       set_traffic(0);

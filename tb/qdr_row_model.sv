@@ -27,6 +27,7 @@ module qdr_row_model #(
   bit log_writes = 1'b0;
   logic [20:0] logged_address [$];
   logic [35:0] logged_data [$];
+  logic [35:0] logged_old [$];
   longint unsigned logged_edge [$];
 
   function automatic logic [35:0] next_noise();
@@ -64,6 +65,7 @@ module qdr_row_model #(
   function automatic void clear_log();
     logged_address.delete();
     logged_data.delete();
+    logged_old.delete();
     logged_edge.delete();
   endfunction
 
@@ -78,13 +80,14 @@ module qdr_row_model #(
         returning[half_edges[3:0]] = next_noise();
       end
       if (enabled && wr_en) begin
-        words[wr_addr] = wr_data;
-        writes_seen = writes_seen + 1;
         if (log_writes) begin
           logged_address.push_back(wr_addr);
           logged_data.push_back(wr_data);
+          logged_old.push_back(words[wr_addr]);
           logged_edge.push_back(half_edges);
         end
+        words[wr_addr] = wr_data;
+        writes_seen = writes_seen + 1;
       end
       rd_data <= returning[4'(half_edges - 11)];
     end
