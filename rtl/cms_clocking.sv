@@ -5,18 +5,19 @@ module cms_clocking (
   input  logic core_clk,
   input  logic scan_clk,
   input  logic test_mode,
+  input  logic scan_en,
   input  logic rot_next_odd,
   input  logic core_rst_n,
   input  logic axi_aresetn,
   output logic root_clk,
   output logic half_clk,
-  output logic core_rst_sync,
   output logic core_rst,
   output logic half_rst,
   output logic axi_rst
 );
 
   logic u_half_divider;
+  logic core_rst_sync;
   logic core_rst_odd;
 
   // Root mux
@@ -27,9 +28,10 @@ module cms_clocking (
     .clk_out (root_clk)
   );
 
-  // Half divider, never reset, so no reset can stop the half clock
+  // Half divider, never reset, so no reset can stop the half clock. It is held at 0 during
+  // shift, so the half clock is low when shift ends and makes no edge when test_mode falls.
   always_ff @(posedge root_clk) begin
-    u_half_divider <= ~rot_next_odd;
+    u_half_divider <= ~rot_next_odd & ~scan_en;
   end
 
   clock_mux u_half_mux (

@@ -6,7 +6,6 @@
 module cms_rotation (
   input  logic       clk,
   input  logic       rst,
-  input  logic       rst_sync,
   input  logic       sync,
   output logic [3:0] rot,
   output logic [3:0] rot_slot,
@@ -33,18 +32,22 @@ module cms_rotation (
     sync_sampled <= sync;
   end
 
-  // Pulses are ignored in reset and during an align event (sampled at S + 1 to S + 19). The
-  // comparison is written so that an unknown count in a four-state simulation is taken as
-  // misaligned, which makes the count known at the end of the window.
+  // Pulses sampled during an align event (S + 1 to S + 19) are ignored, and core reset changes
+  // nothing here. Unknown state in a four-state simulation takes the else branches and opens a
+  // misaligned window, which makes the count known at its end.
   always_comb begin
     window_start = 1'b0;
     align_start = 1'b0;
-    if (sync_sampled && !rst && !rst_sync && !holding) begin
-      window_start = 1'b1;
-      if (rot_slot == 4'd14) begin
-        align_start = 1'b0;
+    if (sync_sampled) begin
+      if (holding && window_remaining != 5'd0) begin
+        window_start = 1'b0;
       end else begin
-        align_start = 1'b1;
+        window_start = 1'b1;
+        if (rot_slot == 4'd14) begin
+          align_start = 1'b0;
+        end else begin
+          align_start = 1'b1;
+        end
       end
     end
   end
@@ -73,24 +76,16 @@ module cms_rotation (
     rot <= rot_slot;
   end
 
-  // Window and align event
+  // Window and align event, not reset, so a pulse acts the same during core reset.
+  // holding has a meaning only while the window runs.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      window_remaining <= 5'd0;
-      holding <= 1'b0;
-      sync_phase <= 1'b0;
-    end else begin
-      if (window_start) begin
-        window_remaining <= WINDOW_CYCLES;
-        holding <= align_start;
-      end else if (window_remaining != 5'd0) begin
-        window_remaining <= window_remaining - 5'd1;
-        if (window_remaining == 5'd1) begin
-          holding <= 1'b0;
-        end
-      end
-      sync_phase <= align_start | (holding & (window_remaining > 5'd2));
+    if (window_start) begin
+      window_remaining <= WINDOW_CYCLES;
+      holding <= align_start;
+    end else if (window_remaining != 5'd0) begin
+      window_remaining <= window_remaining - 5'd1;
     end
+    sync_phase <= align_start | (holding & (window_remaining > 5'd2));
   end
 
   // Rotation strobes, high in the cycle before rot becomes 2 and 3

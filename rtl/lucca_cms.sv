@@ -160,7 +160,6 @@ module lucca_cms
   // Clocks and resets
   logic                                   root_clk;
   logic                                   half_clk;
-  logic                                   core_rst_sync;
   logic                                   core_rst;
   logic                                   half_rst;
   logic                                   axi_rst;
@@ -237,18 +236,18 @@ module lucca_cms
 
   // Clocking and resets
   cms_clocking u_clocking (
-    .core_clk      (core_clk),
-    .scan_clk      (scan_clk),
-    .test_mode     (test_mode),
-    .rot_next_odd  (rot_slot[0]),
-    .core_rst_n    (core_rst_n),
-    .axi_aresetn   (axi_aresetn),
-    .root_clk      (root_clk),
-    .half_clk      (half_clk),
-    .core_rst_sync (core_rst_sync),
-    .core_rst      (core_rst),
-    .half_rst      (half_rst),
-    .axi_rst       (axi_rst)
+    .core_clk     (core_clk),
+    .scan_clk     (scan_clk),
+    .test_mode    (test_mode),
+    .scan_en      (scan_en),
+    .rot_next_odd (rot_slot[0]),
+    .core_rst_n   (core_rst_n),
+    .axi_aresetn  (axi_aresetn),
+    .root_clk     (root_clk),
+    .half_clk     (half_clk),
+    .core_rst     (core_rst),
+    .half_rst     (half_rst),
+    .axi_rst      (axi_rst)
   );
 
   assign axi_clk = half_clk;
@@ -259,7 +258,6 @@ module lucca_cms
   cms_rotation u_rotation (
     .clk           (root_clk),
     .rst           (core_rst),
-    .rst_sync      (core_rst_sync),
     .sync          (sync),
     .rot           (rot),
     .rot_slot      (rot_slot),
