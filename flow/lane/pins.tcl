@@ -49,11 +49,12 @@ place_row $keys 1.0 [expr {$middle - 1.0}] $die_height
 place_row $parser_clocks [expr {$middle - 0.288}] [expr {$middle + 0.288}] $die_height
 place_row $reports [expr {$middle + 1.0}] [expr {$die_width - 1.0}] $die_height
 
-# Core side: one group centred, four tracks apart, with requests west of the clock and answers east of it
+# Core side: one group centred, four tracks apart, with the core clock near the middle, the requests west of it and
+# the answers east
 set core_side [group_ports {
-  bl_req_valid bl_req_index* sk_req_valid sk_req_index* sk_req_len* key_drop
-  core_rst sync_phase rot_slot* core_clk
-  bl_rsp_old* sk_rsp_heavy sk_rsp_estimate*
+  bl_req_valid bl_req_index* sk_req_valid sk_req_index*
+  core_clk core_rst sync_phase rot_slot*
+  sk_req_len* key_drop bl_rsp_old* sk_rsp_heavy sk_rsp_estimate*
   test_mode scan_en scan_in* scan_out*
 }]
 set span [expr {0.192 * ([llength $core_side] - 1)}]
