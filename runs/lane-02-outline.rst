@@ -23,8 +23,8 @@ The scan swap adds 0.073 um2 a flop (SDFHx1 is 1.35 um wide, DFFHQNx1
 1.08 um), 130 um2 in all, and placement's buffers and resizing about 55 um2,
 so the lane places at 1,264 um2. At 56% this needs 2,257 um2 of core. We keep
 the plan's length, since the die's south edge sets it, so the core is
-111.888 um wide and 75 rows (20.25 um) tall, 2,266 um2. Four rows of margin
-on every side give a die of 114.048 x 22.41 um. The utilization is taken
+111.888 um wide and 75 rows (20.25 um) tall, 2,266 um2. A margin of 1.08 um
+on every side gives a die of 114.048 x 22.41 um. The utilization is taken
 over the core, as the flow reports it.
 
 The lane is 3.6 times smaller than planned, so the specification's lane size

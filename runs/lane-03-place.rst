@@ -57,8 +57,8 @@ chains                 893 and 892 flops
 What is left
 ------------
 
-Hold is repaired only after the tree. A trial of the POST_CTS_TCL recipe on
-this placement read the SDC again after the tree and started repair with
+Hold is repaired only after the tree. A trial of the POST_CTS_TCL recipe on a
+placement of the same netlist read the SDC again after the tree and started repair with
 1,897 hold endpoints, the worst -225 ps at ``u_egress.rpt_estimate[2]/SI``,
 a shift path from a core flop into a quarter flop. That is the loop latency
 of the quarter clock, which the tree has to balance by clocking the divider

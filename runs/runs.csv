@@ -1,5 +1,5 @@
 run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit,note
 lane-01,lane,early,,,,,,1264,47a94fd,"early sign-off before the fixes: sdc 11 of 21, constrained 17 of 19; after: all passed"
-lane-02,lane,place,10.1,0,-94.6,,,1264,21414a1,"trial outline 114.048 x 23.76 um at 52%; sized to 114.048 x 22.41 um"
+lane-02,lane,place,10.1,0,-94.6,,,1264,47a94fd,"trial outline 114.048 x 23.76 um at 52%; sized to 114.048 x 22.41 um"
 lane-03,lane,place,149.8,0,-148.8,,,1265,a0531db,"RTL 2a3f85a at full size: 6620 cells, 56%, SLVT 23.1%, early sign-off PARTIAL with every early check passed"
 lane-04,lane,views,,,,,,1265,a0531db,"views at SS, TT and FF: 145 key inputs with setup and hold on qclk, pclk as clock-to-output from core_clk"
