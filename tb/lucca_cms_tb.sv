@@ -768,15 +768,9 @@ module lucca_cms_tb;
     stamp.threshold_low = threshold_base;
     stamp.threshold_high = threshold_base;
     foreach (threshold_writes[i]) begin
-      if (core_edge < threshold_writes[i].bvalid) begin
-        break;
-      end
       if (threshold_writes[i].first_rotation >= 0 && now_rotation >= threshold_writes[i].first_rotation + THRESHOLD_ROTATIONS - 1) begin
         stamp.threshold_low = threshold_writes[i].value;
         stamp.threshold_high = threshold_writes[i].value;
-      end else begin
-        stamp.threshold_low = min32(stamp.threshold_low, threshold_writes[i].value);
-        stamp.threshold_high = max32(stamp.threshold_high, threshold_writes[i].value);
       end
     end
     stamps[now_rotation] = stamp;
@@ -1337,7 +1331,7 @@ module lucca_cms_tb;
         quarter_run = 4;
       end
     end
-    if (sync && !core_in_reset && !(core_edge > event_from && core_edge <= event_until)) begin
+    if (sync && !(core_edge > event_from && core_edge <= event_until)) begin
       sync_edge = core_edge;
       align_end = core_edge + 19;
       if (rot_known && !align_active && rot == 13) begin
@@ -2288,6 +2282,8 @@ module lucca_cms_tb;
     logic [31:0] value;
     int write_id;
     int read_id;
+    int kept_read;
+    int clears_before_write;
     longint released;
     start_up(1'b1);
     wait_sweep();
@@ -2334,31 +2330,63 @@ module lucca_cms_tb;
       rotations(8);
     end
 
-    // core alone: an address accepted before it, its data after, a sync pulse inside it, and accesses as soon as it ends
+    // core alone: an address accepted before it with its data after, a read accepted just before it,
+    // a misaligned sync pulse inside it, and accesses as soon as it ends
     write_id = axi_start(1'b1, REG_THRESHOLD, 32'd777, 0, 12);
     while (axi_ops[write_id].address_edge < 0) begin
       @(tick);
     end
-    steps(4);
+    ready_stall_percent = 0;
+    kept_read = axi_start(1'b0, REG_SEED0, 32'h0, 0, 0);
+    while (axi_ops[kept_read].address_edge < 0) begin
+      @(tick);
+    end
     core_rst_n = 1'b0;
     steps(8);
-    pulse_sync(-1);
+    ready_stall_percent = 20;
+    pulse_sync((rot + 7) % 16);
     steps(12 + $urandom_range(9));
     core_rst_n = 1'b1;
     read_id = axi_start(1'b0, REG_STATUS, 32'h0, 0, 0);
+
+    // keys at every rotation start once the align event is over, so the first one the lanes may take is offered
+    set_traffic(0);
+    while (align_active) begin
+      @(tick);
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (longint r = rotation + 1; r < rotation + 6; r++) begin
+        send(lane, r, 0, random_key(), short_length());
+      end
+    end
     while (!lanes_released) begin
       @(tick);
     end
     released = rotation;
     axi_wait(write_id);
     axi_wait(read_id);
+    axi_wait(kept_read);
+    // answered before the reset took effect, or else after the release with the reset value
+    if (axi_ops[kept_read].response_edge > core_reset_begin_edge + 1
+        && (axi_ops[kept_read].response_edge < lanes_released_edge || axi_ops[kept_read].read_data != 32'h0)) begin
+      fail("interface, Resets", $sformatf("a read accepted before core reset returns %h at edge %0d, the release is at %0d",
+           axi_ops[kept_read].read_data, axi_ops[kept_read].response_edge, lanes_released_edge));
+    end
+    if (axi_ops[write_id].bvalid_edge < lanes_released_edge) begin
+      fail("interface, Resets", "BVALID of a write kept across core reset rises before the lanes' release");
+    end
     axi_read(REG_THRESHOLD, value);
     if (value != 32'd777) begin
       fail("interface, Resets", $sformatf("a write whose address came before core reset reads back %0d", value));
     end
-    axi_write(REG_CTRL, CTRL_ROWS_CLEAN);
-    clear_and_wait();
+    // rows_clean acts before the clear in one write, so the age does not hold it
+    clears_before_write = clears_taken;
+    axi_write(REG_CTRL, CTRL_ROWS_CLEAN | CTRL_CLEAR);
+    while (clears_taken == clears_before_write) begin
+      @(tick);
+    end
     anchor_tag();
+    set_traffic(1);
     rotations(40);
     read_all_registers();
     rotations(20);
@@ -2412,6 +2440,10 @@ module lucca_cms_tb;
     scan_en = 1'b0;
     test_mode = 1'b0;
     #(10.0);
+    if (axi_clk || qdr0_clk || qdr1_clk || pclk != '0) begin
+      fail("interface, Sync and align events", $sformatf("divided clocks high after scan shift with the core clock stopped: axi_clk %0d, qdr %0d%0d, pclk %b",
+           axi_clk, qdr0_clk, qdr1_clk, pclk));
+    end
     rows_enabled = 1'b0;
     rot_known = 1'b0;
     clocks_checked = 1'b0;
