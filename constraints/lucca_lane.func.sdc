@@ -24,9 +24,9 @@ set_clock_uncertainty -setup 110 [get_clocks {pclk quarter_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {pclk quarter_clk}]
 
 # Mode
-# Functional mode: the mux passes the divider, not the core clock.
+# Functional mode: the mux passes the divider, not the core clock, and scan_en is low.
 set_case_analysis 0 [get_ports test_mode]
-# The flow leaves scan_en free so that shift paths get hold repair at the core clock.
+# The flow leaves scan_en free, so that shift paths get hold repair at the core clock.
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set_case_analysis 0 [get_ports scan_en]
 }

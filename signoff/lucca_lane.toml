@@ -59,3 +59,10 @@ output_ns = [0.0, 4.0]
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
+
+# Scan flops and chains come in after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop but the divider for a scan flop after the floorplan and stitches two chains after global placement"

@@ -14,6 +14,7 @@ LANE_RTL ?= $(PROJECT_ROOT)/rtl/lucca_pkg.sv $(PROJECT_ROOT)/rtl/lucca_lane.sv
 export VERILOG_FILES = $(LANE_RTL)
 export SDC_FILE = $(PROJECT_ROOT)/constraints/lucca_lane.func.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 938
+# Flat, so that the scan scripts and the SDC see one netlist, as sign-off does
 export SYNTH_HIERARCHICAL = 0
 
 # Floorplan
@@ -34,5 +35,6 @@ export POST_GLOBAL_PLACE_TCL = $(LANE_DIR)/global_place.tcl
 # Clock tree and repair
 export LANE_SDC = $(SDC_FILE)
 export POST_CTS_TCL = $(LANE_DIR)/cts.tcl
+# Hold inside a block reads a few ps worse when the top is timed flat, so repair leaves a margin
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
