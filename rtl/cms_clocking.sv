@@ -18,7 +18,6 @@ module cms_clocking (
 
   logic u_half_divider;
   logic core_rst_sync;
-  logic core_rst_odd;
 
   // Root mux
   clock_mux u_root_mux (
@@ -53,16 +52,13 @@ module cms_clocking (
     core_rst <= core_rst_sync;
   end
 
-  // The half copy passes a register that changes only on odd edges, so no half-clock register
-  // reads a core register on the edge where it changes.
+  // Half copy. It is a core register that changes only on odd edges, so no half-clock register
+  // reads it on the edge where it changes, and it follows the synchronizer directly so that the
+  // PHY ports stop as soon as the half clock allows.
   always_ff @(posedge root_clk) begin
     if (rot_next_odd) begin
-      core_rst_odd <= core_rst;
+      half_rst <= core_rst_sync;
     end
-  end
-
-  always_ff @(posedge half_clk) begin
-    half_rst <= core_rst_odd;
   end
 
   // AXI reset

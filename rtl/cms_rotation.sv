@@ -6,6 +6,7 @@
 module cms_rotation (
   input  logic       clk,
   input  logic       rst,
+  input  logic       half_rst,
   input  logic       sync,
   output logic [3:0] rot,
   output logic [3:0] rot_slot,
@@ -26,6 +27,7 @@ module cms_rotation (
   logic       stopping;
   logic [3:0] rot_slot_next;
   logic [3:0] settle_count;
+  logic       accept_armed;
 
   // Sync input register
   always_ff @(posedge clk) begin
@@ -95,20 +97,22 @@ module cms_rotation (
   end
 
   // Ports accept from the first rotation start at least 16 edges after the internal reset ends.
-  // The enable rises one edge after that start, on an odd edge, because half-clock registers
-  // read it and must never see it change on their own edge.
+  // Half-clock registers read the enable, so it changes only on odd edges: it rises one edge
+  // after that start and falls with the half copy of the reset.
   always_ff @(posedge clk) begin
     if (rst) begin
       settle_count <= 4'd0;
-      accept_enable <= 1'b0;
+      accept_armed <= 1'b0;
     end else begin
       if (settle_count != 4'd15) begin
         settle_count <= settle_count + 4'd1;
       end
       if (rot_slot == 4'd1 && settle_count == 4'd15) begin
-        accept_enable <= 1'b1;
+        accept_armed <= 1'b1;
       end
     end
   end
+
+  assign accept_enable = accept_armed & ~half_rst;
 
 endmodule

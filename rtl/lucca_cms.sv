@@ -258,6 +258,7 @@ module lucca_cms
   cms_rotation u_rotation (
     .clk           (root_clk),
     .rst           (core_rst),
+    .half_rst      (half_rst),
     .sync          (sync),
     .rot           (rot),
     .rot_slot      (rot_slot),
