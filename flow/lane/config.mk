@@ -18,10 +18,10 @@ export ABC_CLOCK_PERIOD_IN_PS = 938
 export SYNTH_HIERARCHICAL = 0
 
 # Floorplan
-# The length is the plan's 114 um. The placed lane takes 1,264 um2 of cells, which at 56% needs 2,257 um2 of core,
-# so the core is 111.888 um by 75 rows (20.25 um), with a margin of 1.08 um on every side.
-export DIE_AREA ?= 0 0 114.048 22.41
-export CORE_AREA ?= 1.08 1.08 112.968 21.33
+# The length is the plan's 114 um. The placed lane (K = 4) takes 1,365 um2 of cells, which at 56% needs 2,438 um2
+# of core, so the core is 111.888 um by 81 rows (21.87 um), with a margin of 1.08 um on every side.
+export DIE_AREA ?= 0 0 114.048 24.03
+export CORE_AREA ?= 1.08 1.08 112.968 22.95
 export FOOTPRINT_TCL = $(LANE_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(LANE_DIR)/floorplan.tcl
 export PDN_TCL = $(LANE_DIR)/pdn.tcl
