@@ -300,7 +300,7 @@ module lucca_cms_tb;
   bit [LANES-1:0] lane_sync1 = '0;
   bit [LANES-1:0] lane_sync2 = '0;
   bit [LANES-1:0] lane_in_reset = '1;
-  localparam int RESET_SETTLE = 16;
+  localparam int RESET_SETTLE = 32;
 
   // Keys in flight
   typedef struct {
@@ -1488,9 +1488,10 @@ module lucca_cms_tb;
     end
   endtask
 
-  // Reset, sync, then rows_clean and a clear so that the bloom is swept and counts are zero
+  // Reset, sync, then rows_clean and a clear so that the bloom is swept and counts are zero.
+  // From a random start the half-clock registers may need an align window before the reset reaches them.
   task automatic start_up(input bit clean);
-    steps(24);
+    steps(48);
     rows_enabled = 1'b1;
     core_rst_n = 1'b1;
     axi_aresetn = 1'b1;
@@ -1622,29 +1623,31 @@ module lucca_cms_tb;
     end
   endtask
 
-  task automatic check_rows();
+  // Every counter of the current epoch holds its count, or a count in its range where an update was free
+  function automatic void check_row_entry(input int row, input int unsigned address, input counter_t entry);
     logic [35:0] word;
-    counter_t entry;
+    logic [31:0] count;
+    word = row == 0 ? row0.peek(21'(address)) : row1.peek(21'(address));
+    count = word[35:32] == 4'(tag_of(epoch)) ? word[31:0] : 32'h0;
+    if (count < entry.low || count > entry.high || (entry.low == entry.high && word !== {4'(tag_of(epoch)), entry.low})) begin
+      fail("interface, Table behaviour", $sformatf("row %0d address %0d holds %h, expected tag %0d and count %0d to %0d",
+           row, address, word, tag_of(epoch), entry.low, entry.high));
+    end
+  endfunction
+
+  task automatic check_rows();
     int unsigned address;
     if (!tag_anchored) begin
       return;
     end
     for (bit more = model.rows[0].first(address); more; more = model.rows[0].next(address)) begin
-      entry = model.rows[0][address];
-      if (entry.epoch == epoch && entry.low == entry.high) begin
-        word = row0.peek(21'(address));
-        if (word !== {4'(tag_of(epoch)), entry.low}) begin
-          fail("interface, Table behaviour", $sformatf("row 0 address %0d holds %h, expected tag %0d count %0d", address, word, tag_of(epoch), entry.low));
-        end
+      if (model.rows[0][address].epoch == epoch) begin
+        check_row_entry(0, address, model.rows[0][address]);
       end
     end
     for (bit more = model.rows[1].first(address); more; more = model.rows[1].next(address)) begin
-      entry = model.rows[1][address];
-      if (entry.epoch == epoch && entry.low == entry.high) begin
-        word = row1.peek(21'(address));
-        if (word !== {4'(tag_of(epoch)), entry.low}) begin
-          fail("interface, Table behaviour", $sformatf("row 1 address %0d holds %h, expected tag %0d count %0d", address, word, tag_of(epoch), entry.low));
-        end
+      if (model.rows[1][address].epoch == epoch) begin
+        check_row_entry(1, address, model.rows[1][address]);
       end
     end
   endtask
@@ -2425,6 +2428,7 @@ module lucca_cms_tb;
     set_traffic(0);
     drain();
     rotations(4);
+    check_rows();
     core_running = 1'b0;
     #(20.0);
     test_mode = 1'b1;
