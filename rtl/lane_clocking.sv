@@ -3,16 +3,19 @@ module lane_clocking (
   input  logic       core_clk,
   input  logic [3:0] rot_slot,
   input  logic       test_mode,
+  input  logic       scan_en,
   output logic       pclk,
   output logic [3:0] rot
 );
 
   // The divider is never reset. It follows the top's count within one
-  // cycle, so it is high while rot mod 4 is 0 or 1.
+  // cycle, so it is high while rot mod 4 is 0 or 1. It stays out of the
+  // scan chains and is held at 0 during shift, so the quarter clock is low
+  // when test_mode falls and the bypass mux makes no edge.
   logic u_divider;
 
   always_ff @(posedge core_clk) begin
-    u_divider <= ~rot_slot[1];
+    u_divider <= ~rot_slot[1] & ~scan_en;
     rot <= rot_slot;
   end
 

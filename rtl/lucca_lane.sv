@@ -53,6 +53,7 @@ module lucca_lane
     .core_clk  (core_clk),
     .rot_slot  (rot_slot),
     .test_mode (test_mode),
+    .scan_en   (scan_en),
     .pclk      (pclk),
     .rot       (rot)
   );
