@@ -296,7 +296,6 @@ module lucca_cms_tb;
   bit axi_sync1 = 1'b0;
   bit axi_sync2 = 1'b0;
   bit axi_in_reset = 1'b1;
-  bit axi_was_in_reset = 1'b1;
   bit [LANES-1:0] lane_sync1 = '0;
   bit [LANES-1:0] lane_sync2 = '0;
   bit [LANES-1:0] lane_in_reset = '1;
@@ -578,13 +577,11 @@ module lucca_cms_tb;
     stamp_t stamp;
     record_t record;
     longint slot;
-    longint core_edge;
     int id;
     if (!stamps.exists(issue_rotation)) begin
       return;
     end
     stamp = stamps[issue_rotation];
-    core_edge = rotation_start.exists(issue_rotation) ? rotation_start[issue_rotation] : edge_count;
     if (stamp.sweep_begins) begin
       model.sweep();
     end
@@ -621,7 +618,7 @@ module lucca_cms_tb;
   endfunction
 
   // Keys that will not report, or may not, and whose table update is now free
-  function automatic void loosen_record(input int id, input bit keep_optional, input int drop_counting, input longint core_edge);
+  function automatic void loosen_record(input int id, input bit keep_optional, input int drop_counting);
     record_t record;
     record = records[id];
     record.uncertain = 1'b1;
@@ -643,9 +640,9 @@ module lucca_cms_tb;
     end
   endfunction
 
-  function automatic void flush_lane(input int lane, input int drop_counting, input longint core_edge);
+  function automatic void flush_lane(input int lane, input int drop_counting);
     for (int i = 0; i < queue_size(lane); i++) begin
-      loosen_record(queue_at(lane, i), 1'b0, drop_counting, core_edge);
+      loosen_record(queue_at(lane, i), 1'b0, drop_counting);
     end
     queue_clear(lane);
   endfunction
@@ -666,9 +663,9 @@ module lucca_cms_tb;
         id = queue_at(lane, i);
         due_edge = rot_known ? quarter_edge_at(records[id].due) : core_edge;
         if (due_edge < core_edge + 12) begin
-          loosen_record(id, 1'b1, 0, core_edge);
+          loosen_record(id, 1'b1, 0);
         end else begin
-          loosen_record(id, 1'b0, 0, core_edge);
+          loosen_record(id, 1'b0, 0);
           queue_remove(lane, i);
           i--;
         end
@@ -955,7 +952,7 @@ module lucca_cms_tb;
     lane_sync1[lane] = lane_rst_n[lane];
     in_reset = !lane_sync2[lane];
     if (in_reset && !lane_in_reset[lane]) begin
-      flush_lane(lane, 2, core_edge);
+      flush_lane(lane, 2);
       last_capture_rotation[lane] = -1;
     end
     lane_in_reset[lane] = in_reset;
@@ -1167,7 +1164,6 @@ module lucca_cms_tb;
     int read_id;
 
     // AXI reset synchronizer, and readies held in either reset
-    axi_was_in_reset = axi_in_reset;
     axi_sync2 = axi_sync1;
     axi_sync1 = axi_aresetn;
     axi_in_reset = !axi_sync2;
@@ -1348,7 +1344,7 @@ module lucca_cms_tb;
     if (align_flush && core_edge == sync_edge + 1) begin
       align_flush = 1'b0;
       for (int lane = 0; lane < LANES; lane++) begin
-        flush_lane(lane, 1, core_edge);
+        flush_lane(lane, 1);
         last_capture_rotation[lane] = -1;
       end
     end
@@ -2083,7 +2079,6 @@ module lucca_cms_tb;
   task automatic run_startup();
     logic [31:0] status;
     logic [3:0] tag;
-    longint pass_rotation;
     longint pass_half_edge;
     longint first_write;
     logic [20:0] expected_address;
@@ -2120,7 +2115,6 @@ module lucca_cms_tb;
       @(tick);
     end
     set_traffic(1);
-    pass_rotation = rotation;
     pass_half_edge = row0.half_edges;
     rotations(4);
     axi_read(REG_STATUS, status);
@@ -2198,7 +2192,6 @@ module lucca_cms_tb;
   task automatic run_seeds();
     logic [31:0] value;
     logic [31:0] seeds [6];
-    longint base;
     start_up(1'b1);
     wait_sweep();
     returning_percent = 60;
@@ -2287,7 +2280,6 @@ module lucca_cms_tb;
     int read_id;
     int kept_read;
     int clears_before_write;
-    longint released;
     start_up(1'b1);
     wait_sweep();
     axi_write(REG_THRESHOLD, 32'd400);
@@ -2365,7 +2357,6 @@ module lucca_cms_tb;
     while (!lanes_released) begin
       @(tick);
     end
-    released = rotation;
     axi_wait(write_id);
     axi_wait(read_id);
     axi_wait(kept_read);

@@ -13,7 +13,6 @@ package lucca_tb_pkg;
   localparam int THRESHOLD_ROTATIONS = 4;
   localparam int BLOOM_BITS = 131072;
   localparam int BLOOM_WORDS = 4096;
-  localparam int SKETCH_ADDRESSES = 2097152;
   localparam logic [31:0] COUNT_MAX = 32'hFFFF_FFFF;
 
   // Registers
@@ -60,7 +59,6 @@ package lucca_tb_pkg;
   // Byte tables and unseeded CRCs of single key bits, one set per polynomial
   logic [31:0] crc_table [6][256];
   logic [31:0] crc_unit [6][128];
-  bit tables_ready = 1'b0;
 
   function automatic void build_tables();
     for (int h = 0; h < 6; h++) begin
@@ -71,7 +69,6 @@ package lucca_tb_pkg;
         crc_unit[h][i] = crc32_bits(POLYNOMIAL[h], 32'h0, 128'h1 << i, 128);
       end
     end
-    tables_ready = 1'b1;
   endfunction
 
   function automatic logic [31:0] crc32(input int h, input logic [31:0] start, input logic [127:0] key);
