@@ -49,4 +49,18 @@ package lucca_pkg;
     return state;
   endfunction
 
+  // Seed term as a matrix: row b of the term is the parity of the seed ANDed with bits [b*32 +: 32]
+  function automatic logic [32*32-1:0] seed_matrix(input logic [31:0] divisor);
+    logic [32*32-1:0] matrix;
+    logic [31:0] column;
+    matrix = '0;
+    for (int i = 0; i < 32; i++) begin
+      column = crc32(divisor, 32'd1 << i, '0);
+      for (int b = 0; b < 32; b++) begin
+        matrix[b*32 + i] = column[b];
+      end
+    end
+    return matrix;
+  endfunction
+
 endpackage
