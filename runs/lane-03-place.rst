@@ -63,5 +63,6 @@ placement of the same netlist read the SDC again after the tree and started repa
 a shift path from a core flop into a quarter flop. That is the loop latency
 of the quarter clock, which the tree has to balance by clocking the divider
 early and the core leaves later; the trial was stopped by hand and is not a
-result. The divider flop is kept out of scan by name, but the RTL does not yet
-force its input low while ``scan_en`` is 1, as the specification requires.
+result. The divider flop is kept out of scan by name. At this commit the RTL
+did not yet force its input low while ``scan_en`` is 1, as the specification
+requires; 47773e7 added that (lane-05).

@@ -3,3 +3,4 @@ lane-01,lane,early,,,,,,1264,47a94fd,"early sign-off before the fixes: sdc 11 of
 lane-02,lane,place,10.1,0,-94.6,,,1264,47a94fd,"trial outline 114.048 x 23.76 um at 52%; sized to 114.048 x 22.41 um"
 lane-03,lane,place,149.8,0,-148.8,,,1265,a0531db,"RTL 2a3f85a at full size: 6620 cells, 56%, SLVT 23.1%, early sign-off PARTIAL with every early check passed"
 lane-04,lane,views,,,,,,1265,a0531db,"views at SS, TT and FF: 145 key inputs with setup and hold on qclk, pclk as clock-to-output from core_clk"
+lane-05,lane,place,142.4,0,-148.9,,,1365,ec2db9c,"K = 4 and RTL 47773e7: 7135 cells, outline 114.048 x 24.03 um at 56%, SLVT 26.7%, views and early sign-off pass"
