@@ -21,7 +21,7 @@ At 114.048 x 24.03 um::
    [INFO FLW-0913] scan stitch: chain 1 has 935 flops, from u_egress.join_estimate\[21\]$_DFF_P_ to u_egress.join_key\[86\]$_DFF_P_
    corner slow: setup wns 142.4 ps, tns 0.0 ps, hold wns -148.9 ps
    corner fast: setup wns 238.3 ps, tns 0.0 ps, hold wns -174.5 ps
-   Design area 1365 um2 56% utilization.
+   Design area 1365 um^2 56% utilization.
    SLVT        1908   26.7%
    lucca_lane_slow.lib: keys with setup and hold on qclk 145 of 145, reports from qclk 163 of 163, pclk from core_clk yes
    SIGNOFF PARTIAL lucca_lane (not signed off): 5 passed
