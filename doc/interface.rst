@@ -74,9 +74,12 @@ Input                     Synchronized on                                Effect
 
 The internal core reset takes effect at the second core edge that samples
 ``core_rst_n`` low, and ends at the second core edge that samples
-``core_rst_n`` high (edge ``F``). While it is in effect ``qdrN_rd_en`` and
-``qdrN_wr_en`` are low. Until the first rotation start at or after
-``F + 16``:
+``core_rst_n`` high (edge ``F``). The half-clock logic sees it at its next
+half edge on which the core copy is stable, so from the fourth core edge
+after it takes effect ``qdrN_rd_en`` and ``qdrN_wr_en`` are low and the AXI
+slave's readies are low. Commands driven in the three edges between are
+normal commands of keys already issued. Until the first rotation start at or
+after ``F + 16``:
 
 * every lane behaves as in lane reset (keys ignored, no reports),
 * the AXI slave holds ``s_axi_awready``, ``s_axi_wready`` and
