@@ -299,7 +299,9 @@ module lucca_cms_tb;
   bit [LANES-1:0] lane_sync1 = '0;
   bit [LANES-1:0] lane_sync2 = '0;
   bit [LANES-1:0] lane_in_reset = '1;
+  // After power-up or scan shift the outputs are judged only once the reset has reached every domain
   localparam int RESET_SETTLE = 32;
+  longint settled_from = RESET_SETTLE;
 
   // Keys in flight
   typedef struct {
@@ -1169,10 +1171,10 @@ module lucca_cms_tb;
     axi_in_reset = !axi_sync2;
     ready_check = (core_in_reset && core_edge >= core_reset_begin_edge)
                   || (!core_in_reset && !lanes_released && release_tracked);
-    if ((ready_check || axi_in_reset) && core_edge > RESET_SETTLE && (s_axi_awready || s_axi_wready || s_axi_arready)) begin
+    if ((ready_check || axi_in_reset) && core_edge > settled_from && (s_axi_awready || s_axi_wready || s_axi_arready)) begin
       fail("interface, Resets", $sformatf("AXI ready high in reset (awready %0d wready %0d arready %0d)", s_axi_awready, s_axi_wready, s_axi_arready));
     end
-    if (axi_in_reset && core_edge > RESET_SETTLE && (s_axi_bvalid || s_axi_rvalid)) begin
+    if (axi_in_reset && core_edge > settled_from && (s_axi_bvalid || s_axi_rvalid)) begin
       fail("interface, Resets", "BVALID or RVALID high in AXI reset");
     end
 
@@ -1350,7 +1352,7 @@ module lucca_cms_tb;
     end
 
     check_clocks(half_now, quarter_now);
-    if (core_in_reset && core_edge > RESET_SETTLE && (qdr0_rd_en || qdr0_wr_en || qdr1_rd_en || qdr1_wr_en)) begin
+    if (core_in_reset && core_edge > settled_from && (qdr0_rd_en || qdr0_wr_en || qdr1_rd_en || qdr1_wr_en)) begin
       fail("interface, Resets", "a PHY port issues a command while the core reset is in effect");
     end
 
@@ -2447,6 +2449,7 @@ module lucca_cms_tb;
     axi_aresetn = 1'b0;
     lane_rst_n = '0;
     model.forget_bloom();
+    settled_from = edge_count + RESET_SETTLE;
     core_running = 1'b1;
     steps(2);
     clocks_agree = 1'b1;
