@@ -33,10 +33,11 @@ Sync and align events
 * Otherwise the pulse starts an align event. From edge ``S + 1`` no new
   lookups are issued and every key captured by a lane and not yet reported
   is dropped (no report, one ``key_drop`` each, counted in ``DROPPED``). The
-  count runs on to its next value of 3 mod 4, holds there, and becomes 0 at
-  edge ``S + 19``. Every divided clock therefore stays low until edge
-  ``S + 19``, where all nine rise together, and no phase is ever shorter
-  than nominal.
+  count runs on until it next becomes a value of 3 mod 4 (at most four
+  edges, so a count of 15 passes through 0 first), holds there, and becomes
+  0 at edge ``S + 19``. The divided clocks therefore finish at most one normal
+  period, stay low while the count holds, and all nine rise together at edge
+  ``S + 19``. No phase is ever shorter than nominal.
 * Table updates of keys that were already issued when the event began may or
   may not take place (the outcome is free). Keys captured from edge
   ``S + 19`` on are handled normally.
@@ -101,7 +102,7 @@ second edge that samples ``laneN_rst_n`` high.
 
 The AXI reset takes effect at the second rising edge of ``axi_clk`` that
 samples ``axi_aresetn`` low, and ends at the second that samples it high.
-While it is in effect the slave holds ``s_axi_awready``, ``s_axi_wready``,
+From the next rising edge of ``axi_clk`` until it ends, the slave holds ``s_axi_awready``, ``s_axi_wready``,
 ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` low. A transfer
 whose response has not been accepted when it takes effect is abandoned, and
 its write may or may not have taken place. After it ends the slave accepts
