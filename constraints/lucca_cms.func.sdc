@@ -104,16 +104,16 @@ foreach row {0 1} {
 }
 
 # Scan ports
-if {$signoff} {
-  # With scan_en at 0 no shift data moves, so the chain ends are timed in the scan mode alone.
-  set_false_path -from [get_ports scan_in*]
-  set_false_path -to [get_ports scan_out*]
-} else {
-  set scan_inputs [get_ports {scan_en scan_in*}]
-  set_input_delay {*}$core_outside -max [expr {0.4 * $core_period}] $scan_inputs
-  set_input_delay {*}$core_outside -min 0 $scan_inputs
-  set_output_delay {*}$core_outside -max [expr {0.4 * $core_period}] [get_ports scan_out*]
-  set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+# Shift runs at the scan clock, so in this mode the chain ends only keep a token budget of a
+# tenth of the core cycle outside each way. In the flow scan_en has the whole cycle: it reaches
+# every scan flop, and its tree is built for the shift, not for a core cycle.
+set scan_budget [expr {0.1 * $core_period}]
+set_input_delay {*}$core_outside -max $scan_budget [get_ports scan_in*]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$core_outside -max $scan_budget [get_ports scan_out*]
+set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+if {!$signoff} {
+  set_input_delay {*}$core_outside 0 [get_ports scan_en]
 }
 
 # Asynchronous resets

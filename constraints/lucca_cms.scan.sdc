@@ -16,6 +16,20 @@ foreach lane $lanes {
   set_clock_uncertainty -hold 8 [get_clocks scan_qclk$lane]
 }
 
+# Forwarded clocks
+# In shift the half and quarter clocks are the scan clock itself through the bypass muxes, and
+# leave on their ports as forwarded copies of it. The half ones name the scan_clk port as their
+# source: with the mux output as source, where no clock is defined in this mode, OpenSTA did not
+# finish its first timing update.
+foreach port {qdr0_clk qdr1_clk axi_clk} {
+  create_generated_clock -name scan_$port -source [get_ports scan_clk] -combinational [get_ports $port]
+}
+foreach lane $lanes {
+  create_generated_clock -name scan_lane${lane}_pclk -source [get_pins u_lane$lane/pclk] -combinational [get_ports lane${lane}_pclk]
+}
+set_clock_uncertainty -setup 110 [get_clocks {scan_qdr* scan_axi_clk scan_lane*}]
+set_clock_uncertainty -hold 8 [get_clocks {scan_qdr* scan_axi_clk scan_lane*}]
+
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
@@ -47,9 +61,14 @@ source /opt/signoff/sdc.tcl
 
 # Every data port against the tester's clock
 set tester [at_mean_arrival scan_clk]
-set clock_ports [get_ports {core_clk scan_clk test_mode scan_en}]
-set data_inputs [remove_from_collection [all_inputs] $clock_ports]
-set data_outputs [remove_from_collection [all_outputs] [get_ports {lane*_pclk qdr*_clk axi_clk}]]
+set data_inputs {}
+foreach port [all_inputs] {
+  if {[get_name $port] ni {core_clk scan_clk test_mode scan_en}} { lappend data_inputs $port }
+}
+set data_outputs {}
+foreach port [all_outputs] {
+  if {![string match *clk [get_name $port]]} { lappend data_outputs $port }
+}
 set_input_delay {*}$tester -max 2000 $data_inputs
 set_input_delay {*}$tester -min 0 $data_inputs
 set_output_delay {*}$tester -max 2000 $data_outputs

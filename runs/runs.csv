@@ -4,3 +4,4 @@ lane-02,lane,place,10.1,0,-94.6,,,1264,47a94fd,"trial outline 114.048 x 23.76 um
 lane-03,lane,place,149.8,0,-148.8,,,1265,a0531db,"RTL 2a3f85a at full size: 6620 cells, 56%, SLVT 23.1%, early sign-off PARTIAL with every early check passed"
 lane-04,lane,views,,,,,,1265,a0531db,"views at SS, TT and FF: 145 key inputs with setup and hold on qclk, pclk as clock-to-output from core_clk"
 lane-05,lane,place,142.4,0,-148.9,,,1365,ec2db9c,"K = 4 and RTL 47773e7: 7135 cells, outline 114.048 x 24.03 um at 56%, SLVT 26.7%, views and early sign-off pass"
+cms-01,cms,early,,,,,,,daa3c1b,"early sign-off of the synthesized top: sdc 18 of 21 and constrained 10 of 12, then a stalled scan session; after: sdc 21 of 21, constrained 17 of 19 (lane views one bloom hash short)"

@@ -26,3 +26,32 @@ name = "lucca_lane"
 lef = "build/lane/views/lucca_lane.lef"
 gds = "build/lane/final.gds"
 lib = { slow = "build/lane/views/lucca_lane_slow.lib", typical = "build/lane/views/lucca_lane_typical.lib", fast = "build/lane/views/lucca_lane_fast.lib" }
+
+# Clocks that the scan mode adds: the returned scan clock at each lane's qclk and the forwarded copies of it
+[[timing.clock]]
+name = ["scan_qclk*", "scan_lane*_pclk", "scan_qdr*_clk", "scan_axi_clk"]
+modes = ["scan"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.110]
+
+# Scan ports in the functional mode, where no shift data moves: a tenth of the core cycle outside
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.0938]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.0938]
+
+# Every data port in shift, against the tester's clock
+[[timing.port]]
+name = ["lane*_key_*", "lane*_rst_n", "s_axi_*", "axi_aresetn", "core_rst_n", "sync", "qdr*_rd_data*", "scan_in*"]
+modes = ["scan"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["lane*_rpt_*", "s_axi_*", "qdr*_rd_en", "qdr*_rd_addr*", "qdr*_wr_*", "scan_out*"]
+modes = ["scan"]
+output_ns = [0.0, 2.0]
