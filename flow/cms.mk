@@ -14,15 +14,24 @@ CMS_LANE_VIEWS := $(BUILD)/lane/views
 .PHONY: cms-synth cms-floorplan cms-place cms-image
 
 # Lane views
-# The lane's own abstract and timing views once the lane flow has written them, until then an
+# A copy of the lane's own abstract and timing views once the lane flow has written them, taken
+# when their content changes, so that every stage of a run reads the same views. Until then an
 # abstract of the planned outline with no timing. Only the port list of the lane's RTL is read.
 CMS_LANE_PORTS := $(CMS_PROVISIONAL)/lucca_lane_ports.sv
-ifneq ($(wildcard $(CMS_LANE_VIEWS)/lucca_lane.lef),)
-CMS_LANE_LEF := $(CMS_LANE_VIEWS)/lucca_lane.lef
-CMS_LANE_LIBS := $(CMS_LANE_VIEWS)/lucca_lane_slow.lib $(CMS_LANE_VIEWS)/lucca_lane_fast.lib
-else
+CMS_LANE_SOURCE := $(wildcard $(addprefix $(CMS_LANE_VIEWS)/,lucca_lane.lef lucca_lane_slow.lib lucca_lane_fast.lib))
+ifneq ($(words $(CMS_LANE_SOURCE)),3)
 CMS_LANE_LEF := $(CMS_PROVISIONAL)/lucca_lane.lef
 CMS_LANE_LIBS :=
+else
+CMS_LANE_LEF := $(CMS_BUILD)/lane_views/lucca_lane.lef
+CMS_LANE_LIBS := $(CMS_BUILD)/lane_views/lucca_lane_slow.lib $(CMS_BUILD)/lane_views/lucca_lane_fast.lib
+
+$(CMS_BUILD)/lane_views.hash: rehash
+	@$(call content_hash,$(CMS_LANE_SOURCE))
+
+$(CMS_LANE_LEF) $(CMS_LANE_LIBS) &: $(CMS_BUILD)/lane_views.hash
+	mkdir -p $(CMS_BUILD)/lane_views
+	cp $(CMS_LANE_SOURCE) $(CMS_BUILD)/lane_views/
 endif
 
 cms_orfs = $(call orfs,flow/cms/config.mk,$(CMS_WORK),CMS_LANE_PORTS=$(abspath $(CMS_LANE_PORTS)) \
@@ -66,7 +75,8 @@ $(CMS_BUILD)/floorplan.odb: $(CMS_BUILD)/floorplan.hash
 cms-floorplan: $(CMS_BUILD)/floorplan.odb
 
 # Placement, with the top's chains stitched after global placement, and its timing and Vt mix
-CMS_PLACE_INPUTS := flow/cms/scan.tcl flow/common/scan_stitch.tcl flow/cms/report.tcl flow/common/vt_report.tcl
+CMS_PLACE_INPUTS := flow/cms/scan.tcl flow/common/scan_stitch.tcl flow/cms/place_repair.tcl flow/cms/report.tcl \
+  flow/common/vt_report.tcl
 
 $(CMS_BUILD)/place.hash: $(CMS_BUILD)/floorplan.odb rehash
 	@$(call content_hash,$(CMS_BUILD)/floorplan.hash $(CMS_PLACE_INPUTS))

@@ -21,6 +21,9 @@ export ADDITIONAL_LEFS = $(SRAM_LEF) $(CMS_LANE_LEF)
 ifeq ($(CMS_LANE_SLOW_LIB),)
 export SYNTH_BLACKBOXES = lucca_lane
 export ADDITIONAL_LIBS = $(SRAM_LIB)
+# Timing-driven placement aborts in its rebuffering (RequiredCmp::requiredsSave) on nets into a
+# lane that has no Liberty yet, so it waits for the lane's views.
+export GPL_TIMING_DRIVEN = 0
 else
 export ADDITIONAL_LIBS = $(SRAM_LIB) $(CMS_LANE_SLOW_LIB)
 endif
@@ -50,6 +53,7 @@ export PLACE_DENSITY = 0.60
 # M1 to M6, so the routability loop only costs time.
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(CMS_FLOW)/scan.tcl
+export POST_DETAIL_PLACE_TCL = $(CMS_FLOW)/place_repair.tcl
 # The top's flops take their clock through the root mux, which the stitch does not trace, so
 # any flop may end a chain (a synchronizer's first stage aside).
 export SCAN_PORT_CLOCK =
