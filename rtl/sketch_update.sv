@@ -8,7 +8,12 @@ module sketch_update
 (
   input  logic                           half_clk,
   input  logic                           half_rst,
+  // Only the lead count shows where the rotation restarts after an align event, so rot is unused,
+  // and half edges need no bit 0 of rot_slot
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [3:0]                     rot,
+  input  logic [3:0]                     rot_slot,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // Requests of the current rotation, sampled by the top at count 2 and seeded
   input  logic [LANES-1:0]               req_valid,
@@ -55,9 +60,11 @@ module sketch_update
   // The answer of lane n waits 11 - n half cycles after the heavy stage
   localparam int ANSWER_DEPTH = 12;
 
+  // Thresholds of the rotations whose keys are still in flight
+  localparam int THRESHOLD_DEPTH = 4;
+
   logic [2:0]                  pick_lane;
   logic                        set_first;
-  logic                        set_second;
   logic                        rotation_edge;
 
   logic                        last_valid;
@@ -78,17 +85,13 @@ module sketch_update
   logic                        startup_begin;
   logic                        startup_op;
   logic                        key_op;
+  logic                        walk_wait;
+  logic                        scrub_op;
+  logic                        op_valid;
   logic [ADDRESS_BITS-1:0]     walk;
   logic [ADDRESS_BITS-1:0]     walk_address;
   logic [ADDRESS_BITS-1:0]     walk_step;
   logic                        walk_last;
-
-  logic [LANES-1:0]            set_scrubs;
-  logic                        set_walk_top;
-  logic                        set_walk_zero;
-  logic [2:0]                  set_walk_low;
-  logic [3:0]                  set_scrub_count;
-  logic [3:0]                  set_walk_sum;
 
   logic [WRITE_STAGE:0]        stage_valid;
   logic [WRITE_STAGE:0]        stage_key;
@@ -124,18 +127,20 @@ module sketch_update
   logic [COUNT_BITS-1:0]       estimate;
   logic [COUNT_BITS-1:0]       result_estimate;
 
+  logic [COUNT_BITS-1:0]       threshold_history [THRESHOLD_DEPTH];
+  logic                        last_lane_heavy;
+  logic [COUNT_BITS-1:0]       key_threshold;
+
   logic [COUNT_BITS-1:0]       answer_estimate [ANSWER_DEPTH];
   logic [ANSWER_DEPTH-1:0]     answer_heavy;
 
   // Slot phase
-  // pick_lane names the lane whose slot starts at the next half edge, (rot - 1) / 2. It comes out
-  // the same whether this edge samples rot before or after the core register changes.
-  always_ff @(posedge half_clk) begin
-    pick_lane <= rot[3:1] - {2'b00, ~rot[0]};
-  end
+  // A half edge samples rot_slot as the count rot takes there, 2k, or as 2k + 1 when the core
+  // register has already moved, and both give lane k - 2. Unlike a count kept here, it also follows
+  // the jump to 0 that ends an align event, so no lane of a rotation is issued twice.
+  assign pick_lane = rot_slot[3:1] - 3'd2;
 
   assign set_first = pick_lane == 3'd0;
-  assign set_second = pick_lane == 3'd1;
   assign rotation_edge = pick_lane == 3'(LAST_LANE - 1);
 
   // Last lane's request
@@ -184,6 +189,13 @@ module sketch_update
   assign startup_op = startup_run | startup_begin;
   assign key_op = slot_valid & ~slot_refused & ~startup_op;
   assign walk_address = startup_begin ? '0 : walk;
+
+  // Address 0 is scrubbed only in the slots of lanes 0 to 5, which issue before the next rotation
+  // start. A pass start then always reaches epoch_ctrl ahead of a clear that changes the tag of
+  // later slots. An idle slot of lane 6 or 7 that meets address 0 stays empty.
+  assign walk_wait = (walk == '0) & (pick_lane >= 3'(LANES - 2));
+  assign scrub_op = ~key_op & ~startup_op & ~walk_wait;
+  assign op_valid = key_op | startup_op | scrub_op;
   assign walk_step = walk + 1'b1;
   assign walk_last = &walk_address;
 
@@ -193,6 +205,8 @@ module sketch_update
   always_ff @(posedge half_clk) begin
     if (half_rst) begin
       walk <= '0;
+      scrub_pass_start <= 1'b0;
+      scrub_pass_done <= 1'b0;
       startup_seen <= 1'b0;
       startup_armed <= 1'b0;
       startup_run <= 1'b0;
@@ -204,51 +218,13 @@ module sketch_update
       end else if (startup_begin) begin
         startup_armed <= 1'b0;
       end
-      if (~key_op) begin
+      if (startup_op | scrub_op) begin
         walk <= startup_begin ? ADDRESS_BITS'(1) : walk_step;
       end
       startup_run <= startup_op & ~walk_last;
       startup_done <= startup_op & walk_last;
-    end
-  end
-
-  // Scrub passes
-  // A pass starts with the scrub of address 0 and ends with that of the last address. Both are
-  // found from the walk and the rotation's scrub slots one half cycle after lane 0 issues, so the
-  // events reach epoch_ctrl before the next rotation start can change the tag. Lane 7's slot
-  // comes after that start, but it still carries the old tag.
-  always_ff @(posedge half_clk) begin
-    if (half_rst) begin
-      set_scrubs <= '0;
-    end else if (set_first) begin
-      set_scrubs <= startup_op ? '0 : (slot_refused ? '1 : ~req_valid);
-    end
-  end
-
-  always_ff @(posedge half_clk) begin
-    if (set_first) begin
-      set_walk_top <= &walk[ADDRESS_BITS-1:3];
-      set_walk_zero <= walk == '0;
-      set_walk_low <= walk[2:0];
-    end
-  end
-
-  always_comb begin
-    set_scrub_count = '0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      set_scrub_count = set_scrub_count + 4'(set_scrubs[lane]);
-    end
-  end
-
-  assign set_walk_sum = {1'b0, set_walk_low} + set_scrub_count;
-
-  always_ff @(posedge half_clk) begin
-    if (half_rst) begin
-      scrub_pass_start <= 1'b0;
-      scrub_pass_done <= 1'b0;
-    end else begin
-      scrub_pass_start <= set_second & (set_scrub_count != 4'd0) & (set_walk_zero | (set_walk_top & (set_walk_sum > 4'd8)));
-      scrub_pass_done <= set_second & set_walk_top & set_walk_sum[3];
+      scrub_pass_start <= scrub_op & (walk == '0);
+      scrub_pass_done <= scrub_op & walk_last;
     end
   end
 
@@ -259,7 +235,7 @@ module sketch_update
       stage_key <= '0;
       stage_startup <= '0;
     end else begin
-      stage_valid <= {stage_valid[WRITE_STAGE-1:0], 1'b1};
+      stage_valid <= {stage_valid[WRITE_STAGE-1:0], op_valid};
       stage_key <= {stage_key[WRITE_STAGE-1:0], key_op};
       stage_startup <= {stage_startup[MERGE_STAGE-2:0], startup_op};
     end
@@ -368,11 +344,27 @@ module sketch_update
   assign row_wr_addr = stage_index[WRITE_STAGE];
   assign row_wr_data = {stage_tag[WRITE_STAGE], window_count[0][COUNT_BITS +: COUNT_BITS], stage_tag[WRITE_STAGE], window_count[0][0 +: COUNT_BITS]};
 
+  // Threshold of each rotation
+  // The value in force is kept at lane 0's edge of every rotation, clear of the rotation start
+  // where epoch_ctrl changes it. A key then meets the value of its own rotation: lanes 0 to 6
+  // are decided two rotations later and lane 7 in the half cycle after the third copy.
+  always_ff @(posedge half_clk) begin
+    if (set_first) begin
+      threshold_history[0] <= threshold;
+      for (int index = 1; index < THRESHOLD_DEPTH; index++) begin
+        threshold_history[index] <= threshold_history[index-1];
+      end
+    end
+    last_lane_heavy <= set_first;
+  end
+
+  assign key_threshold = last_lane_heavy ? threshold_history[3] : threshold_history[2];
+
   // Answers
   // A slot without a key answers 0, which is the answer of a refused key.
   always_ff @(posedge half_clk) begin
     answer_estimate[0] <= stage_key[WRITE_STAGE] ? result_estimate : '0;
-    answer_heavy[0] <= stage_key[WRITE_STAGE] & (result_estimate >= threshold);
+    answer_heavy[0] <= stage_key[WRITE_STAGE] & (result_estimate >= key_threshold);
     for (int position = 1; position < ANSWER_DEPTH; position++) begin
       answer_estimate[position] <= answer_estimate[position-1];
       answer_heavy[position] <= answer_heavy[position-1];
