@@ -12,6 +12,7 @@ module cms_clocking (
   output logic root_clk,
   output logic half_clk,
   output logic core_rst,
+  output logic core_rst_now,
   output logic half_rst,
   output logic axi_rst
 );
@@ -51,6 +52,9 @@ module cms_clocking (
   always_ff @(posedge root_clk) begin
     core_rst <= core_rst_sync;
   end
+
+  // The AXI slave must stop a held transfer on the edge the reset takes effect
+  assign core_rst_now = core_rst_sync;
 
   // Half copy. It is a core register that changes only on odd edges, so no half-clock register
   // reads it on the edge where it changes, and it follows the synchronizer directly so that the

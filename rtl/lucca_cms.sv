@@ -161,6 +161,7 @@ module lucca_cms
   logic                                   root_clk;
   logic                                   half_clk;
   logic                                   core_rst;
+  logic                                   core_rst_now;
   logic                                   half_rst;
   logic                                   axi_rst;
 
@@ -246,6 +247,7 @@ module lucca_cms
     .root_clk     (root_clk),
     .half_clk     (half_clk),
     .core_rst     (core_rst),
+    .core_rst_now (core_rst_now),
     .half_rst     (half_rst),
     .axi_rst      (axi_rst)
   );
@@ -578,6 +580,7 @@ module lucca_cms
     .half_clk         (half_clk),
     .half_rst         (half_rst),
     .rot              (rot),
+    .rot_slot         (rot_slot),
     .req_valid        (sketch_valid),
     .req_index        (sketch_index),
     .req_len          (sketch_len),
@@ -647,6 +650,7 @@ module lucca_cms
     .core_clk           (root_clk),
     .core_rst           (core_rst),
     .rot                (rot),
+    .rot_slot           (rot_slot),
     .clear_request      (clear_request),
     .startup_request    (startup_request),
     .rows_clean_request (rows_clean_request),
@@ -672,7 +676,7 @@ module lucca_cms
   axi_regs u_axi_regs (
     .core_clk            (root_clk),
     .half_clk            (half_clk),
-    .core_rst            (core_rst),
+    .core_rst            (core_rst_now),
     .half_rst            (half_rst),
     .axi_rst             (axi_rst),
     .accept_enable       (accept_enable),

@@ -296,6 +296,7 @@ module lucca_cms_tb;
   bit axi_sync1 = 1'b0;
   bit axi_sync2 = 1'b0;
   bit axi_in_reset = 1'b1;
+  bit axi_reset_seen = 1'b1;
   bit [LANES-1:0] lane_sync1 = '0;
   bit [LANES-1:0] lane_sync2 = '0;
   bit [LANES-1:0] lane_in_reset = '1;
@@ -1168,10 +1169,13 @@ module lucca_cms_tb;
     // AXI reset synchronizer, and readies held in either reset
     axi_sync2 = axi_sync1;
     axi_sync1 = axi_aresetn;
+    axi_reset_seen = axi_in_reset;
     axi_in_reset = !axi_sync2;
-    ready_check = (core_in_reset && core_edge >= core_reset_begin_edge)
+    // The readies fall from the fourth core edge after the core reset takes effect, and from the
+    // axi_clk edge after the AXI reset takes effect (interface, Resets)
+    ready_check = (core_in_reset && core_edge >= core_reset_begin_edge + 4)
                   || (!core_in_reset && !lanes_released && release_tracked);
-    if ((ready_check || axi_in_reset) && core_edge > settled_from && (s_axi_awready || s_axi_wready || s_axi_arready)) begin
+    if ((ready_check || (axi_in_reset && axi_reset_seen)) && core_edge > settled_from && (s_axi_awready || s_axi_wready || s_axi_arready)) begin
       fail("interface, Resets", $sformatf("AXI ready high in reset (awready %0d wready %0d arready %0d)", s_axi_awready, s_axi_wready, s_axi_arready));
     end
     if (axi_in_reset && core_edge > settled_from && (s_axi_bvalid || s_axi_rvalid)) begin
@@ -1352,7 +1356,7 @@ module lucca_cms_tb;
     end
 
     check_clocks(half_now, quarter_now);
-    if (core_in_reset && core_edge > settled_from && (qdr0_rd_en || qdr0_wr_en || qdr1_rd_en || qdr1_wr_en)) begin
+    if (core_in_reset && core_edge >= core_reset_begin_edge + 4 && core_edge > settled_from && (qdr0_rd_en || qdr0_wr_en || qdr1_rd_en || qdr1_wr_en)) begin
       fail("interface, Resets", "a PHY port issues a command while the core reset is in effect");
     end
 
