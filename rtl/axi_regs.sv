@@ -107,10 +107,10 @@ module axi_regs
   logic [32:0]            counter_sum [COUNTERS];
 
   // Port gates
-  // The readies and response valids fall at the edge where a reset is first seen. The readies also
-  // follow accept_enable through their registers, which holds them through core reset and one
-  // rotation after.
-  assign port_reset = axi_rst | half_rst;
+  // The readies and response valids fall at the edge where the AXI reset is first seen. The core
+  // reset reaches the readies only through accept_enable and their registers, because half_rst is a
+  // core register and a gate after the port registers would leave it one core cycle to the pin.
+  assign port_reset = axi_rst;
   assign s_axi_awready = aw_ready & ~port_reset;
   assign s_axi_wready = w_ready & ~port_reset;
   assign s_axi_arready = ar_ready & ~port_reset;

@@ -44,9 +44,10 @@ module sketch_port (
     end
   end
 
-  // The PHY sees no command from the edge where the reset is first seen, not one edge later
-  assign qdr_rd_en = edge_rd_en & ~half_rst;
-  assign qdr_wr_en = edge_wr_en & ~half_rst;
+  // The enables leave from registers, since half_rst is a core register and a gate after the
+  // port register would leave it one core cycle to reach the pin
+  assign qdr_rd_en = edge_rd_en;
+  assign qdr_wr_en = edge_wr_en;
 
   // Command address and data
   always_ff @(posedge half_clk) begin
