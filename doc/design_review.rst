@@ -5,8 +5,9 @@ Before any design work the plan was reviewed against the requirements by
 working concrete cases through it and recomputing its budgets. Only faults
 that could be shown with a failing case were kept (R1 to R13). A second
 reading of the corrected plan found five more (S1 to S5). Every fix below is
-part of the design as the specification states it. No run has been made yet,
-so every cover is planned. Bench runs are named by their ``+test`` argument.
+part of the design as the specification states it. A cover marked planned
+had not been run when its finding was made. Bench runs are named by their
+``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -168,7 +169,9 @@ Later findings
 --------------
 
 Later work that changes the architecture is reviewed in the same way, and its
-findings are added here with the same columns.
+findings are added here with the same columns (C1 to C9). Faults found while
+building the design follow them (D1 to D5), each covered by the bench or
+flow run that showed it.
 
 .. list-table::
    :header-rows: 1
@@ -307,3 +310,46 @@ findings are added here with the same columns.
        start at or after F + 16. A read returns the reset value, and RVALID
        or BVALID rises no earlier than that start.
      - ``+test=resets`` (planned)
+   * - D1
+     - A divided clock is a flop output, so in a zero-delay simulation it
+       rises after the core registers of the same edge have updated. A
+       divided-clock register that reads such a core register then takes the
+       new value, while silicon captures the old one.
+     - high
+     - Every core register read by a divided-clock register changes only on
+       edges where that clock does not rise (the rule in *Lucca-CMS
+       interface*, section Lane and top boundary).
+     - every bench run, and the mutant harness, which runs the bench on the
+       RTL as Yosys reads it
+   * - D2
+     - The seed term, written as a 128-step CRC shift, made synthesis run
+       for over 40 minutes in ABC and placed at -1,232 ps, a chain of 55 XOR gates
+       from ``u_axi_regs.seed_staged`` to ``u_epoch_ctrl.seed_term``.
+     - high
+     - The term is a constant matrix per polynomial, so it synthesizes as
+       XOR trees.
+     - run cms-02
+   * - D3
+     - The PHY enables and AXI readies were gated after their port registers
+       by a core-clock copy of the reset, which left about 0.1 ns to the pin.
+       Seven outputs placed at -290 ps.
+     - high
+     - The enables and readies leave from half-clock registers.
+     - run cms-02, ``+test=resets``
+   * - D4
+     - After a misaligned sync, ``sketch_update`` issued lane 7 twice,
+       because the held rotation count cannot be seen from a half edge.
+     - high
+     - ``sketch_update`` and ``epoch_ctrl`` follow the lead count
+       ``rot_slot``.
+     - ``+test=sync_align``
+   * - D5
+     - Lookups A and B set one bit of word 0 two cycles apart, and the clear
+       is taken at the next read edge. If the forwards are invalidated when
+       the clear is taken, A's word is dropped from the E4 register on the
+       edge that loads it, and B returns old bit 0 although A set it.
+     - medium
+     - The E4 forward and the history register are invalidated when the
+       sweep's zeroing starts, not when the clear is taken (see *Models*,
+       section Decisions).
+     - bloom Murphi model

@@ -136,8 +136,8 @@ west                           PHY 0 port, scan chains 0 to 9
 east                           PHY 1 port, scan chains 10 to 19
 =============================  =============================================================
 
-The PLL keep-out is x 256 to 384 um, y 0 to 80 um of a die of about 640 x
-320 um. The block routes on M1 to M7 and its supply ends on M7.
+The PLL keep-out is x 257.5 to 386.2 um, y 0 to 80.5 um of a die of
+643.68 x 321.84 um. The block routes on M1 to M7 and its supply ends on M7.
 
 Power
 -----
@@ -156,7 +156,7 @@ the signed-off databases.
 ==========================  ===============================================
 View                        Contents
 ==========================  ===============================================
-GDS                         the top, with the eight lanes and six SRAMs
+GDS                         the top, with the eight lanes and eight SRAMs
 LEF                         the top's abstract, and the lane's
 Liberty                     timing models of the top and of the lane
 netlist                     Verilog of the top and the lane

@@ -4,7 +4,7 @@ Lucca-CMS specification
 Lucca-CMS counts flows for the eight 50GbE ports of our network telemetry
 chip. Each port's parser hands its lane a 128-bit flow key and the packet
 length. The lane hashes the key and asks two shared tables about it. A
-partitioned bloom filter in six SRAMs says whether the flow has been seen in
+partitioned bloom filter in eight SRAMs says whether the flow has been seen in
 this epoch, and a conservative-update count-min sketch in two external
 QDR-II+ rows says how many bytes it has sent. The answers come back to the
 lane, which reports the key with a 32-bit estimate, a new-flow flag and a
@@ -21,31 +21,62 @@ Levels and units
 We harden the lane once and place it eight times. Everything else is flat at
 the top.
 
-==============  ==============  ==============  =====================================================
-Level           Module          Planned cells   Units
-==============  ==============  ==============  =====================================================
-lane (x 8)      ``lucca_lane``  24,000 each     ``lane_clocking``, ``key_ingress``, ``flow_hash``,
-                                                ``key_store``, ``lane_issue``, ``report_egress``
-top             ``lucca_cms``   19,000 own      ``cms_clocking``, ``cms_rotation``, ``bloom_group``
-                                                (x K), ``sketch_port`` (x 2), ``sketch_update``,
-                                                ``epoch_ctrl``, ``axi_regs``, ``sram_2048x39``
-                                                (x 2K)
-==============  ==============  ==============  =====================================================
+==============  ==============  =============  =============  =====================================================
+Level           Module          First plan     Placed, K = 4  Units
+==============  ==============  =============  =============  =====================================================
+lane (x 8)      ``lucca_lane``  24,000 each    7,135 each     ``lane_clocking``, ``key_ingress``, ``flow_hash``,
+                                                              ``key_store``, ``lane_issue``, ``report_egress``
+top             ``lucca_cms``   19,000 own     23,814 own     ``cms_clocking``, ``cms_rotation``, ``bloom_group``
+                                                              (x K), ``sketch_port`` (x 2), ``sketch_update``,
+                                                              ``epoch_ctrl``, ``axi_regs``, ``sram_2048x39``
+                                                              (x 2K)
+==============  ==============  =============  =============  =====================================================
 
-The planned total is 8 x 24,000 + 19,000 = 211,000 placed cells and six
-SRAMs. SRAMs, clock gates, clock muxes and synchronizers sit behind the
-wrappers ``sram_2048x39`` (around ``fakeram7_2048x39``), ``clock_gate``,
+The first plan's total was 8 x 24,000 + 19,000 = 211,000 placed cells and six
+SRAMs. The design places at 8 x 7,135 + 23,814 = 80,894 cells before the
+clock tree, with eight SRAMs (see Sizing at the first synthesis). SRAMs,
+clock gates, clock muxes and synchronizers sit behind the wrappers
+``sram_2048x39`` (around ``fakeram7_2048x39``), ``clock_gate``,
 ``clock_mux``, ``sync_2ff`` and ``reset_sync``.
 
-The sizing parameter is ``BLOOM_HASHES`` (K) in ``lucca_pkg``. It is planned
-at 3 and accepted from 2 to 4. Each lane computes K + 2 CRCs and the top has
-K bloom groups of two macros, so K = 3 gives five CRCs and six SRAMs.
-Throughput does not depend on K. At the first synthesis we count cells,
-project the placed count from the growth measured through placement, and set
-K to the value whose projected total is nearest 211,000. If the design is
-still off with K set, the planned sizes in this document are corrected.
-Nothing is padded or cut to reach them. The floorplan scripts find the macros
-by query, so they follow K.
+The sizing parameter is ``BLOOM_HASHES`` (K) in ``lucca_pkg``. It was
+planned at 3, is accepted from 2 to 4, and is now 4. Each lane computes K + 2
+CRCs and the top has K bloom groups of two macros, so K = 4 gives six CRCs,
+four bloom groups and eight SRAMs in four mirrored pairs. Throughput does not
+depend on K. At the first synthesis we count cells, project the placed count
+from the growth measured through placement, and set K to the value whose
+projected total is nearest 211,000. If the design is still off with K set,
+the planned sizes in this document are corrected. Nothing is padded or cut to
+reach them. The floorplan scripts find the macros by query, so they follow K.
+
+Sizing at the first synthesis
+-----------------------------
+
+The lane was synthesized and placed first at K = 3, then again at K = 4, and
+the top's own logic was placed at K = 4 with the lane's views. The placed
+counts are before the clock tree.
+
+=========================================  ================  ================  =================
+Figure                                     K = 3             K = 4             Run
+=========================================  ================  ================  =================
+lane, synthesized                          5,965 cells       6,470 cells       lane-02, lane-05
+lane, placed                               6,620 cells       7,135 cells       lane-03, lane-05
+lane outline at 56% of its core (um)       114.048 x 22.41   114.048 x 24.03   lane-02, lane-05
+lane SLVT share                            23.1%             26.7%             lane-03, lane-05
+top's own logic, generic Yosys synthesis                     22,550 cells
+top's own logic, placed                                      23,814 cells      cms-02
+top SLVT share                                               6.5%              cms-02
+projected total                            about 75,000      80,894
+=========================================  ================  ================  =================
+
+The top's figure is from the last of the three placements of run cms-02. The
+projected total at K = 4 is 8 x 7,135 + 23,814 = 80,894 cells. Both totals
+are well under the planned 211,000, at 36% and 38% of it, so K = 4 is the
+value nearest the plan and ``lucca_pkg`` sets it. With K = 4 each lane
+computes all six polynomials, four for the bloom groups and then the two
+sketch rows on CRC-32/AUTOSAR (0xF4ACFB13) and CRC-32D (0xA833982B). The
+planned sizes in this document are corrected to the measured ones, and
+nothing was padded or cut.
 
 Rotation and slots
 ------------------
@@ -78,7 +109,7 @@ Count  Half  Quarter  Bloom access (each   Sketch slot (both rows)
 15     low   low      write, lane 5        lane 7
 =====  ====  =======  ===================  ==========================
 
-Lane n reads each bloom group at count 2n and writes the word back five
+Lane n reads each bloom group in cycle 2n of the group's count and writes the word back five
 cycles later, at an odd count (the writes at counts 1 and 3 belong to the
 previous rotation's lanes 6 and 7). Reads fall on even counts and writes on
 odd ones, so a single-port macro never sees both in one cycle. One index bit
@@ -90,10 +121,24 @@ one key per two core cycles. Eight 50GbE ports at 80-byte packets (100 bytes
 on the wire with preamble and gap) send 500 Mpackets/s, so at the rated mix
 about one slot in 16 (6.25%) is idle.
 
-A key issued in rotation R leaves the lane at count 1 of R and the top samples
-it at count 2. Its bloom and sketch slots fall in rotation R + 1. Its answers
-are in the top's answer registers at count 3 of R + 4, and the lane samples
-them at count 4.
+The table gives the order of the slots. Each unit keeps that order at a
+fixed offset from ``rot``, and a key issued in rotation R passes these edges
+(a value of 16 or more is that value less 16 in rotation R + 1):
+
+=================================================  ==============================
+Event                                              Edge at which ``rot`` becomes
+=================================================  ==============================
+lane's request registers load                      1 of R
+top samples the requests                           2 of R
+macros sample lane n's bloom read address (E0)     4 + 2n
+lane n's sketch command leaves ``sketch_update``   6 + 2n
+top's answer registers load                        3 of R + 4
+lane samples its answers                           5 of R + 4
+=================================================  ==============================
+
+The bloom groups keep their own count, three behind ``rot``, and the bloom
+column of the table is in that count. Lane n's sketch command leaves n + 2
+half edges after the top samples the requests.
 
 Lane pipeline
 -------------
@@ -119,7 +164,8 @@ CRC XOR the CRC of 128 zero bits from ``SEEDh``. The top XORs that term in
 after its slot mux, so no seed wires reach the lanes.
 
 ``key_store`` keeps the key and length of every key in flight, seven at
-most. A key stays until ``k + 22``, and a key captured at phase 3 can be
+most, in the holding register, a ring of five entries and the join register.
+A key stays until ``k + 22``, and a key captured at phase 3 can be
 followed by a key at phase 0 of each of the next six rotations, the last of
 them captured at ``k + 21``. ``lane_issue`` loads the request registers at
 count 1. ``report_egress`` joins the K old bits and the sketch answer, moves
@@ -140,7 +186,7 @@ capture at count 0 of r                             0
 request registers at count 1 of R = r + 1           17
 top samples the request at count 2 of R             18
 answers in the top's registers at count 3 of R + 4  83
-lane samples the answers at count 4 of R + 4        84
+lane samples the answers at count 5 of R + 4        85
 next quarter edge, count 8 of R + 4                 88
 ==================================================  ==================
 
@@ -239,29 +285,34 @@ t + 1       hop register toward the PHY
 t + 2       port register, command driven to the PHY
 t + 14      port register samples the read data (12 half cycles)
 t + 15      hop register toward the centre
-t + 16      merge, estimate and write command registered
-t + 18      write driven to the PHY, row updated at t + 19
+t + 16      read-data register beside the merge
+t + 17      merge, estimate and write command registered
+t + 19      write driven to the PHY, row updated at t + 20
 ==========  ==========================================================
 
-A later read registered at ``t + 16`` is driven from ``t + 18``, the same
-edge as the write, and gets the old word. A read registered at ``t + 17``
-gets the new one. So the window must hold the writes of the 16 newer
+A later read registered at ``t + 17`` is driven from ``t + 19``, the same
+edge as the write, and gets the old word. A read registered at ``t + 18``
+gets the new one. So the window must hold the writes of the 17 newer
 operations. In general
 
    W = P + h_out + h_in + m
 
 with P = 12 the PHY's read return, h_out the registers between the update's
 command register and the pin (2), h_in those between the port's sampling
-register and the merge (1), and m the update stages ending in the write
-register (1). The first plan estimated about 19. With one hop each way the
-formula gives W = 16, and the RTL's register count sets the final figure by
-the same formula.
+register and the merge (2), and m the update stages ending in the write
+register (1). The first plan estimated about 19, and with one hop each way
+and no other register this specification first gave W = 16. The RTL adds a
+local read-data register beside the merge, so h_in is 2 and the window is
+W = 17 deep.
 
-W is also bounded by the answer timing. Lane 7's command is registered at
-count 14 of rotation R + 1, 30 core cycles after the start of R, and its
-estimate is ready 2W core cycles later. The answer register loads at count 3
-of R + 4, 67 core cycles after the start of R, and needs the estimate at
-least one core cycle earlier, so 30 + 2W <= 66 and W <= 18.
+W is also bounded by the answer timing. The plan registered lane 7's command
+at count 14 of rotation R + 1, 30 core cycles after the start of R, with its
+estimate ready 2W core cycles later. The answer register loads at count 3 of
+R + 4, 67 core cycles after the start of R, and needs the estimate at least
+one core cycle earlier, so 30 + 2W <= 66 and W <= 18. In the RTL lane 7's
+command leaves ``sketch_update`` at count 4 of R + 1, twelve core cycles
+earlier than in the plan, which only adds margin. The window of 17 is within
+the bound of 18.
 
 Epochs
 ------
@@ -408,6 +459,10 @@ Reset            What it does alone
                  after it, and leaves its slots idle. The other lanes are untouched.
 ===============  =====================================================================
 
+The PHY enables (``qdrN_rd_en``, ``qdrN_wr_en``) and the AXI readies leave
+from half-clock registers, so they fall by the fourth core edge after the
+core reset takes effect.
+
 The core reset holds WREADY as well as the address readies, because a data
 beat accepted alone during the reset would otherwise be lost and the next
 write address would pair with the wrong data. The edges at which each reset
@@ -526,59 +581,78 @@ key-to-report latency                           at most 24 quarter cycles
 Floorplan
 ---------
 
-The die is about 640 x 320 um. The chip's core PLL takes a hard placement
-and routing blockage at x 256 to 384, y 0 to 80, a fifth of the width by a
-quarter of the height, in the middle of the south edge.
+The die is 643.68 x 321.84 um (run cms-02). The chip's core PLL takes a hard
+placement and routing blockage at x 257.5 to 386.2 um, y 0 to 80.5 um, a
+fifth of the width by a quarter of the height, in the middle of the south
+edge.
 
 Lane outline
 ~~~~~~~~~~~~
 
-We assume an average placed ASAP7 cell of 0.112 um2 (0.41 um of the 0.27 um
-row), a mix of two-input gates at 0.04 to 0.13 um2 and scan flops at
-0.37 um2. The first synthesis replaces this figure. A lane's 24,000 cells
-then take 2,688 um2, which at 56% utilization is an outline of 4,800 um2.
-The lane's length comes from the south edge (below), 114 um, so its height is
-4,800 / 114 = 42 um, or 155 rows. The strip of 114 x 42 um holds the cells at
-56%.
+The lane is a strip 114.048 um long, and its height is set by its placed
+cells at 56% utilization of the core. The first cut came from the planned
+24,000 cells at an assumed average placed ASAP7 cell of 0.112 um2 (a mix of
+two-input gates at 0.04 to 0.13 um2 and scan flops at 0.37 um2). They would
+take 2,688 um2, an outline of 4,800 um2 at 56%, which over 114 um is 42 um
+or 155 rows. The first synthesis replaced that estimate. At K = 4 the lane
+places at 7,135 cells and 1,365 um2 (run lane-05), which at 56% needs
+2,438 um2 of core.
+
+==========================  ===================  ===================
+Figure                      First cut            Placed, K = 4
+==========================  ===================  ===================
+cells                       24,000 (planned)     7,135
+cell area                   2,688 um2            1,365 um2
+core                        4,800 um2            111.888 x 21.87 um,
+                                                 81 rows
+outline                     114 x 42 um          114.048 x 24.03 um
+==========================  ===================  ===================
+
+The outline adds a margin of 1.08 um on every side of the core. The
+utilization is taken over the core, as the flow reports it.
 
 Die outline
 ~~~~~~~~~~~
 
-The south edge is the tightest. On each side of the keep-out there is 0.4 W
-of width for two lanes, the 12 um channel between them, a 4 um corner margin
-and a 12 um pin window beside the keep-out. For W = 640 that is
-2 x 114 + 12 + 4 + 12 = 256 um, which sets the lane length.
+The south edge sets the width. On each side of the keep-out, which takes a
+fifth of the width, there are two lanes, the 10.8 um channel between them and
+16.2 um of pin room beside the keep-out, 2 x 114.048 + 10.8 + 16.2 =
+255.1 um. With the core's margin of 2.16 um at each die edge these fill
+0.4 W, so W = (2 x 2.16 + 2 x 255.1) / 0.8 = 643.1 um, rounded up to a
+1.08 um step, 643.68 um.
 
-The height is W / 2 = 320 um. The upright macros are 166.6 um tall and stand
-12 um above the keep-out, from y 92 to 258.6. The north lanes take y 278 to
-320, which leaves 19 um between the cluster and the north lanes for the top's
-routing. A narrower die fails here. At W = 600 the lanes would be 106 x 45 um
-and the gap would shrink to about 1 um.
+The height is W / 2 = 321.84 um. Above the keep-out, the upright macros are
+166.6 um tall and stand 10.8 um above it, from y 91.3 to 257.9. The north
+lanes take y 295.65 to 319.68, which leaves 37.8 um between the cluster and
+the north lanes for the top's routing. The stack of north lane, gaps and
+macros above the keep-out needs 225.2 um, which would fit in three quarters
+of a height of 300.3 um, so the height is set by W / 2.
 
-The north edge holds four lanes and three channels in 4 x 114 + 3 x 12 =
-492 um, centred, with 74 um at each end. The top's own 19,000 cells take
-about 2,100 um2, far less than the middle band, which leaves room for the
-repeaters of the long wires and the clock spine.
+The north edge holds four lanes and three channels in 4 x 114.048 + 3 x 10.8
+= 488.6 um, centred, from x 77.6 to 566.2. The top's own 23,814 cells take
+far less area than the middle band, which leaves room for the repeaters of the
+long wires and the clock spine.
 
 Placement
 ~~~~~~~~~
 
-==============================  ===================================================================
+==============================  ==========================================================================
 Object                          Place
-==============================  ===================================================================
-lanes 0 to 3                    north edge, x 74 to 566, y 278 to 320
-lanes 4 and 5                   south edge, x 4 to 244, y 0 to 42, mirrored about the x axis
-lanes 6 and 7                   south edge, x 396 to 636, y 0 to 42, mirrored about the x axis
-bloom macros                    K pairs from x 256 eastward, y 92 to 258.6, 12 um between pairs
+==============================  ==========================================================================
+lanes 0 to 3                    north edge, x 77.6 to 566.2, y 295.65 to 319.68
+lanes 4 and 5                   south edge, x 2.16 to 241.1, y 2.16 to 26.19, mirrored about the x axis
+lanes 6 and 7                   south edge, x 402.6 to 641.5, y 2.16 to 26.19, mirrored about the x axis
+bloom macros                    four pairs centred over the keep-out, x 176.3 to 467.4, y 91.3 to 257.9,
+                                10.8 um between pairs
 ``sketch_update``               middle band, east of the macro cluster
 ``sketch_port`` 0 and 1         west and east edges beside their PHY pins, at mid height
 ``axi_regs``, ``epoch_ctrl``    above lanes 4 and 5, beside the keep-out and the south pins
 and the sync register
-==============================  ===================================================================
+==============================  ==========================================================================
 
 Every lane's parser pins face its die edge, and its core-side pins are on
-its inner edge, centred. Channels between lanes are 12 um, the
-specification's maximum.
+its inner edge, centred. Channels between lanes are 10.8 um, within the
+specification's maximum of 12 um.
 
 Each pair of macros is mirrored (MY and R0) so both pin columns face a 24 um
 channel between them, which holds that group's pipeline. The macro's pins
@@ -586,8 +660,8 @@ are on M4 along one edge, read data in the lower 68 um, write data from 70
 to 138 um and address and controls above. The group's stages are therefore
 placed up the channel in loop order. E1 and E2 sit low beside the read data,
 E3 and E4 above them, and the write data and address registers at the
-heights of their pins. A pair is 64.7 um wide, so K = 3 spans x 256 to 474
-and K = 4 would reach x 551.
+heights of their pins. A pair is 64.7 um wide, so the four pairs and their
+three gaps span 291 um.
 
 Pins
 ~~~~
@@ -608,8 +682,8 @@ east      137      PHY 1 port (117), ``scan_in[19:10]``, ``scan_out[19:10]``, on
 ========  =======  ==========================================================================
 
 A lane has 311 pins on its outer edge (the 310 parser pins and ``qclk``,
-placed next to ``pclk`` to keep the clock loop short) and 161 on its inner
-edge for K = 3, all on M5.
+placed next to ``pclk`` to keep the clock loop short) and 179 on its inner
+edge at K = 4 (over 34 um), all on M5.
 
 Routing layers
 ~~~~~~~~~~~~~~
@@ -714,8 +788,8 @@ The reference model and this specification come before the RTL. The testbench
 drives the top alone (the lane is tested where it stands) and checks every
 report, counter and PHY command against the reference model. It has a
 QDR-II+ row model whose 12 half-cycle return is counted in ``qdrN_clk``
-edges, eight parser drivers and an AXI master. None of the runs below has
-been run yet.
+edges, eight parser drivers and an AXI master. All twelve runs below pass on
+the RTL.
 
 =================  =============================================================================
 Run                What it checks
