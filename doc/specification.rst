@@ -109,9 +109,9 @@ Count  Half  Quarter  Bloom access (each   Sketch slot (both rows)
 15     low   low      write, lane 5        lane 7
 =====  ====  =======  ===================  ==========================
 
-Lane n reads each bloom group in cycle 2n of the group's count and writes the word back five
-cycles later, at an odd count (the writes at counts 1 and 3 belong to the
-previous rotation's lanes 6 and 7). Reads fall on even counts and writes on
+Lane n reads each bloom group in cycle 2n of the group's count and writes
+the word back five cycles later, at an odd count (the writes at counts 1 and
+3 belong to the previous rotation's lanes 6 and 7). Reads fall on even counts and writes on
 odd ones, so a single-port macro never sees both in one cycle. One index bit
 picks the macro, and the other macro of the group is idle in that cycle. In
 the sketch, lane n owns half cycle n of both rows.
