@@ -130,8 +130,9 @@ Edge                           Interfaces
 north                          parsers of lanes 0 to 3, each group of 310 pins in front of
                                its lane
 south                          parsers of lanes 4 to 7, two each side of the PLL keep-out
-south, west of the keep-out    ``core_clk``, ``core_rst_n``, ``sync`` and AXI4-Lite
-south, east of the keep-out    ``scan_clk``, ``test_mode`` and ``scan_en``
+south, west of the keep-out    ``core_clk``, ``core_rst_n``, ``sync``, ``scan_clk``,
+                               ``test_mode`` and ``scan_en``
+south, east of the keep-out    AXI4-Lite
 west                           PHY 0 port, scan chains 0 to 9
 east                           PHY 1 port, scan chains 10 to 19
 =============================  =============================================================

@@ -674,9 +674,9 @@ Edge      Pins     Contents
 north     1,240    lanes 0 to 3, 310 each (key 145, report 163, ``pclk``, ``rst_n``), on M5,
                    each group in front of its lane
 south     1,240    lanes 4 to 7 in the same way, split around the keep-out
-south     114      west window beside the keep-out: ``core_clk``, ``core_rst_n``, ``sync``
-                   and the 108 AXI pins, on M5 and M7 at about 0.2 um per layer
-south     3        east window beside the keep-out: ``scan_clk``, ``test_mode``, ``scan_en``
+south     6        west window beside the keep-out: ``core_clk``, ``core_rst_n``, ``sync``,
+                   ``scan_clk``, ``test_mode``, ``scan_en``
+south     108      east window beside the keep-out: the AXI4-Lite pins
 west      137      PHY 0 port (117), ``scan_in[9:0]``, ``scan_out[9:0]``, on M4
 east      137      PHY 1 port (117), ``scan_in[19:10]``, ``scan_out[19:10]``, on M4
 ========  =======  ==========================================================================
