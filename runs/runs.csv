@@ -6,3 +6,4 @@ lane-04,lane,views,,,,,,1265,a0531db,"views at SS, TT and FF: 145 key inputs wit
 lane-05,lane,place,142.4,0,-148.9,,,1365,ec2db9c,"K = 4 and RTL 47773e7: 7135 cells, outline 114.048 x 24.03 um at 56%, SLVT 26.7%, views and early sign-off pass"
 cms-01,cms,early,,,,,,,daa3c1b,"early sign-off of the synthesized top: sdc 18 of 21 and constrained 10 of 12, then a stalled scan session; after: sdc 21 of 21, constrained 17 of 19 (lane views one bloom hash short)"
 cms-02,cms,place,-289.9,-1973.3,31.2,,,53310,7e2aa24,"first placement -1232.5 ps (seed term, scan_en budget); second -289.9 ps on seven PHY and AXI outputs gated by a core-clock reset, since fixed in the RTL"
+sizing-01,both,synth+place,,,,,,,5f84ed5,"K = 4 chosen: projected 80,894 placed cells before the tree (75,000 at K = 3) against the planned 211,000"
