@@ -328,6 +328,8 @@ module lucca_cms_tb;
   longint lane_tail [LANES] = '{default: 0};
   int issued [longint];
   longint last_capture_rotation [LANES] = '{default: -1};
+  // Each lane's last three keys, newest first
+  logic [127:0] recent_keys [LANES][3];
 
   function automatic int queue_size(input int lane);
     return int'(lane_tail[lane] - lane_head[lane]);
@@ -804,6 +806,9 @@ module lucca_cms_tb;
       return;
     end
     last_capture_rotation[lane] = capture_rotation;
+    recent_keys[lane][2] = recent_keys[lane][1];
+    recent_keys[lane][1] = recent_keys[lane][0];
+    recent_keys[lane][0] = key_data[lane];
     record.lane = lane;
     record.key = key_data[lane];
     record.length = key_len[lane];
@@ -1771,6 +1776,12 @@ module lucca_cms_tb;
     int other;
     logic [127:0] keys [8];
     logic [15:0] length;
+    logic [127:0] flow;
+    logic [31:0] index;
+    int words [4];
+    int positions [4];
+    int pair;
+    int shift;
     start_up(1'b1);
     wait_sweep();
     for (int trial = 0; trial < 40; trial++) begin
@@ -1820,6 +1831,31 @@ module lucca_cms_tb;
         send(lane, base + 3, -1, keys[(lane + 3) % LANES], length);
       end
       rotations(5);
+    end
+
+    // index decoding: a key that differs from an earlier one in one index bit of one group comes from
+    // another lane and finds that bit clear, then the earlier key comes again from a third lane
+    pair = 0;
+    for (int batch = 0; pair < GROUPS * 17; batch++) begin
+      base = rotation + 2;
+      length = short_length();
+      shift = 1 + batch % 7;
+      for (int lane = 0; lane < LANES && pair < GROUPS * 17; lane++) begin
+        flow = random_key();
+        for (int g = 0; g < 4; g++) begin
+          index = g < GROUPS ? key_hash(g, seeds_active, flow) & 32'h1FFFF : 32'h0;
+          if (g == pair / 17) begin
+            index = index ^ (32'h1 << (pair % 17));
+          end
+          words[g] = g < GROUPS ? int'(index >> 5) : -1;
+          positions[g] = g < GROUPS ? int'(index & 32'h1F) : -1;
+        end
+        send(lane, base, -1, flow, length);
+        send((lane + shift) % LANES, base + 1, -1, key_for_words(words, positions), length);
+        send((lane + 8 - shift) % LANES, base + 2, -1, flow, length);
+        pair++;
+      end
+      rotations(4);
     end
   endtask
 
@@ -2286,6 +2322,13 @@ module lucca_cms_tb;
     int read_id;
     int kept_read;
     int clears_before_write;
+    int lane;
+    longint base;
+    longint quarter;
+    int begin_rot;
+    int length;
+    logic [31:0] status;
+    logic [127:0] before_reset [LANES][3];
     start_up(1'b1);
     wait_sweep();
     axi_write(REG_THRESHOLD, 32'd400);
@@ -2298,18 +2341,20 @@ module lucca_cms_tb;
     set_traffic(1);
     rotations(20);
 
-    // lane 3 alone; keys are driven at every quarter core_edge after it ends, so the first core_edge that can take one does
-    for (int trial = 0; trial < 3; trial++) begin
+    // one lane alone, lane 3 three times and then every lane in turn; keys are driven at every quarter core_edge
+    // after it ends, so the first core_edge that can take one does
+    for (int trial = 0; trial < 3 + LANES; trial++) begin
+      lane = trial < 3 ? 3 : trial - 3;
       steps($urandom_range(15));
-      lane_rst_n[3] = 1'b0;
-      steps(8 * (2 + trial) + $urandom_range(7));
-      lane_rst_n[3] = 1'b1;
-      traffic[3] = 0;
+      lane_rst_n[lane] = 1'b0;
+      steps(8 * (2 + trial % 3) + $urandom_range(7));
+      lane_rst_n[lane] = 1'b1;
+      traffic[lane] = 0;
       for (int i = 1; i <= 8; i++) begin
-        plan_key(3, current_quarter() + 1 + i, random_key(), short_length());
+        plan_key(lane, current_quarter() + 1 + i, random_key(), short_length());
       end
       rotations(4);
-      traffic[3] = 1;
+      traffic[lane] = 1;
       rotations(10);
     end
 
@@ -2390,12 +2435,90 @@ module lucca_cms_tb;
     rotations(40);
     read_all_registers();
     rotations(20);
+
+    // Short core resets in traffic. In even trials every lane holds a phase 0 key when the reset takes
+    // effect, and the reset ends before that key's issue, so it must be lost. Odd trials end the reset
+    // at other phases of the rotation. Keys are offered at every quarter edge until after the release.
+    for (int trial = 0; trial < 10; trial++) begin
+      base = rotation + 2;
+      for (int l = 0; l < LANES; l++) begin
+        send(l, base, 0, random_key(), short_length());
+      end
+      until_rotation(base);
+      begin_rot = 2 + trial % 5;
+      if (trial % 2 == 0) begin
+        length = 4 + (trial / 2) % 3;
+      end else begin
+        // the reset ends at the edge where rot becomes 0, 2, 4, 6 or 8
+        length = 16 + ((trial - 1 - begin_rot - 2) & 15);
+      end
+      while (rot != begin_rot) begin
+        @(tick);
+      end
+      before_reset = recent_keys;
+      core_rst_n = 1'b0;
+      steps(length);
+      core_rst_n = 1'b1;
+      read_id = axi_start(1'b0, REG_STATUS, 32'h0, 0, 0);
+      quarter = current_quarter();
+      for (int i = 2; i <= 40; i++) begin
+        for (int l = 0; l < LANES; l++) begin
+          plan_key(l, quarter + i, random_key(), short_length());
+        end
+      end
+      while (!lanes_released) begin
+        @(tick);
+      end
+      axi_wait(read_id);
+      // the keys last issued before the reset come again, and their counts start from 0
+      until_rotation(quarter / 4 + 11);
+      for (int r = 0; r < 3; r++) begin
+        for (int l = 0; l < LANES; l++) begin
+          send(l, rotation + 2 + r, -1, before_reset[l][r], short_length());
+        end
+      end
+      rotations(12);
+    end
+
+    // after core reset the scrub age is 15, and with idle slots between keys a clear stays held
+    // until rows_clean, however long the traffic runs
+    for (int l = 0; l < LANES; l++) begin
+      traffic[l] = l % 2;
+    end
+    rotations(10);
+    clears_before_write = clears_taken;
+    axi_write(REG_CTRL, CTRL_CLEAR);
+    rotations(60);
+    axi_read(REG_STATUS, status);
+    if (!status[0] || status[12:8] != 15 || clears_taken != clears_before_write) begin
+      fail("interface, Hold of a clear", $sformatf("STATUS %h after core reset with a clear written and no rows_clean", status));
+    end
+    axi_write(REG_CTRL, CTRL_ROWS_CLEAN);
+    while (clears_taken == clears_before_write) begin
+      @(tick);
+    end
+    anchor_tag();
+    rotations(10);
+    axi_read(REG_STATUS, status);
+    set_traffic(1);
+    wait_sweep();
+    rotations(20);
   endtask
+
+  // In shift every divider is bypassed, so each divided clock follows scan_clk
+  function automatic void check_scan_clocks();
+    if (pclk !== {LANES{scan_clk}} || axi_clk !== scan_clk || qdr0_clk !== scan_clk || qdr1_clk !== scan_clk) begin
+      fail("interface, Lane and top boundary", $sformatf("in scan shift scan_clk is %0d but pclk %b, axi_clk %0d, qdr %0d%0d",
+           scan_clk, pclk, axi_clk, qdr0_clk, qdr1_clk));
+    end
+  endfunction
 
   // Aligned and misaligned sync pulses in traffic, and the first pulse after scan shift
   task automatic run_sync_align();
     int misaligned [9] = '{0, 2, 5, 8, 10, 14, 3, 15, 12};
     logic [31:0] value;
+    longint first_base;
+    longint base;
     start_up(1'b1);
     wait_sweep();
     returning_percent = 50;
@@ -2421,6 +2544,31 @@ module lucca_cms_tb;
       set_traffic(1);
     end
 
+    // Seven keys in flight on every lane (a key at phase 3, then phase 0 keys in the next rotations),
+    // flushed by a pulse. Trials are 31 rotations apart, so the pulses meet every entry of the key store.
+    set_traffic(0);
+    drain();
+    first_base = rotation + 2;
+    for (int trial = 0; trial < 10; trial++) begin
+      base = first_base + 31 * trial;
+      until_rotation(base - 1);
+      for (int lane = 0; lane < LANES; lane++) begin
+        send(lane, base, 3, random_key(), short_length());
+        for (int r = 1; r <= (trial < 5 ? 5 : 6); r++) begin
+          send(lane, base + r, 0, random_key(), short_length());
+        end
+      end
+      if (trial < 5) begin
+        until_rotation(base + 5);
+        pulse_sync(8);
+      end else begin
+        until_rotation(base + 6);
+        pulse_sync(2);
+      end
+      rotations(12);
+      axi_read(REG_DROPPED, value);
+    end
+
     // scan shift with both functional clocks stopped, then core reset and the first sync
     set_traffic(0);
     drain();
@@ -2431,10 +2579,15 @@ module lucca_cms_tb;
     test_mode = 1'b1;
     scan_en = 1'b1;
     #(10.0);
+    check_scan_clocks();
     scan_running = 1'b1;
     for (int i = 0; i < 64; i++) begin
       scan_in = 20'($urandom());
-      #(10.0);
+      for (int half = 0; half < 2; half++) begin
+        @(scan_clk);
+        #(1.0);
+        check_scan_clocks();
+      end
     end
     scan_running = 1'b0;
     #(20.0);
@@ -2475,13 +2628,39 @@ module lucca_cms_tb;
     rotations(30);
   endtask
 
+  // The macros and rows that hold one word in every group, from the writes of one lookup
+  task automatic find_word(input int word, output int found [$], output int unsigned rows_found [$], output bit ok);
+    int unsigned writes_before [SRAM_SLOTS];
+    for (int i = 0; i < SRAM_SLOTS; i++) begin
+      writes_before[i] = sram_writes[i];
+    end
+    send(0, rotation + 1, -1, key_on_word(word, 1'b1), short_length());
+    drain();
+    found.delete();
+    rows_found.delete();
+    for (int i = 0; i < int'(sram_instances); i++) begin
+      if (sram_writes[i] != writes_before[i]) begin
+        found.push_back(i);
+        rows_found.push_back(sram_last_write_row[i]);
+      end
+    end
+    ok = found.size() == GROUPS;
+    if (!ok) begin
+      fail("bench", $sformatf("one lookup wrote %0d macros, not %0d", found.size(), GROUPS));
+      return;
+    end
+
+    // The forwarding registers keep the last word written, so a lookup of other words
+    // goes in between; otherwise the next read of this word would not come from the macro.
+    send(1, rotation + 1, -1, key_on_word((word + 1 + $urandom_range(BLOOM_WORDS - 2)) % BLOOM_WORDS, 1'b1), short_length());
+    drain();
+  endtask
+
   // Single and double errors on a word that two lookups read two and four cycles apart
   task automatic run_secded();
     int word;
-    logic [127:0] probe;
     logic [127:0] first;
     logic [127:0] second;
-    int unsigned writes_before [SRAM_SLOTS];
     int found [$];
     int unsigned rows_found [$];
     longint base;
@@ -2489,37 +2668,18 @@ module lucca_cms_tb;
     int flip;
     int spacing;
     logic [31:0] value;
+    bit ok;
     start_up(1'b1);
     wait_sweep();
     for (int trial = 0; trial < 8; trial++) begin
       drain();
       rotations(2);
 
-      // find the macros and rows that hold one word in every group, from the writes of one lookup
       word = $urandom_range(BLOOM_WORDS - 1);
-      probe = key_on_word(word, 1'b1);
-      for (int i = 0; i < SRAM_SLOTS; i++) begin
-        writes_before[i] = sram_writes[i];
-      end
-      send(0, rotation + 1, -1, probe, short_length());
-      drain();
-      found.delete();
-      rows_found.delete();
-      for (int i = 0; i < int'(sram_instances); i++) begin
-        if (sram_writes[i] != writes_before[i]) begin
-          found.push_back(i);
-          rows_found.push_back(sram_last_write_row[i]);
-        end
-      end
-      if (found.size() != GROUPS) begin
-        fail("bench", $sformatf("one lookup wrote %0d macros, not %0d", found.size(), GROUPS));
+      find_word(word, found, rows_found, ok);
+      if (!ok) begin
         continue;
       end
-
-      // The forwarding registers keep the last word written, so a lookup of other words
-      // goes in between; otherwise the next read of this word would not come from the macro.
-      send(1, rotation + 1, -1, key_on_word((word + 1 + $urandom_range(BLOOM_WORDS - 2)) % BLOOM_WORDS, 1'b1), short_length());
-      drain();
 
       // one or two bits flipped in each group's copy of the word
       for (int i = 0; i < GROUPS; i++) begin
@@ -2561,6 +2721,24 @@ module lucca_cms_tb;
       drain();
       axi_read(REG_CORRECTED, value);
       axi_read(REG_UNCORRECTABLE, value);
+    end
+
+    // a single error at each of the 39 bit positions, in every group's copy of one word
+    word = $urandom_range(BLOOM_WORDS - 1);
+    find_word(word, found, rows_found, ok);
+    for (int position = 0; ok && position < 39; position++) begin
+      for (int i = 0; i < GROUPS; i++) begin
+        sram_flip(found[i], rows_found[i], 39'h1 << position);
+        model.inject(i, word, 1);
+      end
+      steps(2);
+      send(position % LANES, rotation + 2, -1, key_on_word(word, 1'b1), short_length());
+      send((position + 3) % LANES, rotation + 3, -1, key_on_word((word + 1 + $urandom_range(BLOOM_WORDS - 2)) % BLOOM_WORDS, 1'b1), short_length());
+      drain();
+      if (position % 8 == 7 || position == 38) begin
+        axi_read(REG_CORRECTED, value);
+        axi_read(REG_UNCORRECTABLE, value);
+      end
     end
     set_traffic(1);
     rotations(40);
