@@ -75,7 +75,7 @@ $(CMS_BUILD)/floorplan.odb: $(CMS_BUILD)/floorplan.hash
 cms-floorplan: $(CMS_BUILD)/floorplan.odb
 
 # Placement, with the top's chains stitched after global placement, and its timing and Vt mix
-CMS_PLACE_INPUTS := flow/cms/scan.tcl flow/common/scan_stitch.tcl flow/cms/place_repair.tcl flow/cms/report.tcl \
+CMS_PLACE_INPUTS := flow/cms/global_place.tcl flow/cms/scan.tcl flow/common/scan_stitch.tcl flow/cms/place_repair.tcl flow/cms/report.tcl \
   flow/common/vt_report.tcl
 
 $(CMS_BUILD)/place.hash: $(CMS_BUILD)/floorplan.odb rehash

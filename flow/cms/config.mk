@@ -52,7 +52,7 @@ export PLACE_DENSITY = 0.60
 # The top is mostly empty and its congestion estimate is dominated by the lanes, which block
 # M1 to M6, so the routability loop only costs time.
 export GPL_ROUTABILITY_DRIVEN = 0
-export POST_GLOBAL_PLACE_TCL = $(CMS_FLOW)/scan.tcl
+export POST_GLOBAL_PLACE_TCL = $(CMS_FLOW)/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(CMS_FLOW)/place_repair.tcl
 # The top's flops take their clock through the root mux, which the stitch does not trace, so
 # any flop may end a chain (a synchronizer's first stage aside).

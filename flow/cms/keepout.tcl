@@ -27,10 +27,11 @@ set microns [expr {double([$block getDbUnitsPerMicron])}]
 puts [format "Keep-out %.3f %.3f %.3f %.3f" [expr {$x1 / double($microns)}] [expr {$y1 / double($microns)}] \
   [expr {$x2 / double($microns)}] [expr {$y2 / double($microns)}]]
 
-# No rows under the keep-out, so that neither taps nor fill land there
+# No rows under the keep-out, so that neither taps nor fill land there. The row just above it
+# goes too: its lower rail would lie on the blockage's edge, where the grid leaves it out.
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMin] >= $y2 || [$box xMax] <= $x1 || [$box xMin] >= $x2} continue
+  if {[$box yMin] >= $y2 + $row_step || [$box xMax] <= $x1 || [$box xMin] >= $x2} continue
   set name [$row getName]
   set site [$row getSite]
   set site_width [$site getWidth]

@@ -1,0 +1,89 @@
+# Top global placement hook: edge units to their pins, then the top's scan chains
+
+# The placer leaves the PHY port registers and the clock root wherever their fanout pulls them,
+# which for sketch_port0 was the middle of the die. They are moved here, before legalization:
+# each cell that meets a pin, through at most one port buffer, goes beside that pin, and the
+# other cells of the unit go in a block on the same edge.
+set block [ord::get_db_block]
+set ::dbu_per_micron [expr {double([$block getDbUnitsPerMicron])}]
+proc dbu {microns} { return [expr {round($microns * $::dbu_per_micron)}] }
+set core [$block getCoreArea]
+
+# Pin centre of a port
+proc pin_point {bterm} {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Instances on a port's net, and on the far side of a port buffer on that net
+proc port_cells {bterm} {
+  set cells {}
+  set net [$bterm getNet]
+  if {$net eq "NULL"} { return $cells }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend cells $inst
+    if {![string match *BUF* [[$inst getMaster] getName]]} continue
+    foreach other [$inst getITerms] {
+      if {[$other getNet] eq "NULL" || [$other getNet] eq $net || [[$other getNet] getSigType] ne "SIGNAL"} continue
+      foreach far [[$other getNet] getITerms] {
+        if {[$far getInst] ne $inst} { lappend cells [$far getInst] }
+      }
+    }
+  }
+  return $cells
+}
+
+# Sketch ports: unit, PHY ports, and the x of the cells' column
+set units [list \
+  u_sketch_port0 qdr0_* [expr {[$core xMin] + [dbu 1.0]}] 1 \
+  u_sketch_port1 qdr1_* [expr {[$core xMax] - [dbu 3.0]}] -1]
+foreach {unit ports column direction} $units {
+  set moved [dict create]
+  set ys {}
+  foreach bterm [$block getBTerms] {
+    if {![string match $ports [$bterm getName]] || [string match *_clk [$bterm getName]]} continue
+    lassign [pin_point $bterm] x y
+    lappend ys $y
+    foreach inst [port_cells $bterm] {
+      set name [$inst getName]
+      if {[$inst isFixed] || [dict exists $moved $name]} continue
+      if {![string match "${unit}.*" $name] && ![string match *BUF* [[$inst getMaster] getName]]} continue
+      $inst setLocation $column $y
+      dict set moved $name 1
+    }
+  }
+  set middle [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+
+  # The rest of the unit, bar the hop registers, in a block of four columns beside the pins
+  set index 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match "${unit}.*" $name] || [string match "*.hop_*" $name] || [dict exists $moved $name]} continue
+    set x [expr {$column + $direction * [dbu [expr {3.0 + 2.2 * ($index % 4)}]]}]
+    set y [expr {$middle + [dbu [expr {0.27 * ($index / 4) - 5.4}]]}]
+    $inst setLocation $x $y
+    incr index
+  }
+  puts "$unit: [dict size $moved] cells beside their pins, $index beside them"
+}
+
+# Clock root beside the core_clk pin, with the pin's input buffer
+set clock_port [$block findBTerm core_clk]
+lassign [pin_point $clock_port] pin_x pin_y
+set root_cells [dict create]
+foreach inst [concat [port_cells $clock_port] [$block getInsts]] {
+  set name [$inst getName]
+  if {[regexp {^u_clocking[.](u_root_mux[.]|u_half_mux[.]|u_half_divider)} $name]
+      || ([string match *BUF* [[$inst getMaster] getName]] && [[$inst findITerm A] getNet] eq [$clock_port getNet])} {
+    dict set root_cells $name $inst
+  }
+}
+set index 0
+dict for {name inst} $root_cells {
+  $inst setLocation [expr {$pin_x - [dbu [expr {2.0 + 1.5 * ($index % 3)}]]}] [expr {[$core yMin] + [dbu [expr {0.27 * ($index / 3)}]]}]
+  incr index
+}
+puts "clock root: [dict keys $root_cells]"
+
+source $::env(PROJECT_ROOT)/flow/cms/scan.tcl
