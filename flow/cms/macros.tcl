@@ -1,5 +1,4 @@
-# Lanes along the north and south edges, SRAM pairs above the PLL keep-out, the PHY port
-# strips and the clock root
+# Lanes along the north and south edges, SRAM pairs above the PLL keep-out
 
 set block [ord::get_db_block]
 set ::dbu_per_micron [expr {double([$block getDbUnitsPerMicron])}]
@@ -102,40 +101,3 @@ foreach inst [concat $lanes $srams] {
   puts [format "%-40s %-4s %9.3f %9.3f" [$inst getName] [$inst getOrient] [um [$box xMin]] [um [$box yMin]]]
 }
 
-# PHY port units
-# Each sketch_port keeps its pin-side registers in a strip along its PHY's die edge, beside
-# the pins. Its hop registers stay free, so the placer puts them on the way to the centre.
-set strip_width 32.4
-set band_low [expr {$keepout_top + $cluster_gap_below}]
-set band_high [expr {$core_top - $lane_height - 10.8}]
-foreach {unit left} [list u_sketch_port0 $core_left u_sketch_port1 [expr {$core_right - $strip_width}]] {
-  set region [odb::dbRegion_create $block ${unit}_edge]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [expr {round($left * $::dbu_per_micron)}] [expr {round($band_low * $::dbu_per_micron)}] \
-    [expr {round(($left + $strip_width) * $::dbu_per_micron)}] [expr {round($band_high * $::dbu_per_micron)}]
-  set group [odb::dbGroup_create $region ${unit}_edge]
-  set members 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[string match "${unit}.*" $name] && ![string match "*.hop_*" $name]} {
-      $group addInst $inst
-      incr members
-    }
-  }
-  puts "$unit: $members cells along the die edge"
-}
-
-# Clock root
-# The root mux, the half divider and its bypass mux sit in a small region at the keep-out's
-# west corner, beside the core_clk pin, where the clock spine starts.
-set root_region [odb::dbRegion_create $block clock_root]
-$root_region setRegionType INCLUSIVE
-odb::dbBox_create $root_region [expr {round(($keepout_left - 10.8) * $::dbu_per_micron)}] [$core yMin] \
-  [expr {round(($keepout_left - 0.54) * $::dbu_per_micron)}] [expr {[$core yMin] + round(5.4 * $::dbu_per_micron)}]
-set root_group [odb::dbGroup_create $root_region clock_root]
-foreach inst [$block getInsts] {
-  if {[regexp {u_clocking[.](u_root_mux[.]|u_half_mux[.]|u_half_divider)} [$inst getName]]} {
-    $root_group addInst $inst
-    puts "clock root: [$inst getName]"
-  }
-}
