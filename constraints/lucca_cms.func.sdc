@@ -11,8 +11,8 @@ set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
 # Half clock
-# Generated on the output of the divider's bypass mux, not on the divider flop, so that the tree
-# builder sees one clock per pin and the bypass path stays a clock path in both modes.
+# Generated on the divider's bypass mux output and not on the divider flop, since a generated
+# clock on a flop's own output stops the tree builder.
 set half_pin [get_pins -hierarchical *u_half_mux?u_mux/Y]
 create_generated_clock -name half_clk -source [get_ports core_clk] -divide_by 2 $half_pin
 set_clock_uncertainty -setup 55 [get_clocks half_clk]
