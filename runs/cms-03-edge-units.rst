@@ -6,6 +6,22 @@ from half-clock registers (3c52379), four bloom groups (eight SRAMs) and the
 lane views of 114.048 x 24.03 um. The die is 643.68 x 321.84 um. Timing is
 with ideal clocks and placement parasitics.
 
+Floorplan
+---------
+
+``flow/cms/die.tcl`` sizes the die from the lane's outline (w 114.048 um,
+h 24.03 um) and the SRAM height (166.6 um). The south edge holds two lanes
+and their 10.8 um channel on each side of a keep-out of a fifth of the
+width, with 16.2 um beside the keep-out for the chip pins and 2.16 um of
+core margin: W = (2 x 2.16 + 2 x (2w + 10.8 + 16.2)) / 0.8 = 643.1 um,
+rounded up to 643.68 um. The height is the larger of W / 2 = 321.84 um and
+the stack over a keep-out of a quarter of the height,
+(2.16 + h + 21.6 + 166.6 + 10.8) / 0.75 = 300.3 um, so the aspect sets it.
+The keep-out is then 128.74 x 80.46 um. The four SRAM pairs, each
+2 x 20.33 + 24 = 64.66 um wide with 10.8 um between pairs, span 291.0 um
+centred over the keep-out, from y 91.26 to 257.86 um, which leaves 37.8 um
+below the north lanes.
+
 Regions for the edge units
 --------------------------
 
