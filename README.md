@@ -11,11 +11,33 @@ OpenROAD-flow-scripts and our own Tcl. The lane (`lucca_lane`) is hardened once 
 
 **Status: not signed off.** This is the trial netlist: both levels are synthesized at full size and placed on the
 designed floorplan. Clock trees, routing, GDS and the sign-off runs are the next work. Every open item stands in
-`signoff/pending` or `tb/pending` with its figure.
+`signoff/pending` with its figure.
 
 ## Targets and measured results
 
-FIGURES_TABLE
+Figures come from the runs named, at the commit given. Placed timing is with ideal clocks and placement parasitics,
+so it is a trial figure, not sign-off. SRAM timing rests on the kit's typical-only `fakeram7_2048x39` model and is an
+estimate.
+
+| Target | Specification | Measured | Run, commit |
+|---|---|---|---|
+| Throughput | at least 533 Mkeys/s | 533.05 Mkeys/s | bench `test=workload`, 4008ef0 |
+| Key-to-report latency | at most 24 quarter cycles | 22 for every key and lane | bench `test=workload`, 4008ef0 |
+| Bench runs | all pass | 12 of 12, both levels | CI trial, 40ab2d8 |
+| Mutants caught | 26 of 30, 14 of 20 control | lane 28 and 19, top 29 and 18 | CI trial, 40ab2d8 |
+| Placed setup WNS, lane, SS | at least -47 ps (trial) | +142.4 ps | lane-05, ec2db9c |
+| Placed setup WNS, top, SS | at least -47 ps (trial) | +0.6 ps (TNS 0, hold +39.8 ps before the tree) | cms-03, 2b68f67 |
+| SLVT share | at most 35% | lane 26.7%, top 5.3% | lane-05, cms-03 |
+| Lane utilization | 56% | 56% of the core (114.048 x 24.03 um) | lane-05 |
+| Channels between lanes | at most 12 um | 10.8 um | cms-03 |
+| Die | about twice as wide as tall | 643.68 x 321.84 um, keep-out 128.74 x 80.46 um | cms-03 |
+| Placed cells | 211,000 planned | 94,570 before the tree (8 x 7,135 + 37,490 with repair buffers), K = 4 | sizing-01, cms-03 |
+| Lane timing view | setup arcs on `key_*` against `qclk` | 145 of 145 inputs | lane-04 |
+| Bloom read-to-write loop | at most 5 core cycles | 5 by construction, checked by the bench and the bloom model | `test=bloom_collide`, `make model` |
+| Insertion delay, skew | 600 / 710 ps, 100 ps | not measured, no clock tree yet | open |
+| Static IR drop | 3% per rail (0.5% lane, 2.5% top) | not measured, no routed grid yet | open |
+| Setup and hold at SS and FF, both modes | no violation | not run | open |
+| Sign-off | SIGNOFF PASS at both levels | not run | open |
 
 ## Documents
 
