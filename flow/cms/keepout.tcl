@@ -15,7 +15,7 @@ set x2 [expr {$x1 + $keepout_width}]
 set y1 [$die yMin]
 set y2 [expr {$y1 + $keepout_height}]
 
-set blockage [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
+odb::dbBlockage_create $block $x1 $y1 $x2 $y2
 
 foreach layer [[ord::get_db_tech] getLayers] {
   if {[$layer getType] ne "ROUTING"} continue
@@ -24,8 +24,8 @@ foreach layer [[ord::get_db_tech] getLayers] {
 }
 
 set microns [expr {double([$block getDbUnitsPerMicron])}]
-puts [format "Keep-out %.3f %.3f %.3f %.3f" [expr {$x1 / double($microns)}] [expr {$y1 / double($microns)}] \
-  [expr {$x2 / double($microns)}] [expr {$y2 / double($microns)}]]
+puts [format "Keep-out %.3f %.3f %.3f %.3f" [expr {$x1 / $microns}] [expr {$y1 / $microns}] \
+  [expr {$x2 / $microns}] [expr {$y2 / $microns}]]
 
 # No rows under the keep-out, so that neither taps nor fill land there. The row just above it
 # goes too: its lower rail would lie on the blockage's edge, where the grid leaves it out.

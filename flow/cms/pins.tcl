@@ -21,15 +21,11 @@ set keepout_right [um [$keepout xMax]]
 
 set south_west_end 0.0
 set south_east_start [um [$die xMax]]
-set north_bottom $die_top
 set south_top 0.0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "lucca_lane"} continue
   set box [$inst getBBox]
-  if {[um [$box yMin]] > $die_middle} {
-    set north_bottom [expr {min($north_bottom, [um [$box yMin]])}]
-    continue
-  }
+  if {[um [$box yMin]] > $die_middle} continue
   set south_top [expr {max($south_top, [um [$box yMax]])}]
   if {[um [$box xMax]] <= $keepout_left} { set south_west_end [expr {max($south_west_end, [um [$box xMax]])}] }
   if {[um [$box xMin]] >= $keepout_right} { set south_east_start [expr {min($south_east_start, [um [$box xMin]])}] }
