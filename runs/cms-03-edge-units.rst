@@ -98,3 +98,7 @@ database, with the lane views of the same four bloom hashes::
 
 Not checked here: the clock tree, hold, routing, the grid's drop and every
 check that needs a routed database.
+
+A clean rerun of synthesis, floorplan and placement at commit bca834d gave the
+same figures, and the early sign-off on its database the same verdict. A
+second ``make cms-place`` then did nothing, since no input had changed.
