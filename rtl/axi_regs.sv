@@ -72,7 +72,6 @@ module axi_regs
   localparam int COUNTERS = 5;
   localparam int STEP_BITS = $clog2(LANES + 1);
 
-  logic                   port_reset;
   logic                   aw_ready;
   logic                   w_ready;
   logic                   ar_ready;
@@ -110,10 +109,9 @@ module axi_regs
   // The readies and response valids fall at the edge where the AXI reset is first seen. The core
   // reset reaches the readies only through accept_enable and their registers, because half_rst is a
   // core register and a gate after the port registers would leave it one core cycle to the pin.
-  assign port_reset = axi_rst;
-  assign s_axi_awready = aw_ready & ~port_reset;
-  assign s_axi_wready = w_ready & ~port_reset;
-  assign s_axi_arready = ar_ready & ~port_reset;
+  assign s_axi_awready = aw_ready & ~axi_rst;
+  assign s_axi_wready = w_ready & ~axi_rst;
+  assign s_axi_arready = ar_ready & ~axi_rst;
   assign s_axi_bvalid = b_valid & ~axi_rst;
   assign s_axi_rvalid = r_valid & ~axi_rst;
 

@@ -20,8 +20,6 @@ module sketch_port (
   input  logic [35:0] qdr_rd_data
 );
 
-  logic        edge_rd_en;
-  logic        edge_wr_en;
   logic        hop_rd_en;
   logic [20:0] hop_rd_addr;
   logic        hop_wr_en;
@@ -34,20 +32,15 @@ module sketch_port (
     if (half_rst) begin
       hop_rd_en <= 1'b0;
       hop_wr_en <= 1'b0;
-      edge_rd_en <= 1'b0;
-      edge_wr_en <= 1'b0;
+      qdr_rd_en <= 1'b0;
+      qdr_wr_en <= 1'b0;
     end else begin
       hop_rd_en <= rd_en;
       hop_wr_en <= wr_en;
-      edge_rd_en <= hop_rd_en;
-      edge_wr_en <= hop_wr_en;
+      qdr_rd_en <= hop_rd_en;
+      qdr_wr_en <= hop_wr_en;
     end
   end
-
-  // The enables leave from registers, since half_rst is a core register and a gate after the
-  // port register would leave it one core cycle to reach the pin
-  assign qdr_rd_en = edge_rd_en;
-  assign qdr_wr_en = edge_wr_en;
 
   // Command address and data
   always_ff @(posedge half_clk) begin
