@@ -14,14 +14,29 @@ set_clock_uncertainty -hold 8 [get_clocks core_clk]
 create_generated_clock -name pclk -source [get_ports core_clk] -divide_by 4 [get_ports pclk]
 
 # Quarter clock as wired back by the top
-# The quarter registers see the core clock late by the loop through the divider, pclk and the top's wire back to qclk.
-# At SS (FF): core_clk to pclk 130 (65) ps as placed with the divider's clock ideal, an early tap of the lane's tree
-# for the divider 30 (15) and the top's wire 30 (15).
+# The quarter registers see the core clock late by the loop: the divider at the root of the core tree, its
+# clock-to-output, the pclk mux, and the wire out to the top and back to qclk. That is 135 to 150 ps at SS and
+# 70 to 80 at FF, of which the top's wire is 10 to 20 (5 to 10). Sign-off times one corner a session and
+# takes that corner's loop. The flow times both corners together, so setup takes the slow loop and hold the fast.
 create_clock -name quarter_clk -period $quarter_period [get_ports qclk]
-set_clock_latency -source -late 190 [get_clocks quarter_clk]
-set_clock_latency -source -early 95 [get_clocks quarter_clk]
+set loop_corner [expr {[info exists ::env(SIGNOFF_CORNER)] ? $::env(SIGNOFF_CORNER) : ""}]
+set loop_ps {slow {135 150} fast {70 80} typical {95 110}}
+if {[dict exists $loop_ps $loop_corner]} {
+  lassign [dict get $loop_ps $loop_corner] loop_early loop_late
+  set_clock_latency -source -early $loop_early [get_clocks quarter_clk]
+  set_clock_latency -source -late $loop_late [get_clocks quarter_clk]
+} else {
+  set_clock_latency -source -max -early 135 [get_clocks quarter_clk]
+  set_clock_latency -source -max -late 150 [get_clocks quarter_clk]
+  set_clock_latency -source -min -early 70 [get_clocks quarter_clk]
+  set_clock_latency -source -min -late 80 [get_clocks quarter_clk]
+}
 set_clock_uncertainty -setup 110 [get_clocks {pclk quarter_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {pclk quarter_clk}]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
 
 # Mode
 # Functional mode: the mux passes the divider, not the core clock, and scan_en is low.

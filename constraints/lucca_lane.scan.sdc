@@ -4,14 +4,28 @@ set scan_period 10000
 
 # Scan clock
 # In shift the mux passes core_clk, which carries the scan clock, to pclk. The top returns it on qclk late by the
-# functional loop less the divider's clock-to-output, so qclk has a clock of its own with that latency.
+# functional loop less the divider's clock-to-output: 75 to 90 ps at SS and 40 to 50 at FF.
 create_clock -name scan_clk -period $scan_period [get_ports core_clk]
 create_generated_clock -name pclk -source [get_ports core_clk] -combinational [get_ports pclk]
 create_clock -name scan_qclk -period $scan_period [get_ports qclk]
-set_clock_latency -source -late 140 [get_clocks scan_qclk]
-set_clock_latency -source -early 70 [get_clocks scan_qclk]
+set loop_corner [expr {[info exists ::env(SIGNOFF_CORNER)] ? $::env(SIGNOFF_CORNER) : ""}]
+set loop_ps {slow {75 90} fast {40 50} typical {55 70}}
+if {[dict exists $loop_ps $loop_corner]} {
+  lassign [dict get $loop_ps $loop_corner] loop_early loop_late
+  set_clock_latency -source -early $loop_early [get_clocks scan_qclk]
+  set_clock_latency -source -late $loop_late [get_clocks scan_qclk]
+} else {
+  set_clock_latency -source -max -early 75 [get_clocks scan_qclk]
+  set_clock_latency -source -max -late 90 [get_clocks scan_qclk]
+  set_clock_latency -source -min -early 40 [get_clocks scan_qclk]
+  set_clock_latency -source -min -late 50 [get_clocks scan_qclk]
+}
 set_clock_uncertainty -setup 110 [get_clocks {scan_clk pclk scan_qclk}]
 set_clock_uncertainty -hold 8 [get_clocks {scan_clk pclk scan_qclk}]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
 
 # Mode
 # Shift: the mux passes the scan clock and every scan flop takes its chain input.

@@ -11,7 +11,7 @@ CMS_RESULTS := $(CMS_WORK)/results/asap7/lucca_cms/base
 CMS_PROVISIONAL := $(CMS_BUILD)/provisional
 CMS_LANE_VIEWS := $(BUILD)/lane/views
 
-.PHONY: cms-synth cms-floorplan cms-place cms-image
+.PHONY: cms-synth cms-floorplan cms-place cms-image cms-cts cms-grt cms-final
 
 # Lane views
 # A copy of the lane's own abstract and timing views once the lane flow has written them, taken
@@ -101,3 +101,42 @@ doc/images/cms_placed.png: $(CMS_BUILD)/placed.odb flow/cms/image.tcl flow/cms/i
 	klayout -zz -rd def=$(CMS_BUILD)/placed.def -rd image=$@ -r flow/cms/image.py
 
 cms-image: doc/images/cms_placed.png
+
+# Clock tree, with the SRAMs joined to the register tree and timing repaired against the tree
+CMS_CTS_INPUTS := flow/cms/pre_cts.tcl flow/cms/cts.tcl
+
+$(CMS_BUILD)/cts.hash: $(CMS_BUILD)/place.hash rehash
+	@$(call content_hash,$(CMS_BUILD)/place.hash $(CMS_CTS_INPUTS))
+
+$(CMS_BUILD)/cts.odb: $(CMS_BUILD)/cts.hash $(CMS_BUILD)/placed.odb
+	rm -f $(CMS_RESULTS)/4_* $(CMS_RESULTS)/5_* $(CMS_RESULTS)/6_*
+	$(call cms_orfs,do-cts)
+	cp $(CMS_RESULTS)/4_cts.odb $@
+
+cms-cts: $(CMS_BUILD)/cts.odb
+
+# Global routing, where routing ideas are judged
+CMS_GRT_INPUTS := flow/cms/global_route.tcl
+
+$(CMS_BUILD)/grt.hash: $(CMS_BUILD)/cts.hash rehash
+	@$(call content_hash,$(CMS_BUILD)/cts.hash $(CMS_GRT_INPUTS))
+
+$(CMS_BUILD)/grt.odb: $(CMS_BUILD)/grt.hash $(CMS_BUILD)/cts.odb
+	rm -f $(CMS_RESULTS)/5_* $(CMS_RESULTS)/6_*
+	$(call cms_orfs,do-grt)
+	cp $(CMS_RESULTS)/5_1_grt.odb $@
+
+cms-grt: $(CMS_BUILD)/grt.odb
+
+# Detailed routing, fill cells, final database, netlist and GDS with the lanes' GDS merged
+$(CMS_BUILD)/final.hash: $(CMS_BUILD)/grt.hash rehash
+	@$(call content_hash,$(CMS_BUILD)/grt.hash)
+
+$(CMS_BUILD)/final.odb: $(CMS_BUILD)/final.hash $(CMS_BUILD)/grt.odb
+	rm -f $(CMS_RESULTS)/5_2_* $(CMS_RESULTS)/5_3_* $(CMS_RESULTS)/5_route* $(CMS_RESULTS)/6_*
+	$(call cms_orfs,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds)
+	cp $(CMS_RESULTS)/6_final.v $(CMS_BUILD)/final.v
+	cp $(CMS_RESULTS)/6_final.gds $(CMS_BUILD)/final.gds
+	cp $(CMS_RESULTS)/6_final.odb $@
+
+cms-final: $(CMS_BUILD)/final.odb

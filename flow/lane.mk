@@ -17,7 +17,7 @@ LANE_CONFIG := flow/lane/config.mk flow/common/asap7.mk flow/common/stages.mk
 
 lane_orfs = $(call orfs,flow/lane/config.mk,$(LANE_WORK),LANE_RTL='$(abspath $(LANE_RTL))' $(1))
 
-.PHONY: lane lane-synth lane-floorplan lane-place lane-views
+.PHONY: lane lane-synth lane-floorplan lane-place lane-views lane-cts lane-grt lane-final
 
 lane: lane-views
 
@@ -65,18 +65,60 @@ $(LANE_BUILD)/placed.odb: $(LANE_BUILD)/place.hash $(LANE_BUILD)/floorplan.odb
 
 lane-place: $(LANE_BUILD)/placed.odb
 
-# Views for the top, one session for each corner, read back to check that the parser ports are timed against qclk
-$(LANE_BUILD)/views.hash: $(LANE_BUILD)/place.hash rehash
-	@$(call content_hash,$(LANE_BUILD)/place.hash flow/lane/views.tcl flow/lane/view_check.tcl)
+# Views for the top from the routed lane, one session for each corner, read back to check that the parser ports
+# are timed against qclk
+$(LANE_BUILD)/views.hash: $(LANE_BUILD)/final.hash rehash
+	@$(call content_hash,$(LANE_BUILD)/final.hash flow/lane/views.tcl flow/lane/view_check.tcl)
 
-$(LANE_VIEWS)/lucca_lane.lef: $(LANE_BUILD)/views.hash $(LANE_BUILD)/placed.odb
+$(LANE_VIEWS)/lucca_lane.lef: $(LANE_BUILD)/views.hash $(LANE_BUILD)/final.odb
 	mkdir -p $(LANE_VIEWS)
 	for corner in slow typical fast; do \
 	  $(call lane_orfs,run RUN_SCRIPT=$(abspath flow/lane/views.tcl) VIEW_CORNER=$$corner \
-	    VIEW_DB=$(abspath $(LANE_BUILD)/placed.odb) VIEW_DIR=$(abspath $(LANE_VIEWS)) RUN_LOG_NAME_STEM=views_$$corner) \
+	    VIEW_DB=$(abspath $(LANE_BUILD)/final.odb) VIEW_SPEF=$(abspath $(LANE_BUILD)/final.spef) \
+	    VIEW_DIR=$(abspath $(LANE_VIEWS)) RUN_LOG_NAME_STEM=views_$$corner) \
 	    > $(LANE_VIEWS)/views_$$corner.log || { rm -f $@; exit 1; }; \
 	done
 	tclsh flow/lane/view_check.tcl $(LANE_VIEWS)/lucca_lane_slow.lib $(LANE_VIEWS)/lucca_lane_typical.lib \
 	  $(LANE_VIEWS)/lucca_lane_fast.lib | tee $(LANE_VIEWS)/view_check.txt; test $${PIPESTATUS[0]} -eq 0 || { rm -f $@; exit 1; }
 
 lane-views: $(LANE_VIEWS)/lucca_lane.lef
+
+# Clock tree, with timing repaired after it against the tree's own arrivals
+LANE_CTS_INPUTS := flow/lane/pre_cts.tcl flow/lane/cts.tcl
+
+$(LANE_BUILD)/cts.hash: $(LANE_BUILD)/place.hash rehash
+	@$(call content_hash,$(LANE_BUILD)/place.hash $(LANE_CTS_INPUTS))
+
+$(LANE_BUILD)/cts.odb: $(LANE_BUILD)/cts.hash $(LANE_BUILD)/placed.odb
+	rm -f $(LANE_RESULTS)/4_* $(LANE_RESULTS)/5_* $(LANE_RESULTS)/6_*
+	$(call lane_orfs,do-cts)
+	cp $(LANE_RESULTS)/4_cts.odb $@
+
+lane-cts: $(LANE_BUILD)/cts.odb
+
+# Global routing, where routing ideas are judged: overflow and timing before detailed routing
+LANE_GRT_INPUTS := flow/lane/global_route.tcl
+
+$(LANE_BUILD)/grt.hash: $(LANE_BUILD)/cts.hash rehash
+	@$(call content_hash,$(LANE_BUILD)/cts.hash $(LANE_GRT_INPUTS))
+
+$(LANE_BUILD)/grt.odb: $(LANE_BUILD)/grt.hash $(LANE_BUILD)/cts.odb
+	rm -f $(LANE_RESULTS)/5_* $(LANE_RESULTS)/6_*
+	$(call lane_orfs,do-grt)
+	cp $(LANE_RESULTS)/5_1_grt.odb $@
+
+lane-grt: $(LANE_BUILD)/grt.odb
+
+# Detailed routing, fill cells, final database, netlist and GDS
+$(LANE_BUILD)/final.hash: $(LANE_BUILD)/grt.hash rehash
+	@$(call content_hash,$(LANE_BUILD)/grt.hash)
+
+$(LANE_BUILD)/final.odb: $(LANE_BUILD)/final.hash $(LANE_BUILD)/grt.odb
+	rm -f $(LANE_RESULTS)/5_2_* $(LANE_RESULTS)/5_3_* $(LANE_RESULTS)/5_route* $(LANE_RESULTS)/6_*
+	$(call lane_orfs,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds)
+	cp $(LANE_RESULTS)/6_final.v $(LANE_BUILD)/final.v
+	cp $(LANE_RESULTS)/6_final.gds $(LANE_BUILD)/final.gds
+	cp $(LANE_RESULTS)/6_final.spef $(LANE_BUILD)/final.spef
+	cp $(LANE_RESULTS)/6_final.odb $@
+
+lane-final: $(LANE_BUILD)/final.odb

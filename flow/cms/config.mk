@@ -61,3 +61,16 @@ export SCAN_PORT_CLOCK =
 # Run
 export NUM_CORES = 5
 export OR_SEED = 7
+
+# Clock tree and repair
+export CMS_SDC = $(SDC_FILE)
+export PRE_CTS_TCL = $(CMS_FLOW)/pre_cts.tcl
+export POST_CTS_TCL = $(CMS_FLOW)/cts.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+# Hold at the lanes' pins reads a few ps worse when the top is timed flat, so repair leaves a margin
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0
+
+# Routing
+export POST_GLOBAL_ROUTE_TCL = $(CMS_FLOW)/global_route.tcl
+export SKIP_REPORT_METRICS = 1

@@ -38,3 +38,9 @@ export POST_CTS_TCL = $(LANE_DIR)/cts.tcl
 # Hold inside a block reads a few ps worse when the top is timed flat, so repair leaves a margin
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
+export PRE_CTS_TCL = $(LANE_DIR)/pre_cts.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+
+# Routing
+export POST_GLOBAL_ROUTE_TCL = $(LANE_DIR)/global_route.tcl
+export SKIP_REPORT_METRICS = 1

@@ -1,9 +1,63 @@
-# Lane clock tree hook
+# Lane clock tree hook: the divider at the root, the core tree delayed to match the quarter loop,
+# then repair against the built tree
+
+set block [ord::get_db_block]
+
+# Divider at the root
+# The quarter clock comes back on qclk after the divider, pclk and the top's wire, so the divider
+# takes the earliest point of the core clock and the rest of the core tree waits for the loop.
+set divider ""
+foreach inst [$block getInsts] {
+  if {[string match *divider* [$inst getName]] && [string match DFF* [[$inst getMaster] getName]]} {
+    lappend divider $inst
+  }
+}
+if {[llength $divider] != 1} { error "expected one divider flop, found [llength $divider]" }
+set root [$block findNet core_clk]
+set divider_clock [$divider findITerm CLK]
+$divider_clock disconnect
+$divider_clock connect $root
+
+# Core delay chain
+# Like structure for the loop: the divider's clock-to-output, the pclk mux and the wire out and back
+# are about 135 ps at SS and 70 at FF, and six of the tree's own buffers are 132 and 78.
+# The chain is built in the database, since insert_buffer fails on the tree's estimated parasitics.
+set chain_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set chain_length 6
+set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set chain_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set chain_y [ord::microns_to_dbu 2.0]
+
+set loads {}
+foreach iterm [$root getITerms] {
+  if {$iterm ne $divider_clock && [$iterm isInputSignal]} {
+    lappend loads $iterm
+  }
+}
+set driven $root
+for {set stage 0} {$stage < $chain_length} {incr stage} {
+  set buffer [odb::dbInst_create $block $chain_master core_delay_$stage]
+  $buffer setLocation $chain_x $chain_y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block core_delay_$stage]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $driven
+  [$buffer findITerm Y] connect $net
+  set driven $net
+}
+foreach iterm $loads {
+  $iterm disconnect
+  $iterm connect $driven
+}
+global_connect
+detailed_placement
+
 # Port budgets count from the built tree's mean arrival, so the constraints are read again before repair.
 # SDC_FILE is unset at this stage, hence LANE_SDC.
 set ::clock_tree_built 1
 read_sdc $::env(LANE_SDC)
 estimate_parasitics -placement
+report_clock_latency -digits 1
 repair_timing_helper
 detailed_placement
 check_placement -verbose

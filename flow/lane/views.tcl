@@ -2,7 +2,8 @@
 # Each corner has a session of its own: with several loaded, every view gets the slow clock-to-output.
 #
 # VIEW_CORNER: slow, typical or fast
-# VIEW_DB: the placed database
+# VIEW_DB: the lane's database
+# VIEW_SPEF: its extracted parasitics; without it, wires are estimated from placement
 # VIEW_DIR: where the views go
 
 source $::env(PLATFORM_TCL)
@@ -16,6 +17,7 @@ read_db $::env(VIEW_DB)
 
 # The view leaves out the outside driver, which write_timing_model would count into every arc
 set ::writing_views 1
+set ::clock_tree_built [expr {[llength [get_cells -quiet clkbuf_*]] > 0}]
 read_sdc $::env(LANE_SDC)
 
 # The top's own clock arrives at qclk, so the view carries no source latency of the loop
@@ -26,8 +28,12 @@ set_clock_latency -source 0 [get_clocks quarter_clk]
 delete_generated_clock [get_clocks pclk]
 set_output_delay 0 -clock core_clk [get_ports pclk]
 
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
+  read_spef $::env(VIEW_SPEF)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
 write_timing_model -library_name lucca_lane_$corner -cell_name lucca_lane $::env(VIEW_DIR)/lucca_lane_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/lucca_lane.lef
