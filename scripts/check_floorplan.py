@@ -88,6 +88,28 @@ for net in block.getNets():
                 high_supply += 1
 check(high_supply == 0, f"no supply wire above {top_layer} ({high_supply} found)")
 
+# Routed layers: the special vias and cut shapes that the count above passes over
+layer_names = [layer.getName() for layer in db.getTech().getLayers()]
+allowed = set(layer_names[layer_names.index("M1"):layer_names.index(top_layer) + 1])
+special = 0
+outside = []
+for net in block.getNets():
+    for swire in net.getSWires():
+        for sbox in swire.getWires():
+            if sbox.isVia():
+                via = sbox.getTechVia() or sbox.getBlockVia()
+                layers = {box.getTechLayer().getName() for box in via.getBoxes()}
+                layers |= {via.getBottomLayer().getName(), via.getTopLayer().getName()}
+            elif layer_number(sbox.getTechLayer().getName()) == 0:
+                layers = {sbox.getTechLayer().getName()}
+            else:
+                continue
+            special += 1
+            if not layers <= allowed:
+                outside.append(f"{net.getName()} {'/'.join(sorted(layers - allowed))}")
+check(special > 0 and not outside,
+      f"routed layers: special vias and cut shapes within M1 to {top_layer} ({len(outside)} of {special} outside: {outside[:3]})")
+
 # Lane: outline, utilization and pin sides
 if level == "lane":
     cell_area = 0
@@ -132,7 +154,8 @@ if level == "cms":
         if not inst.isPlaced():
             continue
         box = inst.getBBox()
-        if box.xMax() > keep_out[0] * um and box.xMin() < keep_out[2] * um and box.yMin() < keep_out[3] * um:
+        # The edges are rounded to the grid, so that a row end abutting the keep-out is not counted
+        if box.xMax() > round(keep_out[0] * um) and box.xMin() < round(keep_out[2] * um) and box.yMin() < round(keep_out[3] * um):
             intruders.append(inst.getName())
     check(not intruders, f"no instance in the keep-out ({len(intruders)} found)")
 
@@ -202,7 +225,9 @@ if trace_chains:
             if not iterm.isInputSignal():
                 continue
             name = iterm.getInst().getMaster().getName()
-            if re.match(r"^(BUF|INV|HB)", name):
+            if re.match(r"^(BUF|INV|HB)", name) or (re.match(r"^DLL", name) and iterm.getMTerm().getName() == "D"):
+                if name.startswith("DLL"):
+                    lockups.append(iterm.getInst())
                 out = [t for t in iterm.getInst().getITerms() if t.isOutputSignal()][0].getNet()
                 sinks += through_buffers(out) if out else []
             else:
@@ -210,13 +235,33 @@ if trace_chains:
         sinks += [b for b in net.getBTerms() if b.getName().startswith("scan_out")]
         return sinks
 
+    def tree_root(inst):
+        # The clock net at the root of a flop's tree, through buffers, inverters and clock gates
+        net = inst.findITerm("CLK").getNet()
+        while net is not None and not net.getBTerms():
+            drivers = [t for t in net.getITerms() if t.isOutputSignal()]
+            if not drivers:
+                break
+            master = drivers[0].getInst().getMaster().getName()
+            if not re.match(r"^(BUF|INV|HB|ICG)", master):
+                break
+            source = drivers[0].getInst().findITerm("CLK" if master.startswith("ICG") else "A")
+            if source is None or source.getNet() is None:
+                break
+            net = source.getNet()
+        return net.getName() if net is not None else ""
+
     lengths = []
     chained = set()
+    unlocked = []
+    misplaced = []
     for bterm in scan_ins:
         net = bterm.getNet()
         length = 0
         end = None
+        previous = None
         while net is not None and length <= 100000:
+            lockups = []
             sinks = [s for s in through_buffers(net) if isinstance(s, odb.dbBTerm) or s.getMTerm().getName() == "SI"]
             if len(sinks) != 1:
                 break
@@ -225,11 +270,21 @@ if trace_chains:
                 end = sink.getName()
                 break
             inst = sink.getInst()
+            if previous is not None:
+                crossing = tree_root(previous) != tree_root(inst)
+                if crossing and len(lockups) != 1:
+                    unlocked.append(f"{previous.getName()} to {inst.getName()}")
+                for lockup in lockups:
+                    if lockup.findITerm("CLK").getNet() != previous.findITerm("CLK").getNet() or not crossing:
+                        misplaced.append(lockup.getName())
             chained.add(inst.getName())
             length += 1
+            previous = inst
             net = inst.findITerm("QN").getNet()
         check(end is not None and end.startswith("scan_out"), f"chain from {bterm.getName()} reaches {end} through {length} flops")
         lengths.append(length)
+    check(not unlocked, f"a lockup latch at every step between clock trees ({len(unlocked)} without: {unlocked[:2]})")
+    check(not misplaced, f"each lockup latch on the launching flop's clock at a step between trees ({len(misplaced)} not: {misplaced[:2]})")
     scan_flops = {i.getName() for i in block.getInsts() if re.match(r"^SDF[HL]", i.getMaster().getName())}
     check(scan_flops == chained, f"every scan flop is on a chain ({len(scan_flops - chained)} left off)")
     check(bool(lengths) and max(lengths) - min(lengths) <= 1, f"chains balanced ({lengths})")

@@ -1,7 +1,9 @@
 # Scan chains stitched by location after global placement, QN to SI, so every chain inverts at each flop.
 # Chains split the flops by x into equal halves (one band for each chain), and run as a serpentine of columns
 # from the middle of the die outward. A chain never ends on a synchronizer's first stage, and its first and last flops
-# are clocked from the clock port that the scan ports are timed against.
+# are clocked from the clock port that the scan ports are timed against. Within a chain the flops of each clock tree
+# run together, the main tree's split around the others, and a lockup latch (low-transparent, on the launching flop's
+# clock) stands at every step from one tree to another, so that the later tree's capture cannot take the new bit.
 #
 # SCAN_IN_PORTS: chain inputs, one bit for each chain, lowest first (default scan_in)
 # SCAN_OUT_PORTS: chain outputs, in the same order (default scan_out)
@@ -9,6 +11,7 @@
 # SCAN_NOT_LAST: instance name pattern that may not end a chain (default *stage1*)
 # SCAN_PORT_CLOCK: clock input port of the flops at a chain's ends; empty for any (default core_clk)
 # SCAN_PORT_BUFFER: buffer placed at each scan port (default BUFx2_ASAP7_75t_R)
+# SCAN_LOCKUP: lockup latch cell, transparent while its clock is low (default DLLx1_ASAP7_75t_R)
 
 proc scan_setting {name default} {
   return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
@@ -22,6 +25,10 @@ set column [ord::microns_to_dbu [scan_setting SCAN_COLUMN_UM 6]]
 set not_last [scan_setting SCAN_NOT_LAST *stage1*]
 set port_clock [scan_setting SCAN_PORT_CLOCK core_clk]
 set buffer_master [$db findMaster [scan_setting SCAN_PORT_BUFFER BUFx2_ASAP7_75t_R]]
+set lockup_master [$db findMaster [scan_setting SCAN_LOCKUP DLLx1_ASAP7_75t_R]]
+if {$buffer_master eq "NULL" || $lockup_master eq "NULL"} {
+  utl::error FLW 914 "scan stitch: no port buffer or lockup cell in the library"
+}
 
 # Chain ports
 set scan_ins {}
@@ -77,6 +84,37 @@ proc clock_root {inst} {
   return ""
 }
 
+# The net at the root of a flop's clock tree: its clock net, traced back through buffers, inverters and clock gates.
+# Flops whose roots differ are on different trees (at the top, the root mux's and the half mux's outputs).
+proc tree_root {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  while {[llength [$net getBTerms]] == 0} {
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      break
+    }
+    set master [[$driver getMaster] getName]
+    if {[regexp {^(BUF|INV|HB|ICG)} $master]} {
+      set clock_in [$driver findITerm [expr {[string match ICG* $master] ? "CLK" : "A"}]]
+      if {$clock_in eq "NULL" || [$clock_in getNet] eq "NULL"} {
+        break
+      }
+      set net [$clock_in getNet]
+    } else {
+      break
+    }
+  }
+  return [$net getName]
+}
+
 # Removes a net that nothing reads any more, with the ties and buffers that only drove it
 proc drop_unread {net} {
   if {[llength [$net getBTerms]] > 0} {
@@ -124,26 +162,58 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set members [lrange $flops $start [expr {$start + $size - 1}]]
   incr start $size
 
-  # Serpentine of columns, starting at the column nearest the middle
+  # Serpentine of columns for each clock tree, starting at the column nearest the middle
   set middle [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
-  set ordered {}
-  set columns {}
+  set trees {}
   foreach flop $members {
-    dict lappend columns [expr {[lindex $flop 1] / $column}] $flop
+    dict lappend trees [tree_root [lindex $flop 0]] $flop
   }
-  set keys [lsort -integer [dict keys $columns]]
-  if {abs([lindex $keys end] * $column - $middle) < abs([lindex $keys 0] * $column - $middle)} {
-    set keys [lreverse $keys]
-  }
-  set upward 1
-  foreach key $keys {
-    set column_flops [lsort -integer -index 2 [dict get $columns $key]]
-    if {!$upward} {
-      set column_flops [lreverse $column_flops]
+  set serpentines {}
+  dict for {root tree_flops} $trees {
+    set columns {}
+    foreach flop $tree_flops {
+      dict lappend columns [expr {[lindex $flop 1] / $column}] $flop
     }
-    lappend ordered {*}$column_flops
-    set upward [expr {!$upward}]
+    set keys [lsort -integer [dict keys $columns]]
+    if {abs([lindex $keys end] * $column - $middle) < abs([lindex $keys 0] * $column - $middle)} {
+      set keys [lreverse $keys]
+    }
+    set upward 1
+    set serpentine {}
+    foreach key $keys {
+      set column_flops [lsort -integer -index 2 [dict get $columns $key]]
+      if {!$upward} {
+        set column_flops [lreverse $column_flops]
+      }
+      lappend serpentine {*}$column_flops
+      set upward [expr {!$upward}]
+    }
+    dict set serpentines $root $serpentine
   }
+
+  # The main tree (the port clock's, else the largest) is split around the others, so that the chain starts and
+  # ends on it and steps between trees twice for each other tree
+  set main ""
+  set main_score -1
+  dict for {root serpentine} $serpentines {
+    set score [llength $serpentine]
+    if {$port_clock ne "" && [clock_root [lindex $serpentine 0 0]] eq $port_clock} {
+      incr score $count
+    }
+    if {$score > $main_score} {
+      set main $root
+      set main_score $score
+    }
+  }
+  set main_flops [dict get $serpentines $main]
+  set half [expr {[llength $main_flops] / 2}]
+  set ordered [lrange $main_flops 0 [expr {$half - 1}]]
+  foreach root [lsort [dict keys $serpentines]] {
+    if {$root ne $main} {
+      lappend ordered {*}[dict get $serpentines $root]
+    }
+  }
+  lappend ordered {*}[lrange $main_flops $half end]
 
   # Ends on the port clock, and never on a synchronizer's first stage
   set any_clock [expr {$port_clock eq ""}]
@@ -172,9 +242,25 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set previous [odb::dbNet_create $block "scan_chain${chain}_in"]
   port_buffer "scan_chain${chain}_in_buffer" $scan_in $in_net $previous $buffer_master
 
+  set previous_inst "NULL"
+  set lockups 0
   foreach flop $ordered {
     set inst [lindex $flop 0]
+    if {$previous_inst ne "NULL" && [tree_root $previous_inst] ne [tree_root $inst]} {
+      # Lockup latch on the launching flop's clock, placed at the launching flop
+      set lockup [odb::dbInst_create $block $lockup_master "scan_chain${chain}_lockup_$lockups"]
+      set held [odb::dbNet_create $block "scan_chain${chain}_lockup_$lockups"]
+      [$lockup findITerm D] connect $previous
+      [$lockup findITerm CLK] connect [[$previous_inst findITerm CLK] getNet]
+      [$lockup findITerm Q] connect $held
+      lassign [$previous_inst getLocation] x y
+      $lockup setLocation $x $y
+      $lockup setPlacementStatus PLACED
+      set previous $held
+      incr lockups
+    }
     [$inst findITerm SI] connect $previous
+    set previous_inst $inst
     set qn [$inst findITerm QN]
     set previous [$qn getNet]
     if {$previous eq "NULL"} {
@@ -195,5 +281,5 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   port_buffer "scan_chain${chain}_out_buffer" $scan_out $previous $out_net $buffer_master
 
   utl::info FLW 913 "scan stitch: chain $chain has [llength $ordered] flops, from [[lindex $ordered 0 0] getName]\
-    to [[lindex $ordered end 0] getName]"
+    to [[lindex $ordered end 0] getName], with $lockups lockup latches"
 }
