@@ -8,9 +8,14 @@ BUILD := build
 include flow/lane.mk
 include flow/cms.mk
 include model/model.mk
+include scripts/checks.mk
+include scripts/timing.mk
 
 ci:
 	scripts/ci.sh
+
+signoff:
+	scripts/signoff_all.sh
 
 clean:
 	rm -rf $(BUILD)/*

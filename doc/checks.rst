@@ -1,0 +1,169 @@
+Lucca-CMS own checks
+====================
+
+Sign-off is the ``signoff`` command, run for the lane and for the top. A few
+targets of *Lucca-CMS specification* are not measured by it: the SLVT share,
+the sum of the two levels' static IR drops and the length of the bloom
+read-to-write loop. The routing layers are measured by it only on the final
+databases. Short scripts of our own hold the design to these targets, and each
+of them is seen to reject a damaged input.
+
+Every check prints one line that starts with PASS or FAIL and gives its
+figure, and exits non-zero on a failure. A check that cannot read its input,
+meets a line it cannot parse or finds a figure missing fails.
+
+=============  ===========================  ======================  =========================  =============================
+Check          Target                       Input                   Command                    Bad input
+=============  ===========================  ======================  =========================  =============================
+SLVT share     at most 35% of cells         lane and top databases  ``make check-vt``          ``make check-vt-bad``
+Routed layers  lane M1 to M6, top M1 to M7  lane and top databases  ``make check-layers``      ``make check-layers-bad``
+                                            before the final one
+IR drop sum    3% per rail                  both levels' sign-off   ``make check-ir-sum``      ``make check-ir-sum-bad``
+                                            reports
+Bloom loop     five core cycles, SRAM       the top's netlist       ``make check-bloom-loop``  ``make check-bloom-loop-bad``
+               read included
+=============  ===========================  ======================  =========================  =============================
+
+``make checks`` runs the four checks and ``make checks-bad`` runs the four
+bad inputs (with ``check-ir-sum-fixture``, a good pair of reports). The bad
+inputs are described in *Test cases*, section Inputs of the own checks. They
+are applied to copies under ``build/checks``, where every log goes too. The
+checks read the flow's outputs and never rebuild them.
+
+SLVT share
+----------
+
+``scripts/check_vt.py`` counts the standard cells of the lane's database and
+of the top's, leaving out taps, fillers, decaps and end caps, and takes each
+cell's threshold flavour from its name. The lanes and the SRAMs are not cells
+of the top. Besides the two levels it gives the block as a whole, eight lanes
+and the top's own cells. *Lucca-CMS specification*, section Timing targets,
+states the limit as a share of the cells without saying whether by number or
+by area, so the check takes both
+and fails when either is over 35% at any level. A cell of no known flavour
+fails it.
+
+The databases are the placed ones (``VT_STAGE = placed``) until the final
+databases exist, and then ``make check-vt VT_STAGE=final``.
+
+Routed layers
+-------------
+
+*Lucca-CMS specification*, section Routing layers, puts the lane on M1 to M6
+and the top on M1 to M7, supply included. Sign-off's routing check holds every
+wire, via and pin of the final databases, signal and supply, to M6 in the lane
+and M7 at the top, as the routing settings of each level's sign-off limits
+state. Our own check therefore covers the databases before that. The floorplan
+check (``scripts/check_floorplan.py``, run in CI on the placed lane) already
+holds the pins and the supply wires to the top layer. Its routed-layers item
+adds the special vias and the shapes on cut layers, which that count passes
+over, so a via from M6 up to M7 on the lane's grid is caught before routing.
+
+``make check-layers`` runs the floorplan check on both levels' databases
+(``LAYERS_STAGE = placed`` by default) and judges only that item. The other
+items of the floorplan check are not judged here.
+
+IR drop sum
+-----------
+
+*Lucca-CMS specification*, section Power grid, shares the static IR limit of
+3% per rail as 0.5% for the lane and 2.5% for the top, and sign-off's ``ir``
+check holds each level to its share. The drops of the two levels add, so
+``scripts/check_ir_sum.py`` adds them for each rail. It reads ``report.json``
+of each level's whole sign-off run (``build/signoff/lucca_lane`` and
+``build/signoff/lucca_cms``), takes the share and the drop in mV from the
+``ir`` check's items ``drop/VDD`` and ``drop/VSS``, and checks that the
+level's ``ir_drop_pct`` figure is the worst of its rails. The sum is judged as
+a share of the supply, as sign-off gives it, because both levels are analysed
+at the same corner.
+
+The check fails when a level has no run, no ``ir`` check, no item for a rail,
+an item that could not be measured, an item text that it cannot read, or no
+``ir_drop_pct`` figure. Note that while both levels stay within their shares
+the sum is within 3%, so the sum fails only together with a level's own
+check, unless the shares are changed.
+
+Bloom loop
+----------
+
+*Lucca-CMS specification*, section Bloom groups, gives the read-set-write loop
+as five core cycles from the read address to the write address at the macro,
+with the SRAM read included. The count meant is the number of core edges from
+E0, where the macro samples the read address, to E5, where it samples the
+write. The macro's read fills the first cycle, from E0 to E1, so in the
+netlist four registers (E1 to E4) lie between its read data pins (``rd_out``)
+and its write data pins (``wd_in``). The word address is carried by five
+registers, from the register that presents the read address to the one that
+presents the write address, and the write enable trails the read enable by
+five registers. The specification fixes the loop at exactly five (reads on
+even counts, writes on odd ones), so the check fails at four as well as at
+six.
+
+``scripts/check_bloom_loop.py`` reads the netlist and the kit's Liberty files
+(pin directions, functions and which cells are flops). It finds every
+``fakeram7_2048x39`` by its cell type and counts, for each macro:
+
+==============  ============================================================  ========
+Path            Count                                                         Expected
+==============  ============================================================  ========
+read data       fewest and most registers from any ``rd_out`` bit to each     4 + 1
+                ``wd_in`` bit, plus one for the SRAM read
+address         for each ``addr_in`` bit, the registers of the chain in       5
+                which each register takes the previous one's value through
+                buffers and inverters only, from one register that drives
+                the pin to another
+write enable    fewest and most registers from the registers that drive       5
+                ``ce_in`` alone to ``we_in``
+==============  ============================================================  ========
+
+A register stage is a flop entered at its D pin. Clock, scan and reset pins
+carry no data, a hardened lane or a macro ends a path, and a latch that feeds
+the SRAM pins fails the check. The merge's forwarding loops would make the
+most registers unbounded, so a path is cut where it comes back to a net
+already on it. In the synthesized top the address chain of ``addr_in[0]`` runs
+from ``issue_index[5]`` to ``encoded_word[0]``. If the word address ever
+passed through other logic on its way, no chain would be found and the check
+would fail. The default netlist is ``build/cms/synth.v`` (``BLOOM_NETLIST``).
+The script reads the netlists that Yosys and OpenROAD write, and it passed on
+one written from the placed top (``write_verilog`` of
+``build/cms/placed.odb``), whose flops are scan flops with repair buffers
+between them.
+
+Results
+-------
+
+The checks were last run with ``make -k checks`` and ``make checks-bad`` on
+the working tree of commit 9b741b6, on the placed lane of 7,141 cells, the
+placed top of 37,490 own cells and the synthesized top.
+
+=================  ==========================  =================================================================
+Check              Command                     Result
+=================  ==========================  =================================================================
+SLVT share         ``make check-vt``           PASS, worst the lane at 24.1% by count and 20.7% by area (top
+                                               5.3% and 3.9%, block 16.6% and 14.8%)
+Routed layers      ``make check-layers``       PASS, 0 of 5,416 special vias and cut shapes outside M1 to M6 in
+                                               the lane, 0 of 327,685 outside M1 to M7 at the top
+IR drop sum        ``make check-ir-sum``       FAIL, no sign-off run of ``lucca_lane`` to read (no whole run of
+                                               either level yet)
+Bloom loop         ``make check-bloom-loop``   PASS, 5 core cycles for read data, address and write enable in all
+                                               8 macros
+=================  ==========================  =================================================================
+
+=========================  ===============================================================================
+Bad input                  Result of ``make checks-bad``
+=========================  ===============================================================================
+``check-vt-bad``           rejected, lane at 59.0% SLVT by count and 42.8% by area
+``check-layers-bad``       rejected, 1 of 5,417 outside (VDD, M7 and V6), while the supply wire count
+                           of the floorplan check still passes
+``check-ir-sum-fixture``   passed, 2.542% on VDD
+``check-ir-sum-bad``       rejected, 3.080% on VDD, and the missing VSS drop of the lane
+``check-bloom-loop-bad``   rejected, read data 4 to 5 cycles in group 1 with a stage missing, address 6
+                           cycles in group 2 with a stage added
+=========================  ===============================================================================
+
+The IR drop sum has so far been run only on the hand-written reports in
+``tests/cases``, which follow the form that sign-off writes. The SLVT share
+and the routed layers have not been run on final databases, since none exist.
+At the same run the floorplan check on the placed top failed one item that
+``make check-layers`` does not judge, ``no instance in the keep-out (290
+found)``.

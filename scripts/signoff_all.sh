@@ -1,0 +1,68 @@
+#!/usr/bin/env bash
+# Rebuilds both levels to GDS, runs the sign-off command on each, then our own checks and simulations.
+# Ends with one line of counts. Outside CI: about two hours on one machine.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/signoff-all
+mkdir -p "$out"
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name"
+  local started=$SECONDS
+  if "$@" >"$out/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "pass: $name ($((SECONDS - started)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL: $name ($((SECONDS - started)) s)"
+    tail -n 20 "$out/$name.log"
+  fi
+}
+
+# Layout of both levels
+# The top reads the lane's views only once they exist, so each level is its own make run.
+step lane-build make lane-views
+step cms-build make cms-final
+
+# Sign-off, the lane first, since the top's levels check reads the lane's run
+step lane-signoff signoff run signoff/lucca_lane.toml -j 8
+step cms-signoff signoff run signoff/lucca_cms.toml -j 8
+
+# Own checks of the targets that signoff does not measure, then each on its bad input
+step checks make checks VT_STAGE=final LAYERS_STAGE=final BLOOM_NETLIST=build/cms/final.v
+step checks-bad make checks-bad VT_STAGE=final LAYERS_STAGE=final BLOOM_NETLIST=build/cms/final.v
+step lane-floorplan-targets env CHECK_LEVEL=lane CHECK_ODB=build/lane/final.odb CHECK_CONFIG=flow/lane/config.mk \
+  CHECK_CHAINS=1 openroad -python -exit scripts/check_floorplan.py
+step cms-floorplan-targets env CHECK_LEVEL=cms CHECK_ODB=build/cms/final.odb CHECK_CONFIG=flow/cms/config.mk \
+  CHECK_CHAINS=1 openroad -python -exit scripts/check_floorplan.py
+
+# Clock trees, flat timing and the cross-ratio table
+step clock-report-lane make clock-report-lane
+step clock-report-cms make clock-report-cms
+step clock-report-bad make clock-report-bad
+step flat-timing make flat-timing
+step cross-ratio-table make cross-ratio-table
+step cross-ratio-table-bad make cross-ratio-table-bad
+
+# Netlist simulations
+step sim-scan-lane make sim-scan-lane
+step sim-scan-cms make sim-scan-cms
+step sim-scan-bad make sim-scan-bad
+step sim-dividers make sim-dividers
+step sim-dividers-bad make sim-dividers-bad
+step sim-four-state make sim-four-state
+step sim-four-state-bad make sim-four-state-bad
+
+for level in lucca_lane lucca_cms; do
+  echo "$level: $(tail -n 1 "$out/${level#lucca_}-signoff.log")"
+done
+echo "failed steps: ${failures[*]:-none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
