@@ -4,6 +4,7 @@
     "rtl/lucca_pkg.sv",
     "rtl/clock_gate.sv",
     "rtl/clock_mux.sv",
+    "rtl/divider_flop.sv",
     "rtl/reset_sync.sv",
     "rtl/lane_clocking.sv",
     "rtl/key_ingress.sv",

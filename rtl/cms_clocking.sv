@@ -17,7 +17,8 @@ module cms_clocking (
   output logic axi_rst
 );
 
-  logic u_half_divider;
+  logic half_divider_next;
+  logic half_divider_level;
   logic core_rst_sync;
 
   // Root mux
@@ -30,12 +31,16 @@ module cms_clocking (
 
   // Half divider, never reset, so no reset can stop the half clock. It is held at 0 during
   // shift, so the half clock is low when shift ends and makes no edge when test_mode falls.
-  always_ff @(posedge root_clk) begin
-    u_half_divider <= ~rot_next_odd & ~scan_en;
-  end
+  assign half_divider_next = ~rot_next_odd & ~scan_en;
+
+  divider_flop u_half_divider (
+    .clk        (root_clk),
+    .next_level (half_divider_next),
+    .level      (half_divider_level)
+  );
 
   clock_mux u_half_mux (
-    .clk0    (u_half_divider),
+    .clk0    (half_divider_level),
     .clk1    (root_clk),
     .select  (test_mode),
     .clk_out (half_clk)

@@ -12,16 +12,24 @@ module lane_clocking (
   // cycle, so it is high while rot mod 4 is 0 or 1. It stays out of the
   // scan chains and is held at 0 during shift, so the quarter clock is low
   // when test_mode falls and the bypass mux makes no edge.
-  logic u_divider;
+  logic divider_next;
+  logic divider_level;
+
+  assign divider_next = ~rot_slot[1] & ~scan_en;
+
+  divider_flop u_divider (
+    .clk        (core_clk),
+    .next_level (divider_next),
+    .level      (divider_level)
+  );
 
   always_ff @(posedge core_clk) begin
-    u_divider <= ~rot_slot[1] & ~scan_en;
     rot <= rot_slot;
   end
 
   // Scan shift bypasses the divider
   clock_mux u_pclk_mux (
-    .clk0    (u_divider),
+    .clk0    (divider_level),
     .clk1    (core_clk),
     .select  (test_mode),
     .clk_out (pclk)

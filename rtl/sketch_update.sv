@@ -315,14 +315,16 @@ module sketch_update
   end
 
   // Min, add and max
-  // Both sums and the comparisons against the other row's sum start from the merged counts
-  // together, so only two levels of muxes follow the adders on the loop from one operation's
-  // write to the next one's merge.
+  // Both sums, the row comparison and each row's margin over the other row's sum start from the
+  // merged counts together, so only two levels of muxes follow the adders on the loop from one
+  // operation's write to the next one's merge. Each margin is one sum of four terms with inverted
+  // operands. Written as differences, Yosys took merged[0] - merged[1] from the comparator's
+  // subtractor and subtracted the length after it, which put the add behind the min.
   assign row0_lower = merged[0] <= merged[1];
   assign sum0 = {1'b0, merged[0]} + {{(COUNT_BITS+1-LEN_BITS){1'b0}}, stage_len[MERGE_STAGE]};
   assign sum1 = {1'b0, merged[1]} + {{(COUNT_BITS+1-LEN_BITS){1'b0}}, stage_len[MERGE_STAGE]};
-  assign margin0 = {2'b00, merged[0]} - {2'b00, merged[1]} - {{(COUNT_BITS+2-LEN_BITS){1'b0}}, stage_len[MERGE_STAGE]} - 1'b1;
-  assign margin1 = {2'b00, merged[1]} - {2'b00, merged[0]} - {{(COUNT_BITS+2-LEN_BITS){1'b0}}, stage_len[MERGE_STAGE]} - 1'b1;
+  assign margin0 = {2'b00, merged[0]} + ~{2'b00, merged[1]} + ~{{(COUNT_BITS+2-LEN_BITS){1'b0}}, stage_len[MERGE_STAGE]} + 1'b1;
+  assign margin1 = {2'b00, merged[1]} + ~{2'b00, merged[0]} + ~{{(COUNT_BITS+2-LEN_BITS){1'b0}}, stage_len[MERGE_STAGE]} + 1'b1;
   assign row0_above = ~margin0[COUNT_BITS+1];
   assign row1_above = ~margin1[COUNT_BITS+1];
   assign bumped0 = sum0[COUNT_BITS] ? '1 : sum0[COUNT_BITS-1:0];
