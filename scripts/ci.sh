@@ -41,10 +41,18 @@ must_fail() {
   ! "$@"
 }
 
+# The chain check must see a chain that steps between clock trees without its lockup latch
+lockup_removed_fails() {
+  CASE_IN=build/lane/placed.odb CASE_OUT=$out/lane_no_lockup.odb openroad -no_init -exit tests/cases/lane_lockup_removed.tcl &&
+    ! env CHECK_LEVEL=lane CHECK_ODB=$out/lane_no_lockup.odb CHECK_CONFIG=flow/lane/config.mk CHECK_CHAINS=1 \
+      openroad -python -exit scripts/check_floorplan.py >"$out/lane_no_lockup.txt" 2>&1 &&
+    grep "^FAIL: a lockup latch at every step" "$out/lane_no_lockup.txt"
+}
+
 # Function of both levels
-step cms-function signoff_step "$out/cms-function.txt" signoff/lucca_cms.toml --only lock,design,bench,mutants \
+step cms-function signoff_step "$out/cms-function.txt" signoff/lucca_cms.toml --only lock,design,bench,mutants,coverage \
   --out "$out/signoff-cms-function" -j 8
-step lane-function signoff_step "$out/lane-function.txt" signoff/lucca_lane.toml --only lock,design,bench,mutants \
+step lane-function signoff_step "$out/lane-function.txt" signoff/lucca_lane.toml --only lock,design,bench,mutants,coverage \
   --out "$out/signoff-lane-function" -j 8
 
 # The lane through global placement, then its constraints before routing
@@ -62,6 +70,8 @@ step lane-floorplan-targets env CHECK_LEVEL=lane CHECK_ODB=build/lane/placed.odb
   CHECK_CHAINS=1 openroad -python -exit scripts/check_floorplan.py
 step lane-floorplan-targets-bad-input must_fail env CHECK_LEVEL=lane CHECK_ODB=build/lane/placed.odb \
   CHECK_CONFIG=tests/cases/bad_lane_config.mk CHECK_CHAINS=1 openroad -python -exit scripts/check_floorplan.py
+
+step lane-lockup-bad-input lockup_removed_fails
 
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

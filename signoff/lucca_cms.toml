@@ -27,6 +27,12 @@ lef = "build/lane/views/lucca_lane.lef"
 gds = "build/lane/final.gds"
 lib = { slow = "build/lane/views/lucca_lane_slow.lib", typical = "build/lane/views/lucca_lane_typical.lib", fast = "build/lane/views/lucca_lane_fast.lib" }
 
+# Lockup latches stand where a chain steps from one clock tree to another
+[[allow]]
+what = "latch"
+names = ["scan_chain*_lockup_*"]
+reason = "each holds the launching tree's bit for half a scan cycle, so that a later capture on the other tree takes the old bit"
+
 # Clocks that the scan mode adds: the returned scan clock at each lane's qclk and the forwarded copies of it
 [[timing.clock]]
 name = ["scan_qclk*", "scan_lane*_pclk", "scan_qdr*_clk", "scan_axi_clk"]
@@ -55,3 +61,9 @@ input_ns = [0.0, 2.0]
 name = ["lane*_rpt_*", "s_axi_*", "qdr*_rd_en", "qdr*_rd_addr*", "qdr*_wr_*", "scan_out*"]
 modes = ["scan"]
 output_ns = [0.0, 2.0]
+
+# Code that no input reaches
+[[coverage.exclude]]
+module = "epoch_ctrl"
+text = ["age <= (age_now == '1) ? age_now : age_now + 1'b1;"]
+reason = "a clear goes only when age_now is at most 14, so the arm that holds an age of 15 on a clear is never taken"

@@ -60,9 +60,21 @@ name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
+# Lockup latches stand where a chain steps from one clock tree to another
+[[allow]]
+what = "latch"
+names = ["scan_chain*_lockup_*"]
+reason = "each holds the launching tree's bit for half a scan cycle, so that a later capture on the other tree takes the old bit"
+
 # Scan flops and chains come in after synthesis
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop but the divider for a scan flop after the floorplan and stitches two chains after global placement"
+
+# The lane alone against its boundary with the top, whose request ports the top's bench cannot see
+[[extra_bench]]
+top = "lucca_lane_tb"
+files = ["tb/lucca_tb_pkg.sv", "tb/lucca_lane_tb.sv"]
+plusargs = ["+test=boundary", "+test=resets"]

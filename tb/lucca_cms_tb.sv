@@ -2230,10 +2230,12 @@ module lucca_cms_tb;
     tag_anchored = 1'b0;
   endtask
 
-  // Seeds staged, read back and applied at a clear
+  // Seeds staged, read back and applied at a clear, then threshold switches on every half edge
   task automatic run_seeds();
     logic [31:0] value;
     logic [31:0] seeds [6];
+    int id;
+    logic [7:0] phases_seen;
     start_up(1'b1);
     wait_sweep();
     returning_percent = 60;
@@ -2271,6 +2273,24 @@ module lucca_cms_tb;
     clear_and_wait();
     wait_sweep();
     rotations(60);
+
+    // Thresholds of 1 and all ones in turn, so that every key shows which value it met. The writes
+    // start at each odd count, which puts their BVALID on every half edge of the rotation.
+    ready_stall_percent = 0;
+    phases_seen = '0;
+    for (int write = 0; write < 16; write++) begin
+      while (rot != 2 * (write % 8) + 1) begin
+        @(tick);
+      end
+      id = axi_start(1'b1, REG_THRESHOLD, write % 2 == 0 ? 32'd1 : 32'hFFFF_FFFF, write / 8, 0);
+      axi_wait(id);
+      phases_seen[((axi_ops[id].bvalid_edge - rotation_start[rotation]) & 15) / 2] = 1'b1;
+      rotations(6);
+    end
+    ready_stall_percent = 20;
+    if (phases_seen != '1) begin
+      fail("bench", $sformatf("threshold writes met only the half edges %b", phases_seen));
+    end
   endtask
 
   // Keys at every phase, back to back across rotation edges, and more than one key in a rotation
