@@ -15,21 +15,22 @@ create_generated_clock -name pclk -source [get_ports core_clk] -divide_by 4 [get
 
 # Quarter clock as wired back by the top
 # The quarter registers see the core clock late by the loop: the divider at the root of the core tree, its
-# clock-to-output, the pclk mux, and the wire out to the top and back to qclk. That is 135 to 150 ps at SS and
-# 70 to 80 at FF, of which the top's wire is 10 to 20 (5 to 10). Sign-off times one corner a session and
-# takes that corner's loop. The flow times both corners together, so setup takes the slow loop and hold the fast.
+# clock-to-output, the pclk mux and port buffer, and the wire out to the top and back to qclk. The routed lane
+# gives 197 ps to pclk at SS, so the loop is 200 to 240 ps at SS, 100 to 125 at FF and 140 to 170 at TT with the
+# top's wire. Sign-off times one corner a session and takes that corner's loop. The flow times both corners
+# together, so setup takes the slow loop and hold the fast.
 create_clock -name quarter_clk -period $quarter_period [get_ports qclk]
 set loop_corner [expr {[info exists ::env(SIGNOFF_CORNER)] ? $::env(SIGNOFF_CORNER) : ""}]
-set loop_ps {slow {135 150} fast {70 80} typical {95 110}}
+set loop_ps {SS {200 240} FF {100 125} TT {140 170}}
 if {[dict exists $loop_ps $loop_corner]} {
   lassign [dict get $loop_ps $loop_corner] loop_early loop_late
   set_clock_latency -source -early $loop_early [get_clocks quarter_clk]
   set_clock_latency -source -late $loop_late [get_clocks quarter_clk]
 } else {
-  set_clock_latency -source -max -early 135 [get_clocks quarter_clk]
-  set_clock_latency -source -max -late 150 [get_clocks quarter_clk]
-  set_clock_latency -source -min -early 70 [get_clocks quarter_clk]
-  set_clock_latency -source -min -late 80 [get_clocks quarter_clk]
+  set_clock_latency -source -max -early 200 [get_clocks quarter_clk]
+  set_clock_latency -source -max -late 240 [get_clocks quarter_clk]
+  set_clock_latency -source -min -early 100 [get_clocks quarter_clk]
+  set_clock_latency -source -min -late 125 [get_clocks quarter_clk]
 }
 set_clock_uncertainty -setup 110 [get_clocks {pclk quarter_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {pclk quarter_clk}]

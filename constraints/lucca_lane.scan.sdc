@@ -4,21 +4,21 @@ set scan_period 10000
 
 # Scan clock
 # In shift the mux passes core_clk, which carries the scan clock, to pclk. The top returns it on qclk late by the
-# functional loop less the divider's clock-to-output: 75 to 90 ps at SS and 40 to 50 at FF.
+# functional loop less the divider's clock-to-output: 105 to 135 ps at SS, 55 to 70 at FF and 75 to 100 at TT.
 create_clock -name scan_clk -period $scan_period [get_ports core_clk]
 create_generated_clock -name pclk -source [get_ports core_clk] -combinational [get_ports pclk]
 create_clock -name scan_qclk -period $scan_period [get_ports qclk]
 set loop_corner [expr {[info exists ::env(SIGNOFF_CORNER)] ? $::env(SIGNOFF_CORNER) : ""}]
-set loop_ps {slow {75 90} fast {40 50} typical {55 70}}
+set loop_ps {SS {105 135} FF {55 70} TT {75 100}}
 if {[dict exists $loop_ps $loop_corner]} {
   lassign [dict get $loop_ps $loop_corner] loop_early loop_late
   set_clock_latency -source -early $loop_early [get_clocks scan_qclk]
   set_clock_latency -source -late $loop_late [get_clocks scan_qclk]
 } else {
-  set_clock_latency -source -max -early 75 [get_clocks scan_qclk]
-  set_clock_latency -source -max -late 90 [get_clocks scan_qclk]
-  set_clock_latency -source -min -early 40 [get_clocks scan_qclk]
-  set_clock_latency -source -min -late 50 [get_clocks scan_qclk]
+  set_clock_latency -source -max -early 105 [get_clocks scan_qclk]
+  set_clock_latency -source -max -late 135 [get_clocks scan_qclk]
+  set_clock_latency -source -min -early 55 [get_clocks scan_qclk]
+  set_clock_latency -source -min -late 70 [get_clocks scan_qclk]
 }
 set_clock_uncertainty -setup 110 [get_clocks {scan_clk pclk scan_qclk}]
 set_clock_uncertainty -hold 8 [get_clocks {scan_clk pclk scan_qclk}]

@@ -60,6 +60,12 @@ name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
+# The quarter divider takes the core clock at the pin, ahead of the rest of the tree, so that the quarter clock comes
+# back on qclk with the core registers' edge
+[[timing.offset]]
+name = ["u_clocking.u_divider.u_flop"]
+reason = "the divider drives pclk, whose loop through the top to qclk stands in for the core tree's insertion delay"
+
 # Lockup latches stand where a chain steps from one clock tree to another
 [[allow]]
 what = "latch"

@@ -249,7 +249,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     if {$previous_inst ne "NULL" && [tree_root $previous_inst] ne [tree_root $inst]} {
       # Lockup latch on the launching flop's clock, placed at the launching flop
       set lockup [odb::dbInst_create $block $lockup_master "scan_chain${chain}_lockup_$lockups"]
-      set held [odb::dbNet_create $block "scan_chain${chain}_lockup_$lockups"]
+      set held [odb::dbNet_create $block "scan_chain${chain}_lockup_${lockups}_q"]
       [$lockup findITerm D] connect $previous
       [$lockup findITerm CLK] connect [[$previous_inst findITerm CLK] getNet]
       [$lockup findITerm Q] connect $held

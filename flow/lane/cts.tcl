@@ -19,11 +19,11 @@ $divider_clock disconnect
 $divider_clock connect $root
 
 # Core delay chain
-# Like structure for the loop: the divider's clock-to-output, the pclk mux and the wire out and back
-# are about 135 ps at SS and 70 at FF, and six of the tree's own buffers are 132 and 78.
+# Like structure for the loop: the divider's clock-to-output, the pclk mux and port buffer and the wire out and
+# back are about 220 ps at SS and 110 at FF, and ten of the tree's own buffers are about 220 and 130.
 # The chain is built in the database, since insert_buffer fails on the tree's estimated parasitics.
 set chain_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-set chain_length 6
+set chain_length 10
 set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
 set chain_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 set chain_y [ord::microns_to_dbu 2.0]
@@ -39,7 +39,7 @@ for {set stage 0} {$stage < $chain_length} {incr stage} {
   set buffer [odb::dbInst_create $block $chain_master core_delay_$stage]
   $buffer setLocation $chain_x $chain_y
   $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block core_delay_$stage]
+  set net [odb::dbNet_create $block core_delay_net_$stage]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $driven
   [$buffer findITerm Y] connect $net
