@@ -10,6 +10,7 @@ include flow/cms.mk
 include model/model.mk
 include scripts/checks.mk
 include scripts/timing.mk
+include sim/sim.mk
 
 ci:
 	scripts/ci.sh

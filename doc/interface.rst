@@ -53,8 +53,16 @@ Each pulse is high for one core cycle. A pulse sampled during an align
 event (edges ``S + 1`` to ``S + 19``) is ignored, so the chip may pulse
 ``sync`` as often as once a rotation. Pulses act in the same way while the
 internal core reset is in effect. Because ``rot`` has no reset, a four-state
-simulation shows the divided clocks unknown until edge ``S + 19`` of the
-first pulse.
+simulation of the RTL shows the divided clocks unknown until edge ``S + 19``
+of the first pulse.
+
+The align window has no reset either. At power-up and after scan shift it
+holds arbitrary values and can look like an event in progress for up to 31
+edges, during which a pulse is ignored. The first pulse must therefore come
+at least 32 core cycles after ``core_clk`` starts and after ``scan_en``
+falls. In a four-state simulation of the netlist the unknown window never
+clears, because the gates cannot resolve it, so only the RTL shows the
+clocks becoming known.
 
 Resets
 ------

@@ -58,6 +58,7 @@ step sim-scan-bad make sim-scan-bad
 step sim-dividers make sim-dividers
 step sim-dividers-bad make sim-dividers-bad
 step sim-four-state make sim-four-state
+step sim-four-state-netlist make sim-four-state-netlist
 step sim-four-state-bad make sim-four-state-bad
 
 for level in lucca_lane lucca_cms; do
