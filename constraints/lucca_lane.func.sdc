@@ -27,10 +27,14 @@ if {[dict exists $loop_ps $loop_corner]} {
   set_clock_latency -source -early $loop_early [get_clocks quarter_clk]
   set_clock_latency -source -late $loop_late [get_clocks quarter_clk]
 } else {
-  set_clock_latency -source -max -early 200 [get_clocks quarter_clk]
-  set_clock_latency -source -max -late 240 [get_clocks quarter_clk]
-  set_clock_latency -source -min -early 100 [get_clocks quarter_clk]
-  set_clock_latency -source -min -late 125 [get_clocks quarter_clk]
+  # The flow's single session holds the two corners together, and its hold repair on the parser inputs then takes
+  # the slow loop's reference against the fast capture. Against the measured loop that added 30% of the lane's
+  # area in hold buffers and the lane no longer routed, so the flow keeps the loop of its first routed run and
+  # sign-off, one corner a session, judges hold on the measured loop.
+  set_clock_latency -source -max -early 135 [get_clocks quarter_clk]
+  set_clock_latency -source -max -late 150 [get_clocks quarter_clk]
+  set_clock_latency -source -min -early 70 [get_clocks quarter_clk]
+  set_clock_latency -source -min -late 80 [get_clocks quarter_clk]
 }
 set_clock_uncertainty -setup 110 [get_clocks {pclk quarter_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {pclk quarter_clk}]
