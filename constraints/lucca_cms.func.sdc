@@ -12,9 +12,11 @@ set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
 # Half clock
 # Generated on the divider's bypass mux output and not on the divider flop, since a generated
-# clock on a flop's own output stops the tree builder.
-set half_pin [get_pins -hierarchical *u_half_mux?u_mux/Y]
-create_generated_clock -name half_clk -source [get_ports core_clk] -divide_by 2 $half_pin
+# clock on a flop's own output stops the tree builder. The tree builder can clone the mux, so the
+# clock stands on every copy, and the forwarded clocks take the first.
+set half_pin [get_pins -hierarchical u_clocking?u_half_mux?u_mux/Y]
+create_generated_clock -name half_clk -source [get_ports core_clk] -divide_by 2 \
+  [get_pins -hierarchical *u_half_mux?u_mux/Y]
 set_clock_uncertainty -setup 55 [get_clocks half_clk]
 set_clock_uncertainty -hold 8 [get_clocks half_clk]
 

@@ -36,7 +36,8 @@ endif
 
 cms_orfs = $(call orfs,flow/cms/config.mk,$(CMS_WORK),CMS_LANE_PORTS=$(abspath $(CMS_LANE_PORTS)) \
   CMS_LANE_LEF=$(abspath $(CMS_LANE_LEF)) \
-  $(if $(CMS_LANE_LIBS),CMS_LANE_SLOW_LIB=$(abspath $(word 1,$(CMS_LANE_LIBS))) CMS_LANE_FAST_LIB=$(abspath $(word 2,$(CMS_LANE_LIBS)))) $(1))
+  $(if $(CMS_LANE_LIBS),CMS_LANE_SLOW_LIB=$(abspath $(word 1,$(CMS_LANE_LIBS))) CMS_LANE_FAST_LIB=$(abspath $(word 2,$(CMS_LANE_LIBS))) \
+  CMS_LANE_GDS=$(abspath $(BUILD)/lane/final.gds)) $(1))
 
 CMS_RTL := $(filter-out rtl/lucca_lane.sv,$(sort $(wildcard rtl/*.sv)))
 CMS_SDC := constraints/lucca_cms.func.sdc constraints/lucca_cms.scan.sdc

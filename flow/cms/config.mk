@@ -18,6 +18,8 @@ export SDC_FILE = $(PROJECT_ROOT)/constraints/lucca_cms.func.sdc
 SRAM_LEF = $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef
 SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib
 export ADDITIONAL_LEFS = $(SRAM_LEF) $(CMS_LANE_LEF)
+# The routed lane's GDS is merged into the top's; the SRAM has no layout of its own (GDS_ALLOW_EMPTY)
+export ADDITIONAL_GDS = $(CMS_LANE_GDS)
 ifeq ($(CMS_LANE_SLOW_LIB),)
 export SYNTH_BLACKBOXES = lucca_lane
 export ADDITIONAL_LIBS = $(SRAM_LIB)
@@ -66,6 +68,8 @@ export OR_SEED = 7
 export CMS_SDC = $(SDC_FILE)
 export PRE_CTS_TCL = $(CMS_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(CMS_FLOW)/cts.tcl
+# The lane's registers see its core clock pin about 370 ps late at SS (the routed lane's tree, 7 to 380 ps)
+export LANE_CORE_INSERTION_PS = 370
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 # Hold at the lanes' pins reads a few ps worse when the top is timed flat, so repair leaves a margin
 export HOLD_SLACK_MARGIN = 15

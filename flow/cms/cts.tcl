@@ -1,4 +1,5 @@
-# Top clock tree hook: the SRAMs join the register tree, then repair against the built tree
+# Top clock tree hook: the SRAMs join the register tree, the half divider and the lanes take their taps on the core
+# tree, then repair against the built tree
 
 # Each SRAM takes the leaf net of the nearest flop that its old clock net now reaches
 # through the tree's buffers.
@@ -23,8 +24,20 @@ proc tree_leaf_pins {net} {
   return $leaves
 }
 
-foreach entry $::sram_clock_pins {
-  lassign $entry name net_name
+# Half mux bypass back on the root clock
+# The tree builder may clone the half mux for a far group of half registers, and the clone comes
+# without the bypass input, so every copy of the mux gets it.
+lassign $::half_bypass mux_name bypass_net
+foreach inst [$block getInsts] {
+  if {[$inst getName] eq $mux_name || [string match "clone_*_$mux_name" [$inst getName]]} {
+    [$inst findITerm B1] connect [$block findNet $bypass_net]
+    puts "bypass of [$inst getName] on $bypass_net"
+  }
+}
+
+foreach entry $::held_clock_pins {
+  lassign $entry name pin_name net_name
+  if {$pin_name ne "clk"} continue
   set inst [$block findInst $name]
   set root [$block findNet $net_name]
   set leaves [tree_leaf_pins $root]
@@ -40,7 +53,7 @@ foreach entry $::sram_clock_pins {
       set best_distance $distance
     }
   }
-  connect_pin [get_nets [[$best getNet] getName]] [get_pins $name/clk]
+  [$inst findITerm clk] connect [$best getNet]
   puts [format "%s clock on %s (%s, %.1f um away)" $name [[$best getNet] getName] [[$best getInst] getName] \
     [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
@@ -85,25 +98,108 @@ set target [expr {$divider_arrival - $lead}]
 puts [format "core registers %.1f ps, half registers %.1f ps, divider clock %.1f ps: divider wanted at %.1f ps" \
   [mean $core_arrivals] [mean $half_arrivals] $divider_arrival $target]
 
-# Candidate taps: the outputs of the core tree's buffers and the root net
-set root_net [[[$divider findITerm CLK] getNet] getName]
-set best_net ""
-set best_error 0
+# Taps: the root net and the outputs of the core tree's buffers, with their arrivals
+set root_pin [get_pins u_clocking.u_root_mux.u_mux/Y]
+set root_arrival [get_property $root_pin arrival_max_rise]
+set root [[[$block findInst u_clocking.u_root_mux.u_mux] findITerm Y] getNet]
+set root_net [$root getName]
+set taps [list [list $root_net $root_arrival]]
 foreach buffer [get_cells -quiet clkbuf_*] {
   set output [get_pins -of_objects $buffer -filter "direction==output"]
   set clocks [get_property $output clocks]
   if {[llength $clocks] != 1 || [get_name $clocks] ne "core_clk"} continue
-  set error [expr {abs([get_property $output arrival_max_rise] - $target)}]
-  if {$best_net eq "" || $error < $best_error} {
-    set best_net [get_full_name [get_nets -of_objects $output]]
-    set best_error $error
-  }
+  lappend taps [list [get_full_name [get_nets -of_objects $output]] [get_property $output arrival_max_rise]]
 }
-if {$best_net eq ""} { error "no core clock buffer found for the divider's tap" }
+
+proc nearest_tap {taps target} {
+  set best ""
+  foreach tap $taps {
+    set error [expr {abs([lindex $tap 1] - $target)}]
+    if {$best eq "" || $error < [lindex $best 2]} {
+      set best [list [lindex $tap 0] [lindex $tap 1] $error]
+    }
+  }
+  return $best
+}
+
+# Divider tap, or the root with the register tree delayed
+# Where the half tree needs more lead than the core tree gives, the divider takes the root clock and
+# the core registers wait behind a chain of the tree's own buffers.
+set shortfall [expr {$root_arrival - $target}]
+if {$shortfall > 20} {
+  set chain_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+  set stage_ps 13.0
+  set chain_length [expr {int(ceil($shortfall / $stage_ps))}]
+  set skip [list [$divider findITerm CLK] [[$block findInst u_clocking.u_half_mux.u_mux] findITerm B1]]
+  set loads {}
+  foreach iterm [$root getITerms] {
+    if {[$iterm isInputSignal] && $iterm ni $skip} {
+      lappend loads $iterm
+    }
+  }
+  set mux_box [[$block findInst u_clocking.u_root_mux.u_mux] getBBox]
+  set driven $root
+  for {set stage 0} {$stage < $chain_length} {incr stage} {
+    set buffer [odb::dbInst_create $block $chain_master core_delay_$stage]
+    $buffer setLocation [$mux_box xMin] [$mux_box yMin]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block core_delay_net_$stage]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $driven
+    [$buffer findITerm Y] connect $net
+    set driven $net
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $driven
+  }
+  set best_net $root_net
+  puts [format "register tree delayed by %d buffers for a shortfall of %.1f ps" $chain_length $shortfall]
+} else {
+  lassign [nearest_tap $taps $target] best_net arrival best_error
+}
 disconnect_pin [get_nets -of_objects $divider_pin] $divider_pin
 connect_pin [get_nets $best_net] $divider_pin
-puts [format "divider clock moved from %s to %s, %.1f ps from the wanted arrival" $root_net $best_net $best_error]
+puts "divider clock on $best_net"
+global_connect
 detailed_placement
+estimate_parasitics -placement
+
+# Lanes on the core tree
+# Each lane's registers see its clock pin late by the lane's own insertion delay, so the pin takes a
+# tap whose arrival, with the wire to the lane at about 0.25 ps/um, is that much earlier than the mean
+# core register. Nearer taps win close calls, and a tap serves at most two lanes.
+set core_mean [mean [clock_pin_arrivals core_clk]]
+set lane_target [expr {$core_mean - $::env(LANE_CORE_INSERTION_PS)}]
+set dbu [$block getDbUnitsPerMicron]
+set tap_use [dict create]
+foreach entry $::held_clock_pins {
+  lassign $entry name pin_name net_name
+  if {$pin_name ne "core_clk"} continue
+  set lane_pin [[$block findInst $name] findITerm core_clk]
+  lassign [$lane_pin getAvgXY] found x y
+  set best ""
+  foreach buffer [get_cells -quiet clkbuf_*] {
+    set output [get_pins -of_objects $buffer -filter "direction==output"]
+    set clocks [get_property $output clocks]
+    if {[llength $clocks] != 1 || [get_name $clocks] ne "core_clk"} continue
+    set net [sta::sta_to_db_net [get_nets -of_objects $output]]
+    if {[dict exists $tap_use $net] && [dict get $tap_use $net] >= 2} continue
+    lassign [[[sta::sta_to_db_inst $buffer] findITerm Y] getAvgXY] found bx by
+    set distance [expr {(abs($bx - $x) + abs($by - $y)) / double($dbu)}]
+    set arrival [expr {[get_property $output arrival_max_rise] + 0.25 * $distance}]
+    set score [expr {abs($arrival - $lane_target) + 0.05 * $distance}]
+    if {$best eq "" || $score < [lindex $best 1]} {
+      set best [list $net $score $distance $arrival]
+    }
+  }
+  if {$best eq ""} { error "no core clock tap for $name" }
+  set net [lindex $best 0]
+  dict incr tap_use $net
+  $lane_pin connect $net
+  puts [format "%s clock on %s, about %.1f ps for %.1f ps wanted, %.1f um away" $name [$net getName] [lindex $best 3] \
+    $lane_target [lindex $best 2]]
+}
 
 # Port budgets count from the built tree's mean arrival, so the constraints are read again
 # before repair. SDC_FILE is unset at this stage, hence CMS_SDC.
