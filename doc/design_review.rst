@@ -5,9 +5,11 @@ Before any design work the plan was reviewed against the requirements by
 working concrete cases through it and recomputing its budgets. Only faults
 that could be shown with a failing case were kept (R1 to R13). A second
 reading of the corrected plan found five more (S1 to S5). Every fix below is
-part of the design as the specification states it. A cover marked planned
-had not been run when its finding was made. Bench runs are named by their
-``+test`` argument.
+part of the design as the specification states it. Bench runs are named by
+their ``+test`` argument. Every bench run named in the tables passes in the
+sign-off bench of both levels, which CI runs at every landing, and the
+Murphi models pass in ``make model``. Runs named lane-06 and cms-04 are the
+first whole sign-off runs of the routed levels (see ``runs/``).
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +29,7 @@ had not been run when its finding was made. Bench runs are named by their
      - high
      - Every key carries the epoch of its issue rotation, window entries keep
        their tags, and the tag test applies to the merged count.
-     - ``+test=epoch_clear``, sketch Murphi model (planned)
+     - ``+test=epoch_clear``, sketch Murphi model
    * - R2
      - At full load the scrub never runs, and after 16 clears an untouched
        counter's tag is current again, so a new flow reports millions of
@@ -35,7 +37,7 @@ had not been run when its finding was made. Bench runs are named by their
      - high
      - A clear is held until a scrub pass makes its tag safe (rule corrected
        by S1), and a start-up pass zeroes the rows with keys refused.
-     - ``+test=clear_hold``, ``+test=startup`` (planned)
+     - ``+test=clear_hold``, ``+test=startup``
    * - R3
      - Lane 7 takes a key at quarter phase 3 and the next at phase 0 of the
        following rotation. Both want the same slot and the second is dropped,
@@ -43,14 +45,14 @@ had not been run when its finding was made. Bench runs are named by their
      - high
      - A key taken in rotation r is issued in r + 1, and only a second key in
        one rotation is dropped.
-     - ``+test=ingress`` (planned)
+     - ``+test=ingress``
    * - R4
      - A flow on lane 2 reports new-flow on every one of its keys during the
        sweep and again after it, because none of them was inserted.
      - medium
      - None. Exact insertion would need a 4,096-bit swept map per group,
        about 30,000 cells. The window is specified and its keys are counted.
-     - ``+test=sweep`` (planned)
+     - ``+test=sweep``
    * - R5
      - In core reset alone the parser sides kept taking keys and the AXI
        slave accepted an epoch write. AXI reset alone put the seeds back to
@@ -60,7 +62,7 @@ had not been run when its finding was made. Bench runs are named by their
      - Core reset holds the parser sides and the AXI readies until one
        rotation after it. AXI reset clears only handshake state, seeds apply
        at a clear, and a lane reset flushes the lane's keys.
-     - ``+test=resets`` (planned)
+     - ``+test=resets``
    * - R6
      - A sync at count 8 reloaded a divider at count 2, which gave a 2.81 ns
        quarter period. The rotation jumped, a read landed on a write cycle and
@@ -69,7 +71,7 @@ had not been run when its finding was made. Bench runs are named by their
      - A misaligned sync is an align event. The slots go idle, keys in flight
        are dropped and counted, and the clocks hold low and restart together.
        The scan case is settled by S3.
-     - ``+test=sync_align`` on RTL and netlist (planned)
+     - ``+test=sync_align`` on the RTL, ``make sim-dividers`` on the routed netlists
    * - R7
      - A word with a 2-bit upset is read by two lookups two cycles apart. The
        first write-back re-encodes it, or the second takes it through the
@@ -77,13 +79,13 @@ had not been run when its finding was made. Bench runs are named by their
      - medium
      - The uncorrectable flag travels with the word and through the forward.
        The word merges as all ones, is rewritten, and is counted once.
-     - ``+test=secded`` (planned)
+     - ``+test=secded``
    * - R8
      - K + 2 CRCs need K + 2 polynomials and the list was one short. A reused
        polynomial makes two hashes differ by a constant.
      - medium
      - Six polynomials in a fixed order, of which the first K + 2 are used.
-     - ``+test=seeds`` (planned)
+     - ``+test=seeds``
    * - R9
      - With the quarter clock created inside the lane, the lane's timing
        model gives the 145 key inputs no setup check and the 163 report
@@ -91,14 +93,14 @@ had not been run when its finding was made. Bench runs are named by their
      - high
      - The lane's divider drives ``pclk``, and the top wires it back into
        ``qclk``, which clocks the quarter registers.
-     - lane timing view read before the top floorplan, flat timing (planned)
+     - lane timing views (lane-06), ``make flat-timing`` (cms-04)
    * - R10
      - A key dropped in the lane has no way to its counter, and a direct path
        would cross levels and ratios over about 510 um.
      - medium
      - A registered core-domain ``key_drop`` output, counted at the top in
        the core domain and crossed to the half clock locally.
-     - ``+test=ingress`` (planned)
+     - ``+test=ingress``
    * - R11
      - M8 and M9 straps break the top's M7 limit and have no resistance in
        the platform. Without them the M5 macro grid and the M7 straps both run
@@ -107,7 +109,7 @@ had not been run when its finding was made. Bench runs are named by their
      - Horizontal M6 straps in the top's area and over the macros join the
        M5 macro grid to the vertical M7 straps. The top is fed on M7 at the
        chip's M8 crossings.
-     - ``signoff`` grid and ir at the top, CI layer check (planned)
+     - ``signoff`` grid and ir at the top (cms-04), ``make check-layers``
    * - R12
      - Lanes 0 and 2 set different bits of one word four cycles apart. Lane
        0's write has left the pipeline before lane 2 merges, so lane 2's
@@ -115,14 +117,14 @@ had not been run when its finding was made. Bench runs are named by their
      - high
      - A write-history register, loaded with every write and compared at E3
        behind the E4 register.
-     - ``+test=bloom_collide``, bloom Murphi model (planned)
+     - ``+test=bloom_collide``, bloom Murphi model
    * - R13
      - At 4.5 mW a macro dissipates 1.33 W/mm2, which puts the top's drop
        over the SRAMs above a 2.0% share.
      - medium
      - Shares of 0.5% for the lane and 2.5% for the top, and feeds on M7 at
        the chip's M8 crossings at a derived pitch.
-     - ``signoff`` ir at both levels, own sum of the two drops (planned)
+     - ``signoff`` ir at both levels (lane-06, cms-04), ``make check-ir-sum``
    * - S1
      - A scrub pass that began before the tag's last epoch ended was taken as
        the pass that made the tag safe. Its early writes still carried that
@@ -131,14 +133,14 @@ had not been run when its finding was made. Bench runs are named by their
      - A pass must both start and finish after the end of the epoch that last
        used the next tag (scrub age at most 14). The shortest sustained epoch
        at the rated mix becomes 8.4 ms.
-     - ``+test=clear_hold`` (planned)
+     - ``+test=clear_hold``
    * - S2
      - The start-up pass only rewrote stale tags, so a counter whose power-up
        tag matched the current one kept its arbitrary count.
      - high
      - The start-up pass writes count 0 with the current tag at every
        address, whatever was read.
-     - ``+test=startup`` (planned)
+     - ``+test=startup``
    * - S3
      - The fall of ``test_mode`` was an align event, but its synchronizer is
        in a scan chain and can hold 0 after shift. The fall is then missed
@@ -147,7 +149,7 @@ had not been run when its finding was made. Bench runs are named by their
      - Each divider is one flop decoded from the rotation count, so all nine
        agree from the second cycle after shift. The first sync after core
        reset realigns the count.
-     - ``+test=sync_align`` on the netlist after scan shift (planned)
+     - ``make sim-dividers``, after a sync and after scan shift
    * - S4
      - In core reset the AXI slave held only AWREADY and ARREADY low. A write
        data beat could be accepted and lost, and the next address would pair
@@ -155,7 +157,7 @@ had not been run when its finding was made. Bench runs are named by their
      - high
      - WREADY is held low with the address readies until one rotation after
        the reset, and an address or data beat accepted before it is kept.
-     - ``+test=resets`` (planned)
+     - ``+test=resets``
    * - S5
      - After a sweep the write-history register still held the last word
        written before it, and the first lookup to that word merged its old
@@ -163,14 +165,14 @@ had not been run when its finding was made. Bench runs are named by their
      - medium
      - The history register and the E4 forward are invalidated when a sweep
        starts.
-     - ``+test=sweep``, bloom Murphi model (planned)
+     - ``+test=sweep``, bloom Murphi model
 
 Later findings
 --------------
 
 Later work that changes the architecture is reviewed in the same way, and its
 findings are added here with the same columns (C1 to C9). Faults found while
-building the design follow them (D1 to D5), each covered by the bench or
+building the design follow them (D1 to D10), each covered by the bench or
 flow run that showed it.
 
 .. list-table::
@@ -192,7 +194,7 @@ flow run that showed it.
      - high
      - ``key_store`` holds seven keys, the most that L = 22 lets a lane
        hold in flight.
-     - ``+test=ingress``, a phase 3 key then six phase 0 keys (planned)
+     - ``+test=ingress``, a phase 3 key then six phase 0 keys
    * - C2
      - The BVALID of a THRESHOLD write rises at count 4 of rotation R0, and
        lane 5's key was issued at count 1 of R0. Its heavy flag is decided at
@@ -206,7 +208,7 @@ flow run that showed it.
      - A new threshold is applied at exactly the fourth rotation start after
        its BVALID edge. Keys issued before that start use the old value, and
        keys issued from it on use the new one.
-     - ``+test=seeds``, threshold part (planned)
+     - ``+test=seeds``, threshold part
    * - C3
      - Clear n takes effect at rotation start B and ends the last epoch with
        tag T. A scrub pass starts at address 0 in lane 1's idle slot of
@@ -220,7 +222,7 @@ flow run that showed it.
      - A scrub pass that starts in the first four rotations of an epoch
        counts as begun in the previous epoch, so its scrub age starts at 1,
        because old-tag writes land up to three rotations after the clear.
-     - sketch Murphi model, ``+test=clear_hold`` (planned)
+     - sketch Murphi model, ``+test=clear_hold``
    * - C4
      - With the epoch tag at 5, traffic stops and a clear moves the tag to 6,
        so the rows hold tag-5 counts and no tag-6 count, which meets the stated
@@ -235,7 +237,7 @@ flow run that showed it.
      - Software may write ``rows_clean`` only when every nonzero count in
        both rows carries the current tag, as after the PHY has zeroed the
        rows or right after a start-up pass.
-     - ``+test=startup`` (planned)
+     - ``+test=startup``
    * - C5
      - In the required four-state simulation ``rot`` and the divider flops
        start unknown, and sync pulses during core reset are ignored, so the
@@ -252,7 +254,7 @@ flow run that showed it.
        released, so the divided clocks are known and running while the reset
        acts.
      - four-state simulation, a project script, and ``+test=resets``
-       (planned)
+      
    * - C6
      - Scan shift leaves a divider flop at 1, and ``test_mode`` falls while the
        test controller holds the clocks low. The divider's bypass mux then
@@ -268,7 +270,7 @@ flow run that showed it.
        is then low when shift ends, and the fall of ``test_mode`` makes no
        edge.
      - divider netlist simulation after scan shift, a project script
-       (planned)
+      
    * - C7
      - A misaligned sync with ``rot`` at 3 at edge S + 1 holds ``qdr0_clk`` and
        ``qdr1_clk`` low from S + 1 to S + 19, 18 core cycles where one is
@@ -284,7 +286,7 @@ flow run that showed it.
        by the edges it misses. The integration notes require this of the
        PHY.
      - ``+test=sync_align``, whose row model counts ``qdrN_clk`` edges
-       (planned)
+      
    * - C8
      - A CTRL write of 0x5 (clear and ``rows_clean``) just after core reset,
        with the scrub age at 15, has no stated outcome. If the clear sees the
@@ -298,7 +300,7 @@ flow run that showed it.
        counts the clears since the later of the newest complete pass's start
        and the last ``rows_clean``, so a pass that spans a ``rows_clean``
        leaves the age as ``rows_clean`` set it.
-     - ``+test=clear_hold`` (planned)
+     - ``+test=clear_hold``
    * - C9
      - A read of DROPPED whose address is accepted at the half edge before the
        core reset takes effect has its data taken while the counter is cleared.
@@ -309,7 +311,7 @@ flow run that showed it.
      - Such a read or write completes after the hold, at the first rotation
        start at or after F + 16. A read returns the reset value, and RVALID
        or BVALID rises no earlier than that start.
-     - ``+test=resets`` (planned)
+     - ``+test=resets``
    * - D1
      - A divided clock is a flop output, so in a zero-delay simulation it
        rises after the core registers of the same edge have updated. A
@@ -353,3 +355,46 @@ flow run that showed it.
        sweep's zeroing starts, not when the clear is taken (see *Models*,
        section Decisions).
      - bloom Murphi model
+   * - D6
+     - Scan chains that step between the core and the quarter or half tree
+       take the new bit when the later tree's capture follows the earlier
+       tree's launch by more than the path, as a shift at 10 ns can.
+     - high
+     - A lockup latch on the launching flop's clock stands at every step
+       between trees, and each chain runs its trees' flops together, so the
+       lane's chains have two latches each and the top's two each.
+     - the floorplan check's chain trace (CI, with a lane copy whose lockup
+       is removed), ``make sim-scan-lane`` and ``make sim-scan-cms``
+   * - D7
+     - The tree builder cloned the top's half mux for 127 half registers by
+       the west edge, and the clone came without the bypass input, so in
+       scan shift those registers had no clock.
+     - high
+     - The bypass input is held off until the tree is built and then joined
+       on every copy of the mux; the half clock is defined on every copy.
+     - ``make sim-scan-cms`` on the routed top
+   * - D8
+     - A sync pulse within 31 edges of power-up, or of the end of scan
+       shift, meets an align window left running by the unreset window
+       registers and is ignored, so the divided clocks start at the wrong
+       phase.
+     - medium
+     - None in the RTL. The interface asks for 32 core cycles before the
+       first pulse.
+     - ``make sim-dividers``
+   * - D9
+     - The quarter loop was taken as 135 to 150 ps at SS. The routed lane
+       gives 197 ps from ``core_clk`` to ``pclk`` alone, so the quarter
+       registers see the edge later than the core tree was built for.
+     - medium
+     - Sign-off takes the measured loop for each corner. The flow keeps its
+       first loop, since the measured one took hold repair past its buffer
+       limit, and the difference stands open (see signoff/pending).
+     - ``make clock-report-lane``, ``make flat-timing``
+   * - D10
+     - A lane reset that one quarter edge samples clears a captured key, and
+       the lane then takes a second key of the same rotation, which the
+       interface's parser-port text drops.
+     - low
+     - Open: either the interface text or ``key_ingress`` changes.
+     - lane bench ``+test=short_reset`` (fails)
