@@ -44,8 +44,8 @@ step cms-floorplan-targets env CHECK_LEVEL=cms CHECK_ODB=build/cms/final.odb CHE
   CHECK_CHAINS=1 openroad -python -exit scripts/check_floorplan.py
 
 # Clock trees, flat timing and the cross-ratio table
-step clock-report-lane make clock-report-lane
-step clock-report-cms make clock-report-cms
+step clock-report-lane make clock-report-lane CLOCK_STAGE=final
+step clock-report-cms make clock-report-cms CLOCK_STAGE=final
 step clock-report-bad make clock-report-bad
 step flat-timing make flat-timing
 step cross-ratio-table make cross-ratio-table

@@ -1,6 +1,9 @@
 include = "signoff/lucca_lane.limits.toml"
 design = "designs/lucca_lane.json"
 
+# The quarter clock is the core clock divided by four, returned through the top at a fixed phase
+related_clocks = [["core_clk", "quarter_clk"], ["scan_clk", "scan_qclk"]]
+
 # The top's bloom macros stand in the bench that tests the lane in place
 [[macro]]
 name = "fakeram7_2048x39"
@@ -65,6 +68,14 @@ load_ff = 4.0
 [[timing.offset]]
 name = ["u_clocking.u_divider.u_flop"]
 reason = "the divider drives pclk, whose loop through the top to qclk stands in for the core tree's insertion delay"
+
+# The lane reset meets only its two-flop synchronizer on the quarter clock
+[[crossing]]
+scheme = "reset"
+from = ["port_rst_n"]
+to = ["u_ingress.u_port_reset.stage1"]
+modes = ["func"]
+reason = "port_rst_n is asynchronous and is synchronized to the quarter clock by two flops"
 
 # Lockup latches stand where a chain steps from one clock tree to another
 [[allow]]
