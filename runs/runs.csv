@@ -8,3 +8,4 @@ cms-01,cms,early,,,,,,,daa3c1b,"early sign-off of the synthesized top: sdc 18 of
 cms-02,cms,place,-289.9,-1973.3,31.2,,,53310,7e2aa24,"first placement -1232.5 ps (seed term, scan_en budget); second -289.9 ps on seven PHY and AXI outputs gated by a core-clock reset, since fixed in the RTL"
 sizing-01,both,synth+place,,,,,,,5f84ed5,"K = 4 chosen: projected 80,894 placed cells before the tree (75,000 at K = 3) against the planned 211,000"
 cms-03,cms,place,0.6,0.0,39.8,,,55458,2b68f67,"PHY port cells and clock root moved beside their pins after global placement, row above the keep-out removed; early sign-off on the placed database passes"
+lane-06,lane,signoff,32.2,0,5.1,0,0,1749,084e3ec,"routed lane, SIGNOFF PASS on every check; clock report within limits at SS and FF"
