@@ -74,6 +74,10 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 # Hold at the lanes' pins reads a few ps worse when the top is timed flat, so repair leaves a margin
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
+# Setup repair after the tree and at global routing takes the worst 5% of the failing endpoints. The rest miss
+# by the cross-ratio balance of the trees (up to about 450 ps on the QDR outputs at the first pass), which
+# repair cannot mend, and 700 endpoints took repair over an hour a stage.
+export TNS_END_PERCENT = 5
 
 # Routing
 export POST_GLOBAL_ROUTE_TCL = $(CMS_FLOW)/global_route.tcl

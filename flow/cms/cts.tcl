@@ -58,12 +58,78 @@ foreach entry $::held_clock_pins {
     [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
+# Lockup latches on their launching flops' leaves
+foreach entry $::held_clock_pins {
+  lassign $entry name pin_name net_name
+  if {$pin_name ne "CLK"} continue
+  set latch [$block findInst $name]
+  set net [[$latch findITerm D] getNet]
+  set launcher ""
+  for {set step 0} {$step < 8 && $launcher eq ""} {incr step} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} break
+    if {[regexp {^(SDF|DFF)} [[$driver getMaster] getName]]} {
+      set launcher $driver
+    } else {
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  if {$launcher eq ""} { error "no launching flop found for $name" }
+  [$latch findITerm CLK] connect [[$launcher findITerm CLK] getNet]
+  puts "$name clock on [[[$launcher findITerm CLK] getNet] getName] with [$launcher getName]"
+}
+
+# Forwarded clocks
+# Each forwarded half clock leaves from the half tree's leaf nearest its port, so that it sees the same insertion
+# as the registers that launch its data.
+set half_root [$block findNet u_clocking.u_half_mux.u_mux_drive_net]
+set half_leaves [tree_leaf_pins $half_root]
+foreach port {qdr0_clk qdr1_clk axi_clk} {
+  set port_net [[$block findBTerm $port] getNet]
+  set port_driver ""
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal]} { set port_driver [$iterm getInst] }
+  }
+  if {$port_driver eq "" || ![string match BUF* [[$port_driver getMaster] getName]]} {
+    error "no port buffer drives $port"
+  }
+  set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set best ""
+  set best_distance 0
+  foreach leaf $half_leaves {
+    lassign [$leaf getAvgXY] found lx ly
+    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  set input [$port_driver findITerm A]
+  $input disconnect
+  $input connect [$best getNet]
+  puts [format "%s from %s (%s, %.1f um from the port)" $port [[$best getNet] getName] [[$best getInst] getName] \
+    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
+
 # Half clock against the core clock
 # The half registers see the core clock late by the divider's clock-to-output, the half mux and the
 # half tree. The divider is moved up the core tree, onto the net whose arrival is that much earlier
 # than the mean core register, so that the pairs on core-half paths land together.
 set ::clock_tree_built 1
+# scan_en is free in the flow, so that shift paths get hold repair at the core clock. Its setup paths are shift
+# paths timed at 10 ns in the scan mode, and here they would be timed against the divider at the root of the tree
+# (-647 ps), so the flow leaves their setup out. Sign-off's functional mode holds scan_en at 0. The QDR ports are
+# timed against the forwarded clocks, whose latency this session of two corners mixes (fast capture against slow
+# launch, -375 ps on registers beside their pins), so their setup is left to sign-off, one corner a session.
 read_sdc $::env(CMS_SDC)
+set_false_path -setup -from [get_ports scan_en]
+set_false_path -setup -to [get_ports {qdr*_rd_en qdr*_rd_addr* qdr*_wr_*}]
+set_false_path -setup -from [get_ports qdr*_rd_data*]
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 
@@ -204,6 +270,9 @@ foreach entry $::held_clock_pins {
 # Port budgets count from the built tree's mean arrival, so the constraints are read again
 # before repair. SDC_FILE is unset at this stage, hence CMS_SDC.
 read_sdc $::env(CMS_SDC)
+set_false_path -setup -from [get_ports scan_en]
+set_false_path -setup -to [get_ports {qdr*_rd_en qdr*_rd_addr* qdr*_wr_*}]
+set_false_path -setup -from [get_ports qdr*_rd_data*]
 estimate_parasitics -placement
 report_clock_latency -digits 1
 repair_timing_helper

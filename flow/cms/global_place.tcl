@@ -15,21 +15,30 @@ proc pin_point {bterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Instances on a port's net, and on the far side of a port buffer on that net
+# Instances on a port's net, and on the far side of the port buffer and of the inverter that a scan
+# flop's inverted output needs, up to three cells deep
 proc port_cells {bterm} {
   set cells {}
   set net [$bterm getNet]
   if {$net eq "NULL"} { return $cells }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend cells $inst
-    if {![string match *BUF* [[$inst getMaster] getName]]} continue
-    foreach other [$inst getITerms] {
-      if {[$other getNet] eq "NULL" || [$other getNet] eq $net || [[$other getNet] getSigType] ne "SIGNAL"} continue
-      foreach far [[$other getNet] getITerms] {
-        if {[$far getInst] ne $inst} { lappend cells [$far getInst] }
+  set frontier [list $net]
+  set seen [list $net]
+  for {set depth 0} {$depth < 3 && [llength $frontier]} {incr depth} {
+    set next {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {$inst ni $cells} { lappend cells $inst }
+        if {![regexp {BUF|^INV} [[$inst getMaster] getName]]} continue
+        foreach other [$inst getITerms] {
+          set far [$other getNet]
+          if {$far eq "NULL" || $far in $seen || [$far getSigType] ne "SIGNAL"} continue
+          lappend seen $far
+          lappend next $far
+        }
       }
     }
+    set frontier $next
   }
   return $cells
 }

@@ -4,16 +4,20 @@
 set_wire_rc -clock -layer M5
 
 # Sinks held off the tree
-# The tree builder would put the SRAMs and the lanes on one macro tree, balanced against the
-# registers. The SRAMs join the register tree after it, and each lane's clock pin joins the core tree
-# where the arrival is early by the lane's own insertion delay.
+# The tree builder would put the SRAMs, the lanes and the lockup latches on one macro tree, and
+# delay the register tree to balance it. The SRAMs join the register tree after it, each lane's clock
+# pin joins the core tree where the arrival is early by the lane's own insertion delay, and each
+# lockup latch takes its launching flop's leaf.
 set block [ord::get_db_block]
 set ::held_clock_pins {}
 foreach inst [$block getInsts] {
   switch [[$inst getMaster] getName] {
     fakeram7_2048x39 { set pin [$inst findITerm clk] }
     lucca_lane { set pin [$inst findITerm core_clk] }
-    default { continue }
+    default {
+      if {![string match scan_chain*_lockup_* [$inst getName]]} continue
+      set pin [$inst findITerm CLK]
+    }
   }
   lappend ::held_clock_pins [list [$inst getName] [[$pin getMTerm] getName] [[$pin getNet] getName]]
   $pin disconnect
