@@ -11,7 +11,7 @@ CMS_RESULTS := $(CMS_WORK)/results/asap7/lucca_cms/base
 CMS_PROVISIONAL := $(CMS_BUILD)/provisional
 CMS_LANE_VIEWS := $(BUILD)/lane/views
 
-.PHONY: cms-synth cms-floorplan cms-place cms-image cms-cts cms-grt cms-final
+.PHONY: cms-synth cms-floorplan cms-place cms-image cms-image-routed cms-cts cms-grt cms-final
 
 # Lane views
 # A copy of the lane's own abstract and timing views once the lane flow has written them, taken
@@ -103,6 +103,15 @@ doc/images/cms_placed.png: $(CMS_BUILD)/placed.odb flow/cms/image.tcl flow/cms/i
 
 cms-image: doc/images/cms_placed.png
 
+# Layout picture of the routed top
+doc/images/cms_routed.png: $(CMS_BUILD)/final.odb flow/cms/image.tcl flow/cms/image.py
+	mkdir -p $(dir $@)
+	$(call cms_orfs,run RUN_SCRIPT=$(abspath flow/cms/image.tcl) IMAGE_DB=$(abspath $<) \
+	  IMAGE_DEF=$(abspath $(CMS_BUILD)/final.def) RUN_LOG_NAME_STEM=6_image)
+	klayout -zz -rd def=$(CMS_BUILD)/final.def -rd image=$@ -r flow/cms/image.py
+
+cms-image-routed: doc/images/cms_routed.png
+
 # Clock tree, with the SRAMs joined to the register tree and timing repaired against the tree
 CMS_CTS_INPUTS := flow/cms/pre_cts.tcl flow/cms/cts.tcl
 
@@ -117,6 +126,8 @@ $(CMS_BUILD)/cts.odb: $(CMS_BUILD)/cts.hash $(CMS_BUILD)/placed.odb
 cms-cts: $(CMS_BUILD)/cts.odb
 
 # Global routing, where routing ideas are judged
+# Timing is repaired once, after the tree. At global routing the flow's repair would chase the same stalled hold
+# path again, so it is skipped, and sign-off judges the routed top.
 CMS_GRT_INPUTS := flow/cms/global_route.tcl
 
 $(CMS_BUILD)/grt.hash: $(CMS_BUILD)/cts.hash rehash
@@ -124,7 +135,7 @@ $(CMS_BUILD)/grt.hash: $(CMS_BUILD)/cts.hash rehash
 
 $(CMS_BUILD)/grt.odb: $(CMS_BUILD)/grt.hash $(CMS_BUILD)/cts.odb
 	rm -f $(CMS_RESULTS)/5_* $(CMS_RESULTS)/6_*
-	$(call cms_orfs,do-grt)
+	$(call cms_orfs,do-grt SKIP_INCREMENTAL_REPAIR=1)
 	cp $(CMS_RESULTS)/5_1_grt.odb $@
 
 cms-grt: $(CMS_BUILD)/grt.odb

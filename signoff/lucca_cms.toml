@@ -1,6 +1,9 @@
 include = "signoff/lucca_cms.limits.toml"
 design = "designs/lucca_cms.json"
 
+# The top with eight lanes flat is about 180,000 cells, so every tool gets three times its time-out
+patience = 3
+
 [[macro]]
 name = "fakeram7_2048x39"
 model = ["tb/fakeram7_2048x39.sv"]
