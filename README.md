@@ -9,35 +9,39 @@ OpenROAD-flow-scripts and our own Tcl. The lane (`lucca_lane`) is hardened once 
 
 ![Placed top level](doc/images/cms_placed.png)
 
-**Status: not signed off.** This is the trial netlist: both levels are synthesized at full size and placed on the
-designed floorplan. Clock trees, routing, GDS and the sign-off runs are the next work. Every open item stands in
-`signoff/pending` with its figure.
+**Status: first full pass, not signed off.** The lane is routed to GDS and passes a whole `signoff run` in both
+modes at SS, TT and FF (SIGNOFF PASS, run lane-06). The top is placed with the lane's views and its clock tree is
+built (run cms-04), but its global routing had not removed its overflow, so the top has no GDS and no whole sign-off
+run yet, and its clock tree misses the insertion and skew targets. Every open item stands in `signoff/pending` with
+its figure. The RTL is frozen at ec1a58d (run record rtl-01): a later RTL change needs a reason from a report, a
+review or a failing test.
 
 ## Targets and measured results
 
-Figures come from the runs named, at the commit given. Placed timing is with ideal clocks and placement parasitics,
-so it is a trial figure, not sign-off. SRAM timing rests on the kit's typical-only `fakeram7_2048x39` model and is an
-estimate.
+Figures come from the runs named, at the commit given. SRAM timing rests on the kit's typical-only
+`fakeram7_2048x39` model and is an estimate.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput | at least 533 Mkeys/s | 533.05 Mkeys/s | bench `test=workload`, 4008ef0 |
-| Key-to-report latency | at most 24 quarter cycles | 22 for every key and lane | bench `test=workload`, 4008ef0 |
-| Bench runs | all pass | 12 of 12, both levels | CI trial, 40ab2d8 |
-| Mutants caught | 26 of 30, 14 of 20 control | lane 28 and 19, top 29 and 18 | CI trial, 40ab2d8 |
-| Placed setup WNS, lane, SS | at least -47 ps (trial) | +142.4 ps | lane-05, ec2db9c |
-| Placed setup WNS, top, SS | at least -47 ps (trial) | +0.6 ps (TNS 0, hold +39.8 ps before the tree) | cms-03, 2b68f67 |
-| SLVT share | at most 35% | lane 26.7%, top 5.3% | lane-05, cms-03 |
-| Lane utilization | 56% | 56% of the core (114.048 x 24.03 um) | lane-05 |
-| Channels between lanes | at most 12 um | 10.8 um | cms-03 |
-| Die | about twice as wide as tall | 643.68 x 321.84 um, keep-out 128.74 x 80.46 um | cms-03 |
-| Placed cells | 211,000 planned | 94,570 before the tree (8 x 7,135 + 37,490 with repair buffers), K = 4 | sizing-01, cms-03 |
-| Lane timing view | setup arcs on `key_*` against `qclk` | 145 of 145 inputs | lane-04 |
-| Bloom read-to-write loop | at most 5 core cycles | 5 by construction, checked by the bench and the bloom model | `test=bloom_collide`, `make model` |
-| Insertion delay, skew | 600 / 710 ps, 100 ps | not measured, no clock tree yet | open |
-| Static IR drop | 3% per rail (0.5% lane, 2.5% top) | not measured, no routed grid yet | open |
-| Setup and hold at SS and FF, both modes | no violation | not run | open |
-| Sign-off | SIGNOFF PASS at both levels | not run | open |
+| Throughput | at least 533 Mkeys/s | 533.05 Mkeys/s | bench `test=workload`, lane-06 |
+| Key-to-report latency | at most 24 quarter cycles | 22 for every key and lane | bench `test=workload`, lane-06 |
+| Bench runs | all pass | lane 16 of 16, top 12 of 12 | rtl-01, ec1a58d |
+| Mutants caught | 26 of 30, 14 of 20 control | lane 30 and 19, top 29 and 18 | rtl-01, ec1a58d |
+| Coverage | 90% of lines and branches | lane 100% and 100%, top 98.9% and 97.8% | rtl-01, ec1a58d |
+| Lane sign-off | SIGNOFF PASS | PASS, 26 checks, setup +32.2 ps, hold +5.1 ps | lane-06, 084e3ec |
+| Top sign-off | SIGNOFF PASS | not run: global routing not through | cms-04, 34bf365 |
+| Insertion delay, lane (SS / FF) | 600 ps core, 710 ps divided | core 373 / 217 ps, quarter 446 / 242 ps | lane-06 |
+| Insertion delay, top (SS / FF) | 600 ps core, 710 ps divided | core 1,053 / 676 ps, half 1,256 / 899 ps, after the tree with estimated wires | cms-04 |
+| Skew in each domain and across cross-ratio paths | at most 100 ps | lane 22 ps in a domain, 90 ps across; top 444 ps in the half domain, 195 ps across | lane-06, cms-04 |
+| SLVT share | at most 35% | lane 24.1%, top 5.2% of cells (placed) | `make check-vt`, cms-04 |
+| Lane utilization | 56% | 55.4% placed, 71.9% routed with hold buffers | lane-06 |
+| Channels between lanes | at most 12 um | 10.8 um | cms-04 |
+| Static IR drop | 3% per rail (0.5% lane, 2.5% top) | lane 0.18%, top not measured | lane-06, cms-04 |
+| Bloom read-to-write loop | at most 5 core cycles | 5 in all 8 bloom macros | `make check-bloom-loop` |
+| Scan chains | 2 a lane and 4 at the top, balanced, a lockup at every step between trees | 20 chains of 935 to 1,804 flops shift through, 2 lockups a chain | `make sim-scan-cms`, cms-04 |
+| Dividers | all nine rise on one core edge after sync and after shift | all nine together, from zero, one and random starts | `make sim-dividers`, cms-04 |
+| Four-state run | no control output unknown after reset and sync | RTL of both levels passes; the netlists keep an unknown align window | `make sim-four-state` |
+| Die and lane | about twice as wide as tall | die 643.68 x 321.84 um, lane 114.048 x 24.03 um | cms-04 |
 
 ## Documents
 
@@ -45,6 +49,8 @@ estimate.
 - `doc/interface.rst`: ports, registers and every outcome where requests meet, enough to verify from.
 - `doc/integration.rst`: notes for chip integration.
 - `doc/design_review.rst`: faults found in the plan and later, with their fixes and covering tests.
+- `doc/checks.rst`: our own checks of the targets that sign-off does not measure.
+- `doc/cross_ratio.rst`: the cross-ratio timing table from flat timing (generated by `make cross-ratio-table`).
 - `runs/`: the table of runs and a short record of each run that decided something.
 - `model/`: the Murphi models of the bloom loop and the sketch window, and the Python reference model.
 
@@ -57,13 +63,22 @@ Verilog, and rumur for `make model`. `build/` holds every output and is not part
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: the checks run at every landing (see below) |
-| `make lane-synth`, `lane-floorplan`, `lane-place`, `lane-views` | The lane through placement and its timing and LEF views |
-| `make cms-synth`, `cms-floorplan`, `cms-place` | The top through placement, with the lane's views |
+| `make signoff` | Both levels from a clean checkout to GDS, `signoff run` on each, then every own check and simulation below (outside CI, about three hours) |
+| `make lane-synth`, `lane-floorplan`, `lane-place`, `lane-cts`, `lane-grt`, `lane-final`, `lane-views` | The lane's stages to GDS and its timing and LEF views |
+| `make cms-synth`, `cms-floorplan`, `cms-place`, `cms-cts`, `cms-grt`, `cms-final` | The top's stages to GDS, with the lane's views and GDS |
+| `make checks`, `make checks-bad` | SLVT share, routed layers, the sum of the levels' IR drop and the bloom loop, and each on a bad input |
+| `make clock-report-lane`, `clock-report-cms`, `clock-report-bad` | Insertion delay and skew per domain and across the cross-ratio pairs, at SS and FF |
+| `make flat-timing`, `cross-ratio-table` | Flat timing of the top with every lane copy, both modes and corners, and the table in `doc/cross_ratio.rst` |
+| `make sim-scan-lane`, `sim-scan-cms`, `sim-dividers`, `sim-four-state` | Scan shift through every chain, the nine dividers after sync and after shift, and the four-state run, each with a `-bad` twin |
 | `make model` | The protocol models and the reference model's vectors (outside CI, about 5 minutes) |
 
 Each stage keeps its database under `build/` and is redone only when the content of its inputs changes.
 
-`make ci` runs `signoff run --only lock,design,bench,mutants` for both levels, the lane through global placement,
-`signoff run --early` on the placed lane and on the top's synthesized netlist, and `scripts/check_floorplan.py`, which
-holds the placed lane to the floorplan and scan targets and must reject a bad configuration. It ends with a line of
-counts.
+`make ci` runs `signoff run --only lock,design,bench,mutants,coverage` for both levels, the lane through global
+placement, `signoff run --early` on the placed lane and on the top's synthesized netlist, and
+`scripts/check_floorplan.py`, which holds the placed lane to the floorplan and scan targets (chains whole, balanced
+and with a lockup latch at every step between clock trees) and must reject a bad configuration and a chain without
+its lockup. It ends with a line of counts.
+
+Sign-off is the machine's `signoff` command alone. Our own scripts measure only the targets that it does not
+(listed in `doc/checks.rst`), and each is seen to fail on a bad input from `tests/cases/`.
