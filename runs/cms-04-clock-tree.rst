@@ -2,10 +2,9 @@ cms-04: the top's clock tree, and global routing not yet through
 ================================================================
 
 The top was built with the routed lane's views (lane-06) from synthesis through
-the clock tree at 34bf365. Global routing was started and had not removed its
-overflow when this record was written, so the top has no routed database, no
-GDS and no whole sign-off run yet. This record gives what the clock tree
-stage decided and measured.
+the clock tree at 34bf365. Global routing did not remove its overflow (see
+below), so the top has no routed database, no GDS and no whole sign-off run
+yet. This record gives what the clock tree and global routing showed.
 
 Clock tree hooks
 ----------------
@@ -80,6 +79,30 @@ in every copy:
 * ``make sim-dividers CMS_NETLIST=build/sim/cms_cts.v``: PASS, all nine
   dividers rise on the same core edge after a sync and after scan shift, from
   zeros, ones and random starts.
+
+Global routing
+--------------
+
+Global routing (``make cms-final``, with no repair at this stage) ran its 30
+extra iterations without removing the overflow, then took the clock nets'
+non-default rules off and started 30 more. Its report after 25 iterations
+lists 20,000 overflowing edges, all of them horizontal edges with no capacity
+at all. Their nets are the parser ports (``laneN_key_*``, ``laneN_rpt_*``) and
+the port buffers on them (2,400 to 2,500 sources for each lane's key or report
+bus, 30,658 for buffer nets)::
+
+   violation type: Horizontal congestion
+        srcs: net:lane7_key_data[61] net:lane7_key_data[29] net:net1098 net:net1128
+        comment: capacity:0 usage:4 overflow:4
+        bbox = (532.3800, 2.2800) - (532.9500, 2.8500) on Layer -
+
+The lanes sit on the north and south edges with their parser pins facing the
+die edge, and over a lane only M7, which runs vertically, is free. The flow
+buffers every top port, and the buffers can only stand in the rows beside the
+lanes, so each parser bit runs from its pin to a buffer and back across the
+lane's edge, where no horizontal track exists. The next pass connects the
+parser ports to the lanes' pins without port buffers, or leaves a routing
+channel between each lane and the die edge.
 
 Placement
 ---------

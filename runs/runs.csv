@@ -9,4 +9,4 @@ cms-02,cms,place,-289.9,-1973.3,31.2,,,53310,7e2aa24,"first placement -1232.5 ps
 sizing-01,both,synth+place,,,,,,,5f84ed5,"K = 4 chosen: projected 80,894 placed cells before the tree (75,000 at K = 3) against the planned 211,000"
 cms-03,cms,place,0.6,0.0,39.8,,,55458,2b68f67,"PHY port cells and clock root moved beside their pins after global placement, row above the keep-out removed; early sign-off on the placed database passes"
 lane-06,lane,signoff,32.2,0,5.1,0,0,1749,084e3ec,"routed lane, SIGNOFF PASS on every check; clock report within limits at SS and FF"
-cms-04,cms,cts,-305.1,-15166.4,,,,,34bf365,"clock tree with the lane views: insertion 1053 / 676 ps core and 1256 / 899 ps half at SS / FF, skew up to 444 ps, all over target; scan shift and divider simulations pass on its netlist; global routing not through"
+cms-04,cms,cts,-305.1,-15166.4,,20000,,,34bf365,"clock tree with the lane views: insertion 1053 / 676 ps core and 1256 / 899 ps half at SS / FF, skew up to 444 ps, all over target; scan and divider simulations pass on its netlist; global routing overflows on the parser ports beside the lanes"

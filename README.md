@@ -11,7 +11,7 @@ OpenROAD-flow-scripts and our own Tcl. The lane (`lucca_lane`) is hardened once 
 
 **Status: first full pass, not signed off.** The lane is routed to GDS and passes a whole `signoff run` in both
 modes at SS, TT and FF (SIGNOFF PASS, run lane-06). The top is placed with the lane's views and its clock tree is
-built (run cms-04), but its global routing had not removed its overflow, so the top has no GDS and no whole sign-off
+built (run cms-04), but its global routing overflows on the parser ports beside the lanes, so the top has no GDS and no whole sign-off
 run yet, and its clock tree misses the insertion and skew targets. Every open item stands in `signoff/pending` with
 its figure. The RTL is frozen at ec1a58d (run record rtl-01): a later RTL change needs a reason from a report, a
 review or a failing test.
