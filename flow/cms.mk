@@ -113,7 +113,7 @@ doc/images/cms_routed.png: $(CMS_BUILD)/final.odb flow/cms/image.tcl flow/cms/im
 cms-image-routed: doc/images/cms_routed.png
 
 # Clock tree, with the SRAMs joined to the register tree and timing repaired against the tree
-CMS_CTS_INPUTS := flow/cms/pre_cts.tcl flow/cms/cts.tcl
+CMS_CTS_INPUTS := flow/cms/pre_cts.tcl flow/cms/cts.tcl flow/common/clock_edits.tcl
 
 $(CMS_BUILD)/cts.hash: $(CMS_BUILD)/place.hash rehash
 	@$(call content_hash,$(CMS_BUILD)/place.hash $(CMS_CTS_INPUTS))

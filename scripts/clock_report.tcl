@@ -1,19 +1,6 @@
 # Clock insertion delay and skew of one level at one corner, against the specification's targets
 
-fconfigure stdout -buffering line
-
-proc fail {message} {
-  puts "RESULT FAIL: $message"
-  exit 1
-}
-
-proc setting {name {default ""}} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
-  if {$default eq ""} { fail "$name is not set" }
-  return $default
-}
-
-proc picoseconds {time} { format %.1f $time }
+source [file join [file dirname [info script]] timing_common.tcl]
 
 # Inputs
 set database [setting CLOCK_DB]

@@ -1,19 +1,6 @@
 # Flat timing in sta of the top with every lane copy's netlist, or of the lane alone, one mode and corner a session
 
-fconfigure stdout -buffering line
-
-proc fail {message} {
-  puts "RESULT FAIL: $message"
-  exit 1
-}
-
-proc setting {name {default ""}} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
-  if {$default eq ""} { fail "$name is not set" }
-  return $default
-}
-
-proc picoseconds {time} { format %.1f $time }
+source [file join [file dirname [info script]] timing_common.tcl]
 
 proc json_string {text} {
   return "\"[string map {\\ \\\\ \" \\\" \n \\n \t \\t} $text]\""

@@ -4,6 +4,7 @@
 # Each SRAM takes the leaf net of the nearest flop that its old clock net now reaches
 # through the tree's buffers.
 set block [ord::get_db_block]
+source $::env(PROJECT_ROOT)/flow/common/clock_edits.tcl
 
 proc tree_leaf_pins {net} {
   set leaves {}
@@ -43,19 +44,9 @@ foreach entry $::held_clock_pins {
   set leaves [tree_leaf_pins $root]
   if {![llength $leaves]} { error "no register on the tree of $net_name for $name" }
   lassign [[$inst findITerm clk] getAvgXY] found x y
-  set best ""
-  set best_distance 0
-  foreach leaf $leaves {
-    lassign [$leaf getAvgXY] found lx ly
-    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
-    }
-  }
+  lassign [nearest_iterm $leaves $x $y] best distance
   [$inst findITerm clk] connect [$best getNet]
-  puts [format "%s clock on %s (%s, %.1f um away)" $name [[$best getNet] getName] [[$best getInst] getName] \
-    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  puts [format "%s clock on %s (%s, %.1f um away)" $name [[$best getNet] getName] [[$best getInst] getName] $distance]
 }
 
 # Lockup latches on their launching flops' leaves
@@ -99,21 +90,11 @@ foreach port {qdr0_clk qdr1_clk axi_clk} {
   set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
   set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set best ""
-  set best_distance 0
-  foreach leaf $half_leaves {
-    lassign [$leaf getAvgXY] found lx ly
-    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
-    }
-  }
+  lassign [nearest_iterm $half_leaves $x $y] best distance
   set input [$port_driver findITerm A]
   $input disconnect
   $input connect [$best getNet]
-  puts [format "%s from %s (%s, %.1f um from the port)" $port [[$best getNet] getName] [[$best getInst] getName] \
-    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  puts [format "%s from %s (%s, %.1f um from the port)" $port [[$best getNet] getName] [[$best getInst] getName] $distance]
 }
 
 # Half clock against the core clock
@@ -129,13 +110,16 @@ set ::clock_tree_built 1
 # Hold at the top's ports and at every lane input is left to sign-off too: the ports are timed against forwarded
 # clocks whose corners this session mixes, against the lanes' views the flow read up to -473 ps on 6,500
 # endpoints, and repair ran over half an hour on them without converging.
-read_sdc $::env(CMS_SDC)
-set_false_path -setup -from [get_ports scan_en]
-set_false_path -setup -to [get_ports {qdr*_rd_en qdr*_rd_addr* qdr*_wr_*}]
-set_false_path -setup -from [get_ports qdr*_rd_data*]
-set_false_path -hold -from [all_inputs]
-set_false_path -hold -to [all_outputs]
-set_false_path -hold -to [get_pins -of_objects [get_cells u_lane*] -filter "direction==input"]
+proc flow_constraints {} {
+  read_sdc $::env(CMS_SDC)
+  set_false_path -setup -from [get_ports scan_en]
+  set_false_path -setup -to [get_ports {qdr*_rd_en qdr*_rd_addr* qdr*_wr_*}]
+  set_false_path -setup -from [get_ports qdr*_rd_data*]
+  set_false_path -hold -from [all_inputs]
+  set_false_path -hold -to [all_outputs]
+  set_false_path -hold -to [get_pins -of_objects [get_cells u_lane*] -filter "direction==input"]
+}
+flow_constraints
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 
@@ -199,7 +183,6 @@ proc nearest_tap {taps target} {
 # the core registers wait behind a chain of the tree's own buffers.
 set shortfall [expr {$root_arrival - $target}]
 if {$shortfall > 20} {
-  set chain_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
   set stage_ps 13.0
   set chain_length [expr {int(ceil($shortfall / $stage_ps))}]
   set skip [list [$divider findITerm CLK] [[$block findInst u_clocking.u_half_mux.u_mux] findITerm B1]]
@@ -210,21 +193,7 @@ if {$shortfall > 20} {
     }
   }
   set mux_box [[$block findInst u_clocking.u_root_mux.u_mux] getBBox]
-  set driven $root
-  for {set stage 0} {$stage < $chain_length} {incr stage} {
-    set buffer [odb::dbInst_create $block $chain_master core_delay_$stage]
-    $buffer setLocation [$mux_box xMin] [$mux_box yMin]
-    $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block core_delay_net_$stage]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $driven
-    [$buffer findITerm Y] connect $net
-    set driven $net
-  }
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $driven
-  }
+  delay_chain $root $loads $chain_length [$mux_box xMin] [$mux_box yMin]
   set best_net $root_net
   puts [format "register tree delayed by %d buffers for a shortfall of %.1f ps" $chain_length $shortfall]
 } else {
@@ -275,13 +244,7 @@ foreach entry $::held_clock_pins {
 
 # Port budgets count from the built tree's mean arrival, so the constraints are read again
 # before repair. SDC_FILE is unset at this stage, hence CMS_SDC.
-read_sdc $::env(CMS_SDC)
-set_false_path -setup -from [get_ports scan_en]
-set_false_path -setup -to [get_ports {qdr*_rd_en qdr*_rd_addr* qdr*_wr_*}]
-set_false_path -setup -from [get_ports qdr*_rd_data*]
-set_false_path -hold -from [all_inputs]
-set_false_path -hold -to [all_outputs]
-set_false_path -hold -to [get_pins -of_objects [get_cells u_lane*] -filter "direction==input"]
+flow_constraints
 estimate_parasitics -placement
 report_clock_latency -digits 1
 # Repair of setup only, on the worst endpoints. Hold repair stalls at -152 ps on one shift path of a bloom group

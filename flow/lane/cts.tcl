@@ -22,34 +22,15 @@ $divider_clock connect $root
 # Like structure for the loop: six of the tree's own buffers are 132 ps at SS and 78 at FF, against the flow's loop
 # of 135 to 150 ps at SS. The measured loop is longer (about 220 ps at SS), but ten buffers with the flow's loop
 # set to it took hold repair past its buffer limit, so the flow keeps six and sign-off judges the difference.
-# The chain is built in the database, since insert_buffer fails on the tree's estimated parasitics.
-set chain_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-set chain_length 6
 set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
-set chain_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-set chain_y [ord::microns_to_dbu 2.0]
-
 set loads {}
 foreach iterm [$root getITerms] {
   if {$iterm ne $divider_clock && [$iterm isInputSignal]} {
     lappend loads $iterm
   }
 }
-set driven $root
-for {set stage 0} {$stage < $chain_length} {incr stage} {
-  set buffer [odb::dbInst_create $block $chain_master core_delay_$stage]
-  $buffer setLocation $chain_x $chain_y
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block core_delay_net_$stage]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $driven
-  [$buffer findITerm Y] connect $net
-  set driven $net
-}
-foreach iterm $loads {
-  $iterm disconnect
-  $iterm connect $driven
-}
+source $::env(PROJECT_ROOT)/flow/common/clock_edits.tcl
+delay_chain $root $loads 6 [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [ord::microns_to_dbu 2.0]
 global_connect
 detailed_placement
 
