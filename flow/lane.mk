@@ -17,7 +17,7 @@ LANE_CONFIG := flow/lane/config.mk flow/common/asap7.mk flow/common/stages.mk
 
 lane_orfs = $(call orfs,flow/lane/config.mk,$(LANE_WORK),LANE_RTL='$(abspath $(LANE_RTL))' $(1))
 
-.PHONY: lane lane-synth lane-floorplan lane-place lane-views lane-cts lane-grt lane-final
+.PHONY: lane lane-synth lane-floorplan lane-place lane-views lane-cts lane-grt lane-final lane-image
 
 lane: lane-views
 
@@ -84,7 +84,7 @@ $(LANE_VIEWS)/lucca_lane.lef: $(LANE_BUILD)/views.hash $(LANE_BUILD)/final.odb
 lane-views: $(LANE_VIEWS)/lucca_lane.lef
 
 # Clock tree, with timing repaired after it against the tree's own arrivals
-LANE_CTS_INPUTS := flow/lane/pre_cts.tcl flow/lane/cts.tcl
+LANE_CTS_INPUTS := flow/lane/pre_cts.tcl flow/lane/cts.tcl flow/common/clock_edits.tcl
 
 $(LANE_BUILD)/cts.hash: $(LANE_BUILD)/place.hash rehash
 	@$(call content_hash,$(LANE_BUILD)/place.hash $(LANE_CTS_INPUTS))
@@ -122,3 +122,9 @@ $(LANE_BUILD)/final.odb: $(LANE_BUILD)/final.hash $(LANE_BUILD)/grt.odb
 	cp $(LANE_RESULTS)/6_final.odb $@
 
 lane-final: $(LANE_BUILD)/final.odb
+
+# Layout picture of the routed lane: the flow's own routing picture from its final report, scaled down
+doc/images/lane_routed.png: $(LANE_BUILD)/final.odb
+	convert $(LANE_WORK)/reports/asap7/lucca_lane/base/final_routing.webp.png -resize 1200x -colors 64 $@
+
+lane-image: doc/images/lane_routed.png

@@ -32,8 +32,8 @@ flow was first given for the whole loop. The constraints now give sign-off the
 measured loop for each corner (200 to 240 ps at SS, 100 to 125 at FF). The
 flow kept its first loop and six chain buffers: with ten buffers and the
 measured loop its two-corner hold repair added 30% of the lane's area and
-global routing overflowed by 575 edges, and with ten buffers and the old loop
-hold repair stopped at its buffer limit (RSZ-0060). Sign-off, one corner a
+global routing overflowed by 575 edges (lane-06a), and with ten buffers and the
+old loop hold repair stopped at its buffer limit (RSZ-0060, lane-06b). Sign-off, one corner a
 session, passes on the measured loop.
 
 Results

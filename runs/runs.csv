@@ -10,3 +10,6 @@ sizing-01,both,synth+place,,,,,,,5f84ed5,"K = 4 chosen: projected 80,894 placed 
 cms-03,cms,place,0.6,0.0,39.8,,,55458,2b68f67,"PHY port cells and clock root moved beside their pins after global placement, row above the keep-out removed; early sign-off on the placed database passes"
 lane-06,lane,signoff,32.2,0,5.1,0,0,1749,084e3ec,"routed lane, SIGNOFF PASS on every check; clock report within limits at SS and FF"
 cms-04,cms,cts,-305.1,-15166.4,,20000,,,34bf365,"clock tree with the lane views: insertion 1053 / 676 ps core and 1256 / 899 ps half at SS / FF, skew up to 444 ps, all over target; scan and divider simulations pass on its netlist; global routing overflows on the parser ports beside the lanes"
+rtl-01,both,function,,,,,,,ec1a58d,"last RTL changes (dividers as kit flops, sketch margins as single sums): bench, mutants and coverage pass at both levels; RTL frozen"
+lane-06a,lane,grt,,,,575,,,862a9ad,"failed: ten chain buffers with the flow's loop at the measured 200 to 240 ps; hold repair added 30% area and global routing overflowed by 575 edges"
+lane-06b,lane,cts,,,-73.9,,,,862a9ad,"failed: ten chain buffers with the old loop; hold repair stopped at its buffer limit (RSZ-0060) at -73.9 ps; the flow went back to six buffers (lane-06)"

@@ -9,6 +9,11 @@ OpenROAD-flow-scripts and our own Tcl. The lane (`lucca_lane`) is hardened once 
 
 ![Placed top level](doc/images/cms_placed.png)
 
+![Routed lane](doc/images/lane_routed.png)
+
+The top as placed in run cms-04 (`make cms-image`), and the routed lane of run lane-06, the flow's own routing
+picture scaled down (`make lane-image`).
+
 **Status: first full pass, not signed off.** The lane is routed to GDS and passes a whole `signoff run` in both
 modes at SS, TT and FF (SIGNOFF PASS, run lane-06). The top is placed with the lane's views and its clock tree is
 built (run cms-04), but its global routing overflows on the parser ports beside the lanes, so the top has no GDS and no whole sign-off
