@@ -1,5 +1,38 @@
 # Top global placement hook: edge units to their pins, then the top's scan chains
 
+# Parser ports
+# Each laneN_* port runs straight across the strip between its lane's pins and the die edge, on M5.
+# The port buffers that the flow gives them would stand beside the lanes, where only M7 is free over a
+# lane, and global routing overflowed on their wires (run cms-04). They are taken out, and the nets held
+# from later repair, so that a parser port meets its lane pin with nothing between.
+set parser_nets 0
+set parser_buffers {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {![regexp {^lane\d+_} [$bterm getName]]} continue
+  set net [$bterm getNet]
+  incr parser_nets
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]] && [$inst getName] ni $parser_buffers} {
+      lappend parser_buffers [$inst getName]
+    }
+  }
+}
+# remove_buffers with no names strips every buffer in the design, so an empty list is an error here
+if {[llength $parser_buffers] == 0} { error "no port buffers found on the parser ports" }
+remove_buffers {*}$parser_buffers
+set left 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {![regexp {^lane\d+_} [$bterm getName]]} continue
+  set net [$bterm getNet]
+  foreach iterm [$net getITerms] {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} { incr left }
+  }
+  $net setDoNotTouch 1
+}
+if {$left} { error "$left buffers left on the parser ports" }
+puts "parser ports: [llength $parser_buffers] port buffers removed, $parser_nets nets held"
+
 # The placer leaves the PHY port registers and the clock root wherever their fanout pulls them,
 # which for sketch_port0 was the middle of the die. They are moved here, before legalization:
 # each cell that meets a pin, through at most one port buffer, goes beside that pin, and the
