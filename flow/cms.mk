@@ -11,7 +11,7 @@ CMS_RESULTS := $(CMS_WORK)/results/asap7/lucca_cms/base
 CMS_PROVISIONAL := $(CMS_BUILD)/provisional
 CMS_LANE_VIEWS := $(BUILD)/lane/views
 
-.PHONY: cms-synth cms-floorplan cms-place cms-image cms-image-routed cms-cts cms-grt cms-final
+.PHONY: cms-synth cms-floorplan cms-place cms-image cms-image-routed cms-cts cms-hold cms-grt cms-final
 
 # Lane views
 # A copy of the lane's own abstract and timing views once the lane flow has written them, taken
@@ -113,7 +113,7 @@ doc/images/cms_routed.png: $(CMS_BUILD)/final.odb flow/cms/image.tcl flow/cms/im
 cms-image-routed: doc/images/cms_routed.png
 
 # Clock tree, with the SRAMs joined to the register tree and timing repaired against the tree
-CMS_CTS_INPUTS := flow/cms/pre_cts.tcl flow/cms/cts.tcl flow/common/clock_edits.tcl
+CMS_CTS_INPUTS := flow/cms/pre_cts.tcl flow/cms/cts.tcl flow/cms/clock_branches.tcl flow/common/clock_edits.tcl
 
 $(CMS_BUILD)/cts.hash: $(CMS_BUILD)/place.hash rehash
 	@$(call content_hash,$(CMS_BUILD)/place.hash $(CMS_CTS_INPUTS))
@@ -125,15 +125,35 @@ $(CMS_BUILD)/cts.odb: $(CMS_BUILD)/cts.hash $(CMS_BUILD)/placed.odb
 
 cms-cts: $(CMS_BUILD)/cts.odb
 
+# Hold repair, one corner and one mode a session (flow/cms/hold.tcl): func at FF, scan at FF, func at SS. The last
+# database replaces the clock-tree stage's result, which global routing reads.
+CMS_HOLD_INPUTS := flow/cms/hold.tcl
+cms_hold = $(call cms_orfs,run RUN_SCRIPT=$(abspath flow/cms/hold.tcl) HOLD_DB=$(abspath $(3)) HOLD_OUT=$(abspath $(4)) \
+  HOLD_MODE=$(1) HOLD_CORNER=$(2) HOLD_SDC=$(abspath constraints/lucca_cms.$(1).sdc) RUN_LOG_NAME_STEM=4_hold_$(1)_$(2))
+
+$(CMS_BUILD)/hold.hash: $(CMS_BUILD)/cts.hash rehash
+	@$(call content_hash,$(CMS_BUILD)/cts.hash $(CMS_HOLD_INPUTS))
+
+$(CMS_BUILD)/hold.odb: $(CMS_BUILD)/hold.hash $(CMS_BUILD)/cts.odb
+	rm -f $(CMS_RESULTS)/5_* $(CMS_RESULTS)/6_*
+	$(call cms_hold,func,FF,$(CMS_BUILD)/cts.odb,$(CMS_BUILD)/hold_func_ff.odb) > $(CMS_BUILD)/hold_func_ff.rpt
+	$(call cms_hold,scan,FF,$(CMS_BUILD)/hold_func_ff.odb,$(CMS_BUILD)/hold_scan_ff.odb) > $(CMS_BUILD)/hold_scan_ff.rpt
+	$(call cms_hold,func,SS,$(CMS_BUILD)/hold_scan_ff.odb,$(CMS_BUILD)/hold_func_ss.odb) > $(CMS_BUILD)/hold_func_ss.rpt
+	grep -h '^before:\|^after:' $(CMS_BUILD)/hold_func_ff.rpt $(CMS_BUILD)/hold_scan_ff.rpt $(CMS_BUILD)/hold_func_ss.rpt
+	cp $(CMS_BUILD)/hold_func_ss.odb $(CMS_RESULTS)/4_cts.odb
+	cp $(CMS_BUILD)/hold_func_ss.odb $@
+
+cms-hold: $(CMS_BUILD)/hold.odb
+
 # Global routing, where routing ideas are judged
-# Timing is repaired once, after the tree. At global routing the flow's repair would chase the same stalled hold
-# path again, so it is skipped, and sign-off judges the routed top.
+# Timing is repaired after the tree and in the hold stage. At global routing the flow's repair, in its session of two
+# corners, would chase hold misses that one corner does not show, so it is skipped, and sign-off judges the routed top.
 CMS_GRT_INPUTS := flow/cms/global_route.tcl
 
-$(CMS_BUILD)/grt.hash: $(CMS_BUILD)/cts.hash rehash
-	@$(call content_hash,$(CMS_BUILD)/cts.hash $(CMS_GRT_INPUTS))
+$(CMS_BUILD)/grt.hash: $(CMS_BUILD)/hold.hash rehash
+	@$(call content_hash,$(CMS_BUILD)/hold.hash $(CMS_GRT_INPUTS))
 
-$(CMS_BUILD)/grt.odb: $(CMS_BUILD)/grt.hash $(CMS_BUILD)/cts.odb
+$(CMS_BUILD)/grt.odb: $(CMS_BUILD)/grt.hash $(CMS_BUILD)/hold.odb
 	rm -f $(CMS_RESULTS)/5_* $(CMS_RESULTS)/6_*
 	$(call cms_orfs,do-grt SKIP_INCREMENTAL_REPAIR=1)
 	cp $(CMS_RESULTS)/5_1_grt.odb $@
@@ -149,6 +169,7 @@ $(CMS_BUILD)/final.odb: $(CMS_BUILD)/final.hash $(CMS_BUILD)/grt.odb
 	$(call cms_orfs,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds)
 	cp $(CMS_RESULTS)/6_final.v $(CMS_BUILD)/final.v
 	cp $(CMS_RESULTS)/6_final.gds $(CMS_BUILD)/final.gds
+	cp $(CMS_RESULTS)/6_final.spef $(CMS_BUILD)/final.spef
 	cp $(CMS_RESULTS)/6_final.odb $@
 
 cms-final: $(CMS_BUILD)/final.odb

@@ -1,10 +1,12 @@
-# Top clock tree hook: the SRAMs join the register tree, the half divider and the lanes take their taps on the core
-# tree, then repair against the built tree
+# Top clock tree hook: edge groups get local trees, the SRAMs and lockup latches join the register tree, the half
+# divider takes its tap on the core tree, the edge groups and the lanes' clock pins take buffered branches from their
+# roots, the forwarded clocks take half-tree leaves, then setup is repaired against the built tree
 
 # Each SRAM takes the leaf net of the nearest flop that its old clock net now reaches
 # through the tree's buffers.
 set block [ord::get_db_block]
 source $::env(PROJECT_ROOT)/flow/common/clock_edits.tcl
+source $::env(PROJECT_ROOT)/flow/cms/clock_branches.tcl
 
 proc tree_leaf_pins {net} {
   set leaves {}
@@ -34,6 +36,16 @@ foreach inst [$block getInsts] {
     [$inst findITerm B1] connect [$block findNet $bypass_net]
     puts "bypass of [$inst getName] on $bypass_net"
   }
+}
+
+# Edge groups: a local tree each, whose drive waits for its branch
+set ::edge_drives {}
+foreach group $::edge_groups {
+  lassign $group prefix domain members
+  set iterms [lmap member $members {[$block findInst [lindex $member 0]] findITerm [lindex $member 1]}]
+  set drive [local_tree $prefix $iterms]
+  lappend ::edge_drives [list $prefix $domain $drive $members]
+  puts "$prefix: [llength $members] registers on a local tree"
 }
 
 foreach entry $::held_clock_pins {
@@ -71,30 +83,6 @@ foreach entry $::held_clock_pins {
   if {$launcher eq ""} { error "no launching flop found for $name" }
   [$latch findITerm CLK] connect [[$launcher findITerm CLK] getNet]
   puts "$name clock on [[[$launcher findITerm CLK] getNet] getName] with [$launcher getName]"
-}
-
-# Forwarded clocks
-# Each forwarded half clock leaves from the half tree's leaf nearest its port, so that it sees the same insertion
-# as the registers that launch its data.
-set half_root [$block findNet u_clocking.u_half_mux.u_mux_drive_net]
-set half_leaves [tree_leaf_pins $half_root]
-foreach port {qdr0_clk qdr1_clk axi_clk} {
-  set port_net [[$block findBTerm $port] getNet]
-  set port_driver ""
-  foreach iterm [$port_net getITerms] {
-    if {[$iterm isOutputSignal]} { set port_driver [$iterm getInst] }
-  }
-  if {$port_driver eq "" || ![string match BUF* [[$port_driver getMaster] getName]]} {
-    error "no port buffer drives $port"
-  }
-  set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
-  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  lassign [nearest_iterm $half_leaves $x $y] best distance
-  set input [$port_driver findITerm A]
-  $input disconnect
-  $input connect [$best getNet]
-  puts [format "%s from %s (%s, %.1f um from the port)" $port [[$best getNet] getName] [[$best getInst] getName] $distance]
 }
 
 # Half clock against the core clock
@@ -206,41 +194,82 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 
-# Lanes on the core tree
-# Each lane's registers see its clock pin late by the lane's own insertion delay, so the pin takes a
-# tap whose arrival, with the wire to the lane at about 0.25 ps/um, is that much earlier than the mean
-# core register. Nearer taps win close calls, and a tap serves at most two lanes.
+# Branches
+# Each edge group and each lane's clock pin hangs on a chain of BUFx12 from its domain's tree root, and waits at the
+# root for as many stages as it arrives early: an edge group against the mean of its domain's registers, a lane
+# against that mean less the lane's own insertion delay, since its registers see its clock pin that much later.
 set core_mean [mean [clock_pin_arrivals core_clk]]
-set lane_target [expr {$core_mean - $::env(LANE_CORE_INSERTION_PS)}]
-set dbu [$block getDbUnitsPerMicron]
-set tap_use [dict create]
+set half_mean [mean [clock_pin_arrivals half_clk]]
+set sources [dict create core [$block findNet u_clocking.u_root_mux.u_mux_drive_net] \
+  half [$block findNet u_clocking.u_half_mux.u_mux_drive_net]]
+set targets [dict create core $core_mean half $half_mean]
+set ::branch_keepout ""
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} continue
+  set box [$blockage getBBox]
+  set ::branch_keepout [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+# The lanes' branches start at the root clock mux, ahead of any wait of the register tree, through one BUFx12 of
+# their own, since most lanes sit further from the root than the registers they meet.
+set root_mux [$block findInst u_clocking.u_root_mux.u_mux]
+lassign [$root_mux getLocation] root_x root_y
+set lane_root [branch_buffer lane_clock_root $root_x $root_y [[$root_mux findITerm Y] getNet]]
+dict set sources lane [[$lane_root findITerm Y] getNet]
+set branches {}
+foreach entry $::edge_drives {
+  lassign $entry prefix domain drive members
+  set load [$drive findITerm A]
+  set chain [branch_chain $prefix [dict get $sources $domain] $load]
+  set first [expr {[llength $chain] ? [[lindex $chain 0] findITerm A] : $load}]
+  set pins [lmap member $members {format %s/%s {*}$member}]
+  lappend branches [list $prefix $first $pins [dict get $targets $domain]]
+  puts "$prefix: branch of [llength $chain] buffers from [[dict get $sources $domain] getName]"
+}
 foreach entry $::held_clock_pins {
   lassign $entry name pin_name net_name
   if {$pin_name ne "core_clk"} continue
-  set lane_pin [[$block findInst $name] findITerm core_clk]
-  lassign [$lane_pin getAvgXY] found x y
-  set best ""
-  foreach buffer [get_cells -quiet clkbuf_*] {
-    set output [get_pins -of_objects $buffer -filter "direction==output"]
-    set clocks [get_property $output clocks]
-    if {[llength $clocks] != 1 || [get_name $clocks] ne "core_clk"} continue
-    set net [sta::sta_to_db_net [get_nets -of_objects $output]]
-    if {[dict exists $tap_use $net] && [dict get $tap_use $net] >= 2} continue
-    lassign [[[sta::sta_to_db_inst $buffer] findITerm Y] getAvgXY] found bx by
-    set distance [expr {(abs($bx - $x) + abs($by - $y)) / double($dbu)}]
-    set arrival [expr {[get_property $output arrival_max_rise] + 0.25 * $distance}]
-    set score [expr {abs($arrival - $lane_target) + 0.05 * $distance}]
-    if {$best eq "" || $score < [lindex $best 1]} {
-      set best [list $net $score $distance $arrival]
-    }
-  }
-  if {$best eq ""} { error "no core clock tap for $name" }
-  set net [lindex $best 0]
-  dict incr tap_use $net
-  $lane_pin connect $net
-  puts [format "%s clock on %s, about %.1f ps for %.1f ps wanted, %.1f um away" $name [$net getName] [lindex $best 3] \
-    $lane_target [lindex $best 2]]
+  set load [[$block findInst $name] findITerm core_clk]
+  regsub -all {[^A-Za-z0-9_]} $name _ prefix
+  set prefix ${prefix}_clock
+  set chain [branch_chain $prefix [dict get $sources lane] $load]
+  set first [expr {[llength $chain] ? [[lindex $chain 0] findITerm A] : $load}]
+  lappend branches [list $prefix $first [list $name/core_clk] [expr {$core_mean - $::env(LANE_CORE_INSERTION_PS)}]]
+  puts "$name: branch of [llength $chain] buffers"
 }
+global_connect
+detailed_placement
+foreach result [settle_branches $branches] {
+  lassign $result prefix arrival target
+  puts [format "%s: arrives at %.1f ps for %.1f ps wanted" $prefix $arrival $target]
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# Forwarded clocks
+# Each forwarded half clock leaves from the half tree's leaf nearest its port, so that it sees the same insertion
+# as the registers that launch its data.
+set half_root [$block findNet u_clocking.u_half_mux.u_mux_drive_net]
+set half_leaves [tree_leaf_pins $half_root]
+foreach port {qdr0_clk qdr1_clk axi_clk} {
+  set port_net [[$block findBTerm $port] getNet]
+  set port_driver ""
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal]} { set port_driver [$iterm getInst] }
+  }
+  if {$port_driver eq "" || ![string match BUF* [[$port_driver getMaster] getName]]} {
+    error "no port buffer drives $port"
+  }
+  set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  lassign [nearest_iterm $half_leaves $x $y] best distance
+  set input [$port_driver findITerm A]
+  $input disconnect
+  $input connect [$best getNet]
+  puts [format "%s from %s (%s, %.1f um from the port)" $port [[$best getNet] getName] [[$best getInst] getName] $distance]
+}
+
 
 # Port budgets count from the built tree's mean arrival, so the constraints are read again
 # before repair. SDC_FILE is unset at this stage, hence CMS_SDC.

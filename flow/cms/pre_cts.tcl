@@ -3,6 +3,13 @@
 # The platform estimates clock wires at 51 ohm/um; the tree is routed on M5 and above.
 set_wire_rc -clock -layer M5
 
+# Tree builder settings, which the stage reads after this hook: BUFx12 alone, since the BUFx8 levels took 45 to 65 ps
+# a stage at SS, and a repeater every 60 um. In probe runs of the tree alone on the cms-05 placement, with placement
+# wires at the platform's clock RC, the core registers' latest arrival at SS fell from 1,079 ps (stock settings) to
+# 961 with the spacing, and with the edge branches below from 898 to 863 with BUFx12 alone.
+set ::env(CTS_BUF_LIST) BUFx12_ASAP7_75t_L
+set ::env(CTS_BUF_DISTANCE) 60
+
 # Sinks held off the tree
 # The tree builder would put the SRAMs, the lanes and the lockup latches on one macro tree, and
 # delay the register tree to balance it. The SRAMs join the register tree after it, each lane's clock
@@ -24,6 +31,15 @@ foreach inst [$block getInsts] {
 }
 puts "clock pins held off the tree: [llength $::held_clock_pins]"
 
+# Forwarded parser clocks
+# With no port buffer, each lane's pclk net carries both the lane's quarter clock (on its pclk pin) and the
+# forwarded copy (on the parser port), and the tree builder stops on the second clock of a net (CTS-0114). The
+# net is a short wire to the port and back into the lane's qclk pin and gets no tree, so the forwarded copies
+# are taken out here; the hook after the tree reads the whole SDC again.
+set forwarded [get_clocks -quiet lane*_pclk]
+if {[llength $forwarded] != 8} { error "expected eight forwarded parser clocks, found [llength $forwarded]" }
+delete_generated_clock $forwarded
+
 # Half mux bypass
 # In scan the half mux passes the root clock. The tree builder would follow the root clock through
 # it and clone the mux, splitting the half clock, so its bypass input waits until the tree is built.
@@ -32,17 +48,24 @@ set bypass [$mux findITerm B1]
 set ::half_bypass [list [$mux getName] [[$bypass getNet] getName]]
 $bypass disconnect
 
-# Mux drivers
-# Both clock muxes are AO22x2 cells, which cannot drive a tree's root wire, so each drives the tree through one
-# BUFx12 at its own output. The generated clocks stay on the muxes.
-foreach mux_name {u_clocking.u_root_mux.u_mux u_clocking.u_half_mux.u_mux} {
-  set mux [$block findInst $mux_name]
-  set output [[$mux findITerm Y] getNet]
-  set driver [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] "${mux_name}_drive"]
-  set driven [odb::dbNet_create $block "${mux_name}_drive_net"]
+# Drivers
+# Both clock muxes are AO22x2 cells and both clock gates ICGx1 cells, which cannot drive a tree's root wire (the
+# sample gate's output rose in 280 ps at SS on its wire, run cms-05). Each drives its tree through one BUFx12 at
+# its own output. The generated clocks stay on the muxes.
+foreach {gate_name output_pin} {
+  u_clocking.u_root_mux.u_mux Y
+  u_clocking.u_half_mux.u_mux Y
+  u_request_sample.u_sample_gate.u_icg GCLK
+  u_lane_answers.u_answer_gate.u_icg GCLK
+} {
+  set gate [$block findInst $gate_name]
+  if {$gate eq "NULL"} { error "no clock cell $gate_name" }
+  set output [[$gate findITerm $output_pin] getNet]
+  set driver [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] "${gate_name}_drive"]
+  set driven [odb::dbNet_create $block "${gate_name}_drive_net"]
   $driven setSigType CLOCK
   foreach iterm [$output getITerms] {
-    if {[$iterm getInst] ne $mux} {
+    if {[$iterm getInst] ne $gate} {
       $iterm disconnect
       $iterm connect $driven
     }
@@ -53,9 +76,55 @@ foreach mux_name {u_clocking.u_root_mux.u_mux u_clocking.u_half_mux.u_mux} {
   }
   [$driver findITerm A] connect $output
   [$driver findITerm Y] connect $driven
-  lassign [$mux getLocation] x y
+  lassign [$gate getLocation] x y
   $driver setLocation $x $y
   $driver setPlacementStatus PLACED
+}
+
+# Forwarded clocks
+# The port buffers of qdr0_clk, qdr1_clk and axi_clk would make a macro tree of their own across the die. They
+# are held off the tree and take a half-tree leaf beside their pins after it.
+set ::forwarded_buffers {}
+foreach port {qdr0_clk qdr1_clk axi_clk} {
+  set port_driver ""
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { set port_driver [$iterm getInst] }
+  }
+  if {$port_driver eq "" || ![string match BUF* [[$port_driver getMaster] getName]]} { error "no port buffer drives $port" }
+  lappend ::forwarded_buffers [list $port [$port_driver getName]]
+  [$port_driver findITerm A] disconnect
+}
+
+# Edge groups
+# Registers within 60 um of the core's west or east edge (the QDR port registers, beside their pins) are held
+# off the tree, which would span the die to reach them, and get a local tree and a branch of their own after it.
+set core_box [$block getCoreArea]
+set edge_reach [ord::microns_to_dbu 60.0]
+set ::edge_groups {}
+foreach {domain net_name} {core u_clocking.u_root_mux.u_mux_drive_net half u_clocking.u_half_mux.u_mux_drive_net} {
+  set west {}
+  set east {}
+  foreach iterm [[$block findNet $net_name] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]] || [string match *divider* [$inst getName]]} continue
+    lassign [$iterm getAvgXY] found x y
+    if {$x < [$core_box xMin] + $edge_reach} {
+      lappend west [list [$inst getName] [[$iterm getMTerm] getName]]
+    } elseif {$x > [$core_box xMax] - $edge_reach} {
+      lappend east [list [$inst getName] [[$iterm getMTerm] getName]]
+    }
+  }
+  foreach side {west east} {
+    set members [set $side]
+    if {![llength $members]} continue
+    foreach member $members {
+      lassign $member name pin
+      [[$block findInst $name] findITerm $pin] disconnect
+    }
+    lappend ::edge_groups [list ${domain}_${side}_edge $domain $members]
+    puts "$domain clock, $side edge: [llength $members] registers held off the tree"
+  }
 }
 global_connect
 detailed_placement
