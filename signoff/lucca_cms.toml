@@ -30,6 +30,46 @@ lef = "build/lane/views/lucca_lane.lef"
 gds = "build/lane/final.gds"
 lib = { slow = "build/lane/views/lucca_lane_slow.lib", typical = "build/lane/views/lucca_lane_typical.lib", fast = "build/lane/views/lucca_lane_fast.lib" }
 
+# Scan that the flow adds: the top's flops swapped and stitched into four chains, and the lanes' chains passed through
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop but the divider for a scan flop after the floorplan and stitches the top's four chains after global placement"
+
+# AXI ports that the register map leaves alone
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp", "s_axi_rresp"]
+reason = "every response is OKAY"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_wstrb"]
+reason = "registers are whole 32-bit words, so the byte offset within a word is unread and the write strobes are ignored"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_clocking.u_core_reset_sync.stage1"]
+modes = ["func"]
+reason = "core_rst_n is asynchronous and is synchronized to the core clock by two flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["axi_aresetn"]
+to = ["u_clocking.u_axi_reset_sync.stage1"]
+modes = ["func"]
+reason = "axi_aresetn is asynchronous and is synchronized to the half clock by two flops"
+
+[[crossing]]
+scheme = "other"
+from = ["lane*_rst_n"]
+to = ["u_lane*.port_rst_n"]
+modes = ["func"]
+reason = "each lane reset goes straight to its lane's port_rst_n, where the lane's two-flop synchronizer on the quarter clock takes it; the lane's own sign-off checks that crossing"
+
 # Lockup latches stand where a chain steps from one clock tree to another
 [[allow]]
 what = "latch"

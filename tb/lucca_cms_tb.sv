@@ -398,6 +398,15 @@ module lucca_cms_tb;
   seeds_t seeds_staged = '{default: 32'h0};
   seeds_t seeds_active = '{default: 32'h0};
 
+  // Scrub passes as seen at the PHY ports, and the last event that set the scrub age
+  bit pass_open = 1'b0;
+  bit pass_unsure = 1'b0;
+  longint pass_start_edge = 0;
+  int pass_start_clears = 0;
+  int passes_finished = 0;
+  longint age_set_edge = 0;
+  longint startup_end_edge = -1000000;
+
   typedef struct {
     longint bvalid;
     longint first_rotation;
@@ -689,6 +698,8 @@ module lucca_cms_tb;
     threshold_base = 32'hFFFF_FFFF;
     note_value(0, core_edge, 32'hFFFF_FFFF);
     scrub_age = 15;
+    age_set_edge = core_edge;
+    pass_open = 1'b0;
     clear_waiting = 1'b0;
     startup_waiting = 1'b0;
     startup_running = 1'b0;
@@ -726,6 +737,8 @@ module lucca_cms_tb;
     if (startup_running && now_rotation >= startup_first + STARTUP_ROTATIONS) begin
       startup_running = 1'b0;
       scrub_age = 0;
+      age_set_edge = core_edge;
+      startup_end_edge = core_edge;
       note_status(STATUS_STARTUP_BUSY, core_edge, 0);
       note_status(STATUS_AGE, core_edge, 0);
     end
@@ -1090,6 +1103,7 @@ module lucca_cms_tb;
     if (op.address == REG_CTRL) begin
       if (op.data & CTRL_ROWS_CLEAN) begin
         scrub_age = 0;
+        age_set_edge = core_edge;
         note_status(STATUS_AGE, core_edge, 0);
       end
       if (op.data & CTRL_STARTUP) begin
@@ -1293,6 +1307,42 @@ module lucca_cms_tb;
     rdata_before = s_axi_rdata;
   endfunction
 
+  // A scrub or start-up slot reads one address in both rows, which a key does with odds of 2^-21.
+  // The age changes a few cycles before the last read of a pass leaves the port, so STATUS may
+  // show either value around it.
+  function automatic void scrub_step(input longint core_edge);
+    int clears;
+    if (!qdr0_rd_en || !qdr1_rd_en || qdr0_rd_addr != qdr1_rd_addr || startup_running) begin
+      return;
+    end
+
+    // Pass start
+    if (qdr0_rd_addr == 21'h0) begin
+      pass_open = 1'b1;
+      pass_start_edge = core_edge;
+      pass_start_clears = clears_taken;
+      pass_unsure = last_clear_rotation >= 0 && rotation - last_clear_rotation <= 6;
+      return;
+    end
+
+    // Pass end; the last start-up slots leave after the model has ended the pass
+    if (qdr0_rd_addr != 21'h1F_FFFF || !pass_open || core_edge < startup_end_edge + 64) begin
+      return;
+    end
+    pass_open = 1'b0;
+    passes_finished++;
+    if (pass_start_edge <= age_set_edge) begin
+      return;
+    end
+    clears = clears_taken - pass_start_clears;
+    clears = clears > 15 ? 15 : clears;
+    if (clears < scrub_age) begin
+      scrub_age = clears;
+      note_status(STATUS_AGE, core_edge - 16, EITHER);
+      note_status(STATUS_AGE, core_edge + 64, pass_unsure ? EITHER : scrub_age);
+    end
+  endfunction
+
   // One step at every falling core core_edge: the values seen now are those sampled at the next rising core_edge
   function automatic void engine_step();
     longint core_edge;
@@ -1378,6 +1428,7 @@ module lucca_cms_tb;
     end
     if (half_now && !half_seen) begin
       axi_step(core_edge);
+      scrub_step(core_edge);
     end
     half_seen = half_now;
     quarter_seen = quarter_now;
@@ -1517,6 +1568,14 @@ module lucca_cms_tb;
 
   task automatic wait_sweep();
     until_rotation(sweep_last + 1);
+  endtask
+
+  task automatic wait_scrub_pass();
+    int passes_before;
+    passes_before = passes_finished;
+    while (passes_finished == passes_before) begin
+      @(tick);
+    end
   endtask
 
   function automatic void send(input int lane, input longint capture_rotation, input int phase, input logic [127:0] key, input logic [15:0] length);
@@ -2085,6 +2144,17 @@ module lucca_cms_tb;
     axi_read(REG_STATUS, status);
     set_traffic(1);
     rotations(150);
+
+    // The pass that began after the reset ends after rows_clean, so the age stays as rows_clean and
+    // the later clears set it. Every clear of the run falls inside that pass.
+    set_traffic(0);
+    drain();
+    wait_scrub_pass();
+    rotations(8);
+    axi_read(REG_STATUS, status);
+    if (status[12:8] != 5'(scrub_age)) begin
+      fail("interface, Registers, STATUS scrub age", $sformatf("%0d after a pass that began before rows_clean, expected %0d", status[12:8], scrub_age));
+    end
   endtask
 
   function automatic void check_scrub(input logic [3:0] tag);
@@ -2148,6 +2218,14 @@ module lucca_cms_tb;
     check_scrub(tag);
     row0.clear_log();
     row1.clear_log();
+
+    // the first complete pass after the reset, with no clear in it, takes the age from 15 to 0
+    wait_scrub_pass();
+    rotations(8);
+    axi_read(REG_STATUS, status);
+    if (status[12:8] != 0) begin
+      fail("interface, Registers, STATUS scrub age", $sformatf("%0d after a complete scrub pass with no clear since the reset", status[12:8]));
+    end
 
     // keys before the pass report arbitrary counts, so they start with it and are refused
     row0.log_writes = 1'b1;
@@ -2843,11 +2921,11 @@ module lucca_cms_tb;
         run_epoch_clear();
       end
       "clear_hold": begin
-        watchdog_edges = 120000;
+        watchdog_edges = 4500000;
         run_clear_hold();
       end
       "startup": begin
-        watchdog_edges = 60000;
+        watchdog_edges = 4400000;
         run_startup();
       end
       "seeds": begin
