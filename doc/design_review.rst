@@ -8,7 +8,7 @@ reading of the corrected plan found five more (S1 to S5). Every fix below is
 part of the design as the specification states it. Bench runs are named by
 their ``+test`` argument. Every bench run named in the tables passes in the
 sign-off bench of both levels, which CI runs at every landing, and the
-Murphi models pass in ``make model``. Runs named lane-06 and cms-04 are the
+Murphi models pass in ``make model``. Runs named lane-06 and cms-06 are the
 first whole sign-off runs of the routed levels (see ``runs/``).
 
 .. list-table::
@@ -109,7 +109,7 @@ first whole sign-off runs of the routed levels (see ``runs/``).
      - Horizontal M6 straps in the top's area and over the macros join the
        M5 macro grid to the vertical M7 straps. The top is fed on M7 at the
        chip's M8 crossings.
-     - ``signoff`` grid and ir at the top (cms-04), ``make check-layers``
+     - ``signoff`` grid and ir at the top (cms-06), ``make check-layers``
    * - R12
      - Lanes 0 and 2 set different bits of one word four cycles apart. Lane
        0's write has left the pipeline before lane 2 merges, so lane 2's
@@ -124,7 +124,7 @@ first whole sign-off runs of the routed levels (see ``runs/``).
      - medium
      - Shares of 0.5% for the lane and 2.5% for the top, and feeds on M7 at
        the chip's M8 crossings at a derived pitch.
-     - ``signoff`` ir at both levels (lane-06, cms-04), ``make check-ir-sum``
+     - ``signoff`` ir at both levels (lane-06, cms-06), ``make check-ir-sum``
    * - S1
      - A scrub pass that began before the tag's last epoch ended was taken as
        the pass that made the tag safe. Its early writes still carried that
@@ -398,3 +398,38 @@ flow run that showed it.
      - low
      - Open: either the interface text or ``key_ingress`` changes.
      - lane bench ``+test=short_reset`` (fails)
+   * - D11
+     - The flow put a port buffer on each of the 2,480 parser ports beside
+       its lane, where only M7 is free, and global routing overflowed on
+       20,000 edges (cms-04). With the buffers taken out the top routed
+       clean (cms-05), but sign-off wants a buffer at every port that
+       switches, and hold repair in scan could not reach the lanes' key
+       ports.
+     - high
+     - Open: the port buffers go back beside the die pins, away from the
+       lanes.
+     - run cms-06, ``signoff`` electrical and slack
+   * - D12
+     - A lane's clock branch can only be delayed, and the lanes furthest
+       from the root mux arrive 68 to 206 ps after the target that the
+       lane's own insertion sets, which costs hold at their key ports in
+       scan and setup into the lanes.
+     - medium
+     - Open: the lanes' branches need a faster trunk or a later target.
+     - run cms-06, ``make clock-report-cms``
+   * - D13
+     - ``test_mode`` is held by case analysis in both modes, so the flow's
+       repair never buffers it, and it reaches the eight lanes and both clock
+       muxes with 2.4 ns of slew at SS.
+     - medium
+     - Open: the net is buffered by the flow's own step before the tree.
+     - run cms-06, ``signoff`` electrical
+   * - D14
+     - The half divider takes its clock at the root, ahead of the delayed
+       register tree, while its next state comes from ``rot_slot`` on that
+       tree, so the path loses the tree's whole insertion (-95 ps at SS after
+       the tree).
+     - medium
+     - Open: ``rot_slot`` or its copy for the divider is clocked from the
+       divider's tap.
+     - run cms-06

@@ -14,3 +14,4 @@ rtl-01,both,function,,,,,,,ec1a58d,"last RTL changes (dividers as kit flops, ske
 lane-06a,lane,grt,,,,575,,,862a9ad,"failed: ten chain buffers with the flow's loop at the measured 200 to 240 ps; hold repair added 30% area and global routing overflowed by 575 edges"
 lane-06b,lane,cts,,,-73.9,,,,862a9ad,"failed: ten chain buffers with the old loop; hold repair stopped at its buffer limit (RSZ-0060) at -73.9 ps; the flow went back to six buffers (lane-06)"
 cms-05,cms,route,-0.5,,-15.3,0,0,,f70f6c7,"parser ports without port buffers: global routing with no overflow, detailed routing with 0 violations; placement slacks with ideal clocks; build lost before sign-off; clock-tree probes on its placement chose the branches of 73d85d4"
+cms-06,cms,signoff,-220.5,,-105.1,0,0,6495,0c378b6,"clock branches and hold stage on the cms-05 placement: routed clean, GDS, first whole sign-off run FAIL on slack, clocks and electrical (four configuration failures mended at 37063ac); lane rebuilt with the lane-06 figures"

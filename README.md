@@ -7,19 +7,20 @@ a new-flow flag and a heavy-hitter flag at a fixed latency. The block runs at 1,
 OpenROAD-flow-scripts and our own Tcl. The lane (`lucca_lane`) is hardened once and placed eight times in the top
 (`lucca_cms`).
 
-![Placed top level](doc/images/cms_placed.png)
+![Routed top level](doc/images/cms_routed.png)
 
 ![Routed lane](doc/images/lane_routed.png)
 
-The top as placed in run cms-04 (`make cms-image`), and the routed lane of run lane-06, the flow's own routing
-picture scaled down (`make lane-image`).
+The routed top of run cms-06 (`make cms-image-routed`: lanes in orange, SRAMs in red, the keep-out in grey, the top's
+cells in blue, M7 straps in green), and the routed lane of run lane-06, the flow's own routing picture scaled down
+(`make lane-image`).
 
-**Status: first full pass, not signed off.** The lane is routed to GDS and passes a whole `signoff run` in both
-modes at SS, TT and FF (SIGNOFF PASS, run lane-06). The top is placed with the lane's views and its clock tree is
-built (run cms-04), but its global routing overflows on the parser ports beside the lanes, so the top has no GDS and no whole sign-off
-run yet, and its clock tree misses the insertion and skew targets. Every open item stands in `signoff/pending` with
-its figure. The RTL is frozen at ec1a58d (run record rtl-01): a later RTL change needs a reason from a report, a
-review or a failing test.
+**Status: first full pass, not signed off.** Both levels are routed to GDS and have been through a whole
+`signoff run` in both modes at SS, TT and FF. The lane passes (SIGNOFF PASS, runs lane-06 and cms-06). The top fails
+on slack, clocks and electrical (run cms-06): its clock tree still misses the insertion and skew targets, the
+lanes furthest from the root take their clock late, the parser ports have no port buffer, and `test_mode` is
+unbuffered. Every open item stands in `signoff/pending` with its figure. The RTL is frozen at ec1a58d (run record
+rtl-01): a later RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and measured results
 
@@ -31,22 +32,22 @@ Figures come from the runs named, at the commit given. SRAM timing rests on the 
 | Throughput | at least 533 Mkeys/s | 533.05 Mkeys/s | bench `test=workload`, lane-06 |
 | Key-to-report latency | at most 24 quarter cycles | 22 for every key and lane | bench `test=workload`, lane-06 |
 | Bench runs | all pass | lane 16 of 16, top 12 of 12 | rtl-01, ec1a58d |
-| Mutants caught | 26 of 30, 14 of 20 control | lane 30 and 19, top 29 and 18 | rtl-01, ec1a58d |
+| Mutants caught | 26 of 30, 14 of 20 control | lane 30 and 19, top 30 and 19 | cms-06, 37063ac |
 | Coverage | 90% of lines and branches | lane 100% and 100%, top 98.9% and 97.8% | rtl-01, ec1a58d |
 | Lane sign-off | SIGNOFF PASS | PASS, 26 checks, setup +32.2 ps, hold +5.1 ps | lane-06, 084e3ec |
-| Top sign-off | SIGNOFF PASS | not run: global routing not through | cms-04, 34bf365 |
+| Top sign-off | SIGNOFF PASS | FAIL on slack, clocks and electrical; setup -220.5 ps, hold -105.1 ps (scan) | cms-06 |
 | Insertion delay, lane (SS / FF) | 600 ps core, 710 ps divided | core 373 / 217 ps, quarter 446 / 242 ps | lane-06 |
-| Insertion delay, top (SS / FF) | 600 ps core, 710 ps divided | core 1,053 / 676 ps, half 1,256 / 899 ps, after the tree with estimated wires | cms-04 |
-| Skew in each domain and across cross-ratio paths | at most 100 ps | lane 22 ps in a domain, 90 ps across; top 444 ps in the half domain, 195 ps across | lane-06, cms-04 |
-| SLVT share | at most 35% | lane 24.1%, top 5.2% of cells (placed) | `make check-vt`, cms-04 |
+| Insertion delay, top (SS / FF) | 600 ps core, 710 ps divided | core 759 / 497 ps, half 693 / 412 ps, routed | cms-06 |
+| Skew in each domain and across cross-ratio paths | at most 100 ps | lane 22 ps in a domain, 90 ps across; top 186 ps in the core domain, 171 ps across | lane-06, cms-06 |
+| SLVT share | at most 35% | lane 14.9%, top 5.9% of cells (routed) | `make check-vt`, cms-06 |
 | Lane utilization | 56% | 55.4% placed, 71.9% routed with hold buffers | lane-06 |
-| Channels between lanes | at most 12 um | 10.8 um | cms-04 |
-| Static IR drop | 3% per rail (0.5% lane, 2.5% top) | lane 0.18%, top not measured | lane-06, cms-04 |
+| Channels between lanes | at most 12 um | 10.8 um | cms-06 |
+| Static IR drop | 3% per rail (0.5% lane, 2.5% top) | lane 0.18%, top 0.98%, sum 1.13% on VDD | `make check-ir-sum`, cms-06 |
 | Bloom read-to-write loop | at most 5 core cycles | 5 in all 8 bloom macros | `make check-bloom-loop` |
-| Scan chains | 2 a lane and 4 at the top, balanced, a lockup at every step between trees | 20 chains of 935 to 1,804 flops shift through, 2 lockups a chain | `make sim-scan-cms`, cms-04 |
-| Dividers | all nine rise on one core edge after sync and after shift | all nine together, from zero, one and random starts | `make sim-dividers`, cms-04 |
-| Four-state run | no control output unknown after reset and sync | RTL of both levels passes; the netlists keep an unknown align window | `make sim-four-state` |
-| Die and lane | about twice as wide as tall | die 643.68 x 321.84 um, lane 114.048 x 24.03 um | cms-04 |
+| Scan chains | 2 a lane and 4 at the top, balanced, a lockup at every step between trees | 20 chains of 935 to 1,804 flops shift through the routed top, 2 lockups a chain | `make sim-scan-cms`, cms-06 |
+| Dividers | all nine rise on one core edge after sync and after shift | all nine together, from zero, one and random starts, routed top | `make sim-dividers`, cms-06 |
+| Four-state run | no control output unknown after reset and sync | RTL of both levels passes; the routed netlists keep an unknown align window | `make sim-four-state`, cms-06 |
+| Die and lane | about twice as wide as tall | die 643.68 x 321.84 um, lane 114.048 x 24.03 um | cms-06 |
 
 ## Documents
 
@@ -68,7 +69,7 @@ Verilog, and rumur for `make model`. `build/` holds every output and is not part
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: the checks run at every landing (see below) |
-| `make signoff` | Both levels from a clean checkout to GDS, `signoff run` on each, then every own check and simulation below (outside CI, about three hours) |
+| `make signoff` | Both levels from a clean checkout to GDS, `signoff run` on each, then every own check and simulation below (outside CI, about three and a half hours: the lane 30 minutes and the top 100 to GDS, their sign-off runs 10 and 45) |
 | `make lane-synth`, `lane-floorplan`, `lane-place`, `lane-cts`, `lane-grt`, `lane-final`, `lane-views` | The lane's stages to GDS and its timing and LEF views |
 | `make cms-synth`, `cms-floorplan`, `cms-place`, `cms-cts`, `cms-grt`, `cms-final` | The top's stages to GDS, with the lane's views and GDS |
 | `make checks`, `make checks-bad` | SLVT share, routed layers, the sum of the levels' IR drop and the bloom loop, and each on a bad input |
