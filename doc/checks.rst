@@ -132,38 +132,35 @@ between them.
 Results
 -------
 
-The checks were last run with ``make -k checks`` and ``make checks-bad`` on
-the working tree of commit 9b741b6, on the placed lane of 7,141 cells, the
-placed top of 37,490 own cells and the synthesized top.
+The checks were last run in run cms-06, with ``make checks VT_STAGE=final
+LAYERS_STAGE=final BLOOM_NETLIST=build/cms/final.v`` and ``make checks-bad
+VT_STAGE=final LAYERS_STAGE=final``, on the routed lane and the routed top and
+their sign-off runs.
 
 =================  ==========================  =================================================================
 Check              Command                     Result
 =================  ==========================  =================================================================
-SLVT share         ``make check-vt``           PASS, worst the lane at 24.1% by count and 20.7% by area (top
-                                               5.3% and 3.9%, block 16.6% and 14.8%)
+SLVT share         ``make check-vt``           PASS, worst the lane at 14.9% by count and 16.4% by area (top
+                                               5.9% and 4.5%, block 12.1% and 12.7%)
 Routed layers      ``make check-layers``       PASS, 0 of 5,416 special vias and cut shapes outside M1 to M6 in
                                                the lane, 0 of 327,685 outside M1 to M7 at the top
-IR drop sum        ``make check-ir-sum``       FAIL, no sign-off run of ``lucca_lane`` to read (no whole run of
-                                               either level yet)
+IR drop sum        ``make check-ir-sum``       PASS, 1.126% on VDD (lane 0.148%, top 0.978%) and 0.992% on VSS
 Bloom loop         ``make check-bloom-loop``   PASS, 5 core cycles for read data, address and write enable in all
-                                               8 macros
+                                               8 macros of the routed netlist
 =================  ==========================  =================================================================
 
 =========================  ===============================================================================
 Bad input                  Result of ``make checks-bad``
 =========================  ===============================================================================
-``check-vt-bad``           rejected, lane at 59.0% SLVT by count and 42.8% by area
+``check-vt-bad``           rejected, lane at 72.5% SLVT by count and 51.9% by area
 ``check-layers-bad``       rejected, 1 of 5,417 outside (VDD, M7 and V6), while the supply wire count
                            of the floorplan check still passes
 ``check-ir-sum-fixture``   passed, 2.542% on VDD
 ``check-ir-sum-bad``       rejected, 3.080% on VDD, and the missing VSS drop of the lane
-``check-bloom-loop-bad``   rejected, read data 4 to 5 cycles in group 1 with a stage missing, address 6
-                           cycles in group 2 with a stage added
+``check-bloom-loop-bad``   rejected, a stage missing in group 1 and one added in group 2
 =========================  ===============================================================================
 
-The IR drop sum has so far been run only on the hand-written reports in
-``tests/cases``, which follow the form that sign-off writes. The SLVT share
-and the routed layers have not been run on final databases, since none exist.
-At the same run the floorplan check on the placed top failed one item that
-``make check-layers`` does not judge, ``no instance in the keep-out (290
-found)``.
+The bloom loop's bad inputs are edits of the synthesized netlist, since the
+seds name its flop cells. Applied to the routed netlist, whose flops are scan
+flops, they change nothing and the check passes, so ``make signoff`` runs them
+on the synthesized one.

@@ -103,5 +103,31 @@ loop 5 core cycles in all 8 macros; the floorplan and scan check, 47 of 47;
 through all 20 chains and the nine dividers after sync and after shift on the
 routed top with the routed lane in every copy (``make sim-scan-cms``,
 ``make sim-dividers``). ``make sim-four-state-netlist`` still fails (57 checks
-of the top), as listed. Flat timing across the hierarchy is in its own section
-of the README.
+of the top), as listed.
+
+Flat timing
+-----------
+
+``make flat-timing`` times the top with the routed lane in all eight copies,
+one mode and corner a session, on one SPEF a corner that
+``scripts/merge_spef.py`` joins from the top's and the lane's at every lane
+pin (3,905 nets cross a lane's boundary; read as two SPEFs they left each of
+those drivers with parasitics to only some of its loads, which the script's
+own check refused). Every driver is then annotated, and the sessions fail on
+the design's timing alone:
+
+===========  ==============  ==============
+Session      Setup (ps)      Hold (ps)
+===========  ==============  ==============
+func, SS     -220.5          -10.0
+func, FF     met             -28.6
+scan, SS     met             -656.9
+scan, FF     met             -396.3
+===========  ==============  ==============
+
+The scan misses start at the lanes' reset and key ports (worst ``lane3_rst_n``
+into the lane's reset synchronizer), whose lane clock comes late through the
+lane branch and the lane's own delayed tree. The cross-ratio table in
+``doc/cross_ratio.rst`` comes from the functional sessions: core to half setup
+-75.1 ps at SS, half to core skew -118.2 ps at SS and -107.6 ps at FF, and the
+core-quarter pairs within their limits.

@@ -43,6 +43,7 @@ set path_count [setting FLAT_PATHS 10]
 if {$level eq "top"} {
   set top_netlist [setting FLAT_TOP_NETLIST]
   set top_spef [setting FLAT_TOP_SPEF]
+  set flat_spef [setting FLAT_SPEF]
   set lane_count [setting FLAT_LANE_COUNT]
   set netlists [list $lane_netlist $top_netlist]
   set spefs [list $lane_spef $top_spef]
@@ -50,12 +51,16 @@ if {$level eq "top"} {
 } elseif {$level eq "lane"} {
   set netlists [list $lane_netlist]
   set spefs [list $lane_spef]
+  set flat_spef $lane_spef
   set design lucca_lane
 } else {
   fail "FLAT_LEVEL is $level, not top or lane"
 }
-foreach file [concat $libraries $netlists $spefs $constraints] {
+foreach file [concat $libraries $netlists $spefs $flat_spef $constraints] {
   if {![file readable $file]} { fail "$file is missing" }
+}
+foreach file $spefs {
+  if {[file mtime $file] > [file mtime $flat_spef]} { fail "$flat_spef is older than $file" }
 }
 file mkdir [file dirname $output]
 set summary [dict create level $level mode $mode corner $corner design $design commit $commit \
@@ -101,17 +106,24 @@ foreach cell [get_cells -hierarchical *] {
 }
 puts "flat timing: $design, mode $mode, corner $corner, [llength $lanes] lane copies, $physical cells without timing and without pins"
 
+# Names in a list, at most ten of them and the count of the rest
+proc some_names {names} {
+  set shown [join [lrange $names 0 9] ", "]
+  if {[llength $names] > 10} { append shown " and [expr {[llength $names] - 10}] more" }
+  return $shown
+}
+
 # Parasitics
+# At the top this is the one flat SPEF of scripts/merge_spef.py, in which every net that crosses a lane's boundary
+# is a single network from its driver to its loads on both sides. read_spef only warns about a name that it cannot
+# find and goes on without it, so every message is counted as a failure.
 proc read_parasitics {} {
-  global level lanes lane_spef top_spef
-  if {$level eq "top"} {
-    foreach lane $lanes {
-      read_spef -path $lane $lane_spef
-    }
-    read_spef $top_spef
-  } else {
-    read_spef $lane_spef
-  }
+  global flat_spef
+  sta::redirect_string_begin
+  read_spef $flat_spef
+  set messages [sta::redirect_string_end]
+  set unread [lsearch -all -inline -regexp [split $messages "\n"] {^(Warning|Error)}]
+  if {[llength $unread]} { fail "[llength $unread] messages in reading $flat_spef: [some_names $unread]" }
 }
 read_parasitics
 
@@ -241,10 +253,10 @@ if {$floating + [llength $unannotated] != $listed || [llength $partly] != $parti
 dict set summary unannotated_count [expr {[llength $unannotated] + [llength $partly]}]
 set failures {}
 if {[llength $unannotated]} {
-  lappend failures "[llength $unannotated] drivers have no parasitics, such as [lindex $unannotated 0]"
+  lappend failures "[llength $unannotated] drivers have no parasitics: [some_names $unannotated]"
 }
 if {[llength $partly]} {
-  lappend failures "[llength $partly] drivers have parasitics to only some of their loads: [join $partly {, }]"
+  lappend failures "[llength $partly] drivers have parasitics to only some of their loads: [some_names $partly]"
 }
 puts "drivers without parasitics: [llength $unannotated], with parasitics to only some loads: [llength $partly], driving nothing: $floating"
 

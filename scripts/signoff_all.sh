@@ -37,7 +37,8 @@ step cms-signoff signoff run signoff/lucca_cms.toml -j 8
 
 # Own checks of the targets that signoff does not measure, then each on its bad input
 step checks make checks VT_STAGE=final LAYERS_STAGE=final BLOOM_NETLIST=build/cms/final.v
-step checks-bad make checks-bad VT_STAGE=final LAYERS_STAGE=final BLOOM_NETLIST=build/cms/final.v
+# The bloom loop's bad inputs are edits of the synthesized netlist, whose flops the seds name
+step checks-bad make checks-bad VT_STAGE=final LAYERS_STAGE=final
 step lane-floorplan-targets env CHECK_LEVEL=lane CHECK_ODB=build/lane/final.odb CHECK_CONFIG=flow/lane/config.mk \
   CHECK_CHAINS=1 openroad -python -exit scripts/check_floorplan.py
 step cms-floorplan-targets env CHECK_LEVEL=cms CHECK_ODB=build/cms/final.odb CHECK_CONFIG=flow/cms/config.mk \
@@ -48,6 +49,7 @@ step clock-report-lane make clock-report-lane CLOCK_STAGE=final
 step clock-report-cms make clock-report-cms CLOCK_STAGE=final
 step clock-report-bad make clock-report-bad
 step flat-timing make flat-timing
+step flat-spef-bad make flat-spef-bad
 step cross-ratio-table make cross-ratio-table
 step cross-ratio-table-bad make cross-ratio-table-bad
 

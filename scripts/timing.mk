@@ -18,7 +18,8 @@ TIMING_LIBS_fast := $(call timing_libs,FF)
 # timing_log: $(call timing_log,LOG) shows a session's log without the tools' banners and library warnings
 timing_log = grep -v -E '^(OpenROAD|OpenSTA|Features|This program|Components|License|This is free|under certain|\[WARNING ORD-0039\]|\[INFO ORD-0030\]|\[WARNING STA-1212\]|Warning 1212|\[WARNING STA-1652\]|Warning 1652|\[WARNING ORD-2056\]|  fakeram7_2048x39$$)' $(1) | grep -v '^ *$$'
 
-.PHONY: clock-report-lane clock-report-cms clock-report-bad flat-timing cross-ratio-table cross-ratio-table-bad
+.PHONY: clock-report-lane clock-report-cms clock-report-bad flat-timing flat-spef-bad cross-ratio-table \
+  cross-ratio-table-bad
 
 # Clock report
 # The specification's targets: insertion 600 ps for the core clock and 710 ps for divided clocks, skew 100 ps in each
@@ -87,17 +88,30 @@ flat_design = $(if $(filter lane,$(FLAT_LEVEL)),lucca_lane,lucca_cms)
 FLAT_KIT_CORNER_slow := SS
 FLAT_KIT_CORNER_fast := FF
 
+FLAT_LANES := $(addprefix u_lane,$(shell seq 0 $$(($(FLAT_LANE_COUNT) - 1))))
+
+# Flat SPEF of the top
+# The top's SPEF ends each net that crosses a lane's boundary at the lane's pin, and the lane's SPEF starts it at
+# its port. scripts/merge_spef.py writes one SPEF of the whole top for each corner with the two sides of every such
+# net joined, so that sta sees one network from each driver to all of its loads.
+$(TIMING_BUILD)/flat_top_%.spef: $(FLAT_TOP_SPEF) $(FLAT_LANE_SPEF) scripts/merge_spef.py
+	@mkdir -p $(TIMING_BUILD)
+	@scripts/merge_spef.py --top $(word 1,$^) --block $(word 2,$^) --out $@ $(FLAT_LANES)
+
+FLAT_SPEFS := $(if $(filter top,$(FLAT_LEVEL)),$(foreach corner,slow fast,$(TIMING_BUILD)/flat_top_$(FLAT_KIT_CORNER_$(corner)).spef))
+
 # flat_session: $(call flat_session,MODE,CORNER) times one mode at one corner
 flat_session = FLAT_LEVEL=$(FLAT_LEVEL) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$(TIMING_LIBS_$(2))" \
   FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) FLAT_LANE_SPEF=$(subst %,$(FLAT_KIT_CORNER_$(2)),$(FLAT_LANE_SPEF)) \
   FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(subst %,$(FLAT_KIT_CORNER_$(2)),$(FLAT_TOP_SPEF)) FLAT_LANE_COUNT=$(FLAT_LANE_COUNT) \
+  FLAT_SPEF=$(TIMING_BUILD)/flat_top_$(FLAT_KIT_CORNER_$(2)).spef \
   FLAT_SDC=constraints/$(flat_design).$(1).sdc FLAT_CROSSINGS="$(FLAT_CROSSINGS)" FLAT_COMMIT=$(TIMING_COMMIT) \
   FLAT_OUT=$(TIMING_BUILD)/flat_$(FLAT_LEVEL)_$(1)_$(2) \
   sta -threads $(TIMING_THREADS) -no_init -exit scripts/flat_timing.tcl > $(TIMING_BUILD)/flat_$(FLAT_LEVEL)_$(1)_$(2).log 2>&1
 
 FLAT_SESSIONS := func_slow func_fast scan_slow scan_fast
 
-flat-timing:
+flat-timing: $(FLAT_SPEFS)
 	@mkdir -p $(TIMING_BUILD); rm -f $(TIMING_BUILD)/flat_$(FLAT_LEVEL)_*.json; verdict=PASS; \
 	$(if $(filter lane,$(FLAT_LEVEL)),echo "flat timing of the lane alone by its own constraints and not across the hierarchy";) \
 	$(foreach session,$(FLAT_SESSIONS),$(call flat_session,$(word 1,$(subst _, ,$(session))),$(word 2,$(subst _, ,$(session)))); \
@@ -105,6 +119,30 @@ flat-timing:
 	  $(call timing_log,$$log) | grep -v -E '^(Warning|lane pin line)' | sed 's/^RESULT /$(session): /'; \
 	  test $$status -eq 0 && grep -q '^RESULT PASS' $$log || verdict=FAIL;) \
 	echo "RESULT $$verdict: flat timing of $(flat_design) in func and scan at SS and FF, JSON in $(TIMING_BUILD)"; \
+	test $$verdict = PASS
+
+# A damaged copy of the lane's or the top's SPEF at SS, each of which leaves one net on one side of the boundary,
+# must stop the merge before it writes a flat SPEF
+FLAT_BAD_LANE_SPEF := $(subst %,SS,$(FLAT_LANE_SPEF))
+FLAT_BAD_TOP_SPEF := $(subst %,SS,$(FLAT_TOP_SPEF))
+
+flat-spef-bad:
+	@mkdir -p $(TIMING_BUILD); verdict=PASS; \
+	for case in "flat_lane_port_lost:copy pins are on top nets and on no block net: u_lane0/key_data\[0\]" \
+	  "flat_top_pin_lost:block ports are on block nets and on no top net: u_lane0/key_data\[0\]"; do \
+	  name=$${case%%:*}; reason=$${case#*:}; lane=$(FLAT_BAD_LANE_SPEF); top=$(FLAT_BAD_TOP_SPEF); \
+	  out=$(TIMING_BUILD)/flat_bad_$$name.spef; log=$(TIMING_BUILD)/flat_bad_$$name.log; rm -f $$out; \
+	  case $$name in \
+	    flat_lane_*) lane=$(TIMING_BUILD)/flat_bad_$$name.lane.spef; sed -f tests/cases/$$name.sed $(FLAT_BAD_LANE_SPEF) > $$lane;; \
+	    *) top=$(TIMING_BUILD)/flat_bad_$$name.top.spef; sed -f tests/cases/$$name.sed $(FLAT_BAD_TOP_SPEF) > $$top;; \
+	  esac; \
+	  scripts/merge_spef.py --top $$top --block $$lane --out $$out $(FLAT_LANES) > $$log 2>&1; status=$$?; \
+	  sed -n 's/^RESULT /'$$name': /p' $$log; \
+	  if test $$status -ne 0 && grep -q "^RESULT FAIL: .*$$reason" $$log && ! test -e $$out; then \
+	    echo "rejected: $$name"; else echo "not rejected: $$name"; verdict=FAIL; fi; \
+	  rm -f $(TIMING_BUILD)/flat_bad_$$name.*.spef; \
+	done; \
+	echo "RESULT $$verdict: the flat SPEF refuses a lane pin with no lane net and a lane port with no top net"; \
 	test $$verdict = PASS
 
 # Cross-ratio table

@@ -39,6 +39,7 @@ Figures come from the runs named, at the commit given. SRAM timing rests on the 
 | Insertion delay, lane (SS / FF) | 600 ps core, 710 ps divided | core 373 / 217 ps, quarter 446 / 242 ps | lane-06 |
 | Insertion delay, top (SS / FF) | 600 ps core, 710 ps divided | core 759 / 497 ps, half 693 / 412 ps, routed | cms-06 |
 | Skew in each domain and across cross-ratio paths | at most 100 ps | lane 22 ps in a domain, 90 ps across; top 186 ps in the core domain, 171 ps across | lane-06, cms-06 |
+| Flat timing across the hierarchy | no violation | func setup -220.5 ps (SS), hold -28.6 ps (FF); core to half setup -75.1 ps, half to core skew -118.2 ps (SS) | `make flat-timing`, cms-06 |
 | SLVT share | at most 35% | lane 14.9%, top 5.9% of cells (routed) | `make check-vt`, cms-06 |
 | Lane utilization | 56% | 55.4% placed, 71.9% routed with hold buffers | lane-06 |
 | Channels between lanes | at most 12 um | 10.8 um | cms-06 |
@@ -74,7 +75,7 @@ Verilog, and rumur for `make model`. `build/` holds every output and is not part
 | `make cms-synth`, `cms-floorplan`, `cms-place`, `cms-cts`, `cms-grt`, `cms-final` | The top's stages to GDS, with the lane's views and GDS |
 | `make checks`, `make checks-bad` | SLVT share, routed layers, the sum of the levels' IR drop and the bloom loop, and each on a bad input |
 | `make clock-report-lane`, `clock-report-cms`, `clock-report-bad` | Insertion delay and skew per domain and across the cross-ratio pairs, at SS and FF |
-| `make flat-timing`, `cross-ratio-table` | Flat timing of the top with every lane copy, both modes and corners, and the table in `doc/cross_ratio.rst` |
+| `make flat-timing`, `flat-spef-bad`, `cross-ratio-table` | Flat timing of the top with every lane copy on one joined SPEF a corner, both modes and corners, the merge refusing a net cut at a lane pin, and the table in `doc/cross_ratio.rst` |
 | `make sim-scan-lane`, `sim-scan-cms`, `sim-dividers`, `sim-four-state` | Scan shift through every chain, the nine dividers after sync and after shift, and the four-state run, each with a `-bad` twin |
 | `make model` | The protocol models and the reference model's vectors (outside CI, about 5 minutes) |
 
