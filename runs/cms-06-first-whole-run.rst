@@ -8,7 +8,8 @@ threads, 62 of them in detailed routing. The top carries the clock branches
 and the hold stage of 73d85d4 on the placement of cms-05. It is routed with no
 violation and written to GDS, and the first whole ``signoff run`` on it fails
 on slack, clocks and electrical, which stand in signoff/pending. Four more
-checks failed on the configuration alone and pass since 37063ac.
+checks failed on the configuration alone and pass since 37063ac, and the
+second whole run is OPEN on those three.
 
 Clock tree
 ----------
@@ -70,7 +71,13 @@ DRC (429 windows, 42 minutes), LVS, routing, grid, IR, power, gate-level
 simulation, bench, coverage and mutants pass. equiv and rtl compared the scan
 muxes, since the configuration did not yet name the inserted scan; structure
 wanted the AXI ties listed, and crossings the three resets. With those entries
-the four checks pass (``--only structure,crossings,equiv,rtl``). What is left:
+the four checks pass (``--only structure,crossings,equiv,rtl``), and a second
+whole run at 37063ac, with the open items listed, gives::
+
+   SIGNOFF OPEN lucca_cms (not signed off): 26 passed; open: slack, clocks, electrical
+
+The lane's run at the same commit gives SIGNOFF PASS with the lane-06 figures,
+and the top's levels check passes on it. What is left at the top:
 
 ======================  =====================================================
 Check                   Worst

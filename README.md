@@ -16,8 +16,8 @@ cells in blue, M7 straps in green), and the routed lane of run lane-06, the flow
 (`make lane-image`).
 
 **Status: first full pass, not signed off.** Both levels are routed to GDS and have been through a whole
-`signoff run` in both modes at SS, TT and FF. The lane passes (SIGNOFF PASS, runs lane-06 and cms-06). The top fails
-on slack, clocks and electrical (run cms-06): its clock tree still misses the insertion and skew targets, the
+`signoff run` in both modes at SS, TT and FF. The lane passes (SIGNOFF PASS, runs lane-06 and cms-06). The top's run is
+SIGNOFF OPEN: 26 checks pass, and slack, clocks and electrical fail and stand open (run cms-06): its clock tree still misses the insertion and skew targets, the
 lanes furthest from the root take their clock late, the parser ports have no port buffer, and `test_mode` is
 unbuffered. Every open item stands in `signoff/pending` with its figure. The RTL is frozen at ec1a58d (run record
 rtl-01): a later RTL change needs a reason from a report, a review or a failing test.
@@ -35,7 +35,7 @@ Figures come from the runs named, at the commit given. SRAM timing rests on the 
 | Mutants caught | 26 of 30, 14 of 20 control | lane 30 and 19, top 30 and 19 | cms-06, 37063ac |
 | Coverage | 90% of lines and branches | lane 100% and 100%, top 98.9% and 97.8% | rtl-01, ec1a58d |
 | Lane sign-off | SIGNOFF PASS | PASS, 26 checks, setup +32.2 ps, hold +5.1 ps | lane-06, 084e3ec |
-| Top sign-off | SIGNOFF PASS | FAIL on slack, clocks and electrical; setup -220.5 ps, hold -105.1 ps (scan) | cms-06 |
+| Top sign-off | SIGNOFF PASS | OPEN, 26 checks pass; slack, clocks and electrical open, setup -220.5 ps, hold -105.1 ps (scan) | cms-06, 37063ac |
 | Insertion delay, lane (SS / FF) | 600 ps core, 710 ps divided | core 373 / 217 ps, quarter 446 / 242 ps | lane-06 |
 | Insertion delay, top (SS / FF) | 600 ps core, 710 ps divided | core 759 / 497 ps, half 693 / 412 ps, routed | cms-06 |
 | Skew in each domain and across cross-ratio paths | at most 100 ps | lane 22 ps in a domain, 90 ps across; top 186 ps in the core domain, 171 ps across | lane-06, cms-06 |
