@@ -29,26 +29,26 @@ Figures come from the runs named, at the commit given. SRAM timing rests on the 
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput | at least 533 Mkeys/s | 533.05 Mkeys/s | bench `test=workload`, lane-06 |
-| Key-to-report latency | at most 24 quarter cycles | 22 for every key and lane | bench `test=workload`, lane-06 |
+| Throughput | at least 533 Mkeys/s | 533.05 Mkeys/s | bench `test=workload`, lane-06, 084e3ec |
+| Key-to-report latency | at most 24 quarter cycles | 22 for every key and lane | bench `test=workload`, lane-06, 084e3ec |
 | Bench runs | all pass | lane 16 of 16, top 12 of 12 | rtl-01, ec1a58d |
 | Mutants caught | 26 of 30, 14 of 20 control | lane 30 and 19, top 30 and 19 | cms-06, 37063ac |
 | Coverage | 90% of lines and branches | lane 100% and 100%, top 98.9% and 97.8% | rtl-01, ec1a58d |
 | Lane sign-off | SIGNOFF PASS | PASS, 26 checks, setup +32.2 ps, hold +5.1 ps | lane-06, 084e3ec |
 | Top sign-off | SIGNOFF PASS | OPEN, 26 checks pass; slack, clocks and electrical open, setup -220.5 ps, hold -105.1 ps (scan) | cms-06, 37063ac |
-| Insertion delay, lane (SS / FF) | 600 ps core, 710 ps divided | core 373 / 217 ps, quarter 446 / 242 ps | lane-06 |
-| Insertion delay, top (SS / FF) | 600 ps core, 710 ps divided | core 759 / 497 ps, half 693 / 412 ps, routed | cms-06 |
-| Skew in each domain and across cross-ratio paths | at most 100 ps | lane 22 ps in a domain, 90 ps across; top 186 ps in the core domain, 171 ps across | lane-06, cms-06 |
-| Flat timing across the hierarchy | no violation | func setup -220.5 ps (SS), hold -28.6 ps (FF); core to half setup -75.1 ps, half to core skew -118.2 ps (SS) | `make flat-timing`, cms-06 |
-| SLVT share | at most 35% | lane 14.9%, top 5.9% of cells (routed) | `make check-vt`, cms-06 |
-| Lane utilization | 56% | 55.4% placed, 71.9% routed with hold buffers | lane-06 |
-| Channels between lanes | at most 12 um | 10.8 um | cms-06 |
-| Static IR drop | 3% per rail (0.5% lane, 2.5% top) | lane 0.18%, top 0.98%, sum 1.13% on VDD | `make check-ir-sum`, cms-06 |
-| Bloom read-to-write loop | at most 5 core cycles | 5 in all 8 bloom macros | `make check-bloom-loop` |
-| Scan chains | 2 a lane and 4 at the top, balanced, a lockup at every step between trees | 20 chains of 935 to 1,804 flops shift through the routed top, 2 lockups a chain | `make sim-scan-cms`, cms-06 |
-| Dividers | all nine rise on one core edge after sync and after shift | all nine together, from zero, one and random starts, routed top | `make sim-dividers`, cms-06 |
-| Four-state run | no control output unknown after reset and sync | RTL of both levels passes; the routed netlists keep an unknown align window | `make sim-four-state`, cms-06 |
-| Die and lane | about twice as wide as tall | die 643.68 x 321.84 um, lane 114.048 x 24.03 um | cms-06 |
+| Insertion delay, lane (SS / FF) | 600 ps core, 710 ps divided | core 373 / 217 ps, quarter 446 / 242 ps | lane-06, 084e3ec |
+| Insertion delay, top (SS / FF) | 600 ps core, 710 ps divided | core 759 / 497 ps, half 693 / 412 ps, routed | cms-06, 0c378b6 |
+| Skew in each domain and across cross-ratio paths | at most 100 ps | lane 22 ps in a domain, 90 ps across; top 186 ps in the core domain, 171 ps across | lane-06, 084e3ec; cms-06, 0c378b6 |
+| Flat timing across the hierarchy | no violation | func setup -220.5 ps (SS), hold -28.6 ps (FF); core to half setup -75.1 ps, half to core skew -118.2 ps (SS) | `make flat-timing`, cms-06, 74745f5 |
+| SLVT share | at most 35% | lane 14.9%, top 5.9% of cells (routed) | `make check-vt`, cms-06, 0c378b6 |
+| Lane utilization | 56% | 55.4% placed, 71.9% routed with hold buffers | lane-06, 084e3ec |
+| Channels between lanes | at most 12 um | 10.8 um | cms-06, 0c378b6 |
+| Static IR drop | 3% per rail (0.5% lane, 2.5% top) | lane 0.18%, top 0.98%, sum 1.13% on VDD | `make check-ir-sum`, cms-06, 37063ac |
+| Bloom read-to-write loop | at most 5 core cycles | 5 in all 8 bloom macros | `make check-bloom-loop`, cms-06, 0c378b6 |
+| Scan chains | 2 a lane and 4 at the top, balanced, a lockup at every step between trees | 20 chains of 935 to 1,804 flops shift through the routed top, 2 lockups a chain | `make sim-scan-cms`, cms-06, 0c378b6 |
+| Dividers | all nine rise on one core edge after sync and after shift | all nine together, from zero, one and random starts, routed top | `make sim-dividers`, cms-06, 0c378b6 |
+| Four-state run | no control output unknown after reset and sync | RTL of both levels passes; the routed netlists keep an unknown align window | `make sim-four-state`, cms-06, 0c378b6 |
+| Die and lane | about twice as wide as tall | die 643.68 x 321.84 um, lane 114.048 x 24.03 um | cms-06, 0c378b6 |
 
 ## Documents
 
