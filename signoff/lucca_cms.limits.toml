@@ -80,6 +80,11 @@ name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
+# Outline set at RTL freeze: the south edge's lanes, channels and keep-out set the width, and the height is half of it
+[[goal]]
+figure = "die_area_um2"
+max = 207200
+
 # Throughput and latency from the workload run
 [[goal]]
 figure = "bench_throughput_mkeys"

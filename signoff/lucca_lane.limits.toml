@@ -1,7 +1,7 @@
 # Lucca-CMS lane partition: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 48000
+cells = 14000
 
 [limits]
 ir_drop_pct = 0.5
@@ -33,3 +33,8 @@ name = "scan_clk"
 modes = ["scan"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.110]
+
+# Outline from the 56% lane utilization, set at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 2741
