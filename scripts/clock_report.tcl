@@ -3,7 +3,18 @@
 source [file join [file dirname [info script]] timing_common.tcl]
 
 # Inputs
-set database [setting CLOCK_DB]
+# With CLOCK_NETLISTS the design is read flat from its netlists, and every copy of each block in CLOCK_BLOCKS is
+# linked to its own netlist, so that its registers are sinks. Without it the database is read and the blocks are
+# timed by their models.
+set netlists [setting CLOCK_NETLISTS none]
+if {$netlists eq "none"} {
+  set database [setting CLOCK_DB]
+  set sources [list $database]
+} else {
+  set top [setting CLOCK_DESIGN]
+  set copy_count [setting CLOCK_COPIES]
+  set sources $netlists
+}
 set constraints [setting CLOCK_SDC]
 set corner [setting CLOCK_CORNER]
 set wires [setting CLOCK_WIRES]
@@ -15,18 +26,72 @@ set core_limit [setting CLOCK_CORE_LIMIT]
 set divided_limit [setting CLOCK_DIVIDED_LIMIT]
 set skew_limit [setting CLOCK_SKEW_LIMIT]
 set extra [setting CLOCK_EXTRA none]
-foreach file [concat $database $constraints $libraries] {
+foreach file [concat $sources $constraints $libraries] {
   if {![file readable $file]} { fail "$file is missing" }
 }
 if {$wires ni {placement global_routing} && ![file readable $wires]} { fail "$wires is missing" }
+if {$netlists ne "none" && $wires in {placement global_routing}} { fail "a flat report needs extracted wires, not $wires" }
 
 set failures {}
 
-# Design and parasitics
+# Design
 foreach library $libraries {
   read_liberty $library
 }
-read_db $database
+if {$netlists eq "none"} {
+  read_db $database
+  set models $blocks
+  set copies {}
+} else {
+  foreach netlist $netlists {
+    read_verilog $netlist
+  }
+  link_design $top
+  set models none
+}
+
+# Block copies
+# A copy that is missing or left as a black box would drop its registers from every figure.
+if {$netlists ne "none"} {
+  set copies {}
+  foreach cell [get_cells *] {
+    if {[get_property $cell ref_name] in $blocks} { lappend copies [get_full_name $cell] }
+  }
+  set copies [lsort -dictionary $copies]
+  if {[llength $copies] != $copy_count} {
+    fail "$top holds [llength $copies] copies of $blocks ([join $copies {, }]), not $copy_count"
+  }
+  foreach copy $copies {
+    if {![get_property [get_cells $copy] is_hierarchical]} { fail "$copy is not linked to its netlist" }
+  }
+}
+
+# read_spef only warns about a name that it cannot find and goes on without it, so in a flat report every message
+# of the reader is a failure.
+proc read_wires {} {
+  global wires netlists
+  if {$netlists eq "none"} {
+    read_spef $wires
+    return
+  }
+  sta::redirect_string_begin
+  read_spef $wires
+  set messages [sta::redirect_string_end]
+  set unread [lsearch -all -inline -regexp [split $messages "\n"] {^(Warning|Error)}]
+  if {[llength $unread]} { fail "[llength $unread] messages in reading $wires, first: [lindex $unread 0]" }
+}
+
+# The SDC runs at global level and sets names of its own (lanes, port), so this script's values are put back after it
+proc read_constraints {file} {
+  set saved {}
+  foreach name [info globals] {
+    if {![array exists ::$name]} { dict set saved $name [set ::$name] }
+  }
+  read_sdc $file
+  dict for {name value} $saved { set ::$name $value }
+}
+
+# Parasitics and constraints
 # The SDC is read with sign-off's names for the mode and corner
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) func
@@ -35,13 +100,13 @@ set ::env(SIGNOFF_CORNER) [dict get {slow SS fast FF typical TT} $corner]
 if {$wires in {placement global_routing}} {
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
   estimate_parasitics -$wires
-  read_sdc $constraints
+  read_constraints $constraints
   estimate_parasitics -$wires
   set wire_source "estimated ($wires, the platform's setRC.tcl)"
 } else {
-  read_spef $wires
-  read_sdc $constraints
-  read_spef $wires
+  read_wires
+  read_constraints $constraints
+  read_wires
   set wire_source "extracted ($wires)"
 
   # A net that the SPEF reaches only in part would give a clock arrival without all of its wire
@@ -77,7 +142,12 @@ if {$extra ne "none"} {
 
 set design [current_design]
 puts "clock report: $design at corner $corner"
-puts "database: $database"
+if {$netlists eq "none"} {
+  puts "database: $database"
+} else {
+  puts "netlists: [join $netlists {, }]"
+  puts "copies linked flat, their registers sinks: [join $copies { }]"
+}
 puts "wires: $wire_source"
 puts "arrivals: late rising edge at each register clock pin, with the SDC's derates, counted from port $core_clock of $design"
 
@@ -117,7 +187,7 @@ foreach clock [all_clocks] {
   if {![get_property $clock is_generated]} continue
   foreach pin [get_fanin -to [get_property $clock sources] -flat -startpoints_only] {
     if {![get_property $pin is_register_clock]} continue
-    if {[get_property [get_cells -of_objects $pin] ref_name] in $blocks} continue
+    if {[get_property [get_cells -of_objects $pin] ref_name] in $models} continue
     dict set roots [get_full_name $pin] 1
   }
 }
@@ -131,7 +201,7 @@ foreach pin $flop_clock_pins {
   set cell [get_cells -of_objects $pin]
   if {[dict exists $roots $name]} continue
   set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
-  if {[get_property $cell ref_name] in $blocks} {
+  if {[get_property $cell ref_name] in $models} {
     foreach clock $clocks { dict lappend block_pins $clock [list $name [get_property $pin arrival_max_rise]] }
     continue
   }
@@ -167,12 +237,51 @@ foreach clock [concat $core_clock $divided_clocks] {
   set skew [expr {[lindex $latest 1] - [lindex $earliest 1]}]
   set insertion_verdict [expr {[lindex $latest 1] > $limit ? "FAIL" : "pass"}]
   set skew_verdict [expr {$skew > $skew_limit ? "FAIL" : "pass"}]
-  if {$insertion_verdict eq "FAIL"} { lappend failures "$clock insertion [picoseconds [lindex $latest 1]] ps" }
-  if {$skew_verdict eq "FAIL"} { lappend failures "$clock skew [picoseconds $skew] ps" }
+  if {$insertion_verdict eq "FAIL"} {
+    lappend failures "$clock insertion [picoseconds [lindex $latest 1]] ps at [lindex $latest 0]"
+  }
+  if {$skew_verdict eq "FAIL"} {
+    lappend failures "$clock skew [picoseconds $skew] ps from [lindex $earliest 0] to [lindex $latest 0]"
+  }
   lappend rows [list "$clock insertion" [llength $times] [picoseconds [lindex $earliest 1]] [picoseconds $mean] \
     [picoseconds [lindex $latest 1]] [picoseconds [lindex $latest 1]] $limit $insertion_verdict]
   lappend rows [list "$clock skew" [llength $times] "" "" "" [picoseconds $skew] $skew_limit $skew_verdict]
   lappend notes "$clock: earliest [lindex $earliest 0], latest [lindex $latest 0]"
+}
+
+# Block copies as integrated
+# A copy's entry is the earliest arrival at the cells behind its clock input, which is the top's branch to the pin
+# and a few picoseconds of wire inside. Hierarchical pins carry no arrival of their own.
+set copy_rows {}
+foreach copy $copies {
+  set entries {}
+  foreach pin [get_pins -of_objects [get_cells $copy]] {
+    if {[get_property $pin direction] ne "input"} continue
+    foreach load [get_pins -quiet -of_objects [get_nets -quiet [get_full_name $pin]]] {
+      if {[get_property $load is_hierarchical] || [get_property $load direction] ne "input"} continue
+      set arrival [get_property $load arrival_max_rise]
+      foreach clock [get_property $load clocks] {
+        set clock [get_name $clock]
+        if {![dict exists $entries $clock] || $arrival < [lindex [dict get $entries $clock] 1]} {
+          dict set entries $clock [list [get_full_name $pin] $arrival]
+        }
+      }
+    }
+  }
+  foreach clock [concat $core_clock $divided_clocks] {
+    set times {}
+    dict for {name sink} $sinks {
+      if {[lindex $sink 0] eq $clock && [string match $copy/* $name]} { lappend times [lindex $sink 1] }
+    }
+    if {![llength $times]} continue
+    if {![dict exists $entries $clock]} { fail "no clock input of $copy carries $clock" }
+    lassign [dict get $entries $clock] entry_pin entry
+    set earliest [tcl::mathfunc::min {*}$times]
+    set latest [tcl::mathfunc::max {*}$times]
+    lappend copy_rows [list $copy $clock [file tail $entry_pin] [picoseconds $entry] [llength $times] \
+      [picoseconds $earliest] [picoseconds $latest] [picoseconds [expr {$earliest - $entry}]] \
+      [picoseconds [expr {$latest - $entry}]]]
+  }
 }
 
 # Macros among the sinks
@@ -187,10 +296,10 @@ dict for {key times} $macro_sinks {
 }
 dict for {clock pins} $block_pins {
   set times [lmap pin $pins {lindex $pin 1}]
-  lappend notes [format "block pins on %s (%s, not sinks here): %d, arrival from %s to %s ps" $clock $blocks \
+  lappend notes [format "block pins on %s (%s, not sinks here): %d, arrival from %s to %s ps" $clock $models \
     [llength $times] [picoseconds [tcl::mathfunc::min {*}$times]] [picoseconds [tcl::mathfunc::max {*}$times]]]
 }
-foreach block $blocks {
+foreach block $models {
   if {$block eq "none"} continue
   set view [expr {[llength [get_lib_cells -quiet */$block]] ? "its timing view" : "no timing view, so its pins carry no arrival"}]
   lappend notes "block $block read with $view"
@@ -320,6 +429,16 @@ puts [format $format "Item (ps)" Sinks Min Mean Max Figure Limit Verdict]
 foreach row $rows {
   puts [format $format {*}$row]
 }
+if {[llength $copy_rows]} {
+  set copy_format "%-10s %-14s %-10s %8s %6s %8s %8s %8s %8s"
+  puts ""
+  puts [format $copy_format Copy Clock Input Entry Sinks Min Max "Own min" "Own max"]
+  foreach row $copy_rows {
+    puts [format $copy_format {*}$row]
+  }
+  puts ""
+  puts "Entry is the arrival at the copy's clock input, and Own the copy's tree from there to its registers."
+}
 puts ""
 puts "For a pair row, Min and Max are the least and greatest launch minus capture arrival, and Figure the largest in size."
 foreach note $notes { puts "  $note" }
@@ -330,5 +449,10 @@ set summary {}
 foreach row $rows {
   if {[lindex $row 5] ne ""} { lappend summary "[lindex $row 0] [lindex $row 5]" }
 }
-if {[llength $failures]} { fail "$design $corner: [join $failures {; }]" }
-puts "RESULT PASS: $design $corner: [join $summary {, }] ps"
+# Blocks read as models
+# Their registers are in no figure above, which the verdict says, so that a pass here is never read as one of the
+# block as integrated.
+set scope ""
+if {$models ne "none"} { set scope " (registers of $design only, those inside $models are not included)" }
+if {[llength $failures]} { fail "$design $corner$scope: [join $failures {; }]" }
+puts "RESULT PASS: $design $corner$scope: [join $summary {, }] ps"

@@ -25,6 +25,9 @@ timing_log = grep -v -E '^(OpenROAD|OpenSTA|Features|This program|Components|Lic
 # The specification's targets: insertion 600 ps for the core clock and 710 ps for divided clocks, skew 100 ps in each
 # domain and across every cross-ratio path. The database is that of CLOCK_STAGE at each level, with wires estimated
 # from placement after the tree, from global routes after global routing, and the flow's SPEF on the final database.
+# On the final stage the top's report is flat instead: both levels' sign-off netlists with every lane copy linked,
+# and the joined SPEF of flat timing, so that each lane register is a sink of its domain. On the earlier stages the
+# lanes have no SPEF yet and are read as blocks, and the top's verdict says that their registers are left out.
 CLOCK_STAGE ?= cts
 CLOCK_CORE_LIMIT := 600
 CLOCK_DIVIDED_LIMIT := 710
@@ -34,42 +37,66 @@ CLOCK_CMS_DB ?= $(BUILD)/cms/$(CLOCK_STAGE).odb
 clock_wires = $(if $(filter final,$(CLOCK_STAGE)),$(BUILD)/$(1)/final.spef,$(if $(filter grt,$(CLOCK_STAGE)),global_routing,placement))
 CLOCK_LANE_WIRES ?= $(call clock_wires,lane)
 CLOCK_CMS_WIRES ?= $(call clock_wires,cms)
-# The lane's timing views that the top was built with, if any; the provisional abstract has none
-CLOCK_CMS_LANE_LIBS ?= $(if $(wildcard $(BUILD)/cms/lane_views/lucca_lane_slow.lib),$(BUILD)/cms/lane_views/lucca_lane_%.lib)
+CLOCK_CMS_FLAT := $(filter final,$(CLOCK_STAGE))
+# A % stands for sign-off's name of the corner (SS, FF)
+CLOCK_CMS_SPEF ?= $(TIMING_BUILD)/flat_top_%.spef
+# The lane's timing views that the top was built with, if any; the provisional abstract has none, and the flat
+# report links the lane's netlist in their place
+CLOCK_CMS_LANE_LIBS ?= $(if $(CLOCK_CMS_FLAT),,$(if $(wildcard $(BUILD)/cms/lane_views/lucca_lane_slow.lib),$(BUILD)/cms/lane_views/lucca_lane_%.lib))
 
-# clock_session: $(call clock_session,LEVEL,CORNER,LOG,MORE) runs one corner of one level's report
+# clock_session: $(call clock_session,LEVEL,CORNER,LOG,MORE) runs one corner of one level's report; a % in MORE
+# stands for sign-off's name of the corner, and a flat report runs in sta, the others on a database in openroad
 clock_session = CLOCK_CORNER=$(2) CLOCK_LIBS="$(TIMING_LIBS_$(2)) $(if $(filter cms,$(1)),$(subst %,$(2),$(CLOCK_CMS_LANE_LIBS)))" \
   CLOCK_CORE_LIMIT=$(CLOCK_CORE_LIMIT) CLOCK_DIVIDED_LIMIT=$(CLOCK_DIVIDED_LIMIT) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
-  CLOCK_CORE=core_clk $(4) openroad -threads $(TIMING_THREADS) -no_init -exit scripts/clock_report.tcl > $(3) 2>&1
+  CLOCK_CORE=core_clk $(subst %,$(FLAT_KIT_CORNER_$(2)),$(4)) \
+  $(if $(findstring CLOCK_NETLISTS=,$(4)),sta,openroad) -threads $(TIMING_THREADS) -no_init -exit scripts/clock_report.tcl > $(3) 2>&1
 
 CLOCK_LANE := CLOCK_DB=$(CLOCK_LANE_DB) CLOCK_WIRES=$(CLOCK_LANE_WIRES) CLOCK_SDC=constraints/lucca_lane.func.sdc \
   CLOCK_DIVIDED=quarter_clk
-CLOCK_CMS := CLOCK_DB=$(CLOCK_CMS_DB) CLOCK_WIRES=$(CLOCK_CMS_WIRES) CLOCK_SDC=constraints/lucca_cms.func.sdc \
+CLOCK_CMS_BLOCK := CLOCK_DB=$(CLOCK_CMS_DB) CLOCK_WIRES=$(CLOCK_CMS_WIRES) CLOCK_SDC=constraints/lucca_cms.func.sdc \
   CLOCK_DIVIDED=half_clk CLOCK_BLOCKS=lucca_lane
+CLOCK_CMS_FLAT_SETTINGS = CLOCK_NETLISTS="$(FLAT_LANE_NETLIST) $(FLAT_TOP_NETLIST)" CLOCK_DESIGN=lucca_cms \
+  CLOCK_BLOCKS=lucca_lane CLOCK_COPIES=$(FLAT_LANE_COUNT) CLOCK_WIRES=$(CLOCK_CMS_SPEF) \
+  CLOCK_SDC=constraints/lucca_cms.func.sdc CLOCK_DIVIDED="half_clk $(addprefix quarter_clk,$(FLAT_LANE_INDICES))"
+CLOCK_CMS = $(if $(CLOCK_CMS_FLAT),$(CLOCK_CMS_FLAT_SETTINGS),$(CLOCK_CMS_BLOCK))
+CLOCK_CMS_SPEFS = $(foreach corner,SS FF,$(subst %,$(corner),$(CLOCK_CMS_SPEF)))
 
-# clock_report: $(call clock_report,LEVEL,SETTINGS) runs both corners, shows each table and gives one verdict
+# clock_report: $(call clock_report,LEVEL,SETTINGS,SCOPE) runs both corners, shows each table and gives one verdict
 define clock_report
 	@mkdir -p $(TIMING_BUILD); verdict=PASS; \
 	$(foreach corner,slow fast,$(call clock_session,$(1),$(corner),$(TIMING_BUILD)/clock_$(1)_$(corner).log,$(2)); \
 	  status=$$?; $(call timing_log,$(TIMING_BUILD)/clock_$(1)_$(corner).log) | sed 's/^RESULT /corner $(corner): /'; \
 	  test $$status -eq 0 && grep -q '^RESULT PASS' $(TIMING_BUILD)/clock_$(1)_$(corner).log || verdict=FAIL;) \
-	echo "RESULT $$verdict: clock report of $(1) at SS and FF, logs $(TIMING_BUILD)/clock_$(1)_*.log"; test $$verdict = PASS
+	echo "RESULT $$verdict: clock report of $(1) at SS and FF, $(3), logs $(TIMING_BUILD)/clock_$(1)_*.log"; \
+	test $$verdict = PASS
 endef
 
 clock-report-lane:
-	$(call clock_report,lane,$(CLOCK_LANE))
+	$(call clock_report,lane,$(CLOCK_LANE),stage $(CLOCK_STAGE))
 
-clock-report-cms:
-	$(call clock_report,cms,$(CLOCK_CMS))
+CLOCK_CMS_SCOPE = stage $(CLOCK_STAGE), $(if $(CLOCK_CMS_FLAT),flat with every lane register,top registers only and no lane register)
 
-# The lane with one core flop clocked late must fail on the core clock's skew
-clock-report-bad:
-	@mkdir -p $(TIMING_BUILD); log=$(TIMING_BUILD)/clock_bad_late_leaf.log; \
+clock-report-cms: $(if $(CLOCK_CMS_FLAT),$(CLOCK_CMS_SPEFS))
+	$(call clock_report,cms,$(CLOCK_CMS),$(CLOCK_CMS_SCOPE))
+
+# The lane with one core flop clocked late must fail on the core clock's skew, and so must the flat top with one
+# lane flop clocked late, on the insertion and the skew of the core clock at that flop
+clock-report-bad: $(subst %,SS,$(CLOCK_CMS_SPEF))
+	@mkdir -p $(TIMING_BUILD); verdict=PASS; \
+	log=$(TIMING_BUILD)/clock_bad_late_leaf.log; \
 	$(call clock_session,lane,slow,$$log,$(CLOCK_LANE) CLOCK_EXTRA=tests/cases/clock_late_leaf.tcl); \
 	status=$$?; grep -E '^(test case|RESULT)' $$log | sed 's/^RESULT /case: /'; \
 	if test $$status -ne 0 && grep -q '^RESULT FAIL: .*core_clk skew' $$log; then \
-	  echo "RESULT PASS: the late leaf was rejected, $$log"; \
-	else echo "RESULT FAIL: the late leaf was not rejected, $$log"; false; fi
+	  echo "rejected: clock_late_leaf, $$log"; else echo "not rejected: clock_late_leaf, $$log"; verdict=FAIL; fi; \
+	log=$(TIMING_BUILD)/clock_bad_late_lane_leaf.log; \
+	$(call clock_session,cms,slow,$$log,$(CLOCK_CMS_FLAT_SETTINGS) CLOCK_EXTRA=tests/cases/clock_late_lane_leaf.tcl); \
+	status=$$?; grep -E '^(test case|RESULT)' $$log | sed 's/^RESULT /case: /'; \
+	flop='u_lane3/u_ingress\.held_key\[0\]\$$_DFF_P_/CLK'; \
+	if test $$status -ne 0 && grep -q "^RESULT FAIL: .*core_clk insertion [0-9.]* ps at $$flop" $$log && \
+	  grep -q "^RESULT FAIL: .*core_clk skew [0-9.]* ps from [^;]* to $$flop" $$log; then \
+	  echo "rejected: clock_late_lane_leaf, $$log"; else echo "not rejected: clock_late_lane_leaf, $$log"; verdict=FAIL; fi; \
+	echo "RESULT $$verdict: the clock reports refuse a late leaf in the lane and in one lane copy of the flat top"; \
+	test $$verdict = PASS
 
 # Flat timing
 # The top with each lane copy's netlist and SPEF, read from the levels' sign-off runs, one mode and corner a
@@ -88,7 +115,8 @@ flat_design = $(if $(filter lane,$(FLAT_LEVEL)),lucca_lane,lucca_cms)
 FLAT_KIT_CORNER_slow := SS
 FLAT_KIT_CORNER_fast := FF
 
-FLAT_LANES := $(addprefix u_lane,$(shell seq 0 $$(($(FLAT_LANE_COUNT) - 1))))
+FLAT_LANE_INDICES := $(shell seq 0 $$(($(FLAT_LANE_COUNT) - 1)))
+FLAT_LANES := $(addprefix u_lane,$(FLAT_LANE_INDICES))
 
 # Flat SPEF of the top
 # The top's SPEF ends each net that crosses a lane's boundary at the lane's pin, and the lane's SPEF starts it at

@@ -1,0 +1,22 @@
+# One core flop of lane 3 gets 200 ps on the wire to its clock pin, where the flat SPEF gives a few picoseconds
+
+set late_pin ""
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {[string match u_lane3/u_ingress.held_key\\\[0\\\]* [get_full_name $pin]]} {
+    set late_pin $pin
+    break
+  }
+}
+if {$late_pin eq ""} { error "no u_lane3/u_ingress.held_key\[0\] flop to delay" }
+
+set driver ""
+foreach pin [get_pins -of_objects [get_nets -of_objects $late_pin]] {
+  if {![get_property $pin is_hierarchical] && [get_property $pin direction] eq "output"} { set driver $pin }
+}
+if {$driver eq ""} { error "no driver on the clock net of [get_full_name $late_pin]" }
+
+set before [get_property $late_pin arrival_max_rise]
+set_assigned_delay -net -from $driver -to $late_pin 200
+set after [get_property $late_pin arrival_max_rise]
+puts [format "test case: %s clocked %.1f ps late (%.1f to %.1f ps at the pin)" [get_full_name $late_pin] \
+  [expr {$after - $before}] $before $after]
