@@ -15,26 +15,23 @@ create_generated_clock -name pclk -source [get_ports core_clk] -divide_by 4 [get
 
 # Quarter clock as wired back by the top
 # The quarter registers see the core clock late by the loop: the divider at the root of the core tree, its
-# clock-to-output, the pclk mux and port buffer, and the wire out to the top and back to qclk. The routed lane
-# gives 197 ps to pclk at SS, so the loop is 200 to 240 ps at SS, 100 to 125 at FF and 140 to 170 at TT with the
-# top's wire. Sign-off times one corner a session and takes that corner's loop. The flow times both corners
-# together, so setup takes the slow loop and hold the fast.
+# clock-to-output, the pclk mux and port buffer, and the wire out to the top and back to qclk. The lane gives 124 to
+# 144 ps to pclk at SS and 69 to 79 at FF at global routing (run lane-07), so with the top's wire the loop is 130 to
+# 185 ps at SS, 70 to 105 at FF and 100 to 145 at TT. Sign-off times one corner a session and takes that corner's
+# loop. The flow times both corners together, so setup takes the slow loop and hold the fast.
 create_clock -name quarter_clk -period $quarter_period [get_ports qclk]
 set loop_corner [expr {[info exists ::env(SIGNOFF_CORNER)] ? $::env(SIGNOFF_CORNER) : ""}]
-set loop_ps {SS {200 240} FF {100 125} TT {140 170}}
+set loop_ps {SS {130 185} FF {70 105} TT {100 145}}
 if {[dict exists $loop_ps $loop_corner]} {
   lassign [dict get $loop_ps $loop_corner] loop_early loop_late
   set_clock_latency -source -early $loop_early [get_clocks quarter_clk]
   set_clock_latency -source -late $loop_late [get_clocks quarter_clk]
 } else {
-  # The flow's single session holds the two corners together, and its hold repair on the parser inputs then takes
-  # the slow loop's reference against the fast capture. Against the measured loop that added 30% of the lane's
-  # area in hold buffers and the lane no longer routed, so the flow keeps the loop of its first routed run and
-  # sign-off, one corner a session, judges hold on the measured loop.
-  set_clock_latency -source -max -early 135 [get_clocks quarter_clk]
-  set_clock_latency -source -max -late 150 [get_clocks quarter_clk]
+  # The flow's session holds both corners and repairs setup only, so the slow loop serves max and the fast one min
+  set_clock_latency -source -max -early 130 [get_clocks quarter_clk]
+  set_clock_latency -source -max -late 185 [get_clocks quarter_clk]
   set_clock_latency -source -min -early 70 [get_clocks quarter_clk]
-  set_clock_latency -source -min -late 80 [get_clocks quarter_clk]
+  set_clock_latency -source -min -late 105 [get_clocks quarter_clk]
 }
 set_clock_uncertainty -setup 110 [get_clocks {pclk quarter_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {pclk quarter_clk}]
@@ -46,10 +43,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Mode
 # Functional mode: the mux passes the divider, not the core clock, and scan_en is low.
 set_case_analysis 0 [get_ports test_mode]
-# The flow leaves scan_en free, so that shift paths get hold repair at the core clock.
-if {[info exists ::env(SIGNOFF_MODE)]} {
-  set_case_analysis 0 [get_ports scan_en]
-}
+set_case_analysis 0 [get_ports scan_en]
 
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95
@@ -82,19 +76,21 @@ set_output_delay {*}$quarter_edge -max 1500 $parser_reports
 set_output_delay {*}$quarter_edge -min 0 $parser_reports
 
 # Core ports toward the top
-# Inputs give the lane 60% of the cycle, since the reset and the slot count fan out inside it.
+# Inputs give the lane 60% of the cycle, since the reset and the answers fan out inside it. The slot count and the
+# event are registered at the pins and cross the die from the top's rotation, so they give the lane 50%. Not less:
+# the divider's next-level register takes rot_slot[1] on the early tap, about 250 ps ahead of the mean arrival that
+# the budget counts from, and at 30% it missed setup by 37 ps at global routing.
 # Outputs leave from registers, so the top keeps 60% for its wires to the bloom groups and the sketch.
-set core_inputs [get_ports {rot_slot* sync_phase core_rst bl_rsp_old* sk_rsp_* scan_in*}]
+set core_inputs [get_ports {core_rst bl_rsp_old* sk_rsp_* scan_in*}]
+set pin_registered_inputs [get_ports {rot_slot* sync_phase}]
 set core_outputs [get_ports {bl_req_* sk_req_* key_drop scan_out*}]
 set core_edge [at_mean_arrival core_clk]
 set_input_delay {*}$core_edge -max [expr {0.4 * $core_period}] $core_inputs
 set_input_delay {*}$core_edge -min 0 $core_inputs
+set_input_delay {*}$core_edge -max [expr {0.5 * $core_period}] $pin_registered_inputs
+set_input_delay {*}$core_edge -min 0 $pin_registered_inputs
 set_output_delay {*}$core_edge -max [expr {0.6 * $core_period}] $core_outputs
 set_output_delay {*}$core_edge -min 0 $core_outputs
-if {![info exists ::env(SIGNOFF_MODE)]} {
-  set_input_delay {*}$core_edge -max [expr {0.4 * $core_period}] [get_ports scan_en]
-  set_input_delay {*}$core_edge -min 0 [get_ports scan_en]
-}
 
 # Lane reset
 # port_rst_n is asynchronous and meets only its synchronizer, so it has a bound of one core cycle and no hold check.

@@ -12,12 +12,14 @@ LANE_VIEWS := $(LANE_BUILD)/views
 # The lane's sources are those of its design description
 LANE_DESIGN := designs/lucca_lane.json
 LANE_RTL := $(if $(wildcard $(LANE_DESIGN)),$(shell python3 -c "import json; print(' '.join(json.load(open('$(LANE_DESIGN)'))['files']))"))
-LANE_SDC := constraints/lucca_lane.func.sdc constraints/lucca_lane.scan.sdc
+LANE_FUNC_SDC ?= constraints/lucca_lane.func.sdc
+LANE_SCAN_SDC ?= constraints/lucca_lane.scan.sdc
+LANE_SDC := $(LANE_FUNC_SDC) $(LANE_SCAN_SDC)
 LANE_CONFIG := flow/lane/config.mk flow/common/asap7.mk flow/common/stages.mk
 
-lane_orfs = $(call orfs,flow/lane/config.mk,$(LANE_WORK),LANE_RTL='$(abspath $(LANE_RTL))' $(1))
+lane_orfs = $(call orfs,flow/lane/config.mk,$(LANE_WORK),LANE_RTL='$(abspath $(LANE_RTL))' SDC_FILE=$(abspath $(LANE_FUNC_SDC)) $(1))
 
-.PHONY: lane lane-synth lane-floorplan lane-place lane-views lane-cts lane-grt lane-final lane-image
+.PHONY: lane lane-synth lane-floorplan lane-place lane-views lane-cts lane-hold lane-grt lane-final lane-image
 
 lane: lane-views
 
@@ -83,8 +85,8 @@ $(LANE_VIEWS)/lucca_lane.lef: $(LANE_BUILD)/views.hash $(LANE_BUILD)/final.odb
 
 lane-views: $(LANE_VIEWS)/lucca_lane.lef
 
-# Clock tree, with timing repaired after it against the tree's own arrivals
-LANE_CTS_INPUTS := flow/lane/pre_cts.tcl flow/lane/cts.tcl flow/common/clock_edits.tcl
+# Clock tree, with setup repaired after it against the tree's own arrivals
+LANE_CTS_INPUTS := flow/lane/pre_cts.tcl flow/lane/scan_enable.tcl flow/lane/cts.tcl flow/common/clock_edits.tcl
 
 $(LANE_BUILD)/cts.hash: $(LANE_BUILD)/place.hash rehash
 	@$(call content_hash,$(LANE_BUILD)/place.hash $(LANE_CTS_INPUTS))
@@ -96,13 +98,35 @@ $(LANE_BUILD)/cts.odb: $(LANE_BUILD)/cts.hash $(LANE_BUILD)/placed.odb
 
 lane-cts: $(LANE_BUILD)/cts.odb
 
+# Hold repair, one mode and one corner a session as sign-off times them: func and scan at FF, then at SS. The last
+# database replaces the clock-tree stage's result, which global routing reads.
+LANE_HOLD_INPUTS := flow/lane/hold.tcl
+lane_hold = $(call lane_orfs,run RUN_SCRIPT=$(abspath flow/lane/hold.tcl) HOLD_DB=$(abspath $(3)) HOLD_OUT=$(abspath $(4)) \
+  HOLD_MODE=$(1) HOLD_CORNER=$(2) HOLD_SDC=$(abspath $(if $(filter scan,$(1)),$(LANE_SCAN_SDC),$(LANE_FUNC_SDC))) RUN_LOG_NAME_STEM=4_hold_$(1)_$(2))
+
+$(LANE_BUILD)/hold.hash: $(LANE_BUILD)/cts.hash rehash
+	@$(call content_hash,$(LANE_BUILD)/cts.hash $(LANE_HOLD_INPUTS))
+
+$(LANE_BUILD)/hold.odb: $(LANE_BUILD)/hold.hash $(LANE_BUILD)/cts.odb
+	rm -f $(LANE_RESULTS)/5_* $(LANE_RESULTS)/6_*
+	$(call lane_hold,func,FF,$(LANE_BUILD)/cts.odb,$(LANE_BUILD)/hold_func_ff.odb) > $(LANE_BUILD)/hold_func_ff.rpt
+	$(call lane_hold,scan,FF,$(LANE_BUILD)/hold_func_ff.odb,$(LANE_BUILD)/hold_scan_ff.odb) > $(LANE_BUILD)/hold_scan_ff.rpt
+	$(call lane_hold,func,SS,$(LANE_BUILD)/hold_scan_ff.odb,$(LANE_BUILD)/hold_func_ss.odb) > $(LANE_BUILD)/hold_func_ss.rpt
+	$(call lane_hold,scan,SS,$(LANE_BUILD)/hold_func_ss.odb,$(LANE_BUILD)/hold_scan_ss.odb) > $(LANE_BUILD)/hold_scan_ss.rpt
+	grep -h '^before:\|^after:' $(LANE_BUILD)/hold_func_ff.rpt $(LANE_BUILD)/hold_scan_ff.rpt $(LANE_BUILD)/hold_func_ss.rpt \
+	  $(LANE_BUILD)/hold_scan_ss.rpt
+	cp $(LANE_BUILD)/hold_scan_ss.odb $(LANE_RESULTS)/4_cts.odb
+	cp $(LANE_BUILD)/hold_scan_ss.odb $@
+
+lane-hold: $(LANE_BUILD)/hold.odb
+
 # Global routing, where routing ideas are judged: overflow and timing before detailed routing
 LANE_GRT_INPUTS := flow/lane/global_route.tcl
 
-$(LANE_BUILD)/grt.hash: $(LANE_BUILD)/cts.hash rehash
-	@$(call content_hash,$(LANE_BUILD)/cts.hash $(LANE_GRT_INPUTS))
+$(LANE_BUILD)/grt.hash: $(LANE_BUILD)/hold.hash rehash
+	@$(call content_hash,$(LANE_BUILD)/hold.hash $(LANE_GRT_INPUTS))
 
-$(LANE_BUILD)/grt.odb: $(LANE_BUILD)/grt.hash $(LANE_BUILD)/cts.odb
+$(LANE_BUILD)/grt.odb: $(LANE_BUILD)/grt.hash $(LANE_BUILD)/hold.odb
 	rm -f $(LANE_RESULTS)/5_* $(LANE_RESULTS)/6_*
 	$(call lane_orfs,do-grt)
 	cp $(LANE_RESULTS)/5_1_grt.odb $@

@@ -42,5 +42,8 @@ export PRE_CTS_TCL = $(LANE_DIR)/pre_cts.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 
 # Routing
+# Setup is repaired in POST_GLOBAL_ROUTE_TCL. The flow's own repair there would also repair hold with both corners in
+# one session.
+export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(LANE_DIR)/global_route.tcl
 export SKIP_REPORT_METRICS = 1

@@ -49,14 +49,16 @@ place_row $keys 1.0 [expr {$middle - 1.0}] $die_height
 place_row $parser_clocks [expr {$middle - 0.288}] [expr {$middle + 0.288}] $die_height
 place_row $reports [expr {$middle + 1.0}] [expr {$die_width - 1.0}] $die_height
 
-# Core side: one group centred, four tracks apart, with the core clock near the middle, the requests west of it and
-# the answers east
+# Core side: one group centred, four tracks apart, with the requests west and the answers east. The core clock takes
+# the middle place, under qclk and pclk, so that the divider's column from core_clk to pclk is short.
 set core_side [group_ports {
   bl_req_valid bl_req_index* sk_req_valid sk_req_index*
   core_clk core_rst sync_phase rot_slot*
   sk_req_len* key_drop bl_rsp_old* sk_rsp_heavy sk_rsp_estimate*
   test_mode scan_en scan_in* scan_out*
 }]
+set core_side [lsearch -all -inline -not -exact $core_side core_clk]
+set core_side [linsert $core_side [expr {[llength $core_side] / 2}] core_clk]
 set span [expr {0.192 * ([llength $core_side] - 1)}]
 set x_from [expr {$middle - $span / 2}]
 place_row $core_side $x_from [expr {$x_from + $span}] 0
