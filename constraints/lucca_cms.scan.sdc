@@ -40,6 +40,12 @@ set_case_analysis 1 [get_ports test_mode]
 # Shift: every scan flop takes its scan input.
 set_case_analysis 1 [get_ports scan_en]
 
+# Inputs held by the chip during shift
+# The interface's scan shift section has the chip hold every reset input high and sync and the parser key ports low
+# for the whole shift, so they are fixed at those levels here and no path starts at them in this mode.
+set_case_analysis 1 [get_ports {core_rst_n axi_aresetn lane*_rst_n}]
+set_case_analysis 0 [get_ports {sync lane*_key_*}]
+
 # Port drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
@@ -63,7 +69,10 @@ source /opt/signoff/sdc.tcl
 set tester [at_mean_arrival scan_clk]
 set data_inputs {}
 foreach port [all_inputs] {
-  if {[get_name $port] ni {core_clk scan_clk test_mode scan_en}} { lappend data_inputs $port }
+  set name [get_name $port]
+  if {$name in {core_clk scan_clk test_mode scan_en core_rst_n axi_aresetn sync}} continue
+  if {[regexp {^lane\d+_(rst_n|key_)} $name]} continue
+  lappend data_inputs $port
 }
 set data_outputs {}
 foreach port [all_outputs] {

@@ -76,7 +76,7 @@ $(CMS_BUILD)/floorplan.odb: $(CMS_BUILD)/floorplan.hash
 cms-floorplan: $(CMS_BUILD)/floorplan.odb
 
 # Placement, with the top's chains stitched after global placement, and its timing and Vt mix
-CMS_PLACE_INPUTS := flow/cms/global_place.tcl flow/cms/scan.tcl flow/common/scan_stitch.tcl flow/cms/place_repair.tcl flow/cms/report.tcl \
+CMS_PLACE_INPUTS := flow/cms/global_place.tcl flow/cms/mode_nets.tcl flow/cms/scan.tcl flow/common/scan_stitch.tcl flow/cms/place_repair.tcl flow/cms/report.tcl \
   flow/common/vt_report.tcl
 
 $(CMS_BUILD)/place.hash: $(CMS_BUILD)/floorplan.odb rehash
@@ -125,11 +125,13 @@ $(CMS_BUILD)/cts.odb: $(CMS_BUILD)/cts.hash $(CMS_BUILD)/placed.odb
 
 cms-cts: $(CMS_BUILD)/cts.odb
 
-# Hold repair, one corner and one mode a session (flow/cms/hold.tcl): func at FF, scan at FF, func at SS. The last
-# database replaces the clock-tree stage's result, which global routing reads.
+# Hold repair, one corner and one mode a session (flow/cms/hold.tcl): func at FF, scan at FF, func at SS, then slew,
+# capacitance and fanout repair at SS on what hold repair lengthened. The last database replaces the clock-tree
+# stage's result, which global routing reads.
 CMS_HOLD_INPUTS := flow/cms/hold.tcl
 cms_hold = $(call cms_orfs,run RUN_SCRIPT=$(abspath flow/cms/hold.tcl) HOLD_DB=$(abspath $(3)) HOLD_OUT=$(abspath $(4)) \
-  HOLD_MODE=$(1) HOLD_CORNER=$(2) HOLD_SDC=$(abspath constraints/lucca_cms.$(1).sdc) RUN_LOG_NAME_STEM=4_hold_$(1)_$(2))
+  HOLD_MODE=$(1) HOLD_CORNER=$(2) HOLD_SDC=$(abspath constraints/lucca_cms.$(1).sdc) HOLD_REPAIR=$(or $(5),hold) \
+  RUN_LOG_NAME_STEM=4_$(or $(5),hold)_$(1)_$(2))
 
 $(CMS_BUILD)/hold.hash: $(CMS_BUILD)/cts.hash rehash
 	@$(call content_hash,$(CMS_BUILD)/cts.hash $(CMS_HOLD_INPUTS))
@@ -139,9 +141,11 @@ $(CMS_BUILD)/hold.odb: $(CMS_BUILD)/hold.hash $(CMS_BUILD)/cts.odb
 	$(call cms_hold,func,FF,$(CMS_BUILD)/cts.odb,$(CMS_BUILD)/hold_func_ff.odb) > $(CMS_BUILD)/hold_func_ff.rpt
 	$(call cms_hold,scan,FF,$(CMS_BUILD)/hold_func_ff.odb,$(CMS_BUILD)/hold_scan_ff.odb) > $(CMS_BUILD)/hold_scan_ff.rpt
 	$(call cms_hold,func,SS,$(CMS_BUILD)/hold_scan_ff.odb,$(CMS_BUILD)/hold_func_ss.odb) > $(CMS_BUILD)/hold_func_ss.rpt
-	grep -h '^before:\|^after:' $(CMS_BUILD)/hold_func_ff.rpt $(CMS_BUILD)/hold_scan_ff.rpt $(CMS_BUILD)/hold_func_ss.rpt
-	cp $(CMS_BUILD)/hold_func_ss.odb $(CMS_RESULTS)/4_cts.odb
-	cp $(CMS_BUILD)/hold_func_ss.odb $@
+	$(call cms_hold,func,SS,$(CMS_BUILD)/hold_func_ss.odb,$(CMS_BUILD)/design_func_ss.odb,design) > $(CMS_BUILD)/design_func_ss.rpt
+	grep -h '^before:\|^after:' $(CMS_BUILD)/hold_func_ff.rpt $(CMS_BUILD)/hold_scan_ff.rpt $(CMS_BUILD)/hold_func_ss.rpt \
+	  $(CMS_BUILD)/design_func_ss.rpt
+	cp $(CMS_BUILD)/design_func_ss.odb $(CMS_RESULTS)/4_cts.odb
+	cp $(CMS_BUILD)/design_func_ss.odb $@
 
 cms-hold: $(CMS_BUILD)/hold.odb
 

@@ -165,10 +165,13 @@ if level == "cms":
         if match and inst.getMaster().isBlock():
             lanes[int(match.group(1))] = inst
     check(sorted(lanes) == list(range(8)), f"eight lane instances ({sorted(lanes)})")
+    # A lane may stand off the core edge by the rows of its port band
+    band_rows = setting(config, "CMS_PORT_BAND_ROWS") or "0"
+    reach = 5 * um + (int(band_rows) if band_rows.isdigit() else 0) * 0.27 * um
     for n, inst in lanes.items():
         box = inst.getBBox()
         north = n < 4
-        edge_ok = box.yMax() >= die.yMax() - 5 * um if north else box.yMin() <= die.yMin() + 5 * um
+        edge_ok = box.yMax() >= die.yMax() - reach if north else box.yMin() <= die.yMin() + reach
         orient = inst.getOrient()
         orient_ok = orient in ("R0", "MY") if north else orient in ("MX", "R180")
         check(edge_ok and orient_ok, f"lane {n} on the {'north' if north else 'south'} edge, {orient}")

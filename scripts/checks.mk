@@ -21,11 +21,11 @@ must_fail = mkdir -p $(CHECKS_BUILD); $(2) > $(1) 2>&1; status=$$?; grep -E '^(P
   else echo "FAIL: not rejected, $(1)"; false; fi
 
 .PHONY: checks checks-bad check-vt check-vt-bad check-layers check-layers-bad check-ir-sum check-ir-sum-fixture \
-  check-ir-sum-bad check-bloom-loop check-bloom-loop-bad
+  check-ir-sum-bad check-bloom-loop check-bloom-loop-bad check-phy-registers check-phy-registers-bad
 
-checks: check-vt check-layers check-ir-sum check-bloom-loop
+checks: check-vt check-layers check-ir-sum check-bloom-loop check-phy-registers
 
-checks-bad: check-vt-bad check-layers-bad check-ir-sum-fixture check-ir-sum-bad check-bloom-loop-bad
+checks-bad: check-vt-bad check-layers-bad check-ir-sum-fixture check-ir-sum-bad check-bloom-loop-bad check-phy-registers-bad
 
 # SLVT share of the lane, the top and the whole block
 check-vt:
@@ -85,3 +85,17 @@ check-bloom-loop-bad:
 	  $(CHECKS_BUILD)/synth_missing_stage.v $(ASAP7_LIBERTY),bloom read-to-write loop is not 5)
 	@$(call must_fail,$(CHECKS_BUILD)/bloom_loop_extra.txt,scripts/check_bloom_loop.py \
 	  $(CHECKS_BUILD)/synth_extra_stage.v $(ASAP7_LIBERTY),bloom read-to-write loop is not 5)
+
+# PHY port registers beside their pins on the placed top
+PHY_REGISTERS_STAGE ?= placed
+
+check-phy-registers:
+	@$(call run_check,$(CHECKS_BUILD)/phy_registers.txt,CHECK_ODB=$(BUILD)/cms/$(PHY_REGISTERS_STAGE).odb \
+	  $(OPENROAD_CHECK) -python scripts/check_phy_registers.py)
+
+check-phy-registers-bad:
+	mkdir -p $(CHECKS_BUILD)
+	CASE_IN=$(BUILD)/cms/$(PHY_REGISTERS_STAGE).odb CASE_OUT=$(CHECKS_BUILD)/phy_register_far.odb \
+	  $(OPENROAD_CHECK) tests/cases/phy_register_far.tcl > $(CHECKS_BUILD)/phy_register_far.log 2>&1
+	@$(call must_fail,$(CHECKS_BUILD)/phy_registers_bad.txt,CHECK_ODB=$(CHECKS_BUILD)/phy_register_far.odb \
+	  $(OPENROAD_CHECK) -python scripts/check_phy_registers.py,PHY port registers. register or repeater farther than 20 um .*qdr0_wr_data.5..$$)

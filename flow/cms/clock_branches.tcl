@@ -3,11 +3,12 @@
 # The tree builder spans one H-tree over all the sinks of a net. The top's half clock has register columns at both
 # die edges beside the QDR pins, and its tree reached them by going the wrong way across the die first (run cms-05,
 # ten tree stages and four wire repeaters to the west column). The lanes' clock pins hang at the die edges too.
-# Such sinks are held off the tree and reach it here through branches of the tree's own buffer, BUFx12, spaced
-# like the tree's wire repeaters, so that they scale with the tree from SS to FF.
+# Such sinks are held off the tree and reach it here through branches of BUFx16f, one every 120 um. With the
+# tree's BUFx12 every 60 um a branch stage took 35 to 50 ps at SS for 60 um (run cms-06), mostly in the buffer; with
+# the longer spacing the branch to the farthest lane arrived 90 ps earlier at the tree stage.
 
-set ::branch_master BUFx12_ASAP7_75t_L
-set ::branch_spacing_um 60.0
+set ::branch_master BUFx16f_ASAP7_75t_L
+set ::branch_spacing_um 120.0
 set ::branch_leaf_size 12
 
 proc branch_buffer {name x y input} {
@@ -80,8 +81,9 @@ proc branch_path {x0 y0 x1 y1} {
   return [list [list $x0 $y0] [list $x0 $level] [list $x1 $level] [list $x1 $y1]]
 }
 
-# branch_chain: BUFx12 cells named PREFIX_chain_N every branch_spacing_um along the route from the driver of SOURCE
-# to the pin LOAD, which the chain's last net then drives. Returns the chain's buffers, first to last.
+# branch_chain: branch buffers named PREFIX_chain_N, the first at the driver of SOURCE and then every
+# branch_spacing_um along the route to the pin LOAD, which the chain's last net then drives. Returns the chain's
+# buffers, first to last.
 proc branch_chain {prefix source load} {
   set driver ""
   foreach iterm [$source getITerms] {
@@ -92,8 +94,9 @@ proc branch_chain {prefix source load} {
   lassign [$load getAvgXY] found x1 y1
   set spacing [ord::microns_to_dbu $::branch_spacing_um]
   set corners [branch_path $x0 $y0 $x1 $y1]
+  # The first buffer stands at the source, so that the branches that leave one root share only a short wire
   set points {}
-  set carried 0
+  set carried $spacing
   for {set i 1} {$i < [llength $corners]} {incr i} {
     lassign [lindex $corners [expr {$i - 1}]] ax ay
     lassign [lindex $corners $i] bx by

@@ -48,6 +48,8 @@ export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/common/scan_swap.tcl
 export MAX_ROUTING_LAYER = M7
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
+# Each lane stands this many rows off its core edge, and the parser port buffers stand in that band
+export CMS_PORT_BAND_ROWS = 16
 
 # Placement
 export PLACE_DENSITY = 0.60
@@ -68,11 +70,12 @@ export OR_SEED = 7
 export CMS_SDC = $(SDC_FILE)
 export PRE_CTS_TCL = $(CMS_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(CMS_FLOW)/cts.tcl
-# The lane's registers see its core clock pin about 370 ps late at SS (the routed lane's tree, 7 to 380 ps)
-export LANE_CORE_INSERTION_PS = 370
+# The lane's registers see its core clock pin 238 ps late at SS on average (routed lane of run lane-07, 222 to 250 ps)
+export LANE_CORE_INSERTION_PS = 238
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
-# Hold at the lanes' pins reads a few ps worse when the top is timed flat, so repair leaves a margin
-export HOLD_SLACK_MARGIN = 15
+# Hold repair runs on placement parasitics before routing. In run cms-06 the worst hold at FF fell by 42 ps from
+# the hold stage (+14.9 ps) to sign-off (-26.9 ps), on shift paths of the bloom groups, so repair leaves 40 ps.
+export HOLD_SLACK_MARGIN = 40
 export SETUP_SLACK_MARGIN = 0
 # Setup repair after the tree and at global routing takes the worst 5% of the failing endpoints. The rest miss
 # by the cross-ratio balance of the trees (up to about 450 ps on the QDR outputs at the first pass), which

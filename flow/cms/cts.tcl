@@ -48,6 +48,9 @@ foreach group $::edge_groups {
   puts "$prefix: [llength $members] registers on a local tree"
 }
 
+# An SRAM's clock pin loads 25 fF, as much as a whole leaf of flops, and on a shared leaf it slowed that leaf's
+# clock edges past the 60 ps limit at TT (run cms-06). Each SRAM takes a branch buffer of its own beside its pin, fed from
+# the net that feeds the nearest leaf buffer, so that it sits at the same level of the tree.
 foreach entry $::held_clock_pins {
   lassign $entry name pin_name net_name
   if {$pin_name ne "clk"} continue
@@ -55,10 +58,22 @@ foreach entry $::held_clock_pins {
   set root [$block findNet $net_name]
   set leaves [tree_leaf_pins $root]
   if {![llength $leaves]} { error "no register on the tree of $net_name for $name" }
-  lassign [[$inst findITerm clk] getAvgXY] found x y
+  set clock_pin [$inst findITerm clk]
+  lassign [$clock_pin getAvgXY] found x y
   lassign [nearest_iterm $leaves $x $y] best distance
-  [$inst findITerm clk] connect [$best getNet]
-  puts [format "%s clock on %s (%s, %.1f um away)" $name [[$best getNet] getName] [[$best getInst] getName] $distance]
+  set leaf_driver ""
+  foreach iterm [[$best getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { set leaf_driver [$iterm getInst] }
+  }
+  if {$leaf_driver eq "" || ![string match BUF* [[$leaf_driver getMaster] getName]]} {
+    error "the leaf of [[$best getInst] getName] has no buffer for $name"
+  }
+  set feed [[$leaf_driver findITerm A] getNet]
+  regsub -all {[^A-Za-z0-9_]} $name _ prefix
+  set sram_buffer [branch_buffer ${prefix}_clock $x $y $feed]
+  $clock_pin connect [[$sram_buffer findITerm Y] getNet]
+  puts [format "%s clock on its own buffer from %s (beside the leaf of %s, %.1f um away)" $name [$feed getName] \
+    [[$best getInst] getName] $distance]
 }
 
 # Lockup latches on their launching flops' leaves
@@ -128,19 +143,29 @@ proc mean {values} { return [expr {[tcl::mathop::+ {*}$values] / double([llength
 
 set core_arrivals [clock_pin_arrivals core_clk]
 set half_arrivals [clock_pin_arrivals half_clk]
-set divider ""
+# The divider and the register that holds its next level share one tap
+set divider [$block findInst u_clocking.u_half_divider.u_flop]
+if {$divider eq "NULL"} { error "no half divider flop u_clocking.u_half_divider.u_flop" }
+set divider_flops {}
 foreach inst [$block getInsts] {
   if {[string match *divider* [$inst getName]] && [string match DFF* [[$inst getMaster] getName]]} {
-    lappend divider $inst
+    lappend divider_flops $inst
   }
 }
-if {[llength $divider] != 1} { error "expected one divider flop, found [llength $divider]" }
+if {[llength $divider_flops] != 2} {
+  error "expected the half divider and its next-level register, found [llength $divider_flops] divider flops"
+}
 set divider_pin [get_pins [$divider getName]/CLK]
 set divider_arrival [get_property $divider_pin arrival_max_rise]
 set lead [expr {[mean $half_arrivals] - [mean $core_arrivals]}]
 set target [expr {$divider_arrival - $lead}]
 puts [format "core registers %.1f ps, half registers %.1f ps, divider clock %.1f ps: divider wanted at %.1f ps" \
   [mean $core_arrivals] [mean $half_arrivals] $divider_arrival $target]
+
+# The divider and its next-level register hang on one buffer of their own on the tap, since sign-off wants a tree
+# between a clock net's source and more than one register, so the tap is taken one stage earlier.
+set divider_buffer_ps 25.0
+set target [expr {$target - $divider_buffer_ps}]
 
 # Taps: the root net and the outputs of the core tree's buffers, with their arrivals
 set root_pin [get_pins u_clocking.u_root_mux.u_mux/Y]
@@ -173,7 +198,7 @@ set shortfall [expr {$root_arrival - $target}]
 if {$shortfall > 20} {
   set stage_ps 13.0
   set chain_length [expr {int(ceil($shortfall / $stage_ps))}]
-  set skip [list [$divider findITerm CLK] [[$block findInst u_clocking.u_half_mux.u_mux] findITerm B1]]
+  set skip [concat [lmap flop $divider_flops {$flop findITerm CLK}] [[$block findInst u_clocking.u_half_mux.u_mux] findITerm B1]]
   set loads {}
   foreach iterm [$root getITerms] {
     if {[$iterm isInputSignal] && $iterm ni $skip} {
@@ -187,9 +212,14 @@ if {$shortfall > 20} {
 } else {
   lassign [nearest_tap $taps $target] best_net arrival best_error
 }
-disconnect_pin [get_nets -of_objects $divider_pin] $divider_pin
-connect_pin [get_nets $best_net] $divider_pin
-puts "divider clock on $best_net"
+lassign [[$divider findITerm CLK] getAvgXY] found divider_x divider_y
+set divider_clock [branch_buffer divider_clock $divider_x $divider_y [sta::sta_to_db_net [get_nets $best_net]]]
+foreach flop $divider_flops {
+  set pin [$flop findITerm CLK]
+  $pin disconnect
+  $pin connect [[$divider_clock findITerm Y] getNet]
+  puts "[$flop getName] clock on $best_net through divider_clock"
+}
 global_connect
 detailed_placement
 estimate_parasitics -placement

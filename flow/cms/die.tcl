@@ -25,6 +25,7 @@ set sram_height [expr {[$sram_master getHeight] / double($microns)}]
 # The core stays clear of the die edge by eight rows, for the pin wires. Beside the keep-out
 # we leave room for the clock, reset and AXI pins.
 set core_margin 2.16
+set port_band [expr {$::env(CMS_PORT_BAND_ROWS) * 0.27}]
 set lane_channel 10.8
 set keepout_side 16.2
 set cluster_gap_below 10.8
@@ -34,8 +35,9 @@ set cluster_gap_above 21.6
 set half_row [expr {2 * $lane_width + $lane_channel + $keepout_side}]
 set width [expr {(2 * $core_margin + 2 * $half_row) / 0.8}]
 
-# Height: the SRAM cluster above a keep-out of a quarter of the height, under the north lanes
-set stack [expr {$core_margin + $lane_height + $cluster_gap_above + $sram_height + $cluster_gap_below}]
+# Height: the SRAM cluster above a keep-out of a quarter of the height, under the north lanes and
+# their port band
+set stack [expr {$core_margin + $port_band + $lane_height + $cluster_gap_above + $sram_height + $cluster_gap_below}]
 set height [expr {max($width / 2.0, $stack / 0.75)}]
 
 set step 1.08

@@ -1,46 +1,11 @@
-# Top global placement hook: edge units to their pins, then the top's scan chains
+# Top global placement hook: port buffers and edge registers to their pins, the top's scan chains,
+# then buffer trees on the mode nets
 
-# Parser ports
-# Each laneN_* port runs straight across the strip between its lane's pins and the die edge, on M5.
-# The port buffers that the flow gives them would stand beside the lanes, where only M7 is free over a
-# lane, and global routing overflowed on their wires (run cms-04). They are taken out, and the nets held
-# from later repair, so that a parser port meets its lane pin with nothing between.
-set parser_nets 0
-set parser_buffers {}
-foreach bterm [[ord::get_db_block] getBTerms] {
-  if {![regexp {^lane\d+_} [$bterm getName]]} continue
-  set net [$bterm getNet]
-  incr parser_nets
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[string match BUF* [[$inst getMaster] getName]] && [$inst getName] ni $parser_buffers} {
-      lappend parser_buffers [$inst getName]
-    }
-  }
-}
-# remove_buffers with no names strips every buffer in the design, so an empty list is an error here
-if {[llength $parser_buffers] == 0} { error "no port buffers found on the parser ports" }
-remove_buffers {*}$parser_buffers
-set left 0
-foreach bterm [[ord::get_db_block] getBTerms] {
-  if {![regexp {^lane\d+_} [$bterm getName]]} continue
-  set net [$bterm getNet]
-  foreach iterm [$net getITerms] {
-    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} { incr left }
-  }
-  $net setDoNotTouch 1
-}
-if {$left} { error "$left buffers left on the parser ports" }
-puts "parser ports: [llength $parser_buffers] port buffers removed, $parser_nets nets held"
-
-# The placer leaves the PHY port registers and the clock root wherever their fanout pulls them,
-# which for sketch_port0 was the middle of the die. They are moved here, before legalization:
-# each cell that meets a pin, through at most one port buffer, goes beside that pin, and the
-# other cells of the unit go in a block on the same edge.
 set block [ord::get_db_block]
 set ::dbu_per_micron [expr {double([$block getDbUnitsPerMicron])}]
 proc dbu {microns} { return [expr {round($microns * $::dbu_per_micron)}] }
 set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
 # Pin centre of a port
 proc pin_point {bterm} {
@@ -48,73 +13,238 @@ proc pin_point {bterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Instances on a port's net, and on the far side of the port buffer and of the inverter that a scan
-# flop's inverted output needs, up to three cells deep
-proc port_cells {bterm} {
-  set cells {}
-  set net [$bterm getNet]
-  if {$net eq "NULL"} { return $cells }
-  set frontier [list $net]
-  set seen [list $net]
-  for {set depth 0} {$depth < 3 && [llength $frontier]} {incr depth} {
-    set next {}
-    foreach net $frontier {
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {$inst ni $cells} { lappend cells $inst }
-        if {![regexp {BUF|^INV} [[$inst getMaster] getName]]} continue
-        foreach other [$inst getITerms] {
-          set far [$other getNet]
-          if {$far eq "NULL" || $far in $seen || [$far getSigType] ne "SIGNAL"} continue
-          lappend seen $far
-          lappend next $far
-        }
-      }
-    }
-    set frontier $next
+# Buffer, inverter or neither, from the cell's Liberty
+proc repeater {inst} {
+  set master [[$inst getMaster] getName]
+  if {![info exists ::repeater_kind($master)]} {
+    set cell [lindex [get_lib_cells -quiet */$master] 0]
+    set ::repeater_kind($master) ""
+    if {$cell ne "" && [get_property $cell is_buffer]} { set ::repeater_kind($master) buffer }
+    if {$cell ne "" && [get_property $cell is_inverter]} { set ::repeater_kind($master) inverter }
   }
-  return $cells
+  return $::repeater_kind($master)
 }
 
-# Sketch ports: unit, PHY ports, and the x of the cells' column
-set units [list \
-  u_sketch_port0 qdr0_* [expr {[$core xMin] + [dbu 1.0]}] 1 \
-  u_sketch_port1 qdr1_* [expr {[$core xMax] - [dbu 3.0]}] -1]
-foreach {unit ports column direction} $units {
-  set moved [dict create]
-  set ys {}
-  foreach bterm [$block getBTerms] {
-    if {![string match $ports [$bterm getName]] || [string match *_clk [$bterm getName]]} continue
-    lassign [pin_point $bterm] x y
-    lappend ys $y
-    foreach inst [port_cells $bterm] {
-      set name [$inst getName]
-      if {[$inst isFixed] || [dict exists $moved $name]} continue
-      if {![string match "${unit}.*" $name] && ![string match *BUF* [[$inst getMaster] getName]]} continue
-      $inst setLocation $column $y
-      dict set moved $name 1
+# A flop or latch: a standard cell with a clock pin
+proc register {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock]} { return 0 }
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] eq "CLOCK"} { return 1 }
+  }
+  return 0
+}
+
+# Buffers and inverters on the way in from a port, nearest first, and the pins of the other cells
+# where that way ends
+proc port_path {bterm} {
+  set inward [expr {[$bterm getIoType] eq "INPUT"}]
+  set chain {}
+  set ends {}
+  set nets [list [$bterm getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {$inward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[repeater $inst] eq ""} {
+        lappend ends $iterm
+        continue
+      }
+      if {$inst in $chain} continue
+      lappend chain $inst
+      foreach other [$inst getITerms] {
+        if {[$other getSigType] ne "SIGNAL" || [$other getNet] eq "NULL"} continue
+        if {$inward ? [$other isOutputSignal] : [$other isInputSignal]} { lappend nets [$other getNet] }
+      }
     }
   }
-  set middle [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  return [list $chain $ends]
+}
 
-  # The rest of the unit, bar the hop registers, in a block of four columns beside the pins
+# Parser port buffers
+# Each laneN_* port keeps the port buffer that the flow gave it, placed in the band of rows between
+# its die pin and its lane pin, which are in line. In run cms-04 the placer put these buffers beside
+# the lanes, where only M7 is free, and global routing overflowed. Neighbouring pins are 0.336 um
+# apart, so the buffers take turns over four rows of the band.
+set die_middle [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2}]
+set band_rows 4
+set parser_ports 0
+set unbuffered {}
+foreach bterm [$block getBTerms] {
+  if {![regexp {^lane\d+_} [$bterm getName]]} continue
+  lassign [port_path $bterm] chain ends
+  if {![llength $chain]} {
+    lappend unbuffered [$bterm getName]
+    continue
+  }
+  lassign [pin_point $bterm] x y
+  set row [expr {$parser_ports % $band_rows}]
+  foreach inst $chain {
+    set row_y [expr {$y > $die_middle ? [$core yMax] - ($row + 1) * $row_height : [$core yMin] + $row * $row_height}]
+    $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $row_y
+    incr row
+  }
+  incr parser_ports
+}
+if {[llength $unbuffered]} { error "[llength $unbuffered] parser ports have no port buffer, [lrange $unbuffered 0 3]" }
+puts "parser ports: $parser_ports port buffers placed in the band between pin and lane"
+
+# PHY port registers
+# Every qdrN_* port's register goes beside its pin, with the inverter that a scan flop's QN output
+# needs and the port buffer in between. The placer puts such an inverter by its other loads: in run
+# cms-06 the one after qdr0_wr_data[5]'s register stood 430 um away, beside the sketch window that
+# reads the same bit, and the port's path went there and back through 1.15 ns of repeaters. The
+# buffers that timing-driven placement left on these paths are removed first.
+set phy_ports {}
+set owners [dict create]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![regexp {^qdr(\d)_} $name -> row] || [string match *_clk $name]} continue
+  lassign [port_path $bterm] chain ends
+  set registers {}
+  foreach iterm $ends {
+    if {[register [$iterm getInst]]} { lappend registers [[$iterm getInst] getName] }
+  }
+  if {![llength $registers]} { error "$name meets no register through buffers and inverters" }
+  foreach register $registers {
+    if {![dict exists $owners $register] || $row ni [dict get $owners $register]} { dict lappend owners $register $row }
+  }
+  lappend phy_ports $bterm $registers
+}
+
+# Synthesis merges equal registers, and a register that drives both PHYs cannot sit beside both
+# pins. It goes halfway between them, so that each port gets half the wire.
+set shared [dict create]
+dict for {register rows} $owners {
+  if {[llength $rows] > 1} { dict set shared $register {} }
+}
+set own_ports {}
+foreach {bterm registers} $phy_ports {
+  set apart 1
+  foreach register $registers {
+    if {[dict exists $shared $register]} {
+      dict lappend shared $register $bterm
+      set apart 0
+    }
+  }
+  if {$apart} { lappend own_ports $bterm }
+}
+
+# Every buffer on the way in but the port buffer. remove_buffers with no names strips every
+# buffer in the design.
+set strays {}
+foreach {bterm registers} $phy_ports {
+  foreach inst [lrange [lindex [port_path $bterm] 0] 1 end] {
+    if {[repeater $inst] eq "buffer" && [$inst getName] ni $strays} { lappend strays [$inst getName] }
+  }
+}
+if {[llength $strays]} { remove_buffers {*}$strays }
+
+set moved [dict create]
+foreach bterm $own_ports {
+  lassign [pin_point $bterm] pin_x pin_y
+  lassign [port_path $bterm] chain ends
+  set cells $chain
+  foreach iterm $ends { lappend cells [$iterm getInst] }
+  set west [expr {$pin_x < ([$core xMin] + [$core xMax]) / 2}]
+  set offset [dbu 0.5]
+  foreach inst $cells {
+    if {[dict exists $moved [$inst getName]]} continue
+    set width [[$inst getMaster] getWidth]
+    set x [expr {$west ? [$core xMin] + $offset : [$core xMax] - $offset - $width}]
+    $inst setLocation $x [expr {$pin_y - $row_height / 2}]
+    dict set moved [$inst getName] 1
+    set offset [expr {$offset + $width + [dbu 0.3]}]
+  }
+}
+dict for {register ports} $shared {
+  set xs {}
+  set ys {}
+  set cells [list [$block findInst $register]]
+  foreach bterm $ports {
+    lassign [pin_point $bterm] x y
+    lappend xs $x
+    lappend ys $y
+    foreach inst [lrange [lindex [port_path $bterm] 0] 1 end] {
+      if {$inst ni $cells} { lappend cells $inst }
+    }
+  }
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  foreach inst $cells {
+    $inst setLocation $x $y
+    dict set moved [$inst getName] 1
+  }
+}
+puts "PHY ports: [llength $own_ports] with their registers beside the pin, [llength $strays] buffers removed"
+puts "PHY registers shared by both PHYs, halfway between their pins: [dict keys $shared]"
+
+# The rest of each sketch port, bar the hop registers, in a block of four columns beside its pins
+foreach {unit ports column direction} [list \
+    u_sketch_port0 qdr0_* [expr {[$core xMin] + [dbu 6.0]}] 1 \
+    u_sketch_port1 qdr1_* [expr {[$core xMax] - [dbu 8.0]}] -1] {
+  set ys {}
+  foreach bterm [$block getBTerms] {
+    if {[string match $ports [$bterm getName]]} { lappend ys [lindex [pin_point $bterm] 1] }
+  }
+  set middle [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
   set index 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![string match "${unit}.*" $name] || [string match "*.hop_*" $name] || [dict exists $moved $name]} continue
-    set x [expr {$column + $direction * [dbu [expr {3.0 + 2.2 * ($index % 4)}]]}]
+    set x [expr {$column + $direction * [dbu [expr {2.2 * ($index % 4)}]]}]
     set y [expr {$middle + [dbu [expr {0.27 * ($index / 4) - 5.4}]]}]
     $inst setLocation $x $y
+    dict set moved $name 1
     incr index
   }
-  puts "$unit: [dict size $moved] cells beside their pins, $index beside them"
+  puts "$unit: $index more cells beside its pins"
+}
+
+# Scan enables of the edge registers
+# Timing-driven placement built scan_en's tree for where these registers stood before they moved,
+# which left their enables far from its last buffers (-338 ps into the half clock at SS on a trial
+# run). The registers on each edge get a branch of their own from the scan_en port buffer, and
+# repair buffers it.
+set enable_root [[$block findBTerm scan_en] getNet]
+set enable_buffer [lindex [lindex [port_path [$block findBTerm scan_en]] 0] 0]
+if {$enable_buffer ne ""} {
+  foreach iterm [$enable_buffer getITerms] {
+    if {[$iterm isOutputSignal]} { set enable_root [$iterm getNet] }
+  }
+}
+set edge_reach [dbu 30.0]
+foreach side {west east} {
+  set enables {}
+  dict for {name flag} $moved {
+    set inst [$block findInst $name]
+    if {![register $inst] || [set enable [$inst findITerm SE]] eq "NULL" || [$enable getNet] eq "NULL"} continue
+    set x [lindex [$inst getLocation] 0]
+    if {$side eq "west" ? $x < [$core xMin] + $edge_reach : $x > [$core xMax] - $edge_reach} { lappend enables $enable }
+  }
+  if {![llength $enables]} continue
+  set branch_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L] scan_en_${side}_edge]
+  set branch [odb::dbNet_create $block scan_en_${side}_edge]
+  set ys {}
+  foreach enable $enables {
+    $enable disconnect
+    $enable connect $branch
+    lappend ys [lindex [[$enable getInst] getLocation] 1]
+  }
+  [$branch_buffer findITerm A] connect $enable_root
+  [$branch_buffer findITerm Y] connect $branch
+  set x [expr {$side eq "west" ? [$core xMin] + [dbu 15.0] : [$core xMax] - [dbu 15.0]}]
+  $branch_buffer setLocation $x [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  $branch_buffer setPlacementStatus PLACED
+  puts "scan_en: [llength $enables] edge registers on the $side branch"
 }
 
 # Clock root beside the core_clk pin, with the pin's input buffer
 set clock_port [$block findBTerm core_clk]
 lassign [pin_point $clock_port] pin_x pin_y
 set root_cells [dict create]
-foreach inst [concat [port_cells $clock_port] [$block getInsts]] {
+foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[regexp {^u_clocking[.](u_root_mux[.]|u_half_mux[.]|u_half_divider)} $name]
       || ([string match *BUF* [[$inst getMaster] getName]] && [[$inst findITerm A] getNet] eq [$clock_port getNet])} {
@@ -129,3 +259,4 @@ dict for {name inst} $root_cells {
 puts "clock root: [dict keys $root_cells]"
 
 source $::env(PROJECT_ROOT)/flow/cms/scan.tcl
+source $::env(PROJECT_ROOT)/flow/cms/mode_nets.tcl

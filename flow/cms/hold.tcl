@@ -5,13 +5,14 @@
 # stalled (run cms-04). Here each session loads one corner's views alone (the lane's fast or slow view, the SRAM's
 # single one) and one mode's constraints with sign-off's mode and corner settings, and repairs hold on every
 # endpoint, ports and lane pins included. The sessions run in turn on one database: func at FF, scan at FF, func at
-# SS. Setup at SS is reported after them.
+# SS. A last session at SS mends slew, capacitance and fanout on what hold repair lengthened.
 #
 # Settings from flow/cms.mk, one session each: HOLD_DB (input), HOLD_OUT (output database), HOLD_MODE (func or
-# scan), HOLD_CORNER (FF or SS), HOLD_SDC; from the configuration: FAST_LIB_FILES and SLOW_LIB_FILES (each with the
-# SRAM's view and the lane's view of that corner), HOLD_SLACK_MARGIN (ps).
+# scan), HOLD_CORNER (FF or SS), HOLD_SDC, HOLD_REPAIR (hold, or design for the last session); from the
+# configuration: FAST_LIB_FILES and SLOW_LIB_FILES (each with the SRAM's view and the lane's view of that corner),
+# HOLD_SLACK_MARGIN (ps).
 
-foreach name {HOLD_DB HOLD_OUT HOLD_MODE HOLD_CORNER HOLD_SDC HOLD_SLACK_MARGIN DONT_USE_CELLS PLATFORM_DIR
+foreach name {HOLD_DB HOLD_OUT HOLD_MODE HOLD_CORNER HOLD_SDC HOLD_REPAIR HOLD_SLACK_MARGIN DONT_USE_CELLS PLATFORM_DIR
               FAST_LIB_FILES SLOW_LIB_FILES} {
   if {![info exists ::env($name)] || $::env($name) eq ""} { error "$name is not set" }
 }
@@ -27,7 +28,11 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 
 set ::clock_tree_built 1
-set ::env(SIGNOFF_MODE) $::env(HOLD_MODE)
+# The slew session reads the functional constraints as the flow does, where scan_en is free, so that
+# repair reaches scan_en's tree too. Sign-off holds it in both modes, and repair skips a held net.
+if {$::env(HOLD_REPAIR) ne "design"} {
+  set ::env(SIGNOFF_MODE) $::env(HOLD_MODE)
+}
 set ::env(SIGNOFF_CORNER) $::env(HOLD_CORNER)
 set ::env(SIGNOFF_ROLE) [dict get {SS slow FF fast TT typical} $::env(HOLD_CORNER)]
 read_sdc $::env(HOLD_SDC)
@@ -39,6 +44,24 @@ proc slacks {when} {
     [llength [[ord::get_db_block] getInsts]]]
 }
 slacks before
+
+# Slew session
+# Hold buffers lengthen long data wires, and in run cms-06 206 pins then broke the 200 ps slew limit at SS. Repair
+# buffers and resizes only, so hold is read again afterwards.
+if {$::env(HOLD_REPAIR) eq "design"} {
+  # Counting fanout violations (CheckFanouts) stopped this OpenROAD with a segmentation fault, so fanout is left out
+  report_check_types -max_slew -max_capacitance -violators
+  repair_design -verbose
+  detailed_placement
+  check_placement -verbose
+  estimate_parasitics -placement
+  slacks after
+  report_check_types -max_slew -max_capacitance -violators
+  report_checks -path_delay min -group_path_count 3 -digits 1
+  write_db $::env(HOLD_OUT)
+  return
+}
+
 report_checks -path_delay min -group_path_count 3 -digits 1
 
 # A tenth of the cell count in hold buffers left -49 ps and 2.6 ns of TNS at FF on the probe database of run cms-05

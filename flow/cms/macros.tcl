@@ -34,9 +34,12 @@ foreach inst [$block getInsts] {
 }
 
 # Lanes
-# Lanes 0 to 3 sit upright against the north edge of the core, lanes 4 to 7 are mirrored about
-# the x axis against the south edge, so that every lane's parser pins face its die edge.
+# Lanes 0 to 3 sit upright along the north edge of the core, lanes 4 to 7 are mirrored about
+# the x axis along the south edge, so that every lane's parser pins face its die edge. Each lane
+# stands off the core edge by the port band, whose rows hold the parser port buffers.
 set lane_channel 10.8
+set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
+set port_band [expr {$::env(CMS_PORT_BAND_ROWS) * $row_height}]
 set site 0.054
 set lane_master [[lindex $lanes 0] getMaster]
 set lane_width [um [$lane_master getWidth]]
@@ -50,15 +53,15 @@ foreach inst $lanes {
   if {![regexp {u_lane(\d+)$} [$inst getName] -> number]} { error "unexpected lane instance [$inst getName]" }
   if {$number < 4} {
     set x [expr {$north_left + $number * $lane_pitch}]
-    set y [expr {$core_top - $lane_height}]
+    set y [expr {$core_top - $port_band - $lane_height}]
     set orientation R0
   } elseif {$number < 6} {
     set x [expr {$core_left + ($number - 4) * $lane_pitch}]
-    set y $core_bottom
+    set y [expr {$core_bottom + $port_band}]
     set orientation MX
   } else {
     set x [expr {$south_right_left + ($number - 6) * $lane_pitch}]
-    set y $core_bottom
+    set y [expr {$core_bottom + $port_band}]
     set orientation MX
   }
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation

@@ -4,11 +4,12 @@
 set_wire_rc -clock -layer M5
 
 # Tree builder settings, which the stage reads after this hook: BUFx12 alone, since the BUFx8 levels took 45 to 65 ps
-# a stage at SS, and a repeater every 60 um. In probe runs of the tree alone on the cms-05 placement, with placement
-# wires at the platform's clock RC, the core registers' latest arrival at SS fell from 1,079 ps (stock settings) to
-# 961 with the spacing, and with the edge branches below from 898 to 863 with BUFx12 alone.
+# a stage at SS. In probe runs of the tree alone on the cms-05 placement, with placement wires at the platform's clock
+# RC, the core registers' latest arrival at SS fell from 1,079 ps (stock settings) to 961 with a repeater every
+# 60 um, and with the edge branches below from 898 to 863 with BUFx12 alone. A repeater every 100 um changed the
+# mean by 3 ps on the cms-06 placement and is kept with the clock gate copies below, which were judged with it.
 set ::env(CTS_BUF_LIST) BUFx12_ASAP7_75t_L
-set ::env(CTS_BUF_DISTANCE) 60
+set ::env(CTS_BUF_DISTANCE) 100
 
 # Sinks held off the tree
 # The tree builder would put the SRAMs, the lanes and the lockup latches on one macro tree, and
@@ -48,16 +49,65 @@ set bypass [$mux findITerm B1]
 set ::half_bypass [list [$mux getName] [[$bypass getNet] getName]]
 $bypass disconnect
 
+# Clock gate copies
+# The sample and answer gates each clock registers beside all eight lanes, so their subtrees spanned the die, and
+# the tree builder delayed the whole register tree by three buffers to match them (run cms-06). Each gate is
+# copied once for each of eight regions, two rows of four columns with equal register counts, and each copy
+# stands at its registers' centre with the original's clock, enable and test inputs.
+set gate_outputs {}
+foreach gate_name {u_request_sample.u_sample_gate.u_icg u_lane_answers.u_answer_gate.u_icg} {
+  set gate [$block findInst $gate_name]
+  if {$gate eq "NULL"} { error "no clock gate $gate_name" }
+  set gated [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend sinks [list $iterm $x $y]
+  }
+  set core_middle [expr {([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2}]
+  set rows [list [lmap sink $sinks {if {[lindex $sink 2] < $core_middle} {set sink} else continue}] \
+    [lmap sink $sinks {if {[lindex $sink 2] >= $core_middle} {set sink} else continue}]]
+  set copy 0
+  foreach row $rows {
+    set row [lsort -integer -index 1 $row]
+    set per_region [expr {int(ceil([llength $row] / 4.0))}]
+    for {set start 0} {$start < [llength $row]} {incr start $per_region} {
+      set region [lrange $row $start [expr {$start + $per_region - 1}]]
+      set cx [expr {[tcl::mathop::+ {*}[lmap sink $region {lindex $sink 1}]] / [llength $region]}]
+      set cy [expr {[tcl::mathop::+ {*}[lmap sink $region {lindex $sink 2}]] / [llength $region]}]
+      set copy_name ${gate_name}_copy$copy
+      set copy_inst [odb::dbInst_create $block [$gate getMaster] $copy_name]
+      foreach pin {CLK ENA SE} {
+        [$copy_inst findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set copy_net [odb::dbNet_create $block ${copy_name}_gclk]
+      $copy_net setSigType CLOCK
+      [$copy_inst findITerm GCLK] connect $copy_net
+      foreach sink $region {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+      $copy_inst setLocation $cx $cy
+      $copy_inst setPlacementStatus PLACED
+      lappend gate_outputs $copy_name GCLK
+      incr copy
+    }
+  }
+  odb::dbInst_destroy $gate
+  if {![llength [$gated getITerms]] && ![llength [$gated getBTerms]]} { odb::dbNet_destroy $gated }
+  puts "$gate_name: $copy copies for [llength $sinks] registers"
+}
+
 # Drivers
-# Both clock muxes are AO22x2 cells and both clock gates ICGx1 cells, which cannot drive a tree's root wire (the
+# Both clock muxes are AO22x2 cells and the clock gates ICGx1 cells, which cannot drive a tree's root wire (the
 # sample gate's output rose in 280 ps at SS on its wire, run cms-05). Each drives its tree through one BUFx12 at
 # its own output. The generated clocks stay on the muxes.
-foreach {gate_name output_pin} {
+foreach {gate_name output_pin} [concat {
   u_clocking.u_root_mux.u_mux Y
   u_clocking.u_half_mux.u_mux Y
-  u_request_sample.u_sample_gate.u_icg GCLK
-  u_lane_answers.u_answer_gate.u_icg GCLK
-} {
+} $gate_outputs] {
   set gate [$block findInst $gate_name]
   if {$gate eq "NULL"} { error "no clock cell $gate_name" }
   set output [[$gate findITerm $output_pin] getNet]
