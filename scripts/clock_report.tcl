@@ -192,15 +192,14 @@ foreach clock [all_clocks] {
   }
 }
 
-# The register that holds a divider's next level shares the divider's early tap, so it is part of the root too
+# The register that holds a divider's next level is clocked on or beside the divider's early tap, so it is part of
+# the root too
 foreach root [dict keys $roots] {
   set root_pin [get_pins $root]
-  set tap [get_full_name [get_nets -of_objects $root_pin]]
   foreach data_pin [get_pins -of_objects [get_cells -of_objects $root_pin] -filter "direction==input"] {
     if {[get_property $data_pin is_register_clock]} continue
     foreach pin [get_fanin -to $data_pin -flat -startpoints_only] {
       if {![get_property $pin is_register_clock]} continue
-      if {[get_full_name [get_nets -of_objects $pin]] ne $tap} continue
       dict set roots [get_full_name $pin] 1
     }
   }

@@ -15,7 +15,9 @@ foreach inst [$block getInsts] {
   }
 }
 if {![llength $dividers]} { utl::error FLW 931 "no divider register found" }
-# Both hang on one buffer at the pin, since sign-off wants a tree between a clock port and more than one register.
+# They hang on one buffer at the pin, since sign-off wants a tree between a clock port and more than one register.
+# The loop below then moves the divider itself back onto core_clk, with the other clock inputs of the loop cells, so
+# the divider takes the pin's edge and its next-level register one buffer later.
 set divider_pins {}
 foreach divider $dividers {
   set clock_pin [$divider findITerm CLK]
