@@ -65,16 +65,32 @@ and are forced to 0 while ``scan_en`` is 1, so every divided clock is low
 when shift ends and makes no edge when ``test_mode`` falls. After scan the
 clocks run at an arbitrary phase until the sync pulse of the reset sequence.
 
+During shift the tester or the chip holds ``core_rst_n``, ``axi_aresetn``
+and each ``laneN_rst_n`` high, and ``sync`` and each lane's key ports low.
+The scan constraints fix the held ports at these levels, so they carry no
+shift timing, and a parser that keeps driving its key ports in test must be
+held at its outputs. The PHYs' read data and the AXI inputs are timed against
+``scan_clk``. The forwarded clocks carry ``scan_clk`` in shift and the PHY
+enables carry shift data, so each PHY must ignore its controller port while
+``test_mode`` is high, and a start-up pass must follow scan before traffic.
+
 Reset sequence and start-up pass
 --------------------------------
 
 The dividers are never reset, so the forwarded clocks keep running through
 every reset.
 
-#. Assert ``core_rst_n`` with ``core_clk`` running.
+#. Start ``core_clk`` with ``core_rst_n`` high, and after at least three
+   core edges assert ``core_rst_n``. At power-up, assert ``axi_aresetn``
+   with it and release it no earlier than ``core_rst_n``, since it alone
+   resets the AXI slave's handshake.
 #. While ``core_rst_n`` is still low, send a sync pulse at least 20 core
-   cycles before its release. The rotation, and with it the half and
-   quarter clocks, are then known and running while the reset acts.
+   cycles before its release, sampled no earlier than the fourth core edge
+   that samples ``core_rst_n`` low, once the align window has been cleared.
+   The rotation, and with it the half and quarter clocks, are then known and
+   running while the reset acts. Where ``core_rst_n`` is low from power-up,
+   the pulse must instead come at least 32 core cycles after ``core_clk``
+   starts.
 #. Release ``core_rst_n``, after at least two core edges have sampled it
    low. Until one rotation after the release, the lanes ignore keys and the
    AXI slave holds its readies low. The PHY ports issue nothing during the

@@ -42,27 +42,51 @@ Sync and align events
   may not take place (the outcome is free). Keys captured from edge
   ``S + 19`` on are handled normally.
 
-The dividers are never reset. They are not in the scan chains, and each
-divider's input is forced to 0 while ``scan_en`` is 1, so every divided clock
-is low when shift ends and none makes an edge when ``test_mode`` falls. After
-scan shift the rotation count holds shifted data. The divider flops follow
-the count from the first functional core edge, so the nine clocks agree, and
-the next sync pulse realigns the rotation to the chip.
+The dividers are never reset. Each divider takes its next level from a
+register on its own clock tap, loaded from the top's count two cycles ahead
+of ``rot``. The dividers and these registers are not in the scan chains, and
+the inputs of both are forced to 0 while ``scan_en`` is 1, so every divided
+clock is low when shift ends and none makes an edge when ``test_mode`` falls.
+After scan shift the rotation count holds shifted data. The divider flops
+follow the count from the first functional core edge, so the nine clocks
+agree, and the next sync pulse realigns the rotation to the chip.
 
 Each pulse is high for one core cycle. A pulse sampled during an align
-event (edges ``S + 1`` to ``S + 19``) is ignored, so the chip may pulse
-``sync`` as often as once a rotation. Pulses act in the same way while the
-internal core reset is in effect. Because ``rot`` has no reset, a four-state
-simulation of the RTL shows the divided clocks unknown until edge ``S + 19``
-of the first pulse.
+event (edges ``S + 1`` to ``S + 19``) is ignored, in core reset as out of
+it, so the chip may pulse ``sync`` as often as once a rotation. Because
+``rot`` has no reset, the divided clocks are unknown in a four-state
+simulation until edge ``S + 19`` of the first pulse.
 
-The align window has no reset either. At power-up and after scan shift it
-holds arbitrary values and can look like an event in progress for up to 31
-edges, during which a pulse is ignored. The first pulse must therefore come
-at least 32 core cycles after ``core_clk`` starts and after ``scan_en``
-falls. In a four-state simulation of the netlist the unknown window never
-clears, because the gates cannot resolve it, so only the RTL shows the
-clocks becoming known.
+The align window is cleared once, in the first core cycle of the internal
+core reset, and not for the rest of the reset, so that an event started by a
+pulse during the reset runs to its end. The clear needs the internal reset
+to have been seen low first, so it takes place when ``core_rst_n`` falls
+after at least three core edges have sampled it high. Until then, at
+power-up and after scan shift, the window holds arbitrary values and can
+look like an event in progress for up to 31 edges, during which a pulse is
+ignored. The first pulse must therefore be sampled no earlier than the
+fourth core edge that samples ``core_rst_n`` low after such a fall, or at
+least 32 core cycles after ``core_clk`` starts and after ``scan_en`` falls.
+After a clear, the pulse brings the window and the divided clocks to known
+values in a four-state simulation of the netlist as well as of the RTL.
+
+Scan shift
+~~~~~~~~~~
+
+In scan shift (``test_mode`` and ``scan_en`` high) the chip holds
+``core_rst_n``, ``axi_aresetn`` and every ``laneN_rst_n`` high, and ``sync``
+and every lane's ``laneN_key_valid``, ``laneN_key_data`` and
+``laneN_key_len`` low, for the whole shift. The scan constraints fix these
+ports at those levels, so no shift timing is given for them. A chip whose
+parser keeps driving keys during shift must hold them itself, for example at
+the parser's outputs. The PHYs' read data and the AXI inputs are timed
+against ``scan_clk``.
+
+During shift the forwarded clocks carry ``scan_clk``, and ``qdrN_wr_en``,
+``qdrN_rd_en`` and the SRAMs' enables carry shift data. The PHYs must
+therefore ignore their controller ports while ``test_mode`` is high, and the
+rows and the bloom words hold arbitrary data after scan, so a start-up pass
+is needed before traffic.
 
 Resets
 ------
@@ -227,8 +251,9 @@ Lane and top boundary (core clock)
 ===================  =========  =====================================================================
 Lane port            Dir        Meaning
 ===================  =========  =====================================================================
-``rot_slot[3:0]``    in         during core cycle ``t``, the value ``rot`` will have in cycle ``t + 1``
-``sync_phase``       in         high while an align event is in progress (edges ``S + 1`` to ``S + 19``)
+``rot_slot[3:0]``    in         during core cycle ``t``, the value ``rot`` will have in cycle ``t + 2``
+``sync_phase``       in         rises at edge ``S`` of an align event and falls at edge ``S + 18``, one
+                                edge ahead of the top's own copy
 ``core_rst``         in         synchronized core reset, active high
 ``pclk``             out        the lane's quarter clock from its divider, bypassed in scan
 ``qclk``             in         the same clock as wired back by the top, clocks the quarter registers
@@ -239,6 +264,16 @@ Lane port            Dir        Meaning
 ``sk_rsp_estimate``  in         the estimate
 ``sk_rsp_heavy``     in         the heavy flag
 ===================  =========  =====================================================================
+
+The lane registers ``rot_slot`` and ``sync_phase`` at its pins, and the
+divider's next level is a second pin register of ``rot_slot[1]``. Their top
+ends leave registers too, so these paths carry nothing but wire between two
+registers, and every lane sees the count and the event with the same
+latency. In cycle ``t`` the pin register of ``rot_slot`` holds the value
+``rot`` has in cycle ``t + 1``, as ``rot_slot`` did before the retiming, and
+a second register gives the lane ``rot`` itself. The pin register of
+``sync_phase`` rises at edge ``S + 1`` and falls at edge ``S + 19``, like the
+top's own copy. The other ports keep their meaning.
 
 The lane's request registers update only at the edge where ``rot`` becomes
 1, and carry the key captured in the previous rotation (valid low when there

@@ -1,5 +1,6 @@
 // Root clock selection, the half-clock divider and the top's reset synchronizers.
-// The divider follows the rotation count one cycle ahead, so the half clock is high while rot is even.
+// The divider's next level is registered from the lead count on the divider's own clock tap, so the half clock is high
+// while rot is even.
 // In scan shift both muxes select the scan clock, which bypasses the divider.
 module cms_clocking (
   input  logic core_clk,
@@ -7,6 +8,7 @@ module cms_clocking (
   input  logic test_mode,
   input  logic scan_en,
   input  logic rot_next_odd,
+  input  logic rot_lead_odd,
   input  logic core_rst_n,
   input  logic axi_aresetn,
   output logic root_clk,
@@ -17,6 +19,8 @@ module cms_clocking (
   output logic axi_rst
 );
 
+  logic half_divider_lead_level;
+  logic half_divider_next_level;
   logic half_divider_next;
   logic half_divider_level;
   logic core_rst_sync;
@@ -29,9 +33,20 @@ module cms_clocking (
     .clk_out (root_clk)
   );
 
-  // Half divider, never reset, so no reset can stop the half clock. It is held at 0 during
-  // shift, so the half clock is low when shift ends and makes no edge when test_mode falls.
-  assign half_divider_next = ~rot_next_odd & ~scan_en;
+  // Half divider, never reset, so no reset can stop the half clock. Its next level comes from a
+  // register that the flow clocks from the divider's own tap, which keeps the path short and on one
+  // clock net. Both stay out of the scan chains, and both inputs are held at 0 during shift, so the
+  // half clock is low when shift ends and makes no edge when test_mode falls, and no stale next level
+  // from the last shift edge makes a short phase after it.
+  assign half_divider_lead_level = ~rot_lead_odd & ~scan_en;
+
+  divider_flop u_half_divider_next (
+    .clk        (root_clk),
+    .next_level (half_divider_lead_level),
+    .level      (half_divider_next_level)
+  );
+
+  assign half_divider_next = half_divider_next_level & ~scan_en;
 
   divider_flop u_half_divider (
     .clk        (root_clk),

@@ -1,8 +1,9 @@
 // Rotation count of the top and the lanes, phased by the chip's sync pulse.
-// rot_slot leads and rot follows one cycle later, so the lanes and the dividers see every change one cycle ahead.
-// Every pulse opens a window timed from the pulse, and rot becomes 0 at its end, which changes nothing
-// for a pulse that agrees with the running count. A pulse that disagrees also holds the count at its next
-// value of 3 mod 4, where every divided clock is low, so no clock phase is ever shorter than nominal.
+// The count and the window run in rot_lead, two cycles ahead of rot, and rot_slot and rot follow it.
+// The lanes and the divider next-state registers take rot_lead and sync_phase_lead, so that every
+// path into a lane and into a divider starts and ends at a register and the registered copies keep
+// the timing that rot_slot and sync_phase have here. A pulse that disagrees with the running count
+// holds it at its next value of 3 mod 4, where every divided clock is low, so no phase is short.
 module cms_rotation (
   input  logic       clk,
   input  logic       rst,
@@ -10,90 +11,113 @@ module cms_rotation (
   input  logic       sync,
   output logic [3:0] rot,
   output logic [3:0] rot_slot,
+  output logic [3:0] rot_lead,
   output logic       sync_phase,
+  output logic       sync_phase_lead,
   output logic       align_start,
   output logic       sample_enable,
   output logic       answer_enable,
   output logic       accept_enable
 );
 
-  // The window runs from edge S + 1 to S + 20 for a pulse sampled at edge S
+  // The window runs from edge S to S + 19 for a pulse sampled at edge S
   localparam logic [4:0] WINDOW_CYCLES = 5'd19;
 
-  logic       sync_sampled;
   logic       window_start;
+  logic       align_now;
   logic [4:0] window_remaining;
   logic       holding;
   logic       stopping;
-  logic [3:0] rot_slot_next;
+  logic [3:0] rot_lead_next;
+  logic       load_zero;
+  logic       rst_seen;
+  logic       reset_entry;
+  (* keep *) logic [3:0] rot_lead_count;
   logic [3:0] settle_count;
   logic       accept_armed;
 
-  // Sync input register
-  always_ff @(posedge clk) begin
-    sync_sampled <= sync;
-  end
-
-  // Pulses sampled during an align event (S + 1 to S + 19) are ignored, and core reset changes
-  // nothing here. Unknown state in a four-state simulation takes the else branches and opens a
-  // misaligned window, which makes the count known at its end.
+  // The sync pin feeds this decision directly, since the count must react one cycle ahead of rot_slot.
+  // A pulse sampled during an align event (S + 1 to S + 19) is ignored, in core reset as out of it.
   always_comb begin
     window_start = 1'b0;
-    align_start = 1'b0;
-    if (sync_sampled) begin
+    align_now = 1'b0;
+    if (sync) begin
       if (holding && window_remaining != 5'd0) begin
         window_start = 1'b0;
       end else begin
         window_start = 1'b1;
-        if (rot_slot == 4'd14) begin
-          align_start = 1'b0;
+        if (rot_lead == 4'd14) begin
+          align_now = 1'b0;
         end else begin
-          align_start = 1'b1;
+          align_now = 1'b1;
         end
       end
     end
   end
 
-  // Hold at 3 mod 4 up to edge S + 17, then rot_slot becomes 0 at S + 18 and rot at S + 19
-  assign stopping = align_start | (holding & (window_remaining > 5'd3));
+  // Window clear where the internal core reset takes effect
+  // The window has no reset of its own, so at power-up it can look like an event in progress. It is
+  // cleared once, in the first cycle of core reset, and not for the rest of the reset, which would cut
+  // short an event that a pulse in the same reset starts.
+  always_ff @(posedge clk) begin
+    rst_seen <= rst;
+  end
+
+  assign reset_entry = rst & ~rst_seen;
+
+  // Hold at 3 mod 4 up to edge S + 16, then rot_lead becomes 0 at S + 17 and rot at S + 19
+  assign stopping = align_now | (holding & (window_remaining > 5'd3));
 
   // Lead count
   always_comb begin
-    if (stopping) begin
-      if (rot_slot[1:0] == 2'd3) begin
-        rot_slot_next = rot_slot;
-      end else begin
-        rot_slot_next = rot_slot + 4'd1;
-      end
-    end else if (window_remaining == 5'd3) begin
-      rot_slot_next = 4'd0;
+    if (stopping && rot_lead[1:0] == 2'd3) begin
+      rot_lead_next = rot_lead;
     end else begin
-      rot_slot_next = rot_slot + 4'd1;
+      rot_lead_next = rot_lead + 4'd1;
     end
   end
+
+  // The load of 0 at the end of a window must make every bit known in a four-state netlist simulation, whatever
+  // the count held before. Synthesis folded the load into the count logic, where the upper bits came out as a
+  // function of themselves and stayed unknown, so the count logic ends on a kept net and the load follows it.
+  assign load_zero = (window_remaining == 5'd3) & ~align_now;
+  assign rot_lead_count = rot_lead_next;
 
   // Never reset, like the dividers that follow it
   always_ff @(posedge clk) begin
-    rot_slot <= rot_slot_next;
+    if (load_zero) begin
+      rot_lead <= 4'd0;
+    end else begin
+      rot_lead <= rot_lead_count;
+    end
+    rot_slot <= rot_lead;
     rot <= rot_slot;
   end
 
-  // Window and align event, not reset, so a pulse acts the same during core reset.
-  // holding has a meaning only while the window runs.
+  // Window and align event. holding has a meaning only while the window runs.
   always_ff @(posedge clk) begin
     if (window_start) begin
       window_remaining <= WINDOW_CYCLES;
-      holding <= align_start;
+      holding <= align_now;
+    end else if (reset_entry) begin
+      window_remaining <= 5'd0;
+      holding <= 1'b0;
     end else if (window_remaining != 5'd0) begin
       window_remaining <= window_remaining - 5'd1;
     end
-    sync_phase <= align_start | (holding & (window_remaining > 5'd2));
+    sync_phase_lead <= align_now | (holding & (window_remaining > 5'd2));
+  end
+
+  // Copies for the top, at the timing of rot_slot
+  always_ff @(posedge clk) begin
+    sync_phase <= sync_phase_lead;
+    align_start <= align_now;
   end
 
   // Rotation strobes, high in the cycle before rot becomes 2 and 3
   always_ff @(posedge clk) begin
-    sample_enable <= (rot_slot_next == 4'd2);
-    answer_enable <= (rot_slot_next == 4'd3);
+    sample_enable <= (rot_lead == 4'd2);
+    answer_enable <= (rot_lead == 4'd3);
   end
 
   // Ports accept from the first rotation start at least 16 edges after the internal reset ends.

@@ -1,4 +1,5 @@
-// Clock divider flop as a kit cell, so that synthesis can neither merge nor retime it and it keeps its divider name
+// Clock divider flop, or the register of a divider's next level, as a kit cell, so that synthesis can neither merge
+// nor retime it and it keeps its divider name
 module divider_flop (
   input  logic clk,
   input  logic next_level,

@@ -93,13 +93,14 @@ module key_ingress
   logic new_rotation;
   logic offered;
   logic first;
+  logic taken;
   logic accept;
   logic refuse;
 
   assign transfer = rot[1:0] == 2'd0;
   assign new_rotation = rot == 4'd0;
   assign offered = transfer & capture_valid & ~lane_reset & live;
-  assign first = new_rotation | ~held_valid;
+  assign first = new_rotation | ~taken;
   assign accept = offered & first & ~sync_phase;
   assign refuse = offered & ~accept;
   assign flush = sync_phase | lane_reset;
@@ -109,6 +110,16 @@ module key_ingress
       held_valid <= 1'b0;
     end else begin
       held_valid <= accept | (held_valid & ~new_rotation & ~flush);
+    end
+  end
+
+  // A lane reset flushes the held key but not the rotation's claim on it, so a key captured
+  // after a short reset in the same rotation is still the second one and is refused.
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      taken <= 1'b0;
+    end else begin
+      taken <= accept | (taken & ~new_rotation);
     end
   end
 

@@ -168,7 +168,9 @@ module lucca_cms
   // Rotation
   logic [3:0]                             rot;
   logic [3:0]                             rot_slot;
+  logic [3:0]                             rot_lead;
   logic                                   sync_phase;
+  logic                                   sync_phase_lead;
   logic                                   align_start;
   logic                                   sample_enable;
   logic                                   answer_enable;
@@ -242,6 +244,7 @@ module lucca_cms
     .test_mode    (test_mode),
     .scan_en      (scan_en),
     .rot_next_odd (rot_slot[0]),
+    .rot_lead_odd (rot_lead[0]),
     .core_rst_n   (core_rst_n),
     .axi_aresetn  (axi_aresetn),
     .root_clk     (root_clk),
@@ -258,25 +261,27 @@ module lucca_cms
 
   // Rotation
   cms_rotation u_rotation (
-    .clk           (root_clk),
-    .rst           (core_rst),
-    .half_rst      (half_rst),
-    .sync          (sync),
-    .rot           (rot),
-    .rot_slot      (rot_slot),
-    .sync_phase    (sync_phase),
-    .align_start   (align_start),
-    .sample_enable (sample_enable),
-    .answer_enable (answer_enable),
-    .accept_enable (accept_enable)
+    .clk             (root_clk),
+    .rst             (core_rst),
+    .half_rst        (half_rst),
+    .sync            (sync),
+    .rot             (rot),
+    .rot_slot        (rot_slot),
+    .rot_lead        (rot_lead),
+    .sync_phase      (sync_phase),
+    .sync_phase_lead (sync_phase_lead),
+    .align_start     (align_start),
+    .sample_enable   (sample_enable),
+    .answer_enable   (answer_enable),
+    .accept_enable   (accept_enable)
   );
 
-  // Lanes
+  // Lanes, which register rot_lead and sync_phase_lead at their pins
   lucca_lane u_lane0 (
     .core_clk        (root_clk),
     .core_rst        (core_rst),
-    .sync_phase      (sync_phase),
-    .rot_slot        (rot_slot),
+    .sync_phase      (sync_phase_lead),
+    .rot_slot        (rot_lead),
     .pclk            (lane0_pclk),
     .qclk            (lane0_pclk),
     .port_rst_n      (lane0_rst_n),
@@ -306,8 +311,8 @@ module lucca_cms
   lucca_lane u_lane1 (
     .core_clk        (root_clk),
     .core_rst        (core_rst),
-    .sync_phase      (sync_phase),
-    .rot_slot        (rot_slot),
+    .sync_phase      (sync_phase_lead),
+    .rot_slot        (rot_lead),
     .pclk            (lane1_pclk),
     .qclk            (lane1_pclk),
     .port_rst_n      (lane1_rst_n),
@@ -337,8 +342,8 @@ module lucca_cms
   lucca_lane u_lane2 (
     .core_clk        (root_clk),
     .core_rst        (core_rst),
-    .sync_phase      (sync_phase),
-    .rot_slot        (rot_slot),
+    .sync_phase      (sync_phase_lead),
+    .rot_slot        (rot_lead),
     .pclk            (lane2_pclk),
     .qclk            (lane2_pclk),
     .port_rst_n      (lane2_rst_n),
@@ -368,8 +373,8 @@ module lucca_cms
   lucca_lane u_lane3 (
     .core_clk        (root_clk),
     .core_rst        (core_rst),
-    .sync_phase      (sync_phase),
-    .rot_slot        (rot_slot),
+    .sync_phase      (sync_phase_lead),
+    .rot_slot        (rot_lead),
     .pclk            (lane3_pclk),
     .qclk            (lane3_pclk),
     .port_rst_n      (lane3_rst_n),
@@ -399,8 +404,8 @@ module lucca_cms
   lucca_lane u_lane4 (
     .core_clk        (root_clk),
     .core_rst        (core_rst),
-    .sync_phase      (sync_phase),
-    .rot_slot        (rot_slot),
+    .sync_phase      (sync_phase_lead),
+    .rot_slot        (rot_lead),
     .pclk            (lane4_pclk),
     .qclk            (lane4_pclk),
     .port_rst_n      (lane4_rst_n),
@@ -430,8 +435,8 @@ module lucca_cms
   lucca_lane u_lane5 (
     .core_clk        (root_clk),
     .core_rst        (core_rst),
-    .sync_phase      (sync_phase),
-    .rot_slot        (rot_slot),
+    .sync_phase      (sync_phase_lead),
+    .rot_slot        (rot_lead),
     .pclk            (lane5_pclk),
     .qclk            (lane5_pclk),
     .port_rst_n      (lane5_rst_n),
@@ -461,8 +466,8 @@ module lucca_cms
   lucca_lane u_lane6 (
     .core_clk        (root_clk),
     .core_rst        (core_rst),
-    .sync_phase      (sync_phase),
-    .rot_slot        (rot_slot),
+    .sync_phase      (sync_phase_lead),
+    .rot_slot        (rot_lead),
     .pclk            (lane6_pclk),
     .qclk            (lane6_pclk),
     .port_rst_n      (lane6_rst_n),
@@ -492,8 +497,8 @@ module lucca_cms
   lucca_lane u_lane7 (
     .core_clk        (root_clk),
     .core_rst        (core_rst),
-    .sync_phase      (sync_phase),
-    .rot_slot        (rot_slot),
+    .sync_phase      (sync_phase_lead),
+    .rot_slot        (rot_lead),
     .pclk            (lane7_pclk),
     .qclk            (lane7_pclk),
     .port_rst_n      (lane7_rst_n),

@@ -48,14 +48,17 @@ module lucca_lane
 
   // Clocks and rotation
   logic [3:0] rot;
+  logic       align_phase;
 
   lane_clocking u_clocking (
-    .core_clk  (core_clk),
-    .rot_slot  (rot_slot),
-    .test_mode (test_mode),
-    .scan_en   (scan_en),
-    .pclk      (pclk),
-    .rot       (rot)
+    .core_clk    (core_clk),
+    .rot_slot    (rot_slot),
+    .sync_phase  (sync_phase),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .pclk        (pclk),
+    .rot         (rot),
+    .align_phase (align_phase)
   );
 
   // Ingress
@@ -71,7 +74,7 @@ module lucca_lane
   key_ingress u_ingress (
     .core_clk     (core_clk),
     .core_rst     (core_rst),
-    .sync_phase   (sync_phase),
+    .sync_phase   (align_phase),
     .rot          (rot),
     .scan_en      (scan_en),
     .qclk         (qclk),

@@ -27,8 +27,12 @@ module sketch_port (
   logic [35:0] hop_wr_data;
   logic [35:0] edge_rd_data;
 
+  // The two ports carry equal enables, and often equal data bits, and synthesis merged such registers into one that
+  // drove both PHYs from the middle of the die. Every register here is kept, so that each PHY has its own beside
+  // its pins.
+
   // Command enables
-  always_ff @(posedge half_clk) begin
+  (* keep *) always_ff @(posedge half_clk) begin
     if (half_rst) begin
       hop_rd_en <= 1'b0;
       hop_wr_en <= 1'b0;
@@ -43,7 +47,7 @@ module sketch_port (
   end
 
   // Command address and data
-  always_ff @(posedge half_clk) begin
+  (* keep *) always_ff @(posedge half_clk) begin
     hop_rd_addr <= rd_addr;
     hop_wr_addr <= wr_addr;
     hop_wr_data <= wr_data;
@@ -53,7 +57,7 @@ module sketch_port (
   end
 
   // Read data
-  always_ff @(posedge half_clk) begin
+  (* keep *) always_ff @(posedge half_clk) begin
     edge_rd_data <= qdr_rd_data;
     rd_data <= edge_rd_data;
   end

@@ -215,15 +215,15 @@ module four_state_tb;
     endcase
   endfunction
 
-  // The top's rotation as the lane sees it: unknown until the first align event ends, high sync_phase
-  // during the event, and the synchronized core reset from a register of the top
+  // The top's side of the boundary: rot_slot two cycles ahead of a count that is unknown until the first
+  // align event ends, sync_phase from edge S to edge S + 18, and the synchronized core reset
   int sync_at = -1;
 
   always @(posedge core_clk) begin
     #(SETTLE_PS);
-    if (sync_at >= 0 && core_edge >= sync_at + 1) begin
-      sync_phase = core_edge <= sync_at + ALIGN_EDGES;
-      if (core_edge == sync_at + ALIGN_EDGES - 1) begin
+    if (sync_at >= 0 && core_edge >= sync_at) begin
+      sync_phase = core_edge < sync_at + ALIGN_EDGES - 1;
+      if (core_edge == sync_at + ALIGN_EDGES - 2) begin
         rot_slot = 4'd0;
       end else if (!$isunknown(rot_slot)) begin
         rot_slot = rot_slot + 4'd1;
@@ -308,15 +308,24 @@ module four_state_tb;
   initial begin
     int sync_edge;
 
-    // Power-up with the resets asserted, then one sync pulse at least 20 edges before the release
+    // Power-up, then one sync pulse at least 20 edges before the resets are released. The top's core reset is
+    // entered with the clock running, as the integration notes' reset sequence has it, so that the align window
+    // is cleared before the pulse.
+`ifdef FOUR_STATE_CMS
+    core_rst_n = 1'b1;
+    wait_edges(4);
+    core_rst_n = 1'b0;
+    wait_edges(6);
+`else
     wait_edges(8);
+`endif
     sync = 1'b1;
     sync_edge = core_edge + 1;
-    wait_edges(1);
-    sync = 1'b0;
 `ifndef FOUR_STATE_CMS
     sync_at = sync_edge;
 `endif
+    wait_edges(1);
+    sync = 1'b0;
     while (core_edge < sync_edge + RESET_AFTER_SYNC) begin
       wait_edges(1);
     end

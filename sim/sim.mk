@@ -51,8 +51,8 @@ sim-dividers-bad: $(SIM_NETLISTS)
 	  --expect '^power-up sync: FAIL, lane3_pclk disagrees with lane0_pclk'
 
 # Four-state
-# The RTL of both levels. The netlists keep the rotation's unknown window, which gates cannot resolve (see the
-# interface's sync section), so their run is a target of its own and is expected to fail.
+# The RTL of both levels, and the netlists named above as a target of their own. In both, the sync pulse sent
+# during core reset is what makes the align window and the rotation known (see the interface's sync section).
 sim-four-state:
 	$(SIMULATE) four-state --target $@ --parts lane-rtl,cms-rtl
 

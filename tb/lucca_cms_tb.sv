@@ -2092,6 +2092,22 @@ module lucca_cms_tb;
     set_traffic(1);
     elephant_percent = 30;
     rotations(40);
+
+    // keys in the slots of lanes 0 to 3 take no step of the scrub walk
+    set_traffic(0);
+    elephant_percent = 0;
+    drain();
+    for (int lane = 0; lane < 4; lane++) begin
+      traffic[lane] = 1;
+    end
+    row0.clear_log();
+    row0.log_writes = 1'b1;
+    rotations(100);
+    row0.log_writes = 1'b0;
+    set_traffic(0);
+    drain();
+    check_scrub_between_keys();
+    row0.clear_log();
   endtask
 
   // Clears back to back at full load until the scrub age holds one, then its release
@@ -2184,6 +2200,32 @@ module lucca_cms_tb;
         return;
       end
       expected = expected + 1;
+    end
+  endfunction
+
+  // A key's sketch address is random, so a write near the walk that is not the next address is a
+  // scrub write that skipped addresses
+  function automatic void check_scrub_between_keys();
+    logic [20:0] expected;
+    int scrubbed;
+    int start;
+    start = 0;
+    while (start + 1 < row0.logged_address.size() && row0.logged_address[start + 1] != row0.logged_address[start] + 21'd1) begin
+      start++;
+    end
+    expected = row0.logged_address[start];
+    scrubbed = 0;
+    for (int i = start; i < row0.logged_address.size(); i++) begin
+      if (row0.logged_address[i] == expected) begin
+        expected = expected + 1;
+        scrubbed++;
+      end else if (row0.logged_address[i] - expected < 21'd8) begin
+        fail("interface, Scrub", $sformatf("scrub write to %0d with keys in other slots, expected %0d", row0.logged_address[i], expected));
+        return;
+      end
+    end
+    if (scrubbed < 300) begin
+      fail("interface, Scrub", $sformatf("%0d scrub writes in 100 rotations with four lanes idle", scrubbed));
     end
   endfunction
 

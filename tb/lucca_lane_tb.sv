@@ -10,7 +10,7 @@ module lucca_lane_tb;
   logic core_clk = 1'b0;
   logic core_rst = 1'b1;
   logic sync_phase = 1'b0;
-  logic [3:0] rot_slot = 4'd1;
+  logic [3:0] rot_slot = 4'd2;
   logic pclk;
   logic qclk;
   logic [GROUPS-1:0] bl_rsp_old = '0;
@@ -110,8 +110,10 @@ module lucca_lane_tb;
     end
   end
 
-  // Rotation as the lane sees it: rot is the value that rot_slot gave at the last edge
+  // The top's count in this cycle and the next. rot_slot carries the count two cycles ahead, and the
+  // lane's registered copy follows the top's count.
   int rot = 0;
+  int rot_next = 1;
   int rot_before = 0;
   longint rotation = 0;
   bit pclk_before = 1'b0;
@@ -467,9 +469,9 @@ module lucca_lane_tb;
     bit issue_edge;
     bit core_reset_edge;
     int loss;
-    int rot_next;
     core_edge = edge_count;
-    rot = int'(rot_slot);
+    rot = rot_next;
+    rot_next = int'(rot_slot);
 
     // Core reset acts on the first edge that samples it high. Keys count again from the first
     // rotation start at least 14 edges after the first edge that samples it low, where the hold
@@ -555,21 +557,20 @@ module lucca_lane_tb;
     end
     rot_before = rot;
 
-    // The next count, as the top's rotation would give it
-    if (pulse_wanted && (rot + 1) % 16 == pulse_rot) begin
+    // Boundary for the next cycle: the count of cycle core_edge + 2, and the event one edge early
+    if (pulse_wanted && (rot_next + 1) % 16 == pulse_rot) begin
       pulse_wanted = 1'b0;
-      pulse_edge = core_edge + 1;
+      pulse_edge = core_edge + 2;
       align_events++;
     end
-    if (core_edge + 1 == pulse_edge + 19) begin
-      rot_next = 0;
-    end else if (core_edge + 1 >= pulse_edge + 2 && core_edge + 1 <= pulse_edge + 18 && rot % 4 == 3) begin
-      rot_next = rot;
+    if (core_edge + 2 == pulse_edge + 19) begin
+      rot_slot = 4'd0;
+    end else if (core_edge + 2 >= pulse_edge + 2 && core_edge + 2 <= pulse_edge + 18 && rot_next % 4 == 3) begin
+      rot_slot = 4'(rot_next);
     end else begin
-      rot_next = (rot + 1) % 16;
+      rot_slot = 4'((rot_next + 1) % 16);
     end
-    rot_slot = 4'(rot_next);
-    sync_phase = in_event(core_edge);
+    sync_phase = in_event(core_edge + 1);
 
     if (core_edge > watchdog_edges) begin
       $display("BENCH FAIL: %s watchdog after %0d core edges", test_name, core_edge);
@@ -755,13 +756,14 @@ module lucca_lane_tb;
       end
       port_rst_n = 1'b1;
       plan_quarter(low_quarter + 2);
+      plan_key(base + 1, trial);
       rotations(8);
     end
     drain();
     steps(64);
 
-    if (lane_resets != 3) begin
-      fail("bench", $sformatf("%0d lane resets", lane_resets));
+    if (lane_resets != 3 || requests_checked != 3 || reports_checked != 3) begin
+      fail("bench", $sformatf("%0d lane resets, %0d requests and %0d reports checked", lane_resets, requests_checked, reports_checked));
     end
   endtask
 
