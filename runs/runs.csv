@@ -15,3 +15,5 @@ lane-06a,lane,grt,,,,575,,,862a9ad,"failed: ten chain buffers with the flow's lo
 lane-06b,lane,cts,,,-73.9,,,,862a9ad,"failed: ten chain buffers with the old loop; hold repair stopped at its buffer limit (RSZ-0060) at -73.9 ps; the flow went back to six buffers (lane-06)"
 cms-05,cms,route,-0.5,,-15.3,0,0,,f70f6c7,"parser ports without port buffers: global routing with no overflow, detailed routing with 0 violations; placement slacks with ideal clocks; build lost before sign-off; clock-tree probes on its placement chose the branches of 73d85d4"
 cms-06,cms,signoff,-220.5,,-105.1,0,0,6495,0c378b6,"clock branches and hold stage on the cms-05 placement: routed clean, GDS, first whole sign-off run FAIL on slack, clocks and electrical (four configuration failures mended at 37063ac); lane rebuilt with the lane-06 figures"
+lane-07,lane,signoff,99.0,0,11.0,0,0,1649,d7134a5,"hold stage in the sign-off modes, buffered scan_en, three-stage quarter tree and no delay chain: core insertion 253 ps at SS, 10551 placed cells, SIGNOFF PASS on every check"
+cms-07,cms,cts,,,,,,,21dadab,"tree-stage probes on the cms-06 placement and RTL, no repair: BUFx16f branches every 120 um, clock gate copies and a buffer at each branch root; top core registers 532 to 632 ps at SS (583 to 734 before), farthest lane pin 406 ps (497)"
