@@ -125,8 +125,10 @@ $(CMS_BUILD)/cts.odb: $(CMS_BUILD)/cts.hash $(CMS_BUILD)/placed.odb
 
 cms-cts: $(CMS_BUILD)/cts.odb
 
-# Hold repair, one corner and one mode a session (flow/cms/hold.tcl): func at FF, scan at FF, func at SS, then slew,
-# capacitance and fanout repair at SS on what hold repair lengthened. The last database replaces the clock-tree
+# Hold repair, one corner and one mode a session (flow/cms/hold.tcl): func at FF twice, scan at FF, func at SS, then
+# slew, capacitance and fanout repair at SS on what hold repair lengthened. The first func FF session stopped on its
+# buffer bound at -62.4 ps, on shift paths between registers side by side on different branches of the core tree,
+# and a second session on its database mended them (+39.7 ps, run cms-08). The last database replaces the clock-tree
 # stage's result, which global routing reads.
 CMS_HOLD_INPUTS := flow/cms/hold.tcl
 cms_hold = $(call cms_orfs,run RUN_SCRIPT=$(abspath flow/cms/hold.tcl) HOLD_DB=$(abspath $(3)) HOLD_OUT=$(abspath $(4)) \
@@ -139,10 +141,12 @@ $(CMS_BUILD)/hold.hash: $(CMS_BUILD)/cts.hash rehash
 $(CMS_BUILD)/hold.odb: $(CMS_BUILD)/hold.hash $(CMS_BUILD)/cts.odb
 	rm -f $(CMS_RESULTS)/5_* $(CMS_RESULTS)/6_*
 	$(call cms_hold,func,FF,$(CMS_BUILD)/cts.odb,$(CMS_BUILD)/hold_func_ff.odb) > $(CMS_BUILD)/hold_func_ff.rpt
-	$(call cms_hold,scan,FF,$(CMS_BUILD)/hold_func_ff.odb,$(CMS_BUILD)/hold_scan_ff.odb) > $(CMS_BUILD)/hold_scan_ff.rpt
+	$(call cms_hold,func,FF,$(CMS_BUILD)/hold_func_ff.odb,$(CMS_BUILD)/hold_func_ff2.odb) > $(CMS_BUILD)/hold_func_ff2.rpt
+	$(call cms_hold,scan,FF,$(CMS_BUILD)/hold_func_ff2.odb,$(CMS_BUILD)/hold_scan_ff.odb) > $(CMS_BUILD)/hold_scan_ff.rpt
 	$(call cms_hold,func,SS,$(CMS_BUILD)/hold_scan_ff.odb,$(CMS_BUILD)/hold_func_ss.odb) > $(CMS_BUILD)/hold_func_ss.rpt
 	$(call cms_hold,func,SS,$(CMS_BUILD)/hold_func_ss.odb,$(CMS_BUILD)/design_func_ss.odb,design) > $(CMS_BUILD)/design_func_ss.rpt
-	grep -h '^before:\|^after:' $(CMS_BUILD)/hold_func_ff.rpt $(CMS_BUILD)/hold_scan_ff.rpt $(CMS_BUILD)/hold_func_ss.rpt \
+	grep -h '^before:\|^after:' $(CMS_BUILD)/hold_func_ff.rpt $(CMS_BUILD)/hold_func_ff2.rpt $(CMS_BUILD)/hold_scan_ff.rpt \
+	  $(CMS_BUILD)/hold_func_ss.rpt \
 	  $(CMS_BUILD)/design_func_ss.rpt
 	cp $(CMS_BUILD)/design_func_ss.odb $(CMS_RESULTS)/4_cts.odb
 	cp $(CMS_BUILD)/design_func_ss.odb $@

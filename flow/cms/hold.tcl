@@ -66,7 +66,7 @@ report_checks -path_delay min -group_path_count 3 -digits 1
 
 # A tenth of the cell count in hold buffers left -49 ps and 2.6 ns of TNS at FF on the probe database of run cms-05
 # (5,882 buffers, +0.8% of area), so the bound is a fifth. Where repair stops on the bound (RSZ-0060), the database
-# goes on with what it has mended, and the stop stands in the log and in sign-off's hold figures.
+# goes on with what it has mended, and the stop stands in the log; flow/cms.mk runs the func FF session twice.
 if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 20 -verbose} message]} {
   puts "hold repair stopped: $message"
 }
