@@ -59,20 +59,19 @@ if {$::env(HOLD_REPAIR) eq "design"} {
   report_check_types -max_slew -max_capacitance -violators
   report_checks -path_delay min -group_path_count 3 -digits 1
   write_db $::env(HOLD_OUT)
-  return
-}
+} else {
+  report_checks -path_delay min -group_path_count 3 -digits 1
 
-report_checks -path_delay min -group_path_count 3 -digits 1
-
-# A tenth of the cell count in hold buffers left -49 ps and 2.6 ns of TNS at FF on the probe database of run cms-05
-# (5,882 buffers, +0.8% of area), so the bound is a fifth. Where repair stops on the bound (RSZ-0060), the database
-# goes on with what it has mended, and the stop stands in the log; flow/cms.mk runs the func FF session twice.
-if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 20 -verbose} message]} {
-  puts "hold repair stopped: $message"
+  # A tenth of the cell count in hold buffers left -49 ps and 2.6 ns of TNS at FF on the probe database of run cms-05
+  # (5,882 buffers, +0.8% of area), so the bound is a fifth. Where repair stops on the bound (RSZ-0060), the database
+  # goes on with what it has mended, and the stop stands in the log; flow/cms.mk runs the func FF session twice.
+  if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 20 -verbose} message]} {
+    puts "hold repair stopped: $message"
+  }
+  detailed_placement
+  check_placement -verbose
+  estimate_parasitics -placement
+  slacks after
+  report_checks -path_delay min -group_path_count 3 -digits 1
+  write_db $::env(HOLD_OUT)
 }
-detailed_placement
-check_placement -verbose
-estimate_parasitics -placement
-slacks after
-report_checks -path_delay min -group_path_count 3 -digits 1
-write_db $::env(HOLD_OUT)
