@@ -11,6 +11,7 @@ include model/model.mk
 include scripts/checks.mk
 include scripts/timing.mk
 include sim/sim.mk
+include scripts/handoff.mk
 
 ci:
 	scripts/ci.sh

@@ -63,6 +63,9 @@ step sim-four-state make sim-four-state
 step sim-four-state-netlist make sim-four-state-netlist
 step sim-four-state-bad make sim-four-state-bad
 
+# Views for chip integration
+step handoff make handoff
+
 for level in lucca_lane lucca_cms; do
   echo "$level: $(tail -n 1 "$out/${level#lucca_}-signoff.log")"
 done

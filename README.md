@@ -78,6 +78,7 @@ Verilog, and rumur for `make model`. `build/` holds every output and is not part
 | `make flat-timing`, `flat-spef-bad`, `cross-ratio-table` | Flat timing of the top with every lane copy on one joined SPEF a corner, both modes and corners, the merge refusing a net cut at a lane pin, and the table in `doc/cross_ratio.rst` |
 | `make sim-scan-lane`, `sim-scan-cms`, `sim-dividers`, `sim-four-state` | Scan shift through every chain, the nine dividers after sync and after shift, and the four-state run, each with a `-bad` twin |
 | `make model` | The protocol models and the reference model's vectors (outside CI, about 5 minutes) |
+| `make handoff` | The views for chip integration in `build/handoff/` (the top's GDS with the lanes merged, the lane's LEF and Liberty, both netlists, SPEF, the SDC of both modes and the cross-ratio table) with a manifest of sizes, hashes and sources, refused when an input is missing or differs from what sign-off read |
 
 Each stage keeps its database under `build/` and is redone only when the content of its inputs changes.
 
