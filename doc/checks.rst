@@ -22,9 +22,11 @@ IR drop sum    3% per rail                  both levels' sign-off   ``make check
                                             reports
 Bloom loop     five core cycles, SRAM       the top's netlist       ``make check-bloom-loop``  ``make check-bloom-loop-bad``
                read included
+PHY registers  20 um from register to pin   the placed top          ``make                     ``make
+                                                                    check-phy-registers``      check-phy-registers-bad``
 =============  ===========================  ======================  =========================  =============================
 
-``make checks`` runs the four checks and ``make checks-bad`` runs the four
+``make checks`` runs the five checks and ``make checks-bad`` runs the five
 bad inputs (with ``check-ir-sum-fixture``, a good pair of reports). The bad
 inputs are described in *Test cases*, section Inputs of the own checks. They
 are applied to copies under ``build/checks``, where every log goes too. The
@@ -128,6 +130,18 @@ The script reads the netlists that Yosys and OpenROAD write, and it passed on
 one written from the placed top (``write_verilog`` of
 ``build/cms/placed.odb``), whose flops are scan flops with repair buffers
 between them.
+
+PHY registers
+-------------
+
+*Lucca-CMS specification*, section Placement, derives the 20 um by which a
+PHY port's register, and every buffer and inverter between it and its pin,
+may stand from the pin. ``scripts/check_phy_registers.py`` walks each
+``qdrN_*`` port of the placed top through buffers and inverters to the
+register at its end, and prints the farthest such cell of every port. A port
+whose path reaches no placed register fails it, and a register shared by both
+PHYs fails on its distance. Its bad input moves one port register of ``qdr0_wr_data[5]``
+to the middle of the die, and the check must name that port.
 
 Results
 -------

@@ -433,3 +433,205 @@ flow run that showed it.
      - Open: ``rot_slot`` or its copy for the divider is clocked from the
        divider's tap.
      - run cms-06
+
+Review of the retimed boundary
+------------------------------
+
+The retiming of the lane boundary, the divider next-level registers, the
+align window's clear and the scan-shift statement were reviewed in the same
+way, from the requirements and the changed specification and interface
+alone. The cases below are the review's, with their fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 33 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - With every pulse in core reset starting a window, a chip that pulses
+       ``sync`` once a rotation restarts the event every 16 cycles during
+       reset. The count is held at 3 mod 4, so each pulse disagrees with it,
+       the window never ends, and the divided clocks stay low for the whole
+       reset, so the half registers never apply it.
+     - high
+     - Pulses inside an event are ignored in reset as out of it. The window
+       is cleared once, in the first cycle of the internal core reset, which
+       the reset sequence now enters with the clock running.
+     - four-state simulation of both netlists, ``+test=resets``
+   * - R2
+     - A pulse sampled at the first or second edge of reset comes before the
+       internal reset acts, so it can meet an arbitrary window and be lost.
+       The reset sequence never asserted ``axi_aresetn``, which alone resets
+       the AXI handshake. With the pulse 20 cycles before release only two
+       known half edges fall in the reset.
+     - medium
+     - The sequence asserts ``axi_aresetn`` with ``core_rst_n`` at power-up
+       and sends the pulse from the fourth edge of reset on. Two half edges
+       are what the half side needs, so the 20 cycles stay.
+     - four-state simulation, *Lucca-CMS integration notes*, reset sequence
+   * - R3
+     - After scan the next-level register still holds the count's last
+       functional value, so the first functional edges give a quarter
+       period of two core cycles (divider high at e1, low at e2, high at
+       e3).
+     - medium
+     - The next-level registers' inputs are forced low while ``scan_en`` is
+       1, as the dividers' are.
+     - ``make sim-dividers`` (after scan shift)
+   * - R4
+     - The interface said the lane's registered copies have the timing of
+       ``rot``, but the pin register of ``rot_slot`` leads ``rot`` by one
+       cycle. A lane written to that sentence would load its requests on
+       quarter edges.
+     - medium
+     - The boundary paragraph gives each register's timing.
+     - lane bench ``+test=boundary``
+   * - R5
+     - In shift the forwarded clocks carry ``scan_clk``, so the PHYs and the
+       AXI master run, ``qdrN_rd_data`` and the AXI inputs can change, and
+       ``qdrN_wr_en`` carries shift data, which can write the rows. The
+       statement that only ``scan_clk`` and ``scan_in`` change was wrong.
+     - medium
+     - The interface and the integration notes say that the PHYs must ignore
+       their controller ports while ``test_mode`` is high, that the read data
+       and AXI inputs are timed against ``scan_clk``, and that a start-up
+       pass follows scan. Gating the enables with ``test_mode`` in the RTL
+       is left open.
+     - sign-off in the scan mode
+   * - R6
+     - The next-level registers sit on the dividers' early taps, so a clock
+       report that counts them as core registers breaks the core skew limit,
+       and the insertion budget was not split between the top and the lane.
+     - medium
+     - The divider and its next-level register are tree roots, not sinks, in
+       the clock reports. The budget is written into the specification's
+       clock trees section with the measured figures.
+     - ``make clock-report-lane``, ``make clock-report-cms``
+   * - R7
+     - The path from the ``sync`` pin into the lead count is unstated: the
+       count must react at edge ``S``, which leaves 938 - 420 - 30 = 488 ps
+       for the pin's wire and the compare with 14.
+     - low
+     - Stated in the specification. The rotation sits about 150 um from
+       the pin, and sign-off times the path.
+     - ``signoff`` slack
+   * - R8
+     - The specification put the clock spine 60 um west of the centre line,
+       over a macro pair, and left ``axi_clk`` without the lead budget that
+       ``qdrN_clk`` has.
+     - low
+     - Open: the spine text is to be rewritten from the built tree, and
+       ``axi_clk`` leaves from a half leaf beside its pin like the PHY
+       clocks, with no separate budget.
+     - not covered
+
+Closure pass
+------------
+
+A reading of the design after its first whole sign-off run found the faults
+below, each with the change that answers it and the run or test that shows
+the result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 33 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - The top's clock report treated the lanes' clock pins as sinks of no
+       domain, so a lane register's insertion (its branch at the top plus the
+       lane's own tree, 668 to 870 ps at SS in cms-06) and the skew between
+       top and lane registers of one domain were never reported.
+     - high
+     - ``make clock-report-cms CLOCK_STAGE=final`` is flat: both levels'
+       netlists, the joined SPEF, and every lane register as a sink of its
+       domain. A copy with one lane flop clocked late must fail.
+     - ``make clock-report-cms``, ``make clock-report-bad``
+   * - E2
+     - The insertion budget does not close as built: the farthest lane is
+       about 530 um from the clock pin, and the lane spent 373 ps at SS on
+       its own tree, 150 ps of it waiting for a 197 ps loop.
+     - high
+     - The lane's tree is 253 ps at SS (loop 130 ps, no delay chain, run
+       lane-07). The top's branches are BUFx16f every 120 um with a buffer at
+       each root, and the clock gates are copied into eight regions (run
+       cms-07). The budget is written into the specification's clock trees
+       section. It is still missed at SS, see that section.
+     - ``make clock-report-cms``, runs lane-07, cms-07, cms-08
+   * - E3
+     - The lane's hold repair ran with ``scan_en`` free and both corners in
+       one session, and grew the lane from 6,247 logic cells to 11,932 on
+       paths that no sign-off mode times.
+     - medium
+     - Both levels repair hold per sign-off mode and corner after a setup-only
+       flow, and the lane's ``scan_en`` has a buffer tree. The lane places at
+       10,551 cells (run lane-07).
+     - run lane-07 (hold buffers by cause in its record)
+   * - E4
+     - The 2,480 parser ports had no port buffer, which sign-off's electrical
+       check wants, because buffers beside the lanes overflowed global
+       routing (run cms-04).
+     - medium
+     - The lanes stand 16 rows off the core edge, and each port's buffer
+       stands in that band in line with its two pins, about 6.5 um of wire.
+     - ``signoff`` electrical (port buffers)
+   * - E5
+     - ``qdr0_wr_data[5]`` left its register through 1.15 ns of repeaters:
+       the scan flop's output inverter also fed a register mid-die, the
+       placer pulled it there, and six registers were shared by both PHYs
+       after synthesis merged equal ones.
+     - high
+     - The PHY port paths are found by query through buffers and inverters
+       and placed beside their pins, the port registers are kept apart in
+       the RTL, and an own check holds them within 20 um of the pin.
+     - ``make check-phy-registers``, ``make check-phy-registers-bad``
+   * - E6
+     - ``sync_phase`` crossed the die into eight lanes in one core cycle
+       (-106.8 ps at SS), and the half divider's next state came from the
+       delayed register tree (-95 ps).
+     - high
+     - The lanes register ``rot_slot`` and ``sync_phase`` at their pins from
+       a count two cycles ahead, and each divider takes its next level from a
+       register on its own tap.
+     - lane bench ``+test=boundary``, ``signoff`` slack, ``make sim-dividers``
+   * - E7
+     - ``test_mode`` reached the lanes and clock muxes unbuffered (2.38 ns of
+       slew), and nothing repaired slew after hold repair.
+     - medium
+     - ``test_mode`` has a buffer tree, and the hold stage ends with a slew
+       and capacitance repair at SS.
+     - ``signoff`` electrical
+   * - E8
+     - Flat scan hold was -657 ps at SS from the lanes' reset and key ports,
+       which the lane's views hide.
+     - medium
+     - The interface and the integration notes state that the chip holds the
+       resets high and sync and the key ports low in shift, and only then do
+       the scan constraints fix them at those levels. The other shift paths
+       are repaired in the hold stage's scan sessions.
+     - ``make flat-timing`` (scan), ``signoff`` slack (scan)
+   * - E9
+     - The four-state run failed on the routed netlists, since the align
+       window had no reset.
+     - medium
+     - The window is cleared in the first cycle of core reset, and the zero
+       load of the count is kept apart from the count logic so that gates
+       resolve it.
+     - ``make sim-four-state-netlist``
+   * - E10
+     - The lane bench's ``short_reset`` failed: after a short lane reset the
+       lane took a second key of the same rotation. Mutant 93 survived.
+     - medium
+     - ``key_ingress`` remembers that the rotation took a key, and the run
+       rejoins the sign-off runs. No bench check can tell mutant 93 from the
+       design within the interface's rules, and its equivalence proof
+       (``tests/mutant93``) is undecided, so it stays listed.
+     - lane bench ``+test=short_reset``, signoff/pending

@@ -78,6 +78,11 @@ sketch rows on CRC-32/AUTOSAR (0xF4ACFB13) and CRC-32D (0xA833982B). The
 planned sizes in this document are corrected to the measured ones, and
 nothing was padded or cut.
 
+The limits files carry a cell ceiling for each level, which sign-off's size
+check holds the synthesized count to: 14,000 for the lane and 38,000 for the
+top, about twice the lane's corrected size of 7,135 cells and 1.6 times the
+top's 23,814. They bound growth and are not size targets.
+
 Rotation and slots
 ------------------
 
@@ -143,14 +148,18 @@ half edges after the top samples the requests.
 Lane pipeline
 -------------
 
-``lane_clocking`` holds the lane's quarter divider, one flop decoded from
-``rot_slot``, and the scan bypass mux. Its output leaves on ``pclk``, and the
-top wires that net to the parser and back into ``qclk``, which clocks the
-lane's quarter registers.
+``lane_clocking`` registers ``rot_slot`` and ``sync_phase`` at the lane's pins
+and holds the quarter divider, its next-level register and the scan bypass
+mux. The top sends both signals one cycle early, so the registered copies have
+the timing of the top's own and no path from a top register crosses the die
+into lane logic in one cycle. Its output leaves on ``pclk``, and the top wires
+that net to the parser and back into ``qclk``, which clocks the lane's quarter
+registers.
 
 ``key_ingress`` captures the key ports on ``qclk``, keeps the first key of
 each rotation and moves it into the core domain. A second key in the same
-rotation is dropped with a one-cycle ``key_drop`` pulse in the core domain.
+rotation is dropped with a one-cycle ``key_drop`` pulse in the core domain,
+also when a short lane reset has flushed the first one.
 
 ``flow_hash`` computes K + 2 CRC-32s over the 128 key bits from a zero
 start, each with its own polynomial in the order of ``lucca_pkg``. Hash h
@@ -480,17 +489,25 @@ requested edge. Every divided clock is low while the count holds, so no phase
 is ever shorter than nominal and all nine dividers rise together.
 
 The event logic times its edges from the pulse, not from ``rot``, and loads
-``rot`` with 0 at the end of the window after every pulse, aligned or not.
-For an aligned pulse that load changes nothing. Sync pulses act in the same
-way during core reset. In a four-state simulation, where ``rot`` starts
-unknown because it has no reset, the first pulse makes the count known. The
-reset sequence sends that pulse while ``core_rst_n`` is still low (see
-*Lucca-CMS integration notes*), so the half and quarter clocks are known and
-running while the reset acts, and the half and quarter registers, which apply
-the reset at their own edges, come out of it known.
+``rot`` with 0 at the end of the window after every pulse, aligned or not. For
+an aligned pulse that load changes nothing. Pulses inside an event are
+ignored in core reset as out of it, so a chip that pulses once a rotation
+cannot keep an event running, and the clocks stopped, through a reset. The
+window is cleared once, in the first cycle of the internal core reset, and not
+for the rest of it, since a longer clear would cut short the event of the
+pulse that the reset sequence sends. In a four-state simulation, where
+``rot`` starts unknown because it has no reset, the first pulse after that
+clear makes the count known. The load of 0 is kept apart from the count
+logic in synthesis, because folded into it the upper bits of the count came
+out as functions of themselves and stayed unknown in the netlist. The reset sequence sends that pulse while
+``core_rst_n`` is still low (see *Lucca-CMS integration notes*), so the half
+and quarter clocks are known and running while the reset acts, and the half
+and quarter registers, which apply the reset at their own edges, come out of
+it known.
 
-Each of the nine dividers is a single flop whose input is decoded from the
-next value of the top's rotation count (``rot_slot`` in the lanes). The half
+Each of the nine dividers is a single flop fed by one gate from a next-level
+flop on the same clock tap, which is loaded from the top's count two cycles
+ahead of ``rot`` (``rot_lead``, seen on ``rot_slot`` at the lanes). The half
 clock is high on even counts and each quarter clock is high on counts 0 and 1
 mod 4. A divider holds no state of its own, so the dividers cannot disagree
 with each other. After scan shift the count holds shifted data, the dividers
@@ -499,13 +516,14 @@ sequence realigns the rotation to the chip. No align event depends on seeing
 ``test_mode`` fall, because the synchronizer of ``test_mode`` is itself in a
 scan chain and its fall can be missed.
 
-The nine divider flops are not scan flops and are left out of the scan chains
-on purpose. Each divider's input is forced to 0 while ``scan_en`` is 1, so
-every divided clock is low when shift ends. When ``test_mode`` then falls,
-each bypass mux moves from a stopped low clock to a low divider, and no
-divided tree sees an edge. A divider loaded with shifted data could hold 1
-and raise its tree alone at that moment, which would give its registers a
-capture that no pattern expects.
+The nine divider flops and their next-level flops are not scan flops and are
+left out of the scan chains on purpose. The inputs of each divider and of its
+next-level flop are forced to 0 while ``scan_en`` is 1, so every divided clock
+is low when shift ends and no stale next level makes a short phase after it. When
+``test_mode`` then falls, each bypass mux moves from a stopped low clock to a
+low divider, and no divided tree sees an edge. A divider loaded with shifted
+data could hold 1 and raise its tree alone at that moment, which would give
+its registers a capture that no pattern expects.
 
 Clocks and modes
 ----------------
@@ -622,9 +640,10 @@ fifth of the width, there are two lanes, the 10.8 um channel between them and
 1.08 um step, 643.68 um.
 
 The height is W / 2 = 321.84 um. Above the keep-out, the upright macros are
-166.6 um tall and stand 10.8 um above it, from y 91.3 to 257.9. The north
-lanes take y 295.65 to 319.68, which leaves 37.8 um between the cluster and
-the north lanes for the top's routing. The stack of north lane, gaps and
+166.6 um tall and stand 10.8 um above it, from y 91.3 to 257.9. Each lane
+stands 16 rows (4.32 um) off the core's edge, and that band holds the parser
+ports' buffers. The north lanes take y 291.33 to 315.36, which leaves
+33.4 um between the cluster and the north lanes for the top's routing. The stack of north lane, gaps and
 macros above the keep-out needs 225.2 um, which would fit in three quarters
 of a height of 300.3 um, so the height is set by W / 2.
 
@@ -639,9 +658,11 @@ Placement
 ==============================  ==========================================================================
 Object                          Place
 ==============================  ==========================================================================
-lanes 0 to 3                    north edge, x 77.6 to 566.2, y 295.65 to 319.68
-lanes 4 and 5                   south edge, x 2.16 to 241.1, y 2.16 to 26.19, mirrored about the x axis
-lanes 6 and 7                   south edge, x 402.6 to 641.5, y 2.16 to 26.19, mirrored about the x axis
+lanes 0 to 3                    north edge, x 77.6 to 566.2, y 291.33 to 315.36
+lanes 4 and 5                   south edge, x 2.16 to 241.1, y 6.48 to 30.51, mirrored about the x axis
+lanes 6 and 7                   south edge, x 402.6 to 641.5, y 6.48 to 30.51, mirrored about the x axis
+parser port buffers             the 16-row band between each lane and its die edge, each in front of its
+                                pin
 bloom macros                    four pairs centred over the keep-out, x 176.3 to 467.4, y 91.3 to 257.9,
                                 10.8 um between pairs
 ``sketch_update``               middle band, east of the macro cluster
@@ -652,7 +673,24 @@ and the sync register
 
 Every lane's parser pins face its die edge, and its core-side pins are on
 its inner edge, centred. Channels between lanes are 10.8 um, within the
-specification's maximum of 12 um.
+specification's maximum of 12 um. Each parser port runs from its die pin to
+its buffer in the band and on to its lane pin, about 6.5 um in all, so the
+buffers cost no routing in the channels, where they overflowed global routing
+when they stood beside the lanes (run cms-04).
+
+Each PHY port's register is placed beside its pin, with the inverter that a
+scan flop's QN output needs and the port buffer between them. ``make
+check-phy-registers`` holds the register and every buffer and inverter on
+that path within 20 um of the pin on the placed top. The limit comes from the
+wire delay at SS. The output budget is 1,876 - 840 - 55 = 981 ps, and the
+forwarded clock may lead the port registers by up to 130 ps, which leaves
+851 ps for clock-to-output, the inverter, the port buffer and the wire. The
+bits of a port must reach the PHY together, so the wire gets at most 30 ps,
+about a third of the 93.8 ps by which sign-off lets the port registers'
+clocks spread. The weakest driver on that wire is an INVx1, which at SS adds
+6.4 ps per fF, and M4 has 0.189 fF and 20.3 ohm per um. A wire of L um then
+adds about 1.21 L + 0.0019 L² ps, which reaches 30 ps at L = 24 um, and
+the check takes 20 um between cell and pin centres.
 
 Each pair of macros is mirrored (MY and R0) so both pin columns face a 24 um
 channel between them, which holds that group's pipeline. The macro's pins
@@ -696,12 +734,19 @@ block M1 to M4, so the top crosses the cluster on M5 to M7.
 Clock trees
 -----------
 
-The core clock enters at its pin in the west window beside the keep-out. The
-spine runs north from it along the keep-out's west side and the cluster's
-west edge, about 60 um west of the centre line, and branches to the four
-north lanes, the four south lanes, the cluster, the two PHY edges and the half
-divider. The keep-out pushes the spine off centre, so the eastern lanes and
-PHY 1 have the longest branches, and the branches are balanced to them.
+The core clock enters at its pin in the west window beside the keep-out and
+passes the root clock mux, which selects ``scan_clk`` in shift. From the mux
+the tree builder spans the top's register tree (BUFx12, a repeater every
+100 um), and hand-built branches reach what lies at the die's edges: each
+lane's ``core_clk`` pin and the two PHY edge groups of registers, each group
+with a local tree of its own. A branch is a chain of BUFx16f, one every
+120 um along an L-shaped route from its root, lifted over the keep-out, with
+a buffer at the root so that the branches that share a root share only a
+short wire. A branch that arrives early waits at its root, never at its end,
+so the latest branch sets the rest. Each of the two clock gates (request
+sample and lane answers) is copied into eight regions, two rows of four, so
+that no gated subtree spans the die, and each SRAM takes a buffer of its own
+one level above the nearest leaf, since its clock pin loads 25 fF.
 
 Nine divider flops (one half, eight quarter) root nine trees. A register on a
 cross-ratio path must land within 100 ps of its partner at both corners.
@@ -710,7 +755,15 @@ core path, each divider is clocked from a point of the core tree earlier than
 the core leaves it trades with. The divided clocks' larger insertion limit
 (710 ps against 600 ps) leaves room for that. The pairs are balanced with like
 structure (the same buffer types and wire layers) and never with delay cells
-alone, since delay cells and wires scale differently from SS to FF.
+alone, since delay cells and wires scale differently from SS to FF. Each
+divider's next level is held by a register on the same early tap, and the
+clock reports count that register with the divider as part of the tree's
+root, not as a register of the core domain.
+
+The ``sync`` pin feeds the lead count directly, since the count must react at
+the edge that samples the pulse. That path has 938 - 420 - 30 = 488 ps for
+the pin's wire and the compare with 14. The placer keeps the rotation within
+about 150 um of the pin, above the keep-out, and sign-off times the path.
 
 In each lane the path runs from the lane's core tree through its divider to
 ``pclk``, through the top's wire and back into ``qclk``, and on into the
@@ -728,6 +781,38 @@ below about 140 ps less the input register's hold time. We aim for 40 to
 130 ps at both corners. Setup is not at risk, because the outputs keep
 1,876 - 840 - 55 = 981 ps and the inputs 921 ps for clock-to-output, wires
 and setup time.
+
+Insertion budget
+~~~~~~~~~~~~~~~~
+
+The insertion limits hold for every register of the block, the lanes'
+included, so each path from the ``core_clk`` pin is shared out between the
+top and the lane. The budget at SS, with the figures of the latest runs, is:
+
+=====================================================  ========  ==========================
+Part of the path (SS)                                  Budget    Measured
+=====================================================  ========  ==========================
+``core_clk`` pin to the root mux output                50 ps     41.6 ps (cms-07, tree)
+root mux to each lane's ``core_clk`` pin               300 ps    339 to 374 ps (cms-08, tree)
+lane ``core_clk`` pin to its core registers            250 ps    222 to 253 ps (lane-07)
+lane ``core_clk`` pin to ``pclk`` (the loop)           130 ps    130 ps (lane-07)
+top wire from ``pclk`` to ``qclk``                     40 ps     3 to 43 ps (cms-06)
+``qclk`` to the quarter registers                      180 ps    92 to 138 ps (lane-07)
+root mux to the top's core registers                   550 ps    531 to 652 ps (cms-08,
+                                                                 tree)
+=====================================================  ========  ==========================
+
+A lane's core registers then see at most 50 + 300 + 250 = 600 ps, its
+quarter registers 50 + 300 + 130 + 40 + 180 = 700 ps, and a core/quarter pair
+inside a lane differs by the loop, the wire and the quarter tree less the
+core tree, at most 100 ps. At FF every part scales by about 0.55, well inside
+the insertion limits, so FF binds only the skews. Two parts miss. The
+branches to the lanes take 40 to 75 ps more than their share, since the
+farthest lane is about 530 um from the pin and its branch needs five BUFx16f
+stages, and the top's own core tree takes up to 100 ps more, its gated
+registers last. On placement wires the lanes' registers reach 603 to 668 ps
+and the top's own core registers 573 to 694 ps. The figures of the routed top
+are in run cms-08.
 
 Power grid
 ----------

@@ -12,43 +12,44 @@ OpenROAD-flow-scripts and our own Tcl. The lane (`lucca_lane`) is hardened once 
 ![Routed lane](doc/images/lane_routed.png)
 
 The routed top of run cms-06 (`make cms-image-routed`: lanes in orange, SRAMs in red, the keep-out in grey, the top's
-cells in blue, M7 straps in green), and the routed lane of run lane-06, the flow's own routing picture scaled down
+cells in blue, M7 straps in green), and the routed lane of run lane-07, the flow's own routing picture scaled down
 (`make lane-image`).
 
-**Status: first full pass, not signed off.** Both levels are routed to GDS and have been through a whole
-`signoff run` in both modes at SS, TT and FF. The lane passes (SIGNOFF PASS, runs lane-06 and cms-06). The top's run is
-SIGNOFF OPEN: 26 checks pass, and slack, clocks and electrical fail and stand open (run cms-06): its clock tree still misses the insertion and skew targets, the
-lanes furthest from the root take their clock late, the parser ports have no port buffer, and `test_mode` is
-unbuffered. Every open item stands in `signoff/pending` with its figure. The RTL is frozen at ec1a58d (run record
-rtl-01): a later RTL change needs a reason from a report, a review or a failing test.
+**Status: closure pass, not signed off.** The lane, rebuilt with the retimed boundary, a hold stage in the sign-off
+modes and a shorter clock tree, passes its whole `signoff run` (SIGNOFF PASS, run lane-07). The top has been rebuilt
+with the parser port buffers in a band of rows before each lane, the PHY port registers beside their pins, a buffered
+`test_mode`, faster clock branches and copied clock gates (run cms-08); its last whole sign-off run is still that of
+cms-06 (SIGNOFF OPEN on slack, clocks and electrical). The block still misses the clock insertion and skew targets, and
+at the tree stage of cms-08 setup at SS misses by 89.6 ps on half-to-core paths that the hold stage padded. Every open
+item stands in `signoff/pending` with its figure.
 
 ## Targets and measured results
 
 Figures come from the runs named, at the commit given. SRAM timing rests on the kit's typical-only
-`fakeram7_2048x39` model and is an estimate.
+`fakeram7_2048x39` model and is an estimate. Tree-stage figures are on placement wires.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput | at least 533 Mkeys/s | 533.05 Mkeys/s | bench `test=workload`, lane-06, 084e3ec |
-| Key-to-report latency | at most 24 quarter cycles | 22 for every key and lane | bench `test=workload`, lane-06, 084e3ec |
-| Bench runs | all pass | lane 16 of 16, top 12 of 12 | rtl-01, ec1a58d |
-| Mutants caught | 26 of 30, 14 of 20 control | lane 30 and 19, top 30 and 19 | cms-06, 37063ac |
-| Coverage | 90% of lines and branches | lane 100% and 100%, top 98.9% and 97.8% | rtl-01, ec1a58d |
-| Lane sign-off | SIGNOFF PASS | PASS, 26 checks, setup +32.2 ps, hold +5.1 ps | lane-06, 084e3ec |
-| Top sign-off | SIGNOFF PASS | OPEN, 26 checks pass; slack, clocks and electrical open, setup -220.5 ps, hold -105.1 ps (scan) | cms-06, 37063ac |
-| Insertion delay, lane (SS / FF) | 600 ps core, 710 ps divided | core 373 / 217 ps, quarter 446 / 242 ps | lane-06, 084e3ec |
-| Insertion delay, top (SS / FF) | 600 ps core, 710 ps divided | core 759 / 497 ps, half 693 / 412 ps, routed | cms-06, 0c378b6 |
-| Skew in each domain and across cross-ratio paths | at most 100 ps | lane 22 ps in a domain, 90 ps across; top 186 ps in the core domain, 171 ps across | lane-06, 084e3ec; cms-06, 0c378b6 |
-| Flat timing across the hierarchy | no violation | func setup -220.5 ps (SS), hold -28.6 ps (FF); core to half setup -75.1 ps, half to core skew -118.2 ps (SS) | `make flat-timing`, cms-06, 74745f5 |
+| Throughput | at least 533 Mkeys/s | 533.05 Mkeys/s | bench `test=workload`, lane-07, d7134a5 |
+| Key-to-report latency | at most 24 quarter cycles | 22 for every key and lane | bench `test=workload`, lane-07, d7134a5 |
+| Bench runs | all pass | lane 16 of 16, top 16 of 16 | function runs of both levels, d7134a5 |
+| Mutants caught | 26 of 30, 14 of 20 control | lane 30 and 19, top 30 and 19 | function runs of both levels, d7134a5 |
+| Coverage | 90% of lines and branches | lane 100% and 100%, top 99.2% and 98.2% | function runs of both levels, d7134a5 |
+| Lane sign-off | SIGNOFF PASS | PASS, 27 checks, setup +99.0 ps, hold +11.0 ps | lane-07, d7134a5 |
+| Top sign-off | SIGNOFF PASS | OPEN at cms-06 (26 checks pass; slack, clocks and electrical open); cms-08 not yet signed off | cms-06, 37063ac |
+| Insertion delay, lane alone (SS / FF) | 600 ps core, 710 ps divided | core 253 / 144 ps, quarter 323 / 185 ps | `make clock-report-lane`, lane-07, d7134a5 |
+| Insertion delay, whole block (SS) | 600 ps core, 710 ps divided | core 694 ps (top registers) and 668 ps (lane registers) at the tree stage; routed cms-06: 843.5 ps | cms-08, 3de531e; `make clock-report-cms`, cms-06 |
+| Skew in each domain and across cross-ratio paths | at most 100 ps | lane 31 ps in a domain, 85 ps across; top core about 120 ps at the tree stage; routed cms-06: 270 / 164 ps (SS / FF) | lane-07; cms-08, 3de531e; cms-06 |
+| Flat timing across the hierarchy | no violation | routed cms-06: func setup -220.5 ps (SS), hold -28.6 ps (FF) | `make flat-timing`, cms-06, 74745f5 |
 | SLVT share | at most 35% | lane 14.9%, top 5.9% of cells (routed) | `make check-vt`, cms-06, 0c378b6 |
-| Lane utilization | 56% | 55.4% placed, 71.9% routed with hold buffers | lane-06, 084e3ec |
-| Channels between lanes | at most 12 um | 10.8 um | cms-06, 0c378b6 |
-| Static IR drop | 3% per rail (0.5% lane, 2.5% top) | lane 0.18%, top 0.98%, sum 1.13% on VDD | `make check-ir-sum`, cms-06, 37063ac |
+| Lane utilization | 56% | 55% placed, 67.8% routed with hold buffers | lane-07, d7134a5 |
+| Channels between lanes | at most 12 um | 10.8 um | cms-08, 21dadab |
+| Static IR drop | 3% per rail (0.5% lane, 2.5% top) | lane 0.19% (lane-07), top 0.98% (cms-06) | sign-off, lane-07; `make check-ir-sum`, cms-06 |
 | Bloom read-to-write loop | at most 5 core cycles | 5 in all 8 bloom macros | `make check-bloom-loop`, cms-06, 0c378b6 |
-| Scan chains | 2 a lane and 4 at the top, balanced, a lockup at every step between trees | 20 chains of 935 to 1,804 flops shift through the routed top, 2 lockups a chain | `make sim-scan-cms`, cms-06, 0c378b6 |
-| Dividers | all nine rise on one core edge after sync and after shift | all nine together, from zero, one and random starts, routed top | `make sim-dividers`, cms-06, 0c378b6 |
-| Four-state run | no control output unknown after reset and sync | RTL of both levels passes; the routed netlists keep an unknown align window | `make sim-four-state`, cms-06, 0c378b6 |
-| Die and lane | about twice as wide as tall | die 643.68 x 321.84 um, lane 114.048 x 24.03 um | cms-06, 0c378b6 |
+| Scan chains | 2 a lane and 4 at the top, balanced, a lockup at every step between trees | lane: 2 chains of 1,877 flops shift through the routed lane | `make sim-scan-lane`, lane-07, d7134a5 |
+| Dividers | all nine rise on one core edge after sync and after shift | all nine together, from zero, one and random starts, synthesized netlists | `make sim-dividers`, d7134a5 |
+| Four-state run | no control output unknown after reset and sync | RTL and synthesized netlists of both levels pass | `make sim-four-state`, `sim-four-state-netlist`, d7134a5 |
+| Die and lane | about twice as wide as tall | die 643.68 x 321.84 um, lane 114.048 x 24.03 um | cms-08, lane-07 |
 
 ## Documents
 
