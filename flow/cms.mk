@@ -168,16 +168,17 @@ $(CMS_BUILD)/grt.odb: $(CMS_BUILD)/grt.hash $(CMS_BUILD)/hold.odb
 
 cms-grt: $(CMS_BUILD)/grt.odb
 
-# Detailed routing, fill cells, final database, netlist and GDS with the lanes' GDS merged
+# Detailed routing, fill cells, final database, netlist and GDS with the lanes' GDS merged, then a net that shares
+# its name with an instance is renamed in the database and the netlist (flow/cms/names.tcl)
 $(CMS_BUILD)/final.hash: $(CMS_BUILD)/grt.hash rehash
-	@$(call content_hash,$(CMS_BUILD)/grt.hash)
+	@$(call content_hash,$(CMS_BUILD)/grt.hash flow/cms/names.tcl)
 
 $(CMS_BUILD)/final.odb: $(CMS_BUILD)/final.hash $(CMS_BUILD)/grt.odb
 	rm -f $(CMS_RESULTS)/5_2_* $(CMS_RESULTS)/5_3_* $(CMS_RESULTS)/5_route* $(CMS_RESULTS)/6_*
 	$(call cms_orfs,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds)
-	cp $(CMS_RESULTS)/6_final.v $(CMS_BUILD)/final.v
 	cp $(CMS_RESULTS)/6_final.gds $(CMS_BUILD)/final.gds
 	cp $(CMS_RESULTS)/6_final.spef $(CMS_BUILD)/final.spef
-	cp $(CMS_RESULTS)/6_final.odb $@
+	$(call cms_orfs,run RUN_SCRIPT=$(abspath flow/cms/names.tcl) NAMES_DB=$(abspath $(CMS_RESULTS)/6_final.odb) \
+	  NAMES_OUT=$(abspath $@) NAMES_VERILOG=$(abspath $(CMS_BUILD)/final.v) RUN_LOG_NAME_STEM=6_names)
 
 cms-final: $(CMS_BUILD)/final.odb

@@ -225,7 +225,9 @@ foreach side {west east} {
   }
   if {![llength $enables]} continue
   set branch_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L] scan_en_${side}_edge]
-  set branch [odb::dbNet_create $block scan_en_${side}_edge]
+  # The net must not share the buffer's name: with both in the SPEF's name map, sign-off found the net's
+  # parasitics only in part (run cms-08)
+  set branch [odb::dbNet_create $block scan_en_${side}_edge_net]
   set ys {}
   foreach enable $enables {
     $enable disconnect
