@@ -564,7 +564,9 @@ the result.
        lane-07). The top's branches are BUFx16f every 120 um with a buffer at
        each root, and the clock gates are copied into eight regions (run
        cms-07). The budget is written into the specification's clock trees
-       section. It is still missed at SS, see that section.
+       section. It is still missed: 661 ps of core insertion and 136 ps of
+       core skew at SS across the hierarchy (run cms-08), while every
+       cross-ratio pair is within 100 ps.
      - ``make clock-report-cms``, runs lane-07, cms-07, cms-08
    * - E3
      - The lane's hold repair ran with ``scan_en`` free and both corners in

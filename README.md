@@ -11,17 +11,19 @@ OpenROAD-flow-scripts and our own Tcl. The lane (`lucca_lane`) is hardened once 
 
 ![Routed lane](doc/images/lane_routed.png)
 
-The routed top of run cms-06 (`make cms-image-routed`: lanes in orange, SRAMs in red, the keep-out in grey, the top's
+The routed top of run cms-08 (`make cms-image-routed`: lanes in orange, SRAMs in red, the keep-out in grey, the top's
 cells in blue, M7 straps in green), and the routed lane of run lane-07, the flow's own routing picture scaled down
 (`make lane-image`).
 
 **Status: closure pass, not signed off.** The lane, rebuilt with the retimed boundary, a hold stage in the sign-off
-modes and a shorter clock tree, passes its whole `signoff run` (SIGNOFF PASS, run lane-07). The top has been rebuilt
-with the parser port buffers in a band of rows before each lane, the PHY port registers beside their pins, a buffered
-`test_mode`, faster clock branches and copied clock gates (run cms-08); its last whole sign-off run is still that of
-cms-06 (SIGNOFF OPEN on slack, clocks and electrical). The block still misses the clock insertion and skew targets, and
-at the tree stage of cms-08 setup at SS misses by 89.6 ps on half-to-core paths that the hold stage padded. Every open
-item stands in `signoff/pending` with its figure.
+modes and a shorter clock tree, passes its whole `signoff run` (SIGNOFF PASS, run lane-07). The top was rebuilt and
+routed clean with the parser port buffers in a band of rows before each lane, the PHY port registers beside their
+pins, a buffered `test_mode`, faster clock branches and copied clock gates (run cms-08). Its partial sign-off run
+(timing, logic and placement; DRC, LVS, routing, IR, power and gate-level simulation not run) passes 11 checks and leaves
+slack, clocks and electrical open: setup -106.1 ps at SS on paths that the hold stage padded, hold within 20 ps, clock
+pin slew behind the clock gate copies, and 135 long wires over 200 ps of slew. Measured across the hierarchy, the core
+clock reaches its registers in 661 ps at SS against 600, with 136 ps of skew, while every cross-ratio pair is within
+100 ps. Every open item stands in `signoff/pending` with its figure.
 
 ## Targets and measured results
 
@@ -36,19 +38,20 @@ Figures come from the runs named, at the commit given. SRAM timing rests on the 
 | Mutants caught | 26 of 30, 14 of 20 control | lane 30 and 19, top 30 and 19 | function runs of both levels, d7134a5 |
 | Coverage | 90% of lines and branches | lane 100% and 100%, top 99.2% and 98.2% | function runs of both levels, d7134a5 |
 | Lane sign-off | SIGNOFF PASS | PASS, 27 checks, setup +99.0 ps, hold +11.0 ps | lane-07, d7134a5 |
-| Top sign-off | SIGNOFF PASS | OPEN at cms-06 (26 checks pass; slack, clocks and electrical open); cms-08 not yet signed off | cms-06, 37063ac |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PARTIAL: 11 pass; slack, clocks and electrical open, setup -106.1 ps (SS), hold -17.0 ps (SS) and -19.3 ps (scan, FF); DRC, LVS, routing, IR and power not run | cms-08, 37a499f |
 | Insertion delay, lane alone (SS / FF) | 600 ps core, 710 ps divided | core 253 / 144 ps, quarter 323 / 185 ps | `make clock-report-lane`, lane-07, d7134a5 |
-| Insertion delay, whole block (SS) | 600 ps core, 710 ps divided | core 694 ps (top registers) and 668 ps (lane registers) at the tree stage; routed cms-06: 843.5 ps | cms-08, 3de531e; `make clock-report-cms`, cms-06 |
-| Skew in each domain and across cross-ratio paths | at most 100 ps | lane 31 ps in a domain, 85 ps across; top core about 120 ps at the tree stage; routed cms-06: 270 / 164 ps (SS / FF) | lane-07; cms-08, 3de531e; cms-06 |
-| Flat timing across the hierarchy | no violation | routed cms-06: func setup -220.5 ps (SS), hold -28.6 ps (FF) | `make flat-timing`, cms-06, 74745f5 |
-| SLVT share | at most 35% | lane 14.9%, top 5.9% of cells (routed) | `make check-vt`, cms-06, 0c378b6 |
+| Insertion delay, whole block (SS / FF) | 600 ps core, 710 ps divided | core 661.3 / 440.0 ps, half 645.4 / 412.6 ps, quarter 709.5 / 464.5 ps at worst, routed and flat | `make clock-report-cms`, cms-08, 37a499f |
+| Skew in each domain and across cross-ratio paths | at most 100 ps | core 136.1 / 110.9 ps and half 119.1 / 92.5 ps (SS / FF); every cross-ratio pair within 82.7 ps | `make clock-report-cms`, cms-08, 37a499f |
+| Flat timing across the hierarchy | no violation | func setup -106.1 ps and hold -17.0 ps (SS), hold -4.8 ps (FF); half to core setup -101.6 ps (SS) in `doc/cross_ratio.rst` | `make flat-timing`, cms-08, 37a499f |
+| SLVT share | at most 35% | worst the lane, 18.6% of cells and 19.3% of area (routed) | `make check-vt`, cms-08, 37a499f |
 | Lane utilization | 56% | 55% placed, 67.8% routed with hold buffers | lane-07, d7134a5 |
 | Channels between lanes | at most 12 um | 10.8 um | cms-08, 21dadab |
 | Static IR drop | 3% per rail (0.5% lane, 2.5% top) | lane 0.19% (lane-07), top 0.98% (cms-06) | sign-off, lane-07; `make check-ir-sum`, cms-06 |
-| Bloom read-to-write loop | at most 5 core cycles | 5 in all 8 bloom macros | `make check-bloom-loop`, cms-06, 0c378b6 |
-| Scan chains | 2 a lane and 4 at the top, balanced, a lockup at every step between trees | lane: 2 chains of 1,877 flops shift through the routed lane | `make sim-scan-lane`, lane-07, d7134a5 |
-| Dividers | all nine rise on one core edge after sync and after shift | all nine together, from zero, one and random starts, synthesized netlists | `make sim-dividers`, d7134a5 |
-| Four-state run | no control output unknown after reset and sync | RTL and synthesized netlists of both levels pass | `make sim-four-state`, `sim-four-state-netlist`, d7134a5 |
+| Bloom read-to-write loop | at most 5 core cycles | 5 in all 8 bloom macros, routed netlist | `make check-bloom-loop`, cms-08, 37a499f |
+| PHY port registers | within 20 um of their pins | 10.7 um at worst | `make check-phy-registers`, cms-08, 37a499f |
+| Scan chains | 2 a lane and 4 at the top, balanced, a lockup at every step between trees | all 20 chains shift through the routed top and lanes | `make sim-scan-cms`, cms-08, 37a499f |
+| Dividers | all nine rise on one core edge after sync and after shift | all nine together, from zero, one and random starts, routed netlists | `make sim-dividers`, cms-08, 37a499f |
+| Four-state run | no control output unknown after reset and sync | RTL passes; routed netlists fail only on `scan_out`, whose chain-end registers have no reset | `make sim-four-state`, `sim-four-state-netlist`, cms-08, 37a499f |
 | Die and lane | about twice as wide as tall | die 643.68 x 321.84 um, lane 114.048 x 24.03 um | cms-08, lane-07 |
 
 ## Documents
