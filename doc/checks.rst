@@ -146,22 +146,26 @@ to the middle of the die, and the check must name that port.
 Results
 -------
 
-The checks were last run in run cms-06, with ``make checks VT_STAGE=final
-LAYERS_STAGE=final BLOOM_NETLIST=build/cms/final.v`` and ``make checks-bad
-VT_STAGE=final LAYERS_STAGE=final``, on the routed lane and the routed top and
-their sign-off runs.
+The checks were last run in run cms-08, with ``make checks VT_STAGE=final
+LAYERS_STAGE=final BLOOM_NETLIST=build/cms/final.v`` on the routed lane of
+run lane-07 and the routed top of run cms-08, except the IR drop sum, which
+needs both levels' whole sign-off runs and was not run on cms-08.
 
-=================  ==========================  =================================================================
-Check              Command                     Result
-=================  ==========================  =================================================================
-SLVT share         ``make check-vt``           PASS, worst the lane at 14.9% by count and 16.4% by area (top
-                                               5.9% and 4.5%, block 12.1% and 12.7%)
-Routed layers      ``make check-layers``       PASS, 0 of 5,416 special vias and cut shapes outside M1 to M6 in
-                                               the lane, 0 of 327,685 outside M1 to M7 at the top
-IR drop sum        ``make check-ir-sum``       PASS, 1.126% on VDD (lane 0.148%, top 0.978%) and 0.992% on VSS
-Bloom loop         ``make check-bloom-loop``   PASS, 5 core cycles for read data, address and write enable in all
-                                               8 macros of the routed netlist
-=================  ==========================  =================================================================
+=================  ============================  =================================================================
+Check              Command                       Result
+=================  ============================  =================================================================
+SLVT share         ``make check-vt``             PASS, worst the lane at 18.6% by count and 19.3% by area
+Routed layers      ``make check-layers``         PASS on the final databases of both levels
+IR drop sum        ``make check-ir-sum``         not run on cms-08; PASS in run cms-06, 1.126% on VDD (lane
+                                                 0.148%, top 0.978%) and 0.992% on VSS
+Bloom loop         ``make check-bloom-loop``     PASS, 5 core cycles for read data, address and write enable in all
+                                                 8 macros of the routed netlist
+PHY registers      ``make check-phy-registers``  PASS, 232 ports, worst 10.7 um (``qdr0_wr_data[19]``)
+=================  ============================  =================================================================
+
+Of the bad inputs only ``make check-phy-registers-bad`` was run on cms-08
+(rejected, ``qdr0_wr_data[5]`` at 624.4 um). The others below are from run
+cms-06.
 
 =========================  ===============================================================================
 Bad input                  Result of ``make checks-bad``
