@@ -125,15 +125,17 @@ $(CMS_BUILD)/cts.odb: $(CMS_BUILD)/cts.hash $(CMS_BUILD)/placed.odb
 
 cms-cts: $(CMS_BUILD)/cts.odb
 
-# Hold repair, one corner and one mode a session (flow/cms/hold.tcl): func at FF twice, scan at FF, func at SS, then
+# Hold repair, one corner and one mode a session (flow/common/hold.tcl): func at FF twice, scan at FF, func at SS, then
 # slew, capacitance and fanout repair at SS on what hold repair lengthened. The first func FF session stopped on its
 # buffer bound at -62.4 ps, on shift paths between registers side by side on different branches of the core tree,
 # and a second session on its database mended them (+39.7 ps, run cms-08). The last database replaces the clock-tree
 # stage's result, which global routing reads.
-CMS_HOLD_INPUTS := flow/cms/hold.tcl
-cms_hold = $(call cms_orfs,run RUN_SCRIPT=$(abspath flow/cms/hold.tcl) HOLD_DB=$(abspath $(3)) HOLD_OUT=$(abspath $(4)) \
+# A tenth of the cell count in hold buffers left -49 ps and 2.6 ns of TNS at FF on the probe database of run cms-05
+# (5,882 buffers, +0.8% of area), so a session may add a fifth.
+CMS_HOLD_INPUTS := flow/common/hold.tcl
+cms_hold = $(call cms_orfs,run RUN_SCRIPT=$(abspath flow/common/hold.tcl) HOLD_DB=$(abspath $(3)) HOLD_OUT=$(abspath $(4)) \
   HOLD_MODE=$(1) HOLD_CORNER=$(2) HOLD_SDC=$(abspath constraints/lucca_cms.$(1).sdc) HOLD_REPAIR=$(or $(5),hold) \
-  RUN_LOG_NAME_STEM=4_$(or $(5),hold)_$(1)_$(2))
+  HOLD_BUFFER_PERCENT=20 RUN_LOG_NAME_STEM=4_$(or $(5),hold)_$(1)_$(2))
 
 $(CMS_BUILD)/hold.hash: $(CMS_BUILD)/cts.hash rehash
 	@$(call content_hash,$(CMS_BUILD)/cts.hash $(CMS_HOLD_INPUTS))

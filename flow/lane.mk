@@ -100,9 +100,11 @@ lane-cts: $(LANE_BUILD)/cts.odb
 
 # Hold repair, one mode and one corner a session as sign-off times them: func and scan at FF, then at SS. The last
 # database replaces the clock-tree stage's result, which global routing reads.
-LANE_HOLD_INPUTS := flow/lane/hold.tcl
-lane_hold = $(call lane_orfs,run RUN_SCRIPT=$(abspath flow/lane/hold.tcl) HOLD_DB=$(abspath $(3)) HOLD_OUT=$(abspath $(4)) \
-  HOLD_MODE=$(1) HOLD_CORNER=$(2) HOLD_SDC=$(abspath $(if $(filter scan,$(1)),$(LANE_SCAN_SDC),$(LANE_FUNC_SDC))) RUN_LOG_NAME_STEM=4_hold_$(1)_$(2))
+# The func FF session stopped at a bound of 20% new buffers with -18 ps left (run lane-07), so a session may add 40%.
+LANE_HOLD_INPUTS := flow/common/hold.tcl
+lane_hold = $(call lane_orfs,run RUN_SCRIPT=$(abspath flow/common/hold.tcl) HOLD_DB=$(abspath $(3)) HOLD_OUT=$(abspath $(4)) \
+  HOLD_MODE=$(1) HOLD_CORNER=$(2) HOLD_SDC=$(abspath $(if $(filter scan,$(1)),$(LANE_SCAN_SDC),$(LANE_FUNC_SDC))) \
+  HOLD_REPAIR=hold HOLD_BUFFER_PERCENT=40 RUN_LOG_NAME_STEM=4_hold_$(1)_$(2))
 
 $(LANE_BUILD)/hold.hash: $(LANE_BUILD)/cts.hash rehash
 	@$(call content_hash,$(LANE_BUILD)/cts.hash $(LANE_HOLD_INPUTS))

@@ -113,22 +113,10 @@ foreach bterm [$block getBTerms] {
   lappend phy_ports $bterm $registers
 }
 
-# Synthesis merges equal registers, and a register that drives both PHYs cannot sit beside both
-# pins. It goes halfway between them, so that each port gets half the wire.
-set shared [dict create]
+# The RTL keeps each PHY's port registers apart, since a register that drives both PHYs cannot sit
+# beside both pins
 dict for {register rows} $owners {
-  if {[llength $rows] > 1} { dict set shared $register {} }
-}
-set own_ports {}
-foreach {bterm registers} $phy_ports {
-  set apart 1
-  foreach register $registers {
-    if {[dict exists $shared $register]} {
-      dict lappend shared $register $bterm
-      set apart 0
-    }
-  }
-  if {$apart} { lappend own_ports $bterm }
+  if {[llength $rows] > 1} { error "$register drives the ports of both PHYs" }
 }
 
 # Every buffer on the way in but the port buffer. remove_buffers with no names strips every
@@ -142,7 +130,7 @@ foreach {bterm registers} $phy_ports {
 if {[llength $strays]} { remove_buffers {*}$strays }
 
 set moved [dict create]
-foreach bterm $own_ports {
+foreach {bterm registers} $phy_ports {
   lassign [pin_point $bterm] pin_x pin_y
   lassign [port_path $bterm] chain ends
   set cells $chain
@@ -158,27 +146,7 @@ foreach bterm $own_ports {
     set offset [expr {$offset + $width + [dbu 0.3]}]
   }
 }
-dict for {register ports} $shared {
-  set xs {}
-  set ys {}
-  set cells [list [$block findInst $register]]
-  foreach bterm $ports {
-    lassign [pin_point $bterm] x y
-    lappend xs $x
-    lappend ys $y
-    foreach inst [lrange [lindex [port_path $bterm] 0] 1 end] {
-      if {$inst ni $cells} { lappend cells $inst }
-    }
-  }
-  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-  foreach inst $cells {
-    $inst setLocation $x $y
-    dict set moved [$inst getName] 1
-  }
-}
-puts "PHY ports: [llength $own_ports] with their registers beside the pin, [llength $strays] buffers removed"
-puts "PHY registers shared by both PHYs, halfway between their pins: [dict keys $shared]"
+puts "PHY ports: [expr {[llength $phy_ports] / 2}] with their registers beside the pin, [llength $strays] buffers removed"
 
 # The rest of each sketch port, bar the hop registers, in a block of four columns beside its pins
 foreach {unit ports column direction} [list \

@@ -1,19 +1,20 @@
-# Top hold repair after the clock tree, one corner and one mode a session, as sign-off times them
+# Hold repair after the clock tree, one corner and one mode a session, as sign-off times them
 #
-# The flow's session after the tree holds SS and FF together, and in it a divided or forwarded clock takes the slow
-# corner's latency at the fast corner too, so its hold repair chased misses that a single corner does not show and
-# stalled (run cms-04). Here each session loads one corner's views alone (the lane's fast or slow view, the SRAM's
-# single one) and one mode's constraints with sign-off's mode and corner settings, and repairs hold on every
-# endpoint, ports and lane pins included. The sessions run in turn on one database: func at FF, scan at FF, func at
-# SS. A last session at SS mends slew, capacitance and fanout on what hold repair lengthened.
+# The flow's session after the tree holds SS and FF together. In it a divided or forwarded clock takes the slow
+# corner's latency at the fast corner too, and scan_en is free, so hold repair there chased misses that a single
+# corner does not show and buffered paths that no sign-off mode times (runs cms-04 and lane-06). Here each session
+# loads one corner's views alone (at the top with the lane's view and the SRAM's single one of that corner) and one
+# mode's constraints with sign-off's mode and corner settings, and repairs hold on every endpoint. flow/lane.mk and
+# flow/cms.mk run the sessions in turn on one database; the top ends with a session at SS that mends slew and
+# capacitance on what hold repair lengthened.
 #
-# Settings from flow/cms.mk, one session each: HOLD_DB (input), HOLD_OUT (output database), HOLD_MODE (func or
-# scan), HOLD_CORNER (FF or SS), HOLD_SDC, HOLD_REPAIR (hold, or design for the last session); from the
-# configuration: FAST_LIB_FILES and SLOW_LIB_FILES (each with the SRAM's view and the lane's view of that corner),
+# Settings from the level's make file, one session each: HOLD_DB (input), HOLD_OUT (output database), HOLD_MODE
+# (func or scan), HOLD_CORNER (FF or SS), HOLD_SDC, HOLD_REPAIR (hold, or design for the slew session),
+# HOLD_BUFFER_PERCENT (the bound on new buffers); from the configuration: FAST_LIB_FILES and SLOW_LIB_FILES,
 # HOLD_SLACK_MARGIN (ps).
 
-foreach name {HOLD_DB HOLD_OUT HOLD_MODE HOLD_CORNER HOLD_SDC HOLD_REPAIR HOLD_SLACK_MARGIN DONT_USE_CELLS PLATFORM_DIR
-              FAST_LIB_FILES SLOW_LIB_FILES} {
+foreach name {HOLD_DB HOLD_OUT HOLD_MODE HOLD_CORNER HOLD_SDC HOLD_REPAIR HOLD_BUFFER_PERCENT HOLD_SLACK_MARGIN
+              DONT_USE_CELLS PLATFORM_DIR FAST_LIB_FILES SLOW_LIB_FILES} {
   if {![info exists ::env($name)] || $::env($name) eq ""} { error "$name is not set" }
 }
 set libraries [dict get [dict create FF $::env(FAST_LIB_FILES) SS $::env(SLOW_LIB_FILES)] $::env(HOLD_CORNER)]
@@ -62,10 +63,10 @@ if {$::env(HOLD_REPAIR) eq "design"} {
 } else {
   report_checks -path_delay min -group_path_count 3 -digits 1
 
-  # A tenth of the cell count in hold buffers left -49 ps and 2.6 ns of TNS at FF on the probe database of run cms-05
-  # (5,882 buffers, +0.8% of area), so the bound is a fifth. Where repair stops on the bound (RSZ-0060), the database
-  # goes on with what it has mended, and the stop stands in the log; flow/cms.mk runs the func FF session twice.
-  if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 20 -verbose} message]} {
+  # Where repair stops on its bound (RSZ-0060), the database goes on with what it has mended, and the stop stands in
+  # the log
+  if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) \
+      -verbose} message]} {
     puts "hold repair stopped: $message"
   }
   detailed_placement
