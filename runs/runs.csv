@@ -18,3 +18,5 @@ cms-06,cms,signoff,-220.5,,-105.1,0,0,6495,0c378b6,"clock branches and hold stag
 lane-07,lane,signoff,99.0,0,11.0,0,0,1649,d7134a5,"hold stage in the sign-off modes, buffered scan_en, three-stage quarter tree and no delay chain: core insertion 253 ps at SS, 10551 placed cells, SIGNOFF PASS on every check"
 cms-07,cms,cts,,,,,,,21dadab,"tree-stage probes on the cms-06 placement and RTL, no repair: BUFx16f branches every 120 um, clock gate copies and a buffer at each branch root; top core registers 532 to 632 ps at SS (583 to 734 before), farthest lane pin 406 ps (497)"
 cms-08,cms,signoff,-106.1,-8544,-19.3,0,0,,37a499f,"port buffers in a band, PHY registers at their pins, retimed lane boundary, BUFx16f branches and clock gate copies, hold margin 40 ps with a second func FF session; routed clean; partial sign-off OPEN on slack, clocks and electrical (DRC, LVS, routing, IR and power not run); flat core insertion 661 ps at SS, every cross-ratio pair within 100 ps"
+lane-07a,lane,grt,-37.4,-37.4,,0,,,,"working tree before dd3b3ba; failed: the pin-registered rot_slot and sync_phase given 30% of the cycle; the divider's next-level register, clocked 250 ps ahead of the mean arrival, missed setup by 37.4 ps at global routing; stopped in detailed routing and rebuilt with 50% (lane-07)"
+cms-08a,cms,hold,,,-62.4,,,,21dadab,"failed: the first func FF hold session stopped on its bound of a fifth at -62.4 ps; a bound of 35% (not committed) left the worst path unchanged after 10,008 buffers, and insert_buffer (not committed) at the pins stopped OpenROAD; a second func FF session mended it (cms-08)"

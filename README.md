@@ -46,13 +46,13 @@ Figures come from the runs named, at the commit given. SRAM timing rests on the 
 | SLVT share | at most 35% | worst the lane, 18.6% of cells and 19.3% of area (routed) | `make check-vt`, cms-08, 37a499f |
 | Lane utilization | 56% | 55% placed, 67.8% routed with hold buffers | lane-07, d7134a5 |
 | Channels between lanes | at most 12 um | 10.8 um | cms-08, 21dadab |
-| Static IR drop | 3% per rail (0.5% lane, 2.5% top) | lane 0.19% (lane-07), top 0.98% (cms-06) | sign-off, lane-07; `make check-ir-sum`, cms-06 |
+| Static IR drop | 3% per rail (0.5% lane, 2.5% top) | lane 0.19% (lane-07), top 0.98% (cms-06) | sign-off, lane-07, d7134a5; `make check-ir-sum`, cms-06, 37063ac (not run on cms-08) |
 | Bloom read-to-write loop | at most 5 core cycles | 5 in all 8 bloom macros, routed netlist | `make check-bloom-loop`, cms-08, 37a499f |
 | PHY port registers | within 20 um of their pins | 10.7 um at worst | `make check-phy-registers`, cms-08, 37a499f |
 | Scan chains | 2 a lane and 4 at the top, balanced, a lockup at every step between trees | all 20 chains shift through the routed top and lanes | `make sim-scan-cms`, cms-08, 37a499f |
 | Dividers | all nine rise on one core edge after sync and after shift | all nine together, from zero, one and random starts, routed netlists | `make sim-dividers`, cms-08, 37a499f |
 | Four-state run | no control output unknown after reset and sync | RTL passes; routed netlists fail only on `scan_out`, whose chain-end registers have no reset | `make sim-four-state`, `sim-four-state-netlist`, cms-08, 37a499f |
-| Die and lane | about twice as wide as tall | die 643.68 x 321.84 um, lane 114.048 x 24.03 um | cms-08, lane-07 |
+| Die and lane | about twice as wide as tall | die 643.68 x 321.84 um, lane 114.048 x 24.03 um | cms-08, 37a499f; lane-07, d7134a5 |
 
 ## Documents
 
