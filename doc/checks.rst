@@ -2,11 +2,13 @@ Lucca-CMS own checks
 ====================
 
 Sign-off is the ``signoff`` command, run for the lane and for the top. A few
-targets of *Lucca-CMS specification* are not measured by it: the SLVT share,
-the sum of the two levels' static IR drops and the length of the bloom
-read-to-write loop. The routing layers are measured by it only on the final
-databases. Short scripts of our own hold the design to these targets, and each
-of them is seen to reject a damaged input.
+targets of *Lucca-CMS specification* are not measured by it, among them the
+SLVT share, the sum of the two levels' static IR drops, the length of the
+bloom read-to-write loop, the distance of the PHY port registers from their
+pins and the phase of the nine divided clocks. The routing layers are
+measured by it only on the final databases. Short scripts of our own hold the
+design to these targets, and each comes with a damaged input that it must
+reject.
 
 Every check prints one line that starts with PASS or FAIL and gives its
 figure, and exits non-zero on a failure. A check that cannot read its input,
@@ -41,9 +43,8 @@ cell's threshold flavour from its name. The lanes and the SRAMs are not cells
 of the top. Besides the two levels it gives the block as a whole, eight lanes
 and the top's own cells. *Lucca-CMS specification*, section Timing targets,
 states the limit as a share of the cells without saying whether by number or
-by area, so the check takes both
-and fails when either is over 35% at any level. A cell of no known flavour
-fails it.
+by area, so the check takes both and fails when either is over 35% at any
+level. A cell of no known flavour fails it.
 
 The databases are the placed ones (``VT_STAGE = placed``) until the final
 databases exist, and then ``make check-vt VT_STAGE=final``.
@@ -140,27 +141,95 @@ may stand from the pin. ``scripts/check_phy_registers.py`` walks each
 ``qdrN_*`` port of the placed top through buffers and inverters to the
 register at its end, and prints the farthest such cell of every port. A port
 whose path reaches no placed register fails it, and a register shared by both
-PHYs fails on its distance. Its bad input moves one port register of ``qdr0_wr_data[5]``
-to the middle of the die, and the check must name that port.
+PHYs fails on its distance. Its bad input moves the register of
+``qdr0_wr_data[5]`` to the east side of the die, and the check must name that
+port. The database is the placed top (``PHY_REGISTERS_STAGE = placed``)
+unless the stage is named.
+
+Divider simulation
+------------------
+
+*Lucca-CMS specification*, section Align events, has all nine dividers rise
+on the same core edge after a sync, and again after scan shift. ``make
+sim-dividers`` shows this in Icarus with the testbench ``sim/divider_tb.sv``,
+which ``sim/simulate.py`` compiles and runs. The simulation reads the routed
+netlists of both levels by default, the top's (``build/cms/final.v``) with
+the routed lane's (``build/lane/final.v``) in all eight copies
+(``CMS_NETLIST`` and ``LANE_NETLIST`` can name others, such as a netlist
+written from the clock-tree database). The standard cells are zero-delay
+models written from the kit's Liberty (``sim/cell_models.py``), and the SRAMs
+are the kit's model with its specify block taken out.
+
+No SDF is read and no routed delay is annotated. It is a zero-delay
+functional check of the dividers, their next-level registers, the bypass
+muxes and the rotation count as the netlists connect them. The timing of the
+dividers (their input paths and the skew of the trees that they root) is
+left to static timing, that is sign-off's slack check and the clock reports.
+
+The testbench is compiled once and run three times, with every flop and latch
+of the cell models starting at 0 (``+start_zeros``), at 1 (``+start_ones``)
+and at a pseudo-random value from ``$urandom`` (``+start_random``). It never
+starts from unknown values, because the gates keep the rotation unknown from
+an unknown start. The four-state run covers that case. Each run goes through
+these steps:
+
+===============  ========================================================  ==========================================
+Step             What the testbench does                                   What it checks
+===============  ========================================================  ==========================================
+power-up sync    starts ``core_clk`` (0.938 ns) with ``core_rst_n``,       the eleven clock ports are low (or still
+                 ``axi_aresetn`` and every lane reset low, sends one       unknown) at S + 18 and high at S + 19,
+                 ``sync`` pulse sampled at core edge S = 41, and releases  then in their nominal phase for 32 edges
+                 the resets 40 edges after it
+aligned sync     a pulse on the running phase                              the same, with no change of phase
+misaligned sync  a pulse for another phase                                 all low at S + 18 and high at S + 19
+scan shift       stops ``core_clk`` low, raises ``test_mode`` and          every clock port follows ``scan_clk``
+                 ``scan_en``, and gives 64 ``scan_clk`` cycles of 10 ns    high and low in every cycle
+                 with ``scan_in`` at 0
+leaving shift    with both clocks stopped low, drops ``test_mode`` and     every clock port is low just after
+                 ``scan_en`` together                                      ``test_mode`` falls
+after shift      restarts ``core_clk`` and sends a pulse 40 edges later    from the first functional edge the ports
+                                                                           are known and agree, and after the pulse
+                                                                           they rise at S + 19 in nominal phase
+===============  ========================================================  ==========================================
+
+The eleven clock ports are ``qdr0_clk``, ``qdr1_clk`` and ``axi_clk``, which
+show the half divider, and ``lane0_pclk`` to ``lane7_pclk``, which show the
+eight quarter dividers. The testbench samples them 100 ps after every rising
+core edge. From each rise at S + 19 on it also checks that every port is
+known, that the three half ports agree and the eight quarter ports agree, and
+that no high phase differs from nominal and no low phase is shorter, so the
+hold of a misaligned pulse is allowed and a short phase is not. After scan
+shift, until the pulse, it checks only that the ports are known and agree.
+The pulse after power-up and the one after scan shift come 40 core edges
+after the clock starts, which the interface's rule of 32 cycles allows. The
+simulation ends in one ``RESULT PASS`` or ``RESULT FAIL`` line.
+
+``make sim-dividers-bad`` runs the same three starts with lane 3 replaced by
+a copy of the lane netlist whose quarter divider output is inverted
+(``tests/cases/divider_inverted_start.sed``). It passes only when every run
+fails with ``power-up sync: FAIL, lane3_pclk disagrees with lane0_pclk``.
 
 Results
 -------
 
 The checks were last run in run cms-08, with ``make checks VT_STAGE=final
-LAYERS_STAGE=final BLOOM_NETLIST=build/cms/final.v`` on the routed lane of
-run lane-07 and the routed top of run cms-08, except the IR drop sum, which
-needs both levels' whole sign-off runs and was not run on cms-08.
+LAYERS_STAGE=final BLOOM_NETLIST=build/cms/final.v``. The SLVT share, the
+routed layers and the bloom loop read the routed lane of run lane-07 and the
+routed top of run cms-08. The PHY register check read the placed top of run
+cms-08, since that command leaves ``PHY_REGISTERS_STAGE`` at placed. The IR
+drop sum needs both levels' whole sign-off runs and was not run on cms-08.
 
 =================  ============================  =================================================================
 Check              Command                       Result
 =================  ============================  =================================================================
 SLVT share         ``make check-vt``             PASS, worst the lane at 18.6% by count and 19.3% by area
 Routed layers      ``make check-layers``         PASS on the final databases of both levels
-IR drop sum        ``make check-ir-sum``         not run on cms-08; PASS in run cms-06, 1.126% on VDD (lane
-                                                 0.148%, top 0.978%) and 0.992% on VSS
+IR drop sum        ``make check-ir-sum``         not run on cms-08, PASS in run cms-06 with 1.126% on VDD
+                                                 (lane 0.148%, top 0.978%) and 0.992% on VSS
 Bloom loop         ``make check-bloom-loop``     PASS, 5 core cycles for read data, address and write enable in all
                                                  8 macros of the routed netlist
-PHY registers      ``make check-phy-registers``  PASS, 232 ports, worst 10.7 um (``qdr0_wr_data[19]``)
+PHY registers      ``make check-phy-registers``  PASS on the placed top, 232 ports, worst 10.7 um
+                                                 (``qdr0_wr_data[19]``)
 =================  ============================  =================================================================
 
 Of the bad inputs only ``make check-phy-registers-bad`` was run on cms-08
@@ -182,3 +251,10 @@ The bloom loop's bad inputs are edits of the synthesized netlist, since the
 seds name its flop cells. Applied to the routed netlist, whose flops are scan
 flops, they change nothing and the check passes, so ``make signoff`` runs them
 on the synthesized one.
+
+``make sim-dividers`` passed in run cms-08, on the routed top of that run
+with the routed lane of run lane-07. Each of the three runs reports
+``all 11 ports rise at edge S + 19`` for the pulses at S = 41, 121, 193 and
+293, ``every clock low when test_mode falls`` after 64 shift cycles, and
+``DIVIDER SIM PASS`` after 352 core edges. ``make sim-dividers-bad`` was not
+run on these netlists.

@@ -9,7 +9,8 @@ part of the design as the specification states it. Bench runs are named by
 their ``+test`` argument. Every bench run named in the tables passes in the
 sign-off bench of both levels, which CI runs at every landing, and the
 Murphi models pass in ``make model``. Runs named lane-06 and cms-06 are the
-first whole sign-off runs of the routed levels (see ``runs/``).
+first whole sign-off runs of the routed levels, and each run named here has
+its own run record.
 
 .. list-table::
    :header-rows: 1
@@ -172,8 +173,9 @@ Later findings
 
 Later work that changes the architecture is reviewed in the same way, and its
 findings are added here with the same columns (C1 to C9). Faults found while
-building the design follow them (D1 to D10), each covered by the bench or
-flow run that showed it.
+building the design follow them (D1 to D14), each covered by the bench or
+flow run that showed it. Where a later change answers a D row, the row names
+the closure finding (E1 to E10) that holds the fix.
 
 .. list-table::
    :header-rows: 1
@@ -253,7 +255,7 @@ flow run that showed it.
        pulses ``sync`` at least 20 core cycles before ``core_rst_n`` is
        released, so the divided clocks are known and running while the reset
        acts.
-     - four-state simulation, a project script, and ``+test=resets``
+     - ``make sim-four-state``, ``+test=resets``
       
    * - C6
      - Scan shift leaves a divider flop at 1, and ``test_mode`` falls while the
@@ -269,7 +271,8 @@ flow run that showed it.
        one's input is forced to 0 while ``scan_en`` is 1. Every divided clock
        is then low when shift ends, and the fall of ``test_mode`` makes no
        edge.
-     - divider netlist simulation after scan shift, a project script
+     - ``make sim-dividers``, which checks that every clock port is low when
+       ``test_mode`` falls
       
    * - C7
      - A misaligned sync with ``rot`` at 3 at edge S + 1 holds ``qdr0_clk`` and
@@ -371,7 +374,7 @@ flow run that showed it.
        scan shift those registers had no clock.
      - high
      - The bypass input is held off until the tree is built and then joined
-       on every copy of the mux; the half clock is defined on every copy.
+       on every copy of the mux. The half clock is defined on every copy.
      - ``make sim-scan-cms`` on the routed top
    * - D8
      - A sync pulse within 31 edges of power-up, or of the end of scan
@@ -381,23 +384,25 @@ flow run that showed it.
      - medium
      - None in the RTL. The interface asks for 32 core cycles before the
        first pulse.
-     - ``make sim-dividers``
+     - ``make sim-dividers``, which found it and now sends its pulses 40 core
+       edges after the clock starts
    * - D9
      - The quarter loop was taken as 135 to 150 ps at SS. The routed lane
        gives 197 ps from ``core_clk`` to ``pclk`` alone, so the quarter
        registers see the edge later than the core tree was built for.
      - medium
-     - Sign-off takes the measured loop for each corner. The flow keeps its
-       first loop, since the measured one took hold repair past its buffer
-       limit, and the difference stands open (see signoff/pending).
-     - ``make clock-report-lane``, ``make flat-timing``
+     - The loop was shortened to 130 ps at SS (divider on the pin, SLVT
+       loop cells in one column, run lane-07), and the lane's SDCs carry the
+       measured loop with the top's wire, 130 to 185 ps at SS and 70 to
+       105 ps at FF, for sign-off and the flow alike (closure finding E2).
+     - ``make clock-report-lane``, ``make flat-timing``, run lane-07
    * - D10
      - A lane reset that one quarter edge samples clears a captured key, and
        the lane then takes a second key of the same rotation, which the
        interface's parser-port text drops.
      - low
-     - Open: either the interface text or ``key_ingress`` changes.
-     - lane bench ``+test=short_reset`` (fails)
+     - ``key_ingress`` changes (closure finding E10).
+     - lane bench ``+test=short_reset``
    * - D11
      - The flow put a port buffer on each of the 2,480 parser ports beside
        its lane, where only M7 is free, and global routing overflowed on
@@ -406,33 +411,37 @@ flow run that showed it.
        switches, and hold repair in scan could not reach the lanes' key
        ports.
      - high
-     - Open: the port buffers go back beside the die pins, away from the
-       lanes.
-     - run cms-06, ``signoff`` electrical and slack
+     - The port buffers stand in a band of rows between each lane and its
+       die edge (closure finding E4). In run cms-08 every parser port has its
+       buffer and global routing has no overflow.
+     - run cms-08, ``signoff`` electrical (port buffers)
    * - D12
      - A lane's clock branch can only be delayed, and the lanes furthest
        from the root mux arrive 68 to 206 ps after the target that the
        lane's own insertion sets, which costs hold at their key ports in
        scan and setup into the lanes.
      - medium
-     - Open: the lanes' branches need a faster trunk or a later target.
-     - run cms-06, ``make clock-report-cms``
+     - Faster branches and a shorter lane tree (closure finding E2). The
+       lanes' pins now come 332.9 to 431.8 ps after the clock pin at SS
+       against a share of 350 ps, so the farthest lanes still miss (run
+       cms-08).
+     - ``make clock-report-cms``, runs cms-06 and cms-08
    * - D13
      - ``test_mode`` is held by case analysis in both modes, so the flow's
        repair never buffers it, and it reaches the eight lanes and both clock
        muxes with 2.4 ns of slew at SS.
      - medium
-     - Open: the net is buffered by the flow's own step before the tree.
-     - run cms-06, ``signoff`` electrical
+     - ``test_mode`` has a buffer tree of its own (closure finding E7).
+     - ``signoff`` electrical, run cms-08
    * - D14
      - The half divider takes its clock at the root, ahead of the delayed
        register tree, while its next state comes from ``rot_slot`` on that
        tree, so the path loses the tree's whole insertion (-95 ps at SS after
        the tree).
      - medium
-     - Open: ``rot_slot`` or its copy for the divider is clocked from the
-       divider's tap.
-     - run cms-06
+     - The divider takes its next level from a register clocked with it
+       (closure finding E6).
+     - ``signoff`` slack, ``make sim-dividers``
 
 Review of the retimed boundary
 ------------------------------
@@ -512,22 +521,26 @@ alone. The cases below are the review's, with their fixes.
        clock trees section with the measured figures.
      - ``make clock-report-lane``, ``make clock-report-cms``
    * - R7
-     - The path from the ``sync`` pin into the lead count is unstated: the
+     - The path from the ``sync`` pin into the lead count is unstated. The
        count must react at edge ``S``, which leaves 938 - 420 - 30 = 488 ps
        for the pin's wire and the compare with 14.
      - low
-     - Stated in the specification. The rotation sits about 150 um from
-       the pin, and sign-off times the path.
+     - Stated in the specification, and sign-off times the path. The
+       placer put the lead count at the keep-out's east corner, about 130 um
+       from the pin, and the path is the top's worst setup path at TT
+       (+41.7 ps, run cms-08).
      - ``signoff`` slack
    * - R8
      - The specification put the clock spine 60 um west of the centre line,
        over a macro pair, and left ``axi_clk`` without the lead budget that
        ``qdrN_clk`` has.
      - low
-     - Open: the spine text is to be rewritten from the built tree, and
-       ``axi_clk`` leaves from a half leaf beside its pin like the PHY
-       clocks, with no separate budget.
-     - not covered
+     - The specification's clock trees section now gives the tree as built,
+       with no spine. ``axi_clk`` and the PHY clocks leave through their
+       port buffers from the half-tree leaf nearest their pins, with no lead
+       and no separate budget.
+     - ``signoff`` slack, with the QDR and AXI outputs met at every corner
+       in run cms-08
 
 Closure pass
 ------------
@@ -551,12 +564,12 @@ the result.
        lane's own tree, 668 to 870 ps at SS in cms-06) and the skew between
        top and lane registers of one domain were never reported.
      - high
-     - ``make clock-report-cms CLOCK_STAGE=final`` is flat: both levels'
-       netlists, the joined SPEF, and every lane register as a sink of its
-       domain. A copy with one lane flop clocked late must fail.
+     - ``make clock-report-cms CLOCK_STAGE=final`` is flat. It reads both
+       levels' netlists and the joined SPEF, with every lane register as a
+       sink of its domain. A copy with one lane flop clocked late must fail.
      - ``make clock-report-cms``, ``make clock-report-bad``
    * - E2
-     - The insertion budget does not close as built: the farthest lane is
+     - The insertion budget does not close as built. The farthest lane is
        about 530 um from the clock pin, and the lane spent 373 ps at SS on
        its own tree, 150 ps of it waiting for a 197 ps loop.
      - high
@@ -564,8 +577,8 @@ the result.
        lane-07). The top's branches are BUFx16f every 120 um with a buffer at
        each root, and the clock gates are copied into eight regions (run
        cms-07). The budget is written into the specification's clock trees
-       section. It is still missed: 661 ps of core insertion and 136 ps of
-       core skew at SS across the hierarchy (run cms-08), while every
+       section. It is still missed, with 661 ps of core insertion and 136 ps
+       of core skew at SS across the hierarchy (run cms-08), while every
        cross-ratio pair is within 100 ps.
      - ``make clock-report-cms``, runs lane-07, cms-07, cms-08
    * - E3
@@ -586,8 +599,8 @@ the result.
        stands in that band in line with its two pins, about 6.5 um of wire.
      - ``signoff`` electrical (port buffers)
    * - E5
-     - ``qdr0_wr_data[5]`` left its register through 1.15 ns of repeaters:
-       the scan flop's output inverter also fed a register mid-die, the
+     - ``qdr0_wr_data[5]`` left its register through 1.15 ns of repeaters.
+       The scan flop's output inverter also fed a register mid-die, the
        placer pulled it there, and six registers were shared by both PHYs
        after synthesis merged equal ones.
      - high
@@ -612,8 +625,8 @@ the result.
        and capacitance repair at SS.
      - ``signoff`` electrical
    * - E8
-     - Flat scan hold was -657 ps at SS from the lanes' reset and key ports,
-       which the lane's views hide.
+     - Flat scan hold was -657 ps at SS from the lanes' reset and key ports
+       (run cms-06), which the lane's views hide.
      - medium
      - The interface and the integration notes state that the chip holds the
        resets high and sync and the key ports low in shift, and only then do
@@ -629,11 +642,12 @@ the result.
        resolve it.
      - ``make sim-four-state-netlist``
    * - E10
-     - The lane bench's ``short_reset`` failed: after a short lane reset the
-       lane took a second key of the same rotation. Mutant 93 survived.
+     - The lane bench's ``short_reset`` failed, since after a short lane
+       reset the lane took a second key of the same rotation. Mutant 93
+       survived.
      - medium
      - ``key_ingress`` remembers that the rotation took a key, and the run
        rejoins the sign-off runs. No bench check can tell mutant 93 from the
        design within the interface's rules, and its equivalence proof
-       (``tests/mutant93``) is undecided, so it stays listed.
-     - lane bench ``+test=short_reset``, signoff/pending
+       (``tests/mutant93``) is undecided, so it stays an open item.
+     - lane bench ``+test=short_reset``, open item ``mutant-93``

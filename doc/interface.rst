@@ -1,9 +1,12 @@
 Lucca-CMS interface
 ===================
 
-This page gives what is seen at the ports and registers of ``lucca_cms``
-and at the boundary between the top and each ``lucca_lane``. A bench can be
-written from it alone. Numbers are exact unless a range is given.
+Lucca-CMS (``lucca_cms``) meets the chip at eight parser ports, two QDR-II+
+controller ports and an AXI4-Lite slave, and each hardened lane
+(``lucca_lane``) meets the top at a boundary of its own. Everything at these
+ports is timed from ``core_clk`` and the clocks that the block divides from
+it. The edges and outcomes below are exact unless a range is given, and a
+testbench can be written from them alone.
 
 Clocks and the rotation
 -----------------------
@@ -19,7 +22,7 @@ decoded from it by one flop each:
   and 12.
 
 A quarter cycle is numbered by the rotation that holds it and its phase
-``q`` (0 to 3): quarter phase ``q`` of rotation ``r`` starts at the edge
+``q`` (0 to 3). Quarter phase ``q`` of rotation ``r`` starts at the edge
 where ``rot`` becomes ``4q`` in rotation ``r``.
 
 Sync and align events
@@ -165,7 +168,7 @@ rotation. A second key captured in the same rotation is dropped (one
 ``key_drop`` pulse, counted in ``DROPPED``) and never reported.
 
 A key captured at quarter edge ``k`` is reported from quarter edge
-``k + L`` with ``L = 22``: the lane's report registers update at that edge,
+``k + L`` with ``L = 22``. The lane's report registers update at that edge,
 so the parser sees ``rpt_valid`` high at edge ``k + 23``. Every key and lane
 has the same ``L``. ``rpt_valid`` is high for exactly one quarter cycle per
 key. While ``rpt_valid`` is low the other report outputs carry no meaning.
@@ -201,7 +204,7 @@ Sketch
 
 Epoch clear and bloom sweep
   A clear takes effect at a rotation start ``B``. Keys issued in rotations
-  ``B`` to ``B + 128`` are in the sweep: their K old bits read as 0, so
+  ``B`` to ``B + 128`` are in the sweep. Their K old bits read as 0, so
   ``rpt_new_flow`` is 1, and they set no bloom bit. Each is counted once in
   ``SWEEP_KEYS``. Their sketch update is normal. From rotation ``B`` the
   epoch tag is one more (mod 16) and the staged seeds are in force. A seed
@@ -307,7 +310,7 @@ Offset  Name            Type  Reset       Fields
 0x008   THRESHOLD       RW    0xFFFFFFFF  heavy threshold (see Sketch above for when it
                                           is in force)
 0x010   SEED0..SEED5    RW    0           staged seeds at 0x010 + 4h, in force from the next
-                                          clear or start-up pass; SEEDh for h > K+1 reads 0
+                                          clear or start-up pass (SEEDh for h > K+1 reads 0)
 0x040   CORRECTED       R     0           corrected SEC-DED words, saturating
 0x044   UNCORRECTABLE   R     0           uncorrectable SEC-DED words, saturating
 0x048   DROPPED         R     0           dropped keys, saturating
@@ -347,7 +350,7 @@ QDR-II+ controller ports (half clock, forwarded)
 Each row's port carries one read and one write command per half cycle. The
 port is clocked by ``qdrN_clk`` alone, and its half edges are the rising
 edges of that clock. ``qdrN_rd_data`` returns the row's word for a read
-command exactly 12 half cycles after it: a command driven from half edge
+command exactly 12 half cycles after it, so a command driven from half edge
 ``h`` is answered by data sampled at half edge ``h + 12``. The 12 half
 cycles are counted in edges and not in time, so an align event that holds
 ``qdrN_clk`` low delays the return by as many edges as the clock misses. A

@@ -12,8 +12,7 @@ heavy-hitter flag, 22 quarter cycles after it took the key.
 
 The block is built on ASAP7 at 1,066 MHz with OpenROAD-flow-scripts. What is
 seen at its ports and registers is fixed in *Lucca-CMS interface*, which the
-testbench is written from. This document explains how the block does it and
-where its sizes and margins come from.
+testbench is written from.
 
 Levels and units
 ----------------
@@ -34,7 +33,11 @@ top             ``lucca_cms``   19,000 own     23,814 own     ``cms_clocking``, 
 
 The first plan's total was 8 x 24,000 + 19,000 = 211,000 placed cells and six
 SRAMs. The design places at 8 x 7,135 + 23,814 = 80,894 cells before the
-clock tree, with eight SRAMs (see Sizing at the first synthesis). SRAMs,
+clock tree, with eight SRAMs (see Sizing at the first synthesis). Routed,
+with the clock trees, the port buffers and the hold buffers, the block has
+145,906 cells, 10,551 in each lane (run lane-07) and 61,498 at the top (run
+cms-08). Most of the growth is hold buffers, 3,032 in the lane and 23,369 at
+the top (see Hold repair). SRAMs,
 clock gates, clock muxes and synchronizers sit behind the wrappers
 ``sram_2048x39`` (around ``fakeram7_2048x39``), ``clock_gate``,
 ``clock_mux``, ``sync_2ff`` and ``reset_sync``.
@@ -78,10 +81,15 @@ sketch rows on CRC-32/AUTOSAR (0xF4ACFB13) and CRC-32D (0xA833982B). The
 planned sizes in this document are corrected to the measured ones, and
 nothing was padded or cut.
 
-The limits files carry a cell ceiling for each level, which sign-off's size
-check holds the synthesized count to: 14,000 for the lane and 38,000 for the
-top, about twice the lane's corrected size of 7,135 cells and 1.6 times the
-top's 23,814. They bound growth and are not size targets.
+The limits files carry a planned cell count for each level, 14,000 for the
+lane and 38,000 for the top. Sign-off's size check counts the logic cells of
+the synthesized netlist, buffers and ties aside, and fails only above one and
+a half times the planned count (21,000 and 57,000). The lane has 6,247 such
+cells (run lane-07) and the top 24,616 of its own (run cms-08), so both pass
+with room. An earlier version of this section compared the ceilings with the
+placed counts and said that the check reads the synthesized count against
+14,000 and 38,000, which is not what the check does. The figures bound growth
+and are not size targets.
 
 Rotation and slots
 ------------------
@@ -506,8 +514,9 @@ and quarter registers, which apply the reset at their own edges, come out of
 it known.
 
 Each of the nine dividers is a single flop fed by one gate from a next-level
-flop on the same clock tap, which is loaded from the top's count two cycles
-ahead of ``rot`` (``rot_lead``, seen on ``rot_slot`` at the lanes). The half
+flop clocked with it (on the same buffer at the top, one buffer later in the
+lane, see Clock trees), which is loaded from the top's count two cycles ahead
+of ``rot`` (``rot_lead``, seen on ``rot_slot`` at the lanes). The half
 clock is high on even counts and each quarter clock is high on counts 0 and 1
 mod 4. A divider holds no state of its own, so the dividers cannot disagree
 with each other. After scan shift the count holds shifted data, the dividers
@@ -599,10 +608,10 @@ key-to-report latency                           at most 24 quarter cycles
 Floorplan
 ---------
 
-The die is 643.68 x 321.84 um (run cms-02). The chip's core PLL takes a hard
-placement and routing blockage at x 257.5 to 386.2 um, y 0 to 80.5 um, a
-fifth of the width by a quarter of the height, in the middle of the south
-edge.
+The die is 643.68 x 321.84 um (run cms-02, unchanged in run cms-08). The
+chip's core PLL takes a hard placement and routing blockage at x 257.5 to
+386.2 um, y 0 to 80.5 um, a fifth of the width by a quarter of the height, in
+the middle of the south edge.
 
 Lane outline
 ~~~~~~~~~~~~
@@ -627,7 +636,10 @@ outline                     114 x 42 um          114.048 x 24.03 um
 ==========================  ===================  ===================
 
 The outline adds a margin of 1.08 um on every side of the core. The
-utilization is taken over the core, as the flow reports it.
+utilization is taken over the core, as the flow reports it, and the
+floorplan check holds the placed lane to 56% +- 3%. The hold buffers then
+raise the routed lane to 67.8% (run lane-07), which still routes with no
+violation.
 
 Die outline
 ~~~~~~~~~~~
@@ -643,14 +655,18 @@ The height is W / 2 = 321.84 um. Above the keep-out, the upright macros are
 166.6 um tall and stand 10.8 um above it, from y 91.3 to 257.9. Each lane
 stands 16 rows (4.32 um) off the core's edge, and that band holds the parser
 ports' buffers. The north lanes take y 291.33 to 315.36, which leaves
-33.4 um between the cluster and the north lanes for the top's routing. The stack of north lane, gaps and
-macros above the keep-out needs 225.2 um, which would fit in three quarters
-of a height of 300.3 um, so the height is set by W / 2.
+33.4 um between the cluster and the north lanes for the top's routing. The
+stack above the keep-out is the core margin, the port band, a north lane,
+21.6 um of routing room and the macros with their 10.8 um gap, 2.16 + 4.32 +
+24.03 + 21.6 + 166.6 + 10.8 = 229.5 um. It would fit in three quarters of a
+height of 306.0 um, so the height is set by W / 2. The first version of this
+sum left out the port band and gave 225.2 um.
 
 The north edge holds four lanes and three channels in 4 x 114.048 + 3 x 10.8
-= 488.6 um, centred, from x 77.6 to 566.2. The top's own 23,814 cells take
-far less area than the middle band, which leaves room for the repeaters of the
-long wires and the clock spine.
+= 488.6 um, centred, from x 77.6 to 566.2. The top's own cells take far less
+area than the middle band (61,498 cells and 7,675 um2 routed in run cms-08,
+under 4% of the core), which leaves room for the repeaters of the long wires
+and the clock branches.
 
 Placement
 ~~~~~~~~~
@@ -661,30 +677,48 @@ Object                          Place
 lanes 0 to 3                    north edge, x 77.6 to 566.2, y 291.33 to 315.36
 lanes 4 and 5                   south edge, x 2.16 to 241.1, y 6.48 to 30.51, mirrored about the x axis
 lanes 6 and 7                   south edge, x 402.6 to 641.5, y 6.48 to 30.51, mirrored about the x axis
-parser port buffers             the 16-row band between each lane and its die edge, each in front of its
-                                pin
+parser port buffers             the four rows of the 16-row band nearest the core edge, each in line
+                                with its die pin and lane pin, in turn over the four rows
 bloom macros                    four pairs centred over the keep-out, x 176.3 to 467.4, y 91.3 to 257.9,
                                 10.8 um between pairs
-``sketch_update``               middle band, east of the macro cluster
-``sketch_port`` 0 and 1         west and east edges beside their PHY pins, at mid height
-``axi_regs``, ``epoch_ctrl``    above lanes 4 and 5, beside the keep-out and the south pins
-and the sync register
+PHY port registers              beside their pins at the west and east core edges, with the inverter and
+                                port buffer of each path in one row
+``sketch_port`` 0 and 1         the rest of each port but its hop registers in four columns beside its
+                                pins, at mid height
+clock root                      the root mux, the half mux and the half divider beside the ``core_clk``
+                                pin, at the keep-out's west corner
 ==============================  ==========================================================================
+
+The objects in the table are placed by the flow's scripts. Everything else
+is left to the placer. In the routed top of run cms-08 it put ``axi_regs``
+south-east of the keep-out beside the AXI pins, with the rotation's lead
+count at the keep-out's east corner (about x 387, y 37 um), ``epoch_ctrl``
+just above the keep-out, and most of ``sketch_update`` among and around the
+macro pairs, with a fifth of it south-east of the keep-out. An earlier
+version of this table planned ``axi_regs``, ``epoch_ctrl`` and the sync
+register above lanes 4 and 5 and ``sketch_update`` east of the cluster. The
+placer did not follow that plan, and no script holds it.
 
 Every lane's parser pins face its die edge, and its core-side pins are on
 its inner edge, centred. Channels between lanes are 10.8 um, within the
 specification's maximum of 12 um. Each parser port runs from its die pin to
 its buffer in the band and on to its lane pin, about 6.5 um in all, so the
 buffers cost no routing in the channels, where they overflowed global routing
-when they stood beside the lanes (run cms-04).
+when they stood beside the lanes (run cms-04). In run cms-08 every parser port
+has its buffer and global routing has no overflow.
 
 Each PHY port's register is placed beside its pin, with the inverter that a
-scan flop's QN output needs and the port buffer between them. ``make
-check-phy-registers`` holds the register and every buffer and inverter on
-that path within 20 um of the pin on the placed top. The limit comes from the
-wire delay at SS. The output budget is 1,876 - 840 - 55 = 981 ps, and the
-forwarded clock may lead the port registers by up to 130 ps, which leaves
-851 ps for clock-to-output, the inverter, the port buffer and the wire. The
+scan flop's QN output needs and the port buffer between them. The placement
+hook finds these paths by query through buffers and inverters, removes every
+other buffer on them, and stops when one register drives the ports of both
+PHYs, since such a register cannot stand beside both pins. The RTL keeps each
+PHY's port registers apart for that reason. ``make check-phy-registers``
+holds the register and every buffer and inverter on that path within 20 um of
+the pin on the placed top. The limit comes from the wire delay at SS. The
+output budget is 1,876 - 840 - 55 = 981 ps for clock-to-output, the inverter,
+the port buffer and the wire, far more than they take, since the forwarded
+clock trails the port registers' clock (see Clock trees). An earlier version
+took 130 ps of this for a clock lead that the build does not have. The
 bits of a port must reach the PHY together, so the wire gets at most 30 ps,
 about a third of the 93.8 ps by which sign-off lets the port registers'
 clocks spread. The weakest driver on that wire is an INVx1, which at SS adds
@@ -715,13 +749,24 @@ south     1,240    lanes 4 to 7 in the same way, split around the keep-out
 south     6        west window beside the keep-out: ``core_clk``, ``core_rst_n``, ``sync``,
                    ``scan_clk``, ``test_mode``, ``scan_en``
 south     108      east window beside the keep-out: the AXI4-Lite pins
-west      137      PHY 0 port (117), ``scan_in[9:0]``, ``scan_out[9:0]``, on M4
-east      137      PHY 1 port (117), ``scan_in[19:10]``, ``scan_out[19:10]``, on M4
+west      137      PHY 0 port (117) at mid height, and scan ports 0 to 3, 8 to 11, 16 and 17
+                   below it (``scan_in`` and ``scan_out`` each), on M4
+east      137      PHY 1 port (117) at mid height, and scan ports 4 to 7, 12 to 15, 18 and 19
+                   below it, on M4
 ========  =======  ==========================================================================
 
-A lane has 311 pins on its outer edge (the 310 parser pins and ``qclk``,
-placed next to ``pclk`` to keep the clock loop short) and 179 on its inner
-edge at K = 4 (over 34 um), all on M5.
+Each lane's two chains end on the die side nearest the lane (ports 2n and
+2n + 1 for lane n), and the top's four chains (ports 16 to 19) are split
+between the two sides. The previous version of this table gave ports 0 to 9
+to the west edge, which the pin script never did.
+
+A lane has 311 pins on its outer edge and 179 on its inner edge at K = 4, all
+on M5. On the outer edge the keys take the west half, the reports the east
+half, and ``port_rst_n``, ``qclk`` and ``pclk`` sit together in the middle.
+The inner edge holds one group, four tracks apart (34 um), with the requests
+west and the answers east, and ``core_clk`` takes its middle place, right
+under ``qclk`` and ``pclk``. The divider and the cells from it to ``pclk``
+then stand in one short column between the two edges (run lane-07).
 
 Routing layers
 ~~~~~~~~~~~~~~
@@ -734,85 +779,194 @@ block M1 to M4, so the top crosses the cluster on M5 to M7.
 Clock trees
 -----------
 
-The core clock enters at its pin in the west window beside the keep-out and
-passes the root clock mux, which selects ``scan_clk`` in shift. From the mux
-the tree builder spans the top's register tree (BUFx12, a repeater every
-100 um), and hand-built branches reach what lies at the die's edges: each
-lane's ``core_clk`` pin and the two PHY edge groups of registers, each group
-with a local tree of its own. A branch is a chain of BUFx16f, one every
-120 um along an L-shaped route from its root, lifted over the keep-out, with
-a buffer at the root so that the branches that share a root share only a
-short wire. A branch that arrives early waits at its root, never at its end,
-so the latest branch sets the rest. Each of the two clock gates (request
-sample and lane answers) is copied into eight regions, two rows of four, so
-that no gated subtree spans the die, and each SRAM takes a buffer of its own
-one level above the nearest leaf, since its clock pin loads 25 fF.
+The core clock enters at its pin on the south edge, just west of the
+keep-out, and passes the root clock mux, which selects ``scan_clk`` in shift.
+The root mux and the half mux are AO22x2 cells and the clock gates ICGx1
+cells, too weak to drive a tree's root wire, so each drives its tree through
+a BUFx12 at its output. From the root mux the tree builder spans the top's
+register tree with BUFx12 alone and a repeater every 100 um. What lies far
+from the centre, or would load the tree unevenly, is held off it and joined
+by the clock-tree hook afterwards:
+
+* each lane's ``core_clk`` pin, on a branch of its own,
+* the registers within 60 um of the west and east core edges, on a local
+  tree and a branch for each side and clock (in run cms-08 only half
+  registers, the PHY port registers and their neighbours in the sketch ports,
+  152 on each side),
+* each SRAM, on a buffer of its own beside its clock pin, fed from the net
+  above the nearest leaf, because its pin loads 25 fF and slowed a shared
+  leaf past the clock slew limit (run cms-06),
+* each lockup latch, on the leaf of the flop that launches into it,
+* the port buffers of ``qdr0_clk``, ``qdr1_clk`` and ``axi_clk``, each on the
+  half-tree leaf nearest its pin.
+
+Each of the two clock gates (request sample and lane answers) is copied into
+eight regions, two rows of four with equal register counts, so that no gated
+subtree spans the die. In run cms-08 the copies clock 1,014 and 296
+registers.
+
+A branch is a chain of BUFx16f, one every 120 um along an L-shaped route from
+its root, lifted 10 um above the keep-out where it would cross it, with a
+buffer at the root so that the branches that share a root share only a short
+wire. The lanes' branches leave the root mux through a buffer of their own,
+ahead of anything that delays the register tree, and the edge groups leave
+the output of the half mux. A branch that arrives early waits at its root,
+never at its end, so the latest branch sets the rest. An edge group aims at
+the mean arrival of its domain's registers, and a lane's pin at the core
+mean less the lane's own insertion (238 ps, the mean in the routed lane of
+run lane-07). At the tree stage of run cms-08 the lanes' pins came 375.7 to
+410.6 ps after the clock pin, for 383.1 ps wanted, with lane 3 last on a
+branch of five buffers.
 
 Nine divider flops (one half, eight quarter) root nine trees. A register on a
 cross-ratio path must land within 100 ps of its partner at both corners.
 Because a divided leaf carries the divider's clock-to-output on top of the
-core path, each divider is clocked from a point of the core tree earlier than
-the core leaves it trades with. The divided clocks' larger insertion limit
-(710 ps against 600 ps) leaves room for that. The pairs are balanced with like
-structure (the same buffer types and wire layers) and never with delay cells
-alone, since delay cells and wires scale differently from SS to FF. Each
-divider's next level is held by a register on the same early tap, and the
-clock reports count that register with the divider as part of the tree's
-root, not as a register of the core domain.
+core path, each divider is clocked ahead of the core leaves it trades with.
+The divided clocks' larger insertion limit (710 ps against 600 ps) leaves
+room for that. The pairs are balanced with like structure (the same buffer
+types and wire layers) and never with delay cells alone, since delay cells
+and wires scale differently from SS to FF. Each divider's next level is held
+by a register clocked with it, and the clock reports count that register with
+the divider as part of the tree's root, not as a register of the core domain.
+
+At the top, the hook looks for the net of the core tree whose arrival leads
+the mean core register by as much as the mean half register trails the
+divider's clock pin, one buffer earlier still, and hangs the half divider and
+its next-level register on one buffer of their own on that net. Where even the root comes more than 20 ps too late,
+the divider takes the root and the register tree waits behind a chain of the
+tree's own buffers. In run cms-08 the root was 22.5 ps too late, so the
+divider sits at the root and the register tree is delayed by two buffers. The
+tree-stage probes of run cms-07 had found a tap with no delay, which the
+rebuilt top did not repeat.
+
+In the lane, the divider takes ``core_clk`` at the pin, ahead of the core
+tree, and its next-level register one BUFx12 later. The cells from the
+divider to ``pclk`` are SLVT cells in one column, with a BUFx4f port buffer.
+The quarter tree after ``qclk`` has three stages: a BUFx16f at ``qclk``, the
+two clock gates as ICGx4 cells (and one buffer for the ungated registers),
+and BUFx12 leaves of twenty registers.
 
 The ``sync`` pin feeds the lead count directly, since the count must react at
 the edge that samples the pulse. That path has 938 - 420 - 30 = 488 ps for
-the pin's wire and the compare with 14. The placer keeps the rotation within
-about 150 um of the pin, above the keep-out, and sign-off times the path.
+the pin's wire and the compare with 14. No script places the rotation. In the
+routed top of run cms-08 the placer put the lead count at the keep-out's east
+corner, about 130 um east of the ``sync`` pin at its west corner, so the wire
+goes round the keep-out. An earlier version of this section expected the
+rotation within about 150 um of the pin, above the keep-out. Sign-off times
+the path, and in run cms-08 it is the top's worst setup path at TT (+41.7 ps)
+and at FF (+101.4 ps). Its slack at SS is not among the paths that the SS
+report of that run lists.
 
-In each lane the path runs from the lane's core tree through its divider to
-``pclk``, through the top's wire and back into ``qclk``, and on into the
-quarter tree. The lane's SDC states this loop's latency, flat timing checks
-it, and the lane's timing view must show setup arcs on ``key_*`` against
-``qclk`` before the top floorplan is made.
+In each lane the path runs from the divider to ``pclk``, through the top's
+wire and back into ``qclk``, and on into the quarter tree. The lane's SDCs
+carry this loop's latency with the top's wire, 130 to 185 ps at SS and 70 to
+105 ps at FF, as measured on the routed lane of run lane-07. Flat timing
+checks it, and the lane's timing view must show setup arcs on ``key_*``
+against ``qclk`` before the top floorplan is made.
 
-The PHY ports are timed against ``qdrN_clk`` at the pin. A port register
-launches its data one clock-to-output after its clock, at least 32 ps at FF,
-but the PHY needs the data to trail the clock at the pin by 60 ps plus 8 ps
-of hold uncertainty. We therefore take ``qdrN_clk`` from the half tree at a
-point that leads the port registers' clock by at least 36 ps. Read data come
-back at least 150 ps after the clock at the pin, so the same lead must stay
-below about 140 ps less the input register's hold time. We aim for 40 to
-130 ps at both corners. Setup is not at risk, because the outputs keep
-1,876 - 840 - 55 = 981 ps and the inputs 921 ps for clock-to-output, wires
-and setup time.
+The PHY ports are timed against ``qdrN_clk`` at its pin, with output delays
+of 840 ps max and 60 ps min and input delays of 900 ps max and 150 ps min.
+The timer subtracts a minimum output delay from the hold requirement, so the
+60 ps lets the data change up to 60 ps, less the 8 ps of hold uncertainty,
+before the clock edge at the pin. It does not ask the data to trail the
+clock. An earlier version of this section read it the other way and asked for
+``qdrN_clk`` to lead the port registers' clock by 40 to 130 ps. The flow
+builds no lead. Each forwarded clock leaves through its port buffer from the
+half-tree leaf nearest its pin, which for the PHY clocks is a leaf of the
+edge group that also clocks the port registers, so ``qdrN_clk`` trails their
+clock by about its port buffer. Setup is not at risk, because the outputs
+keep 1,876 - 840 - 55 = 981 ps and the inputs 921 ps for clock-to-output,
+wires and setup time. In the routed top the QDR outputs keep +787.6 ps of
+setup at SS and +81.9 ps of hold at FF (run cms-08).
 
 Insertion budget
 ~~~~~~~~~~~~~~~~
 
 The insertion limits hold for every register of the block, the lanes'
 included, so each path from the ``core_clk`` pin is shared out between the
-top and the lane. The budget at SS, with the figures of the latest runs, is:
+top and the lane. The measured figures below come from the flat clock report
+of the routed top of run cms-08, with the routed lane of run lane-07 in every
+copy, unless the table names another source.
 
-=====================================================  ========  ==========================
-Part of the path (SS)                                  Budget    Measured
-=====================================================  ========  ==========================
-``core_clk`` pin to the root mux output                50 ps     41.6 ps (cms-07, tree)
-root mux to each lane's ``core_clk`` pin               300 ps    339 to 374 ps (cms-08, tree)
-lane ``core_clk`` pin to its core registers            250 ps    222 to 253 ps (lane-07)
-lane ``core_clk`` pin to ``pclk`` (the loop)           130 ps    130 ps (lane-07)
-top wire from ``pclk`` to ``qclk``                     40 ps     3 to 43 ps (cms-06)
-``qclk`` to the quarter registers                      180 ps    92 to 138 ps (lane-07)
-root mux to the top's core registers                   550 ps    531 to 652 ps (cms-08,
-                                                                 tree)
-=====================================================  ========  ==========================
+======================================================  ============  ==========================================
+Part of the path (SS)                                   Budget        Measured
+======================================================  ============  ==========================================
+``core_clk`` pin to the root mux output                 50 ps         41.6 ps (cms-07, tree stage)
+``core_clk`` pin to each lane's ``core_clk`` pin        350 ps        332.9 to 431.8 ps (cms-08)
+lane ``core_clk`` pin to its core registers             250 ps        192.4 to 238.4 ps (cms-08), 222 to 253 ps
+                                                                      in the lane alone (lane-07)
+lane ``core_clk`` pin to ``pclk`` and back to ``qclk``  130 + 40 ps   149.5 to 156.6 ps (cms-08), 130 ps to
+                                                                      ``pclk`` in the lane alone (lane-07)
+``qclk`` to the quarter registers                       180 ps        78.8 to 125.1 ps (cms-08)
+``core_clk`` pin to the top's core registers            600 ps        SRAM clock pins 599.2 to 643.0 ps (cms-08),
+                                                                      mean 566.7 ps (cms-08 sign-off), 573 to
+                                                                      694 ps at the tree stage (cms-08 record)
+======================================================  ============  ==========================================
 
 A lane's core registers then see at most 50 + 300 + 250 = 600 ps, its
 quarter registers 50 + 300 + 130 + 40 + 180 = 700 ps, and a core/quarter pair
 inside a lane differs by the loop, the wire and the quarter tree less the
-core tree, at most 100 ps. At FF every part scales by about 0.55, well inside
-the insertion limits, so FF binds only the skews. Two parts miss. The
-branches to the lanes take 40 to 75 ps more than their share, since the
-farthest lane is about 530 um from the pin and its branch needs five BUFx16f
-stages, and the top's own core tree takes up to 100 ps more, its gated
-registers last. On placement wires the lanes' registers reach 603 to 668 ps
-and the top's own core registers 573 to 694 ps. The figures of the routed top
-are in run cms-08.
+core tree, at most 100 ps.
+
+As built, the budget does not close for the core clock. The lanes' branches
+take up to 81.8 ps more than their share, lane 3's most, since it is about
+530 um from the pin and its branch needs five BUFx16f stages. The lanes' own
+trees take less than their share inside the top, so the core insertion
+misses at lanes 2, 3 and 5, whose latest registers see 624.3, 661.3 and
+602.5 ps, and at the SRAM clock pins. The report does not give the top's own
+flops apart. The core skew is 136.1 ps, from lane 0's earliest register
+(525.3 ps) to lane 3's latest, and the half skew 119.1 ps, inside
+``sketch_update``. The quarter clocks meet their limit, lane 3's latest at
+709.5 ps against 710, and every cross-ratio pair is within 100 ps, at most
+82.7 ps (all in run cms-08).
+
+The first version of this section expected every part to scale by about 0.55
+at FF. Routed, FF gives about two thirds of SS (core insertion 440.0 against
+661.3 ps, run cms-08). That is still well inside the insertion limits, so FF
+binds only the skews, and there the core skew misses again (110.9 ps) while
+the half skew passes (92.5 ps). The core insertion and skew and the half
+skew at SS stand as open items of the top. Two attempts have missed them,
+the branches of BUFx12 in run cms-06 and the BUFx16f branches with the gate
+copies and the shorter lane tree in run cms-08.
+
+Hold repair
+~~~~~~~~~~~
+
+The flow's own sessions after the tree repair setup only. Hold is repaired
+in a stage of its own, one mode and one corner a session, with sign-off's
+constraints and case analysis. In a session of both corners a divided or
+forwarded clock took the slow corner's latency at the fast corner too, and
+``scan_en`` was free, so repair there chased misses that no single corner
+shows and buffered paths that no sign-off mode times (runs cms-04 and
+lane-06). Each session may add a bounded share of new buffers, and each
+leaves a margin above zero because hold reads worse once the wires are
+routed.
+
+=====  ==================================================  ===========  ======
+Level  Sessions, in order                                  New buffers  Margin
+=====  ==================================================  ===========  ======
+lane   func FF, scan FF, func SS, scan SS                  40%          15 ps
+top    func FF twice, scan FF, func SS, then slew and      20%          40 ps
+       capacitance repair at SS
+=====  ==================================================  ===========  ======
+
+The lane's margin covers the few picoseconds by which hold inside a block
+reads worse when the top is timed flat. Its bound is 40% because the first
+func FF session stopped at 20% with -18 ps left (run lane-07). The lane signs
+off with +11.0 ps of hold at FF (run lane-07).
+
+The top's margin is 40 ps because in run cms-06 the worst hold at FF fell by
+42 ps from the hold stage (+14.9 ps) to sign-off (-26.9 ps). The func FF
+session runs twice, since the first stops on its bound at -62.4 ps on shift
+paths between neighbouring registers on different branches of the core tree,
+and a second on its database mends them. The slew session follows because
+hold buffers lengthen long data wires. In run cms-08 the margin was not
+enough. The stage ended at +39.7 ps (func) and +39.5 ps (scan) at FF on
+placement wires, and the partial sign-off of the routed top found -4.8 ps at
+FF on one shift path in func and -19.3 ps at FF on 194 endpoints in scan.
+The stage added 23,369 buffers, and the FF sessions padded paths whose SS
+setup they cannot see, which left setup at SS at -106.1 ps on 140 endpoints.
+These misses stand as open items of the top.
 
 Power grid
 ----------
@@ -825,10 +979,11 @@ Level         Grid
 ============  ======================================================================
 lane          ASAP7 rails on M1 and M2, straps on M5 (vertical) and M6 (horizontal),
               supply pins on M6
-top           horizontal M6 straps in its own area and over the macros (whose
-              obstruction ends at M4), vertical M7 straps over everything, joining
-              the lanes' M6 pins, and a vertical M5 macro grid that reaches the
-              SRAMs' M4 supply stripes and joins the M6 straps
+top           ASAP7 rails on M1 and M2 and vertical M5 straps in its own area,
+              horizontal M6 straps there and over the macros (whose obstruction
+              ends at M4), vertical M7 straps over everything, joining the lanes'
+              M6 pins, and a vertical M5 macro grid that reaches the SRAMs' M4
+              supply stripes and joins the M6 straps
 ============  ======================================================================
 
 M5 and M7 both run vertically and never meet, so the macro grid reaches the
@@ -844,37 +999,44 @@ own power we take that density everywhere.
 Feed pitch
 ~~~~~~~~~~
 
-The top's M6 and M7 straps are 0.288 um wide with one VDD and one VSS strap
-every 5.4 um. With the platform's layer resistance of about 0.4 ohm per
-square, each net's strap layer acts as a sheet of 0.4 x 5.4 / 0.288 =
-7.5 ohm per square. Current flows on M6 to the nearest fed M7 strap and on M7
-to the nearest M8 crossing. With feeds p apart in both directions the
-first-order drop is
+The top's M6 straps are 0.288 um wide with a strap of each net every 5.4 um,
+and its M7 straps 0.544 um wide with a strap of each net every 10.8 um. With
+the platform's layer resistance of about 0.4 ohm per square, each net's M6
+acts as a sheet of 0.4 x 5.4 / 0.288 = 7.5 ohm per square and its M7 as one
+of 0.4 x 10.8 / 0.544 = 7.9 ohm per square. Current flows on M6 to the
+nearest fed M7 strap and on M7 to the nearest M8 crossing. With feeds p apart
+in both directions the first-order drop is
 
    V = J (R6 + R7) p^2 / 8
 
-and with J = 2.1 uA/um2 and R6 + R7 = 14.6 ohm that is 3.9 uV x p^2 for p in
-um. The top's 15.75 mV allows p up to 64 um. We ask the chip for M8 straps
+and with J = 2.1 uA/um2 and R6 + R7 = 15.4 ohm that is 4.1 uV x p^2 for p in
+um. The top's 15.75 mV allows p up to 62 um. We ask the chip for M8 straps
 at most 50 um apart over the block and feed every 50 um along them. That
-gives about 9.7 mV (1.5%) and leaves margin for the vias and the macro grid,
-which this estimate leaves out.
+gives about 10.1 mV (1.6%) and leaves margin for the vias and the macro grid,
+which this estimate leaves out. An earlier version took the M7 straps to be
+as wide and as dense as the M6 ones, which the grid script never built, and
+gave 9.7 mV.
 
-The lane's grid is fed by the top's M7 straps at every 5.4 um crossing. The
-same estimate gives about 0.1 mV in the M1 and M2 rails between M5 straps,
-0.16 mV in the M5 straps and 0.06 mV in the M6 straps, about 0.3 mV in all,
-a tenth of the lane's share. Both estimates are replaced by ``signoff ir`` at
-each level, and a script of our own adds the two drops and checks the sum
-against 3%.
+The lane's grid is fed where the top's M7 straps cross its M6 pins, a feed of
+each net every 10.8 um. The same estimate gives about 0.1 mV in the M1 and M2
+rails between M5 straps, 0.16 mV in the M5 straps and 0.23 mV in the M6
+straps, about 0.5 mV in all, a sixth of the lane's share. The earlier figure
+of 0.3 mV took a feed every 5.4 um. Both estimates are replaced by
+``signoff ir`` at each level, and a script of our own adds the two drops and
+checks the sum against 3%. Sign-off measured 0.187% in the lane (run lane-07)
+and 0.978% at the top on VDD (run cms-06), and the sum of run cms-06 was
+1.126% on VDD. Run cms-08 did not run the IR check.
 
 Verification
 ------------
 
-The reference model and this specification come before the RTL. The testbench
-drives the top alone (the lane is tested where it stands) and checks every
-report, counter and PHY command against the reference model. It has a
-QDR-II+ row model whose 12 half-cycle return is counted in ``qdrN_clk``
-edges, eight parser drivers and an AXI master. All twelve runs below pass on
-the RTL.
+The reference model and this specification come before the RTL. The top's
+testbench drives the top with its eight lanes and checks every report,
+counter and PHY command against the reference model. It has a QDR-II+ row
+model whose 12 half-cycle return is counted in ``qdrN_clk`` edges, eight
+parser drivers and an AXI master. All twelve runs below pass on the RTL. The
+lane has a testbench of its own for its boundary with the top, its resets and
+the short lane reset (``boundary``, ``resets`` and ``short_reset``).
 
 =================  =============================================================================
 Run                What it checks
@@ -903,11 +1065,13 @@ A full scrub or start-up pass is 2^21 half cycles, about 4.2 million core
 cycles, which dominates the bench's time. Only the startup and clear_hold
 runs wait for one.
 
-The sync_align run is also simulated on the netlist to show all nine dividers
-rising on the same core edge after a sync and again after leaving scan shift.
-Our own scripts add a scan shift simulation through every chain, a netlist
-simulation of the dividers through scan shift in which no divided clock has
-an edge when ``test_mode`` falls, a short four-state simulation of the reset
+The sync_align run is an RTL run. The dividers are shown on the routed
+netlists by a testbench of their own (``make sim-dividers``), in which all
+nine rise on the same core edge after each sync and again after leaving scan
+shift, and no divided clock has an edge when ``test_mode`` falls. It is a
+zero-delay simulation, and *Lucca-CMS own checks*, section Divider
+simulation, says exactly what it runs. Our own scripts add a scan shift
+simulation through every chain, a short four-state simulation of the reset
 sequence in which no control output is unknown after reset, flat timing
 across the hierarchy, the sum of the two IR drops, and the cross-ratio table
 (worst setup and hold at both corners, launch-to-capture skew).
