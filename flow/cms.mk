@@ -11,7 +11,7 @@ CMS_RESULTS := $(CMS_WORK)/results/asap7/lucca_cms/base
 CMS_PROVISIONAL := $(CMS_BUILD)/provisional
 CMS_LANE_VIEWS := $(BUILD)/lane/views
 
-.PHONY: cms-synth cms-floorplan cms-place cms-image cms-image-routed cms-cts cms-hold cms-grt cms-final
+.PHONY: cms-synth cms-floorplan cms-place cms-image cms-image-routed cms-cts cms-hold cms-grt cms-routed cms-eco cms-final
 
 # Lane views
 # A copy of the lane's own abstract and timing views once the lane flow has written them, taken
@@ -170,17 +170,58 @@ $(CMS_BUILD)/grt.odb: $(CMS_BUILD)/grt.hash $(CMS_BUILD)/hold.odb
 
 cms-grt: $(CMS_BUILD)/grt.odb
 
-# Detailed routing, fill cells, final database, netlist and GDS with the lanes' GDS merged, then a net that shares
-# its name with an instance is renamed in the database and the netlist (flow/cms/names.tcl)
-$(CMS_BUILD)/final.hash: $(CMS_BUILD)/grt.hash rehash
+# Detailed routing, fill cells and the flow's last database, in which a net that shares its name with an instance is
+# renamed (flow/cms/names.tcl)
+$(CMS_BUILD)/routed.hash: $(CMS_BUILD)/grt.hash rehash
 	@$(call content_hash,$(CMS_BUILD)/grt.hash flow/cms/names.tcl)
 
-$(CMS_BUILD)/final.odb: $(CMS_BUILD)/final.hash $(CMS_BUILD)/grt.odb
+$(CMS_BUILD)/routed.odb: $(CMS_BUILD)/routed.hash $(CMS_BUILD)/grt.odb
 	rm -f $(CMS_RESULTS)/5_2_* $(CMS_RESULTS)/5_3_* $(CMS_RESULTS)/5_route* $(CMS_RESULTS)/6_*
-	$(call cms_orfs,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds)
-	cp $(CMS_RESULTS)/6_final.gds $(CMS_BUILD)/final.gds
-	cp $(CMS_RESULTS)/6_final.spef $(CMS_BUILD)/final.spef
+	$(call cms_orfs,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish)
 	$(call cms_orfs,run RUN_SCRIPT=$(abspath flow/cms/names.tcl) NAMES_DB=$(abspath $(CMS_RESULTS)/6_final.odb) \
-	  NAMES_OUT=$(abspath $@) NAMES_VERILOG=$(abspath $(CMS_BUILD)/final.v) RUN_LOG_NAME_STEM=6_names)
+	  NAMES_OUT=$(abspath $@) RUN_LOG_NAME_STEM=6_names)
+
+cms-routed: $(CMS_BUILD)/routed.odb
+
+# ECO on the routed database (flow/cms/eco.tcl): repair sessions in func at SS (clock leaves, slew, setup, hold), in
+# func at FF and in scan at FF (hold), each on the extracted wires, then the whole top routed again on twelve threads
+CMS_ECO_INPUTS := flow/cms/eco.tcl
+cms_eco = $(call cms_orfs,run RUN_SCRIPT=$(abspath flow/cms/eco.tcl) ECO_STEP=$(1) ECO_MODE=$(2) ECO_CORNER=$(3) \
+  ECO_DB=$(abspath $(4)) ECO_OUT=$(abspath $(5)) ECO_SDC=$(abspath constraints/lucca_cms.$(2).sdc) \
+  ECO_CLOCK_SLEW_PS=60 ECO_SETUP_MARGIN_PS=10 ECO_HOLD_MARGIN_PS=10 ECO_THREADS=12 \
+  RUN_LOG_NAME_STEM=6_eco_$(1)_$(2)_$(3))
+
+$(CMS_BUILD)/eco.hash: $(CMS_BUILD)/routed.hash rehash
+	@$(call content_hash,$(CMS_BUILD)/routed.hash $(CMS_ECO_INPUTS))
+
+$(CMS_BUILD)/eco.odb: $(CMS_BUILD)/eco.hash $(CMS_BUILD)/routed.odb
+	$(call cms_eco,repair,func,SS,$(CMS_BUILD)/routed.odb,$(CMS_BUILD)/eco_func_ss.odb) > $(CMS_BUILD)/eco_func_ss.rpt
+	$(call cms_eco,repair,func,FF,$(CMS_BUILD)/eco_func_ss.odb,$(CMS_BUILD)/eco_func_ff.odb) > $(CMS_BUILD)/eco_func_ff.rpt
+	$(call cms_eco,repair,scan,FF,$(CMS_BUILD)/eco_func_ff.odb,$(CMS_BUILD)/eco_scan_ff.odb) > $(CMS_BUILD)/eco_scan_ff.rpt
+	$(call cms_eco,route,func,SS,$(CMS_BUILD)/eco_scan_ff.odb,$(CMS_BUILD)/eco_route.odb) > $(CMS_BUILD)/eco_route.rpt
+	grep -h '^before:\|^after:\|^clock leaf nets\|^wires removed' $(CMS_BUILD)/eco_func_ss.rpt $(CMS_BUILD)/eco_func_ff.rpt \
+	  $(CMS_BUILD)/eco_scan_ff.rpt $(CMS_BUILD)/eco_route.rpt
+	cp $(CMS_BUILD)/eco_route.odb $@
+
+cms-eco: $(CMS_BUILD)/eco.odb
+
+# Final database, netlist, DEF and GDS with the lanes' GDS merged
+$(CMS_BUILD)/final.hash: $(CMS_BUILD)/eco.hash rehash
+	@$(call content_hash,$(CMS_BUILD)/eco.hash flow/cms/write_final.tcl)
+
+$(CMS_BUILD)/final.odb: $(CMS_BUILD)/final.hash $(CMS_BUILD)/eco.odb
+	rm -f $(CMS_RESULTS)/6_1_* $(CMS_RESULTS)/6_final.*
+	$(call cms_orfs,run RUN_SCRIPT=$(abspath flow/cms/write_final.tcl) FINAL_DB=$(abspath $(CMS_BUILD)/eco.odb) \
+	  FINAL_ODB=$(abspath $(CMS_RESULTS)/6_final.odb) FINAL_DEF=$(abspath $(CMS_RESULTS)/6_final.def) \
+	  FINAL_VERILOG=$(abspath $(CMS_BUILD)/final.v) RUN_LOG_NAME_STEM=6_write_final)
+	$(call cms_orfs,do-gds)
+	cp $(CMS_RESULTS)/6_final.gds $(CMS_BUILD)/final.gds
+	cp $(CMS_RESULTS)/6_final.odb $@
 
 cms-final: $(CMS_BUILD)/final.odb
+
+# Probe: a script of one's own in the top's flow environment, to read a database by hand (PROBE_SCRIPT, and the
+# settings that the script names on the command line). It changes no stage.
+.PHONY: cms-probe
+cms-probe:
+	$(call cms_orfs,run RUN_SCRIPT=$(abspath $(PROBE_SCRIPT)) RUN_LOG_NAME_STEM=probe_$(notdir $(basename $(PROBE_SCRIPT))))

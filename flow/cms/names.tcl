@@ -21,4 +21,3 @@ foreach net [$block getNets] {
 puts "nets renamed: [llength $renamed]"
 foreach line $renamed { puts "  $line" }
 write_db $::env(NAMES_OUT)
-write_verilog $::env(NAMES_VERILOG) -remove_cells [find_physical_only_masters]

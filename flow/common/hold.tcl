@@ -37,6 +37,12 @@ if {$::env(HOLD_REPAIR) ne "design"} {
 set ::env(SIGNOFF_CORNER) $::env(HOLD_CORNER)
 set ::env(SIGNOFF_ROLE) [dict get {SS slow FF fast TT typical} $::env(HOLD_CORNER)]
 read_sdc $::env(HOLD_SDC)
+# In scan the clock gates' test enable (scan_en) is held at 1, and OpenSTA then passes no edge through the ICG, so
+# the registers behind the gates would go untimed here while sign-off times them (194 hold misses in scan at FF, run
+# cms-08). scan_en is left free instead, which times the shift and the capture paths together.
+if {$::env(HOLD_MODE) eq "scan" && $::env(HOLD_REPAIR) ne "design"} {
+  unset_case_analysis [get_ports scan_en]
+}
 estimate_parasitics -placement
 
 proc slacks {when} {
