@@ -183,25 +183,33 @@ $(CMS_BUILD)/routed.odb: $(CMS_BUILD)/routed.hash $(CMS_BUILD)/grt.odb
 
 cms-routed: $(CMS_BUILD)/routed.odb
 
-# ECO on the routed database (flow/cms/eco.tcl): repair sessions in func at SS (clock leaves, slew, setup, hold), in
-# func at FF and in scan at FF (hold), each on the extracted wires, then the whole top routed again on twelve threads
+# ECO on the routed database (flow/cms/eco.tcl), in rounds. Each round repairs hold in func and in scan at FF, then
+# setup, slew and hold in func at SS, each session on the extracted wires of the last route, and routes the whole top
+# again on twelve threads. Routing moves every wire, so each round mends what the last route left (run cms-09).
 CMS_ECO_INPUTS := flow/cms/eco.tcl
 cms_eco = $(call cms_orfs,run RUN_SCRIPT=$(abspath flow/cms/eco.tcl) ECO_STEP=$(1) ECO_MODE=$(2) ECO_CORNER=$(3) \
   ECO_DB=$(abspath $(4)) ECO_OUT=$(abspath $(5)) ECO_SDC=$(abspath constraints/lucca_cms.$(2).sdc) \
-  ECO_CLOCK_SLEW_PS=60 ECO_SETUP_MARGIN_PS=10 ECO_HOLD_MARGIN_PS=10 ECO_THREADS=12 \
-  RUN_LOG_NAME_STEM=6_eco_$(1)_$(2)_$(3))
+  ECO_CLOCK_SLEW_PS=60 ECO_SETUP_MARGIN_PS=20 ECO_HOLD_MARGIN_PS=15 ECO_THREADS=12 \
+  RUN_LOG_NAME_STEM=6_eco$(6)_$(1)_$(2)_$(3))
+
+# eco_round: $(call eco_round,ROUND,INPUT) runs one round on INPUT and leaves build/cms/eco<ROUND>_route.odb
+eco_round = $(call cms_eco,repair,func,FF,$(2),$(CMS_BUILD)/eco$(1)_func_ff.odb,$(1)) > $(CMS_BUILD)/eco$(1)_func_ff.rpt && \
+  $(call cms_eco,repair,scan,FF,$(CMS_BUILD)/eco$(1)_func_ff.odb,$(CMS_BUILD)/eco$(1)_scan_ff.odb,$(1)) \
+    > $(CMS_BUILD)/eco$(1)_scan_ff.rpt && \
+  $(call cms_eco,repair,func,SS,$(CMS_BUILD)/eco$(1)_scan_ff.odb,$(CMS_BUILD)/eco$(1)_func_ss.odb,$(1)) \
+    > $(CMS_BUILD)/eco$(1)_func_ss.rpt && \
+  $(call cms_eco,route,func,SS,$(CMS_BUILD)/eco$(1)_func_ss.odb,$(CMS_BUILD)/eco$(1)_route.odb,$(1)) \
+    > $(CMS_BUILD)/eco$(1)_route.rpt
 
 $(CMS_BUILD)/eco.hash: $(CMS_BUILD)/routed.hash rehash
 	@$(call content_hash,$(CMS_BUILD)/routed.hash $(CMS_ECO_INPUTS))
 
 $(CMS_BUILD)/eco.odb: $(CMS_BUILD)/eco.hash $(CMS_BUILD)/routed.odb
-	$(call cms_eco,repair,func,SS,$(CMS_BUILD)/routed.odb,$(CMS_BUILD)/eco_func_ss.odb) > $(CMS_BUILD)/eco_func_ss.rpt
-	$(call cms_eco,repair,func,FF,$(CMS_BUILD)/eco_func_ss.odb,$(CMS_BUILD)/eco_func_ff.odb) > $(CMS_BUILD)/eco_func_ff.rpt
-	$(call cms_eco,repair,scan,FF,$(CMS_BUILD)/eco_func_ff.odb,$(CMS_BUILD)/eco_scan_ff.odb) > $(CMS_BUILD)/eco_scan_ff.rpt
-	$(call cms_eco,route,func,SS,$(CMS_BUILD)/eco_scan_ff.odb,$(CMS_BUILD)/eco_route.odb) > $(CMS_BUILD)/eco_route.rpt
-	grep -h '^before:\|^after:\|^clock leaf nets\|^wires removed' $(CMS_BUILD)/eco_func_ss.rpt $(CMS_BUILD)/eco_func_ff.rpt \
-	  $(CMS_BUILD)/eco_scan_ff.rpt $(CMS_BUILD)/eco_route.rpt
-	cp $(CMS_BUILD)/eco_route.odb $@
+	$(call eco_round,1,$(CMS_BUILD)/routed.odb)
+	$(call eco_round,2,$(CMS_BUILD)/eco1_route.odb)
+	$(call eco_round,3,$(CMS_BUILD)/eco2_route.odb)
+	grep -h '^before:\|^after:\|^clock leaf nets\|^keep-out nets\|^wires removed' $(CMS_BUILD)/eco[123]_*.rpt
+	cp $(CMS_BUILD)/eco3_route.odb $@
 
 cms-eco: $(CMS_BUILD)/eco.odb
 

@@ -20,3 +20,5 @@ cms-07,cms,cts,,,,,,,21dadab,"tree-stage probes on the cms-06 placement and RTL,
 cms-08,cms,signoff,-106.1,-8544,-19.3,0,0,,37a499f,"port buffers in a band, PHY registers at their pins, retimed lane boundary, BUFx16f branches and clock gate copies, hold margin 40 ps with a second func FF session; routed clean; partial sign-off OPEN on slack, clocks and electrical (DRC, LVS, routing, IR and power not run); flat core insertion 661 ps at SS, every cross-ratio pair within 100 ps"
 lane-07a,lane,grt,-37.4,-37.4,,0,,,,"working tree before dd3b3ba; failed: the pin-registered rot_slot and sync_phase given 30% of the cycle; the divider's next-level register, clocked 250 ps ahead of the mean arrival, missed setup by 37.4 ps at global routing; stopped in detailed routing and rebuilt with 50% (lane-07)"
 cms-08a,cms,hold,,,-62.4,,,,21dadab,"failed: the first func FF hold session stopped on its bound of a fifth at -62.4 ps; a bound of 35% (not committed) left the worst path unchanged after 10,008 buffers, and insert_buffer (not committed) at the pins stopped OpenROAD; a second func FF session mended it (cms-08)"
+cms-09a,cms,signoff,-106.0,-1172,-12.8,0,0,,9fb42cd,"first ECO round on cms-08 (clock leaves split, slew and setup at SS, hold at FF in both modes with scan_en free, new route): whole sign-off FAIL on rtl and the clocks pending row; open slack (setup hidden by new buffer nets without wires) and electrical (76 pins, nets round the keep-out); clock slew, DRC, LVS, IR, gatesim pass"
+cms-09,cms,signoff,-79.8,-335,-2.7,0,0,,,"three ECO rounds on cms-08, the last with keep-out bridges: whole sign-off FAIL on slack (sync pin to rot_lead round the keep-out) and electrical (27 pins), rtl open; flat core insertion 679.0 ps at SS, cross-ratio setup -69.7 ps"

@@ -1,19 +1,19 @@
 name,figure,value
 lucca_cms,bench_latency_qcycles,22
 lucca_cms,bench_throughput_mkeys,533.05
-lucca_cms,cell_area_um2,6495.1
+lucca_cms,cell_area_um2,7761.43
 lucca_cms,core_area_um2,203010
 lucca_cms,die_area_um2,207162
 lucca_cms,excepted_endpoints,20
-lucca_cms,exceptions,10
-lucca_cms,hold_slack_ns,-0.105136
+lucca_cms,exceptions,12
+lucca_cms,hold_slack_ns,-0.00272
 lucca_cms,max_delays_ns,6.566
 lucca_cms,period_ns,0.938
-lucca_cms,power_mw,88.191
-lucca_cms,setup_slack_ns,-0.220544
-lucca_cms,synth_cells,26243
-lucca_cms,timed_endpoints,35803
-lucca_cms,wire_length_um,836794
+lucca_cms,power_mw,88.7334
+lucca_cms,setup_slack_ns,-0.079842
+lucca_cms,synth_cells,26199
+lucca_cms,timed_endpoints,34741
+lucca_cms,wire_length_um,815161
 lucca_lane,bench_latency_qcycles,22
 lucca_lane,bench_throughput_mkeys,533.05
 lucca_lane,cell_area_um2,1648.5

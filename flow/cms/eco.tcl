@@ -13,7 +13,8 @@
 #
 # Steps (ECO_STEP):
 #   repair  in one mode and corner: in func at SS, split clock leaf nets whose far registers see too slow an edge,
-#           repair slew and capacitance, and repair setup by sizing, Vt swap and buffering; then hold in every session
+#           bridge nets that run round the keep-out, repair setup by sizing and Vt swap, then slew and capacitance;
+#           then hold in every session
 #   route   global and detailed routing of every signal net, fill
 #
 # Settings from flow/cms.mk: ECO_DB, ECO_OUT, ECO_STEP, ECO_MODE, ECO_CORNER, ECO_SDC, ECO_CLOCK_SLEW_PS (clock pin
@@ -165,14 +166,84 @@ proc split_clock_leaves {limit_ps} {
   puts "clock leaf nets split: $split"
 }
 
+# Nets around the keep-out: the placer puts some drivers and loads on either side of the PLL keep-out at its own
+# height, and repair_design buffers them for the straight distance through it, while the router goes round over the
+# top (run cms-09, first round: 76 pins over 200 ps at SS, worst 618 ps on a net from x 387 to x 256 at y 32 um). Such
+# a net whose far loads see more than the limit gets a buffer at each top corner of the keep-out, so that the wire
+# runs driver, near corner, far corner, loads.
+proc bridge_keepout {limit_ps} {
+  set block [ord::get_db_block]
+  set keepout ""
+  set largest 0
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    set area [expr {double([$box getDX]) * [$box getDY]}]
+    if {$area > $largest} {
+      set largest $area
+      set keepout $box
+    }
+  }
+  if {$keepout eq ""} { error "no placement blockage for the keep-out" }
+  set west [$keepout xMin]
+  set east [$keepout xMax]
+  set top [$keepout yMax]
+  set reach [expr {$top + 20000}]
+  set bridged 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm } elseif {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    if {$driver eq ""} continue
+    lassign [$driver getAvgXY] ok dx dy
+    if {$dy > $reach || ($dx > $west && $dx < $east)} continue
+    set far {}
+    set worst 0.0
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] ok x y
+      if {$y > $reach} continue
+      if {($dx <= $west && $x >= $east) || ($dx >= $east && $x <= $west)} {
+        lappend far [$iterm getName]
+        set slew [expr {[sta::time_ui_sta [get_property [get_pins [$iterm getName]] slew_max]] * 1e12}]
+        if {$slew > $worst} { set worst $slew }
+      }
+    }
+    if {[llength $far] == 0 || $worst <= $limit_ps} continue
+    set y [expr {($top + 3000) / 1000.0}]
+    if {$dx <= $west} {
+      set near_x [expr {($west - 2000) / 1000.0}]
+      set far_x [expr {($east + 2000) / 1000.0}]
+    } else {
+      set near_x [expr {($east + 2000) / 1000.0}]
+      set far_x [expr {($west - 2000) / 1000.0}]
+    }
+    set far_buffer [sta::sta_to_db_inst [insert_buffer -net [$net getName] -load_pins $far \
+      -buffer_cell BUFx4_ASAP7_75t_R -location [list $far_x $y] -buffer_name eco_keepout_far_$bridged \
+      -net_name eco_keepout_far_${bridged}_net]]
+    set near_buffer [sta::sta_to_db_inst [insert_buffer -net [$net getName] \
+      -load_pins [list [[$far_buffer findITerm A] getName]] -buffer_cell BUFx6f_ASAP7_75t_R \
+      -location [list $near_x $y] -buffer_name eco_keepout_near_$bridged -net_name eco_keepout_near_${bridged}_net]]
+    puts [format "keep-out net %s: %.1f ps at %d far loads, bridged by %s and %s" [$net getName] $worst [llength $far] \
+      [$near_buffer getName] [$far_buffer getName]]
+    incr bridged
+  }
+  puts "keep-out nets bridged: $bridged"
+}
+
 # Fill cells go before the edits, and back after routing
 remove_fillers
 
+# Setup is repaired by sizing, Vt swap and pin swap alone, which keep every net and its extracted wire. A net that
+# a buffer makes has no wire until routing and looks fast here: in the first round the slew buffers of repair_design,
+# run ahead of setup repair, hid 33 setup misses of up to -106 ps that the new route showed.
 if {$::env(ECO_MODE) eq "func" && $corner eq "SS"} {
   split_clock_leaves $::env(ECO_CLOCK_SLEW_PS)
-  repair_design -verbose
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -skip_buffer_removal \
+  bridge_keepout 180
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -skip_buffering -skip_buffer_removal \
     -skip_gate_cloning -verbose
+  repair_design -verbose
 }
 # Margins are in the kit's time unit, ps
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -setup_margin $::env(ECO_SETUP_MARGIN_PS) -verbose

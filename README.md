@@ -11,23 +11,22 @@ OpenROAD-flow-scripts and our own Tcl. The lane (`lucca_lane`) is hardened once 
 
 ![Routed lane](doc/images/lane_routed.png)
 
-The routed top of run cms-08 (`make cms-image-routed`: lanes in orange, SRAMs in red, the keep-out in grey, the top's
+The routed top of run cms-08, before the ECO (`make cms-image-routed`: lanes in orange, SRAMs in red, the keep-out in grey, the top's
 cells in blue, M7 straps in green), and the routed lane of run lane-07, the flow's own routing picture scaled down
 (`make lane-image`).
 
-**Status: closure pass, not signed off.** The lane, rebuilt with the retimed boundary, a hold stage in the sign-off
-modes and a shorter clock tree, passes its whole `signoff run` (SIGNOFF PASS, run lane-07). The top was rebuilt and
-routed clean with the parser port buffers in a band of rows before each lane, the PHY port registers beside their
-pins, a buffered `test_mode`, faster clock branches and copied clock gates (run cms-08). Its partial sign-off run
-(timing, logic and placement; DRC, LVS, routing, IR, power and gate-level simulation not run) passes 11 checks and leaves
-slack, clocks and electrical open: setup -106.1 ps at SS on paths that the hold stage padded, hold within 20 ps, clock
-pin slew behind the clock gate copies, and 135 long wires over 200 ps of slew. Measured across the hierarchy, the core
-clock reaches its registers in 661 ps at SS against 600, with 136 ps of skew, while every cross-ratio pair is within
-100 ps. Every open item stands in `signoff/pending` with its figure.
+**Status: not signed off.** The lane passes its whole `signoff run` (SIGNOFF PASS, run lane-07). The top was
+routed in run cms-08 and then taken through three rounds of the ECO stage (run cms-09). Its whole sign-off run gives
+SIGNOFF FAIL with 26 checks passing, DRC, LVS, routing, IR, power and the gate-level bench among them. Setup misses by
+79.8 ps at SS on seven paths from the `sync` pin, which run round the PLL keep-out to the rotation's lead count, hold by
+2.7 ps at FF on one shift path, and 27 pins are over 200 ps of slew. The rtl check does not prove 377 registers equal
+to the RTL, and the cause is not found. Measured across the hierarchy, the core clock reaches its registers in 679 ps at
+SS against 600, with 137 ps of skew. Release 1.0 has not been made. Every open item stands in `signoff/pending` with
+its figure.
 
 ## Targets and measured results
 
-Figures come from the runs named, at the commit given. SRAM timing rests on the kit's typical-only
+Figures come from the runs named, at the commit given; cms-09 is the commit that records it. SRAM timing rests on the kit's typical-only
 `fakeram7_2048x39` model and is an estimate. Tree-stage figures are on placement wires.
 
 | Target | Specification | Measured | Run, commit |
@@ -38,20 +37,20 @@ Figures come from the runs named, at the commit given. SRAM timing rests on the 
 | Mutants caught | 26 of 30, 14 of 20 control | lane 30 and 19, top 30 and 19 | function runs of both levels, d7134a5 |
 | Coverage | 90% of lines and branches | lane 100% and 100%, top 99.2% and 98.2% | function runs of both levels, d7134a5 |
 | Lane sign-off | SIGNOFF PASS | PASS, 27 checks, setup +99.0 ps, hold +11.0 ps | lane-07, d7134a5 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PARTIAL: 11 pass; slack, clocks and electrical open, setup -106.1 ps (SS), hold -17.0 ps (SS) and -19.3 ps (scan, FF); DRC, LVS, routing, IR and power not run | cms-08, 37a499f |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 pass; slack (setup -79.8 ps at SS, hold -2.7 ps at FF) and electrical (27 pins) fail, rtl open | whole run, cms-09 (working tree of this commit) |
 | Insertion delay, lane alone (SS / FF) | 600 ps core, 710 ps divided | core 253 / 144 ps, quarter 323 / 185 ps | `make clock-report-lane`, lane-07, d7134a5 |
-| Insertion delay, whole block (SS / FF) | 600 ps core, 710 ps divided | core 661.3 / 440.0 ps, half 645.4 / 412.6 ps, quarter 709.5 / 464.5 ps at worst, routed and flat | `make clock-report-cms`, cms-08, 37a499f |
-| Skew in each domain and across cross-ratio paths | at most 100 ps | core 136.1 / 110.9 ps and half 119.1 / 92.5 ps (SS / FF); every cross-ratio pair within 82.7 ps | `make clock-report-cms`, cms-08, 37a499f |
-| Flat timing across the hierarchy | no violation | func setup -106.1 ps and hold -17.0 ps (SS), hold -4.8 ps (FF); half to core setup -101.6 ps (SS) in `doc/cross_ratio.rst` | `make flat-timing`, cms-08, 37a499f |
-| SLVT share | at most 35% | worst the lane, 18.6% of cells and 19.3% of area (routed) | `make check-vt`, cms-08, 37a499f |
+| Insertion delay, whole block (SS / FF) | 600 ps core, 710 ps divided | core 679.0 / 448.6 ps, half 650.2 / 417.3 ps, quarter 719.0 ps at SS at worst, routed and flat | `make clock-report-cms`, cms-09 |
+| Skew in each domain and across cross-ratio paths | at most 100 ps | core 137.0 / 109.4 ps (SS / FF), half 123.7 ps (SS) | `make clock-report-cms`, cms-09 |
+| Flat timing across the hierarchy | no violation | func setup -69.7 ps (SS), hold -2.7 ps (FF), in `doc/cross_ratio.rst` | `make flat-timing`, cms-09 |
+| SLVT share | at most 35% | worst the lane, 18.6% of cells and 19.3% of area (routed) | `make check-vt`, cms-09 |
 | Lane utilization | 56% | 55% placed, 67.8% routed with hold buffers | lane-07, d7134a5 |
 | Channels between lanes | at most 12 um | 10.8 um | cms-08, 21dadab |
-| Static IR drop | 3% per rail (0.5% lane, 2.5% top) | lane 0.19% (lane-07), top 0.98% (cms-06) | sign-off, lane-07, d7134a5; `make check-ir-sum`, cms-06, 37063ac (not run on cms-08) |
-| Bloom read-to-write loop | at most 5 core cycles | 5 in all 8 bloom macros, routed netlist | `make check-bloom-loop`, cms-08, 37a499f |
-| PHY port registers | within 20 um of their pins | 10.7 um at worst | `make check-phy-registers`, cms-08, 37a499f |
-| Scan chains | 2 a lane and 4 at the top, balanced, a lockup at every step between trees | all 20 chains shift through the routed top and lanes | `make sim-scan-cms`, cms-08, 37a499f |
-| Dividers | all nine rise on one core edge after sync and after shift | all nine together, from zero, one and random starts, routed netlists | `make sim-dividers`, cms-08, 37a499f |
-| Four-state run | no control output unknown after reset and sync | RTL passes; routed netlists fail only on `scan_out`, whose chain-end registers have no reset | `make sim-four-state`, `sim-four-state-netlist`, cms-08, 37a499f |
+| Static IR drop | 3% per rail (0.5% lane, 2.5% top) | lane 0.19%, top 1.13%, sum 1.32% on VDD | sign-off and `make check-ir-sum`, lane-07 and cms-09 |
+| Bloom read-to-write loop | at most 5 core cycles | 5 in all 8 bloom macros, routed netlist | `make check-bloom-loop`, cms-09 |
+| PHY port registers | within 20 um of their pins | 10.7 um at worst, placed top | `make check-phy-registers`, cms-08, 37a499f |
+| Scan chains | 2 a lane and 4 at the top, balanced, a lockup at every step between trees | all 20 chains shift through the routed top and lanes | `make sim-scan-cms`, cms-09 |
+| Dividers | all nine rise on one core edge after sync and after shift | all nine together, from zero, one and random starts, routed netlists, no delays annotated | `make sim-dividers`, cms-09 |
+| Four-state run | no control output unknown after reset and sync | RTL passes; routed netlists fail only on `scan_out`, whose chain-end registers have no reset | `make sim-four-state`, `sim-four-state-netlist`, cms-09 |
 | Die and lane | about twice as wide as tall | die 643.68 x 321.84 um, lane 114.048 x 24.03 um | cms-08, 37a499f; lane-07, d7134a5 |
 
 ## Documents
@@ -76,7 +75,7 @@ Verilog, and rumur for `make model`. `build/` holds every output and is not part
 | `make ci` | The test command: the checks run at every landing (see below) |
 | `make signoff` | Both levels from a clean checkout to GDS, `signoff run` on each, then every own check and simulation below (outside CI, about three and a half hours: the lane 30 minutes and the top 100 to GDS, their sign-off runs 10 and 45) |
 | `make lane-synth`, `lane-floorplan`, `lane-place`, `lane-cts`, `lane-grt`, `lane-final`, `lane-views` | The lane's stages to GDS and its timing and LEF views |
-| `make cms-synth`, `cms-floorplan`, `cms-place`, `cms-cts`, `cms-grt`, `cms-final` | The top's stages to GDS, with the lane's views and GDS |
+| `make cms-synth`, `cms-floorplan`, `cms-place`, `cms-cts`, `cms-hold`, `cms-grt`, `cms-routed`, `cms-eco`, `cms-final` | The top's stages to GDS, with the lane's views and GDS. `cms-eco` is the ECO stage on the routed top: three rounds of repair sessions (hold at FF in both modes, then setup, slew and hold at SS) on the extracted wires, each followed by a new route |
 | `make checks`, `make checks-bad` | SLVT share, routed layers, the sum of the levels' IR drop and the bloom loop, and each on a bad input |
 | `make clock-report-lane`, `clock-report-cms`, `clock-report-bad` | Insertion delay and skew per domain and across the cross-ratio pairs, at SS and FF |
 | `make flat-timing`, `flat-spef-bad`, `cross-ratio-table` | Flat timing of the top with every lane copy on one joined SPEF a corner, both modes and corners, the merge refusing a net cut at a lane pin, and the table in `doc/cross_ratio.rst` |
