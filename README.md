@@ -73,7 +73,7 @@ Verilog, and rumur for `make model`. `build/` holds every output and is not part
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: the checks run at every landing (see below) |
-| `make signoff` | Both levels from a clean checkout to GDS, `signoff run` on each, then every own check and simulation below (outside CI, about three and a half hours: the lane 30 minutes and the top 100 to GDS, their sign-off runs 10 and 45) |
+| `make signoff` | Both levels from a clean checkout to GDS, `signoff run` on each, then every own check and simulation below (outside CI, about six hours: the lane 30 minutes and the top 100 to its first route, the top's three ECO rounds about 50 minutes each in run cms-09, the sign-off runs 10 and 50) |
 | `make lane-synth`, `lane-floorplan`, `lane-place`, `lane-cts`, `lane-grt`, `lane-final`, `lane-views` | The lane's stages to GDS and its timing and LEF views |
 | `make cms-synth`, `cms-floorplan`, `cms-place`, `cms-cts`, `cms-hold`, `cms-grt`, `cms-routed`, `cms-eco`, `cms-final` | The top's stages to GDS, with the lane's views and GDS. `cms-eco` is the ECO stage on the routed top: three rounds of repair sessions (hold at FF in both modes, then setup, slew and hold at SS) on the extracted wires, each followed by a new route |
 | `make checks`, `make checks-bad` | SLVT share, routed layers, the sum of the levels' IR drop and the bloom loop, and each on a bad input |
