@@ -115,6 +115,11 @@ slacks before
 report_checks -path_delay max -group_path_count 3 -digits 1 -fields {slew cap fanout}
 report_checks -path_delay min -group_path_count 3 -digits 1 -fields {slew cap fanout}
 
+# Worst slew at an instance pin, in ps
+proc pin_slew_ps {iterm} {
+  expr {[sta::time_ui_sta [get_property [get_pins [$iterm getName]] slew_max]] * 1e12}
+}
+
 # Clock leaf nets: a leaf buffer's registers far from it see a slow edge on the resistive lower layers (run cms-08:
 # a BUFx12 at 33 um from its nine registers, 155 ps at TT). A buffer of the tree's own kind is put at the far
 # registers' centre, and drives them.
@@ -135,8 +140,7 @@ proc split_clock_leaves {limit_ps} {
     if {$driver eq "" || [llength $loads] == 0} continue
     set worst 0.0
     foreach iterm $loads {
-      set slew [expr {[sta::time_ui_sta [get_property [get_pins [$iterm getName]] slew_max]] * 1e12}]
-      if {$slew > $worst} { set worst $slew }
+      set worst [expr {max($worst, [pin_slew_ps $iterm])}]
     }
     if {$worst <= $limit_ps} continue
     lassign [$driver getAvgXY] ok dx dy
@@ -206,8 +210,7 @@ proc bridge_keepout {limit_ps} {
       if {$y > $reach} continue
       if {($dx <= $west && $x >= $east) || ($dx >= $east && $x <= $west)} {
         lappend far [$iterm getName]
-        set slew [expr {[sta::time_ui_sta [get_property [get_pins [$iterm getName]] slew_max]] * 1e12}]
-        if {$slew > $worst} { set worst $slew }
+        set worst [expr {max($worst, [pin_slew_ps $iterm])}]
       }
     }
     if {[llength $far] == 0 || $worst <= $limit_ps} continue
