@@ -21,4 +21,5 @@ cms-08,cms,signoff,-106.1,-8544,-19.3,0,0,,37a499f,"port buffers in a band, PHY 
 lane-07a,lane,grt,-37.4,-37.4,,0,,,,"working tree before dd3b3ba; failed: the pin-registered rot_slot and sync_phase given 30% of the cycle; the divider's next-level register, clocked 250 ps ahead of the mean arrival, missed setup by 37.4 ps at global routing; stopped in detailed routing and rebuilt with 50% (lane-07)"
 cms-08a,cms,hold,,,-62.4,,,,21dadab,"failed: the first func FF hold session stopped on its bound of a fifth at -62.4 ps; a bound of 35% (not committed) left the worst path unchanged after 10,008 buffers, and insert_buffer (not committed) at the pins stopped OpenROAD; a second func FF session mended it (cms-08)"
 cms-09a,cms,signoff,-106.0,-1172,-12.8,0,0,,9fb42cd,"first ECO round on cms-08 (clock leaves split, slew and setup at SS, hold at FF in both modes with scan_en free, new route): whole sign-off FAIL on rtl and the clocks pending row; open slack (setup hidden by new buffer nets without wires) and electrical (76 pins, nets round the keep-out); clock slew, DRC, LVS, IR, gatesim pass"
-cms-09,cms,signoff,-79.8,-335,-2.7,0,0,,,"three ECO rounds on cms-08, the last with keep-out bridges: whole sign-off FAIL on slack (sync pin to rot_lead round the keep-out) and electrical (27 pins), rtl open; flat core insertion 679.0 ps at SS, cross-ratio setup -69.7 ps"
+cms-09,cms,signoff,-79.8,-335,-2.7,0,0,,3683919,"three ECO rounds on cms-08, the last with keep-out bridges: whole sign-off FAIL on slack (sync pin to rot_lead round the keep-out) and electrical (27 pins), rtl open; flat core insertion 679.0 ps at SS, cross-ratio setup -69.7 ps"
+cms-09x,cms,eco,,,,,,,9fb42cd,"failed and stopped ECO tries on cms-08: an incremental detailed route of 607 changed nets with the other wires in place (686,331 violations at 40% of the first pass); a repair session with SS and FF loaded together (hold -218.7 ps at FF where sign-off has -4.8 ps); sessions with margins given in ns where the kit takes ps; a session with placement estimates read under the extracted wires (EST-0104)"

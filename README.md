@@ -11,7 +11,7 @@ OpenROAD-flow-scripts and our own Tcl. The lane (`lucca_lane`) is hardened once 
 
 ![Routed lane](doc/images/lane_routed.png)
 
-The routed top of run cms-08, before the ECO (`make cms-image-routed`: lanes in orange, SRAMs in red, the keep-out in grey, the top's
+The routed top of run cms-09, after its ECO rounds (`make cms-image-routed`: lanes in orange, SRAMs in red, the keep-out in grey, the top's
 cells in blue, M7 straps in green), and the routed lane of run lane-07, the flow's own routing picture scaled down
 (`make lane-image`).
 
@@ -26,7 +26,7 @@ its figure.
 
 ## Targets and measured results
 
-Figures come from the runs named, at the commit given; cms-09 is the commit that records it. SRAM timing rests on the kit's typical-only
+Figures come from the runs named, at the commit given. For cms-09 that is the commit that recorded the run, whose ECO sessions were started by hand (see its run record). SRAM timing rests on the kit's typical-only
 `fakeram7_2048x39` model and is an estimate. Tree-stage figures are on placement wires.
 
 | Target | Specification | Measured | Run, commit |
@@ -37,20 +37,20 @@ Figures come from the runs named, at the commit given; cms-09 is the commit that
 | Mutants caught | 26 of 30, 14 of 20 control | lane 30 and 19, top 30 and 19 | function runs of both levels, d7134a5 |
 | Coverage | 90% of lines and branches | lane 100% and 100%, top 99.2% and 98.2% | function runs of both levels, d7134a5 |
 | Lane sign-off | SIGNOFF PASS | PASS, 27 checks, setup +99.0 ps, hold +11.0 ps | lane-07, d7134a5 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 pass; slack (setup -79.8 ps at SS, hold -2.7 ps at FF) and electrical (27 pins) fail, rtl open | whole run, cms-09 (working tree of this commit) |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 pass; slack (setup -79.8 ps at SS, hold -2.7 ps at FF) and electrical (27 pins) fail, rtl open | whole run, cms-09, 3683919 |
 | Insertion delay, lane alone (SS / FF) | 600 ps core, 710 ps divided | core 253 / 144 ps, quarter 323 / 185 ps | `make clock-report-lane`, lane-07, d7134a5 |
-| Insertion delay, whole block (SS / FF) | 600 ps core, 710 ps divided | core 679.0 / 448.6 ps, half 650.2 / 417.3 ps, quarter 719.0 ps at SS at worst, routed and flat | `make clock-report-cms`, cms-09 |
-| Skew in each domain and across cross-ratio paths | at most 100 ps | core 137.0 / 109.4 ps (SS / FF), half 123.7 ps (SS) | `make clock-report-cms`, cms-09 |
-| Flat timing across the hierarchy | no violation | func setup -69.7 ps (SS), hold -2.7 ps (FF), in `doc/cross_ratio.rst` | `make flat-timing`, cms-09 |
-| SLVT share | at most 35% | worst the lane, 18.6% of cells and 19.3% of area (routed) | `make check-vt`, cms-09 |
+| Insertion delay, whole block (SS / FF) | 600 ps core, 710 ps divided | core 679.0 / 448.6 ps, half 650.2 / 417.3 ps, quarter 719.0 ps at SS at worst, routed and flat | `make clock-report-cms`, cms-09, 3683919 |
+| Skew in each domain and across cross-ratio paths | at most 100 ps | core 137.0 / 109.4 ps (SS / FF), half 123.7 ps (SS) | `make clock-report-cms`, cms-09, 3683919 |
+| Flat timing across the hierarchy | no violation | func setup -69.7 ps (SS), hold -2.7 ps (FF), in `doc/cross_ratio.rst` | `make flat-timing`, cms-09, 3683919 |
+| SLVT share | at most 35% | worst the lane, 18.6% of cells and 19.3% of area (routed) | `make check-vt`, cms-09, 3683919 |
 | Lane utilization | 56% | 55% placed, 67.8% routed with hold buffers | lane-07, d7134a5 |
 | Channels between lanes | at most 12 um | 10.8 um | cms-08, 21dadab |
-| Static IR drop | 3% per rail (0.5% lane, 2.5% top) | lane 0.19%, top 1.13%, sum 1.32% on VDD | sign-off and `make check-ir-sum`, lane-07 and cms-09 |
-| Bloom read-to-write loop | at most 5 core cycles | 5 in all 8 bloom macros, routed netlist | `make check-bloom-loop`, cms-09 |
+| Static IR drop | 3% per rail (0.5% lane, 2.5% top) | lane 0.19%, top 1.13%, sum 1.32% on VDD | sign-off and `make check-ir-sum`, lane-07 (d7134a5) and cms-09 (3683919) |
+| Bloom read-to-write loop | at most 5 core cycles | 5 in all 8 bloom macros, routed netlist | `make check-bloom-loop`, cms-09, 3683919 |
 | PHY port registers | within 20 um of their pins | 10.7 um at worst, placed top | `make check-phy-registers`, cms-08, 37a499f |
-| Scan chains | 2 a lane and 4 at the top, balanced, a lockup at every step between trees | all 20 chains shift through the routed top and lanes | `make sim-scan-cms`, cms-09 |
-| Dividers | all nine rise on one core edge after sync and after shift | all nine together, from zero, one and random starts, routed netlists, no delays annotated | `make sim-dividers`, cms-09 |
-| Four-state run | no control output unknown after reset and sync | RTL passes; routed netlists fail only on `scan_out`, whose chain-end registers have no reset | `make sim-four-state`, `sim-four-state-netlist`, cms-09 |
+| Scan chains | 2 a lane and 4 at the top, balanced, a lockup at every step between trees | all 20 chains shift through the routed top and lanes | `make sim-scan-cms`, cms-09, 3683919 |
+| Dividers | all nine rise on one core edge after sync and after shift | all nine together, from zero, one and random starts, routed netlists, no delays annotated | `make sim-dividers`, cms-09, 3683919 |
+| Four-state run | no control output unknown after reset and sync | RTL passes; routed netlists fail only on `scan_out`, whose chain-end registers have no reset | `make sim-four-state`, `sim-four-state-netlist`, cms-09, 3683919 |
 | Die and lane | about twice as wide as tall | die 643.68 x 321.84 um, lane 114.048 x 24.03 um | cms-08, 37a499f; lane-07, d7134a5 |
 
 ## Documents
