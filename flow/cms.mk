@@ -41,7 +41,7 @@ cms_orfs = $(call orfs,flow/cms/config.mk,$(CMS_WORK),CMS_LANE_PORTS=$(abspath $
 
 CMS_RTL := $(filter-out rtl/lucca_lane.sv,$(sort $(wildcard rtl/*.sv)))
 CMS_SDC := constraints/lucca_cms.func.sdc constraints/lucca_cms.scan.sdc
-CMS_CONFIG := flow/cms/config.mk flow/common/asap7.mk flow/common/stages.mk
+CMS_CONFIG := flow/cms/config.mk flow/cms/array_flops.tcl flow/common/asap7.mk flow/common/stages.mk
 CMS_VIEWS := $(CMS_LANE_LEF) $(CMS_LANE_LIBS)
 
 # Provisional lane abstract and the lane's port list
@@ -171,13 +171,14 @@ $(CMS_BUILD)/grt.odb: $(CMS_BUILD)/grt.hash $(CMS_BUILD)/hold.odb
 cms-grt: $(CMS_BUILD)/grt.odb
 
 # Detailed routing, fill cells and the flow's last database, in which a net that shares its name with an instance is
-# renamed (flow/cms/names.tcl)
+# renamed (flow/cms/names.tcl). Detailed routing took 85 minutes on the flow's five threads (run cms-08), and runs on
+# twelve, as the ECO's routes do.
 $(CMS_BUILD)/routed.hash: $(CMS_BUILD)/grt.hash rehash
 	@$(call content_hash,$(CMS_BUILD)/grt.hash flow/cms/names.tcl)
 
 $(CMS_BUILD)/routed.odb: $(CMS_BUILD)/routed.hash $(CMS_BUILD)/grt.odb
 	rm -f $(CMS_RESULTS)/5_2_* $(CMS_RESULTS)/5_3_* $(CMS_RESULTS)/5_route* $(CMS_RESULTS)/6_*
-	$(call cms_orfs,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish)
+	$(call cms_orfs,NUM_CORES=12 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish)
 	$(call cms_orfs,run RUN_SCRIPT=$(abspath flow/cms/names.tcl) NAMES_DB=$(abspath $(CMS_RESULTS)/6_final.odb) \
 	  NAMES_OUT=$(abspath $@) RUN_LOG_NAME_STEM=6_names)
 
@@ -189,7 +190,7 @@ cms-routed: $(CMS_BUILD)/routed.odb
 CMS_ECO_INPUTS := flow/cms/eco.tcl
 cms_eco = $(call cms_orfs,run RUN_SCRIPT=$(abspath flow/cms/eco.tcl) ECO_STEP=$(1) ECO_MODE=$(2) ECO_CORNER=$(3) \
   ECO_DB=$(abspath $(4)) ECO_OUT=$(abspath $(5)) ECO_SDC=$(abspath constraints/lucca_cms.$(2).sdc) \
-  ECO_CLOCK_SLEW_PS=60 ECO_SETUP_MARGIN_PS=20 ECO_HOLD_MARGIN_PS=15 ECO_THREADS=12 \
+  ECO_CLOCK_SLEW_PS=60 ECO_SETUP_MARGIN_PS=20 ECO_HOLD_MARGIN_PS=25 ECO_THREADS=12 \
   RUN_LOG_NAME_STEM=6_eco$(6)_$(1)_$(2)_$(3))
 
 # eco_round: $(call eco_round,ROUND,INPUT) runs one round on INPUT and leaves build/cms/eco<ROUND>_route.odb

@@ -37,6 +37,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(or $(CMS_LANE_FAST_LI
 
 # Synthesis
 export ABC_CLOCK_PERIOD_IN_PS = 938
+export SYNTH_CANONICALIZE_TCL = $(CMS_FLOW)/array_flops.tcl
 
 # Floorplan
 export PRE_FLOORPLAN_TCL = $(CMS_FLOW)/die.tcl

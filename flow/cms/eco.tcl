@@ -170,16 +170,17 @@ proc split_clock_leaves {limit_ps} {
   puts "clock leaf nets split: $split"
 }
 
-# Nets around the keep-out: the placer puts some drivers and loads on either side of the PLL keep-out at its own
-# height, and repair_design buffers them for the straight distance through it, while the router goes round over the
-# top (run cms-09, first round: 76 pins over 200 ps at SS, worst 618 ps on a net from x 387 to x 256 at y 32 um). Such
-# a net whose far loads see more than the limit gets a buffer at each top corner of the keep-out, so that the wire
-# runs driver, near corner, far corner, loads.
-proc bridge_keepout {limit_ps} {
-  set block [ord::get_db_block]
+# Nets around the keep-out: the placer puts drivers and loads on either side of the PLL keep-out, or on its top edge,
+# and repair buffers them for the straight distance through it, while the router goes round over the top (run cms-09,
+# first round: 76 pins over 200 ps at SS, worst 618 ps on a net from x 387 to x 256 at y 32 um; after the third, 27
+# pins, among them buffers on the keep-out's top edge fed from the channel west of it, and the half clock's leaves in
+# that channel fed from a buffer on the top edge). A net whose loads round a top corner of the keep-out and see more
+# than the limit gets a buffer at each corner that its wire rounds, so that no stretch of it is longer than the
+# keep-out is wide. Clock nets get the tree's own buffer.
+proc keepout_box {} {
   set keepout ""
   set largest 0
-  foreach blockage [$block getBlockages] {
+  foreach blockage [[ord::get_db_block] getBlockages] {
     set box [$blockage getBBox]
     set area [expr {double([$box getDX]) * [$box getDY]}]
     if {$area > $largest} {
@@ -188,48 +189,87 @@ proc bridge_keepout {limit_ps} {
     }
   }
   if {$keepout eq ""} { error "no placement blockage for the keep-out" }
-  set west [$keepout xMin]
-  set east [$keepout xMax]
-  set top [$keepout yMax]
+  return [list [$keepout xMin] [$keepout xMax] [$keepout yMax]]
+}
+
+# Corners that a wire from one point to another rounds: W, E, both or none
+proc keepout_corners {from_x from_y to_x to_y} {
+  lassign $::keepout west east top
+  set corners {}
+  foreach {x y other_x other_y} [list $from_x $from_y $to_x $to_y $to_x $to_y $from_x $from_y] {
+    if {$y >= $top} continue
+    if {$x <= $west && $other_x > $west} { lappend corners W }
+    if {$x >= $east && $other_x < $east} { lappend corners E }
+  }
+  return [lsort -unique $corners]
+}
+
+proc bridge_keepout {limit_ps} {
+  set block [ord::get_db_block]
+  set ::keepout [keepout_box]
+  lassign $::keepout west east top
   set reach [expr {$top + 20000}]
+  set corner_x [dict create W [expr {($west - 2000) / 1000.0}] E [expr {($east + 2000) / 1000.0}]]
+  set corner_y [expr {($top + 3000) / 1000.0}]
   set bridged 0
   foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set clock [expr {[$net getSigType] eq "CLOCK" || [string match clknet_* [$net getName]]}]
     set driver ""
     set loads {}
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} { set driver $iterm } elseif {[$iterm isInputSignal]} { lappend loads $iterm }
     }
-    if {$driver eq ""} continue
+    if {$driver eq "" || [llength [$net getBTerms]]} continue
     lassign [$driver getAvgXY] ok dx dy
-    if {$dy > $reach || ($dx > $west && $dx < $east)} continue
-    set far {}
+    if {$dy > $reach} continue
+
+    # Far loads by the corners that their wire rounds, the driver's own side first
+    set groups [dict create]
     set worst 0.0
     foreach iterm $loads {
       lassign [$iterm getAvgXY] ok x y
       if {$y > $reach} continue
-      if {($dx <= $west && $x >= $east) || ($dx >= $east && $x <= $west)} {
-        lappend far [$iterm getName]
-        set worst [expr {max($worst, [pin_slew_ps $iterm])}]
+      set corners [keepout_corners $dx $dy $x $y]
+      if {![llength $corners]} continue
+      if {[llength $corners] == 2} { set corners [expr {$dx <= $west ? {W E} : {E W}}] }
+      dict lappend groups $corners [$iterm getName]
+      set worst [expr {max($worst, [pin_slew_ps $iterm])}]
+    }
+    if {![dict size $groups] || $worst <= $limit_ps} continue
+
+    # Farthest corner first, so that the nearer buffer drives the farther one
+    set near_loads {}
+    set buffers {}
+    foreach corners [lsort -decreasing -command {apply {{a b} {expr {[llength $a] - [llength $b]}}}} [dict keys $groups]] {
+      if {[llength $corners] == 2} {
+        set far_corner [lindex $corners 1]
+        set cell [expr {$clock ? "BUFx12_ASAP7_75t_L" : "BUFx4_ASAP7_75t_R"}]
+        set buffer [sta::sta_to_db_inst [insert_buffer -net [$net getName] -load_pins [dict get $groups $corners] \
+          -buffer_cell $cell -location [list [dict get $corner_x $far_corner] $corner_y] \
+          -buffer_name eco_keepout_${far_corner}_$bridged -net_name eco_keepout_${far_corner}_${bridged}_net]]
+        if {$clock} { [[$buffer findITerm Y] getNet] setSigType CLOCK }
+        lappend buffers [$buffer getName]
+        lappend near_loads [[$buffer findITerm A] getName] [lindex $corners 0]
+      } else {
+        foreach pin [dict get $groups $corners] { lappend near_loads $pin $corners }
       }
     }
-    if {[llength $far] == 0 || $worst <= $limit_ps} continue
-    set y [expr {($top + 3000) / 1000.0}]
-    if {$dx <= $west} {
-      set near_x [expr {($west - 2000) / 1000.0}]
-      set far_x [expr {($east + 2000) / 1000.0}]
-    } else {
-      set near_x [expr {($east + 2000) / 1000.0}]
-      set far_x [expr {($west - 2000) / 1000.0}]
+    foreach near_corner {W E} {
+      set pins {}
+      foreach {pin corner} $near_loads {
+        if {$corner eq $near_corner} { lappend pins $pin }
+      }
+      if {![llength $pins]} continue
+      set cell [expr {$clock ? "BUFx12_ASAP7_75t_L" : "BUFx6f_ASAP7_75t_R"}]
+      set buffer [sta::sta_to_db_inst [insert_buffer -net [$net getName] -load_pins $pins -buffer_cell $cell \
+        -location [list [dict get $corner_x $near_corner] $corner_y] -buffer_name eco_keepout_${near_corner}_$bridged \
+        -net_name eco_keepout_${near_corner}_${bridged}_net]]
+      if {$clock} { [[$buffer findITerm Y] getNet] setSigType CLOCK }
+      lappend buffers [$buffer getName]
     }
-    set far_buffer [sta::sta_to_db_inst [insert_buffer -net [$net getName] -load_pins $far \
-      -buffer_cell BUFx4_ASAP7_75t_R -location [list $far_x $y] -buffer_name eco_keepout_far_$bridged \
-      -net_name eco_keepout_far_${bridged}_net]]
-    set near_buffer [sta::sta_to_db_inst [insert_buffer -net [$net getName] \
-      -load_pins [list [[$far_buffer findITerm A] getName]] -buffer_cell BUFx6f_ASAP7_75t_R \
-      -location [list $near_x $y] -buffer_name eco_keepout_near_$bridged -net_name eco_keepout_near_${bridged}_net]]
-    puts [format "keep-out net %s: %.1f ps at %d far loads, bridged by %s and %s" [$net getName] $worst [llength $far] \
-      [$near_buffer getName] [$far_buffer getName]]
+    puts [format "keep-out net %s%s: %.1f ps at its far loads, bridged by %s" [$net getName] \
+      [expr {$clock ? " (clock)" : ""}] $worst [join $buffers ", "]]
     incr bridged
   }
   puts "keep-out nets bridged: $bridged"
@@ -246,7 +286,9 @@ if {$::env(ECO_MODE) eq "func" && $corner eq "SS"} {
   bridge_keepout 180
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -skip_buffering -skip_buffer_removal \
     -skip_gate_cloning -verbose
-  repair_design -verbose
+  # Each new route moves wires, so slew and capacitance keep a margin (run cms-09: 27 pins over 200 ps at SS after
+  # the third round, where this session had repaired all it saw)
+  repair_design -slew_margin 15 -cap_margin 10 -verbose
 }
 # Margins are in the kit's time unit, ps
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -setup_margin $::env(ECO_SETUP_MARGIN_PS) -verbose

@@ -228,5 +228,86 @@ dict for {name inst} $root_cells {
 }
 puts "clock root: [dict keys $root_cells]"
 
+# Sync decision beside the sync pin
+# sync has 518 ps of the core cycle, and the rotation's lead count and window react to it in the same cycle. The
+# placer puts those registers by their other loads: in run cms-09 they stood at the keep-out's east corner, so the
+# pin's wire went round the keep-out (-79.8 ps at SS after three ECO rounds). The registers that the pin reaches,
+# the logic that only they read and the registers that only feed them go in the channel between the keep-out and
+# the south-west lane, just north of the pin.
+set sync_port [$block findBTerm sync]
+set sync_set [dict create]
+set nets [list [$sync_port getNet]]
+set visited [dict create]
+while {[llength $nets]} {
+  set nets [lassign $nets net]
+  if {[dict exists $visited [$net getName]]} continue
+  dict set visited [$net getName] 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} continue
+    if {[register $inst]} {
+      if {[[$iterm getMTerm] getName] eq "D"} { dict set sync_set [$inst getName] $inst }
+      continue
+    }
+    dict set sync_set [$inst getName] $inst
+    foreach other [$inst getITerms] {
+      if {[$other isOutputSignal] && [$other getNet] ne "NULL"} { lappend nets [$other getNet] }
+    }
+  }
+}
+
+# Fan-in that serves nothing else: a driver joins once every load of its output is in the set
+set grown 1
+while {$grown} {
+  set grown 0
+  foreach name [dict keys $sync_set] {
+    set inst [dict get $sync_set $name]
+    if {[register $inst]} {
+      set inputs [list [$inst findITerm D]]
+    } else {
+      set inputs {}
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getSigType] eq "SIGNAL"} { lappend inputs $iterm }
+      }
+    }
+    foreach input $inputs {
+      set net [$input getNet]
+      if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+      }
+      if {$driver eq "" || [dict exists $sync_set [$driver getName]] || [[$driver getMaster] isBlock]} continue
+      set private 1
+      foreach output [$driver getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        if {[llength [[$output getNet] getBTerms]]} { set private 0 }
+        foreach load [[$output getNet] getITerms] {
+          if {[$load isInputSignal] && ![dict exists $sync_set [[$load getInst] getName]]} { set private 0 }
+        }
+      }
+      if {$private} {
+        dict set sync_set [$driver getName] $driver
+        set grown 1
+      }
+    }
+  }
+}
+
+if {[dict size $sync_set] > 200} { error "the sync decision has [dict size $sync_set] cells, more than its 200" }
+lassign [pin_point $sync_port] pin_x pin_y
+set sync_registers {}
+set index 0
+dict for {name inst} $sync_set {
+  if {[register $inst]} { lappend sync_registers $name }
+  set x [expr {$pin_x - [dbu [expr {1.5 + 2.2 * ($index % 4)}]]}]
+  set y [expr {[$core yMin] + [dbu [expr {2.0 + 0.27 * ($index / 4)}]]}]
+  $inst setLocation $x $y
+  incr index
+}
+if {![llength $sync_registers]} { error "the sync pin reaches no register" }
+puts "sync: $index cells beside the pin, registers [lsort $sync_registers]"
+
 source $::env(PROJECT_ROOT)/flow/cms/scan.tcl
 source $::env(PROJECT_ROOT)/flow/cms/mode_nets.tcl
