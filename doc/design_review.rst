@@ -615,7 +615,9 @@ the result.
      - high
      - The lanes register ``rot_slot`` and ``sync_phase`` at their pins from
        a count two cycles ahead, and each divider takes its next level from a
-       register on its own tap.
+       register on its own tap. The ``sync`` pin's own path to the lead count
+       then went round the keep-out (-79.8 ps at SS, run cms-09), so the flow
+       places the registers that ``sync`` reaches beside the pin.
      - lane bench ``+test=boundary``, ``signoff`` slack, ``make sim-dividers``
    * - E7
      - ``test_mode`` reached the lanes and clock muxes unbuffered (2.38 ns of

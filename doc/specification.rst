@@ -687,12 +687,16 @@ PHY port registers              beside their pins at the west and east core edge
                                 pins, at mid height
 clock root                      the root mux, the half mux and the half divider beside the ``core_clk``
                                 pin, at the keep-out's west corner
+sync decision                   the registers that ``sync`` reaches in its cycle (lead count, window,
+                                align flags), with the logic that only they read, in the channel between
+                                the keep-out and lane 5, just north of the ``sync`` pin
 ==============================  ==========================================================================
 
 The objects in the table are placed by the flow's scripts. Everything else
 is left to the placer. In the routed top of run cms-08 it put ``axi_regs``
 south-east of the keep-out beside the AXI pins, with the rotation's lead
-count at the keep-out's east corner (about x 387, y 37 um), ``epoch_ctrl``
+count at the keep-out's east corner (about x 387, y 37 um, now placed by
+script as the table shows), ``epoch_ctrl``
 just above the keep-out, and most of ``sketch_update`` among and around the
 macro pairs, with a fifth of it south-east of the keep-out. An earlier
 version of this table planned ``axi_regs``, ``epoch_ctrl`` and the sync
@@ -848,14 +852,15 @@ and BUFx12 leaves of twenty registers.
 
 The ``sync`` pin feeds the lead count directly, since the count must react at
 the edge that samples the pulse. That path has 938 - 420 - 30 = 488 ps for
-the pin's wire and the compare with 14. No script places the rotation. In the
-routed top of run cms-08 the placer put the lead count at the keep-out's east
-corner, about 130 um east of the ``sync`` pin at its west corner, so the wire
-goes round the keep-out. An earlier version of this section expected the
-rotation within about 150 um of the pin, above the keep-out. Sign-off times
-the path, and in run cms-08 it is the top's worst setup path at TT (+41.7 ps)
-and at FF (+101.4 ps). Its slack at SS is not among the paths that the SS
-report of that run lists.
+the pin's wire and the compare with 14. In the routed tops of runs cms-08
+and cms-09 the placer put the lead count at the keep-out's east corner, about
+130 um east of the ``sync`` pin at its west corner, so the wire went round
+the keep-out, and after three ECO rounds it was the top's only setup miss
+(-79.8 ps at SS, run cms-09). The flow now places the registers that ``sync``
+reaches, the logic that only they read and the registers that only feed
+them (58 cells on the cms-08 placement) just north of the pin, after global
+placement. Their outputs then cross the die to the lanes and the dividers
+in a whole core cycle.
 
 In each lane the path runs from the divider to ``pclk``, through the top's
 wire and back into ``qclk``, and on into the quarter tree. The lane's SDCs

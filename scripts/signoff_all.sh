@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Rebuilds both levels to GDS, runs the sign-off command on each, then our own checks and simulations.
-# Ends with one line of counts. Outside CI: about two hours on one machine.
+# Ends with one line of counts. Outside CI: about six hours on one machine, most of it the top's routes.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -27,12 +27,21 @@ step() {
 }
 
 # Layout of both levels
-# The top reads the lane's views only once they exist, so each level is its own make run.
+# The top reads the lane's views only once they exist, so each level is its own make run. The lane's sign-off runs
+# beside the top's build, and ends before the top's sign-off, whose levels check reads it.
 step lane-build make lane-views
+step lane-signoff signoff run signoff/lucca_lane.toml -j 4 >"$out/lane-signoff.step" &
+lane_signoff=$!
 step cms-build make cms-final
+wait $lane_signoff
+cat "$out/lane-signoff.step"
+if grep -q '^pass: lane-signoff' "$out/lane-signoff.step"; then
+  passed=$((passed + 1))
+else
+  failed=$((failed + 1))
+  failures+=(lane-signoff)
+fi
 
-# Sign-off, the lane first, since the top's levels check reads the lane's run
-step lane-signoff signoff run signoff/lucca_lane.toml -j 8
 step cms-signoff signoff run signoff/lucca_cms.toml -j 8
 
 # Own checks of the targets that signoff does not measure, then each on its bad input
