@@ -186,31 +186,38 @@ cms-routed: $(CMS_BUILD)/routed.odb
 
 # ECO on the routed database (flow/cms/eco.tcl), in rounds. Each round repairs hold in func and in scan at FF, then
 # setup, slew and hold in func at SS, each session on the extracted wires of the last route, and routes the whole top
-# again on twelve threads. Routing moves every wire, so each round mends what the last route left (run cms-09).
+# again on twelve threads. Routing moves every wire, so each round mends what the last route left (run cms-09). A
+# round whose three sessions find the last route clean before they change anything (no negative setup or hold slack,
+# no slew violation) ends the stage with that route, and its sessions' edits are dropped.
 CMS_ECO_INPUTS := flow/cms/eco.tcl
+CMS_ECO_ROUNDS := 1 2 3
 cms_eco = $(call cms_orfs,run RUN_SCRIPT=$(abspath flow/cms/eco.tcl) ECO_STEP=$(1) ECO_MODE=$(2) ECO_CORNER=$(3) \
-  ECO_DB=$(abspath $(4)) ECO_OUT=$(abspath $(5)) ECO_SDC=$(abspath constraints/lucca_cms.$(2).sdc) \
+  ECO_DB=$$(realpath -m $(4)) ECO_OUT=$$(realpath -m $(5)) ECO_SDC=$(abspath constraints/lucca_cms.$(2).sdc) \
   ECO_CLOCK_SLEW_PS=60 ECO_SETUP_MARGIN_PS=20 ECO_HOLD_MARGIN_PS=25 ECO_THREADS=12 \
   RUN_LOG_NAME_STEM=6_eco$(6)_$(1)_$(2)_$(3))
-
-# eco_round: $(call eco_round,ROUND,INPUT) runs one round on INPUT and leaves build/cms/eco<ROUND>_route.odb
-eco_round = $(call cms_eco,repair,func,FF,$(2),$(CMS_BUILD)/eco$(1)_func_ff.odb,$(1)) > $(CMS_BUILD)/eco$(1)_func_ff.rpt && \
-  $(call cms_eco,repair,scan,FF,$(CMS_BUILD)/eco$(1)_func_ff.odb,$(CMS_BUILD)/eco$(1)_scan_ff.odb,$(1)) \
-    > $(CMS_BUILD)/eco$(1)_scan_ff.rpt && \
-  $(call cms_eco,repair,func,SS,$(CMS_BUILD)/eco$(1)_scan_ff.odb,$(CMS_BUILD)/eco$(1)_func_ss.odb,$(1)) \
-    > $(CMS_BUILD)/eco$(1)_func_ss.rpt && \
-  $(call cms_eco,route,func,SS,$(CMS_BUILD)/eco$(1)_func_ss.odb,$(CMS_BUILD)/eco$(1)_route.odb,$(1)) \
-    > $(CMS_BUILD)/eco$(1)_route.rpt
+eco_clean = awk '/^before:/ { for (i = 2; i <= NF; i++) { if ($$i == "WNS" && $$(i + 1) + 0 < 0) dirty = 1; \
+  if ($$i == "slew" && $$(i - 1) + 0 > 0) dirty = 1 } found++ } END { exit !(found == 3 && !dirty) }' $(1)
 
 $(CMS_BUILD)/eco.hash: $(CMS_BUILD)/routed.hash rehash
 	@$(call content_hash,$(CMS_BUILD)/routed.hash $(CMS_ECO_INPUTS))
 
 $(CMS_BUILD)/eco.odb: $(CMS_BUILD)/eco.hash $(CMS_BUILD)/routed.odb
-	$(call eco_round,1,$(CMS_BUILD)/routed.odb)
-	$(call eco_round,2,$(CMS_BUILD)/eco1_route.odb)
-	$(call eco_round,3,$(CMS_BUILD)/eco2_route.odb)
-	grep -h '^before:\|^after:\|^clock leaf nets\|^keep-out nets\|^wires removed' $(CMS_BUILD)/eco[123]_*.rpt
-	cp $(CMS_BUILD)/eco3_route.odb $@
+	rm -f $(CMS_BUILD)/eco[0-9]_*
+	set -e; input=$(CMS_BUILD)/routed.odb; \
+	for round in $(CMS_ECO_ROUNDS); do \
+	  stem=$(CMS_BUILD)/eco$$round; \
+	  $(call cms_eco,repair,func,FF,$$input,$${stem}_func_ff.odb,$$round) > $${stem}_func_ff.rpt; \
+	  $(call cms_eco,repair,scan,FF,$${stem}_func_ff.odb,$${stem}_scan_ff.odb,$$round) > $${stem}_scan_ff.rpt; \
+	  $(call cms_eco,repair,func,SS,$${stem}_scan_ff.odb,$${stem}_func_ss.odb,$$round) > $${stem}_func_ss.rpt; \
+	  grep -h '^before:\|^after:\|^clock leaf nets\|^keep-out nets\|^wires removed' $${stem}_*.rpt; \
+	  if $(call eco_clean,$${stem}_func_ff.rpt $${stem}_scan_ff.rpt $${stem}_func_ss.rpt); then \
+	    echo "round $$round: $$input is clean, and the round ends the stage"; \
+	    break; \
+	  fi; \
+	  $(call cms_eco,route,func,SS,$${stem}_func_ss.odb,$${stem}_route.odb,$$round) > $${stem}_route.rpt; \
+	  input=$${stem}_route.odb; \
+	done; \
+	cp $$input $@
 
 cms-eco: $(CMS_BUILD)/eco.odb
 
