@@ -616,8 +616,10 @@ the result.
      - The lanes register ``rot_slot`` and ``sync_phase`` at their pins from
        a count two cycles ahead, and each divider takes its next level from a
        register on its own tap. The ``sync`` pin's own path to the lead count
-       then went round the keep-out (-79.8 ps at SS, run cms-09), so the flow
-       places the registers that ``sync`` reaches beside the pin.
+       then went round the keep-out (-79.8 ps at SS, run cms-09). Moving the
+       registers that ``sync`` reaches beside the pin after global placement
+       made it worse (run cms-10) and was taken out. The lead count is still
+       to be placed before global placement, in a region beside the pin.
      - lane bench ``+test=boundary``, ``signoff`` slack, ``make sim-dividers``
    * - E7
      - ``test_mode`` reached the lanes and clock muxes unbuffered (2.38 ns of

@@ -687,16 +687,12 @@ PHY port registers              beside their pins at the west and east core edge
                                 pins, at mid height
 clock root                      the root mux, the half mux and the half divider beside the ``core_clk``
                                 pin, at the keep-out's west corner
-sync decision                   the registers that ``sync`` reaches in its cycle (lead count, window,
-                                align flags), with the logic that only they read, in the channel between
-                                the keep-out and lane 5, just north of the ``sync`` pin
 ==============================  ==========================================================================
 
 The objects in the table are placed by the flow's scripts. Everything else
 is left to the placer. In the routed top of run cms-08 it put ``axi_regs``
 south-east of the keep-out beside the AXI pins, with the rotation's lead
-count at the keep-out's east corner (about x 387, y 37 um, now placed by
-script as the table shows), ``epoch_ctrl``
+count at the keep-out's east corner (about x 387, y 37 um), ``epoch_ctrl``
 just above the keep-out, and most of ``sketch_update`` among and around the
 macro pairs, with a fifth of it south-east of the keep-out. An earlier
 version of this table planned ``axi_regs``, ``epoch_ctrl`` and the sync
@@ -856,11 +852,16 @@ the pin's wire and the compare with 14. In the routed tops of runs cms-08
 and cms-09 the placer put the lead count at the keep-out's east corner, about
 130 um east of the ``sync`` pin at its west corner, so the wire went round
 the keep-out, and after three ECO rounds it was the top's only setup miss
-(-79.8 ps at SS, run cms-09). The flow now places the registers that ``sync``
-reaches, the logic that only they read and the registers that only feed
-them (58 cells on the cms-08 placement) just north of the pin, after global
-placement. Their outputs then cross the die to the lanes and the dividers
-in a whole core cycle.
+(-79.8 ps at SS, run cms-09). Run cms-10 moved the registers that ``sync``
+reaches, with the logic that only they read, beside the pin after global
+placement. That did not work. The rest of their fan-out stayed where the
+placer had put it for the old place, the divider's next-state logic among
+it, the short path from the pin took hold buffers at FF (the registers there
+are clocked well after the reference register of the pin's input delay), and
+the lead count moved further from the north lanes, so setup at SS missed on
+``sync`` and on the lead count's paths to the lanes (run cms-10). The move was
+taken out again. The lead count has to be placed before global placement,
+with the logic it drives, for example in a region beside the pin.
 
 In each lane the path runs from the divider to ``pclk``, through the top's
 wire and back into ``qclk``, and on into the quarter tree. The lane's SDCs
