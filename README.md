@@ -15,14 +15,14 @@ The routed top of run cms-09, after its ECO rounds (`make cms-image-routed`: lan
 cells in blue, M7 straps in green), and the routed lane of run lane-07, the flow's own routing picture scaled down
 (`make lane-image`).
 
-**Status: not signed off.** The lane passes its whole `signoff run` (SIGNOFF PASS, run lane-07). The top was
-routed in run cms-08 and then taken through three rounds of the ECO stage (run cms-09). Its whole sign-off run gives
-SIGNOFF FAIL with 26 checks passing, DRC, LVS, routing, IR, power and the gate-level bench among them. Setup misses by
-79.8 ps at SS on seven paths from the `sync` pin, which run round the PLL keep-out to the rotation's lead count, hold by
-2.7 ps at FF on one shift path, and 27 pins are over 200 ps of slew. The rtl check does not prove 377 registers equal
-to the RTL, and the cause is not found. Measured across the hierarchy, the core clock reaches its registers in 679 ps at
-SS against 600, with 137 ps of skew. Release 1.0 has not been made. Every open item stands in `signoff/pending` with
-its figure.
+**Status: not signed off.** The lane passes its whole `signoff run` (SIGNOFF PASS, 28 checks, run lane-08). The best
+routed top is still that of run cms-09 (cms-08's route after three ECO rounds): SIGNOFF FAIL with 26 checks passing,
+setup -79.8 ps at SS on seven paths from the `sync` pin round the PLL keep-out, hold -2.7 ps at FF, and 27 pins over
+200 ps of slew. Run cms-10 rebuilt the top with flop names that let the rtl check prove the routed top equal to the RTL,
+and with the `sync` registers moved beside their pin after global placement. That move stranded the logic they drive
+and failed setup by 382.2 ps, so it was taken out again (its record says why). The block's clock tree misses its
+insertion and skew targets across the hierarchy after three attempts (679 ps of core insertion at SS against 600 in
+cms-09). Release 1.0 has not been made. Every open item stands in `signoff/pending` with its figure.
 
 ## Targets and measured results
 
@@ -36,9 +36,10 @@ Figures come from the runs named, at the commit given. For cms-09 that is the co
 | Bench runs | all pass | lane 16 of 16, top 16 of 16 | function runs of both levels, d7134a5 |
 | Mutants caught | 26 of 30, 14 of 20 control | lane 30 and 19, top 30 and 19 | function runs of both levels, d7134a5 |
 | Coverage | 90% of lines and branches | lane 100% and 100%, top 99.2% and 98.2% | function runs of both levels, d7134a5 |
-| Lane sign-off | SIGNOFF PASS | PASS, 27 checks, setup +99.0 ps, hold +11.0 ps | lane-07, d7134a5 |
+| Lane sign-off | SIGNOFF PASS | PASS, 28 checks, setup +98.8 ps, hold +9.5 ps | lane-08, 0d18f56 |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 pass; slack (setup -79.8 ps at SS, hold -2.7 ps at FF) and electrical (27 pins) fail, rtl open | whole run, cms-09, 3683919 |
-| Insertion delay, lane alone (SS / FF) | 600 ps core, 710 ps divided | core 253 / 144 ps, quarter 323 / 185 ps | `make clock-report-lane`, lane-07, d7134a5 |
+| Top sign-off, latest run | SIGNOFF PASS | SIGNOFF FAIL: 25 pass, rtl proved (fails only on its stale pending row); slack (setup -382.2 ps at SS, hold -5.4 ps at FF), clocks (port skew 192.1 ps) and electrical (25 pins, 2 fanout) fail | whole run, cms-10, 0d18f56 |
+| Insertion delay, lane alone (SS / FF) | 600 ps core, 710 ps divided | core 253.5 / 145.0 ps, quarter 322.9 / 184.8 ps | `make clock-report-lane`, lane-08, 0d18f56 |
 | Insertion delay, whole block (SS / FF) | 600 ps core, 710 ps divided | core 679.0 / 448.6 ps, half 650.2 / 417.3 ps, quarter 719.0 ps at SS at worst, routed and flat | `make clock-report-cms`, cms-09, 3683919 |
 | Skew in each domain and across cross-ratio paths | at most 100 ps | core 137.0 / 109.4 ps (SS / FF), half 123.7 ps (SS) | `make clock-report-cms`, cms-09, 3683919 |
 | Flat timing across the hierarchy | no violation | func setup -69.7 ps (SS), hold -2.7 ps (FF), in `doc/cross_ratio.rst` | `make flat-timing`, cms-09, 3683919 |
@@ -73,7 +74,7 @@ Verilog, and rumur for `make model`. `build/` holds every output and is not part
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: the checks run at every landing (see below) |
-| `make signoff` | Both levels from a clean checkout to GDS, `signoff run` on each, then every own check and simulation below (outside CI, about six hours: the lane 30 minutes and the top 100 to its first route, the top's three ECO rounds about 50 minutes each in run cms-09, the sign-off runs 10 and 50) |
+| `make signoff` | Both levels from a clean checkout to GDS, `signoff run` on each, then every own check and simulation below (outside CI, about five to six hours: the lane 45 minutes, its sign-off 31 beside the top's build, the top about 80 to its first route with detailed routing on twelve threads, each ECO round about 55, and the top's sign-off 62, in runs lane-08 and cms-10; a round that finds the last route clean ends the ECO stage) |
 | `make lane-synth`, `lane-floorplan`, `lane-place`, `lane-cts`, `lane-grt`, `lane-final`, `lane-views` | The lane's stages to GDS and its timing and LEF views |
 | `make cms-synth`, `cms-floorplan`, `cms-place`, `cms-cts`, `cms-hold`, `cms-grt`, `cms-routed`, `cms-eco`, `cms-final` | The top's stages to GDS, with the lane's views and GDS. `cms-eco` is the ECO stage on the routed top: three rounds of repair sessions (hold at FF in both modes, then setup, slew and hold at SS) on the extracted wires, each followed by a new route |
 | `make checks`, `make checks-bad` | SLVT share, routed layers, the sum of the levels' IR drop and the bloom loop, and each on a bad input |
