@@ -124,3 +124,8 @@ What else was learnt
 * The scan shift through all 20 chains and the divider run pass on the routed
   netlists, and the divider run's bad input fails. The four-state run fails
   only on ``scan_out``, as before.
+* ``make checks`` on the final databases passes: SLVT share (worst the lane,
+  18.6% of cells), routed layers, IR sum (worst VSS, 1.508%), the bloom loop
+  (5 core cycles in all 8 macros) and the PHY registers (10.6 um at worst).
+  The top's floorplan and chain check passes (47 of 47). The bad-input twins
+  and ``make handoff`` were not run on this database.
