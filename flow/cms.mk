@@ -132,13 +132,10 @@ cms-cts: $(CMS_BUILD)/cts.odb
 # stage's result, which global routing reads.
 # A tenth of the cell count in hold buffers left -49 ps and 2.6 ns of TNS at FF on the probe database of run cms-05
 # (5,882 buffers, +0.8% of area), so a session may add a fifth.
-# The stage leaves 15 ps of hold at FF, where the configuration's 40 ps allowed for routing with no repair after it.
-# The ECO now mends hold on the routed wires, and each ps padded at FF costs about two at SS: with 40 ps and the
-# scan sessions timing capture paths too, setup at SS fell to -362 ps on a half-to-core path of 23 hold buffers.
 CMS_HOLD_INPUTS := flow/common/hold.tcl
 cms_hold = $(call cms_orfs,run RUN_SCRIPT=$(abspath flow/common/hold.tcl) HOLD_DB=$(abspath $(3)) HOLD_OUT=$(abspath $(4)) \
   HOLD_MODE=$(1) HOLD_CORNER=$(2) HOLD_SDC=$(abspath constraints/lucca_cms.$(1).sdc) HOLD_REPAIR=$(or $(5),hold) \
-  HOLD_BUFFER_PERCENT=20 HOLD_SLACK_MARGIN=15 RUN_LOG_NAME_STEM=4_$(or $(5),hold)_$(1)_$(2))
+  HOLD_BUFFER_PERCENT=20 RUN_LOG_NAME_STEM=4_$(or $(5),hold)_$(1)_$(2))
 
 $(CMS_BUILD)/hold.hash: $(CMS_BUILD)/cts.hash rehash
 	@$(call content_hash,$(CMS_BUILD)/cts.hash $(CMS_HOLD_INPUTS))

@@ -74,9 +74,10 @@ export POST_CTS_TCL = $(CMS_FLOW)/cts.tcl
 # The lane's registers see its core clock pin 238 ps late at SS on average (routed lane of run lane-07, 222 to 250 ps)
 export LANE_CORE_INSERTION_PS = 238
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
-# Hold repair runs on placement parasitics before routing. In run cms-06 the worst hold at FF fell by 42 ps from
-# the hold stage (+14.9 ps) to sign-off (-26.9 ps), on shift paths of the bloom groups, so repair leaves 40 ps.
-export HOLD_SLACK_MARGIN = 40
+# The hold stage leaves 15 ps at FF, and the ECO mends hold on the routed wires. Each ps padded at FF costs about two
+# at SS, and with 40 ps and the scan sessions timing capture paths too, setup at SS fell to -362 ps on a half-to-core
+# path of 23 hold buffers (run cms-10).
+export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 # Setup repair after the tree and at global routing takes the worst 5% of the failing endpoints. The rest miss
 # by the cross-ratio balance of the trees (up to about 450 ps on the QDR outputs at the first pass), which
