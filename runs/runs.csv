@@ -23,7 +23,7 @@ cms-08a,cms,hold,,,-62.4,,,,21dadab,"failed: the first func FF hold session stop
 cms-09a,cms,signoff,-106.0,-1172,-12.8,0,0,,9fb42cd,"first ECO round on cms-08 (clock leaves split, slew and setup at SS, hold at FF in both modes with scan_en free, new route): whole sign-off FAIL on rtl and the clocks pending row; open slack (setup hidden by new buffer nets without wires) and electrical (76 pins, nets round the keep-out); clock slew, DRC, LVS, IR, gatesim pass"
 cms-09,cms,signoff,-79.8,-335,-2.7,0,0,,3683919,"three ECO rounds on cms-08, the last with keep-out bridges: whole sign-off FAIL on slack (sync pin to rot_lead round the keep-out) and electrical (27 pins), rtl open; flat core insertion 679.0 ps at SS, cross-ratio setup -69.7 ps"
 cms-09x,cms,eco,,,,,,,9fb42cd,"failed and stopped ECO tries on cms-08: an incremental detailed route of 607 changed nets with the other wires in place (686,331 violations at 40% of the first pass); a repair session with SS and FF loaded together (hold -218.7 ps at FF where sign-off has -4.8 ps); sessions with margins given in ns where the kit takes ps; a session with placement estimates read under the extracted wires (EST-0104)"
-lane-08,lane,signoff,98.8,0,9.5,0,0,1649,0d18f56,"lane rebuilt from its hold stage with scan_en free in the scan sessions: whole sign-off PASS, 28 checks; clock report passes (core 253.5 ps at SS)"
+lane-08,lane,signoff,98.8,0,9.5,0,0,1649,14047ba,"lane rebuilt from its hold stage with scan_en free in the scan sessions: whole sign-off PASS, 28 checks; clock report passes (core 253.5 ps at SS)"
 cms-10a,cms,hold,-362.1,,57.8,,,,baeabfd,"stopped: the hold stage with the old 40 ps margin and scan sessions timing capture paths took setup at SS to -362.1 ps on a half-to-core path of 23 hold buffers; built again with 15 ps (cms-10)"
 cms-10t,cms,cts,,,,,,,14047ba,"third attempt at the top's tree, tree stage only on cms-08's placement: leaf-level gate copies, double-width lane branches, SLVT clock path cells; core insertion 608 ps and skew 114 ps at SS on placement wires (was 695 and 122); not routed"
 cms-10,cms,signoff,-382.2,-7481,-5.4,0,0,7154,0d18f56,"rebuilt from synthesis with flop names for the rtl check (proved), the sync registers moved beside the pin (setup -382.2 ps, port skew; the move is taken out at ead8bce), hold stage at 15 ps, one ECO round with wider keep-out bridges: whole sign-off FAIL on clocks and slack, electrical 25 pins"

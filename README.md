@@ -36,7 +36,7 @@ Figures come from the runs named, at the commit given. For cms-09 that is the co
 | Bench runs | all pass | lane 16 of 16, top 16 of 16 | function runs of both levels, d7134a5 |
 | Mutants caught | 26 of 30, 14 of 20 control | lane 30 and 19, top 30 and 19 | function runs of both levels, d7134a5 |
 | Coverage | 90% of lines and branches | lane 100% and 100%, top 99.2% and 98.2% | function runs of both levels, d7134a5 |
-| Lane sign-off | SIGNOFF PASS | PASS, 28 checks, setup +98.8 ps, hold +9.5 ps | lane-08, 0d18f56 |
+| Lane sign-off | SIGNOFF PASS | PASS, 28 checks, setup +98.8 ps, hold +9.5 ps | lane-08, 14047ba |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 pass; slack (setup -79.8 ps at SS, hold -2.7 ps at FF) and electrical (27 pins) fail, rtl open | whole run, cms-09, 3683919 |
 | Top sign-off, latest run | SIGNOFF PASS | SIGNOFF FAIL: 25 pass, rtl proved (fails only on its stale pending row); slack (setup -382.2 ps at SS, hold -5.4 ps at FF), clocks (port skew 192.1 ps) and electrical (25 pins, 2 fanout) fail | whole run, cms-10, 0d18f56 |
 | Insertion delay, lane alone (SS / FF) | 600 ps core, 710 ps divided | core 253.5 / 145.0 ps, quarter 322.9 / 184.8 ps | `make clock-report-lane`, lane-08, 0d18f56 |
