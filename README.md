@@ -39,7 +39,7 @@ Figures come from the runs named, at the commit given. For cms-09 that is the co
 | Lane sign-off | SIGNOFF PASS | PASS, 28 checks, setup +98.8 ps, hold +9.5 ps | lane-08, 14047ba |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 pass; slack (setup -79.8 ps at SS, hold -2.7 ps at FF) and electrical (27 pins) fail, rtl open | whole run, cms-09, 3683919 |
 | Top sign-off, latest run | SIGNOFF PASS | SIGNOFF FAIL: 25 pass, rtl proved (fails only on its stale pending row); slack (setup -382.2 ps at SS, hold -5.4 ps at FF), clocks (port skew 192.1 ps) and electrical (25 pins, 2 fanout) fail | whole run, cms-10, 0d18f56 |
-| Insertion delay, lane alone (SS / FF) | 600 ps core, 710 ps divided | core 253.5 / 145.0 ps, quarter 322.9 / 184.8 ps | `make clock-report-lane`, lane-08, 0d18f56 |
+| Insertion delay, lane alone (SS / FF) | 600 ps core, 710 ps divided | core 253.5 / 145.0 ps, quarter 322.9 / 184.8 ps | `make clock-report-lane`, lane-08, 14047ba |
 | Insertion delay, whole block (SS / FF) | 600 ps core, 710 ps divided | core 679.0 / 448.6 ps, half 650.2 / 417.3 ps, quarter 719.0 ps at SS at worst, routed and flat | `make clock-report-cms`, cms-09, 3683919 |
 | Skew in each domain and across cross-ratio paths | at most 100 ps | core 137.0 / 109.4 ps (SS / FF), half 123.7 ps (SS) | `make clock-report-cms`, cms-09, 3683919 |
 | Flat timing across the hierarchy | no violation | func setup -69.7 ps (SS), hold -2.7 ps (FF), in `doc/cross_ratio.rst` | `make flat-timing`, cms-09, 3683919 |
