@@ -221,14 +221,33 @@ if level == "cms":
 check(len(scan_ins) == expected_chains, f"{expected_chains} chain inputs of this level ({len(scan_ins)})")
 
 if trace_chains:
+    def from_port(net):
+        # The port that drives a net through buffers, or None
+        while net is not None:
+            if net.getBTerms():
+                return net.getBTerms()[0].getName()
+            drivers = [t for t in net.getITerms() if t.isOutputSignal()]
+            if not drivers or not re.match(r"^BUF", drivers[0].getInst().getMaster().getName()):
+                return None
+            net = drivers[0].getInst().findITerm("A").getNet()
+        return None
+
+    def output_gate(iterm):
+        # The AND at a scan output that test_mode opens, entered on its other input
+        inst = iterm.getInst()
+        if not re.match(r"^AND2", inst.getMaster().getName()) or iterm.getMTerm().getName() != "A":
+            return False
+        return from_port(inst.findITerm("B").getNet()) == "test_mode"
+
     def through_buffers(net):
-        # Follows a net through buffers and inverters to the flop pins or the port it reaches
+        # Follows a net through buffers, inverters and the scan output gate to the flop pins or the port it reaches
         sinks = []
         for iterm in net.getITerms():
             if not iterm.isInputSignal():
                 continue
             name = iterm.getInst().getMaster().getName()
-            if re.match(r"^(BUF|INV|HB)", name) or (re.match(r"^DLL", name) and iterm.getMTerm().getName() == "D"):
+            if re.match(r"^(BUF|INV|HB)", name) or (re.match(r"^DLL", name) and iterm.getMTerm().getName() == "D") \
+                    or output_gate(iterm):
                 if name.startswith("DLL"):
                     lockups.append(iterm.getInst())
                 out = [t for t in iterm.getInst().getITerms() if t.isOutputSignal()][0].getNet()

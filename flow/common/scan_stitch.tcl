@@ -12,6 +12,12 @@
 # SCAN_PORT_CLOCK: clock input port of the flops at a chain's ends; empty for any (default core_clk)
 # SCAN_PORT_BUFFER: buffer placed at each scan port (default BUFx2_ASAP7_75t_R)
 # SCAN_LOCKUP: lockup latch cell, transparent while its clock is low (default DLLx1_ASAP7_75t_R)
+# SCAN_OUT_GATE: two-input AND at each scan output, placed on the port (default AND2x2_ASAP7_75t_R)
+# SCAN_TEST_PORT: the mode input that opens it (default test_mode)
+#
+# A chain's last flop holds data with no reset, so in functional mode its scan output stayed unknown after reset until
+# the flop was first written (runs cms-09 and cms-10: to core edge 104 to 110 in most chains, 281 in two). Each scan
+# output is therefore the AND of the chain's end and test_mode: low in functional mode, the chain in test mode.
 
 proc scan_setting {name default} {
   return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
@@ -26,9 +32,15 @@ set not_last [scan_setting SCAN_NOT_LAST *stage1*]
 set port_clock [scan_setting SCAN_PORT_CLOCK core_clk]
 set buffer_master [$db findMaster [scan_setting SCAN_PORT_BUFFER BUFx2_ASAP7_75t_R]]
 set lockup_master [$db findMaster [scan_setting SCAN_LOCKUP DLLx1_ASAP7_75t_R]]
-if {$buffer_master eq "NULL" || $lockup_master eq "NULL"} {
-  utl::error FLW 914 "scan stitch: no port buffer or lockup cell in the library"
+set gate_master [$db findMaster [scan_setting SCAN_OUT_GATE AND2x2_ASAP7_75t_R]]
+if {$buffer_master eq "NULL" || $lockup_master eq "NULL" || $gate_master eq "NULL"} {
+  utl::error FLW 914 "scan stitch: no port buffer, lockup cell or output gate in the library"
 }
+set test_port [$block findBTerm [scan_setting SCAN_TEST_PORT test_mode]]
+if {$test_port eq "NULL" || [$test_port getNet] eq "NULL"} {
+  utl::error FLW 915 "scan stitch: no net on the test mode port [scan_setting SCAN_TEST_PORT test_mode]"
+}
+set test_net [$test_port getNet]
 
 # Chain ports
 set scan_ins {}
@@ -278,7 +290,13 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     drop_unread $old_net
   }
   $scan_out connect $out_net
-  port_buffer "scan_chain${chain}_out_buffer" $scan_out $previous $out_net $buffer_master
+  set gate [odb::dbInst_create $block $gate_master "scan_chain${chain}_out_gate"]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $test_net
+  [$gate findITerm Y] connect $out_net
+  set shape [[lindex [$scan_out getBPins] 0] getBBox]
+  $gate setLocation [$shape xMin] [$shape yMin]
+  $gate setPlacementStatus PLACED
 
   utl::info FLW 913 "scan stitch: chain $chain has [llength $ordered] flops, from [[lindex $ordered 0 0] getName]\
     to [[lindex $ordered end 0] getName], with $lockups lockup latches"
