@@ -618,8 +618,9 @@ the result.
        register on its own tap. The ``sync`` pin's own path to the lead count
        then went round the keep-out (-79.8 ps at SS, run cms-09). Moving the
        registers that ``sync`` reaches beside the pin after global placement
-       made it worse (run cms-10) and was taken out. The lead count is still
-       to be placed before global placement, in a region beside the pin.
+       made it worse (run cms-10) and was taken out. The ``sync`` pin now
+       enters at the keep-out's east corner, where the placer put the lead
+       count in runs cms-08 and cms-09.
      - lane bench ``+test=boundary``, ``signoff`` slack, ``make sim-dividers``
    * - E7
      - ``test_mode`` reached the lanes and clock muxes unbuffered (2.38 ns of
@@ -643,8 +644,12 @@ the result.
      - medium
      - The window is cleared in the first cycle of core reset, and the zero
        load of the count is kept apart from the count logic so that gates
-       resolve it.
-     - ``make sim-four-state-netlist``
+       resolve it. The run then failed only on ``scan_out`` (runs cms-09 and
+       cms-10), whose chain-end registers have no reset: each ``scan_out`` is
+       now the AND of its chain's end and ``test_mode``, placed by the scan
+       stitch on the port, and the floorplan check traces each chain through
+       that gate to its port.
+     - ``make sim-four-state-netlist``, ``check_floorplan.py`` chains
    * - E10
      - The lane bench's ``short_reset`` failed, since after a short lane
        reset the lane took a second key of the same rotation. Mutant 93

@@ -560,8 +560,12 @@ on ``core_clk``. ``test_mode`` changes only while the test controller holds
 both clocks stopped low, so the root mux is a plain mux cell, and so are the
 divider bypass muxes, whose functional inputs are then low as well (see
 Align events). Each lane has two scan chains and the top four, each with its
-own port pair (20 in all). Clock gates come from the ``clock_gate`` wrapper,
-and ``scan_en`` holds them open during shift.
+own port pair (20 in all). Each ``scan_out`` is the AND of its chain's last
+register and ``test_mode``, so it is low in ``func`` and carries the chain in
+``scan``. The chain's last register holds data with no reset, and without the
+gate ``scan_out`` stayed unknown after reset until that register was first
+written (runs cms-09 and cms-10). Clock gates come from the ``clock_gate``
+wrapper, and ``scan_en`` holds them open during shift.
 
 The core, half and quarter clocks are one synchronous family. Every
 cross-ratio path is timed as one core cycle, and none has a multicycle
@@ -746,9 +750,10 @@ Edge      Pins     Contents
 north     1,240    lanes 0 to 3, 310 each (key 145, report 163, ``pclk``, ``rst_n``), on M5,
                    each group in front of its lane
 south     1,240    lanes 4 to 7 in the same way, split around the keep-out
-south     6        west window beside the keep-out: ``core_clk``, ``core_rst_n``, ``sync``,
+south     5        west window beside the keep-out: ``core_clk``, ``core_rst_n``,
                    ``scan_clk``, ``test_mode``, ``scan_en``
-south     108      east window beside the keep-out: the AXI4-Lite pins
+south     109      east window beside the keep-out: ``sync`` at its west end, by the
+                   keep-out's east corner, then the AXI4-Lite pins
 west      137      PHY 0 port (117) at mid height, and scan ports 0 to 3, 8 to 11, 16 and 17
                    below it (``scan_in`` and ``scan_out`` each), on M4
 east      137      PHY 1 port (117) at mid height, and scan ports 4 to 7, 12 to 15, 18 and 19
@@ -860,8 +865,9 @@ it, the short path from the pin took hold buffers at FF (the registers there
 are clocked well after the reference register of the pin's input delay), and
 the lead count moved further from the north lanes, so setup at SS missed on
 ``sync`` and on the lead count's paths to the lanes (run cms-10). The move was
-taken out again. The lead count has to be placed before global placement,
-with the logic it drives, for example in a region beside the pin.
+taken out again. The pin moves instead: ``sync`` now enters at the keep-out's
+east corner, where the placer put the lead count in both cms-08 and cms-09,
+so that the wire from the pin no longer rounds the keep-out.
 
 In each lane the path runs from the divider to ``pclk``, through the top's
 wire and back into ``qclk``, and on into the quarter tree. The lane's SDCs

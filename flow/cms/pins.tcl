@@ -62,15 +62,21 @@ puts "Parser pins in line with their lanes: $aligned"
 # Chip pins beside the keep-out
 # The core clock enters at the keep-out's west corner, where the clock spine starts.
 place_pin -pin_name core_clk -layer M5 -location [list [expr {$keepout_left - 1.0}] 0.192] -pin_size {0.024 0.384} -force_to_die_boundary
-set_io_pin_constraint -pin_names {sync core_rst_n scan_clk test_mode scan_en} \
+set_io_pin_constraint -pin_names {core_rst_n scan_clk test_mode scan_en} \
   -region bottom:[expr {$south_west_end + 1.0}]-[expr {$keepout_left - 2.0}]
+
+# sync enters at the keep-out's east corner. It feeds the lead count in the cycle that samples it, and in runs cms-08
+# and cms-09 the placer put the lead count by that corner, so that from a pin at the west corner the wire went round
+# the keep-out (-79.8 ps at SS, run cms-09).
+place_pin -pin_name sync -layer M5 -location [list [expr {$keepout_right + 1.0}] 0.192] -pin_size {0.024 0.384} \
+  -force_to_die_boundary
 
 # AXI4-Lite slave, east of the keep-out
 set axi_pins {}
 foreach bterm [$block getBTerms] {
   if {[regexp {^(s_axi_|axi_)} [$bterm getName]]} { lappend axi_pins [$bterm getName] }
 }
-set_io_pin_constraint -pin_names $axi_pins -region bottom:[expr {$keepout_right + 1.0}]-[expr {$south_east_start - 1.0}]
+set_io_pin_constraint -pin_names $axi_pins -region bottom:[expr {$keepout_right + 2.0}]-[expr {$south_east_start - 1.0}]
 
 # QDR-II+ ports: row 0 on the west edge, row 1 on the east edge, centred in the middle band
 set band_low [expr {$die_middle - 40.0}]
