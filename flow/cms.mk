@@ -188,15 +188,15 @@ cms-routed: $(CMS_BUILD)/routed.odb
 # setup, slew and hold in func at SS, each session on the extracted wires of the last route, and routes the whole top
 # again on twelve threads. Routing moves every wire, so each round mends what the last route left (run cms-09). A
 # round whose three sessions find the last route clean before they change anything (no negative setup or hold slack,
-# no slew violation) ends the stage with that route, and its sessions' edits are dropped.
+# no slew or fanout violation) ends the stage with that route, and its sessions' edits are dropped.
 CMS_ECO_INPUTS := flow/cms/eco.tcl
 CMS_ECO_ROUNDS := 1 2 3
 cms_eco = $(call cms_orfs,run RUN_SCRIPT=$(abspath flow/cms/eco.tcl) ECO_STEP=$(1) ECO_MODE=$(2) ECO_CORNER=$(3) \
   ECO_DB=$$(realpath -m $(4)) ECO_OUT=$$(realpath -m $(5)) ECO_SDC=$(abspath constraints/lucca_cms.$(2).sdc) \
-  ECO_CLOCK_SLEW_PS=60 ECO_SETUP_MARGIN_PS=20 ECO_HOLD_MARGIN_PS=25 ECO_THREADS=12 \
+  ECO_CLOCK_SLEW_PS=60 ECO_MAX_FANOUT=24 ECO_STRETCH_UM=60 ECO_SETUP_MARGIN_PS=20 ECO_HOLD_MARGIN_PS=25 ECO_THREADS=12 \
   RUN_LOG_NAME_STEM=6_eco$(6)_$(1)_$(2)_$(3))
 eco_clean = awk '/^before:/ { for (i = 2; i <= NF; i++) { if ($$i == "WNS" && $$(i + 1) + 0 < 0) dirty = 1; \
-  if ($$i == "slew" && $$(i - 1) + 0 > 0) dirty = 1 } found++ } END { exit !(found == 3 && !dirty) }' $(1)
+  if (($$i == "slew" || $$i == "fanout") && $$(i - 1) + 0 > 0) dirty = 1 } found++ } END { exit !(found == 3 && !dirty) }' $(1)
 
 $(CMS_BUILD)/eco.hash: $(CMS_BUILD)/routed.hash rehash
 	@$(call content_hash,$(CMS_BUILD)/routed.hash $(CMS_ECO_INPUTS))

@@ -18,7 +18,8 @@
 #   route   global and detailed routing of every signal net, fill
 #
 # Settings from flow/cms.mk: ECO_DB, ECO_OUT, ECO_STEP, ECO_MODE, ECO_CORNER, ECO_SDC, ECO_CLOCK_SLEW_PS (clock pin
-# slew above which a leaf net is split), ECO_SETUP_MARGIN_PS, ECO_HOLD_MARGIN_PS, ECO_THREADS; from the
+# slew above which a leaf net is split), ECO_MAX_FANOUT (the constraints' fanout limit), ECO_STRETCH_UM (longest
+# stretch from a driver to its keep-out bridge without a repeater), ECO_SETUP_MARGIN_PS, ECO_HOLD_MARGIN_PS, ECO_THREADS; from the
 # configuration: SLOW_LIB_FILES, FAST_LIB_FILES, DONT_USE_CELLS, RCX_RULES, FILL_CELLS, PLATFORM_DIR.
 
 foreach name {ECO_DB ECO_OUT ECO_STEP ECO_THREADS DONT_USE_CELLS RCX_RULES FILL_CELLS PLATFORM_DIR SLOW_LIB_FILES
@@ -66,7 +67,8 @@ if {$::env(ECO_STEP) eq "route"} {
 }
 
 # Repair session: one corner and one mode
-foreach name {ECO_MODE ECO_CORNER ECO_SDC ECO_CLOCK_SLEW_PS ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS} {
+foreach name {ECO_MODE ECO_CORNER ECO_SDC ECO_CLOCK_SLEW_PS ECO_MAX_FANOUT ECO_STRETCH_UM ECO_SETUP_MARGIN_PS
+              ECO_HOLD_MARGIN_PS} {
   if {![info exists ::env($name)] || $::env($name) eq ""} { error "$name is not set" }
 }
 if {$::env(ECO_STEP) ne "repair"} { error "ECO_STEP $::env(ECO_STEP) is neither repair nor route" }
@@ -106,10 +108,10 @@ write_spef $spef
 read_spef $spef
 
 proc slacks {when} {
-  puts [format "%s: %s %s setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps, %d slew violations, %d cells" \
+  puts [format "%s: %s %s setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps, %d slew violations, %d fanout violations, %d cells" \
     $when $::env(ECO_MODE) $::env(ECO_CORNER) [sta::worst_slack -max] [sta::total_negative_slack -max] \
     [sta::worst_slack -min] [sta::total_negative_slack -min] [sta::max_slew_violation_count] \
-    [llength [[ord::get_db_block] getInsts]]]
+    [sta::max_fanout_violation_count] [llength [[ord::get_db_block] getInsts]]]
 }
 slacks before
 report_checks -path_delay max -group_path_count 3 -digits 1 -fields {slew cap fanout}
@@ -168,6 +170,80 @@ proc split_clock_leaves {limit_ps} {
     incr split
   }
   puts "clock leaf nets split: $split"
+}
+
+# Clock nets over the fanout limit: the tree's leaf buffers can end with more registers than the constraints' fanout
+# limit of 24 allows (run cms-10: 26 and 25 on two leaves). The buffer gets a twin of its own master on the same input
+# net, at the centre of the half of its loads that lies farther along the wider axis, and the twin drives that half,
+# so that no register gains a stage.
+proc twin_clock_buffers {limit} {
+  set twinned 0
+  set block [ord::get_db_block]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} continue
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm } elseif {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    if {$driver eq "" || [llength $loads] <= $limit || [llength [$net getBTerms]]} continue
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {![string match BUF* [$master getName]]} continue
+    set input [[$inst findITerm A] getNet]
+    if {$input eq "NULL"} continue
+    set points {}
+    set xs {}
+    set ys {}
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] ok x y
+      lappend points [list $iterm $x $y]
+      lappend xs $x
+      lappend ys $y
+    }
+    set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set points [lsort -integer -index $index $points]
+    lassign [$driver getAvgXY] ok dx dy
+    set half [expr {[llength $points] / 2}]
+    set low [lrange $points 0 [expr {$half - 1}]]
+    set high [lrange $points $half end]
+    # The half whose centre is farther from the driver moves to the twin
+    set moved {}
+    set far -1.0
+    foreach part [list $low $high] {
+      set sx 0.0
+      set sy 0.0
+      foreach point $part {
+        set sx [expr {$sx + [lindex $point 1]}]
+        set sy [expr {$sy + [lindex $point 2]}]
+      }
+      set cx [expr {$sx / [llength $part]}]
+      set cy [expr {$sy / [llength $part]}]
+      set distance [expr {abs($cx - $dx) + abs($cy - $dy)}]
+      if {$distance > $far} {
+        set far $distance
+        set moved $part
+        set centre [list $cx $cy]
+      }
+    }
+    set twin [odb::dbInst_create $block $master eco_clktwin_$twinned]
+    set twin_net [odb::dbNet_create $block eco_clktwin_${twinned}_net]
+    $twin_net setSigType CLOCK
+    [$twin findITerm A] connect $input
+    [$twin findITerm Y] connect $twin_net
+    foreach point $moved {
+      set iterm [lindex $point 0]
+      $iterm disconnect
+      $iterm connect $twin_net
+    }
+    $twin setLocation [expr {int([lindex $centre 0])}] [expr {int([lindex $centre 1])}]
+    $twin setPlacementStatus PLACED
+    puts [format "clock net %s: %d loads over %d, %d moved to twin %s of %s" [$net getName] [llength $loads] $limit \
+      [llength $moved] [$twin getName] [$inst getName]]
+    incr twinned
+  }
+  puts "clock buffers twinned: $twinned"
 }
 
 # Nets around the keep-out: the placer puts drivers and loads on either side of the PLL keep-out, or on its top edge,
@@ -262,11 +338,29 @@ proc bridge_keepout {limit_ps} {
       }
       if {![llength $pins]} continue
       set cell [expr {$clock ? "BUFx12_ASAP7_75t_L" : "BUFx6f_ASAP7_75t_R"}]
+      set near_x [dict get $corner_x $near_corner]
       set buffer [sta::sta_to_db_inst [insert_buffer -net [$net getName] -load_pins $pins -buffer_cell $cell \
-        -location [list [dict get $corner_x $near_corner] $corner_y] -buffer_name eco_keepout_${near_corner}_$bridged \
+        -location [list $near_x $corner_y] -buffer_name eco_keepout_${near_corner}_$bridged \
         -net_name eco_keepout_${near_corner}_${bridged}_net]]
       if {$clock} { [[$buffer findITerm Y] getNet] setSigType CLOCK }
       lappend buffers [$buffer getName]
+      # The stretch from the driver to the corner is new and has no wire in this session, so repair cannot see it
+      # (run cms-10: 332.7 ps at a bridge's input whose driver stood far from the corner). It gets a repeater every
+      # ECO_STRETCH_UM on the straight line between them, which stays on the driver's side of the keep-out.
+      set stretch [expr {abs($near_x - $dx / 1000.0) + abs($corner_y - $dy / 1000.0)}]
+      set repeaters [expr {int(ceil($stretch / $::env(ECO_STRETCH_UM))) - 1}]
+      set load [[$buffer findITerm A] getName]
+      for {set k $repeaters} {$k >= 1} {incr k -1} {
+        set fraction [expr {double($k) / ($repeaters + 1)}]
+        set rx [expr {$dx / 1000.0 + $fraction * ($near_x - $dx / 1000.0)}]
+        set ry [expr {$dy / 1000.0 + $fraction * ($corner_y - $dy / 1000.0)}]
+        set repeater [sta::sta_to_db_inst [insert_buffer -net [$net getName] -load_pins [list $load] \
+          -buffer_cell $cell -location [list $rx $ry] -buffer_name eco_stretch_${near_corner}_${bridged}_$k \
+          -net_name eco_stretch_${near_corner}_${bridged}_${k}_net]]
+        if {$clock} { [[$repeater findITerm Y] getNet] setSigType CLOCK }
+        lappend buffers [$repeater getName]
+        set load [[$repeater findITerm A] getName]
+      }
     }
     puts [format "keep-out net %s%s: %.1f ps at its far loads, bridged by %s" [$net getName] \
       [expr {$clock ? " (clock)" : ""}] $worst [join $buffers ", "]]
@@ -284,6 +378,7 @@ remove_fillers
 if {$::env(ECO_MODE) eq "func" && $corner eq "SS"} {
   split_clock_leaves $::env(ECO_CLOCK_SLEW_PS)
   bridge_keepout 180
+  twin_clock_buffers $::env(ECO_MAX_FANOUT)
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -skip_buffering -skip_buffer_removal \
     -skip_gate_cloning -verbose
   # Each new route moves wires, so slew and capacitance keep a margin (run cms-09: 27 pins over 200 ps at SS after
