@@ -147,6 +147,15 @@ foreach file $constraints {
   read_constraints $file
 }
 
+# A cell's pin by its library name. The pin's full name is no pattern for get_pins: a register's name holds the
+# brackets of its bit (u_ingress.key_data[3]$_DFF_P_), which get_pins reads as a character class.
+proc cell_pin {cell name} {
+  foreach pin [get_pins -quiet -of_objects $cell] {
+    if {[get_property $pin lib_pin_name] eq $name} { return $pin }
+  }
+  return ""
+}
+
 # Clock gates held open by their test enable
 # OpenSTA passes no rising edge through an ICG whose SE is held at 1 by case analysis, which in shift leaves every
 # register behind a gate without a clock. Its SE is set to 0 here instead, so that the gate passes the clock on
@@ -154,7 +163,7 @@ foreach file $constraints {
 # so that the port budgets count from the mean arrival of every register.
 set opened_gates 0
 foreach gate [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"] {
-  set test_enable [get_pins -quiet [get_full_name $gate]/SE]
+  set test_enable [cell_pin $gate SE]
   if {$test_enable eq "" || [sta::pin_sim_logic_value $test_enable] ne "1"} continue
   set_case_analysis 0 $test_enable
   incr opened_gates
@@ -352,7 +361,7 @@ foreach line [split $unconstrained "\n"] {
   if {$object eq ""} { set object [get_ports -quiet $name] }
   if {$object eq ""} { fail "check_setup lists $name, which is neither a pin nor a port" }
   if {![$object is_top_level_port] && [get_property $object lib_pin_name] eq "D"} {
-    set scan_enable [get_pins -quiet [get_full_name [get_cells -of_objects $object]]/SE]
+    set scan_enable [cell_pin [get_cells -of_objects $object] SE]
     if {$scan_enable ne "" && [sta::pin_sim_logic_value $scan_enable] eq "1"} {
       incr shifting
       continue
