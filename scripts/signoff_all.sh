@@ -48,7 +48,8 @@ step cms-signoff signoff run signoff/lucca_cms.toml -j 8
 step checks make checks VT_STAGE=final LAYERS_STAGE=final BLOOM_NETLIST=build/cms/final.v
 # The bloom loop's bad inputs are edits of the synthesized netlist, whose flops the seds name
 step checks-bad make checks-bad VT_STAGE=final LAYERS_STAGE=final
-step lane-floorplan-targets env CHECK_LEVEL=lane CHECK_ODB=build/lane/final.odb CHECK_CONFIG=flow/lane/config.mk \
+# The lane's utilization target holds at placement, ahead of the tree and the hold buffers, which the routed lane has
+step lane-floorplan-targets env CHECK_LEVEL=lane CHECK_ODB=build/lane/placed.odb CHECK_CONFIG=flow/lane/config.mk \
   CHECK_CHAINS=1 openroad -python -exit scripts/check_floorplan.py
 step cms-floorplan-targets env CHECK_LEVEL=cms CHECK_ODB=build/cms/final.odb CHECK_CONFIG=flow/cms/config.mk \
   CHECK_CHAINS=1 openroad -python -exit scripts/check_floorplan.py

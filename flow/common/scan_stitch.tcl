@@ -17,7 +17,8 @@
 #
 # A chain's last flop holds data with no reset, so in functional mode its scan output stayed unknown after reset until
 # the flop was first written (runs cms-09 and cms-10: to core edge 104 to 110 in most chains, 281 in two). Each scan
-# output is therefore the AND of the chain's end and test_mode: low in functional mode, the chain in test mode.
+# output is therefore the AND of the chain's end and test_mode, low in functional mode and the chain in test mode, and
+# a port buffer follows the gate, since no port may meet logic directly.
 
 proc scan_setting {name default} {
   return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
@@ -293,10 +294,12 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set gate [odb::dbInst_create $block $gate_master "scan_chain${chain}_out_gate"]
   [$gate findITerm A] connect $previous
   [$gate findITerm B] connect $test_net
-  [$gate findITerm Y] connect $out_net
+  set gated [odb::dbNet_create $block "scan_chain${chain}_out_gated"]
+  [$gate findITerm Y] connect $gated
   set shape [[lindex [$scan_out getBPins] 0] getBBox]
   $gate setLocation [$shape xMin] [$shape yMin]
   $gate setPlacementStatus PLACED
+  port_buffer "scan_chain${chain}_out_buffer" $scan_out $gated $out_net $buffer_master
 
   utl::info FLW 913 "scan stitch: chain $chain has [llength $ordered] flops, from [[lindex $ordered 0 0] getName]\
     to [[lindex $ordered end 0] getName], with $lockups lockup latches"
