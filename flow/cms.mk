@@ -188,7 +188,9 @@ cms-routed: $(CMS_BUILD)/routed.odb
 # setup, slew and hold in func at SS, each session on the extracted wires of the last route, and routes the whole top
 # again on twelve threads. Routing moves every wire, so each round mends what the last route left (run cms-09). A
 # round whose three sessions find the last route clean before they change anything (no negative setup or hold slack,
-# no slew or fanout violation) ends the stage with that route, and its sessions' edits are dropped.
+# no slew or fanout violation) ends the stage with that route, and its sessions' edits are dropped. A round whose
+# route is newer than both the stage's hash and the round before it is kept, so that a stopped stage goes on from
+# its last whole round.
 CMS_ECO_INPUTS := flow/cms/eco.tcl
 CMS_ECO_ROUNDS := 1 2 3
 cms_eco = $(call cms_orfs,run RUN_SCRIPT=$(abspath flow/cms/eco.tcl) ECO_STEP=$(1) ECO_MODE=$(2) ECO_CORNER=$(3) \
@@ -202,10 +204,12 @@ $(CMS_BUILD)/eco.hash: $(CMS_BUILD)/routed.hash rehash
 	@$(call content_hash,$(CMS_BUILD)/routed.hash $(CMS_ECO_INPUTS))
 
 $(CMS_BUILD)/eco.odb: $(CMS_BUILD)/eco.hash $(CMS_BUILD)/routed.odb
-	rm -f $(CMS_BUILD)/eco[0-9]_*
 	set -e; input=$(CMS_BUILD)/routed.odb; \
 	for round in $(CMS_ECO_ROUNDS); do \
 	  stem=$(CMS_BUILD)/eco$$round; \
+	  if [ $${stem}_route.odb -nt $(CMS_BUILD)/eco.hash ] && [ $${stem}_route.odb -nt $$input ]; then \
+	    echo "round $$round: its route of this stage's inputs is kept"; input=$${stem}_route.odb; continue; \
+	  fi; \
 	  $(call cms_eco,repair,func,FF,$$input,$${stem}_func_ff.odb,$$round) > $${stem}_func_ff.rpt; \
 	  $(call cms_eco,repair,scan,FF,$${stem}_func_ff.odb,$${stem}_scan_ff.odb,$$round) > $${stem}_scan_ff.rpt; \
 	  $(call cms_eco,repair,func,SS,$${stem}_scan_ff.odb,$${stem}_func_ss.odb,$$round) > $${stem}_func_ss.rpt; \
