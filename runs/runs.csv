@@ -27,3 +27,5 @@ lane-08,lane,signoff,98.8,0,9.5,0,0,1649,14047ba,"lane rebuilt from its hold sta
 cms-10a,cms,hold,-362.1,,57.8,,,,baeabfd,"stopped: the hold stage with the old 40 ps margin and scan sessions timing capture paths took setup at SS to -362.1 ps on a half-to-core path of 23 hold buffers; built again with 15 ps (cms-10)"
 cms-10t,cms,cts,,,,,,,14047ba,"third attempt at the top's tree, tree stage only on cms-08's placement: leaf-level gate copies, double-width lane branches, SLVT clock path cells; core insertion 608 ps and skew 114 ps at SS on placement wires (was 695 and 122); not routed"
 cms-10,cms,signoff,-382.2,-7481,-5.4,0,0,7154,0d18f56,"rebuilt from synthesis with flop names for the rtl check (proved), the sync registers moved beside the pin (setup -382.2 ps, port skew; the move is taken out at ead8bce), hold stage at 15 ps, one ECO round with wider keep-out bridges: whole sign-off FAIL on clocks and slack, electrical 25 pins"
+lane-09a,lane,signoff,116.1,0,12.1,0,0,1648,1576609,"scan outputs gated by test_mode with no port buffer after the gate: whole sign-off FAIL on electrical (port_buffers on scan_out[0] and [1]), 27 pass"
+lane-09,lane,signoff,102.7,0,10.0,0,0,1647,3f383a4,"rebuilt from synthesis with each scan output the AND of its chain end and test_mode, then a port buffer: whole sign-off PASS, 28 checks"
