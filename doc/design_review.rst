@@ -657,6 +657,9 @@ the result.
      - medium
      - ``key_ingress`` remembers that the rotation took a key, and the run
        rejoins the sign-off runs. No bench check can tell mutant 93 from the
-       design within the interface's rules, and its equivalence proof
-       (``tests/mutant93``) is undecided, so it stays an open item.
-     - lane bench ``+test=short_reset``, open item ``mutant-93``
+       design within the interface's rules. ``tests/mutant93/prove.sh``
+       proves the two equal at the lane's request outputs in functional
+       mode, by k-induction on the cone from ingress to the issue stage, one
+       index bit a job (110 jobs, 990 s), and the same script shows a load
+       at count 12 told apart at step 43.
+     - lane bench ``+test=short_reset``, ``tests/mutant93/prove.sh``
