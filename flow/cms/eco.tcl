@@ -107,11 +107,26 @@ set spef [file rootname $::env(ECO_OUT)].in.spef
 write_spef $spef
 read_spef $spef
 
+# Nets with more loads than the constraints' fanout limit. sta::max_fanout_violation_count stops OpenROAD with a
+# segmentation fault on the routed top (sta::CheckFanouts::check), so the loads are counted here.
+proc fanout_violations {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { incr loads }
+    }
+    if {$loads > $::env(ECO_MAX_FANOUT)} { incr count }
+  }
+  return $count
+}
+
 proc slacks {when} {
   puts [format "%s: %s %s setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps, %d slew violations, %d fanout violations, %d cells" \
     $when $::env(ECO_MODE) $::env(ECO_CORNER) [sta::worst_slack -max] [sta::total_negative_slack -max] \
     [sta::worst_slack -min] [sta::total_negative_slack -min] [sta::max_slew_violation_count] \
-    [sta::max_fanout_violation_count] [llength [[ord::get_db_block] getInsts]]]
+    [fanout_violations] [llength [[ord::get_db_block] getInsts]]]
 }
 slacks before
 report_checks -path_delay max -group_path_count 3 -digits 1 -fields {slew cap fanout}
