@@ -192,7 +192,9 @@ cms-routed: $(CMS_BUILD)/routed.odb
 # route is newer than both the stage's hash and the round before it is kept, so that a stopped stage goes on from
 # its last whole round.
 CMS_ECO_INPUTS := flow/cms/eco.tcl
-CMS_ECO_ROUNDS := 1 2 3
+# Rounds may be set from the environment (CMS_ECO_ROUNDS="1 2"). Given on make's command line, a list with a space
+# splits into words that the stage hashes take for flow settings, and every stage of the top is built again.
+CMS_ECO_ROUNDS ?= 1 2 3
 cms_eco = $(call cms_orfs,run RUN_SCRIPT=$(abspath flow/cms/eco.tcl) ECO_STEP=$(1) ECO_MODE=$(2) ECO_CORNER=$(3) \
   ECO_DB=$$(realpath -m $(4)) ECO_OUT=$$(realpath -m $(5)) ECO_SDC=$(abspath constraints/lucca_cms.$(2).sdc) \
   ECO_CLOCK_SLEW_PS=60 ECO_MAX_FANOUT=24 ECO_STRETCH_UM=60 ECO_SETUP_MARGIN_PS=20 ECO_HOLD_MARGIN_PS=25 ECO_THREADS=12 \
