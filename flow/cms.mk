@@ -186,7 +186,8 @@ cms-routed: $(CMS_BUILD)/routed.odb
 
 # ECO on the routed database (flow/cms/eco.tcl), in rounds. Each round repairs hold in func and in scan at FF, then
 # setup, slew and hold in func at SS, each session on the extracted wires of the last route, and routes the whole top
-# again on twelve threads. Routing moves every wire, so each round mends what the last route left (run cms-09). A
+# again on twelve threads, each net inside its old global-route guides where they still cover its pins. Each round
+# mends what the last route left (runs cms-09 and cms-11). A
 # round whose three sessions find the last route clean before they change anything (no negative setup or hold slack,
 # no slew or fanout violation) ends the stage with that route, and its sessions' edits are dropped. A round whose
 # route is newer than both the stage's hash and the round before it is kept, so that a stopped stage goes on from

@@ -29,3 +29,4 @@ cms-10t,cms,cts,,,,,,,14047ba,"third attempt at the top's tree, tree stage only 
 cms-10,cms,signoff,-382.2,-7481,-5.4,0,0,7154,0d18f56,"rebuilt from synthesis with flop names for the rtl check (proved), the sync registers moved beside the pin (setup -382.2 ps, port skew; the move is taken out at ead8bce), hold stage at 15 ps, one ECO round with wider keep-out bridges: whole sign-off FAIL on clocks and slack, electrical 25 pins"
 lane-09a,lane,signoff,116.1,0,12.1,0,0,1648,1576609,"scan outputs gated by test_mode with no port buffer after the gate: whole sign-off FAIL on electrical (port_buffers on scan_out[0] and [1]), 27 pass"
 lane-09,lane,signoff,102.7,0,10.0,0,0,1647,3f383a4,"rebuilt from synthesis with each scan output the AND of its chain end and test_mode, then a port buffer: whole sign-off PASS, 28 checks"
+cms-11,cms,eco,-97.8,,-29.0,0,0,,830455c,"rebuilt from synthesis with the sync pin east of the keep-out (placement WNS +19.2 ps); two ECO rounds, each route bringing back about -98 ps setup at SS and -30 ps hold at FF; stopped by the environment before sign-off, database lost"

@@ -15,7 +15,9 @@
 #   repair  in one mode and corner: in func at SS, split clock leaf nets whose far registers see too slow an edge,
 #           bridge nets that run round the keep-out, repair setup by sizing and Vt swap, then slew and capacitance;
 #           then hold in every session
-#   route   global and detailed routing of every signal net, fill
+#   route   global and detailed routing of every signal net, fill. Every net whose global-route guides from the
+#           routed database still cover all its pins keeps them, so that the detailed route follows the corridors
+#           that the repair sessions were timed on; only nets that the repairs made or moved take the new guides.
 #
 # Settings from flow/cms.mk: ECO_DB, ECO_OUT, ECO_STEP, ECO_MODE, ECO_CORNER, ECO_SDC, ECO_CLOCK_SLEW_PS (clock pin
 # slew above which a leaf net is split), ECO_MAX_FANOUT (the constraints' fanout limit), ECO_STRETCH_UM (longest
@@ -31,11 +33,59 @@ set_thread_count $::env(ECO_THREADS)
 
 # Route session
 if {$::env(ECO_STEP) eq "route"} {
+  # A whole new global route moved the wires of nets that no repair had touched, and each round's route brought
+  # back misses that its repair sessions had mended on the old wires (run cms-11: setup at SS +17.1 ps after the
+  # second round's repairs, -97.8 ps on the first route before them; 95 slew pins again). Guides are kept where
+  # they still serve, and every wire is routed again inside them.
+  proc guide_records {net} {
+    set records {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend records [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+    }
+    return $records
+  }
+  proc set_guides {net records} {
+    $net clearGuides
+    foreach record $records {
+      lassign $record layer via x0 y0 x1 y1 congested term jumper
+      set guide [odb::dbGuide_create $net $layer $via [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+      $guide setIsConnectedToTerm $term
+      $guide setIsJumper $jumper
+    }
+  }
+  # Every pin's box meets one of the guides (a pin may straddle the edge of its guide's routing cell)
+  proc guides_cover_pins {net records} {
+    if {![llength $records]} { return 0 }
+    foreach term [concat [$net getITerms] [$net getBTerms]] {
+      set box [$term getBBox]
+      set inside 0
+      foreach record $records {
+        lassign $record layer via x0 y0 x1 y1
+        if {$x0 <= [$box xMax] && $x1 >= [$box xMin] && $y0 <= [$box yMax] && $y1 >= [$box yMin]} {
+          set inside 1
+          break
+        }
+      }
+      if {!$inside} { return 0 }
+    }
+    return 1
+  }
+
   read_db $::env(ECO_DB)
   set block [ord::get_db_block]
   set removed 0
+  set kept [dict create]
+  set fresh 0
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set records [guide_records $net]
+    if {[guides_cover_pins $net $records]} {
+      dict set kept [$net getName] $records
+    } else {
+      incr fresh
+    }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
@@ -43,14 +93,35 @@ if {$::env(ECO_STEP) eq "route"} {
     }
     $net clearGuides
   }
-  puts "wires removed: $removed"
+  puts "wires removed: $removed; nets whose guides cover their pins: [dict size $kept]; nets to route afresh: $fresh"
+  if {[dict size $kept] == 0} { error "the routed database holds no global-route guides" }
 
-  # Global routing and antennas as in the flow's own stage
+  # Global routing and antennas as in the flow's own stage, then the kept guides back
   source $::env(PLATFORM_DIR)/fastroute.tcl
   pin_access
   global_route -congestion_report_file [file rootname $::env(ECO_OUT)].congestion.rpt -congestion_iterations 30 \
     -verbose
   repair_antennas -iterations 5 -ratio_margin 30
+  set restored 0
+  set reverted 0
+  set gone 0
+  dict for {name records} $kept {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      incr gone
+      continue
+    }
+    set new [guide_records $net]
+    set_guides $net $records
+    if {[guides_cover_pins $net $records]} {
+      incr restored
+    } else {
+      # An antenna diode joined the net outside its old guides
+      set_guides $net $new
+      incr reverted
+    }
+  }
+  puts "guides kept: $restored; new guides after antenna repair: $reverted; nets gone: $gone"
   check_placement
 
   detailed_route -output_drc [file rootname $::env(ECO_OUT)].drc.rpt -or_seed 7 -droute_end_iter 64 -verbose 1
