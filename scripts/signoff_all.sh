@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Rebuilds both levels to GDS, runs the sign-off command on each, then our own checks and simulations.
-# Ends with one line of counts. Outside CI: about six hours on one machine, most of it the top's routes.
+# Both sign-off runs write their figures to runs/signoff.csv. Ends with one line of counts. Outside CI: about six hours on one machine, most of it the top's routes.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -30,7 +30,7 @@ step() {
 # The top reads the lane's views only once they exist, so each level is its own make run. The lane's sign-off runs
 # beside the top's build, and ends before the top's sign-off, whose levels check reads it.
 step lane-build make lane-views
-step lane-signoff signoff run signoff/lucca_lane.toml -j 4 >"$out/lane-signoff.step" &
+step lane-signoff signoff run signoff/lucca_lane.toml -j 4 --record >"$out/lane-signoff.step" &
 lane_signoff=$!
 step cms-build make cms-final
 wait $lane_signoff
@@ -42,7 +42,7 @@ else
   failures+=(lane-signoff)
 fi
 
-step cms-signoff signoff run signoff/lucca_cms.toml -j 8
+step cms-signoff signoff run signoff/lucca_cms.toml -j 8 --record
 
 # Own checks of the targets that signoff does not measure, then each on its bad input
 step checks make checks VT_STAGE=final LAYERS_STAGE=final BLOOM_NETLIST=build/cms/final.v
