@@ -185,7 +185,8 @@ $(CMS_BUILD)/routed.odb: $(CMS_BUILD)/routed.hash $(CMS_BUILD)/grt.odb
 cms-routed: $(CMS_BUILD)/routed.odb
 
 # ECO on the routed database (flow/cms/eco.tcl), in rounds. Each round repairs hold in func and in scan at FF, then
-# setup, slew and hold in func at SS, each session on the extracted wires of the last route, and routes the whole top
+# setup, slew and hold in func at SS, each session on the extracted wires of the last route (the later sessions read
+# the first one's extraction, since a session leaves the nets it touched without wires), and routes the whole top
 # again on twelve threads, each net inside its old global-route guides where they still cover its pins. Each round
 # mends what the last route left (runs cms-09 and cms-11). A
 # round whose three sessions find the last route clean before they change anything (no negative setup or hold slack,
@@ -199,7 +200,7 @@ CMS_ECO_ROUNDS ?= 1 2 3
 cms_eco = $(call cms_orfs,run RUN_SCRIPT=$(abspath flow/cms/eco.tcl) ECO_STEP=$(1) ECO_MODE=$(2) ECO_CORNER=$(3) \
   ECO_DB=$$(realpath -m $(4)) ECO_OUT=$$(realpath -m $(5)) ECO_SDC=$(abspath constraints/lucca_cms.$(2).sdc) \
   ECO_CLOCK_SLEW_PS=60 ECO_MAX_FANOUT=24 ECO_STRETCH_UM=60 ECO_SETUP_MARGIN_PS=20 ECO_HOLD_MARGIN_PS=25 ECO_THREADS=12 \
-  RUN_LOG_NAME_STEM=6_eco$(6)_$(1)_$(2)_$(3))
+  ECO_SPEF=$(if $(7),$$(realpath -m $(7))) RUN_LOG_NAME_STEM=6_eco$(6)_$(1)_$(2)_$(3))
 eco_clean = awk '/^before:/ { for (i = 2; i <= NF; i++) { if ($$i == "WNS" && $$(i + 1) + 0 < 0) dirty = 1; \
   if (($$i == "slew" || $$i == "fanout") && $$(i - 1) + 0 > 0) dirty = 1 } found++ } END { exit !(found == 3 && !dirty) }' $(1)
 
@@ -214,8 +215,10 @@ $(CMS_BUILD)/eco.odb: $(CMS_BUILD)/eco.hash $(CMS_BUILD)/routed.odb
 	    echo "round $$round: its route of this stage's inputs is kept"; input=$${stem}_route.odb; continue; \
 	  fi; \
 	  $(call cms_eco,repair,func,FF,$$input,$${stem}_func_ff.odb,$$round) > $${stem}_func_ff.rpt; \
-	  $(call cms_eco,repair,scan,FF,$${stem}_func_ff.odb,$${stem}_scan_ff.odb,$$round) > $${stem}_scan_ff.rpt; \
-	  $(call cms_eco,repair,func,SS,$${stem}_scan_ff.odb,$${stem}_func_ss.odb,$$round) > $${stem}_func_ss.rpt; \
+	  $(call cms_eco,repair,scan,FF,$${stem}_func_ff.odb,$${stem}_scan_ff.odb,$$round,$${stem}_func_ff.in.spef) \
+	    > $${stem}_scan_ff.rpt; \
+	  $(call cms_eco,repair,func,SS,$${stem}_scan_ff.odb,$${stem}_func_ss.odb,$$round,$${stem}_func_ff.in.spef) \
+	    > $${stem}_func_ss.rpt; \
 	  grep -h '^before:\|^after:\|^clock leaf nets\|^keep-out nets\|^wires removed' $${stem}_*.rpt; \
 	  if $(call eco_clean,$${stem}_func_ff.rpt $${stem}_scan_ff.rpt $${stem}_func_ss.rpt); then \
 	    echo "round $$round: $$input is clean, and the round ends the stage"; \

@@ -172,11 +172,22 @@ foreach {layer kohms} {V1 1.72E-02 V2 1.72E-02 V3 1.72E-02 V4 1.18E-02 V5 1.18E-
                        V8 6.30E-03} {
   [[ord::get_db_tech] findLayer $layer] setResistance [expr {$kohms * 1000.0}]
 }
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef [file rootname $::env(ECO_OUT)].in.spef
-write_spef $spef
-read_spef $spef
+# A repair session leaves every net that its trials touched without a wire: after the first session of round 1 in run
+# cms-12, 21,305 of 56,505 signal nets had none (10 in the routed database), so the later sessions timed them as if
+# they had no load, saw no slew on nets that go round the keep-out (477 ps at sign-off on a net of 222 um) and bridged
+# none of them. Later sessions of a round therefore read the extraction of the round's routed database (ECO_SPEF),
+# written by its first session, which holds every net as routed; a net that repair has since split or resized keeps
+# its routed wire there.
+if {[info exists ::env(ECO_SPEF)] && $::env(ECO_SPEF) ne ""} {
+  if {![file readable $::env(ECO_SPEF)]} { error "ECO_SPEF $::env(ECO_SPEF) cannot be read" }
+  read_spef $::env(ECO_SPEF)
+} else {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef [file rootname $::env(ECO_OUT)].in.spef
+  write_spef $spef
+  read_spef $spef
+}
 
 # Nets with more loads than the constraints' fanout limit. sta::max_fanout_violation_count stops OpenROAD with a
 # segmentation fault on the routed top (sta::CheckFanouts::check), so the loads are counted here.
