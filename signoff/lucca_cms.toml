@@ -76,7 +76,7 @@ scheme = "static"
 from = ["u_lane*.scan_out"]
 to = ["scan_out"]
 modes = ["func"]
-reason = "each lane's scan_out is the AND of its chain end and test_mode, which func holds low, so it stays low and the lane's timing view, written in func, gives it no clock arc; the top's scan_out ports of chains 0 to 15 only buffer it, and scan times the chains"
+reason = "each lane's scan_out is the AND of its chain end and test_mode, which func holds low, so in func it stays low; the top's scan_out ports of chains 0 to 15 only buffer it, and scan times the chains"
 
 # Lockup latches stand where a chain steps from one clock tree to another
 [[allow]]

@@ -20,6 +20,16 @@ set ::writing_views 1
 set ::clock_tree_built [expr {[llength [get_cells -quiet clkbuf_*]] > 0}]
 read_sdc $::env(LANE_SDC)
 
+# Each scan output is the AND of its chain's end and test_mode, which the func constraints hold low, so the gate's
+# output would be constant and the view would give scan_out no arc at all: the top then left its scan_out ports of
+# chains 0 to 15 unconstrained in both modes, and took them for asynchronous sources (run cms-12). The gates' test
+# inputs are taken as high here, so that the view keeps each chain end's clock-to-output arc through its gate.
+set scan_gates [get_cells -quiet scan_chain*_out_gate]
+if {[llength $scan_gates] == 0} { error "no scan output gate (scan_chain*_out_gate) in the lane" }
+foreach gate $scan_gates {
+  set_case_analysis 1 [get_pins -of_objects $gate -filter "lib_pin_name == B"]
+}
+
 # The top's own clock arrives at qclk, so the view carries no source latency of the loop
 set_clock_latency -source 0 [get_clocks quarter_clk]
 
