@@ -414,6 +414,7 @@ proc bridge_keepout {limit_ps} {
     # Farthest corner first, so that the nearer buffer drives the farther one
     set near_loads {}
     set buffers {}
+    set far_buffers {}
     foreach corners [lsort -decreasing -command {apply {{a b} {expr {[llength $a] - [llength $b]}}}} [dict keys $groups]] {
       if {[llength $corners] == 2} {
         set far_corner [lindex $corners 1]
@@ -423,6 +424,7 @@ proc bridge_keepout {limit_ps} {
           -buffer_name eco_keepout_${far_corner}_$bridged -net_name eco_keepout_${far_corner}_${bridged}_net]]
         if {$clock} { [[$buffer findITerm Y] getNet] setSigType CLOCK }
         lappend buffers [$buffer getName]
+        lappend far_buffers $buffer
         lappend near_loads [[$buffer findITerm A] getName] [lindex $corners 0]
       } else {
         foreach pin [dict get $groups $corners] { lappend near_loads $pin $corners }
@@ -458,6 +460,17 @@ proc bridge_keepout {limit_ps} {
         lappend buffers [$repeater getName]
         set load [[$repeater findITerm A] getName]
       }
+    }
+    # The stretch from one corner to the other runs the keep-out's width, 129 um, and its far buffer saw up to 0.48 ns
+    # of slew at SS (run cms-12, nine bridges): a repeater halves it, above the keep-out's middle.
+    foreach far $far_buffers {
+      set input [$far findITerm A]
+      set cell [expr {$clock ? "BUFx12_ASAP7_75t_L" : "BUFx6f_ASAP7_75t_R"}]
+      set middle [sta::sta_to_db_inst [insert_buffer -net [[$input getNet] getName] -load_pins [list [$input getName]] \
+        -buffer_cell $cell -location [list [expr {($west + $east) / 2000.0}] $corner_y] \
+        -buffer_name eco_keepout_M_$bridged -net_name eco_keepout_M_${bridged}_net]]
+      if {$clock} { [[$middle findITerm Y] getNet] setSigType CLOCK }
+      lappend buffers [$middle getName]
     }
     puts [format "keep-out net %s%s: %.1f ps at its far loads, bridged by %s" [$net getName] \
       [expr {$clock ? " (clock)" : ""}] $worst [join $buffers ", "]]
