@@ -30,3 +30,5 @@ cms-10,cms,signoff,-382.2,-7481,-5.4,0,0,7154,0d18f56,"rebuilt from synthesis wi
 lane-09a,lane,signoff,116.1,0,12.1,0,0,1648,1576609,"scan outputs gated by test_mode with no port buffer after the gate: whole sign-off FAIL on electrical (port_buffers on scan_out[0] and [1]), 27 pass"
 lane-09,lane,signoff,102.7,0,10.0,0,0,1647,3f383a4,"rebuilt from synthesis with each scan output the AND of its chain end and test_mode, then a port buffer: whole sign-off PASS, 28 checks"
 cms-11,cms,eco,-97.8,,-29.0,0,0,,830455c,"rebuilt from synthesis with the sync pin east of the keep-out (placement WNS +19.2 ps); two ECO rounds, each route bringing back about -98 ps setup at SS and -30 ps hold at FF; stopped by the environment before sign-off, database lost"
+lane-10,lane,signoff,102.7,0,10.0,0,0,1647,f410119,"the lane part of make signoff from an empty build folder on a new machine: whole sign-off PASS with lane-09's figures to the last digit"
+cms-12,cms,signoff,-136.9,-1164,-3.0,0,0,7262,f410119,"make signoff from an empty build folder, ECO route keeping global-route guides, one ECO round: whole sign-off FAIL, 23 pass; slack, electrical (61 pins), clocks (one pin) open; constrained and crossings fail on the 16 lane scan outputs that the lane view gave no arc, levels on a removed lane report"

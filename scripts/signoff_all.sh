@@ -57,7 +57,7 @@ step cms-floorplan-targets env CHECK_LEVEL=cms CHECK_ODB=build/cms/final.odb CHE
 # Clock trees, flat timing and the cross-ratio table
 step clock-report-lane make clock-report-lane CLOCK_STAGE=final
 step clock-report-cms make clock-report-cms CLOCK_STAGE=final
-step clock-report-bad make clock-report-bad
+step clock-report-bad make clock-report-bad CLOCK_STAGE=final
 step flat-timing make flat-timing
 step flat-spef-bad make flat-spef-bad
 step cross-ratio-table make cross-ratio-table

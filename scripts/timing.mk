@@ -81,6 +81,9 @@ clock-report-cms: $(if $(CLOCK_CMS_FLAT),$(CLOCK_CMS_SPEFS))
 
 # The lane with one core flop clocked late must fail on the core clock's skew, and so must the flat top with one
 # lane flop clocked late, on the insertion and the skew of the core clock at that flop
+# The top's case is flat by construction, so it reads no lane view: with the lane's Liberty read beside its netlist,
+# the copies stay cells of the view and the case stops before its check (run cms-12, without CLOCK_STAGE=final).
+clock-report-bad: CLOCK_CMS_LANE_LIBS :=
 clock-report-bad: $(subst %,SS,$(CLOCK_CMS_SPEF))
 	@mkdir -p $(TIMING_BUILD); verdict=PASS; \
 	log=$(TIMING_BUILD)/clock_bad_late_leaf.log; \

@@ -11,18 +11,21 @@ OpenROAD-flow-scripts and our own Tcl. The lane (`lucca_lane`) is hardened once 
 
 ![Routed lane](doc/images/lane_routed.png)
 
-The routed top of run cms-10, the newest, after its one ECO round (`make cms-image-routed`: lanes in orange, SRAMs in red, the keep-out in grey, the top's
-cells in blue, M7 straps in green), and the routed lane of run lane-07, the flow's own routing picture scaled down
-(`make lane-image`).
+The routed top of run cms-12, the newest, after its one ECO round (`make cms-image-routed`: lanes in orange, SRAMs in
+red, the keep-out in grey, the top's cells in blue, M7 straps in green), and the routed lane of run lane-07, the flow's
+own routing picture scaled down (`make lane-image`).
 
-**Status: not signed off.** The lane passes its whole `signoff run` (SIGNOFF PASS, 28 checks, run lane-08). The best
-routed top is still that of run cms-09 (cms-08's route after three ECO rounds): SIGNOFF FAIL with 26 checks passing,
-setup -79.8 ps at SS on seven paths from the `sync` pin round the PLL keep-out, hold -2.7 ps at FF, and 27 pins over
-200 ps of slew. Run cms-10 rebuilt the top with flop names that let the rtl check prove the routed top equal to the RTL,
-and with the `sync` registers moved beside their pin after global placement. That move stranded the logic they drive
-and failed setup by 382.2 ps, so it was taken out again (its record says why). The block's clock tree misses its
-insertion and skew targets across the hierarchy after three attempts (679 ps of core insertion at SS against 600 in
-cms-09). Release 1.0 has not been made. Every open item stands in `signoff/pending` with its figure.
+**Status: not signed off.** Run cms-12 built both levels from an empty build folder with `make signoff`. The lane
+passes its whole `signoff run` (SIGNOFF PASS, 28 checks, the same figures as run lane-09). The top's whole run is
+SIGNOFF FAIL with 23 checks passing: slack (setup -136.9 ps at SS on 54 endpoints, hold -3.0 ps at FF on one),
+electrical (61 pins over 200 ps of slew at SS) and clocks (one clock pin at 73.1 ps at TT) are open; constrained fails
+on the lanes' 16 scan outputs, which the lane's timing view left without an arc; crossings failed on the same outputs
+and passes once they are listed; levels failed only because the lane's report had been removed by a stopped run, and
+passes on the lane's own new run. The run record says what was found and changed after it: the ECO's later sessions
+timed a third of the nets without their wires, and the lane view's scan outputs are fixed; neither fix has run in a
+whole top build yet. The best whole routed top is still run cms-09's (setup -79.8 ps at SS). The block's clock tree
+misses its insertion and skew targets across the hierarchy at SS after three attempts. Release 1.0 has not been made.
+Every open item stands in `signoff/pending` with its figure.
 
 ## Targets and measured results
 
@@ -36,22 +39,22 @@ Figures come from the runs named, at the commit given. For cms-09 that is the co
 | Bench runs | all pass | lane 16 of 16, top 16 of 16 | function runs of both levels, d7134a5 |
 | Mutants caught | 26 of 30, 14 of 20 control | lane 30 and 19, top 30 and 19 | function runs of both levels, d7134a5 |
 | Coverage | 90% of lines and branches | lane 100% and 100%, top 99.2% and 98.2% | function runs of both levels, d7134a5 |
-| Lane sign-off | SIGNOFF PASS | PASS, 28 checks, setup +98.8 ps, hold +9.5 ps | lane-08, 14047ba |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 pass; slack (setup -79.8 ps at SS, hold -2.7 ps at FF) and electrical (27 pins) fail, rtl open | whole run, cms-09, 3683919 |
-| Top sign-off, latest run | SIGNOFF PASS | SIGNOFF FAIL: 25 pass, rtl proved (fails only on its stale pending row); slack (setup -382.2 ps at SS, hold -5.4 ps at FF), clocks (port skew 192.1 ps) and electrical (25 pins, 2 fanout) fail | whole run, cms-10, 0d18f56 |
+| Lane sign-off | SIGNOFF PASS | PASS, 28 checks, setup +102.7 ps, hold +10.0 ps | lane part of cms-12 (same figures as lane-09), f410119 |
+| Top sign-off, best routed database | SIGNOFF PASS | SIGNOFF FAIL: 26 pass; slack (setup -79.8 ps at SS, hold -2.7 ps at FF) and electrical (27 pins) fail, rtl open | whole run, cms-09, 3683919 |
+| Top sign-off, latest run | SIGNOFF PASS | SIGNOFF FAIL: 23 pass; slack (setup -136.9 ps at SS on 54 endpoints, hold -3.0 ps at FF on one), electrical (61 pins over 200 ps at SS) and clocks (one pin at 73.1 ps at TT) open; constrained (16 lane scan outputs without an arc), crossings (the same outputs, passes once listed) and levels (lane report removed, passes on the lane's new run) fail | whole run from an empty build folder, cms-12, f410119 |
 | Insertion delay, lane alone (SS / FF) | 600 ps core, 710 ps divided | core 253.5 / 145.0 ps, quarter 322.9 / 184.8 ps | `make clock-report-lane`, lane-08, 14047ba |
-| Insertion delay, whole block (SS / FF) | 600 ps core, 710 ps divided | core 679.0 / 448.6 ps, half 650.2 / 417.3 ps, quarter 719.0 ps at SS at worst, routed and flat | `make clock-report-cms`, cms-09, 3683919 |
-| Skew in each domain and across cross-ratio paths | at most 100 ps | core 137.0 / 109.4 ps (SS / FF), half 123.7 ps (SS) | `make clock-report-cms`, cms-09, 3683919 |
-| Flat timing across the hierarchy | no violation | func setup -69.7 ps (SS), hold -2.7 ps (FF), in `doc/cross_ratio.rst` | `make flat-timing`, cms-09, 3683919 |
-| SLVT share | at most 35% | worst the lane, 18.6% of cells and 19.3% of area (routed) | `make check-vt`, cms-09, 3683919 |
+| Insertion delay, whole block (SS / FF) | 600 ps core, 710 ps divided | core 722.1 / 448.7 ps, half 638.8 / 389.9 ps, quarter 723.1 ps at SS at worst (lane 3), routed and flat | `make clock-report-cms`, cms-12, f410119 |
+| Skew in each domain and across cross-ratio paths | at most 100 ps | core 127.3 / 80.6 ps (SS / FF), half 99.1 ps (SS), core to half pairs 111.5 ps at SS | `make clock-report-cms`, cms-12, f410119 |
+| Flat timing across the hierarchy | no violation | func setup -136.9 ps (SS) and hold -3.0 ps (FF); scan hold -27.7 / -31.0 ps (SS / FF) on PHY 1 outputs and 1,160 lane scan inputs with no clock; cross-ratio setup -45.5 ps core to half at SS, in `doc/cross_ratio.rst` | `make flat-timing`, cms-12, f410119 |
+| SLVT share | at most 35% | worst the lane, 18.6% of cells and 19.4% of area (routed) | `make check-vt`, cms-12, f410119 |
 | Lane utilization | 56% | 55% placed, 67.8% routed with hold buffers | lane-07, d7134a5 |
 | Channels between lanes | at most 12 um | 10.8 um | cms-08, 21dadab |
 | Static IR drop | 3% per rail (0.5% lane, 2.5% top) | lane 0.19%, top 1.13%, sum 1.32% on VDD | sign-off and `make check-ir-sum`, lane-07 (d7134a5) and cms-09 (3683919) |
 | Bloom read-to-write loop | at most 5 core cycles | 5 in all 8 bloom macros, routed netlist | `make check-bloom-loop`, cms-09, 3683919 |
 | PHY port registers | within 20 um of their pins | 10.7 um at worst, placed top | `make check-phy-registers`, cms-08, 37a499f |
-| Scan chains | 2 a lane and 4 at the top, balanced, a lockup at every step between trees | all 20 chains shift through the routed top and lanes | `make sim-scan-cms`, cms-09, 3683919 |
-| Dividers | all nine rise on one core edge after sync and after shift | all nine together, from zero, one and random starts, routed netlists, no delays annotated | `make sim-dividers`, cms-09, 3683919 |
-| Four-state run | no control output unknown after reset and sync | RTL passes; routed netlists fail only on `scan_out`, whose chain-end registers have no reset | `make sim-four-state`, `sim-four-state-netlist`, cms-09, 3683919 |
+| Scan chains | 2 a lane and 4 at the top, balanced, a lockup at every step between trees | all 20 chains shift through the routed top and lanes | `make sim-scan-cms`, cms-12, f410119 |
+| Dividers | all nine rise on one core edge after sync and after shift | all nine together, from zero, one and random starts, routed netlists, no delays annotated | `make sim-dividers`, cms-12, f410119 |
+| Four-state run | no control output unknown after reset and sync | RTL and routed netlists of both levels pass | `make sim-four-state`, `sim-four-state-netlist`, cms-12, f410119 |
 | Die and lane | about twice as wide as tall | die 643.68 x 321.84 um, lane 114.048 x 24.03 um | cms-08, 37a499f; lane-07, d7134a5 |
 
 ## Documents
@@ -74,9 +77,9 @@ Verilog, and rumur for `make model`. `build/` holds every output and is not part
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: the checks run at every landing (see below) |
-| `make signoff` | Both levels from a clean checkout to GDS, `signoff run` on each, then every own check and simulation below (outside CI, about five to six hours: the lane 45 minutes, its sign-off 31 beside the top's build, the top about 80 to its first route with detailed routing on twelve threads, each ECO round about 55, and the top's sign-off 62, in runs lane-08 and cms-10; a round that finds the last route clean ends the ECO stage) |
+| `make signoff` | Both levels from a clean checkout to GDS, `signoff run` on each with `--record`, then every own check and simulation below (outside CI, about five to six hours: in run cms-12 the lane took 20 minutes and its sign-off 37 beside the top's build, the top 82 to its first route with detailed routing on twelve threads, one ECO round 85, and the top's sign-off 64; a round that finds the last route clean ends the ECO stage, and `CMS_ECO_ROUNDS` in the environment sets the rounds) |
 | `make lane-synth`, `lane-floorplan`, `lane-place`, `lane-cts`, `lane-grt`, `lane-final`, `lane-views` | The lane's stages to GDS and its timing and LEF views |
-| `make cms-synth`, `cms-floorplan`, `cms-place`, `cms-cts`, `cms-hold`, `cms-grt`, `cms-routed`, `cms-eco`, `cms-final` | The top's stages to GDS, with the lane's views and GDS. `cms-eco` is the ECO stage on the routed top: three rounds of repair sessions (hold at FF in both modes, then setup, slew and hold at SS) on the extracted wires, each followed by a new route |
+| `make cms-synth`, `cms-floorplan`, `cms-place`, `cms-cts`, `cms-hold`, `cms-grt`, `cms-routed`, `cms-eco`, `cms-final` | The top's stages to GDS, with the lane's views and GDS. `cms-eco` is the ECO stage on the routed top: three rounds of repair sessions (hold at FF in both modes, then setup, slew and hold at SS) on the extracted wires of the last route, each followed by a new route inside the old global-route guides of every net that the repairs left in place |
 | `make checks`, `make checks-bad` | SLVT share, routed layers, the sum of the levels' IR drop and the bloom loop, and each on a bad input |
 | `make clock-report-lane`, `clock-report-cms`, `clock-report-bad` | Insertion delay and skew per domain and across the cross-ratio pairs, at SS and FF |
 | `make flat-timing`, `flat-spef-bad`, `cross-ratio-table` | Flat timing of the top with every lane copy on one joined SPEF a corner, both modes and corners, the merge refusing a net cut at a lane pin, and the table in `doc/cross_ratio.rst` |
