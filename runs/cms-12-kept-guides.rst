@@ -102,6 +102,26 @@ What the run showed
   without those arcs. Crossings passes with an entry that lists them as
   static in func (f944761, ``--only crossings`` on this database).
 
-None of these three changes has run in a whole top build: the view change
+After the run
+-------------
+
+``make signoff``'s later steps, on the same databases: the own checks failed
+only on the IR sum, which needs the lane's report; the flat clock report,
+flat timing and the cross-ratio table fail on the figures in
+``signoff/pending``; ``clock-report-bad`` stopped before its check, because
+its flat case read the lane's view beside the lane's netlist (mended in
+557fcf1); every netlist simulation passed, the four-state run on the routed
+netlists of both levels for the first time; ``make handoff`` wanted the
+lane's report. Once the lane's sign-off had run again on the same GDS
+(SIGNOFF PASS, 28 checks), ``signoff run --only levels`` passed, ``make
+checks`` passed (IR sum 1.32% on VDD and 1.47% on VSS, PHY registers within
+10.2 um, bloom loop 5 cycles), ``make clock-report-bad CLOCK_STAGE=final``
+rejected both late leaves, and ``make handoff`` wrote its 20 files.
+
+The ``sync`` path, read by sign-off's own timing script with a
+``report_checks -from sync`` added, misses at SS by 44.3 ps (to
+``u_rotation.rot_lead[3]``), with 117.6 ps of hold at SS.
+
+None of the three changes above has run in a whole top build: the view change
 rebuilds the top from synthesis, and the two ECO changes take effect in its
 ECO stage.

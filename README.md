@@ -49,9 +49,9 @@ Figures come from the runs named, at the commit given. For cms-09 that is the co
 | SLVT share | at most 35% | worst the lane, 18.6% of cells and 19.4% of area (routed) | `make check-vt`, cms-12, f410119 |
 | Lane utilization | 56% | 55% placed, 67.8% routed with hold buffers | lane-07, d7134a5 |
 | Channels between lanes | at most 12 um | 10.8 um | cms-08, 21dadab |
-| Static IR drop | 3% per rail (0.5% lane, 2.5% top) | lane 0.19%, top 1.13%, sum 1.32% on VDD | sign-off and `make check-ir-sum`, lane-07 (d7134a5) and cms-09 (3683919) |
-| Bloom read-to-write loop | at most 5 core cycles | 5 in all 8 bloom macros, routed netlist | `make check-bloom-loop`, cms-09, 3683919 |
-| PHY port registers | within 20 um of their pins | 10.7 um at worst, placed top | `make check-phy-registers`, cms-08, 37a499f |
+| Static IR drop | 3% per rail (0.5% lane, 2.5% top) | lane 0.17%, top 1.15% (VDD) and 1.30% (VSS), sum 1.32% on VDD and 1.47% on VSS | sign-off and `make check-ir-sum`, cms-12, f410119 |
+| Bloom read-to-write loop | at most 5 core cycles | 5 in all 8 bloom macros, routed netlist | `make check-bloom-loop`, cms-12, f410119 |
+| PHY port registers | within 20 um of their pins | 10.2 um at worst, routed top | `make check-phy-registers`, cms-12, f410119 |
 | Scan chains | 2 a lane and 4 at the top, balanced, a lockup at every step between trees | all 20 chains shift through the routed top and lanes | `make sim-scan-cms`, cms-12, f410119 |
 | Dividers | all nine rise on one core edge after sync and after shift | all nine together, from zero, one and random starts, routed netlists, no delays annotated | `make sim-dividers`, cms-12, f410119 |
 | Four-state run | no control output unknown after reset and sync | RTL and routed netlists of both levels pass | `make sim-four-state`, `sim-four-state-netlist`, cms-12, f410119 |
