@@ -663,3 +663,55 @@ the result.
        index bit a job (110 jobs, 990 s), and the same script shows a load
        at count 12 told apart at step 43.
      - lane bench ``+test=short_reset``, ``tests/mutant93/prove.sh``
+
+Found in later runs
+-------------------
+
+Whole runs after the closure pass found the faults below. Each fix is
+committed; the column on the right says what has run it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 33 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - F1
+     - With each lane ``scan_out`` gated by ``test_mode`` (E9), the lane's
+       timing view, written with ``test_mode`` held low, had no arc on
+       ``scan_out``: the top left ``scan_out[0]`` to ``[15]`` unconstrained
+       in both modes and took them for asynchronous sources in func (run
+       cms-12).
+     - high
+     - The view session takes the gates' test inputs as high, so each view
+       keeps the chain end's clock-to-output arc through its gate; the view
+       check fails a view without those arcs. Not yet run in a whole top
+       build.
+     - ``flow/lane/view_check.tcl`` (fails on cms-12's view), ``signoff``
+       constrained and crossings
+   * - F2
+     - The ECO's repair sessions strip the wire from every net that their
+       trials touch (21,305 of 56,505 signal nets after the first session of
+       run cms-12), so the later sessions timed those nets with no load,
+       left nets round the keep-out unbridged, and sign-off found 61 slew
+       pins and -136.9 ps at SS where the setup session had ended at +13.6 ps
+       and 7 pins.
+     - high
+     - The later sessions of a round read the first session's extraction of
+       the routed database. On cms-12's databases the setup session then
+       read what sign-off read (-136.9 ps, 61 slew pins) and bridged 31
+       nets.
+     - run cms-12's second ECO round, run by hand (run record)
+   * - F3
+     - Each ECO round's whole new route moved the wires of nets that no
+       repair had touched, so every route brought back about -98 ps of
+       setup at SS (run cms-11).
+     - medium
+     - The route keeps the global-route guides of every net whose pins they
+       still cover (39,947 of 58,992 nets in cms-12's first round).
+       Round 2's first session read hold -3.0 ps and 18 slew pins at FF on
+       that route, where cms-11's whole new route gave -10.4 ps and 28.
+     - run cms-12

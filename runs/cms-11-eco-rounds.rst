@@ -1,5 +1,5 @@
 cms-11: the top rebuilt with the sync pin east of the keep-out, two ECO rounds, stopped before sign-off
-=====================================================================================================
+=======================================================================================================
 
 The top was built again from synthesis on the flow of 67cb40e and 830455c, on
 the lane of run lane-09 (scan outputs gated by ``test_mode``). Against

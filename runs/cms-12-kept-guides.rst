@@ -1,5 +1,5 @@
 cms-12: both levels from an empty build folder, one ECO round whose route keeps the global-route guides
-====================================================================================================
+=======================================================================================================
 
 ``make signoff`` was started on 2ea3f8f (2026-12-24) with ``build/`` empty on a
 new machine, and ``CMS_ECO_ROUNDS=1 2`` in the environment. Against cms-11,
