@@ -125,3 +125,40 @@ The ``sync`` path, read by sign-off's own timing script with a
 None of the three changes above has run in a whole top build: the view change
 rebuilds the top from synthesis, and the two ECO changes take effect in its
 ECO stage.
+
+Second ECO round, by hand (cms-12b)
+-----------------------------------
+
+Round 2 was run by hand on round 1's route with the flow of cf83b6a, each
+session through ``make cms-probe PROBE_SCRIPT=flow/cms/eco.tcl`` with the
+rule's settings, the scan and setup sessions reading the first session's
+extraction (``ECO_SPEF``), and the route on ten threads instead of twelve.
+Its database is not the stage's output, and it has had only a partial
+sign-off (``signoff run --only slack,electrical,clocks,constrained`` on a
+copy of the configuration that names its database).
+
+Sessions, before and after::
+
+   func FF: hold -3.0 to met, 18 slew pins
+   scan FF: hold +4.2 ps
+   func SS: setup -136.9 ps, TNS -1147.9 ps, 61 slew pins (what sign-off read)
+            to -11.1 ps and 5 slew pins; 2 clock leaves split, 31 nets
+            bridged, 13 of them with a middle repeater
+
+The route kept the guides of 56,994 nets and routed 2,443 afresh: no
+violation, 799,768 um. The partial sign-off then read:
+
+* slack: setup -53.5 ps at SS on 18 endpoints (TNS -0.25 ns), worst
+  ``u_rotation.rot_slot[1]`` to ``u_sketch_update.stage_index[0][17]``;
+  hold met in both modes, +9.5 ps at FF at worst;
+* electrical: 9 pins over 200 ps of slew at SS, 2 at TT, 1 at FF, worst
+  239.7 ps at the far buffer of a bridge from round 1, which had no middle
+  repeater;
+* clocks: the same clock pin at 73.2 ps at TT, and port skew of the core
+  clock 65.5 ps at SS against 46.9 on one port register
+  (``u_request_sample.bloom_index[299]``);
+* constrained: the same 16 scan outputs, as the lane views are unchanged.
+
+Against round 1's route, setup went from -136.9 to -53.5 ps, the slew pins
+from 61 to 9 and hold from -3.0 to +9.5 ps, where cms-11's second round,
+with whole new routes and wireless nets, had gone from -86.3 to -97.8 ps.

@@ -23,7 +23,7 @@ on the lanes' 16 scan outputs, which the lane's timing view left without an arc;
 and passes once they are listed; levels failed only because the lane's report had been removed by a stopped run, and
 passes on the lane's own new run. The run record says what was found and changed after it: the ECO's later sessions
 timed a third of the nets without their wires, and the lane view's scan outputs are fixed; neither fix has run in a
-whole top build yet. The best whole routed top is still run cms-09's (setup -79.8 ps at SS). The block's clock tree
+whole top build yet. A second ECO round run by hand on the same route with the sessions reading the routed extraction (run cms-12b, partial sign-off only) reached setup -53.5 ps at SS on 18 endpoints, hold +9.5 ps and 9 slew pins. The best whole routed top is still run cms-09's (setup -79.8 ps at SS). The block's clock tree
 misses its insertion and skew targets across the hierarchy at SS after three attempts. Release 1.0 has not been made.
 Every open item stands in `signoff/pending` with its figure.
 
