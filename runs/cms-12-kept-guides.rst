@@ -69,7 +69,7 @@ the rest).
 * crossings (fail): the same 16 outputs, taken as asynchronous sources in
   func.
 * levels (fail): the lane's report was missing, because a second lane
-  sign-off, started by mistake and stopped, had emptied its folder; the
+  sign-off, started by a second make signoff and then stopped, had emptied its folder; the
   lane's own sign-off was run again on the same GDS afterwards.
 * IR: 1.15% on VDD and 1.30% on VSS at the top; mutants pass with one
   control survivor (92, listed in ``signoff/pending``).
