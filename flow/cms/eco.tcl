@@ -411,6 +411,8 @@ proc bridge_keepout {limit_ps} {
     }
     if {![dict size $groups] || $worst <= $limit_ps} continue
 
+    # Near-corner, stretch and middle buffers; clock nets get the tree's own buffer
+    set drive_cell [expr {$clock ? "BUFx12_ASAP7_75t_L" : "BUFx6f_ASAP7_75t_R"}]
     # Farthest corner first, so that the nearer buffer drives the farther one
     set near_loads {}
     set buffers {}
@@ -418,9 +420,9 @@ proc bridge_keepout {limit_ps} {
     foreach corners [lsort -decreasing -command {apply {{a b} {expr {[llength $a] - [llength $b]}}}} [dict keys $groups]] {
       if {[llength $corners] == 2} {
         set far_corner [lindex $corners 1]
-        set cell [expr {$clock ? "BUFx12_ASAP7_75t_L" : "BUFx4_ASAP7_75t_R"}]
+        set far_cell [expr {$clock ? "BUFx12_ASAP7_75t_L" : "BUFx4_ASAP7_75t_R"}]
         set buffer [sta::sta_to_db_inst [insert_buffer -net [$net getName] -load_pins [dict get $groups $corners] \
-          -buffer_cell $cell -location [list [dict get $corner_x $far_corner] $corner_y] \
+          -buffer_cell $far_cell -location [list [dict get $corner_x $far_corner] $corner_y] \
           -buffer_name eco_keepout_${far_corner}_$bridged -net_name eco_keepout_${far_corner}_${bridged}_net]]
         if {$clock} { [[$buffer findITerm Y] getNet] setSigType CLOCK }
         lappend buffers [$buffer getName]
@@ -436,9 +438,8 @@ proc bridge_keepout {limit_ps} {
         if {$corner eq $near_corner} { lappend pins $pin }
       }
       if {![llength $pins]} continue
-      set cell [expr {$clock ? "BUFx12_ASAP7_75t_L" : "BUFx6f_ASAP7_75t_R"}]
       set near_x [dict get $corner_x $near_corner]
-      set buffer [sta::sta_to_db_inst [insert_buffer -net [$net getName] -load_pins $pins -buffer_cell $cell \
+      set buffer [sta::sta_to_db_inst [insert_buffer -net [$net getName] -load_pins $pins -buffer_cell $drive_cell \
         -location [list $near_x $corner_y] -buffer_name eco_keepout_${near_corner}_$bridged \
         -net_name eco_keepout_${near_corner}_${bridged}_net]]
       if {$clock} { [[$buffer findITerm Y] getNet] setSigType CLOCK }
@@ -454,7 +455,7 @@ proc bridge_keepout {limit_ps} {
         set rx [expr {$dx / 1000.0 + $fraction * ($near_x - $dx / 1000.0)}]
         set ry [expr {$dy / 1000.0 + $fraction * ($corner_y - $dy / 1000.0)}]
         set repeater [sta::sta_to_db_inst [insert_buffer -net [$net getName] -load_pins [list $load] \
-          -buffer_cell $cell -location [list $rx $ry] -buffer_name eco_stretch_${near_corner}_${bridged}_$k \
+          -buffer_cell $drive_cell -location [list $rx $ry] -buffer_name eco_stretch_${near_corner}_${bridged}_$k \
           -net_name eco_stretch_${near_corner}_${bridged}_${k}_net]]
         if {$clock} { [[$repeater findITerm Y] getNet] setSigType CLOCK }
         lappend buffers [$repeater getName]
@@ -465,9 +466,8 @@ proc bridge_keepout {limit_ps} {
     # of slew at SS (run cms-12, nine bridges): a repeater halves it, above the keep-out's middle.
     foreach far $far_buffers {
       set input [$far findITerm A]
-      set cell [expr {$clock ? "BUFx12_ASAP7_75t_L" : "BUFx6f_ASAP7_75t_R"}]
       set middle [sta::sta_to_db_inst [insert_buffer -net [[$input getNet] getName] -load_pins [list [$input getName]] \
-        -buffer_cell $cell -location [list [expr {($west + $east) / 2000.0}] $corner_y] \
+        -buffer_cell $drive_cell -location [list [expr {($west + $east) / 2000.0}] $corner_y] \
         -buffer_name eco_keepout_M_$bridged -net_name eco_keepout_M_${bridged}_net]]
       if {$clock} { [[$middle findITerm Y] getNet] setSigType CLOCK }
       lappend buffers [$middle getName]
