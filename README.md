@@ -42,7 +42,7 @@ Figures come from the runs named, at the commit given. For cms-09 that is the co
 | Lane sign-off | SIGNOFF PASS | PASS, 28 checks, setup +102.7 ps, hold +10.0 ps | lane part of cms-12 (same figures as lane-09), f410119 |
 | Top sign-off, best routed database | SIGNOFF PASS | SIGNOFF FAIL: 26 pass; slack (setup -79.8 ps at SS, hold -2.7 ps at FF) and electrical (27 pins) fail, rtl open | whole run, cms-09, 3683919 |
 | Top sign-off, latest run | SIGNOFF PASS | SIGNOFF FAIL: 23 pass; slack (setup -136.9 ps at SS on 54 endpoints, hold -3.0 ps at FF on one), electrical (61 pins over 200 ps at SS) and clocks (one pin at 73.1 ps at TT) open; constrained (16 lane scan outputs without an arc), crossings (the same outputs, passes once listed) and levels (lane report removed, passes on the lane's new run) fail | whole run from an empty build folder, cms-12, f410119 |
-| Insertion delay, lane alone (SS / FF) | 600 ps core, 710 ps divided | core 253.5 / 145.0 ps, quarter 322.9 / 184.8 ps | `make clock-report-lane`, lane-08, 14047ba |
+| Insertion delay, lane alone (SS / FF) | 600 ps core, 710 ps divided | core 248.4 / 140.6 ps, quarter 325.3 / 186.6 ps | `make clock-report-lane CLOCK_STAGE=final`, cms-12, f410119 |
 | Insertion delay, whole block (SS / FF) | 600 ps core, 710 ps divided | core 722.1 / 448.7 ps, half 638.8 / 389.9 ps, quarter 723.1 ps at SS at worst (lane 3), routed and flat | `make clock-report-cms`, cms-12, f410119 |
 | Skew in each domain and across cross-ratio paths | at most 100 ps | core 127.3 / 80.6 ps (SS / FF), half 99.1 ps (SS), core to half pairs 111.5 ps at SS | `make clock-report-cms`, cms-12, f410119 |
 | Flat timing across the hierarchy | no violation | func setup -136.9 ps (SS) and hold -3.0 ps (FF); scan hold -27.7 / -31.0 ps (SS / FF) on PHY 1 outputs and 1,160 lane scan inputs with no clock; cross-ratio setup -45.5 ps core to half at SS, in `doc/cross_ratio.rst` | `make flat-timing`, cms-12, f410119 |
