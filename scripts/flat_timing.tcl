@@ -117,12 +117,19 @@ proc some_names {names} {
 # At the top this is the one flat SPEF of scripts/merge_spef.py, in which every net that crosses a lane's boundary
 # is a single network from its driver to its loads on both sides. read_spef only warns about a name that it cannot
 # find and goes on without it, so every message is counted as a failure.
+# The test enables that the gate section below takes off their nets are the only pins that may be missing.
+set detached {}
 proc read_parasitics {} {
-  global flat_spef
+  global flat_spef detached
   sta::redirect_string_begin
   read_spef $flat_spef
   set messages [sta::redirect_string_end]
-  set unread [lsearch -all -inline -regexp [split $messages "\n"] {^(Warning|Error)}]
+  set unread {}
+  foreach message [lsearch -all -inline -regexp [split $messages "\n"] {^(Warning|Error)}] {
+    if {[regexp {^Warning 1651: .* line \d+, (\S+) not connected to net (\S+)\.$} $message -> instance net]
+        && [dict exists $detached [string map {\\ ""} "$instance $net"]]} continue
+    lappend unread $message
+  }
   if {[llength $unread]} { fail "[llength $unread] messages in reading $flat_spef: [some_names $unread]" }
 }
 read_parasitics
@@ -157,24 +164,46 @@ proc cell_pin {cell name} {
 }
 
 # Clock gates held open by their test enable
-# OpenSTA passes no rising edge through an ICG whose SE is held at 1 by case analysis, which in shift leaves every
-# register behind a gate without a clock. Its SE is set to 0 here instead, so that the gate passes the clock on
-# its free enable and the registers behind it are timed as the open gate clocks them. The SDC is then read again,
-# so that the port budgets count from the mean arrival of every register.
+# OpenSTA passes no edge through an ICG whose SE or ENA is constant, so with SE held at 1 in shift every register
+# behind a gate had no clock. Holding SE at 0 instead closed the gates whose enable the held parser ports keep at 0
+# (the ingress capture gates), and left their registers without a clock too. So each SE held at 1, and the ENA of
+# such a gate where the mode holds it, is taken off its net, and the gate passes the clock as an open gate does.
+# Their checks then have no data and are counted apart below. The SDC is then read again, so that the port budgets
+# count from the mean arrival of every register.
 set opened_gates 0
+set opened_enables {}
 foreach gate [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"] {
   set test_enable [cell_pin $gate SE]
   if {$test_enable eq "" || [sta::pin_sim_logic_value $test_enable] ne "1"} continue
-  set_case_analysis 0 $test_enable
+  set enables [list $test_enable]
+  set enable [cell_pin $gate ENA]
+  if {[sta::pin_sim_logic_value $enable] in {0 1}} { lappend enables $enable }
+  foreach pin $enables {
+    set net [get_nets -of_objects $pin]
+    dict set detached "[get_full_name $gate] [get_full_name $net]" 1
+    dict set opened_enables [get_full_name $pin] 1
+    disconnect_pin $net $pin
+  }
   incr opened_gates
 }
 dict set summary opened_gates_count $opened_gates
-puts "clock gates held open by SE, timed through their enable: $opened_gates"
+puts "clock gates held open by SE, taken off their held enables: $opened_gates"
 if {$opened_gates} {
   foreach file $constraints {
     read_constraints $file
   }
 }
+
+# Data inputs of flops in shift
+# OpenSTA still times D when SE is held at 1, though the flop then takes SI, so those paths are cut.
+set shift_data {}
+foreach flop [get_cells -hierarchical -quiet -filter "ref_name =~ SDF*"] {
+  set scan_enable [cell_pin $flop SE]
+  if {$scan_enable ne "" && [sta::pin_sim_logic_value $scan_enable] eq "1"} { lappend shift_data [cell_pin $flop D] }
+}
+if {[llength $shift_data]} { set_false_path -to $shift_data }
+dict set summary shift_data_count [llength $shift_data]
+puts "data inputs of flops in shift, cut: [llength $shift_data]"
 
 # Lane pins in the top's SDC
 # The top's SDC treats each lane as a model, so some of its lines name lane pins. Flat timing keeps a clock created
@@ -327,8 +356,8 @@ report_checks -path_delay min -group_path_count $path_count -endpoint_path_count
 
 # Unconstrained endpoints
 # A forwarded clock port has no output delay, a reset synchronizer's first stage is bounded by set_max_delay, which
-# check_setup does not count, and a scan flop's D is not checked while its SE is held at 1. Every other endpoint
-# that it lists is open.
+# check_setup does not count, a scan flop's D is not checked while its SE is held at 1, and the enables taken off an
+# open clock gate have no data. Every other endpoint that it lists is open.
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints
 set unconstrained [sta::redirect_string_end]
@@ -339,6 +368,7 @@ foreach clock [all_clocks] {
 set forwarded 0
 set bounded 0
 set shifting 0
+set opened 0
 set open {}
 set listing 0
 foreach line [split $unconstrained "\n"] {
@@ -357,10 +387,18 @@ foreach line [split $unconstrained "\n"] {
     incr forwarded
     continue
   }
+  if {[dict exists $opened_enables $name]} {
+    incr opened
+    continue
+  }
   set object [get_pins -quiet $name]
-  if {$object eq ""} { set object [get_ports -quiet $name] }
+  set port 0
+  if {$object eq ""} {
+    set object [get_ports -quiet $name]
+    set port 1
+  }
   if {$object eq ""} { fail "check_setup lists $name, which is neither a pin nor a port" }
-  if {![$object is_top_level_port] && [get_property $object lib_pin_name] eq "D"} {
+  if {!$port && [get_property $object lib_pin_name] eq "D"} {
     set scan_enable [cell_pin [get_cells -of_objects $object] SE]
     if {$scan_enable ne "" && [sta::pin_sim_logic_value $scan_enable] eq "1"} {
       incr shifting
@@ -376,10 +414,11 @@ foreach line [split $unconstrained "\n"] {
 }
 dict set summary forwarded_count $forwarded
 dict set summary shifting_count $shifting
+dict set summary opened_enables_count $opened
 dict set summary bounded_count $bounded
 dict set summary open_count [llength $open]
 dict set summary open [join $open " "]
-puts "unconstrained endpoints: $forwarded forwarded clock ports, $bounded bounded by set_max_delay, $shifting data inputs of flops in shift, [llength $open] open"
+puts "unconstrained endpoints: $forwarded forwarded clock ports, $bounded bounded by set_max_delay, $shifting data inputs of flops in shift, $opened enables of open clock gates, [llength $open] open"
 foreach name $open { puts "  open: $name" }
 
 # Clock arrival by domain
