@@ -715,3 +715,37 @@ committed; the column on the right says what has run it.
        Round 2's first session read hold -3.0 ps and 18 slew pins at FF on
        that route, where cms-11's whole new route gave -10.4 ps and 28.
      - run cms-12
+   * - F4
+     - In flat timing of scan shift, the SI pins of 144 registers a lane and
+       one lockup latch a lane had no check (1,160 open endpoints, run
+       cms-12). The script held each clock gate's SE at 0 so that the gate
+       would pass the clock on its enable, but the ingress capture gate's
+       enable is held at 0 by the parser key ports that the chip holds in
+       shift, so that gate was closed and its registers, and the chain
+       elements behind them, had no clock.
+     - medium
+     - The flat session takes each held enable of a gate that SE holds open
+       off its net (SE, and ENA where the mode holds it), so the gate passes
+       the clock as an open gate does, and it cuts D inputs of flops in
+       shift, which OpenSTA still times. On cms-12's routed top the scan
+       sessions then list 0 open endpoints, with 112 gate enables counted
+       apart, and the lanes' worst shift hold is +13.1 ps at FF on SI. The
+       PHY 1 output hold (-27.7 ps at SS, -31.0 ps at FF) is unchanged: the
+       tester reference is the mean arrival of every scan register, which in
+       the flat session includes every lane register.
+     - ``make flat-timing`` (sessions run on cms-12's sign-off outputs)
+   * - F5
+     - The rotation unit's window registers and ``rst_seen`` have no reset.
+       A bounded model check of the top's rotation cone from an arbitrary
+       power-up state, with core reset asserted from the first edge, found
+       ``rot_lead`` jumping to 0 with ``sync_phase_lead`` low at step 1
+       (``rst_seen`` powered up high, so the reset entry never clears the
+       window), and such jumps or holds up to core cycle 46. Each one can
+       give a lane one short quarter-clock phase while the chip is in reset.
+     - low
+     - None yet. Gating the load of 0 with ``holding`` removed every
+       failure in a 70-cycle check from any state, but it has not run in
+       the four-state netlist simulation, whose known ``rot_lead`` after
+       reset the load provides. From a start of zeros,
+       ``tests/mutant92/prove.sh`` proves the rule that the lanes rely on.
+     - not covered; the check from an arbitrary state is not committed
