@@ -737,15 +737,17 @@ committed; the column on the right says what has run it.
    * - F5
      - The rotation unit's window registers and ``rst_seen`` have no reset.
        A bounded model check of the top's rotation cone from an arbitrary
-       power-up state, with core reset asserted from the first edge, found
-       ``rot_lead`` jumping to 0 with ``sync_phase_lead`` low at step 1
-       (``rst_seen`` powered up high, so the reset entry never clears the
-       window), and such jumps or holds up to core cycle 46. Each one can
-       give a lane one short quarter-clock phase while the chip is in reset.
+       power-up state, with core reset high at the first edge
+       (``tests/mutant92/power_up.sh``), finds ``rot_lead`` jumping to 0
+       with ``sync_phase_lead`` low at step 1, since ``rst_seen`` can power
+       up high and the reset entry then never clears the window. Checks of
+       the same cone with core reset left free found such jumps or holds up
+       to core cycle 46. Each one can give a lane one short quarter-clock
+       phase while the chip is in reset.
      - low
-     - None yet. Gating the load of 0 with ``holding`` removed every
-       failure in a 70-cycle check from any state, but it has not run in
-       the four-state netlist simulation, whose known ``rot_lead`` after
-       reset the load provides. From a start of zeros,
+     - None yet. Gating the load of 0 with ``holding`` makes
+       ``tests/mutant92/power_up.sh`` pass (50 core cycles), but it has not
+       run in the four-state netlist simulation, whose known ``rot_lead``
+       after reset the load provides. From a start of zeros,
        ``tests/mutant92/prove.sh`` proves the rule that the lanes rely on.
-     - not covered; the check from an arbitrary state is not committed
+     - ``tests/mutant92/power_up.sh``, which fails on the design as it is
