@@ -740,10 +740,9 @@ committed; the column on the right says what has run it.
        power-up state, with core reset high at the first edge
        (``tests/mutant92/power_up.sh``), finds ``rot_lead`` jumping to 0
        with ``sync_phase_lead`` low at step 1, since ``rst_seen`` can power
-       up high and the reset entry then never clears the window. Checks of
-       the same cone with core reset left free found such jumps or holds up
-       to core cycle 46. Each one can give a lane one short quarter-clock
-       phase while the chip is in reset.
+       up high and the reset entry then never clears the window. Each such
+       jump can give a lane one short quarter-clock phase while the chip is
+       in reset.
      - low
      - None yet. Gating the load of 0 with ``holding`` makes
        ``tests/mutant92/power_up.sh`` pass (50 core cycles), but it has not
