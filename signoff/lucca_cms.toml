@@ -70,14 +70,6 @@ to = ["u_lane*.port_rst_n"]
 modes = ["func"]
 reason = "each lane reset goes straight to its lane's port_rst_n, where the lane's two-flop synchronizer on the quarter clock takes it; the lane's own sign-off checks that crossing"
 
-# Scan outputs of the lanes' chains in func
-[[crossing]]
-scheme = "static"
-from = ["u_lane*.scan_out"]
-to = ["scan_out"]
-modes = ["func"]
-reason = "each lane's scan_out is the AND of its chain end and test_mode, which func holds low, so in func it stays low; the top's scan_out ports of chains 0 to 15 only buffer it, and scan times the chains"
-
 # Lockup latches stand where a chain steps from one clock tree to another
 [[allow]]
 what = "latch"
