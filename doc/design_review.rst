@@ -733,7 +733,8 @@ committed; the column on the right says what has run it.
        PHY 1 output hold (-27.7 ps at SS, -31.0 ps at FF) is unchanged: the
        tester reference is the mean arrival of every scan register, which in
        the flat session includes every lane register.
-     - ``make flat-timing`` (sessions run on cms-12's sign-off outputs)
+     - ``make flat-timing`` (sessions on cms-12's sign-off outputs, and run
+       cms-13's whole flat timing: 0 open endpoints in every session)
    * - F5
      - The rotation unit's window registers and ``rst_seen`` have no reset.
        A bounded model check of the top's rotation cone from an arbitrary
@@ -750,3 +751,28 @@ committed; the column on the right says what has run it.
        after reset the load provides. From a start of zeros,
        ``tests/mutant92/prove.sh`` proves the rule that the lanes rely on.
      - ``tests/mutant92/power_up.sh``, which fails on the design as it is
+   * - F6
+     - Each ECO round's setup session ends near -35 ps at SS, and the next
+       extraction of its route reads -117 to -120 ps, the figure that
+       sign-off reads (run cms-13). The worst paths cross the keep-out on
+       nets whose placement buffers stand on a straight line through it
+       (``u_rotation.rot_lead[3]`` to ``u_lane4/rot_slot[3]``, and bloom
+       group 0's ``fixed_uncorrectable`` to ``old_capture[6]``, whose
+       capture registers sit east of the keep-out).
+     - high
+     - None yet. The fix belongs in placement: estimate wires round the
+       keep-out before the flow buffers them, and keep each crossing
+       register's logic on one side. That a repaired net is timed on
+       placement estimates after its repair is the likely reason the
+       sessions' credit does not survive the route, and has not been shown.
+     - run cms-13 (record)
+   * - F7
+     - ECO round 2's route (2,598 nets routed afresh, the rest inside their
+       guides) came down to one short on M3 and one spacing on M4 and stayed
+       there through 53 stubborn-tile iterations over more than two hours
+       (run cms-13).
+     - medium
+     - None yet. The stage has no limit on the router's time, so a run that
+       stalls there must be stopped by hand, and the stage then ends on the
+       last clean round.
+     - not covered

@@ -11,21 +11,21 @@ OpenROAD-flow-scripts and our own Tcl. The lane (`lucca_lane`) is hardened once 
 
 ![Routed lane](doc/images/lane_routed.png)
 
-The routed top of run cms-12, the newest, after its one ECO round (`make cms-image-routed`: lanes in orange, SRAMs in
-red, the keep-out in grey, the top's cells in blue, M7 straps in green), and the routed lane of run lane-07, the flow's
-own routing picture scaled down (`make lane-image`).
+The routed top of run cms-13, the newest (`make cms-image-routed`: lanes in orange, SRAMs in red, the keep-out in grey,
+the top's cells in blue, M7 straps in green), and the routed lane of run lane-07, the flow's own routing picture scaled
+down (`make lane-image`).
 
-**Status: not signed off.** Run cms-12 built both levels from an empty build folder with `make signoff`. The lane
-passes its whole `signoff run` (SIGNOFF PASS, 28 checks, the same figures as run lane-09). The top's whole run is
-SIGNOFF FAIL with 23 checks passing: slack (setup -136.9 ps at SS on 54 endpoints, hold -3.0 ps at FF on one),
-electrical (61 pins over 200 ps of slew at SS) and clocks (one clock pin at 73.1 ps at TT) are open; constrained fails
-on the lanes' 16 scan outputs, which the lane's timing view left without an arc; crossings failed on the same outputs
-and passes once they are listed; levels failed only because the lane's report had been removed by a stopped run, and
-passes on the lane's own new run. The run record says what was found and changed after it: the ECO's later sessions
-timed a third of the nets without their wires, and the lane view's scan outputs are fixed; neither fix has run in a
-whole top build yet. A second ECO round run by hand on the same route with the sessions reading the routed extraction (run cms-12b, partial sign-off only) reached setup -53.5 ps at SS on 18 endpoints, hold +9.5 ps and 9 slew pins. The best whole routed top is still run cms-09's (setup -79.8 ps at SS). The block's clock tree
-misses its insertion and skew targets across the hierarchy at SS after three attempts. Release 1.0 has not been made.
-Every open item stands in `signoff/pending` with its figure.
+**Status: not signed off.** Run cms-13 rebuilt the top from synthesis with `make signoff`, on lane views that keep the
+arcs of the gated scan outputs. The lane passes its whole `signoff run` (SIGNOFF PASS, the same figures as run
+lane-09). The top's whole run is SIGNOFF FAIL with 24 checks passing: slack (setup -119.5 ps at SS on 102 endpoints,
+hold -2.7 ps at FF on 3) and electrical (23 pins over 200 ps of slew at SS) are open. Clocks and constrained now pass,
+and failed only on their stale pending rows; crossings failed only on a static entry that the new view arcs left
+without a match. With the rows and the entry removed, `signoff run --only crossings,clocks,constrained` on the same
+database passes. The ECO stage ended on its first round, because the second round's route stayed at two violations
+for over two hours and was stopped. The worst paths run over the keep-out on nets whose placement buffers stand on a
+line through it, and each ECO route brings their setup back to about -120 ps. The best whole routed top is still run
+cms-09's (setup -79.8 ps at SS). The block's clock tree misses its insertion and skew targets across the hierarchy at
+SS after three attempts. Release 1.0 has not been made. Every open item stands in `signoff/pending` with its figure.
 
 ## Targets and measured results
 
@@ -39,22 +39,22 @@ Figures come from the runs named, at the commit given. For cms-09 that is the co
 | Bench runs | all pass | lane 16 of 16, top 16 of 16 | function runs of both levels, d7134a5 |
 | Mutants caught | 26 of 30, 14 of 20 control | lane 30 and 19, top 30 and 19 | function runs of both levels, d7134a5 |
 | Coverage | 90% of lines and branches | lane 100% and 100%, top 99.2% and 98.2% | function runs of both levels, d7134a5 |
-| Lane sign-off | SIGNOFF PASS | PASS, 28 checks, setup +102.7 ps, hold +10.0 ps | lane part of cms-12 (same figures as lane-09), f410119 |
+| Lane sign-off | SIGNOFF PASS | PASS, 27 checks, setup +102.7 ps, hold +10.0 ps | lane part of cms-13 (same figures as lane-09), 444f1bd |
 | Top sign-off, best routed database | SIGNOFF PASS | SIGNOFF FAIL: 26 pass; slack (setup -79.8 ps at SS, hold -2.7 ps at FF) and electrical (27 pins) fail, rtl open | whole run, cms-09, 3683919 |
-| Top sign-off, latest run | SIGNOFF PASS | SIGNOFF FAIL: 23 pass; slack (setup -136.9 ps at SS on 54 endpoints, hold -3.0 ps at FF on one), electrical (61 pins over 200 ps at SS) and clocks (one pin at 73.1 ps at TT) open; constrained (16 lane scan outputs without an arc), crossings (the same outputs, passes once listed) and levels (lane report removed, passes on the lane's new run) fail | whole run from an empty build folder, cms-12, f410119 |
+| Top sign-off, latest run | SIGNOFF PASS | SIGNOFF FAIL: 24 pass; slack (setup -119.5 ps at SS on 102 endpoints, hold -2.7 ps at FF on 3) and electrical (23 pins over 200 ps at SS) open; clocks and constrained fail only on stale pending rows, crossings only on a stale static entry, and the three pass with those removed | whole run, top rebuilt from synthesis, cms-13, 444f1bd |
 | Insertion delay, lane alone (SS / FF) | 600 ps core, 710 ps divided | core 248.4 / 140.6 ps, quarter 325.3 / 186.6 ps | `make clock-report-lane CLOCK_STAGE=final`, cms-12, f410119 |
-| Insertion delay, whole block (SS / FF) | 600 ps core, 710 ps divided | core 722.1 / 448.7 ps, half 638.8 / 389.9 ps, quarter 723.1 ps at SS at worst (lane 3), routed and flat | `make clock-report-cms`, cms-12, f410119 |
-| Skew in each domain and across cross-ratio paths | at most 100 ps | core 127.3 / 80.6 ps (SS / FF), half 99.1 ps (SS), core to half pairs 111.5 ps at SS | `make clock-report-cms`, cms-12, f410119 |
-| Flat timing across the hierarchy | no violation | func setup -136.9 ps (SS) and hold -3.0 ps (FF); scan hold -27.7 / -31.0 ps (SS / FF) on PHY 1 outputs and 1,160 lane scan inputs with no clock; cross-ratio setup -45.5 ps core to half at SS, in `doc/cross_ratio.rst` | `make flat-timing`, cms-12, f410119 |
-| SLVT share | at most 35% | worst the lane, 18.6% of cells and 19.4% of area (routed) | `make check-vt`, cms-12, f410119 |
+| Insertion delay, whole block (SS / FF) | 600 ps core, 710 ps divided | core 727.8 / 461.8 ps, half 654.3 / 419.8 ps, quarter 724.6 ps at SS at worst (lane 1), routed and flat | `make clock-report-cms`, cms-13, 444f1bd |
+| Skew in each domain and across cross-ratio paths | at most 100 ps | core 154.7 / 99.5 ps (SS / FF), half 131.3 / 108.0 ps, core to half pairs 114.7 ps at SS | `make clock-report-cms`, cms-13, 444f1bd |
+| Flat timing across the hierarchy | no violation | func setup -147.4 ps (SS) and hold -2.7 ps (FF); scan hold -6.8 / -20.7 ps (SS / FF) on PHY 0 outputs; no open endpoint; cross-ratio setup -82.6 ps core to half at SS, in `doc/cross_ratio.rst` | `make flat-timing`, cms-13, 444f1bd and 7ea4fe8 for the flat script |
+| SLVT share | at most 35% | worst the lane, 18.6% of cells and 19.4% of area (routed) | `make check-vt`, cms-13, 444f1bd |
 | Lane utilization | 56% | 55% placed, 67.8% routed with hold buffers | lane-07, d7134a5 |
 | Channels between lanes | at most 12 um | 10.8 um | cms-08, 21dadab |
-| Static IR drop | 3% per rail (0.5% lane, 2.5% top) | lane 0.17%, top 1.15% (VDD) and 1.30% (VSS), sum 1.32% on VDD and 1.47% on VSS | sign-off and `make check-ir-sum`, cms-12, f410119 |
-| Bloom read-to-write loop | at most 5 core cycles | 5 in all 8 bloom macros, routed netlist | `make check-bloom-loop`, cms-12, f410119 |
-| PHY port registers | within 20 um of their pins | 10.2 um at worst, routed top | `make check-phy-registers`, cms-12, f410119 |
-| Scan chains | 2 a lane and 4 at the top, balanced, a lockup at every step between trees | all 20 chains shift through the routed top and lanes | `make sim-scan-cms`, cms-12, f410119 |
-| Dividers | all nine rise on one core edge after sync and after shift | all nine together, from zero, one and random starts, routed netlists, no delays annotated | `make sim-dividers`, cms-12, f410119 |
-| Four-state run | no control output unknown after reset and sync | RTL and routed netlists of both levels pass | `make sim-four-state`, `sim-four-state-netlist`, cms-12, f410119 |
+| Static IR drop | 3% per rail (0.5% lane, 2.5% top) | lane 0.17%, top 1.22% (VDD) and 1.25% (VSS), sum 1.39% on VDD and 1.42% on VSS | sign-off and `make check-ir-sum`, cms-13, 444f1bd |
+| Bloom read-to-write loop | at most 5 core cycles | 5 in all 8 bloom macros, routed netlist | `make check-bloom-loop`, cms-13, 444f1bd |
+| PHY port registers | within 20 um of their pins | 10.2 um at worst, routed top | `make check-phy-registers`, cms-13, 444f1bd |
+| Scan chains | 2 a lane and 4 at the top, balanced, a lockup at every step between trees | all 20 chains shift through the routed top and lanes | `make sim-scan-cms`, cms-13, 444f1bd |
+| Dividers | all nine rise on one core edge after sync and after shift | all nine together, from zero, one and random starts, routed netlists, no delays annotated | `make sim-dividers`, cms-13, 444f1bd |
+| Four-state run | no control output unknown after reset and sync | RTL and routed netlists of both levels pass | `make sim-four-state`, `sim-four-state-netlist`, cms-13, 444f1bd |
 | Die and lane | about twice as wide as tall | die 643.68 x 321.84 um, lane 114.048 x 24.03 um | cms-08, 37a499f; lane-07, d7134a5 |
 
 ## Documents
@@ -77,7 +77,7 @@ Verilog, and rumur for `make model`. `build/` holds every output and is not part
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: the checks run at every landing (see below) |
-| `make signoff` | Both levels from a clean checkout to GDS, `signoff run` on each with `--record`, then every own check and simulation below (outside CI, about five to six hours: in run cms-12 the lane took 20 minutes and its sign-off 37 beside the top's build, the top 82 to its first route with detailed routing on twelve threads, one ECO round 85, and the top's sign-off 64; a round that finds the last route clean ends the ECO stage, and `CMS_ECO_ROUNDS` in the environment sets the rounds) |
+| `make signoff` | Both levels from a clean checkout to GDS, `signoff run` on each with `--record`, then every own check and simulation below (outside CI, about four to six hours: in run cms-13 the lane's sign-off took 30 minutes beside the top's build, the top 84 minutes to its first route with detailed routing on twelve threads, ECO round 1 about 65 (sessions 25, route 39), and the top's sign-off 62; a round that finds the last route clean ends the ECO stage, and `CMS_ECO_ROUNDS` in the environment sets the rounds. The stage has no limit on the router's time: cms-13's second round stalled there for over two hours and was stopped) |
 | `make lane-synth`, `lane-floorplan`, `lane-place`, `lane-cts`, `lane-grt`, `lane-final`, `lane-views` | The lane's stages to GDS and its timing and LEF views |
 | `make cms-synth`, `cms-floorplan`, `cms-place`, `cms-cts`, `cms-hold`, `cms-grt`, `cms-routed`, `cms-eco`, `cms-final` | The top's stages to GDS, with the lane's views and GDS. `cms-eco` is the ECO stage on the routed top: three rounds of repair sessions (hold at FF in both modes, then setup, slew and hold at SS) on the extracted wires of the last route, each followed by a new route inside the old global-route guides of every net that the repairs left in place |
 | `make checks`, `make checks-bad` | SLVT share, routed layers, the sum of the levels' IR drop and the bloom loop, and each on a bad input |
