@@ -87,8 +87,9 @@ levels and the rest).
 * electrical (open): 23 pins over 200 ps of slew at SS, 2 at TT, 1 at FF,
   worst ``place18251/A`` at 252.0 ps (cms-12: 61 pins, 477.3 ps).
 * clocks and constrained failed only because their pending rows had nothing
-  left under them: the clock pin of cms-12 (73.1 ps at TT) is within 60 ps,
-  and the 16 scan outputs are constrained through the lane views' new arcs.
+  left under them: every other item of both checks passed, among them the
+  clock pin slew that missed in cms-12 (73.1 ps at TT) and the 16 scan
+  outputs, now timed through the lane views' new arcs.
 * crossings failed on the static entry for the lanes' scan outputs, which
   now matches no crossing, since the outputs are timed as synchronous. The
   entry is removed.
@@ -122,5 +123,6 @@ After the run
   scan shift through all 20 chains, the nine dividers, and the four-state
   run, each with its bad input refused. ``make handoff`` wrote its files.
 
-In all, the later steps gave 20 passes and 4 failures (the top's sign-off,
-the flat clock report, flat timing and the cross-ratio table).
+The run's summary line read 20 steps passed and 4 failed (the top's
+sign-off, the flat clock report, flat timing and the cross-ratio table); the
+20 count the lane's build and sign-off from the first part of the run.
