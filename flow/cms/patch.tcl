@@ -1,0 +1,191 @@
+# Patch of the swapped top: the last setup and slew misses mended with cells that move, and the changed nets routed
+# again with every other wire kept
+#
+# After the threshold-voltage swaps of run cms-14 the top missed setup at SS on two endpoints (-15.6 ps and
+# -11.6 ps), both launched by a lead count register (SDFHx1) whose output drives six loads with an 88 ps edge, and
+# six pins stayed over the slew limit on long wires whose drivers were already SLVT. Each register that launches a
+# failing setup path takes the SDFHx4 of its own flavour, and each data pin over the slew limit less the margin gets a
+# buffer halfway along its wire, which drives it and the loads within 15 um of it. The new and resized cells are
+# legalised with every other cell locked, the wires of every net on a changed cell are destroyed, and global and
+# detailed routing take those nets alone (global_route -start_incremental and -end_incremental).
+#
+# Settings: PATCH_DB, PATCH_OUT, PATCH_SPEF, PATCH_SDC, PATCH_SLEW_MARGIN_PS, PATCH_THREADS; from the
+# configuration: SLOW_LIB_FILES, DONT_USE_CELLS, FILL_CELLS, LOG_DIR, RUN_LOG_NAME_STEM.
+
+foreach name {PATCH_DB PATCH_OUT PATCH_SPEF PATCH_SDC PATCH_SLEW_MARGIN_PS PATCH_THREADS SLOW_LIB_FILES FILL_CELLS
+              LOG_DIR RUN_LOG_NAME_STEM} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} { error "$name is not set" }
+}
+foreach library $::env(SLOW_LIB_FILES) { read_liberty $library }
+read_db $::env(PATCH_DB)
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+set ::env(SIGNOFF_MODE) func
+set ::env(SIGNOFF_CORNER) SS
+set ::env(SIGNOFF_ROLE) slow
+read_sdc $::env(PATCH_SDC)
+if {![file readable $::env(PATCH_SPEF)]} { error "PATCH_SPEF $::env(PATCH_SPEF) cannot be read" }
+read_spef $::env(PATCH_SPEF)
+set_thread_count $::env(PATCH_THREADS)
+
+proc slacks {when} {
+  puts [format "%s: func SS setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, %d slew violations" $when \
+    [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] [sta::max_slew_violation_count]]
+}
+proc xy {iterm} {
+  lassign [$iterm getAvgXY] ok x y
+  if {!$ok} { error "[$iterm getName] has no location" }
+  return [list $x $y]
+}
+# Slowest edge at a pin or port: slew_max gives one edge alone on a port (177.1 ps falling on scan_out[7] in run cms-14,
+# where the rising edge took the 207.1 ps that the slew check reports)
+proc max_slew {pin} {
+  set rise [get_property $pin slew_max_rise]
+  set fall [get_property $pin slew_max_fall]
+  if {$rise eq "" || $fall eq ""} { return "" }
+  return [expr {max($rise, $fall)}]
+}
+slacks before
+
+# Targets, found before any edit: the registers that launch failing setup paths, and the data pins near the slew limit
+set registers {}
+foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+  set start [lindex [[$path path] pins] end]
+  foreach pin [lreverse [[$path path] pins]] {
+    if {![get_property $pin is_port] && [get_property $pin direction] eq "output" && ![llength [get_property $pin clocks]]} {
+      set start $pin
+      break
+    }
+  }
+  if {[get_property $start is_port]} continue
+  lappend registers [get_full_name [get_cells -of_objects $start]]
+}
+set registers [lsort -unique $registers]
+set slew_pins {}
+set limit [expr {200.0 - $::env(PATCH_SLEW_MARGIN_PS)}]
+foreach pin [get_pins -hierarchical *] {
+  if {[get_property $pin direction] ne "input"} continue
+  set slew [max_slew $pin]
+  if {$slew eq "" || $slew < $limit || [llength [get_property $pin clocks]]} continue
+  lappend slew_pins [get_full_name $pin] $slew
+}
+# Output ports are left to the swaps, which take their drivers to SLVT
+foreach port [get_ports -quiet * -filter "direction==output"] {
+  set slew [max_slew $port]
+  if {$slew ne "" && $slew >= 200.0} { puts "slew: port [get_full_name $port] at $slew ps is not patched" }
+}
+
+remove_fillers
+global_route -start_incremental
+set changed {}
+
+# Registers to their strongest drive
+foreach name $registers {
+  set cell [get_cells $name]
+  set master [get_property $cell ref_name]
+  if {![regsub {^SDFHx[123]_} $master {SDFHx4_} twin]} {
+    puts "setup: $name ($master) launches a failing path and has no stronger twin"
+    continue
+  }
+  replace_cell $cell [lindex [get_lib_cells */$twin] 0]
+  lappend changed [sta::sta_to_db_inst $cell]
+  puts "setup: $name from $master to $twin"
+}
+
+# Buffers halfway along the wires to the slow pins
+set index 0
+set done [dict create]
+foreach {pin_name slew} $slew_pins {
+  if {[dict exists $done $pin_name]} continue
+  set load [sta::sta_to_db_pin [get_pins $pin_name]]
+  set net [$load getNet]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm }
+  }
+  if {$driver eq "" || [llength [$net getBTerms]]} {
+    puts "slew: $pin_name ($slew ps) has no cell driver on its net, left alone"
+    continue
+  }
+  lassign [xy $driver] dx dy
+  lassign [xy $load] lx ly
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [xy $iterm] ox oy
+    if {abs($ox - $lx) + abs($oy - $ly) < 15000} {
+      lappend pins [$iterm getName]
+      dict set done [$iterm getName] 1
+    }
+  }
+  set x [expr {($dx + $lx) / 2000.0}]
+  set y [expr {($dy + $ly) / 2000.0}]
+  set buffer [sta::sta_to_db_inst [insert_buffer -net [$net getName] -load_pins $pins \
+    -buffer_cell BUFx6f_ASAP7_75t_SL -location [list $x $y] -buffer_name eco_patch_$index \
+    -net_name eco_patch_${index}_net]]
+  lappend changed $buffer
+  puts [format "slew: %s (%.1f ps) on %s, %d loads on %s at (%.1f, %.1f), driver at (%.1f, %.1f)" $pin_name $slew \
+    [$net getName] [llength $pins] [$buffer getName] $x $y [expr {$dx / 1000.0}] [expr {$dy / 1000.0}]]
+  incr index
+}
+puts "cells changed: [llength $changed]"
+
+# Legalise the changed cells alone
+set locked {}
+foreach inst [$block getInsts] {
+  if {$inst in $changed} continue
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+# Wires of every net on a changed cell
+proc destroy_wire {net} {
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} { return 0 }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { return 0 }
+  odb::dbWire_destroy $wire
+  return 1
+}
+set destroyed 0
+foreach inst $changed {
+  foreach iterm [$inst getITerms] { incr destroyed [destroy_wire [$iterm getNet]] }
+}
+puts "wires destroyed: $destroyed"
+global_route -end_incremental -verbose
+
+# Detailed routing. The router can stop with DRT-1231 (a pin without an access point) on a net that no edit touched,
+# as it did here on a scan enable net; that net's wire is destroyed too and the route runs again.
+set log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+set seen 0
+set start [clock seconds]
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc [file rootname $::env(PATCH_OUT)].drc.rpt -or_seed 7 -droute_end_iter 64 \
+                 -verbose 1} message]} break
+  if {![string match *DRT-1231* $message] || $attempt >= 6} { error $message }
+  after 2000
+  set channel [open $log]
+  set lines [split [read $channel] \n]
+  close $channel
+  set cleared 0
+  foreach line [lrange $lines $seen end] {
+    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} continue
+    if {![regexp {^(.*)/([^/]+)$} $pin -> inst_name term]} { error "cannot read the pin in '$line'" }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
+    if {$inst eq "NULL"} { error "DRT-1231 names $pin, which is not found" }
+    incr cleared [destroy_wire [[$inst findITerm $term] getNet]]
+    puts "route attempt $attempt: $pin has no access point, and its net's wire is destroyed"
+  }
+  set seen [llength $lines]
+  if {!$cleared} { error "DRT-1231 again with no wire left to destroy" }
+}
+puts "detailed route: [expr {[clock seconds] - $start}] s in $attempt attempts"
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+write_db $::env(PATCH_OUT)
