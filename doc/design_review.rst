@@ -760,19 +760,51 @@ committed; the column on the right says what has run it.
        group 0's ``fixed_uncorrectable`` to ``old_capture[6]``, whose
        capture registers sit east of the keep-out).
      - high
-     - None yet. The fix belongs in placement: estimate wires round the
-       keep-out before the flow buffers them, and keep each crossing
-       register's logic on one side. That a repaired net is timed on
-       placement estimates after its repair is the likely reason the
-       sessions' credit does not survive the route, and has not been shown.
-     - run cms-13 (record)
+     - In part. The swap stage after the ECO (``flow/cms/vt_swap.tcl``)
+       takes the data cells of the failing paths to SLVT on the routed
+       database, which moves no wire, so its extraction stays exact: setup at
+       SS went from -119.5 ps on 102 endpoints to -15.6 ps on 2 (run cms-14).
+       The two left start at lead count registers whose SDFHx1 output is the
+       slow stage, and need a stronger register, which moves cells (F9). The
+       placement fix (wires estimated round the keep-out, each crossing
+       register's logic kept on one side) is not made. Timing the session on
+       a global route instead (F8) does not serve.
+     - runs cms-13 and cms-14 (records)
    * - F7
      - ECO round 2's route (2,598 nets routed afresh, the rest inside their
        guides) came down to one short on M3 and one spacing on M4 and stayed
        there through 53 stubborn-tile iterations over more than two hours
        (run cms-13).
      - medium
-     - None yet. The stage has no limit on the router's time, so a run that
-       stalls there must be stopped by hand, and the stage then ends on the
-       last clean round.
+     - In part. The ECO stage now runs one round by default, and the swap
+       stage closes what a second round was for without a route. The stage
+       still has no limit on the router's time when more rounds are asked
+       for.
+     - not covered
+   * - F8
+     - An ECO setup session timed on a fresh global route
+       (``estimate_parasitics -global_routing``), so that the nets it makes
+       have wires too, read setup -81.3 ps on 4 endpoints and no slew pin on
+       cms-13's round-1 input, where the extraction of the same database read
+       -117.1 ps and 187 slew pins (run cms-14). The global-route estimate is
+       optimistic on this top, and its ``repair_design`` stopped with
+       RSZ-0074.
+     - medium
+     - Not used: ``flow/cms/eco.tcl`` keeps the extraction, and the swap
+       stage does the last setup repair on the routed wires.
+     - run cms-14 (record)
+   * - F9
+     - A patch of the swapped top (two lead count registers to SDFHx4, eight
+       buffers on slow wires, 15 nets' wires destroyed, incremental global
+       route) did not route: each detailed-route iteration went over the
+       whole die, three starts stopped on DRT-1231 on scan pins that no edit
+       touched, and the third start stood at 755 violations after two
+       iterations (run cms-14). Setup at SS therefore misses by 15.6 ps and
+       11.6 ps on two lead count paths, and five pins stay over the slew
+       limit.
+     - high
+     - None yet. ``make cms-patch`` keeps the stage out of the chain. Next:
+       the ECO stage's whole route inside the kept guides after the patch's
+       edits (39 minutes in cms-13's first round, no violation), or the
+       stronger lead count registers given at placement.
      - not covered

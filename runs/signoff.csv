@@ -6,11 +6,11 @@ lucca_cms,core_area_um2,203010
 lucca_cms,die_area_um2,207162
 lucca_cms,excepted_endpoints,20
 lucca_cms,exceptions,12
-lucca_cms,hold_slack_ns,-0.002672
+lucca_cms,hold_slack_ns,0.001234
 lucca_cms,max_delays_ns,6.566
 lucca_cms,period_ns,0.938
-lucca_cms,power_mw,88.4333
-lucca_cms,setup_slack_ns,-0.119479
+lucca_cms,power_mw,88.4666
+lucca_cms,setup_slack_ns,-0.015563
 lucca_cms,synth_cells,25791
 lucca_cms,timed_endpoints,34737
 lucca_cms,wire_length_um,790940

@@ -11,21 +11,19 @@ OpenROAD-flow-scripts and our own Tcl. The lane (`lucca_lane`) is hardened once 
 
 ![Routed lane](doc/images/lane_routed.png)
 
-The routed top of run cms-13, the newest (`make cms-image-routed`: lanes in orange, SRAMs in red, the keep-out in grey,
-the top's cells in blue, M7 straps in green), and the routed lane of run lane-07, the flow's own routing picture scaled
-down (`make lane-image`).
+The routed top of run cms-13 (`make cms-image-routed`: lanes in orange, SRAMs in red, the keep-out in grey, the top's
+cells in blue, M7 straps in green), whose layout run cms-14 keeps but for the cells' threshold flavours, and the routed
+lane of run lane-07, the flow's own routing picture scaled down (`make lane-image`).
 
-**Status: not signed off.** Run cms-13 rebuilt the top from synthesis with `make signoff`, on lane views that keep the
-arcs of the gated scan outputs. The lane passes its whole `signoff run` (SIGNOFF PASS, the same figures as run
-lane-09). The top's whole run is SIGNOFF FAIL with 24 checks passing: slack (setup -119.5 ps at SS on 102 endpoints,
-hold -2.7 ps at FF on 3) and electrical (23 pins over 200 ps of slew at SS) are open. Clocks and constrained now pass,
-and failed only on their stale pending rows; crossings failed only on a static entry that the new view arcs left
-without a match. With the rows and the entry removed, `signoff run --only crossings,clocks,constrained` on the same
-database passes. The ECO stage ended on its first round, because the second round's route stayed at two violations
-for over two hours and was stopped. The worst paths run over the keep-out on nets whose placement buffers stand on a
-line through it, and each ECO route brings their setup back to about -120 ps. The best whole routed top is still run
-cms-09's (setup -79.8 ps at SS). The block's clock tree misses its insertion and skew targets across the hierarchy at
-SS after three attempts. Release 1.0 has not been made. Every open item stands in `signoff/pending` with its figure.
+**Status: not signed off.** The lane passes its whole `signoff run` (SIGNOFF PASS, runs lane-09 and lane-11). Run
+cms-14 took cms-13's routed top, after its first ECO round, through a new swap stage that moves cells between the
+kit's threshold-voltage flavours, which share one layout, so no cell or wire moves. The top's whole run is now SIGNOFF
+OPEN with 27 checks passing (cms-13: FAIL, 24): setup -15.6 ps at SS on 2 endpoints (was -119.5 ps on 102), hold met
+at FF (+1.2 ps, was -2.7 ps), and 5 pins over 200 ps of slew at SS and 2 at TT (was 23, 2 and 1). Both setup misses
+start at a lead count register whose SDFHx1 output is the slow stage; a patch that resized those registers and
+buffered the slow wires did not route (design review F9). The block's clock tree misses its insertion and skew targets
+across the hierarchy at SS after three attempts. Release 1.0 has not been made. Every open item stands in
+`signoff/pending` with its figure.
 
 ## Targets and measured results
 
@@ -40,21 +38,20 @@ Figures come from the runs named, at the commit given. For cms-09 that is the co
 | Mutants caught | 26 of 30, 14 of 20 control | lane 30 and 19, top 30 and 19 | function runs of both levels, d7134a5 |
 | Coverage | 90% of lines and branches | lane 100% and 100%, top 99.2% and 98.2% | function runs of both levels, d7134a5 |
 | Lane sign-off | SIGNOFF PASS | PASS, 27 checks, setup +102.7 ps, hold +10.0 ps | lane part of cms-13 (same figures as lane-09), 444f1bd |
-| Top sign-off, best routed database | SIGNOFF PASS | SIGNOFF FAIL: 26 pass; slack (setup -79.8 ps at SS, hold -2.7 ps at FF) and electrical (27 pins) fail, rtl open | whole run, cms-09, 3683919 |
-| Top sign-off, latest run | SIGNOFF PASS | SIGNOFF FAIL: 24 pass; slack (setup -119.5 ps at SS on 102 endpoints, hold -2.7 ps at FF on 3) and electrical (23 pins over 200 ps at SS) open; clocks and constrained fail only on stale pending rows, crossings only on a stale static entry, and the three pass with those removed | whole run, top rebuilt from synthesis, cms-13, 444f1bd |
+| Top sign-off, latest run | SIGNOFF PASS | SIGNOFF OPEN: 27 pass; slack (setup -15.6 ps at SS on 2 endpoints, hold met, +1.2 ps at FF) and electrical (5 pins over 200 ps at SS, 2 at TT) open | whole run, cms-13's routed top through the swap stage, cms-14, 573930a |
 | Insertion delay, lane alone (SS / FF) | 600 ps core, 710 ps divided | core 248.4 / 140.6 ps, quarter 325.3 / 186.6 ps | `make clock-report-lane CLOCK_STAGE=final`, cms-12, f410119 |
-| Insertion delay, whole block (SS / FF) | 600 ps core, 710 ps divided | core 727.8 / 461.8 ps, half 654.3 / 419.8 ps, quarter 724.6 ps at SS at worst (lane 1), routed and flat | `make clock-report-cms`, cms-13, 444f1bd |
-| Skew in each domain and across cross-ratio paths | at most 100 ps | core 154.7 / 99.5 ps (SS / FF), half 131.3 / 108.0 ps, core to half pairs 114.7 ps at SS | `make clock-report-cms`, cms-13, 444f1bd |
-| Flat timing across the hierarchy | no violation | func setup -147.4 ps (SS) and hold -2.7 ps (FF); scan hold -6.8 / -20.7 ps (SS / FF) on PHY 0 outputs; no open endpoint; cross-ratio setup -82.6 ps core to half at SS, in `doc/cross_ratio.rst` | `make flat-timing`, cms-13, 444f1bd and 7ea4fe8 for the flat script |
-| SLVT share | at most 35% | worst the lane, 18.6% of cells and 19.4% of area (routed) | `make check-vt`, cms-13, 444f1bd |
+| Insertion delay, whole block (SS / FF) | 600 ps core, 710 ps divided | core 727.8 / 461.8 ps, half 654.3 / 419.8 ps, quarter 724.6 ps at SS at worst (lane 1), routed and flat | `make clock-report-cms`, cms-13, 444f1bd, and cms-14, 573930a, the same |
+| Skew in each domain and across cross-ratio paths | at most 100 ps | core 154.7 / 99.5 ps (SS / FF), half 131.3 / 108.0 ps, core to half pairs 114.7 ps at SS | `make clock-report-cms`, cms-13, 444f1bd, and cms-14, 573930a, the same |
+| Flat timing across the hierarchy | no violation | func setup -32.0 ps (SS), func at FF met (hold +1.2 ps); scan hold -6.8 / -20.7 ps (SS / FF) on PHY 0 outputs; no open endpoint; cross-ratio setup +18.7 ps core to half and +17.9 ps half to core at SS, in `doc/cross_ratio.rst` | `make flat-timing`, cms-14, 573930a |
+| SLVT share | at most 35% | worst the lane, 18.6% of cells and 19.4% of area (routed) | `make check-vt`, cms-14, 573930a |
 | Lane utilization | 56% | 55% placed, 67.8% routed with hold buffers | lane-07, d7134a5 |
 | Channels between lanes | at most 12 um | 10.8 um | cms-08, 21dadab |
-| Static IR drop | 3% per rail (0.5% lane, 2.5% top) | lane 0.17%, top 1.22% (VDD) and 1.25% (VSS), sum 1.39% on VDD and 1.42% on VSS | sign-off and `make check-ir-sum`, cms-13, 444f1bd |
-| Bloom read-to-write loop | at most 5 core cycles | 5 in all 8 bloom macros, routed netlist | `make check-bloom-loop`, cms-13, 444f1bd |
-| PHY port registers | within 20 um of their pins | 10.2 um at worst, routed top | `make check-phy-registers`, cms-13, 444f1bd |
-| Scan chains | 2 a lane and 4 at the top, balanced, a lockup at every step between trees | all 20 chains shift through the routed top and lanes | `make sim-scan-cms`, cms-13, 444f1bd |
-| Dividers | all nine rise on one core edge after sync and after shift | all nine together, from zero, one and random starts, routed netlists, no delays annotated | `make sim-dividers`, cms-13, 444f1bd |
-| Four-state run | no control output unknown after reset and sync | RTL and routed netlists of both levels pass | `make sim-four-state`, `sim-four-state-netlist`, cms-13, 444f1bd |
+| Static IR drop | 3% per rail (0.5% lane, 2.5% top) | lane 0.17%, top 1.22% (VDD) and 1.25% (VSS), sum 1.39% on VDD and 1.42% on VSS | sign-off and `make check-ir-sum`, cms-14, 573930a |
+| Bloom read-to-write loop | at most 5 core cycles | 5 in all 8 bloom macros, routed netlist | `make check-bloom-loop`, cms-14, 573930a |
+| PHY port registers | within 20 um of their pins | 10.2 um at worst, routed top | `make check-phy-registers`, cms-14, 573930a |
+| Scan chains | 2 a lane and 4 at the top, balanced, a lockup at every step between trees | all 20 chains shift through the routed top and lanes | `make sim-scan-cms`, cms-14, 573930a |
+| Dividers | all nine rise on one core edge after sync and after shift | all nine together, from zero, one and random starts, routed netlists, no delays annotated | `make sim-dividers`, cms-14, 573930a |
+| Four-state run | no control output unknown after reset and sync | RTL and routed netlists of both levels pass | `make sim-four-state`, `sim-four-state-netlist`, cms-14, 573930a |
 | Die and lane | about twice as wide as tall | die 643.68 x 321.84 um, lane 114.048 x 24.03 um | cms-08, 37a499f; lane-07, d7134a5 |
 
 ## Documents
@@ -77,9 +74,10 @@ Verilog, and rumur for `make model`. `build/` holds every output and is not part
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: the checks run at every landing (see below) |
-| `make signoff` | Both levels from a clean checkout to GDS, `signoff run` on each with `--record`, then every own check and simulation below (outside CI, about four to six hours: in run cms-13 the lane's sign-off took 30 minutes beside the top's build, the top 84 minutes to its first route with detailed routing on twelve threads, ECO round 1 about 65 (sessions 25, route 39), and the top's sign-off 62; a round that finds the last route clean ends the ECO stage, and `CMS_ECO_ROUNDS` in the environment sets the rounds. The stage has no limit on the router's time: cms-13's second round stalled there for over two hours and was stopped) |
+| `make signoff` | Both levels from a clean checkout to GDS, `signoff run` on each with `--record`, then every own check and simulation below (outside CI, about four to six hours: in run cms-13 the lane's sign-off took 30 minutes beside the top's build, the top 84 minutes to its first route with detailed routing on twelve threads, ECO round 1 about 65 (sessions 25, route 39), the swap stage 4 (run cms-14), and the top's sign-off 62; a round that finds the last route clean ends the ECO stage, and `CMS_ECO_ROUNDS` in the environment sets the rounds, one by default. The stage has no limit on the router's time: cms-13's second round stalled there for over two hours and was stopped) |
 | `make lane-synth`, `lane-floorplan`, `lane-place`, `lane-cts`, `lane-grt`, `lane-final`, `lane-views` | The lane's stages to GDS and its timing and LEF views |
-| `make cms-synth`, `cms-floorplan`, `cms-place`, `cms-cts`, `cms-hold`, `cms-grt`, `cms-routed`, `cms-eco`, `cms-final` | The top's stages to GDS, with the lane's views and GDS. `cms-eco` is the ECO stage on the routed top: three rounds of repair sessions (hold at FF in both modes, then setup, slew and hold at SS) on the extracted wires of the last route, each followed by a new route inside the old global-route guides of every net that the repairs left in place |
+| `make cms-synth`, `cms-floorplan`, `cms-place`, `cms-cts`, `cms-hold`, `cms-grt`, `cms-routed`, `cms-eco`, `cms-swap`, `cms-final` | The top's stages to GDS, with the lane's views and GDS. `cms-eco` is the ECO stage on the routed top: rounds (one by default, `CMS_ECO_ROUNDS` in the environment) of repair sessions (hold at FF in both modes, then setup, slew and hold at SS) on the extracted wires of the last route, each followed by a new route inside the old global-route guides of every net that the repairs left in place. `cms-swap` then swaps cells between the kit's threshold-voltage flavours on the routed database, which share one layout: data cells of failing setup paths and drivers of slow pins to SLVT at SS, back or to RVT for hold at FF in both modes, with the swaps listed in `build/cms/swap.list` |
+| `make cms-patch` | Out of the chain to GDS: resizes the registers that launch the paths the swaps leave failing, buffers the slow wires, routes the changed nets incrementally and swaps again. Its route did not converge in run cms-14 (design review F9) |
 | `make checks`, `make checks-bad` | SLVT share, routed layers, the sum of the levels' IR drop and the bloom loop, and each on a bad input |
 | `make clock-report-lane`, `clock-report-cms`, `clock-report-bad` | Insertion delay and skew per domain and across the cross-ratio pairs, at SS and FF |
 | `make flat-timing`, `flat-spef-bad`, `cross-ratio-table` | Flat timing of the top with every lane copy on one joined SPEF a corner, both modes and corners, the merge refusing a net cut at a lane pin, and the table in `doc/cross_ratio.rst` |
