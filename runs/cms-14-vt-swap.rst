@@ -74,6 +74,7 @@ edge took the 207.1 ps that the slew check reports), so the stage reads
 
    before: func SS setup WNS -119.5 ps, TNS -4398.5 ps, hold WNS 20.0 ps, TNS 0.0 ps, 23 slew violations
    pass 1, 487 swapped: func SS setup WNS -15.6 ps, TNS -27.2 ps, hold WNS 20.0 ps, TNS 0.0 ps, 5 slew violations
+   pass 2, 0 swapped: func SS setup WNS -15.6 ps, TNS -27.2 ps, hold WNS 20.0 ps, TNS 0.0 ps, 5 slew violations
    before: func FF setup WNS 193.6 ps, TNS 0.0 ps, hold WNS -2.7 ps, TNS -3.0 ps, 0 slew violations
    swaps taken back for hold: 0; hold paths under the margin with no swap on them: 63
    cells slowed to RVT for hold: 3
@@ -84,9 +85,9 @@ edge took the 207.1 ps that the slew check reports), so the stage reads
    setup miss -11.6 ps at u_lane4/rot_slot[1]
 
 No swap had to be taken back for hold. The three cells slowed to RVT are the
-launching register and its neighbours on the shift path that missed by
-2.7 ps at FF in cms-13 (``u_lane_answers.sk_rsp_estimate[152]`` to
-``[149]``/SI); that path now has +1.2 ps, which is thin. The two setup misses
+launching registers of the three shift paths that missed hold at FF in
+cms-13, the worst ``u_lane_answers.sk_rsp_estimate[152]`` to ``[149]``/SI
+at -2.7 ps; the worst hold is now +1.2 ps, which is thin. The two setup misses
 left both start at a lead count register, ``rot_lead[0]`` and ``rot_lead[1]``,
 an SDFHx1 whose inverted output drives six loads with an 88 ps edge; every
 other cell on those paths is already SLVT. The five slew pins left sit on
@@ -110,9 +111,10 @@ and it stopped three times with DRT-1231 (a pin without an access point) on
 scan pins of registers that no edit had touched:
 ``u_request_sample.bloom_index[502]``/SE, ``u_sketch_update.stage_index[0][3]``/SE
 and ``u_sketch_update.window_count[16][36]``/SI. The script destroyed each
-such net's wire and started again; the third start reached 985 violations
-after its first iteration and 755 after its second before the third stop.
-It was stopped after 66 minutes, and the final database comes from the swaps
+such net's wire and started again. The first start stopped at 40% of its
+first iteration, the second at 90%, and the third reached 985 violations
+after its first iteration and 755 after its second before it stopped. The
+fourth start was stopped by hand, 66 minutes after the stage began, and the final database comes from the swaps
 alone. ``make cms-patch`` keeps the stage, out of the chain to GDS.
 
 Top sign-off
