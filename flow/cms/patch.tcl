@@ -3,11 +3,14 @@
 #
 # After the threshold-voltage swaps of run cms-14 the top missed setup at SS on two endpoints (-15.6 ps and
 # -11.6 ps), both launched by a lead count register (SDFHx1) whose output drives six loads with an 88 ps edge, and
-# six pins stayed over the slew limit on long wires whose drivers were already SLVT. Each register that launches a
+# five pins stayed over the slew limit on long wires whose drivers were already SLVT. Each register that launches a
 # failing setup path takes the SDFHx4 of its own flavour, and each data pin over the slew limit less the margin gets a
 # buffer halfway along its wire, which drives it and the loads within 15 um of it. The new and resized cells are
 # legalised with every other cell locked, the wires of every net on a changed cell are destroyed, and global and
 # detailed routing take those nets alone (global_route -start_incremental and -end_incremental).
+#
+# It is out of the chain to GDS: in run cms-14 the detailed router went over the whole die in every iteration and stopped
+# three times on DRT-1231 on scan pins that no edit touched (design review F9).
 #
 # Settings: PATCH_DB, PATCH_OUT, PATCH_SPEF, PATCH_SDC, PATCH_SLEW_MARGIN_PS, PATCH_THREADS; from the
 # configuration: SLOW_LIB_FILES, DONT_USE_CELLS, FILL_CELLS, LOG_DIR, RUN_LOG_NAME_STEM.
