@@ -238,7 +238,7 @@ cms-eco: $(CMS_BUILD)/eco.odb
 # path that misses with no swap on it to RVT), then a last report at SS in func. No cell moves and no wire changes, so
 # the extraction stays the routed database's own. The list of swaps is the stage's record. It runs on the ECO's
 # database (swap), whose result the final database takes, and in cms-patch again on the patched one (reswap).
-CMS_SWAP_INPUTS := flow/cms/vt_swap.tcl
+CMS_SWAP_INPUTS := flow/cms/vt_swap.tcl flow/cms/max_slew.tcl
 cms_swap = $(call cms_orfs,run RUN_SCRIPT=$(abspath flow/cms/vt_swap.tcl) SWAP_STEP=$(1) SWAP_MODE=$(2) SWAP_CORNER=$(3) \
   SWAP_DB=$(abspath $(4)) SWAP_OUT=$(abspath $(5)) SWAP_SPEF=$(abspath $(CMS_BUILD)/$(6).spef) \
   SWAP_SDC=$(abspath constraints/lucca_cms.$(2).sdc) SWAP_LIST=$(abspath $(CMS_BUILD)/$(6).list) \
@@ -267,7 +267,7 @@ cms-swap: $(CMS_BUILD)/swap.odb
 # cms-14 its detailed route went over the whole die in each of its iterations (about 15 minutes each on twelve
 # threads), stopped three times on DRT-1231 on scan nets that no edit touched, and stood at 755 violations after its
 # third start's second iteration, so it was stopped and the final database comes from the swaps alone.
-CMS_PATCH_INPUTS := flow/cms/patch.tcl
+CMS_PATCH_INPUTS := flow/cms/patch.tcl flow/cms/max_slew.tcl
 
 $(CMS_BUILD)/patch.hash: $(CMS_BUILD)/swap.hash rehash
 	@$(call content_hash,$(CMS_BUILD)/swap.hash $(CMS_PATCH_INPUTS))

@@ -40,14 +40,7 @@ proc xy {iterm} {
   if {!$ok} { error "[$iterm getName] has no location" }
   return [list $x $y]
 }
-# Slowest edge at a pin or port: slew_max gives one edge alone on a port (177.1 ps falling on scan_out[7] in run cms-14,
-# where the rising edge took the 207.1 ps that the slew check reports)
-proc max_slew {pin} {
-  set rise [get_property $pin slew_max_rise]
-  set fall [get_property $pin slew_max_fall]
-  if {$rise eq "" || $fall eq ""} { return "" }
-  return [expr {max($rise, $fall)}]
-}
+source $::env(PROJECT_ROOT)/flow/cms/max_slew.tcl
 slacks before
 
 # Targets, found before any edit: the registers that launch failing setup paths, and the data pins near the slew limit

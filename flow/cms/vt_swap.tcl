@@ -5,14 +5,15 @@
 # LVT, RVT and SLVT flavours of an ASAP7 cell share one layout but for the threshold implant, so a swap keeps every
 # pin and wire where the route put them, and the extraction of the routed database stays the one that the swaps are
 # timed on. This stage swaps cells on the failing setup paths and the drivers of the pins over the slew limit to
-# SLVT at SS, and then takes back, at FF in each mode, the swaps on any path that then misses hold.
+# SLVT at SS, and then, at FF in each mode, takes back the swaps on any path that then misses hold and slows to RVT the
+# cells of a path that missed hold before.
 #
 # Steps (SWAP_STEP), each a session of one corner and one mode:
 #   extract  extract the routed database's wires with the platform's rules into SWAP_SPEF
 #   setup    at SS: swap cells on every path with less than SWAP_SETUP_MARGIN_PS of setup slack, and the driver of
 #            every pin within SWAP_SLEW_MARGIN_PS of the slew limit, to their SLVT twin; list the swaps in SWAP_LIST
-#   hold     at FF: take back each listed swap on a path with less than SWAP_HOLD_MARGIN_PS of hold slack; a path
-#            that misses hold with no listed swap on it is reported and left alone
+#   hold     at FF: take back each listed swap on a path with less than SWAP_HOLD_MARGIN_PS of hold slack, then move
+#            the data cells of each path that still misses hold, and that no swap of this stage is on, to their RVT twin
 #   report   the session's slacks, unchanged
 #
 # Settings: SWAP_STEP, SWAP_DB, SWAP_OUT, SWAP_SPEF, SWAP_MODE, SWAP_CORNER, SWAP_SDC, SWAP_LIST, SWAP_SETUP_MARGIN_PS,
@@ -77,31 +78,36 @@ proc write_swaps {} {
   close $channel
 }
 
-# The SLVT twin of a standard cell, or nothing. Clock gates and lockup latches keep their flavour, and so does every
-# cell that drives a clock (clock_network_pin below), so that the tree's balance stays the one that the clock checks
-# passed on.
-proc slvt_twin {master} {
-  if {![regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} twin]} { return "" }
+# The twin of a standard cell in another flavour (SL or R), or nothing when the cell has that flavour already. Clock
+# gates and lockup latches keep their flavour, and so does every cell that drives a clock (clock_network_pin below),
+# so that the tree's balance stays the one that the clock checks passed on.
+proc twin {master flavour} {
+  if {![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $master -> stem own] || $own eq $flavour} { return "" }
   if {[regexp {^(ICG|DHL|DLL)} $master]} { return "" }
+  set twin $stem$flavour
   if {[[ord::get_db] findMaster $twin] eq "NULL"} { return "" }
   return $twin
 }
 proc swap_to {inst_name master} {
   replace_cell [get_cells $inst_name] [lindex [get_lib_cells */$master] 0]
 }
+# Swap a cell that the list does not hold yet to its twin in FLAVOUR and list it; 1 when it was swapped
+proc swap_listed {cell flavour} {
+  set name [get_full_name $cell]
+  if {[dict exists $::swaps $name]} { return 0 }
+  set master [get_property $cell ref_name]
+  set other [twin $master $flavour]
+  if {$other eq ""} { return 0 }
+  swap_to $name $other
+  dict set ::swaps $name [list $master $other]
+  return 1
+}
 # A pin that carries a clock: the tree's buffers and the forwarded clocks' drivers
 proc clock_network_pin {pin} {
   expr {[llength [get_property $pin clocks]] > 0}
 }
 
-# Slowest edge at a pin or port: slew_max gives one edge alone on a port (177.1 ps falling on scan_out[7] in run cms-14,
-# where the rising edge took the 207.1 ps that the slew check reports)
-proc max_slew {pin} {
-  set rise [get_property $pin slew_max_rise]
-  set fall [get_property $pin slew_max_fall]
-  if {$rise eq "" || $fall eq ""} { return "" }
-  return [expr {max($rise, $fall)}]
-}
+source $::env(PROJECT_ROOT)/flow/cms/max_slew.tcl
 slacks before
 
 if {$step eq "setup"} {
@@ -121,15 +127,7 @@ if {$step eq "setup"} {
     foreach pin_name [lsort -unique $pins] {
       set pin [get_pins $pin_name]
       if {[clock_network_pin $pin]} continue
-      set cell [get_cells -of_objects $pin]
-      set name [get_full_name $cell]
-      if {[dict exists $swaps $name]} continue
-      set master [get_property $cell ref_name]
-      set twin [slvt_twin $master]
-      if {$twin eq ""} continue
-      swap_to $name $twin
-      dict set swaps $name [list $master $twin]
-      incr changed
+      incr changed [swap_listed [get_cells -of_objects $pin] SL]
     }
     # Slew: the driver of each pin and output port near the limit (scan_out[7] had 207.1 ps at SS in run cms-13)
     set limit [expr {200.0 - $::env(SWAP_SLEW_MARGIN_PS)}]
@@ -152,15 +150,7 @@ if {$step eq "setup"} {
       }
       foreach driver $drivers {
         if {[clock_network_pin $driver]} continue
-        set cell [get_cells -of_objects $driver]
-        set name [get_full_name $cell]
-        if {[dict exists $swaps $name]} continue
-        set master [get_property $cell ref_name]
-        set twin [slvt_twin $master]
-        if {$twin eq ""} continue
-        swap_to $name $twin
-        dict set swaps $name [list $master $twin]
-        incr changed
+        incr changed [swap_listed [get_cells -of_objects $driver] SL]
       }
     }
     slacks "pass $pass, $changed swapped"
@@ -206,15 +196,7 @@ if {$step eq "setup"} {
     foreach pin_name $path {
       set pin [get_pins -quiet $pin_name]
       if {$pin eq "" || [get_property $pin direction] ne "output" || [clock_network_pin $pin]} continue
-      set cell [get_cells -of_objects $pin]
-      set name [get_full_name $cell]
-      if {[dict exists $swaps $name]} continue
-      set master [get_property $cell ref_name]
-      if {![regsub {_ASAP7_75t_(L|SL)$} $master {_ASAP7_75t_R} twin] || [regexp {^(ICG|DHL|DLL)} $master]} continue
-      if {[[ord::get_db] findMaster $twin] eq "NULL"} continue
-      swap_to $name $twin
-      dict set swaps $name [list $master $twin]
-      incr slowed
+      incr slowed [swap_listed [get_cells -of_objects $pin] R]
     }
   }
   puts "cells slowed to RVT for hold: $slowed"
