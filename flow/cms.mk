@@ -262,23 +262,33 @@ $(CMS_BUILD)/swap.odb: $(CMS_BUILD)/swap.hash $(CMS_BUILD)/eco.odb
 
 cms-swap: $(CMS_BUILD)/swap.odb
 
-# Patch (flow/cms/patch.tcl), not part of the chain to GDS: the setup and slew misses that the swaps leave, mended by
-# resizing the launching registers and by buffers on the slow wires, with only the changed nets routed again. In run
-# cms-14 its detailed route went over the whole die in each of its iterations (about 15 minutes each on twelve
-# threads), stopped three times on DRT-1231 on scan nets that no edit touched, and stood at 755 violations after its
-# third start's second iteration, so it was stopped and the final database comes from the swaps alone.
-CMS_PATCH_INPUTS := flow/cms/patch.tcl flow/cms/max_slew.tcl
+# Patch (flow/cms/patch.tcl): the setup and slew misses that the swaps leave, mended by resizing the launching
+# registers and by buffers on the slow wires, then the ECO stage's route session, which routes every wire again inside
+# the kept global-route guides, and the swaps again on the new route (reswap), whose database the final one takes. An
+# incremental route of the changed nets alone was tried first in run cms-14 and stopped: its detailed route went over
+# the whole die in each of its iterations (about 15 minutes each on twelve threads), stopped three times on DRT-1231
+# on scan nets that no edit touched, and stood at 755 violations after its third start's second iteration. With
+# nothing to mend, the swapped database goes on as it came and the route is skipped.
+CMS_PATCH_INPUTS := flow/cms/patch.tcl flow/cms/max_slew.tcl $(CMS_ECO_INPUTS)
 
 $(CMS_BUILD)/patch.hash: $(CMS_BUILD)/swap.hash rehash
 	@$(call content_hash,$(CMS_BUILD)/swap.hash $(CMS_PATCH_INPUTS))
 
 $(CMS_BUILD)/patch.odb: $(CMS_BUILD)/patch.hash $(CMS_BUILD)/swap.odb
+	rm -f $(CMS_BUILD)/patch_place.odb $(CMS_BUILD)/patch_route.odb
 	$(call cms_orfs,run RUN_SCRIPT=$(abspath flow/cms/patch.tcl) PATCH_DB=$(abspath $(CMS_BUILD)/swap.odb) \
-	  PATCH_OUT=$(abspath $(CMS_BUILD)/patch_route.odb) PATCH_SPEF=$(abspath $(CMS_BUILD)/swap.spef) \
+	  PATCH_OUT=$(abspath $(CMS_BUILD)/patch_place.odb) PATCH_SPEF=$(abspath $(CMS_BUILD)/swap.spef) \
 	  PATCH_SDC=$(abspath constraints/lucca_cms.func.sdc) PATCH_SLEW_MARGIN_PS=5 PATCH_THREADS=12 \
 	  RUN_LOG_NAME_STEM=6_patch) > $(CMS_BUILD)/patch.rpt
-	grep -h '^before:\|^setup:\|^slew:\|^cells changed\|^wires destroyed\|^route attempt\|^detailed route' $(CMS_BUILD)/patch.rpt
-	cp $(CMS_BUILD)/patch_route.odb $@
+	grep -h '^before:\|^setup:\|^slew:\|^cells changed' $(CMS_BUILD)/patch.rpt
+	set -e; if grep -q '^cells changed: 0$$' $(CMS_BUILD)/patch.rpt; then \
+	  echo "patch: nothing to mend, and the route is skipped"; cp $(CMS_BUILD)/patch_place.odb $@; \
+	else \
+	  $(call cms_eco,route,func,SS,$(CMS_BUILD)/patch_place.odb,$(CMS_BUILD)/patch_route.odb,patch) \
+	    > $(CMS_BUILD)/patch_route.rpt; \
+	  grep -h '^wires removed\|^guides kept' $(CMS_BUILD)/patch_route.rpt; \
+	  cp $(CMS_BUILD)/patch_route.odb $@; \
+	fi
 
 $(CMS_BUILD)/reswap.hash: $(CMS_BUILD)/patch.hash rehash
 	@$(call content_hash,$(CMS_BUILD)/patch.hash $(CMS_SWAP_INPUTS))
@@ -290,12 +300,12 @@ $(CMS_BUILD)/reswap.odb: $(CMS_BUILD)/reswap.hash $(CMS_BUILD)/patch.odb
 cms-patch: $(CMS_BUILD)/reswap.odb
 
 # Final database, netlist, DEF and GDS with the lanes' GDS merged
-$(CMS_BUILD)/final.hash: $(CMS_BUILD)/swap.hash rehash
-	@$(call content_hash,$(CMS_BUILD)/swap.hash flow/cms/write_final.tcl)
+$(CMS_BUILD)/final.hash: $(CMS_BUILD)/reswap.hash rehash
+	@$(call content_hash,$(CMS_BUILD)/reswap.hash flow/cms/write_final.tcl)
 
-$(CMS_BUILD)/final.odb: $(CMS_BUILD)/final.hash $(CMS_BUILD)/swap.odb
+$(CMS_BUILD)/final.odb: $(CMS_BUILD)/final.hash $(CMS_BUILD)/reswap.odb
 	rm -f $(CMS_RESULTS)/6_1_* $(CMS_RESULTS)/6_final.*
-	$(call cms_orfs,run RUN_SCRIPT=$(abspath flow/cms/write_final.tcl) FINAL_DB=$(abspath $(CMS_BUILD)/swap.odb) \
+	$(call cms_orfs,run RUN_SCRIPT=$(abspath flow/cms/write_final.tcl) FINAL_DB=$(abspath $(CMS_BUILD)/reswap.odb) \
 	  FINAL_ODB=$(abspath $(CMS_RESULTS)/6_final.odb) FINAL_DEF=$(abspath $(CMS_RESULTS)/6_final.def) \
 	  FINAL_VERILOG=$(abspath $(CMS_BUILD)/final.v) RUN_LOG_NAME_STEM=6_write_final)
 	$(call cms_orfs,do-gds)

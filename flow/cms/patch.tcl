@@ -1,22 +1,23 @@
-# Patch of the swapped top: the last setup and slew misses mended with cells that move, and the changed nets routed
-# again with every other wire kept
+# Patch of the swapped top: the last setup and slew misses mended with cells that move
 #
 # After the threshold-voltage swaps of run cms-14 the top missed setup at SS on two endpoints (-15.6 ps and
 # -11.6 ps), both launched by a lead count register (SDFHx1) whose output drives six loads with an 88 ps edge, and
 # five pins stayed over the slew limit on long wires whose drivers were already SLVT. Each register that launches a
 # failing setup path takes the SDFHx4 of its own flavour, and each data pin over the slew limit less the margin gets a
 # buffer halfway along its wire, which drives it and the loads within 15 um of it. The new and resized cells are
-# legalised with every other cell locked, the wires of every net on a changed cell are destroyed, and global and
-# detailed routing take those nets alone (global_route -start_incremental and -end_incremental).
+# legalised with every other cell locked, and the database is written without fill, for the ECO stage's route
+# session (flow/cms/eco.tcl, ECO_STEP route), which routes every wire again inside the kept global-route guides.
 #
-# It is out of the chain to GDS: in run cms-14 the detailed router went over the whole die in every iteration and stopped
-# three times on DRT-1231 on scan pins that no edit touched (design review F9).
+# An incremental route of the changed nets alone, with every other wire in place, was tried first on run cms-14's
+# database and stopped: the detailed router went over the whole die in every iteration and stopped three times on
+# DRT-1231 on scan pins that no edit touched (design review F9).
+#
+# A database with nothing to mend is written as it came, with "cells changed: 0", and the stage's route is skipped.
 #
 # Settings: PATCH_DB, PATCH_OUT, PATCH_SPEF, PATCH_SDC, PATCH_SLEW_MARGIN_PS, PATCH_THREADS; from the
-# configuration: SLOW_LIB_FILES, DONT_USE_CELLS, FILL_CELLS, LOG_DIR, RUN_LOG_NAME_STEM.
+# configuration: SLOW_LIB_FILES, DONT_USE_CELLS.
 
-foreach name {PATCH_DB PATCH_OUT PATCH_SPEF PATCH_SDC PATCH_SLEW_MARGIN_PS PATCH_THREADS SLOW_LIB_FILES FILL_CELLS
-              LOG_DIR RUN_LOG_NAME_STEM} {
+foreach name {PATCH_DB PATCH_OUT PATCH_SPEF PATCH_SDC PATCH_SLEW_MARGIN_PS PATCH_THREADS SLOW_LIB_FILES} {
   if {![info exists ::env($name)] || $::env($name) eq ""} { error "$name is not set" }
 }
 foreach library $::env(SLOW_LIB_FILES) { read_liberty $library }
@@ -71,8 +72,6 @@ foreach port [get_ports -quiet * -filter "direction==output"] {
   if {$slew ne "" && $slew >= 200.0} { puts "slew: port [get_full_name $port] at $slew ps is not patched" }
 }
 
-remove_fillers
-global_route -start_incremental
 set changed {}
 
 # Registers to their strongest drive
@@ -125,8 +124,13 @@ foreach {pin_name slew} $slew_pins {
   incr index
 }
 puts "cells changed: [llength $changed]"
+if {![llength $changed]} {
+  write_db $::env(PATCH_OUT)
+  exit
+}
 
-# Legalise the changed cells alone
+# Legalise the changed cells alone, with the fill taken out (the route session fills again)
+remove_fillers
 set locked {}
 foreach inst [$block getInsts] {
   if {$inst in $changed} continue
@@ -139,49 +143,4 @@ detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
-# Wires of every net on a changed cell
-proc destroy_wire {net} {
-  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} { return 0 }
-  set wire [$net getWire]
-  if {$wire eq "NULL"} { return 0 }
-  odb::dbWire_destroy $wire
-  return 1
-}
-set destroyed 0
-foreach inst $changed {
-  foreach iterm [$inst getITerms] { incr destroyed [destroy_wire [$iterm getNet]] }
-}
-puts "wires destroyed: $destroyed"
-global_route -end_incremental -verbose
-
-# Detailed routing. The router can stop with DRT-1231 (a pin without an access point) on a net that no edit touched,
-# as it did here on a scan enable net; that net's wire is destroyed too and the route runs again.
-set log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
-set seen 0
-set start [clock seconds]
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc [file rootname $::env(PATCH_OUT)].drc.rpt -or_seed 7 -droute_end_iter 64 \
-                 -verbose 1} message]} break
-  if {![string match *DRT-1231* $message] || $attempt >= 6} { error $message }
-  after 2000
-  set channel [open $log]
-  set lines [split [read $channel] \n]
-  close $channel
-  set cleared 0
-  foreach line [lrange $lines $seen end] {
-    if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} continue
-    if {![regexp {^(.*)/([^/]+)$} $pin -> inst_name term]} { error "cannot read the pin in '$line'" }
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
-    if {$inst eq "NULL"} { error "DRT-1231 names $pin, which is not found" }
-    incr cleared [destroy_wire [[$inst findITerm $term] getNet]]
-    puts "route attempt $attempt: $pin has no access point, and its net's wire is destroyed"
-  }
-  set seen [llength $lines]
-  if {!$cleared} { error "DRT-1231 again with no wire left to destroy" }
-}
-puts "detailed route: [expr {[clock seconds] - $start}] s in $attempt attempts"
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
 write_db $::env(PATCH_OUT)
