@@ -262,40 +262,50 @@ $(CMS_BUILD)/swap.odb: $(CMS_BUILD)/swap.hash $(CMS_BUILD)/eco.odb
 
 cms-swap: $(CMS_BUILD)/swap.odb
 
-# Patch (flow/cms/patch.tcl): the setup and slew misses that the swaps leave, mended by resizing the launching
-# registers and by buffers on the slow wires, then the ECO stage's route session, which routes every wire again inside
-# the kept global-route guides, and the swaps again on the new route (reswap), whose database the final one takes. An
-# incremental route of the changed nets alone was tried first in run cms-14 and stopped: its detailed route went over
-# the whole die in each of its iterations (about 15 minutes each on twelve threads), stopped three times on DRT-1231
-# on scan nets that no edit touched, and stood at 755 violations after its third start's second iteration. With
-# nothing to mend, the swapped database goes on as it came and the route is skipped.
+# Patch (flow/cms/patch.tcl), in rounds: the setup and slew misses that the swaps leave, mended by resizing the
+# launching registers and by buffers on the slow wires, then the ECO stage's route session, which routes every wire
+# again inside the kept global-route guides, and the swaps again on the new route (reswapN), whose database the next
+# round, or else the final database, takes. A new route moves wires, so a pin under the margin can come out over the
+# limit (run cms-15: round 1 mended two setup paths and five slew pins, and its route left one pin at 206.4 ps that
+# had been under 195 ps). A round that finds nothing to mend ends the stage and skips its route. A round whose swapped
+# database is newer than the stage's hash and than its input is kept, so that a stopped stage goes on from its last
+# whole round. An incremental route of the changed nets alone was tried first in run cms-14 and stopped: its detailed
+# route went over the whole die in each of its iterations (about 15 minutes each on twelve threads), stopped three
+# times on DRT-1231 on scan nets that no edit touched, and stood at 755 violations after its third start's second
+# iteration (design review F9). Rounds may be set from the environment, like the ECO's.
 CMS_PATCH_INPUTS := flow/cms/patch.tcl flow/cms/max_slew.tcl $(CMS_ECO_INPUTS)
+CMS_PATCH_ROUNDS ?= 1 2 3
 
 $(CMS_BUILD)/patch.hash: $(CMS_BUILD)/swap.hash rehash
 	@$(call content_hash,$(CMS_BUILD)/swap.hash $(CMS_PATCH_INPUTS))
 
-$(CMS_BUILD)/patch.odb: $(CMS_BUILD)/patch.hash $(CMS_BUILD)/swap.odb
-	rm -f $(CMS_BUILD)/patch_place.odb $(CMS_BUILD)/patch_route.odb
-	$(call cms_orfs,run RUN_SCRIPT=$(abspath flow/cms/patch.tcl) PATCH_DB=$(abspath $(CMS_BUILD)/swap.odb) \
-	  PATCH_OUT=$(abspath $(CMS_BUILD)/patch_place.odb) PATCH_SPEF=$(abspath $(CMS_BUILD)/swap.spef) \
-	  PATCH_SDC=$(abspath constraints/lucca_cms.func.sdc) PATCH_SLEW_MARGIN_PS=5 PATCH_THREADS=12 \
-	  RUN_LOG_NAME_STEM=6_patch) > $(CMS_BUILD)/patch.rpt
-	grep -h '^before:\|^setup:\|^slew:\|^cells changed' $(CMS_BUILD)/patch.rpt
-	set -e; if grep -q '^cells changed: 0$$' $(CMS_BUILD)/patch.rpt; then \
-	  echo "patch: nothing to mend, and the route is skipped"; cp $(CMS_BUILD)/patch_place.odb $@; \
-	else \
-	  $(call cms_eco,route,func,SS,$(CMS_BUILD)/patch_place.odb,$(CMS_BUILD)/patch_route.odb,patch) \
-	    > $(CMS_BUILD)/patch_route.rpt; \
-	  grep -h '^wires removed\|^guides kept' $(CMS_BUILD)/patch_route.rpt; \
-	  cp $(CMS_BUILD)/patch_route.odb $@; \
-	fi
-
 $(CMS_BUILD)/reswap.hash: $(CMS_BUILD)/patch.hash rehash
 	@$(call content_hash,$(CMS_BUILD)/patch.hash $(CMS_SWAP_INPUTS))
 
-$(CMS_BUILD)/reswap.odb: $(CMS_BUILD)/reswap.hash $(CMS_BUILD)/patch.odb
-	$(call swap_stage,$(CMS_BUILD)/patch.odb,reswap)
-	cp $(CMS_BUILD)/reswap_scan_ff.odb $@
+$(CMS_BUILD)/reswap.odb: $(CMS_BUILD)/reswap.hash $(CMS_BUILD)/swap.odb
+	set -e; input=$(CMS_BUILD)/swap.odb; spef=$(CMS_BUILD)/swap.spef; \
+	for round in $(CMS_PATCH_ROUNDS); do \
+	  stem=$(CMS_BUILD)/patch$${round}; swapped=$(CMS_BUILD)/reswap$${round}.odb; \
+	  if [ $$swapped -nt $(CMS_BUILD)/reswap.hash ] && [ $$swapped -nt $$input ]; then \
+	    echo "patch round $$round: its route and swaps of this stage's inputs are kept"; \
+	    input=$$swapped; spef=$(CMS_BUILD)/reswap$${round}.spef; continue; \
+	  fi; \
+	  rm -f $${stem}_place.odb $${stem}_route.odb $$swapped; \
+	  $(call cms_orfs,run RUN_SCRIPT=$(abspath flow/cms/patch.tcl) PATCH_DB=$$(realpath $$input) \
+	    PATCH_OUT=$$(realpath -m $${stem}_place.odb) PATCH_SPEF=$$(realpath $$spef) \
+	    PATCH_SDC=$(abspath constraints/lucca_cms.func.sdc) PATCH_SLEW_MARGIN_PS=5 PATCH_THREADS=12 \
+	    RUN_LOG_NAME_STEM=6_patch$${round}) > $$stem.rpt; \
+	  echo "patch round $$round:"; grep -h '^before:\|^setup:\|^slew:\|^cells changed' $$stem.rpt; \
+	  if grep -q '^cells changed: 0$$' $$stem.rpt; then \
+	    echo "patch round $$round: nothing to mend, and the stage ends"; break; \
+	  fi; \
+	  $(call cms_eco,route,func,SS,$${stem}_place.odb,$${stem}_route.odb,patch$${round}) > $${stem}_route.rpt; \
+	  grep -h '^wires removed\|^guides kept' $${stem}_route.rpt; \
+	  $(call swap_stage,$${stem}_route.odb,reswap$${round}) || exit 1; \
+	  cp $(CMS_BUILD)/reswap$${round}_scan_ff.odb $$swapped; \
+	  input=$$swapped; spef=$(CMS_BUILD)/reswap$${round}.spef; \
+	done; \
+	cp $$input $@
 
 cms-patch: $(CMS_BUILD)/reswap.odb
 
