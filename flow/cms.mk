@@ -273,6 +273,10 @@ cms-swap: $(CMS_BUILD)/swap.odb
 # route went over the whole die in each of its iterations (about 15 minutes each on twelve threads), stopped three
 # times on DRT-1231 on scan nets that no edit touched, and stood at 755 violations after its third start's second
 # iteration (design review F9). Rounds may be set from the environment, like the ECO's.
+# $(call patch_clean,REPORT): the swap stage's last report at SS shows setup met and no slew pin. The patch's own
+# margin picks pins a little under the limit too, and a round for those alone would move every wire again for nothing
+# (run cms-15: round 2 left none over the limit, and round 3 found one at 195.7 ps).
+patch_clean = awk '/^after:/ { found = 1; clean = ($$6 + 0 >= 0 && $$(NF - 2) + 0 == 0) } END { exit !(found && clean) }' $(1)
 CMS_PATCH_INPUTS := flow/cms/patch.tcl flow/cms/max_slew.tcl $(CMS_ECO_INPUTS)
 CMS_PATCH_ROUNDS ?= 1 2 3
 
@@ -283,12 +287,16 @@ $(CMS_BUILD)/reswap.hash: $(CMS_BUILD)/patch.hash rehash
 	@$(call content_hash,$(CMS_BUILD)/patch.hash $(CMS_SWAP_INPUTS))
 
 $(CMS_BUILD)/reswap.odb: $(CMS_BUILD)/reswap.hash $(CMS_BUILD)/swap.odb
-	set -e; input=$(CMS_BUILD)/swap.odb; spef=$(CMS_BUILD)/swap.spef; \
+	set -e; input=$(CMS_BUILD)/swap.odb; spef=$(CMS_BUILD)/swap.spef; report=$(CMS_BUILD)/swap_report.rpt; \
 	for round in $(CMS_PATCH_ROUNDS); do \
 	  stem=$(CMS_BUILD)/patch$${round}; swapped=$(CMS_BUILD)/reswap$${round}.odb; \
+	  if $(call patch_clean,$$report); then \
+	    echo "patch round $$round: the last swaps left no setup miss and no slew pin at SS, and the stage ends"; break; \
+	  fi; \
 	  if [ $$swapped -nt $(CMS_BUILD)/reswap.hash ] && [ $$swapped -nt $$input ]; then \
 	    echo "patch round $$round: its route and swaps of this stage's inputs are kept"; \
-	    input=$$swapped; spef=$(CMS_BUILD)/reswap$${round}.spef; continue; \
+	    input=$$swapped; spef=$(CMS_BUILD)/reswap$${round}.spef; report=$(CMS_BUILD)/reswap$${round}_report.rpt; \
+	    continue; \
 	  fi; \
 	  rm -f $${stem}_place.odb $${stem}_route.odb $$swapped; \
 	  $(call cms_orfs,run RUN_SCRIPT=$(abspath flow/cms/patch.tcl) PATCH_DB=$$(realpath $$input) \
@@ -303,7 +311,7 @@ $(CMS_BUILD)/reswap.odb: $(CMS_BUILD)/reswap.hash $(CMS_BUILD)/swap.odb
 	  grep -h '^wires removed\|^guides kept' $${stem}_route.rpt; \
 	  $(call swap_stage,$${stem}_route.odb,reswap$${round}) || exit 1; \
 	  cp $(CMS_BUILD)/reswap$${round}_scan_ff.odb $$swapped; \
-	  input=$$swapped; spef=$(CMS_BUILD)/reswap$${round}.spef; \
+	  input=$$swapped; spef=$(CMS_BUILD)/reswap$${round}.spef; report=$(CMS_BUILD)/reswap$${round}_report.rpt; \
 	done; \
 	cp $$input $@
 
