@@ -803,8 +803,13 @@ committed; the column on the right says what has run it.
        11.6 ps on two lead count paths, and five pins stay over the slew
        limit.
      - high
-     - None yet. ``make cms-patch`` keeps the stage out of the chain. Next:
-       the ECO stage's whole route inside the kept guides after the patch's
-       edits (39 minutes in cms-13's first round, no violation), or the
-       stronger lead count registers given at placement.
-     - not covered
+     - Yes (run cms-15). The patch stage (``flow/cms/patch.tcl``) now only
+       resizes and buffers, legalises with every other cell locked, and hands
+       the database to the ECO stage's route session, which routes every wire
+       again inside the kept global-route guides (47 to 58 minutes on twelve
+       threads, no violation). The swaps then run again on the new route.
+       A new route can lift a pin over the slew limit, so the stage runs in
+       rounds while the last swaps leave a setup miss or a slew pin at SS:
+       round 1 took setup from -15.6 ps to +13.8 ps and the slew pins from 5
+       to 1, round 2 to +17.8 ps and none.
+     - whole sign-off of the top (run cms-15)

@@ -197,7 +197,7 @@ CMS_ECO_INPUTS := flow/cms/eco.tcl
 # Rounds may be set from the environment (CMS_ECO_ROUNDS="1 2"). Given on make's command line, a list with a space
 # splits into words that the stage hashes take for flow settings, and every stage of the top is built again.
 # One round by default: round 2's route in run cms-13 stalled at two violations for over two hours, and the swap stage
-# after this one closes setup and hold on the first round's route without moving a wire.
+# after this one mends most of what a second round was for without moving a wire (run cms-14: setup -119.5 to -15.6 ps).
 CMS_ECO_ROUNDS ?= 1
 cms_eco = $(call cms_orfs,run RUN_SCRIPT=$(abspath flow/cms/eco.tcl) ECO_STEP=$(1) ECO_MODE=$(2) ECO_CORNER=$(3) \
   ECO_DB=$$(realpath -m $(4)) ECO_OUT=$$(realpath -m $(5)) ECO_SDC=$(abspath constraints/lucca_cms.$(2).sdc) \
