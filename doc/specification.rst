@@ -944,22 +944,26 @@ copies and the shorter lane tree in run cms-08.
 Hold repair
 ~~~~~~~~~~~
 
-The flow's own sessions after the tree repair setup only. Hold is repaired
-in a stage of its own, one mode and one corner a session, with sign-off's
-constraints and case analysis. In a session of both corners a divided or
-forwarded clock took the slow corner's latency at the fast corner too, and
-``scan_en`` was free, so repair there chased misses that no single corner
-shows and buffered paths that no sign-off mode times (runs cms-04 and
-lane-06). Each session may add a bounded share of new buffers, and each
-leaves a margin above zero because hold reads worse once the wires are
-routed.
+The flow's own sessions after the tree repair setup only, and its repair at
+global routing is skipped at the top. Hold is repaired in a stage of its own
+(``flow/common/hold.tcl``), one mode and one corner a session, with
+sign-off's constraints and case analysis. In a session of both corners a
+divided or forwarded clock took the slow corner's latency at the fast corner
+too, and ``scan_en`` was free in the functional mode, so repair there chased
+misses that no single corner shows and buffered paths that no sign-off mode
+times (runs cms-04 and lane-06). The scan sessions leave ``scan_en`` free as
+well and time the shift and capture paths together. With ``scan_en`` held
+at 1 the timer passes no edge through the clock gates, and the registers
+behind them would go untimed in the session while sign-off times them (194
+hold misses in scan at FF, run cms-08). Each session may add a bounded share
+of new buffers and leaves a margin above zero.
 
 =====  ==================================================  ===========  ======
 Level  Sessions, in order                                  New buffers  Margin
 =====  ==================================================  ===========  ======
 lane   func FF, scan FF, func SS, scan SS                  40%          15 ps
-top    func FF twice, scan FF, func SS, then slew and      20%          40 ps
-       capacitance repair at SS
+top    func FF twice, scan FF, func SS, then slew,         20%          15 ps
+       capacitance and fanout repair at SS
 =====  ==================================================  ===========  ======
 
 The lane's margin covers the few picoseconds by which hold inside a block
@@ -967,18 +971,114 @@ reads worse when the top is timed flat. Its bound is 40% because the first
 func FF session stopped at 20% with -18 ps left (run lane-07). The lane signs
 off with +11.0 ps of hold at FF (run lane-07).
 
-The top's margin is 40 ps because in run cms-06 the worst hold at FF fell by
-42 ps from the hold stage (+14.9 ps) to sign-off (-26.9 ps). The func FF
-session runs twice, since the first stops on its bound at -62.4 ps on shift
-paths between neighbouring registers on different branches of the core tree,
-and a second on its database mends them. The slew session follows because
-hold buffers lengthen long data wires. In run cms-08 the margin was not
-enough. The stage ended at +39.7 ps (func) and +39.5 ps (scan) at FF on
-placement wires, and the partial sign-off of the routed top found -4.8 ps at
-FF on one shift path in func and -19.3 ps at FF on 194 endpoints in scan.
-The stage added 23,369 buffers, and the FF sessions padded paths whose SS
-setup they cannot see, which left setup at SS at -106.1 ps on 140 endpoints.
-These misses stand as open items of the top.
+At the top the func FF session runs twice, since the first stops on its bound
+at -62.4 ps on shift paths between neighbouring registers on different
+branches of the core tree, and a second on its database mends them (run
+cms-08). The slew session follows because hold buffers lengthen long data
+wires (206 pins over 200 ps at SS in run cms-06).
+
+The top's margin was 40 ps at first, because in run cms-06 the worst hold at
+FF fell by 42 ps from the hold stage (+14.9 ps) to sign-off (-26.9 ps). That
+margin cost setup. The FF sessions pad paths whose setup at SS they cannot
+see, and each picosecond padded at FF costs about two at SS. In run cms-08
+the stage added 23,369 buffers and left setup at SS at -106.1 ps on 140
+endpoints, and the routed top still missed hold at FF by 4.8 ps in func and
+by 19.3 ps on 194 endpoints in scan. Once the scan sessions also timed the
+capture paths, 40 ps took setup at SS to -362.1 ps on a half-to-core path
+through 23 hold buffers, and 15 ps gave -178.1 ps on the same database (run
+cms-10). The margin is now 15 ps, as in the lane, and hold on the routed
+wires is mended after the route (see Closure on the routed top). In run
+cms-13 the stage took hold at FF from -74.1 to +14.9 ps in func and from
+-66.0 to +14.9 ps in scan, the top grew from 59,877 to 68,915 cells, and
+setup at SS was left at -73.5 ps.
+
+Closure on the routed top
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hold stage pads data paths at FF without seeing setup at SS, and routing
+stretches wires past what placement estimated, most of all round the
+keep-out. The routed top therefore still misses setup and slew. Three stages
+mend it on the routed database, in this order: the ECO stage
+(``flow/cms/eco.tcl``, ``make cms-eco``), the threshold-voltage swap stage
+(``flow/cms/vt_swap.tcl``, ``make cms-swap``) and the patch stage
+(``flow/cms/patch.tcl``, ``make cms-patch``). ``make cms-final`` runs all
+three. Each timing session loads one mode and one corner, as sign-off times
+them, and reads the extracted routed wires.
+
+The ECO stage runs three repair sessions: hold in func at FF, hold in scan at
+FF, and setup, slew and hold in func at SS. The first session extracts the
+routed wires with the platform's rules, and the later two read that
+extraction, because a session strips the wire from each net that its trials
+touch. The SS session splits slow clock leaf nets, bridges nets that round
+the keep-out with a buffer at each corner, and twins clock buffers with more
+than 24 loads. It repairs setup with 20 ps of margin by sizing,
+threshold-voltage swaps and pin swaps alone, then slew and capacitance with
+margins of 15% and 10%. All three sessions repair hold to 25 ps. A route
+session then routes all signal nets again on twelve threads. A net keeps its
+old global-route guides where they still cover its pins, since a whole new
+global route moved untouched wires and brought back the misses that the
+sessions had mended (run cms-11). The stage can run in rounds, but runs one
+by default. The second round's route in run cms-13 came down to two
+violations and stayed there for over two hours (design review F7), and the
+swap stage mends what a second round was for without a new route.
+
+The swap stage works without moving a cell or a wire. The LVT, RVT and SLVT
+flavours of an ASAP7 cell share one layout but for the threshold implant.
+A swap therefore leaves each pin and wire where the route put it, and the
+one extraction that the stage makes first stays exact for all its later
+sessions. At SS in func it swaps to SLVT the data cells of each path with
+less than 15 ps of setup slack and the driver of each pin and output port
+within 10 ps of the 200 ps slew limit, in passes until a pass swaps nothing.
+Clock gates, lockup latches and cells that carry a clock keep their flavour,
+to leave the tree as the clock checks passed it. At FF, in func and then in
+scan, it takes back the swaps on any path with less than 10 ps of hold slack
+and moves to RVT the data cells of a path that misses hold with no swap on
+it. A last session reports at SS in func.
+
+The patch stage mends the rest with cells that move, in rounds of three steps
+(three rounds at most). First it resizes each register that launches a
+failing setup path to the SDFHx4 of its flavour and puts an SLVT BUFx6f
+halfway along the wire to each data pin within 5 ps of the slew limit. These
+cells are legalised with all other cells locked. The ECO stage's route
+session then routes every wire again inside the kept guides, and the swap
+stage runs again on the new route. A new route moves wires, and one round
+may not be enough. Round 1 of run cms-15 left one pin at 206.4 ps that had
+been under 195 ps before its route. A round starts only while the last swaps
+leave a setup miss or a slew pin at SS. Pins that are only inside the
+patch's margin start none, because a round for them would route the whole
+top again for nothing. In run cms-15 a third round had begun for one pin at
+195.7 ps before this rule was added. The final database takes the last
+round's swapped database.
+
+An incremental route of the changed nets alone, with the other wires in
+place, was tried first on the database of run cms-14 and dropped (design
+review F9). Each iteration of its detailed route went over the whole die and
+took about 15 minutes on twelve threads. It stopped three times on DRT-1231
+at scan pins that no edit had touched, and its third start still had 755
+violations after two iterations. The whole route inside the kept guides took
+58 and 47 minutes in the two rounds of run cms-15, with no violation.
+
+The table follows the routed top of run cms-13 through the three stages. The
+first row is the sign-off of run cms-13, which the swap stage's extraction
+matched before its first swap. The other rows are the stages' own figures.
+Their extraction gave the same figures as sign-off on the database of run
+cms-14, and the rows of run cms-15 are not sign-off figures.
+
+========================  ======  ===================================  ================  ===============  ===============
+Stage                     Run     What it changes                      Setup at SS       Hold at FF       Slew pins at SS
+========================  ======  ===================================  ================  ===============  ===============
+ECO, round 1              cms-13  repair sessions at FF and SS, whole  -119.5 ps on 102  -2.7 ps          23
+                                  route inside the kept guides         endpoints
+swaps                     cms-14  487 cells to SLVT, 3 to RVT          -15.6 ps on 2     +1.2 ps          5
+                                                                       endpoints
+patch round 1 and swaps   cms-15  2 lead count registers from SDFHx1   +13.8 ps          +0.3 ps          1 (206.4 ps)
+                                  to SDFHx4, 8 buffers on slow wires,
+                                  route of 58 minutes with no
+                                  violation, 14 more cells to SLVT
+patch round 2 and swaps   cms-15  2 buffers, route of 47 minutes with  +17.8 ps          +1.8 ps in       none
+                                  no violation, 1 more cell to SLVT                      func, +10.8 ps
+                                                                                         in scan
+========================  ======  ===================================  ================  ===============  ===============
 
 Power grid
 ----------

@@ -11,19 +11,19 @@ OpenROAD-flow-scripts and our own Tcl. The lane (`lucca_lane`) is hardened once 
 
 ![Routed lane](doc/images/lane_routed.png)
 
-The routed top of run cms-13 (`make cms-image-routed`: lanes in orange, SRAMs in red, the keep-out in grey, the top's
-cells in blue, M7 straps in green), whose layout run cms-14 keeps but for the cells' threshold flavours, and the routed
-lane of run lane-07, the flow's own routing picture scaled down (`make lane-image`).
+The routed top of run cms-15 (`make cms-image-routed`: lanes in orange, SRAMs in red, the keep-out in grey, the top's
+cells in blue, M7 straps in green), and the routed lane of run lane-07, the flow's own routing picture scaled down
+(`make lane-image`).
 
-**Status: not signed off.** The lane passes its whole `signoff run` (SIGNOFF PASS, runs lane-09 and lane-11). Run
-cms-14 took cms-13's routed top, after its first ECO round, through a new swap stage that moves cells between the
-kit's threshold-voltage flavours, which share one layout, so no cell or wire moves. The top's whole run is now SIGNOFF
-OPEN with 27 checks passing (cms-13: FAIL, 24): setup -15.6 ps at SS on 2 endpoints (was -119.5 ps on 102), hold met
-at FF (+1.2 ps, was -2.7 ps), and 5 pins over 200 ps of slew at SS and 2 at TT (was 23, 2 and 1). Both setup misses
-start at a lead count register whose SDFHx1 output is the slow stage; a patch that resized those registers and
-buffered the slow wires did not route (design review F9). The block's clock tree misses its insertion and skew targets
-across the hierarchy at SS after three attempts. Release 1.0 has not been made. Every open item stands in
-`signoff/pending` with its figure.
+**Status: both levels pass sign-off; the block's own clock and flat-timing targets are still missed.** The lane passes
+its whole `signoff run` (SIGNOFF PASS, runs lane-09 and lane-11). Run cms-15 took run cms-14's swapped top through the
+patch stage, in two rounds of resized registers and buffers on slow wires, each routed again inside the kept guides
+and swapped again, and the top's whole run gives SIGNOFF PASS with 29 checks: setup +17.8 ps at SS, hold +1.8 ps at FF, no slew pin
+over 200 ps. Our own checks still miss three targets, which sign-off does not measure: the clock tree's insertion and
+skew across the hierarchy at SS (core 728.2 ps against 600, skews up to 155.9 ps against 100) after three attempts,
+flat timing (func setup -30.3 ps at SS on the core reset into lane 7, and scan hold at the PHY 0 outputs), and the
+rotation's power-up from an arbitrary state (design review F5). Release 1.0 has not been made: it needs `make signoff`
+from a clean checkout, which this run was not. Every open item stands in `signoff/pending` with its figure.
 
 ## Targets and measured results
 
@@ -38,20 +38,20 @@ Figures come from the runs named, at the commit given. For cms-09 that is the co
 | Mutants caught | 26 of 30, 14 of 20 control | lane 30 and 19, top 30 and 19 | function runs of both levels, d7134a5 |
 | Coverage | 90% of lines and branches | lane 100% and 100%, top 99.2% and 98.2% | function runs of both levels, d7134a5 |
 | Lane sign-off | SIGNOFF PASS | PASS, 27 checks, setup +102.7 ps, hold +10.0 ps | lane part of cms-13 (same figures as lane-09), 444f1bd |
-| Top sign-off, latest run | SIGNOFF PASS | SIGNOFF OPEN: 27 pass; slack (setup -15.6 ps at SS on 2 endpoints, hold met, +1.2 ps at FF) and electrical (5 pins over 200 ps at SS, 2 at TT) open | whole run, cms-13's routed top through the swap stage, cms-14, 573930a |
+| Top sign-off, latest run | SIGNOFF PASS | PASS, 29 checks: setup +17.8 ps at SS, hold +1.8 ps at FF, no slew pin | whole run, cms-14's swapped top through two patch rounds, cms-15, 32792cf |
 | Insertion delay, lane alone (SS / FF) | 600 ps core, 710 ps divided | core 248.4 / 140.6 ps, quarter 325.3 / 186.6 ps | `make clock-report-lane CLOCK_STAGE=final`, cms-12, f410119 |
-| Insertion delay, whole block (SS / FF) | 600 ps core, 710 ps divided | core 727.8 / 461.8 ps, half 654.3 / 419.8 ps, quarter 724.6 ps at SS at worst (lane 1), routed and flat | `make clock-report-cms`, cms-13, 444f1bd, and cms-14, 573930a, the same |
-| Skew in each domain and across cross-ratio paths | at most 100 ps | core 154.7 / 99.5 ps (SS / FF), half 131.3 / 108.0 ps, core to half pairs 114.7 ps at SS | `make clock-report-cms`, cms-13, 444f1bd, and cms-14, 573930a, the same |
-| Flat timing across the hierarchy | no violation | func setup -32.0 ps (SS), func at FF met (hold +1.2 ps); scan hold -6.8 / -20.7 ps (SS / FF) on PHY 0 outputs; no open endpoint; cross-ratio setup +18.7 ps core to half and +17.9 ps half to core at SS, in `doc/cross_ratio.rst` | `make flat-timing`, cms-14, 573930a |
-| SLVT share | at most 35% | worst the lane, 18.6% of cells and 19.4% of area (routed) | `make check-vt`, cms-14, 573930a |
+| Insertion delay, whole block (SS / FF) | 600 ps core, 710 ps divided | core 728.2 / 461.2 ps, half 654.1 / 419.8 ps, quarter 736.0 ps at SS at worst (lane 1), routed and flat | `make clock-report-cms`, cms-15, 32792cf |
+| Skew in each domain and across cross-ratio paths | at most 100 ps | core 155.9 / 99.7 ps (SS / FF), half 131.7 / 108.4 ps, core to half pairs 114.8 ps at SS | `make clock-report-cms`, cms-15, 32792cf |
+| Flat timing across the hierarchy | no violation | func setup -30.3 ps (SS) on 7 endpoints from the core reset into lane 7, func at FF met (hold +1.8 ps); scan hold -6.5 / -20.2 ps (SS / FF) on PHY 0 outputs; no open endpoint; cross-ratio setup +20.8 ps core to half and +18.9 ps half to core at SS, in `doc/cross_ratio.rst` | `make flat-timing`, cms-15, 32792cf |
+| SLVT share | at most 35% | worst the lane, 18.6% of cells and 19.4% of area (routed) | `make check-vt`, cms-15, 32792cf |
 | Lane utilization | 56% | 55% placed, 67.8% routed with hold buffers | lane-07, d7134a5 |
 | Channels between lanes | at most 12 um | 10.8 um | cms-08, 21dadab |
-| Static IR drop | 3% per rail (0.5% lane, 2.5% top) | lane 0.17%, top 1.22% (VDD) and 1.25% (VSS), sum 1.39% on VDD and 1.42% on VSS | sign-off and `make check-ir-sum`, cms-14, 573930a |
-| Bloom read-to-write loop | at most 5 core cycles | 5 in all 8 bloom macros, routed netlist | `make check-bloom-loop`, cms-14, 573930a |
-| PHY port registers | within 20 um of their pins | 10.2 um at worst, routed top | `make check-phy-registers`, cms-14, 573930a |
-| Scan chains | 2 a lane and 4 at the top, balanced, a lockup at every step between trees | all 20 chains shift through the routed top and lanes | `make sim-scan-cms`, cms-14, 573930a |
-| Dividers | all nine rise on one core edge after sync and after shift | all nine together, from zero, one and random starts, routed netlists, no delays annotated | `make sim-dividers`, cms-14, 573930a |
-| Four-state run | no control output unknown after reset and sync | RTL and routed netlists of both levels pass | `make sim-four-state`, `sim-four-state-netlist`, cms-14, 573930a |
+| Static IR drop | 3% per rail (0.5% lane, 2.5% top) | lane 0.17%, top 1.22% (VDD) and 1.24% (VSS), sum 1.39% on VDD and 1.41% on VSS | sign-off and `make check-ir-sum`, cms-15, 32792cf |
+| Bloom read-to-write loop | at most 5 core cycles | 5 in all 8 bloom macros, routed netlist | `make check-bloom-loop`, cms-15, 32792cf |
+| PHY port registers | within 20 um of their pins | 10.2 um at worst, routed top | `make check-phy-registers`, cms-15, 32792cf |
+| Scan chains | 2 a lane and 4 at the top, balanced, a lockup at every step between trees | all 20 chains shift through the routed top and lanes | `make sim-scan-cms`, cms-15, 32792cf |
+| Dividers | all nine rise on one core edge after sync and after shift | all nine together, from zero, one and random starts, routed netlists, no delays annotated | `make sim-dividers`, cms-15, 32792cf |
+| Four-state run | no control output unknown after reset and sync | RTL and routed netlists of both levels pass | `make sim-four-state`, `sim-four-state-netlist`, cms-15, 32792cf |
 | Die and lane | about twice as wide as tall | die 643.68 x 321.84 um, lane 114.048 x 24.03 um | cms-08, 37a499f; lane-07, d7134a5 |
 
 ## Documents
@@ -74,10 +74,9 @@ Verilog, and rumur for `make model`. `build/` holds every output and is not part
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: the checks run at every landing (see below) |
-| `make signoff` | Both levels from a clean checkout to GDS, `signoff run` on each with `--record`, then every own check and simulation below (outside CI, about four to six hours: in run cms-13 the lane's sign-off took 30 minutes beside the top's build, the top 84 minutes to its first route with detailed routing on twelve threads, ECO round 1 about 65 (sessions 25, route 39), the swap stage 4 (run cms-14), and the top's sign-off 62; a round that finds the last route clean ends the ECO stage, and `CMS_ECO_ROUNDS` in the environment sets the rounds, one by default. The stage has no limit on the router's time: cms-13's second round stalled there for over two hours and was stopped) |
+| `make signoff` | Both levels from a clean checkout to GDS, `signoff run` on each with `--record`, then every own check and simulation below (outside CI, about four to six hours: in run cms-13 the lane's sign-off took 30 minutes beside the top's build, the top 84 minutes to its first route with detailed routing on twelve threads, ECO round 1 about 65 (sessions 25, route 39), the swap stage 4 (run cms-14), each patch round about 55 (route 47 to 58, run cms-15), and the top's sign-off 60; a round that finds the last route clean ends the ECO stage, and `CMS_ECO_ROUNDS` in the environment sets the rounds, one by default. The stage has no limit on the router's time: cms-13's second round stalled there for over two hours and was stopped) |
 | `make lane-synth`, `lane-floorplan`, `lane-place`, `lane-cts`, `lane-grt`, `lane-final`, `lane-views` | The lane's stages to GDS and its timing and LEF views |
-| `make cms-synth`, `cms-floorplan`, `cms-place`, `cms-cts`, `cms-hold`, `cms-grt`, `cms-routed`, `cms-eco`, `cms-swap`, `cms-final` | The top's stages to GDS, with the lane's views and GDS. `cms-eco` is the ECO stage on the routed top: rounds (one by default, `CMS_ECO_ROUNDS` in the environment) of repair sessions (hold at FF in both modes, then setup, slew and hold at SS) on the extracted wires of the last route, each followed by a new route inside the old global-route guides of every net that the repairs left in place. `cms-swap` then swaps cells between the kit's threshold-voltage flavours on the routed database, which share one layout: data cells of failing setup paths and drivers of slow pins to SLVT at SS, back or to RVT for hold at FF in both modes, with the swaps listed in `build/cms/swap.list` |
-| `make cms-patch` | Out of the chain to GDS: resizes the registers that launch the paths the swaps leave failing, buffers the slow wires, routes the changed nets incrementally and swaps again. Its route did not converge in run cms-14 (design review F9) |
+| `make cms-synth`, `cms-floorplan`, `cms-place`, `cms-cts`, `cms-hold`, `cms-grt`, `cms-routed`, `cms-eco`, `cms-swap`, `cms-patch`, `cms-final` | The top's stages to GDS, with the lane's views and GDS. `cms-eco` is the ECO stage on the routed top: rounds (one by default, `CMS_ECO_ROUNDS` in the environment) of repair sessions (hold at FF in both modes, then setup, slew and hold at SS) on the extracted wires of the last route, each followed by a new route inside the old global-route guides of every net that the repairs left in place. `cms-swap` then swaps cells between the kit's threshold-voltage flavours on the routed database, which share one layout: data cells of failing setup paths and drivers of slow pins to SLVT at SS, back or to RVT for hold at FF in both modes, with the swaps listed in `build/cms/swap.list`. `cms-patch` then runs rounds (three at most, `CMS_PATCH_ROUNDS` in the environment) while the last swaps leave a setup miss or a slew pin at SS: it resizes the registers that launch failing paths, buffers the slow wires, routes every wire again inside the kept guides and swaps again |
 | `make checks`, `make checks-bad` | SLVT share, routed layers, the sum of the levels' IR drop and the bloom loop, and each on a bad input |
 | `make clock-report-lane`, `clock-report-cms`, `clock-report-bad` | Insertion delay and skew per domain and across the cross-ratio pairs, at SS and FF |
 | `make flat-timing`, `flat-spef-bad`, `cross-ratio-table` | Flat timing of the top with every lane copy on one joined SPEF a corner, both modes and corners, the merge refusing a net cut at a lane pin, and the table in `doc/cross_ratio.rst` |
