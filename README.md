@@ -15,7 +15,7 @@ The routed top of run cms-15 (`make cms-image-routed`: lanes in orange, SRAMs in
 cells in blue, M7 straps in green), and the routed lane of run lane-07, the flow's own routing picture scaled down
 (`make lane-image`).
 
-**Status: both levels pass sign-off; the block's own clock and flat-timing targets are still missed.** The lane passes
+**Status: not signed off as a design, though both levels' `signoff run` now give SIGNOFF PASS.** The lane passes
 its whole `signoff run` (SIGNOFF PASS, runs lane-09 and lane-11). Run cms-15 took run cms-14's swapped top through the
 patch stage, in two rounds of resized registers and buffers on slow wires, each routed again inside the kept guides
 and swapped again, and the top's whole run gives SIGNOFF PASS with 29 checks: setup +17.8 ps at SS, hold +1.8 ps at FF, no slew pin
@@ -23,7 +23,8 @@ over 200 ps. Our own checks still miss three targets, which sign-off does not me
 skew across the hierarchy at SS (core 728.2 ps against 600, skews up to 155.9 ps against 100) after three attempts,
 flat timing (func setup -30.3 ps at SS on the core reset into lane 7, and scan hold at the PHY 0 outputs), and the
 rotation's power-up from an arbitrary state (design review F5). Release 1.0 has not been made: it needs `make signoff`
-from a clean checkout, which this run was not. Every open item stands in `signoff/pending` with its figure.
+from a clean checkout that passes at every level with our own scripts, and this run was neither. Every open item
+stands in `signoff/pending` with its figure.
 
 ## Targets and measured results
 
