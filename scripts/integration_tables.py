@@ -242,14 +242,12 @@ def number(value):
 def table(caption, header, rows):
     widths = [max(len(line[column]) for line in header + rows) for column in range(len(header[0]))]
     rule = "  ".join("=" * width for width in widths)
-    lines = [f".. table:: {caption}", "", rule]
-    for line in header:
-        lines.append("  ".join(cell.ljust(width) for cell, width in zip(line, widths)).rstrip())
-    lines.append(rule)
-    for line in rows:
-        lines.append("  ".join(cell.ljust(width) for cell, width in zip(line, widths)).rstrip())
-    lines.append(rule)
-    return [lines[0], ""] + ["   " + line for line in lines[2:]]
+
+    def text(line):
+        return "  ".join(cell.ljust(width) for cell, width in zip(line, widths)).rstrip()
+
+    body = [rule] + [text(line) for line in header] + [rule] + [text(line) for line in rows] + [rule]
+    return [f".. table:: {caption}", ""] + ["   " + line for line in body]
 
 
 # Forwarded clocks and the top's mean arrivals
