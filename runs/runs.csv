@@ -37,3 +37,4 @@ lane-11,lane,signoff,102.7,0,10.0,0,0,1647,444f1bd,"the lane part of make signof
 cms-13,cms,signoff,-119.5,-4398,-2.7,0,0,7161,444f1bd,"rebuilt from synthesis on lane views with scan output arcs; ECO round 2's route stuck at two violations and was stopped, so the stage ended on round 1: whole sign-off FAIL, 24 pass; slack and electrical (23 pins) open; clocks and constrained pass under stale pending rows, crossings on a stale static entry"
 cms-14,cms,signoff,-15.6,-27,1.2,0,0,7161,573930a,"cms-13's routed top (ECO round 1) through the new swap stage: 487 cells to SLVT and 3 to RVT, no cell moved and no wire changed; whole sign-off OPEN, 27 pass; slack (setup -15.6 ps on 2 endpoints) and electrical (5 slew pins at SS, 2 at TT) open, hold met; the patch for the rest was stopped in its route"
 cms-15,cms,signoff,17.8,0,1.8,0,0,7163,32792cf,"cms-14's swapped top through two patch rounds (2 registers to SDFHx4 and 10 buffers, each round routed again inside the kept guides and swapped again): whole sign-off PASS, 29 pass, after the stale slack and electrical pending rows were removed; flat timing, the flat clock report and the cross-ratio table still fail"
+cms-15r,cms,rebuild-partial,,,,,,,388c4ef,"make signoff from a clean clone with an empty build folder, stopped at the top's detailed route to free the machine for cms-15's patch rounds: lane final database and top floorplan, placement, tree, hold and global-route databases byte for byte the stored ones (run cms-15 record)"
