@@ -67,10 +67,11 @@ $(LANE_BUILD)/placed.odb: $(LANE_BUILD)/place.hash $(LANE_BUILD)/floorplan.odb
 
 lane-place: $(LANE_BUILD)/placed.odb
 
-# Views for the top from the routed lane, one session for each corner, read back to check that the parser ports
-# are timed against qclk
+# Views for the top from the routed lane, one session for each corner, with the inputs' setup and hold timed in the
+# same session as tables over the input's slew, read back to check that the parser ports are timed against qclk
 $(LANE_BUILD)/views.hash: $(LANE_BUILD)/final.hash rehash
-	@$(call content_hash,$(LANE_BUILD)/final.hash flow/lane/views.tcl flow/lane/view_check.tcl)
+	@$(call content_hash,$(LANE_BUILD)/final.hash flow/lane/views.tcl flow/lane/view_inputs.tcl flow/lane/view_constraints.py \
+	  flow/lane/view_check.tcl)
 
 $(LANE_VIEWS)/lucca_lane.lef: $(LANE_BUILD)/views.hash $(LANE_BUILD)/final.odb
 	mkdir -p $(LANE_VIEWS)
@@ -79,6 +80,8 @@ $(LANE_VIEWS)/lucca_lane.lef: $(LANE_BUILD)/views.hash $(LANE_BUILD)/final.odb
 	    VIEW_DB=$(abspath $(LANE_BUILD)/final.odb) VIEW_SPEF=$(abspath $(LANE_BUILD)/final.spef) \
 	    VIEW_DIR=$(abspath $(LANE_VIEWS)) RUN_LOG_NAME_STEM=views_$$corner) \
 	    > $(LANE_VIEWS)/views_$$corner.log || { rm -f $@; exit 1; }; \
+	  python3 flow/lane/view_constraints.py $(LANE_VIEWS)/lucca_lane_$$corner.model.lib \
+	    $(LANE_VIEWS)/lucca_lane_$$corner.inputs.tsv $(LANE_VIEWS)/lucca_lane_$$corner.lib port_rst_n || { rm -f $@; exit 1; }; \
 	done
 	tclsh flow/lane/view_check.tcl $(LANE_VIEWS)/lucca_lane_slow.lib $(LANE_VIEWS)/lucca_lane_typical.lib \
 	  $(LANE_VIEWS)/lucca_lane_fast.lib | tee $(LANE_VIEWS)/view_check.txt; test $${PIPESTATUS[0]} -eq 0 || { rm -f $@; exit 1; }
@@ -154,3 +157,20 @@ doc/images/lane_routed.png: $(LANE_BUILD)/final.odb
 	convert $(LANE_WORK)/reports/asap7/lucca_lane/base/final_routing.webp.png -resize 1200x -colors 64 $@
 
 lane-image: doc/images/lane_routed.png
+
+# flow/lane/view_constraints.py on the cases of tests/cases/view_constraints: the whole table passes, and a table
+# with one slew of one arc left out, or a view whose kept pin is not named, must be refused before anything is written
+VIEW_CASES := tests/cases/view_constraints
+
+view-constraints-cases:
+	@mkdir -p $(BUILD)/ci
+	python3 flow/lane/view_constraints.py $(VIEW_CASES)/model.lib $(VIEW_CASES)/inputs.tsv $(BUILD)/ci/view_good.lib rst_n
+	grep -q 'rise_constraint(view_input_slew)' $(BUILD)/ci/view_good.lib
+	rm -f $(BUILD)/ci/view_bad.lib
+	! python3 flow/lane/view_constraints.py $(VIEW_CASES)/model.lib $(VIEW_CASES)/inputs_missing_row.tsv \
+	  $(BUILD)/ci/view_bad.lib rst_n
+	! python3 flow/lane/view_constraints.py $(VIEW_CASES)/model.lib $(VIEW_CASES)/inputs.tsv $(BUILD)/ci/view_bad.lib
+	test ! -e $(BUILD)/ci/view_bad.lib
+	@echo "RESULT PASS view constraints: the whole table is taken, and both bad inputs are refused"
+
+.PHONY: view-constraints-cases

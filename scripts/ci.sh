@@ -73,6 +73,9 @@ step lane-floorplan-targets-bad-input must_fail env CHECK_LEVEL=lane CHECK_ODB=b
 
 step lane-lockup-bad-input lockup_removed_fails
 
+# The lane view's input checks as tables over slew, on a small view, and on two bad tables
+step view-constraints make view-constraints-cases
+
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

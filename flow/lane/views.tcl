@@ -1,4 +1,4 @@
-# Timing view of the placed lane at one corner, with its abstract, for the top.
+# Timing view of the routed lane at one corner, with its abstract, for the top.
 # Each corner has a session of its own: with several loaded, every view gets the slow clock-to-output.
 #
 # VIEW_CORNER: slow, typical or fast
@@ -44,7 +44,11 @@ if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
   source $::env(PLATFORM_DIR)/setRC.tcl
   estimate_parasitics -placement
 }
-write_timing_model -library_name lucca_lane_$corner -cell_name lucca_lane $::env(VIEW_DIR)/lucca_lane_$corner.lib
+# The model's scalar input checks leave out slew and the registers' own setup and hold: flow/lane/view_inputs.tcl
+# times them here, and flow/lane/view_constraints.py puts them into the view that the top reads
+write_timing_model -library_name lucca_lane_$corner -cell_name lucca_lane $::env(VIEW_DIR)/lucca_lane_$corner.model.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/lucca_lane.lef
 }
+set ::env(VIEW_INPUT_TABLE) $::env(VIEW_DIR)/lucca_lane_$corner.inputs.tsv
+source [file join [file dirname [info script]] view_inputs.tcl]
