@@ -813,3 +813,29 @@ committed; the column on the right says what has run it.
        round 1 took setup from -15.6 ps to +13.8 ps and the slew pins from 5
        to 1, round 2 to +17.8 ps and none.
      - whole sign-off of the top (run cms-15)
+   * - F10
+     - The lane's timing views were optimistic on every input. OpenSTA's
+       ``write_timing_model`` gives each input one scalar setup and hold
+       value, worked out at the input slew of the view session (none, since
+       the view leaves out the outside driver), and without the capturing
+       register's own setup or hold time. ``core_rst``'s falling setup read
+       91.3 ps at SS, where the lane's own timing of the same path reads
+       113.3 ps at an ideal edge and about 142 ps at 89 ps, the slew that
+       the routed top gives the pin of lane 7. The top's timing on the views
+       read that path at +17.8 ps, flat timing at -30.3 ps (run cms-15). At
+       the routed top, lane inputs see slews up to 146 ps.
+     - high
+     - In the flow, not yet in a whole top build (run lane-12). Each view
+       session now times every input from its own edge, against the clock
+       of its arcs, at 0, 25, 50, 100 and 200 ps
+       (``flow/lane/view_inputs.tcl``), and ``flow/lane/view_constraints.py``
+       puts the values into the view as tables over the pin's slew. On
+       cms-15's routed top at SS the view then reads ``core_rst`` of lane 7
+       at -32.7 ps (flat -30.3 ps), and lane 4's ``rot_slot[3]`` and
+       ``rot_slot[1]`` at -16.8 and -1.9 ps (flat +1.2 and +11.4 ps); the
+       worst hold into a lane at FF moves from +22.8 to +18.6 ps. Release
+       1.0 was built before this change, so its views and its top's
+       sign-off carry the error, which the flat timing row shows.
+     - ``make view-constraints-cases`` (a table with an arc left out is
+       refused); the top's timing on the new views beside flat timing
+       (run lane-12)

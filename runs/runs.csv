@@ -38,3 +38,4 @@ cms-13,cms,signoff,-119.5,-4398,-2.7,0,0,7161,444f1bd,"rebuilt from synthesis on
 cms-14,cms,signoff,-15.6,-27,1.2,0,0,7161,573930a,"cms-13's routed top (ECO round 1) through the new swap stage: 487 cells to SLVT and 3 to RVT, no cell moved and no wire changed; whole sign-off OPEN, 27 pass; slack (setup -15.6 ps on 2 endpoints) and electrical (5 slew pins at SS, 2 at TT) open, hold met; the patch for the rest was stopped in its route"
 cms-15,cms,signoff,17.8,0,1.8,0,0,7163,32792cf,"cms-14's swapped top through two patch rounds (2 registers to SDFHx4 and 10 buffers, each round routed again inside the kept guides and swapped again): whole sign-off PASS, 29 pass, after the stale slack and electrical pending rows were removed; flat timing, the flat clock report and the cross-ratio table still fail"
 cms-15r,cms,rebuild-partial,,,,,,,388c4ef,"make signoff from a clean clone with an empty build folder, stopped at the top's detailed route to free the machine for cms-15's patch rounds: lane final database and top floorplan, placement, tree, hold and global-route databases byte for byte the stored ones (run cms-15 record)"
+lane-12,lane,views,,,,,,1647,8d434cc,"lane-11's routed lane, views written again with each input's setup and hold timed in the view session as tables over slew: at an ideal edge setup +5.4 to +21.9 ps and hold +7.8 to +18.2 ps over the stored views; cms-15's top timed on them at SS reads -32.7 ps on u_lane7/core_rst (stored views +17.8 ps, flat -30.3 ps); no top built on them"
