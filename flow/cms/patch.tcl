@@ -45,16 +45,21 @@ source $::env(PROJECT_ROOT)/flow/cms/max_slew.tcl
 slacks before
 
 # Targets, found before any edit: the registers that launch failing setup paths, and the data pins near the slew limit
-set registers {}
+# The start points are read from the path ends first, and only then are their pins queried: with a path end at a
+# lane's input pin, the lane view's constraint tables made the next path end's query crash (signal 11 in
+# sta::Path::vertex) once the loop had read properties of the first path's pins (run lane-12)
+set starts {}
 foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
-  set start [lindex [[$path path] pins] end]
-  foreach pin [lreverse [[$path path] pins]] {
-    if {![get_property $pin is_port] && [get_property $pin direction] eq "output" && ![llength [get_property $pin clocks]]} {
-      set start $pin
-      break
-    }
+  lappend starts [get_full_name [get_property $path startpoint]]
+}
+set registers {}
+foreach name [lsort -unique $starts] {
+  set start [get_pins -quiet $name]
+  if {![llength $start]} continue
+  if {[get_property $start direction] ne "output" || [llength [get_property $start clocks]]} {
+    puts "setup: a failing path starts at $name, which is not a register's output, left alone"
+    continue
   }
-  if {[get_property $start is_port]} continue
   lappend registers [get_full_name [get_cells -of_objects $start]]
 }
 set registers [lsort -unique $registers]
