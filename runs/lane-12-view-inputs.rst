@@ -83,6 +83,27 @@ into a lane went from +22.8 ps (``u_lane1/bl_rsp_old[0]``) to +18.6 ps
 (``u_lane1/sk_rsp_estimate[1]``); the top's worst hold, +1.81 ps, is a path
 of its own and did not move.
 
+The closure stages on the new views
+-----------------------------------
+
+The swap stage's setup session (``flow/cms/vt_swap.tcl``, 47 s), run on
+cms-15's final database with the new views, took one cell to SLVT and left
+-16.8 ps (``u_lane4/rot_slot[3]``), -13.4 ps (``u_lane7/core_rst``) and
+-1.9 ps (``u_lane4/rot_slot[1]``): the cells of those paths were SLVT
+already. The patch stage's first session crashed on the same database::
+
+   before: func SS setup WNS -32.7 ps, TNS -51.3 ps, hold WNS 22.6 ps, 0 slew violations
+   Signal 11 received
+    2# sta::Path::vertex(sta::StaState const*) const in /usr/local/bin/openroad.bin
+
+It had walked the first failing path's pins, reading their properties, and
+crashed on the next path end. It now reads every path end's start point
+first and queries the pins after (0da9485); then it took the core reset
+register and ``rot_lead[3]`` from SDFHx1 to SDFHx4, found ``rot_lead[1]``
+at SDFHx4 already, and put a buffer on one wire with a pin at 195.7 ps. On
+the old wires' SPEF the edited database reads setup at SS at -2.0 ps, on
+``u_lane4/rot_slot[1]``. Neither session's output was routed.
+
 Not run
 -------
 
