@@ -1,15 +1,9 @@
 #!/usr/bin/env python3
-"""Puts the lane's own setup and hold of each input into a view that write_timing_model wrote.
+"""Writes the lane view's input checks from view_inputs.tcl as tables over the pin's slew.
 
 Usage: view_constraints.py VIEW.lib TABLE.tsv OUT.lib [KEPT_PIN ...]
 
-TABLE.tsv comes from flow/lane/view_inputs.tcl: one constraint for each pin, related clock pin, check (setup or
-hold), data edge and input slew. Each scalar rise_constraint and fall_constraint of a setup_rising or hold_rising
-arc becomes a table over the constrained pin's transition, so that the top's timing reads the value at the slew
-that its wire gives the pin. The kept pins keep the model's scalars.
-
-It stops, and writes nothing, if an arc of the view has no row, a row has no arc, the slews differ between rows, or
-a constraint group is not the scalar form that write_timing_model writes.
+Nothing is written unless every setup and hold arc of the view has its rows and every row has its arc.
 """
 import re
 import sys

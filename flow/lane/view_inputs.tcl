@@ -1,25 +1,16 @@
-# Setup and hold of the lane's inputs, timed in the session that wrote the view, for flow/lane/view_constraints.py.
+# Input checks of the lane view as tables over slew
 #
-# write_timing_model gives each input one scalar setup and hold value, worked out at the input slew that the
-# constraints give (none, since the view leaves out the outside driver) and without the capturing register's own
-# setup or hold time: core_rst's falling setup read 91.3 ps at SS where the lane's own timing of the same path,
-# data minus clock plus the register's 23.3 ps of setup, reads 113.3 ps at an ideal edge and 142.5 ps at 89 ps, the
-# slew that the routed top of run cms-15 gives the pin of lane 7. Flat timing of that top read the path 48 ps worse
-# than the top's timing on the view did (run lane-12).
-#
-# Here each input is timed from its own edge alone, at each slew of VIEW_INPUT_SLEWS_PS, against the clock that
-# its arcs name: the input delay is 0 from that clock's ideal edge and the clock uncertainty is taken out, so that
-# the setup value is the period less the worst setup slack, and the hold value the worst hold slack negated.
-# Inputs under a path exception of the lane's constraints (port_rst_n) keep the model's values.
-#
-# Needs: the lane's constraints and parasitics loaded, write_timing_model already run, and
-# VIEW_INPUT_TABLE (the TSV to write).
+# write_timing_model gives each input one scalar setup and hold, taken at an ideal edge and without the capturing
+# register's own setup or hold time, which left the views 20 to 48 ps optimistic against flat timing (run lane-12).
+# We time each input here instead, from a zero input delay on its clock with no uncertainty, so that the setup is the
+# period less the worst slack and the hold is the worst hold slack negated. port_rst_n, under set_max_delay, keeps
+# the model's values.
 
-set view_slews [expr {[info exists ::env(VIEW_INPUT_SLEWS_PS)] ? $::env(VIEW_INPUT_SLEWS_PS) : {0 25 50 100 200}}]
+set view_slews {0 25 50 100 200}
 set view_clock_ports {core_clk qclk scan_clk}
 set view_kept_inputs {port_rst_n test_mode scan_en}
 
-# Each input's clock, from the lane's constraints: the clock of its input delay
+# Clock of each input
 proc view_input_clock {port} {
   set name [get_name $port]
   foreach clock {core_clk quarter_clk} {
@@ -53,7 +44,7 @@ foreach port [all_inputs] {
 }
 if {[llength $inputs] == 0} { error "view_inputs: no input with a timed path to core_clk or quarter_clk" }
 
-# Inputs from the clock's ideal edge, with no uncertainty, so that slack is the register's own margin
+# Inputs from the ideal clock edge
 foreach clock {core_clk quarter_clk} {
   set_clock_uncertainty -setup 0 [get_clocks $clock]
   set_clock_uncertainty -hold 0 [get_clocks $clock]
