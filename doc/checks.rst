@@ -32,7 +32,7 @@ PHY registers  20 um from register to pin   the placed top          ``make      
 bad inputs (with ``check-ir-sum-fixture``, a good pair of reports). The bad
 inputs are described in *Test cases*, section Inputs of the own checks. They
 are applied to copies under ``build/checks``, where every log goes too. The
-checks read the flow's outputs and never rebuild them.
+checks read the flow's outputs and do not rebuild them.
 
 SLVT share
 ----------
@@ -46,8 +46,8 @@ states the limit as a share of the cells without saying whether by number or
 by area, so the check takes both and fails when either is over 35% at any
 level. A cell of no known flavour fails it.
 
-The databases are the placed ones (``VT_STAGE = placed``) until the final
-databases exist, and then ``make check-vt VT_STAGE=final``.
+The check reads the placed databases (``VT_STAGE = placed``) until the final
+databases exist, and after that it is run as ``make check-vt VT_STAGE=final``.
 
 Routed layers
 -------------
@@ -168,10 +168,11 @@ left to static timing, that is sign-off's slack check and the clock reports.
 
 The testbench is compiled once and run three times, with every flop and latch
 of the cell models starting at 0 (``+start_zeros``), at 1 (``+start_ones``)
-and at a pseudo-random value from ``$urandom`` (``+start_random``). It never
-starts from unknown values, because the gates keep the rotation unknown from
-an unknown start. The four-state run covers that case. Each run goes through
-these steps:
+and at a pseudo-random value from ``$urandom`` (``+start_random``). It does
+not start from unknown values, because the gates keep the rotation unknown
+from an unknown start. The four-state netlist simulation
+(``make sim-four-state-netlist``) is the run that starts from unknown values.
+Each run goes through these steps:
 
 ===============  ========================================================  ==========================================
 Step             What the testbench does                                   What it checks
@@ -201,8 +202,9 @@ that no high phase differs from nominal and no low phase is shorter, so the
 hold of a misaligned pulse is allowed and a short phase is not. After scan
 shift, until the pulse, it checks only that the ports are known and agree.
 The pulse after power-up and the one after scan shift come 40 core edges
-after the clock starts, which the interface's rule of 32 cycles allows. The
-simulation ends in one ``RESULT PASS`` or ``RESULT FAIL`` line.
+after the clock starts, which the rule of 32 cycles in *Lucca-CMS
+interface*, section Sync and align events, allows. The simulation ends in
+one ``RESULT PASS`` or ``RESULT FAIL`` line.
 
 ``make sim-dividers-bad`` runs the same three starts with lane 3 replaced by
 a copy of the lane netlist whose quarter divider output is inverted
@@ -212,7 +214,7 @@ fails with ``power-up sync: FAIL, lane3_pclk disagrees with lane0_pclk``.
 Results
 -------
 
-The checks were last run in run cms-08, with ``make checks VT_STAGE=final
+The results below are from run cms-08, with ``make checks VT_STAGE=final
 LAYERS_STAGE=final BLOOM_NETLIST=build/cms/final.v``. The SLVT share, the
 routed layers and the bloom loop read the routed lane of run lane-07 and the
 routed top of run cms-08. The PHY register check read the placed top of run

@@ -45,7 +45,7 @@ Sync and align events
   may not take place (the outcome is free). Keys captured from edge
   ``S + 19`` on are handled normally.
 
-The dividers are never reset. Each divider takes its next level from a
+The dividers have no reset. Each divider takes its next level from a
 register on its own clock tap, loaded from the top's count two cycles ahead
 of ``rot``. The dividers and these registers are not in the scan chains, and
 the inputs of both are forced to 0 while ``scan_en`` is 1, so every divided
@@ -55,8 +55,8 @@ follow the count from the first functional core edge, so the nine clocks
 agree, and the next sync pulse realigns the rotation to the chip.
 
 Each pulse is high for one core cycle. A pulse sampled during an align
-event (edges ``S + 1`` to ``S + 19``) is ignored, in core reset as out of
-it, so the chip may pulse ``sync`` as often as once a rotation. Because
+event (edges ``S + 1`` to ``S + 19``) is ignored both in and out of core
+reset, so the chip may pulse ``sync`` as often as once a rotation. Because
 ``rot`` has no reset, the divided clocks are unknown in a four-state
 simulation until edge ``S + 19`` of the first pulse.
 
@@ -129,19 +129,20 @@ value.
 
 A lane reset takes effect at the second rising edge of the lane's quarter
 clock that samples ``laneN_rst_n`` low. While it is in effect the lane
-captures no key and reports nothing. Keys captured before it are never
-reported, even after it ends, and their table updates may or may not take
-place, and whether they count in ``DROPPED`` is free. A key is captured at
-the first quarter edge whose synchronizer output is high again, that is the
+captures no key and reports nothing. Keys captured before it are not
+reported, even after it ends. Their table updates may or may not take place,
+and whether they count in ``DROPPED`` is free. A key is captured at the
+first quarter edge whose synchronizer output is high again, which is the
 second edge that samples ``laneN_rst_n`` high.
 
 The AXI reset takes effect at the second rising edge of ``axi_clk`` that
-samples ``axi_aresetn`` low, and ends at the second that samples it high.
-From the next rising edge of ``axi_clk`` until it ends, the slave holds ``s_axi_awready``, ``s_axi_wready``,
-``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` low. A transfer
-whose response has not been accepted when it takes effect is abandoned, and
-its write may or may not have taken place. After it ends the slave accepts
-transfers again, unless the core reset holds it.
+samples ``axi_aresetn`` low, and ends at the second that samples it high. From
+the next rising edge of ``axi_clk`` until it ends, the slave holds
+``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and
+``s_axi_rvalid`` low. A transfer whose response has not been accepted when it
+takes effect is abandoned, and its write may or may not have taken place.
+After it ends the slave accepts transfers again, unless the core reset holds
+it.
 
 Parser ports (one set per lane, quarter clock)
 ----------------------------------------------
@@ -287,11 +288,11 @@ rotation. The lane samples them at the edge where ``rot`` becomes 5.
 
 A register of a divided clock never samples a core register that changes on
 the same edge. In silicon it would take the old value, but in a zero-delay
-simulation the divided clock rises after the core registers of that edge
-have updated and would take the new one. So every core register read by a
-quarter register changes only on edges where ``rot`` becomes 1 mod 4, and
-every core register read by a half-clock register changes only on odd
-edges, or holds across the half edge at which it is read.
+simulation the divided clock rises after the core registers of that edge have
+updated and would take the new one. Every core register read by a quarter
+register therefore changes only on edges where ``rot`` becomes 1 mod 4, and
+every core register read by a half-clock register changes only on odd edges,
+or holds across the half edge at which it is read.
 
 Registers (AXI4-Lite, half clock)
 ---------------------------------

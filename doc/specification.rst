@@ -37,10 +37,9 @@ clock tree, with eight SRAMs (see Sizing at the first synthesis). Routed,
 with the clock trees, the port buffers and the hold buffers, the block has
 145,906 cells, 10,551 in each lane (run lane-07) and 61,498 at the top (run
 cms-08). Most of the growth is hold buffers, 3,032 in the lane and 23,369 at
-the top (see Hold repair). SRAMs,
-clock gates, clock muxes and synchronizers sit behind the wrappers
-``sram_2048x39`` (around ``fakeram7_2048x39``), ``clock_gate``,
-``clock_mux``, ``sync_2ff`` and ``reset_sync``.
+the top (see Hold repair). SRAMs, clock gates, clock muxes and synchronizers
+sit behind the wrappers ``sram_2048x39`` (around ``fakeram7_2048x39``),
+``clock_gate``, ``clock_mux``, ``sync_2ff`` and ``reset_sync``.
 
 The sizing parameter is ``BLOOM_HASHES`` (K) in ``lucca_pkg``. It was
 planned at 3, is accepted from 2 to 4, and is now 4. Each lane computes K + 2
@@ -50,7 +49,8 @@ depend on K. At the first synthesis we count cells, project the placed count
 from the growth measured through placement, and set K to the value whose
 projected total is nearest 211,000. If the design is still off with K set,
 the planned sizes in this document are corrected. Nothing is padded or cut to
-reach them. The floorplan scripts find the macros by query, so they follow K.
+reach them. Because the floorplan scripts find the macros by query, they
+follow K.
 
 Sizing at the first synthesis
 -----------------------------
@@ -95,10 +95,10 @@ Rotation and slots
 ------------------
 
 A rotation is 16 core cycles, which is eight half cycles or four quarter
-cycles. The top keeps a rotation count ``rot`` from 0 to 15, and every
-divided clock is decoded from it (see Clocks and modes). Each lane owns a
-fixed share of every shared resource in each rotation, so banks never
-conflict and nothing needs arbitration.
+cycles. The top keeps a rotation count ``rot`` from 0 to 15, and all divided
+clocks are decoded from it (see Clocks and modes). Each lane has a fixed
+share of each shared resource in each rotation. Banks therefore cannot
+conflict, and nothing needs arbitration.
 
 =====  ====  =======  ===================  ==========================
 Count  Half  Quarter  Bloom access (each   Sketch slot (both rows)
@@ -122,12 +122,12 @@ Count  Half  Quarter  Bloom access (each   Sketch slot (both rows)
 15     low   low      write, lane 5        lane 7
 =====  ====  =======  ===================  ==========================
 
-Lane n reads each bloom group in cycle 2n of the group's count and writes
-the word back five cycles later, at an odd count (the writes at counts 1 and
-3 belong to the previous rotation's lanes 6 and 7). Reads fall on even counts and writes on
-odd ones, so a single-port macro never sees both in one cycle. One index bit
-picks the macro, and the other macro of the group is idle in that cycle. In
-the sketch, lane n owns half cycle n of both rows.
+Lane n reads each bloom group in cycle 2n of the group's count and writes the
+word back five cycles later, at an odd count (the writes at counts 1 and 3
+belong to lanes 6 and 7 of the previous rotation). Because reads fall on even
+counts and writes on odd ones, a single-port macro does not see both in one
+cycle. One index bit picks the macro, and the other macro of the group is idle
+in that cycle. In the sketch, lane n owns half cycle n of both rows.
 
 Eight keys every 16 core cycles of 0.938 ns give 8 / 15.0 ns = 533 Mkeys/s,
 one key per two core cycles. Eight 50GbE ports at 80-byte packets (100 bytes
@@ -158,16 +158,16 @@ Lane pipeline
 
 ``lane_clocking`` registers ``rot_slot`` and ``sync_phase`` at the lane's pins
 and holds the quarter divider, its next-level register and the scan bypass
-mux. The top sends both signals one cycle early, so the registered copies have
-the timing of the top's own and no path from a top register crosses the die
-into lane logic in one cycle. Its output leaves on ``pclk``, and the top wires
-that net to the parser and back into ``qclk``, which clocks the lane's quarter
-registers.
+mux. The top sends both signals one cycle early. The registered copies then
+have the timing of the top's copies, and no path from a top register crosses
+the die into lane logic in one cycle. The divider output leaves on ``pclk``,
+and the top wires that net to the parser and back into ``qclk``, which clocks
+the lane's quarter registers.
 
 ``key_ingress`` captures the key ports on ``qclk``, keeps the first key of
 each rotation and moves it into the core domain. A second key in the same
 rotation is dropped with a one-cycle ``key_drop`` pulse in the core domain,
-also when a short lane reset has flushed the first one.
+even when a short lane reset has flushed the first one.
 
 ``flow_hash`` computes K + 2 CRC-32s over the 128 key bits from a zero
 start, each with its own polynomial in the order of ``lucca_pkg``. Hash h
@@ -346,7 +346,7 @@ Seed writes are staged and applied at the next clear or start-up pass,
 because a hash that changes inside an epoch would lose counts and mark old
 flows new.
 
-A new threshold is applied at exactly the fourth rotation start after the
+A new threshold is applied at the fourth rotation start after the
 core edge at which its write's BVALID rises. Keys issued before that rotation
 start use the old value, and keys issued from it on use the new one. The
 value crosses into the core domain and waits for that rotation start. A key
@@ -393,7 +393,7 @@ pass of 2^21 idle slots takes
 Passes run back to back. The 15 epochs between the end of the tag's last
 epoch and the next clear must hold a complete pass, and in the worst phase a
 pass has just begun when that window opens, so the next one ends 2D later.
-Clears at a steady period T are never held when 15 T >= 2D, which gives
+Clears at a steady period T are not held when 15 T >= 2D, which gives
 
    T_min = 2D / 15 = 8.4 ms
 
@@ -427,14 +427,14 @@ Bloom sweep
 The bloom groups have no tags, so every clear sweeps them. The sweep waits
 for the write of the last lookup issued before B (read at count 14 of B, write
 five cycles later), which is six cycles after that read, and then writes
-zeros through both macros of every group in exactly 2,048 cycles. The sweep
+zeros through both macros of every group in 2,048 cycles. The sweep
 takes 2,054 core cycles (1.93 us), and the keys of 129 rotations, B to
 B + 128, fall in it (2,064 core cycles, 1.94 us).
 
 A lookup in the sweep reads as all zeros and writes nothing, so its key
 reports new-flow set and is not inserted, and it is counted in
 ``SWEEP_KEYS``. A flow seen in that window reports new-flow again after it.
-Inserting exactly during the sweep would need a 4,096-bit swept map per group,
+Exact insertion during the sweep would need a 4,096-bit swept map per group,
 about 30,000 cells at the top, so we keep the window and count the keys in
 it.
 
@@ -461,13 +461,13 @@ never reset.
 ===============  =====================================================================
 Reset            What it does alone
 ===============  =====================================================================
-``core_rst_n``   Resets the core and half datapaths, every register behind the AXI
-                 slave and every lane's core side. While it is asserted and for one
-                 rotation after, every lane's parser side behaves as in lane reset and
-                 the AXI slave holds AWREADY, WREADY and ARREADY low. An address or
-                 data beat accepted before the reset is kept, and its read or write
-                 completes after that rotation, a read returning the reset value.
-                 The PHY ports issue no command.
+``core_rst_n``   Resets the core and half datapaths, all registers behind the AXI
+                 slave and the core side of each lane. While it is asserted and for
+                 one rotation after, the parser side of each lane behaves as in lane
+                 reset and the AXI slave holds AWREADY, WREADY and ARREADY low. An
+                 address or data beat accepted before the reset is kept, and its read
+                 or write completes after that rotation. A read then returns the
+                 reset value. The PHY ports issue no command.
 ``axi_aresetn``  Resets only the AXI slave's handshake state. Seeds, threshold,
                  control and counters survive, so traffic goes on with the same
                  hashes.
@@ -493,13 +493,13 @@ count already does that, nothing changes, so the chip may repeat the pulse.
 Otherwise it starts an align event. The slots go idle, the bloom loop drains
 and the keys in flight are dropped and counted. The count runs on to its next
 value of 3 mod 4, holds there, and becomes 0 sixteen edges after the
-requested edge. Every divided clock is low while the count holds, so no phase
-is ever shorter than nominal and all nine dividers rise together.
+requested edge. All divided clocks are low while the count holds. No phase is
+therefore shorter than nominal, and all nine dividers rise together.
 
 The event logic times its edges from the pulse, not from ``rot``, and loads
 ``rot`` with 0 at the end of the window after every pulse, aligned or not. For
 an aligned pulse that load changes nothing. Pulses inside an event are
-ignored in core reset as out of it, so a chip that pulses once a rotation
+ignored both in and out of core reset, so a chip that pulses once a rotation
 cannot keep an event running, and the clocks stopped, through a reset. The
 window is cleared once, in the first cycle of the internal core reset, and not
 for the rest of it, since a longer clear would cut short the event of the
@@ -507,11 +507,13 @@ pulse that the reset sequence sends. In a four-state simulation, where
 ``rot`` starts unknown because it has no reset, the first pulse after that
 clear makes the count known. The load of 0 is kept apart from the count
 logic in synthesis, because folded into it the upper bits of the count came
-out as functions of themselves and stayed unknown in the netlist. The reset sequence sends that pulse while
-``core_rst_n`` is still low (see *Lucca-CMS integration notes*), so the half
-and quarter clocks are known and running while the reset acts, and the half
-and quarter registers, which apply the reset at their own edges, come out of
-it known.
+out as functions of themselves and stayed unknown in the netlist.
+
+The reset sequence sends that pulse while ``core_rst_n`` is still low (see
+*Lucca-CMS integration notes*, section Leaving reset). The half and quarter
+clocks are then known and running while the reset acts, and the half and
+quarter registers, which apply the reset at their own edges, come out of it
+known.
 
 Each of the nine dividers is a single flop fed by one gate from a next-level
 flop clocked with it (on the same buffer at the top, one buffer later in the
@@ -527,12 +529,12 @@ scan chain and its fall can be missed.
 
 The nine divider flops and their next-level flops are not scan flops and are
 left out of the scan chains on purpose. The inputs of each divider and of its
-next-level flop are forced to 0 while ``scan_en`` is 1, so every divided clock
-is low when shift ends and no stale next level makes a short phase after it. When
-``test_mode`` then falls, each bypass mux moves from a stopped low clock to a
-low divider, and no divided tree sees an edge. A divider loaded with shifted
-data could hold 1 and raise its tree alone at that moment, which would give
-its registers a capture that no pattern expects.
+next-level flop are forced to 0 while ``scan_en`` is 1. All divided clocks are
+then low when shift ends, and no stale next level makes a short phase after
+it. When ``test_mode`` then falls, each bypass mux moves from a stopped low
+clock to a low divider, and no divided tree sees an edge. A divider loaded
+with shifted data could hold 1 and raise its tree alone at that moment, which
+would give its registers a capture that no pattern expects.
 
 Clocks and modes
 ----------------
@@ -556,8 +558,8 @@ SDC clock                              Source                                   
 The modes are ``func`` and ``scan`` (shift, with ``test_mode`` and
 ``scan_en`` at 1). In ``scan`` a clock mux at the root selects ``scan_clk``,
 every divider is bypassed by its own mux, and each lane sees the scan clock
-on ``core_clk``. ``test_mode`` changes only while the test controller holds
-both clocks stopped low, so the root mux is a plain mux cell, and so are the
+on ``core_clk``. Because ``test_mode`` changes only while the test controller
+holds both clocks stopped low, the root mux is a plain mux cell. So are the
 divider bypass muxes, whose functional inputs are then low as well (see
 Align events). Each lane has two scan chains and the top four, each with its
 own port pair (20 in all). Each ``scan_out`` is the AND of its chain's last
@@ -703,8 +705,8 @@ version of this table planned ``axi_regs``, ``epoch_ctrl`` and the sync
 register above lanes 4 and 5 and ``sketch_update`` east of the cluster. The
 placer did not follow that plan, and no script holds it.
 
-Every lane's parser pins face its die edge, and its core-side pins are on
-its inner edge, centred. Channels between lanes are 10.8 um, within the
+The parser pins of each lane face its die edge, and its core-side pins are
+centred on its inner edge. Channels between lanes are 10.8 um, within the
 specification's maximum of 12 um. Each parser port runs from its die pin to
 its buffer in the band and on to its lane pin, about 6.5 um in all, so the
 buffers cost no routing in the channels, where they overflowed global routing
@@ -713,8 +715,8 @@ has its buffer and global routing has no overflow.
 
 Each PHY port's register is placed beside its pin, with the inverter that a
 scan flop's QN output needs and the port buffer between them. The placement
-hook finds these paths by query through buffers and inverters, removes every
-other buffer on them, and stops when one register drives the ports of both
+hook finds these paths by query through buffers and inverters, removes all
+other buffers on them, and stops when one register drives the ports of both
 PHYs, since such a register cannot stand beside both pins. The RTL keeps each
 PHY's port registers apart for that reason. ``make check-phy-registers``
 holds the register and every buffer and inverter on that path within 20 um of
@@ -816,7 +818,7 @@ buffer at the root so that the branches that share a root share only a short
 wire. The lanes' branches leave the root mux through a buffer of their own,
 ahead of anything that delays the register tree, and the edge groups leave
 the output of the half mux. A branch that arrives early waits at its root,
-never at its end, so the latest branch sets the rest. An edge group aims at
+not at its end, and the latest branch sets the rest. An edge group aims at
 the mean arrival of its domain's registers, and a lane's pin at the core
 mean less the lane's own insertion (238 ps, the mean in the routed lane of
 run lane-07). At the tree stage of run cms-08 the lanes' pins came 375.7 to
@@ -829,7 +831,7 @@ Because a divided leaf carries the divider's clock-to-output on top of the
 core path, each divider is clocked ahead of the core leaves it trades with.
 The divided clocks' larger insertion limit (710 ps against 600 ps) leaves
 room for that. The pairs are balanced with like structure (the same buffer
-types and wire layers) and never with delay cells alone, since delay cells
+types and wire layers) and not with delay cells alone, because delay cells
 and wires scale differently from SS to FF. Each divider's next level is held
 by a register clocked with it, and the clock reports count that register with
 the divider as part of the tree's root, not as a register of the core domain.
@@ -837,12 +839,12 @@ the divider as part of the tree's root, not as a register of the core domain.
 At the top, the hook looks for the net of the core tree whose arrival leads
 the mean core register by as much as the mean half register trails the
 divider's clock pin, one buffer earlier still, and hangs the half divider and
-its next-level register on one buffer of their own on that net. Where even the root comes more than 20 ps too late,
-the divider takes the root and the register tree waits behind a chain of the
-tree's own buffers. In run cms-08 the root was 22.5 ps too late, so the
-divider sits at the root and the register tree is delayed by two buffers. The
-tree-stage probes of run cms-07 had found a tap with no delay, which the
-rebuilt top did not repeat.
+its next-level register on one buffer of their own on that net. Where even the
+root comes more than 20 ps too late, the divider takes the root and the
+register tree waits behind a chain of the tree's own buffers. In run cms-08
+the root was 22.5 ps too late, so the divider sits at the root and the
+register tree is delayed by two buffers. The tree-stage probes of run cms-07
+had found a tap with no delay, which the rebuilt top did not repeat.
 
 In the lane, the divider takes ``core_clk`` at the pin, ahead of the core
 tree, and its next-level register one BUFx12 later. The cells from the
@@ -859,15 +861,16 @@ and cms-09 the placer put the lead count at the keep-out's east corner, about
 the keep-out, and after three ECO rounds it was the top's only setup miss
 (-79.8 ps at SS, run cms-09). Run cms-10 moved the registers that ``sync``
 reaches, with the logic that only they read, beside the pin after global
-placement. That did not work. The rest of their fan-out stayed where the
-placer had put it for the old place, the divider's next-state logic among
-it, the short path from the pin took hold buffers at FF (the registers there
-are clocked well after the reference register of the pin's input delay), and
-the lead count moved further from the north lanes, so setup at SS missed on
-``sync`` and on the lead count's paths to the lanes (run cms-10). The move was
-taken out again. The pin moves instead: ``sync`` now enters at the keep-out's
-east corner, where the placer put the lead count in both cms-08 and cms-09,
-so that the wire from the pin no longer rounds the keep-out.
+placement. That did not work. The rest of their fan-out, the divider's
+next-state logic among it, stayed where the placer had put it for the old
+place. The short path from the pin took hold buffers at FF, because the
+registers there are clocked well after the reference register of the pin's
+input delay. The lead count also moved further from the north lanes, and
+setup at SS missed on ``sync`` and on the lead count's paths to the lanes
+(run cms-10). The move was taken out again, and the pin was moved instead.
+``sync`` now enters at the keep-out's east corner, where the placer put the
+lead count in both cms-08 and cms-09, so that the wire from the pin no longer
+rounds the keep-out.
 
 In each lane the path runs from the divider to ``pclk``, through the top's
 wire and back into ``qclk``, and on into the quarter tree. The lane's SDCs
@@ -925,8 +928,8 @@ take up to 81.8 ps more than their share, lane 3's most, since it is about
 530 um from the pin and its branch needs five BUFx16f stages. The lanes' own
 trees take less than their share inside the top, so the core insertion
 misses at lanes 2, 3 and 5, whose latest registers see 624.3, 661.3 and
-602.5 ps, and at the SRAM clock pins. The report does not give the top's own
-flops apart. The core skew is 136.1 ps, from lane 0's earliest register
+602.5 ps, and at the SRAM clock pins. The report does not list the top's own
+flops separately. The core skew is 136.1 ps, from lane 0's earliest register
 (525.3 ps) to lane 3's latest, and the half skew 119.1 ps, inside
 ``sketch_update``. The quarter clocks meet their limit, lane 3's latest at
 709.5 ps against 710, and every cross-ratio pair is within 100 ps, at most
@@ -937,26 +940,28 @@ at FF. Routed, FF gives about two thirds of SS (core insertion 440.0 against
 661.3 ps, run cms-08). That is still well inside the insertion limits, so FF
 binds only the skews, and there the core skew misses again (110.9 ps) while
 the half skew passes (92.5 ps). The core insertion and skew and the half
-skew at SS stand as open items of the top. Two attempts have missed them,
-the branches of BUFx12 in run cms-06 and the BUFx16f branches with the gate
-copies and the shorter lane tree in run cms-08.
+skew at SS stand as open items of the top. Three attempts have missed them:
+the branches of BUFx12 in run cms-06, the BUFx16f branches with the gate
+copies and the shorter lane tree in run cms-08, and the tree stage of run
+cms-10t, judged on placement wires and not kept in the flow.
 
 Hold repair
 ~~~~~~~~~~~
 
-The flow's own sessions after the tree repair setup only, and its repair at
-global routing is skipped at the top. Hold is repaired in a stage of its own
-(``flow/common/hold.tcl``), one mode and one corner a session, with
-sign-off's constraints and case analysis. In a session of both corners a
-divided or forwarded clock took the slow corner's latency at the fast corner
-too, and ``scan_en`` was free in the functional mode, so repair there chased
-misses that no single corner shows and buffered paths that no sign-off mode
-times (runs cms-04 and lane-06). The scan sessions leave ``scan_en`` free as
-well and time the shift and capture paths together. With ``scan_en`` held
-at 1 the timer passes no edge through the clock gates, and the registers
-behind them would go untimed in the session while sign-off times them (194
-hold misses in scan at FF, run cms-08). Each session may add a bounded share
-of new buffers and leaves a margin above zero.
+After the clock tree the flow's stock sessions repair setup only, and its
+repair at global routing is skipped at the top. Hold is repaired in a
+separate stage (``flow/common/hold.tcl``), one mode and one corner per
+session, with the sign-off constraints and case analysis. In a session of
+both corners a divided or forwarded clock took the slow corner's latency at
+the fast corner too, and ``scan_en`` was free in the functional mode, so
+repair there chased misses that no single corner shows and buffered paths
+that no sign-off mode times (runs cms-04 and lane-06). The scan sessions
+leave ``scan_en`` free as well and time the shift and capture paths
+together. With ``scan_en`` held at 1 the timer passes no edge through the
+clock gates, and the registers behind them would go untimed in the session
+while sign-off times them (194 hold misses in scan at FF, run cms-08). Each
+session may add a bounded share of new buffers and leaves a margin above
+zero.
 
 =====  ==================================================  ===========  ======
 Level  Sessions, in order                                  New buffers  Margin
@@ -1019,8 +1024,9 @@ old global-route guides where they still cover its pins, since a whole new
 global route moved untouched wires and brought back the misses that the
 sessions had mended (run cms-11). The stage can run in rounds, but runs one
 by default. The second round's route in run cms-13 came down to two
-violations and stayed there for over two hours (design review F7), and the
-swap stage mends what a second round was for without a new route.
+violations and stayed there for over two hours (*Lucca-CMS design review*,
+section Found in later runs, F7), and the swap stage mends what a second
+round was for without a new route.
 
 The swap stage works without moving a cell or a wire. The LVT, RVT and SLVT
 flavours of an ASAP7 cell share one layout but for the threshold implant.
@@ -1050,13 +1056,14 @@ top again for nothing. In run cms-15 a third round had begun for one pin at
 195.7 ps before this rule was added. The final database takes the last
 round's swapped database.
 
-An incremental route of the changed nets alone, with the other wires in
-place, was tried first on the database of run cms-14 and dropped (design
-review F9). Each iteration of its detailed route went over the whole die and
-took about 15 minutes on twelve threads. It stopped three times on DRT-1231
-at scan pins that no edit had touched, and its third start still had 755
-violations after two iterations. The whole route inside the kept guides took
-58 and 47 minutes in the two rounds of run cms-15, with no violation.
+An incremental route of the changed nets alone, with the other wires in place,
+was tried first on the database of run cms-14 and dropped (*Lucca-CMS design
+review*, section Found in later runs, F9). Each iteration of its detailed
+route went over the whole die and took about 15 minutes on twelve threads. It
+stopped three times on DRT-1231 at scan pins that no edit had touched, and its
+third start still had 755 violations after two iterations. The whole route
+inside the kept guides took 58 and 47 minutes in the two rounds of run cms-15,
+with no violation.
 
 The table follows the routed top of run cms-13 through the three stages. The
 first row is the sign-off of run cms-13, which the swap stage's extraction
@@ -1147,7 +1154,7 @@ testbench drives the top with its eight lanes and checks every report,
 counter and PHY command against the reference model. It has a QDR-II+ row
 model whose 12 half-cycle return is counted in ``qdrN_clk`` edges, eight
 parser drivers and an AXI master. All twelve runs below pass on the RTL. The
-lane has a testbench of its own for its boundary with the top, its resets and
+lane has a separate testbench for its boundary with the top, its resets and
 the short lane reset (``boundary``, ``resets`` and ``short_reset``).
 
 =================  =============================================================================
@@ -1174,15 +1181,15 @@ secded             single and double errors through the SRAM model on a word in 
 =================  =============================================================================
 
 A full scrub or start-up pass is 2^21 half cycles, about 4.2 million core
-cycles, which dominates the bench's time. Only the startup and clear_hold
-runs wait for one.
+cycles, which dominates the testbench run time. Only the startup and
+clear_hold runs wait for one.
 
-The sync_align run is an RTL run. The dividers are shown on the routed
-netlists by a testbench of their own (``make sim-dividers``), in which all
-nine rise on the same core edge after each sync and again after leaving scan
-shift, and no divided clock has an edge when ``test_mode`` falls. It is a
-zero-delay simulation, and *Lucca-CMS own checks*, section Divider
-simulation, says exactly what it runs. Our own scripts add a scan shift
+The sync_align run is an RTL run. The dividers are simulated on the routed
+netlists by a separate testbench (``make sim-dividers``), which checks that
+all nine rise on the same core edge after each sync and again after leaving
+scan shift, and that no divided clock has an edge when ``test_mode`` falls.
+It is a zero-delay simulation, and *Lucca-CMS own checks*, section Divider
+simulation, describes what it runs. Our own scripts add a scan shift
 simulation through every chain, a short four-state simulation of the reset
 sequence in which no control output is unknown after reset, flat timing
 across the hierarchy, the sum of the two IR drops, and the cross-ratio table
@@ -1191,6 +1198,6 @@ across the hierarchy, the sum of the two IR drops, and the cross-ratio table
 Two small Murphi models run under ``make model`` before the bloom and sketch
 RTL. One covers the bloom loop with its two forwarding sources, the history
 register and the sweep. The other covers the sketch window against the
-fixed-latency return, with epoch stamps across a clear. Every
-counterexample becomes a bench test. Sign-off is the ``signoff`` command for
-the lane and the top.
+fixed-latency return, with epoch stamps across a clear. Each counterexample
+becomes a test in the testbench. Sign-off is the ``signoff`` command for the
+lane and the top.
