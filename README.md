@@ -92,7 +92,8 @@ Each stage keeps its database under `build/` and is redone only when the content
 placement, `signoff run --early` on the placed lane and on the top's synthesized netlist, and
 `scripts/check_floorplan.py`, which holds the placed lane to the floorplan and scan targets (chains whole, balanced
 and with a lockup latch at every step between clock trees) and must reject a bad configuration and a chain without
-its lockup. It ends with a line of counts.
+its lockup, and `make view-constraints-cases`, which writes the lane view's input checks into a small view and must
+refuse two bad tables. It ends with a line of counts.
 
 Sign-off is the machine's `signoff` command alone. Our own scripts measure only the targets that it does not
 (listed in `doc/checks.rst`), and each is seen to fail on a bad input from `tests/cases/`.
