@@ -745,12 +745,25 @@ committed; the column on the right says what has run it.
        jump can give a lane one short quarter-clock phase while the chip is
        in reset.
      - low
-     - None yet. Gating the load of 0 with ``holding`` makes
-       ``tests/mutant92/power_up.sh`` pass (50 core cycles), but it has not
-       run in the four-state netlist simulation, whose known ``rot_lead``
-       after reset the load provides. From a start of zeros,
-       ``tests/mutant92/prove.sh`` proves the rule that the lanes rely on.
-     - ``tests/mutant92/power_up.sh``, which fails on the design as it is
+     - In the RTL after release 1.0, not yet in a layout. A register
+       (``window_opened``) marks a pulse since core reset ended, and the load
+       of 0 goes ahead only in reset, in a window with a hold, or in one that
+       such a pulse opened, so the leftover window of a power-up is skipped
+       out of reset. In reset the load must go ahead, since the four-state
+       netlist simulation needs it to make ``rot_lead`` known, and
+       ``sync_phase_lead`` is raised with it, so the jump stays possible but
+       the lanes see it inside an event. The counterexample had ``rst_seen``
+       low at power-up, and the reset entry's clear does not stop a load on
+       the same edge, so a reset of ``rst_seen`` alone would not have served.
+       Gating the load with ``holding`` alone was tried first: it passed
+       ``power_up.sh`` but failed ``prove.sh`` (the early unit went uncaught)
+       and left every lane's ``pclk`` unknown in the four-state run of a
+       synthesized netlist. From a start of zeros the new unit equals the old
+       one at every output but ``sync_phase_lead`` (a bounded check of 80
+       cycles and k-induction, not kept in the repository).
+     - ``tests/mutant92/power_up.sh`` (fails at release 1.0, passes after
+       it), ``prove.sh``, ``make sim-four-state``, the four-state run of the
+       synthesized netlists, and the top's bench, mutants and coverage
    * - F6
      - Each ECO round's setup session ends near -35 ps at SS, and the next
        extraction of its route reads -117 to -120 ps, the figure that

@@ -257,7 +257,8 @@ Lane port            Dir        Meaning
 ===================  =========  =====================================================================
 ``rot_slot[3:0]``    in         during core cycle ``t``, the value ``rot`` will have in cycle ``t + 2``
 ``sync_phase``       in         rises at edge ``S`` of an align event and falls at edge ``S + 18``, one
-                                edge ahead of the top's own copy
+                                edge ahead of the top's own copy, and high for one cycle where the
+                                count is loaded with 0 in core reset
 ``core_rst``         in         synchronized core reset, active high
 ``pclk``             out        the lane's quarter clock from its divider, bypassed in scan
 ``qclk``             in         the same clock as wired back by the top, clocks the quarter registers

@@ -498,7 +498,12 @@ therefore shorter than nominal, and all nine dividers rise together.
 
 The event logic times its edges from the pulse, not from ``rot``, and loads
 ``rot`` with 0 at the end of the window after every pulse, aligned or not. For
-an aligned pulse that load changes nothing. Pulses inside an event are
+an aligned pulse that load changes nothing. Out of core reset, a window with
+no hold that no pulse has opened since the reset ended can only be left over
+from power-up, and its load is skipped, so the count cannot jump outside an
+event. In core reset the load always goes ahead, because the four-state
+netlist simulation needs it to make the count known, and ``sync_phase`` is
+raised for that cycle so that the lanes see it as an event. Pulses inside an event are
 ignored both in and out of core reset, so a chip that pulses once a rotation
 cannot keep an event running, and the clocks stopped, through a reset. The
 window is cleared once, in the first cycle of the internal core reset, and not

@@ -30,6 +30,8 @@ module cms_rotation (
   logic       stopping;
   logic [3:0] rot_lead_next;
   logic       load_zero;
+  logic       load_applied;
+  logic       window_opened;
   logic       rst_seen;
   logic       reset_entry;
   (* keep *) logic [3:0] rot_lead_count;
@@ -83,9 +85,14 @@ module cms_rotation (
   assign load_zero = (window_remaining == 5'd3) & ~align_now;
   assign rot_lead_count = rot_lead_next;
 
+  // Out of core reset, a window without a hold that no pulse has opened since the reset ended is power-up state,
+  // and its load would make a jump outside any align event, so it is skipped. In reset the load always goes ahead,
+  // for the four-state simulation, and sync_phase_lead is raised with it.
+  assign load_applied = load_zero & (holding | window_opened | rst);
+
   // Never reset, like the dividers that follow it
   always_ff @(posedge clk) begin
-    if (load_zero) begin
+    if (load_applied) begin
       rot_lead <= 4'd0;
     end else begin
       rot_lead <= rot_lead_count;
@@ -105,7 +112,16 @@ module cms_rotation (
     end else if (window_remaining != 5'd0) begin
       window_remaining <= window_remaining - 5'd1;
     end
-    sync_phase_lead <= align_now | (holding & (window_remaining > 5'd2));
+    sync_phase_lead <= align_now | (holding & (window_remaining > 5'd2)) | (rst & load_zero);
+  end
+
+  // Pulse since core reset ended
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      window_opened <= 1'b0;
+    end else if (window_start) begin
+      window_opened <= 1'b1;
+    end
   end
 
   // Copies for the top, at the timing of rot_slot
