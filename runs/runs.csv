@@ -39,3 +39,5 @@ cms-14,cms,signoff,-15.6,-27,1.2,0,0,7161,573930a,"cms-13's routed top (ECO roun
 cms-15,cms,signoff,17.8,0,1.8,0,0,7163,32792cf,"cms-14's swapped top through two patch rounds (2 registers to SDFHx4 and 10 buffers, each round routed again inside the kept guides and swapped again): whole sign-off PASS, 29 pass, after the stale slack and electrical pending rows were removed; flat timing, the flat clock report and the cross-ratio table still fail"
 cms-15r,cms,rebuild-partial,,,,,,,388c4ef,"make signoff from a clean clone with an empty build folder, stopped at the top's detailed route to free the machine for cms-15's patch rounds: lane final database and top floorplan, placement, tree, hold and global-route databases byte for byte the stored ones (run cms-15 record)"
 lane-12,lane,views,,,,,,1647,8d434cc,"lane-11's routed lane, views written again with each input's setup and hold timed in the view session as tables over slew: at an ideal edge setup +5.4 to +21.9 ps and hold +7.8 to +18.2 ps over the stored views; cms-15's top timed on them at SS reads -32.7 ps on u_lane7/core_rst (stored views +17.8 ps, flat -30.3 ps); no top built on them"
+lane-13,lane,signoff,102.7,0,10.0,0,0,1647,e5de2df,"release 1.0: make signoff from a clean clone with an empty build folder; the lane built in 17 minutes with its final database and views byte for byte lane-11's, whole sign-off PASS with lane-11's figures"
+cms-16,cms,signoff,17.8,0,1.8,0,0,7163,e5de2df,"release 1.0: the top of the same clean build, every database through final byte for byte cms-15's (both patch rounds made the same edits, round 3 skipped), built in 4 h 25 min; whole sign-off PASS, 29 pass; own checks as in cms-15"

@@ -15,20 +15,32 @@ The routed top of run cms-15 (`make cms-image-routed`: lanes in orange, SRAMs in
 cells in blue, M7 straps in green), and the routed lane of run lane-07, the flow's own routing picture scaled down
 (`make lane-image`).
 
-**Status: not signed off as a design, though both levels' `signoff run` now give SIGNOFF PASS.** The lane passes
-its whole `signoff run` (SIGNOFF PASS, runs lane-09 and lane-11). Run cms-15 took run cms-14's swapped top through the
-patch stage, in two rounds of resized registers and buffers on slow wires, each routed again inside the kept guides
-and swapped again, and the top's whole run gives SIGNOFF PASS with 29 checks: setup +17.8 ps at SS, hold +1.8 ps at FF, no slew pin
-over 200 ps. Our own checks still miss three targets, which sign-off does not measure: the clock tree's insertion and
-skew across the hierarchy at SS (core 728.2 ps against 600, skews up to 155.9 ps against 100) after three attempts,
-flat timing (func setup -30.3 ps at SS on the core reset into lane 7, and scan hold at the PHY 0 outputs), and the
-rotation's power-up from an arbitrary state (design review F5). Release 1.0 has not been made: it needs `make signoff`
-from a clean checkout that passes at every level with our own scripts, and this run was neither. Every open item
-stands in `signoff/pending` with its figure.
+**Status: release 1.0 (commit e5de2df) is not signed off.** `make signoff` from a clean clone of it with an empty
+build folder (runs lane-13 and cms-16) rebuilt both levels byte for byte as runs lane-11 and cms-15, and both levels'
+`signoff run` give SIGNOFF PASS: the lane with 27 checks, the top with 29 (setup +17.8 ps at SS, hold +1.8 ps at FF,
+no slew pin over 200 ps). Our own checks, which measure what sign-off does not, still miss four items, each in
+`signoff/pending` with its figure:
+
+- the clock tree's insertion and skew across the hierarchy at SS (core 728.2 ps against 600, skews up to 155.9 ps
+  against 100), missed in three attempts;
+- flat timing: func setup -30.3 ps at SS on the core reset into lane 7, and scan hold at the PHY 0 outputs;
+- the rotation's power-up from an arbitrary state (design review F5);
+- control mutant 92's argument for power-up states and the restart after scan shift.
+
+After the release, run lane-12 found the lane's timing views optimistic on every input (design review F10), which
+is the cause of the flat setup miss, and the flow now writes them with each input's checks as tables over slew. The
+RTL after the release also carries the F5 change. Neither has been through a layout: the next build of the top will
+see the misses that flat timing shows today.
+
+## Release 1.0
+
+Commit e5de2df, tag `v1.0`. Built from a clean checkout by `make signoff` in 6 h 6 min (record in
+`runs/release-1.0.rst`). It is not signed off, with the four open items above. The hand-off views of `make handoff`
+come from that build.
 
 ## Targets and measured results
 
-Figures come from the runs named, at the commit given. For cms-09 that is the commit that recorded the run, whose ECO sessions were started by hand (see its run record). SRAM timing rests on the kit's typical-only
+Figures come from the runs named, at the commit given. Run cms-16, the release build, repeats run cms-15's databases byte for byte, so cms-15's figures hold for release 1.0. For cms-09 that is the commit that recorded the run, whose ECO sessions were started by hand (see its run record). SRAM timing rests on the kit's typical-only
 `fakeram7_2048x39` model and is an estimate. Tree-stage figures are on placement wires.
 
 | Target | Specification | Measured | Run, commit |
@@ -38,8 +50,8 @@ Figures come from the runs named, at the commit given. For cms-09 that is the co
 | Bench runs | all pass | lane 16 of 16, top 16 of 16 | function runs of both levels, d7134a5 |
 | Mutants caught | 26 of 30, 14 of 20 control | lane 30 and 19, top 30 and 19 | function runs of both levels, d7134a5 |
 | Coverage | 90% of lines and branches | lane 100% and 100%, top 99.2% and 98.2% | function runs of both levels, d7134a5 |
-| Lane sign-off | SIGNOFF PASS | PASS, 27 checks, setup +102.7 ps, hold +10.0 ps | lane part of cms-13 (same figures as lane-09), 444f1bd |
-| Top sign-off, latest run | SIGNOFF PASS | PASS, 29 checks: setup +17.8 ps at SS, hold +1.8 ps at FF, no slew pin | whole run, cms-14's swapped top through two patch rounds, cms-15, 32792cf |
+| Lane sign-off | SIGNOFF PASS | PASS, 27 checks, setup +102.7 ps, hold +10.0 ps | release build lane-13 (same figures as lane-09 and lane-11), e5de2df |
+| Top sign-off | SIGNOFF PASS | PASS, 29 checks: setup +17.8 ps at SS, hold +1.8 ps at FF, no slew pin; the lane views it reads are optimistic on inputs (design review F10) | release build cms-16, e5de2df (the same databases as cms-15, 32792cf) |
 | Insertion delay, lane alone (SS / FF) | 600 ps core, 710 ps divided | core 248.4 / 140.6 ps, quarter 325.3 / 186.6 ps | `make clock-report-lane CLOCK_STAGE=final`, cms-12, f410119 |
 | Insertion delay, whole block (SS / FF) | 600 ps core, 710 ps divided | core 728.2 / 461.2 ps, half 654.1 / 419.8 ps, quarter 736.0 ps at SS at worst (lane 1), routed and flat | `make clock-report-cms`, cms-15, 32792cf |
 | Skew in each domain and across cross-ratio paths | at most 100 ps | core 155.9 / 99.7 ps (SS / FF), half 131.7 / 108.4 ps, core to half pairs 114.8 ps at SS | `make clock-report-cms`, cms-15, 32792cf |
@@ -75,7 +87,7 @@ Verilog, and rumur for `make model`. `build/` holds every output and is not part
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: the checks run at every landing (see below) |
-| `make signoff` | Both levels from a clean checkout to GDS, `signoff run` on each with `--record`, then every own check and simulation below (outside CI, about four to six hours: in run cms-13 the lane's sign-off took 30 minutes beside the top's build, the top 84 minutes to its first route with detailed routing on twelve threads, ECO round 1 about 65 (sessions 25, route 39), the swap stage 4 (run cms-14), each patch round about 55 (route 47 to 58, run cms-15), and the top's sign-off 60; a round that finds the last route clean ends the ECO stage, and `CMS_ECO_ROUNDS` in the environment sets the rounds, one by default. The stage has no limit on the router's time: cms-13's second round stalled there for over two hours and was stopped) |
+| `make signoff` | Both levels from a clean checkout to GDS, `signoff run` on each with `--record`, then every own check and simulation below (outside CI, about six hours (6 h 6 min for the release build, runs lane-13 and cms-16): in run cms-13 the lane's sign-off took 30 minutes beside the top's build, the top 84 minutes to its first route with detailed routing on twelve threads, ECO round 1 about 65 (sessions 25, route 39), the swap stage 4 (run cms-14), each patch round about 55 (route 47 to 58, run cms-15), and the top's sign-off 60; a round that finds the last route clean ends the ECO stage, and `CMS_ECO_ROUNDS` in the environment sets the rounds, one by default. The stage has no limit on the router's time: cms-13's second round stalled there for over two hours and was stopped) |
 | `make lane-synth`, `lane-floorplan`, `lane-place`, `lane-cts`, `lane-grt`, `lane-final`, `lane-views` | The lane's stages to GDS and its timing and LEF views |
 | `make cms-synth`, `cms-floorplan`, `cms-place`, `cms-cts`, `cms-hold`, `cms-grt`, `cms-routed`, `cms-eco`, `cms-swap`, `cms-patch`, `cms-final` | The top's stages to GDS, with the lane's views and GDS. `cms-eco` is the ECO stage on the routed top: rounds (one by default, `CMS_ECO_ROUNDS` in the environment) of repair sessions (hold at FF in both modes, then setup, slew and hold at SS) on the extracted wires of the last route, each followed by a new route inside the old global-route guides of every net that the repairs left in place. `cms-swap` then swaps cells between the kit's threshold-voltage flavours on the routed database, which share one layout: data cells of failing setup paths and drivers of slow pins to SLVT at SS, back or to RVT for hold at FF in both modes, with the swaps listed in `build/cms/swap.list`. `cms-patch` then runs rounds (three at most, `CMS_PATCH_ROUNDS` in the environment) while the last swaps leave a setup miss or a slew pin at SS: it resizes the registers that launch failing paths, buffers the slow wires, routes every wire again inside the kept guides and swaps again |
 | `make checks`, `make checks-bad` | SLVT share, routed layers, the sum of the levels' IR drop and the bloom loop, and each on a bad input |
