@@ -203,8 +203,11 @@ hold of a misaligned pulse is allowed and a short phase is not. After scan
 shift, until the pulse, it checks only that the ports are known and agree.
 The pulse after power-up and the one after scan shift come 40 core edges
 after the clock starts, which the rule of 32 cycles in *Lucca-CMS
-interface*, section Sync and align events, allows. The simulation ends in
-one ``RESULT PASS`` or ``RESULT FAIL`` line.
+interface*, section Sync and align events, allows. Each of the three runs
+ends in a ``DIVIDER SIM PASS`` line, which gives the ports, the four sync
+pulses and the core edges run, or in a ``DIVIDER SIM FAIL`` line with the
+number of failed checks. ``make sim-dividers`` then prints one
+``RESULT PASS sim-dividers`` or ``RESULT FAIL sim-dividers`` line.
 
 ``make sim-dividers-bad`` runs the same three starts with lane 3 replaced by
 a copy of the lane netlist whose quarter divider output is inverted
@@ -214,49 +217,40 @@ fails with ``power-up sync: FAIL, lane3_pclk disagrees with lane0_pclk``.
 Results
 -------
 
-The results below are from run cms-08, with ``make checks VT_STAGE=final
-LAYERS_STAGE=final BLOOM_NETLIST=build/cms/final.v``. The SLVT share, the
-routed layers and the bloom loop read the routed lane of run lane-07 and the
-routed top of run cms-08. The PHY register check read the placed top of run
-cms-08, since that command leaves ``PHY_REGISTERS_STAGE`` at placed. The IR
-drop sum needs both levels' whole sign-off runs and was not run on cms-08.
+The results are from the release build, run cms-16 with the lane of run
+lane-13 (commit e5de2df). Its ``make signoff`` ran ``make checks
+VT_STAGE=final LAYERS_STAGE=final BLOOM_NETLIST=build/cms/final.v``, so the
+checks read the final databases and the routed top's netlist, except the PHY
+register check, which read the placed top because that command leaves
+``PHY_REGISTERS_STAGE`` at placed. All five checks passed. The release record
+gives only the IR drop on VSS, so the other figures below are those of run
+cms-15, whose databases run cms-16 repeats byte for byte, unless the table
+names another run.
 
-=================  ============================  =================================================================
-Check              Command                       Result
-=================  ============================  =================================================================
-SLVT share         ``make check-vt``             PASS, worst the lane at 18.6% by count and 19.3% by area
-Routed layers      ``make check-layers``         PASS on the final databases of both levels
-IR drop sum        ``make check-ir-sum``         not run on cms-08, PASS in run cms-06 with 1.126% on VDD
-                                                 (lane 0.148%, top 0.978%) and 0.992% on VSS
-Bloom loop         ``make check-bloom-loop``     PASS, 5 core cycles for read data, address and write enable in all
-                                                 8 macros of the routed netlist
-PHY registers      ``make check-phy-registers``  PASS on the placed top, 232 ports, worst 10.7 um
-                                                 (``qdr0_wr_data[19]``)
-=================  ============================  =================================================================
+=============  ==============================================  ========================
+Check          Result                                          Figure from
+=============  ==============================================  ========================
+SLVT share     PASS, worst the lane at 18.6% of cells          cms-14
+Routed layers  PASS on the final databases of both levels      cms-16
+IR drop sum    PASS, 1.388% on VDD and 1.412% on VSS           cms-15, VSS also cms-16
+Bloom loop     PASS, 5 core cycles in all 8 macros             cms-15
+PHY registers  PASS on the placed top, worst 10.2 um           cms-15
+=============  ==============================================  ========================
 
-Of the bad inputs only ``make check-phy-registers-bad`` was run on cms-08
-(rejected, ``qdr0_wr_data[5]`` at 624.4 um). The others below are from run
-cms-06.
+Run cms-15 recorded no SLVT share. The one given is run cms-14's, which ran
+on the lane of run lane-11 (the database that run lane-13 repeats) and found
+the lane the worst level.
 
-=========================  ===============================================================================
-Bad input                  Result of ``make checks-bad``
-=========================  ===============================================================================
-``check-vt-bad``           rejected, lane at 72.5% SLVT by count and 51.9% by area
-``check-layers-bad``       rejected, 1 of 5,417 outside (VDD, M7 and V6), while the supply wire count
-                           of the floorplan check still passes
-``check-ir-sum-fixture``   passed, 2.542% on VDD
-``check-ir-sum-bad``       rejected, 3.080% on VDD, and the missing VSS drop of the lane
-``check-bloom-loop-bad``   rejected, a stage missing in group 1 and one added in group 2
-=========================  ===============================================================================
+``make checks-bad`` passed in runs cms-15 and cms-16. Every bad input was
+rejected and ``check-ir-sum-fixture`` passed, but neither record gives their
+figures. The bloom loop's bad inputs are edits of the synthesized netlist,
+since the seds name its flop cells. Applied to the routed netlist, whose
+flops are scan flops, they change nothing and the check passes, so ``make
+signoff`` runs them on the synthesized one.
 
-The bloom loop's bad inputs are edits of the synthesized netlist, since the
-seds name its flop cells. Applied to the routed netlist, whose flops are scan
-flops, they change nothing and the check passes, so ``make signoff`` runs them
-on the synthesized one.
+``make sim-dividers`` and ``make sim-dividers-bad`` passed in runs cms-15 and
+cms-16, on the routed netlists of both levels, from all three starts.
+Neither record quotes the simulation's lines.
 
-``make sim-dividers`` passed in run cms-08, on the routed top of that run
-with the routed lane of run lane-07. Each of the three runs reports
-``all 11 ports rise at edge S + 19`` for the pulses at S = 41, 121, 193 and
-293, ``every clock low when test_mode falls`` after 64 shift cycles, and
-``DIVIDER SIM PASS`` after 352 core edges. ``make sim-dividers-bad`` was not
-run on these netlists.
+The checks and the divider simulation have not been run on the RTL after
+release 1.0, since no layout has been built from it.

@@ -36,19 +36,20 @@ SRAMs. The design places at 8 x 7,135 + 23,814 = 80,894 cells before the
 clock tree, with eight SRAMs (see Sizing at the first synthesis). Routed,
 with the clock trees, the port buffers and the hold buffers, the block has
 145,906 cells, 10,551 in each lane (run lane-07) and 61,498 at the top (run
-cms-08). Most of the growth is hold buffers, 3,032 in the lane and 23,369 at
-the top (see Hold repair). SRAMs, clock gates, clock muxes and synchronizers
-sit behind the wrappers ``sram_2048x39`` (around ``fakeram7_2048x39``),
-``clock_gate``, ``clock_mux``, ``sync_2ff`` and ``reset_sync``.
+cms-08). Most of the growth is hold buffers, 3,032 in the lane (run lane-07)
+and 23,369 at the top (run cms-08, see Hold repair). SRAMs, clock gates,
+clock muxes and synchronizers sit behind the wrappers ``sram_2048x39``
+(around ``fakeram7_2048x39``), ``clock_gate``, ``clock_mux``, ``sync_2ff``
+and ``reset_sync``.
 
-The sizing parameter is ``BLOOM_HASHES`` (K) in ``lucca_pkg``. It was
-planned at 3, is accepted from 2 to 4, and is now 4. Each lane computes K + 2
-CRCs and the top has K bloom groups of two macros, so K = 4 gives six CRCs,
-four bloom groups and eight SRAMs in four mirrored pairs. Throughput does not
+The sizing parameter is ``BLOOM_HASHES`` (K) in ``lucca_pkg``. It was planned
+at 3, is accepted from 2 to 4, and is set to 4. Each lane computes K + 2 CRCs
+and the top has K bloom groups of two macros, so K = 4 gives six CRCs, four
+bloom groups and eight SRAMs in four mirrored pairs. Throughput does not
 depend on K. At the first synthesis we count cells, project the placed count
 from the growth measured through placement, and set K to the value whose
-projected total is nearest 211,000. If the design is still off with K set,
-the planned sizes in this document are corrected. Nothing is padded or cut to
+projected total is nearest 211,000. If the design is still off with K set, the
+planned sizes in this document are corrected. Nothing is padded or cut to
 reach them. Because the floorplan scripts find the macros by query, they
 follow K.
 
@@ -86,10 +87,7 @@ lane and 38,000 for the top. Sign-off's size check counts the logic cells of
 the synthesized netlist, buffers and ties aside, and fails only above one and
 a half times the planned count (21,000 and 57,000). The lane has 6,247 such
 cells (run lane-07) and the top 24,616 of its own (run cms-08), so both pass
-with room. An earlier version of this section compared the ceilings with the
-placed counts and said that the check reads the synthesized count against
-14,000 and 38,000, which is not what the check does. The figures bound growth
-and are not size targets.
+with room. The figures bound growth and are not size targets.
 
 Rotation and slots
 ------------------
@@ -317,10 +315,9 @@ operations. In general
 with P = 12 the PHY's read return, h_out the registers between the update's
 command register and the pin (2), h_in those between the port's sampling
 register and the merge (2), and m the update stages ending in the write
-register (1). The first plan estimated about 19, and with one hop each way
-and no other register this specification first gave W = 16. The RTL adds a
-local read-data register beside the merge, so h_in is 2 and the window is
-W = 17 deep.
+register (1). The two registers of h_in are the hop register and a local
+read-data register beside the merge, so the window is W = 12 + 2 + 2 + 1 = 17
+deep. The first plan estimated about 19.
 
 W is also bounded by the answer timing. The plan registered lane 7's command
 at count 14 of rotation R + 1, 30 core cycles after the start of R, with its
@@ -380,10 +377,10 @@ starts in rotations B to B + 3 can therefore be overtaken by an old-tag
 write to an address it has already rewritten. Such a pass counts as begun
 in the previous epoch, so its scrub age starts at 1, not 0.
 
-The first plan only asked for a pass that finished within the last 15
-epochs. That counted a pass already under way when the tag's last epoch
-ended, whose early writes still carried that tag, so a later clear could make
-them current again.
+A pass that merely finished within the last 15 epochs is not enough. Such a
+pass may have been under way when the tag's last epoch ended, and its early
+writes, which still carried that tag, could be made current again by a later
+clear.
 
 At the rated mix 6.25% of the 533 million slots per second are idle, so a
 pass of 2^21 idle slots takes
@@ -670,8 +667,7 @@ ports' buffers. The north lanes take y 291.33 to 315.36, which leaves
 stack above the keep-out is the core margin, the port band, a north lane,
 21.6 um of routing room and the macros with their 10.8 um gap, 2.16 + 4.32 +
 24.03 + 21.6 + 166.6 + 10.8 = 229.5 um. It would fit in three quarters of a
-height of 306.0 um, so the height is set by W / 2. The first version of this
-sum left out the port band and gave 225.2 um.
+height of 306.0 um, so the height is set by W / 2.
 
 The north edge holds four lanes and three channels in 4 x 114.048 + 3 x 10.8
 = 488.6 um, centred, from x 77.6 to 566.2. The top's own cells take far less
@@ -705,10 +701,7 @@ is left to the placer. In the routed top of run cms-08 it put ``axi_regs``
 south-east of the keep-out beside the AXI pins, with the rotation's lead
 count at the keep-out's east corner (about x 387, y 37 um), ``epoch_ctrl``
 just above the keep-out, and most of ``sketch_update`` among and around the
-macro pairs, with a fifth of it south-east of the keep-out. An earlier
-version of this table planned ``axi_regs``, ``epoch_ctrl`` and the sync
-register above lanes 4 and 5 and ``sketch_update`` east of the cluster. The
-placer did not follow that plan, and no script holds it.
+macro pairs, with a fifth of it south-east of the keep-out.
 
 The parser pins of each lane face its die edge, and its core-side pins are
 centred on its inner edge. Channels between lanes are 10.8 um, within the
@@ -723,19 +716,18 @@ scan flop's QN output needs and the port buffer between them. The placement
 hook finds these paths by query through buffers and inverters, removes all
 other buffers on them, and stops when one register drives the ports of both
 PHYs, since such a register cannot stand beside both pins. The RTL keeps each
-PHY's port registers apart for that reason. ``make check-phy-registers``
-holds the register and every buffer and inverter on that path within 20 um of
-the pin on the placed top. The limit comes from the wire delay at SS. The
-output budget is 1,876 - 840 - 55 = 981 ps for clock-to-output, the inverter,
-the port buffer and the wire, far more than they take, since the forwarded
-clock trails the port registers' clock (see Clock trees). An earlier version
-took 130 ps of this for a clock lead that the build does not have. The
-bits of a port must reach the PHY together, so the wire gets at most 30 ps,
-about a third of the 93.8 ps by which sign-off lets the port registers'
-clocks spread. The weakest driver on that wire is an INVx1, which at SS adds
-6.4 ps per fF, and M4 has 0.189 fF and 20.3 ohm per um. A wire of L um then
-adds about 1.21 L + 0.0019 L² ps, which reaches 30 ps at L = 24 um, and
-the check takes 20 um between cell and pin centres.
+PHY's port registers apart for that reason. ``make check-phy-registers`` holds
+the register and every buffer and inverter on that path within 20 um of the
+pin on the placed top. The limit comes from the wire delay at SS. The output
+budget is 1,876 - 840 - 55 = 981 ps for clock-to-output, the inverter, the
+port buffer and the wire, far more than they take, since the forwarded clock
+trails the port registers' clock (see Clock trees). The bits of a port must
+reach the PHY together, so the wire gets at most 30 ps, about a third of the
+93.8 ps by which sign-off lets the port registers' clocks spread. The weakest
+driver on that wire is an INVx1, which at SS adds 6.4 ps per fF, and M4 has
+0.189 fF and 20.3 ohm per um. A wire of L um then adds about
+1.21 L + 0.0019 L² ps, which reaches 30 ps at L = 24 um, and the check takes
+20 um between cell and pin centres.
 
 Each pair of macros is mirrored (MY and R0) so both pin columns face a 24 um
 channel between them, which holds that group's pipeline. The macro's pins
@@ -769,8 +761,7 @@ east      137      PHY 1 port (117) at mid height, and scan ports 4 to 7, 12 to 
 
 Each lane's two chains end on the die side nearest the lane (ports 2n and
 2n + 1 for lane n), and the top's four chains (ports 16 to 19) are split
-between the two sides. The previous version of this table gave ports 0 to 9
-to the west edge, which the pin script never did.
+between the two sides.
 
 A lane has 311 pins on its outer edge and 179 on its inner edge at K = 4, all
 on M5. On the outer edge the keys take the west half, the reports the east
@@ -848,8 +839,7 @@ its next-level register on one buffer of their own on that net. Where even the
 root comes more than 20 ps too late, the divider takes the root and the
 register tree waits behind a chain of the tree's own buffers. In run cms-08
 the root was 22.5 ps too late, so the divider sits at the root and the
-register tree is delayed by two buffers. The tree-stage probes of run cms-07
-had found a tap with no delay, which the rebuilt top did not repeat.
+register tree is delayed by two buffers.
 
 In the lane, the divider takes ``core_clk`` at the pin, ahead of the core
 tree, and its next-level register one BUFx12 later. The cells from the
@@ -860,22 +850,18 @@ and BUFx12 leaves of twenty registers.
 
 The ``sync`` pin feeds the lead count directly, since the count must react at
 the edge that samples the pulse. That path has 938 - 420 - 30 = 488 ps for
-the pin's wire and the compare with 14. In the routed tops of runs cms-08
-and cms-09 the placer put the lead count at the keep-out's east corner, about
-130 um east of the ``sync`` pin at its west corner, so the wire went round
-the keep-out, and after three ECO rounds it was the top's only setup miss
-(-79.8 ps at SS, run cms-09). Run cms-10 moved the registers that ``sync``
-reaches, with the logic that only they read, beside the pin after global
-placement. That did not work. The rest of their fan-out, the divider's
-next-state logic among it, stayed where the placer had put it for the old
-place. The short path from the pin took hold buffers at FF, because the
-registers there are clocked well after the reference register of the pin's
-input delay. The lead count also moved further from the north lanes, and
-setup at SS missed on ``sync`` and on the lead count's paths to the lanes
-(run cms-10). The move was taken out again, and the pin was moved instead.
-``sync`` now enters at the keep-out's east corner, where the placer put the
-lead count in both cms-08 and cms-09, so that the wire from the pin no longer
-rounds the keep-out.
+the pin's wire and the compare with 14. The pin therefore enters at the
+keep-out's east corner, where the placer puts the lead count (runs cms-08 and
+cms-09), so that the wire does not round the keep-out. From a pin at the west
+corner, about 130 um away, the wire went round the keep-out and was the top's
+only setup miss after three ECO rounds (-79.8 ps at SS, run cms-09). Moving
+the registers that ``sync`` reaches beside the pin, with the logic that only
+they read, does not serve (run cms-10). The rest of their fan-out, the
+divider's next-state logic among it, stays where the placer put it. The short
+path from the pin takes hold buffers at FF, because the registers there are
+clocked well after the reference register of the pin's input delay, and the
+lead count moves further from the north lanes, so setup at SS misses on
+``sync`` and on the lead count's paths to the lanes.
 
 In each lane the path runs from the divider to ``pclk``, through the top's
 wire and back into ``qclk``, and on into the quarter tree. The lane's SDCs
@@ -884,20 +870,19 @@ carry this loop's latency with the top's wire, 130 to 185 ps at SS and 70 to
 checks it, and the lane's timing view must show setup arcs on ``key_*``
 against ``qclk`` before the top floorplan is made.
 
-The PHY ports are timed against ``qdrN_clk`` at its pin, with output delays
-of 840 ps max and 60 ps min and input delays of 900 ps max and 150 ps min.
-The timer subtracts a minimum output delay from the hold requirement, so the
-60 ps lets the data change up to 60 ps, less the 8 ps of hold uncertainty,
-before the clock edge at the pin. It does not ask the data to trail the
-clock. An earlier version of this section read it the other way and asked for
-``qdrN_clk`` to lead the port registers' clock by 40 to 130 ps. The flow
-builds no lead. Each forwarded clock leaves through its port buffer from the
-half-tree leaf nearest its pin, which for the PHY clocks is a leaf of the
-edge group that also clocks the port registers, so ``qdrN_clk`` trails their
-clock by about its port buffer. Setup is not at risk, because the outputs
-keep 1,876 - 840 - 55 = 981 ps and the inputs 921 ps for clock-to-output,
-wires and setup time. In the routed top the QDR outputs keep +787.6 ps of
-setup at SS and +81.9 ps of hold at FF (run cms-08).
+The PHY ports are timed against ``qdrN_clk`` at its pin, with output delays of
+840 ps max and 60 ps min and input delays of 900 ps max and 150 ps min. The
+timer subtracts a minimum output delay from the hold requirement, so the 60 ps
+lets the data change up to 60 ps, less the 8 ps of hold uncertainty, before
+the clock edge at the pin. It does not ask the data to trail the clock, and
+the flow builds no lead of ``qdrN_clk`` over the port registers' clock. Each
+forwarded clock leaves through its port buffer from the half-tree leaf nearest
+its pin, which for the PHY clocks is a leaf of the edge group that also clocks
+the port registers, so ``qdrN_clk`` trails their clock by about its port
+buffer. Setup is not at risk, because the outputs keep
+1,876 - 840 - 55 = 981 ps and the inputs 921 ps for clock-to-output, wires
+and setup time. In the routed top the QDR outputs keep +787.6 ps of setup at
+SS and +81.9 ps of hold at FF (run cms-08).
 
 Insertion budget
 ~~~~~~~~~~~~~~~~
@@ -928,24 +913,30 @@ quarter registers 50 + 300 + 130 + 40 + 180 = 700 ps, and a core/quarter pair
 inside a lane differs by the loop, the wire and the quarter tree less the
 core tree, at most 100 ps.
 
-As built, the budget does not close for the core clock. The lanes' branches
-take up to 81.8 ps more than their share, lane 3's most, since it is about
-530 um from the pin and its branch needs five BUFx16f stages. The lanes' own
-trees take less than their share inside the top, so the core insertion
-misses at lanes 2, 3 and 5, whose latest registers see 624.3, 661.3 and
-602.5 ps, and at the SRAM clock pins. The report does not list the top's own
-flops separately. The core skew is 136.1 ps, from lane 0's earliest register
-(525.3 ps) to lane 3's latest, and the half skew 119.1 ps, inside
+In the routed top of run cms-08 the budget does not close for the core clock.
+The lanes' branches take up to 81.8 ps more than their share, lane 3's most,
+since it is about 530 um from the pin and its branch needs five BUFx16f
+stages. The lanes' own trees take less than their share inside the top, so the
+core insertion misses at lanes 2, 3 and 5, whose latest registers see 624.3,
+661.3 and 602.5 ps, and at the SRAM clock pins. The report does not list the
+top's own flops separately. The core skew is 136.1 ps, from lane 0's earliest
+register (525.3 ps) to lane 3's latest, and the half skew 119.1 ps, inside
 ``sketch_update``. The quarter clocks meet their limit, lane 3's latest at
 709.5 ps against 710, and every cross-ratio pair is within 100 ps, at most
 82.7 ps (all in run cms-08).
 
-The first version of this section expected every part to scale by about 0.55
-at FF. Routed, FF gives about two thirds of SS (core insertion 440.0 against
-661.3 ps, run cms-08). That is still well inside the insertion limits, so FF
-binds only the skews, and there the core skew misses again (110.9 ps) while
-the half skew passes (92.5 ps). The core insertion and skew and the half
-skew at SS stand as open items of the top. Three attempts have missed them:
+At FF the routed tree gives about two thirds of the SS figures (core
+insertion 440.0 against 661.3 ps, run cms-08). That is well inside the
+insertion limits, so FF binds only the skews, and there the core skew misses
+again (110.9 ps) while the half skew passes (92.5 ps, run cms-08).
+
+The release build's top (run cms-15, which run cms-16 repeats byte for byte)
+misses by more, because its patch rounds routed the clock nets again. Its
+flat clock report gives, at SS, core insertion 728.2 ps, core skew 155.9 ps,
+half skew 131.7 ps, quarter clocks 0, 1, 2 and 5 at 711.9 to 736.0 ps and
+core to half pairs 114.8 ps. At FF the half skew is 108.4 ps and the rest
+passes (core insertion 461.2 ps, core skew 99.7 ps). The core insertion and
+the skews stand as open items of the top. Three attempts have missed them:
 the branches of BUFx12 in run cms-06, the BUFx16f branches with the gate
 copies and the shorter lane tree in run cms-08, and the tree stage of run
 cms-10t, judged on placement wires and not kept in the flow.
@@ -979,7 +970,7 @@ top    func FF twice, scan FF, func SS, then slew,         20%          15 ps
 The lane's margin covers the few picoseconds by which hold inside a block
 reads worse when the top is timed flat. Its bound is 40% because the first
 func FF session stopped at 20% with -18 ps left (run lane-07). The lane signs
-off with +11.0 ps of hold at FF (run lane-07).
+off with +10.0 ps of hold at FF (run lane-13, the release build).
 
 At the top the func FF session runs twice, since the first stops on its bound
 at -62.4 ps on shift paths between neighbouring registers on different
@@ -987,20 +978,18 @@ branches of the core tree, and a second on its database mends them (run
 cms-08). The slew session follows because hold buffers lengthen long data
 wires (206 pins over 200 ps at SS in run cms-06).
 
-The top's margin was 40 ps at first, because in run cms-06 the worst hold at
-FF fell by 42 ps from the hold stage (+14.9 ps) to sign-off (-26.9 ps). That
-margin cost setup. The FF sessions pad paths whose setup at SS they cannot
-see, and each picosecond padded at FF costs about two at SS. In run cms-08
-the stage added 23,369 buffers and left setup at SS at -106.1 ps on 140
-endpoints, and the routed top still missed hold at FF by 4.8 ps in func and
-by 19.3 ps on 194 endpoints in scan. Once the scan sessions also timed the
-capture paths, 40 ps took setup at SS to -362.1 ps on a half-to-core path
-through 23 hold buffers, and 15 ps gave -178.1 ps on the same database (run
-cms-10). The margin is now 15 ps, as in the lane, and hold on the routed
-wires is mended after the route (see Closure on the routed top). In run
-cms-13 the stage took hold at FF from -74.1 to +14.9 ps in func and from
--66.0 to +14.9 ps in scan, the top grew from 59,877 to 68,915 cells, and
-setup at SS was left at -73.5 ps.
+The top's margin is 15 ps, as in the lane, and hold on the routed wires is
+mended after the route (see Closure on the routed top). A larger margin costs
+setup. The FF sessions pad paths whose setup at SS they cannot see, and each
+picosecond padded at FF costs about two at SS. A margin of 40 ps, taken
+because the worst hold at FF fell by 42 ps from the hold stage (+14.9 ps) to
+sign-off (-26.9 ps) in run cms-06, added 23,369 buffers and left setup at SS
+at -106.1 ps on 140 endpoints (run cms-08). With the scan sessions timing the
+capture paths as well, 40 ps took setup at SS to -362.1 ps on a half-to-core
+path through 23 hold buffers, where 15 ps gave -178.1 ps on the same database
+(run cms-10). In run cms-13 the stage took hold at FF from -74.1 to +14.9 ps
+in func and from -66.0 to +14.9 ps in scan, the top grew from 59,877 to
+68,915 cells, and setup at SS was left at -73.5 ps.
 
 Closure on the routed top
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1047,28 +1036,26 @@ and moves to RVT the data cells of a path that misses hold with no swap on
 it. A last session reports at SS in func.
 
 The patch stage mends the rest with cells that move, in rounds of three steps
-(three rounds at most). First it resizes each register that launches a
-failing setup path to the SDFHx4 of its flavour and puts an SLVT BUFx6f
-halfway along the wire to each data pin within 5 ps of the slew limit. These
-cells are legalised with all other cells locked. The ECO stage's route
-session then routes every wire again inside the kept guides, and the swap
-stage runs again on the new route. A new route moves wires, and one round
-may not be enough. Round 1 of run cms-15 left one pin at 206.4 ps that had
-been under 195 ps before its route. A round starts only while the last swaps
-leave a setup miss or a slew pin at SS. Pins that are only inside the
-patch's margin start none, because a round for them would route the whole
-top again for nothing. In run cms-15 a third round had begun for one pin at
-195.7 ps before this rule was added. The final database takes the last
-round's swapped database.
+(three rounds at most). First it resizes each register that launches a failing
+setup path to the SDFHx4 of its flavour and puts an SLVT BUFx6f halfway along
+the wire to each data pin within 5 ps of the slew limit. These cells are
+legalised with all other cells locked. The ECO stage's route session then
+routes every wire again inside the kept guides, and the swap stage runs again
+on the new route. A new route moves wires, and one round may not be enough.
+Round 1 of run cms-15 left one pin at 206.4 ps that had been under 195 ps
+before its route. A round starts only while the last swaps leave a setup miss
+or a slew pin at SS. Pins that are only inside the patch's margin start none,
+because a round for them would route the whole top again for nothing. The
+final database takes the last round's swapped database.
 
-An incremental route of the changed nets alone, with the other wires in place,
-was tried first on the database of run cms-14 and dropped (*Lucca-CMS design
-review*, section Found in later runs, F9). Each iteration of its detailed
-route went over the whole die and took about 15 minutes on twelve threads. It
-stopped three times on DRT-1231 at scan pins that no edit had touched, and its
-third start still had 755 violations after two iterations. The whole route
-inside the kept guides took 58 and 47 minutes in the two rounds of run cms-15,
-with no violation.
+The patch stage routes every wire again because an incremental route of the
+changed nets alone, with the other wires in place, did not converge on the
+database of run cms-14 (*Lucca-CMS design review*, section Found in later
+runs, F9). Each iteration of its detailed route went over the whole die and
+took about 15 minutes on twelve threads. It stopped three times on DRT-1231 at
+scan pins that no edit had touched, and its third start still had 755
+violations after two iterations. The whole route inside the kept guides took
+58 and 47 minutes in the two rounds of run cms-15, with no violation.
 
 The table follows the routed top of run cms-13 through the three stages. The
 first row is the sign-off of run cms-13, which the swap stage's extraction
@@ -1137,30 +1124,29 @@ and with J = 2.1 uA/um2 and R6 + R7 = 15.4 ohm that is 4.1 uV x p^2 for p in
 um. The top's 15.75 mV allows p up to 62 um. We ask the chip for M8 straps
 at most 50 um apart over the block and feed every 50 um along them. That
 gives about 10.1 mV (1.6%) and leaves margin for the vias and the macro grid,
-which this estimate leaves out. An earlier version took the M7 straps to be
-as wide and as dense as the M6 ones, which the grid script never built, and
-gave 9.7 mV.
+which this estimate leaves out.
 
 The lane's grid is fed where the top's M7 straps cross its M6 pins, a feed of
 each net every 10.8 um. The same estimate gives about 0.1 mV in the M1 and M2
 rails between M5 straps, 0.16 mV in the M5 straps and 0.23 mV in the M6
-straps, about 0.5 mV in all, a sixth of the lane's share. The earlier figure
-of 0.3 mV took a feed every 5.4 um. Both estimates are replaced by
-``signoff ir`` at each level, and a script of our own adds the two drops and
-checks the sum against 3%. Sign-off measured 0.187% in the lane (run lane-07)
-and 0.978% at the top on VDD (run cms-06), and the sum of run cms-06 was
-1.126% on VDD. Run cms-08 did not run the IR check.
+straps, about 0.5 mV in all, a sixth of the lane's share. Both estimates are
+replaced by ``signoff ir`` at each level, and a script of our own adds the two
+drops and checks the sum against 3%. In the release build the sum is 1.388%
+on VDD and 1.412% on VSS (run cms-15 with the lane of run lane-11, which runs
+cms-16 and lane-13 repeat byte for byte). *Lucca-CMS integration notes*,
+section Power, gives each level's drop.
 
 Verification
 ------------
 
 The reference model and this specification come before the RTL. The top's
-testbench drives the top with its eight lanes and checks every report,
-counter and PHY command against the reference model. It has a QDR-II+ row
-model whose 12 half-cycle return is counted in ``qdrN_clk`` edges, eight
-parser drivers and an AXI master. All twelve runs below pass on the RTL. The
-lane has a separate testbench for its boundary with the top, its resets and
-the short lane reset (``boundary``, ``resets`` and ``short_reset``).
+testbench drives the top with its eight lanes and checks every report, counter
+and PHY command against the reference model. It has a QDR-II+ row model whose
+12 half-cycle return is counted in ``qdrN_clk`` edges, eight parser drivers
+and an AXI master. All twelve runs below pass on the RTL of release 1.0, in
+the bench check of the release build's sign-off (run cms-16). The lane has a
+separate testbench for its boundary with the top, its resets and the short
+lane reset (``boundary``, ``resets`` and ``short_reset``).
 
 =================  =============================================================================
 Run                What it checks
