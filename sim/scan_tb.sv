@@ -35,7 +35,7 @@ module scan_tb;
     .rot_slot        (4'd0),
     .pclk            (pclk),
     .qclk            (pclk),
-    .port_rst_n      (1'b0),
+    .port_rst_n      (1'b1),
     .key_valid       (1'b0),
     .key_data        ('0),
     .key_len         ('0),
@@ -114,6 +114,17 @@ module scan_tb;
       $display("SCAN SIM FAIL: %0d shift cycles needed, the bench holds %0d", cycles, MAX_CYCLES);
       $fatal(1);
     end
+
+`ifdef SCAN_CMS
+    // Resets released and the sync and key ports low, as the chip holds them during shift
+    core_rst_n = 1'b1;
+    axi_aresetn = 1'b1;
+    lane_rst_n = '1;
+    for (int lane = 0; lane < 8; lane++) begin
+      key_data[lane] = '0;
+      key_len[lane] = '0;
+    end
+`endif
 
     // Test mode is set while both clocks are stopped low
     #(SHIFT_HALF_PS);
