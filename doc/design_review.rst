@@ -838,7 +838,9 @@ committed; the column on the right says what has run it.
        read that path at +17.8 ps, flat timing at -30.3 ps (run cms-15). At
        the routed top, lane inputs see slews up to 146 ps.
      - high
-     - In the flow, not yet in a whole top build (run lane-12). Each view
+     - In the flow (run lane-12), and in one top built to the route (run
+       cms-17), whose tree stage met ``core_rst`` into the lanes at -81.8 ps
+       and repaired it. No top on the new views has been signed off. Each view
        session now times every input from its own edge, against the clock
        of its arcs, at 0, 25, 50, 100 and 200 ps
        (``flow/lane/view_inputs.tcl``), and ``flow/lane/view_constraints.py``
@@ -852,3 +854,21 @@ committed; the column on the right says what has run it.
      - ``make view-constraints-cases`` (a table with an arc left out is
        refused); the top's timing on the new views beside flat timing
        (run lane-12)
+   * - F11
+     - Two clock nets of the routed top run about twice the length of their
+       pin box: ``net27866`` on the core register tree (132 x 16 um box,
+       265 um of wire) and a half-tree net (145 x 7 um, 274 um). Their
+       stages take 160.1 and 218.1 ps at FF, so ``u_core_reset_sync.stage1``
+       is clocked at 544.9 ps where its worst launching register is clocked
+       at 311.9 ps, and 115 half-clock registers at up to 541 ps. The tree
+       and hold stages time clock wires as M5 over the Steiner length and
+       did not show it. The ECO stage's clock leaf split looks only at nets
+       that drive registers, and these drive buffers.
+     - high
+     - Open. Run cms-17 was stopped in its first ECO session, which was
+       padding data paths at FF against these arrivals (hold -117.2 ps on
+       7,877 endpoints, cms-13: -41.2 ps). To be judged on cms-17's
+       global-route database: a layer range and guides for clock nets, a
+       split of long clock nets at the tree stage, and a split of any slow
+       clock net ahead of the ECO stage's hold sessions.
+     - hold probe on the routed and global-route databases of run cms-17

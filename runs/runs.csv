@@ -41,3 +41,5 @@ cms-15r,cms,rebuild-partial,,,,,,,388c4ef,"make signoff from a clean clone with 
 lane-12,lane,views,,,,,,1647,8d434cc,"lane-11's routed lane, views written again with each input's setup and hold timed in the view session as tables over slew: at an ideal edge setup +5.4 to +21.9 ps and hold +7.8 to +18.2 ps over the stored views; cms-15's top timed on them at SS reads -32.7 ps on u_lane7/core_rst (stored views +17.8 ps, flat -30.3 ps); no top built on them"
 lane-13,lane,signoff,102.7,0,10.0,0,0,1647,e5de2df,"release 1.0: make signoff from a clean clone with an empty build folder; the lane built in 17 minutes with its final database and views byte for byte lane-11's, whole sign-off PASS with lane-11's figures"
 cms-16,cms,signoff,17.8,0,1.8,0,0,7163,e5de2df,"release 1.0: the top of the same clean build, every database through final byte for byte cms-15's (both patch rounds made the same edits, round 3 skipped), built in 4 h 25 min; whole sign-off PASS, 29 pass; own checks as in cms-15"
+lane-14,lane,signoff,102.7,0,10.0,0,0,1647,4d619da,"make signoff from a clean clone at the view correction and the rotation change: the lane's sign-off PASS with lane-11's figures, views with the input tables over slew"
+cms-17,cms,eco-stopped,,,-117.2,0,0,,4d619da,"the top of the same build on the new views: placement +25.9 ps at SS, tree -1.1 ps, hold stage setup -21.9 ps at SS, no overflow, detailed route clean in 80 min; stopped in the first ECO session, whose routed hold at FF was -117.2 ps on 7,877 endpoints behind two clock nets routed at twice their pin box (design review F11); routed netlist passes the four-state, divider and scan runs"

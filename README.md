@@ -29,8 +29,10 @@ no slew pin over 200 ps). Our own checks, which measure what sign-off does not, 
 
 After the release, run lane-12 found the lane's timing views optimistic on every input (design review F10), which
 is the cause of the flat setup miss, and the flow now writes them with each input's checks as tables over slew. The
-RTL after the release also carries the F5 change. Neither has been through a layout: the next build of the top will
-see the misses that flat timing shows today.
+RTL after the release also carries the F5 change. A rebuild of both (runs lane-14 and cms-17) took the top through
+its detailed route with no violation, and its routed netlist passes the four-state, divider and scan shift runs. It
+was stopped in the ECO stage, where two clock nets routed at twice their pin box left hold at FF at -117.2 ps
+(design review F11). No layout after the release has been signed off.
 
 ## Release 1.0
 
