@@ -855,20 +855,27 @@ committed; the column on the right says what has run it.
        refused); the top's timing on the new views beside flat timing
        (run lane-12)
    * - F11
-     - Two clock nets of the routed top run about twice the length of their
+     - Two clock nets of the routed top run from a driver on the PLL
+       keep-out's east edge to loads west of it, below its top, so the router
+       takes them round over the keep-out at about twice the length of their
        pin box: ``net27866`` on the core register tree (132 x 16 um box,
        265 um of wire) and a half-tree net (145 x 7 um, 274 um). Their
        stages take 160.1 and 218.1 ps at FF, so ``u_core_reset_sync.stage1``
        is clocked at 544.9 ps where its worst launching register is clocked
        at 311.9 ps, and 115 half-clock registers at up to 541 ps. The tree
-       and hold stages time clock wires as M5 over the Steiner length and
+       and hold stages time clock wires on the straight Steiner length and
        did not show it. The ECO stage's clock leaf split looks only at nets
        that drive registers, and these drive buffers.
      - high
-     - Open. Run cms-17 was stopped in its first ECO session, which was
-       padding data paths at FF against these arrivals (hold -117.2 ps on
-       7,877 endpoints, cms-13: -41.2 ps). To be judged on cms-17's
-       global-route database: a layer range and guides for clock nets, a
-       split of long clock nets at the tree stage, and a split of any slow
-       clock net ahead of the ECO stage's hold sessions.
-     - hold probe on the routed and global-route databases of run cms-17
+     - Partly fixed in the flow, not closed. Run cms-17 was stopped in its
+       first ECO session, which was padding data paths at FF against these
+       arrivals (hold -117.2 ps on 7,877 endpoints, cms-13: -41.2 ps). The
+       tree stage now puts the tree's own buffers at the keep-out's corners
+       on every clock wire that runs past both of them
+       (``flow/cms/keepout_bridges.tcl``). At global route that took hold at
+       FF from -125.7 to -44.2 ps and setup at SS from -192.2 to -139.3 ps
+       (run cms-18), but the bridged branches still arrive about 140 ps
+       after the earliest half register, since the tree was balanced before
+       the bridges. Balancing them is the next step.
+     - hold and clock-arrival probes on the routed and global-route
+       databases of run cms-17 and the global-route database of run cms-18

@@ -113,7 +113,8 @@ doc/images/cms_routed.png: $(CMS_BUILD)/final.odb flow/cms/image.tcl flow/cms/im
 cms-image-routed: doc/images/cms_routed.png
 
 # Clock tree, with the SRAMs joined to the register tree and timing repaired against the tree
-CMS_CTS_INPUTS := flow/cms/pre_cts.tcl flow/cms/cts.tcl flow/cms/clock_branches.tcl flow/common/clock_edits.tcl
+CMS_CTS_INPUTS := flow/cms/pre_cts.tcl flow/cms/cts.tcl flow/cms/clock_branches.tcl flow/common/clock_edits.tcl \
+  flow/cms/keepout_bridges.tcl
 
 $(CMS_BUILD)/cts.hash: $(CMS_BUILD)/place.hash rehash
 	@$(call content_hash,$(CMS_BUILD)/place.hash $(CMS_CTS_INPUTS))
@@ -193,7 +194,7 @@ cms-routed: $(CMS_BUILD)/routed.odb
 # no slew or fanout violation) ends the stage with that route, and its sessions' edits are dropped. A round whose
 # route is newer than both the stage's hash and the round before it is kept, so that a stopped stage goes on from
 # its last whole round.
-CMS_ECO_INPUTS := flow/cms/eco.tcl
+CMS_ECO_INPUTS := flow/cms/eco.tcl flow/cms/keepout_bridges.tcl
 # Rounds may be set from the environment (CMS_ECO_ROUNDS="1 2"). Given on make's command line, a list with a space
 # splits into words that the stage hashes take for flow settings, and every stage of the top is built again.
 # One round by default: round 2's route in run cms-13 stalled at two violations for over two hours, and the swap stage

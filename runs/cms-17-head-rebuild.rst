@@ -71,9 +71,11 @@ every other core register is clocked by 450 ps and the launching register of
 its worst path at 311.9 ps (-117.2 ps, a shift path into its scan input).
 Behind the second, 115 half-clock registers in ``u_sketch_update`` are
 clocked at 450 to 541 ps, against 327 ps for the earliest half-clock
-register. Both nets had the same pin box at the tree stage. We take it
-that the tree stage's estimate, M5 resistance over the Steiner length, did not
-see the route's detour, but that was not measured.
+register. Both nets had the same pin box at the tree stage. Each runs from a
+driver on the PLL keep-out's east edge (x 387 um) to loads west of it (x 242
+to 255 um), at heights of 10 to 37 um, where the keep-out (x 257.5 to 386.2,
+y 0 to 80.5 um) blocks M1 to M7. The router goes round over its top, and the
+tree stage's estimate, on the straight Steiner length, does not.
 
 The ECO stage would not catch these nets either. Its SS session splits clock
 leaf nets by the slew at their registers' clock pins, and both nets drive

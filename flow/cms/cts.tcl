@@ -7,6 +7,7 @@
 set block [ord::get_db_block]
 source $::env(PROJECT_ROOT)/flow/common/clock_edits.tcl
 source $::env(PROJECT_ROOT)/flow/cms/clock_branches.tcl
+source $::env(PROJECT_ROOT)/flow/cms/keepout_bridges.tcl
 
 proc tree_leaf_pins {net} {
   set leaves {}
@@ -99,6 +100,16 @@ foreach entry $::held_clock_pins {
   [$latch findITerm CLK] connect [[$launcher findITerm CLK] getNet]
   puts "$name clock on [[[$launcher findITerm CLK] getNet] getName] with [$launcher getName]"
 }
+
+# Clock nets round the keep-out
+# The tree builder buffers a net for the straight distance through the PLL keep-out, and the router goes round over
+# it (run cms-17: two nets with pin boxes of 132 and 145 um routed at 265 and 274 um, 160 and 218 ps at FF, which no
+# estimate showed). Each gets the tree's own buffers at the corners it rounds, so that every later arrival here is
+# what the route will give.
+set ::keepout_edit_db 1
+set ::keepout_prefix cts
+bridge_keepout -1 60 1
+detailed_placement
 
 # Half clock against the core clock
 # The half registers see the core clock late by the divider's clock-to-output, the half mux and the
@@ -300,6 +311,10 @@ foreach port {qdr0_clk qdr1_clk axi_clk} {
   puts [format "%s from %s (%s, %.1f um from the port)" $port [[$best getNet] getName] [[$best getInst] getName] $distance]
 }
 
+
+# Branches and taps made above can round the keep-out too
+bridge_keepout -1 60 1
+detailed_placement
 
 # Port budgets count from the built tree's mean arrival, so the constraints are read again
 # before repair. SDC_FILE is unset at this stage, hence CMS_SDC.
