@@ -11,9 +11,10 @@ set ::branch_master BUFx16f_ASAP7_75t_L
 set ::branch_spacing_um 120.0
 set ::branch_leaf_size 12
 
-proc branch_buffer {name x y input} {
+proc branch_buffer {name x y input {master ""}} {
   set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::branch_master] $name]
+  if {$master eq ""} { set master $::branch_master }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   $buffer setLocation [expr {round($x)}] [expr {round($y)}]
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create $block ${name}_net]

@@ -35,21 +35,21 @@ proc keepout_corners {from_x from_y to_x to_y} {
   return [lsort -unique $corners]
 }
 
-# One bridge buffer on NET for its LOAD_PINS. The ECO stage uses the resizer's insert_buffer; in the tree stage,
-# whose parasitics state stops insert_buffer (EST-0104), ::keepout_edit_db makes it an edit of the database.
+# One bridge buffer on NET for its LOAD_PINS, whose output net is named after it. The ECO stage uses the resizer's
+# insert_buffer; in the tree stage, whose parasitics state stops insert_buffer (EST-0104), ::keepout_edit_db makes it
+# a branch buffer of the tree (flow/cms/clock_branches.tcl).
 proc keepout_buffer {args} {
   array set option $args
   if {![info exists ::keepout_edit_db] || !$::keepout_edit_db} {
     return [sta::sta_to_db_inst [insert_buffer {*}$args]]
   }
   set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $option(-buffer_cell)] $option(-buffer_name)]
-  lassign $option(-location) x y
   set dbu [$block getDbUnitsPerMicron]
-  $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-  $buffer setPlacementStatus PLACED
+  lassign $option(-location) x y
   set net [$block findNet $option(-net)]
-  set output [odb::dbNet_create $block $option(-net_name)]
+  set buffer [branch_buffer $option(-buffer_name) [expr {$x * $dbu}] [expr {$y * $dbu}] $net $option(-buffer_cell)]
+  set output [[$buffer findITerm Y] getNet]
+  if {[$output getName] ne $option(-net_name)} { error "bridge net [$output getName] is not $option(-net_name)" }
   $output setSigType [$net getSigType]
   foreach pin $option(-load_pins) {
     set iterm [$block findITerm $pin]
@@ -57,8 +57,6 @@ proc keepout_buffer {args} {
     $iterm disconnect
     $iterm connect $output
   }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $output
   return $buffer
 }
 
@@ -72,7 +70,6 @@ proc bridge_keepout {limit_ps stretch_um {clock_only 0}} {
   if {![info exists ::keepout_prefix]} { set ::keepout_prefix eco }
   if {![info exists ::keepout_bridged]} { set ::keepout_bridged 0 }
   set bridged $::keepout_bridged
-  set count 0
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set clock [expr {[$net getSigType] eq "CLOCK" || [string match clknet_* [$net getName]]}]
@@ -170,8 +167,7 @@ proc bridge_keepout {limit_ps stretch_um {clock_only 0}} {
       puts "keep-out net [$net getName][expr {$clock ? " (clock)" : ""}]: bridged by [join $buffers {, }]"
     }
     incr bridged
-    incr count
   }
+  puts "keep-out nets bridged: [expr {$bridged - $::keepout_bridged}]"
   set ::keepout_bridged $bridged
-  puts "keep-out nets bridged: $count"
 }
