@@ -93,6 +93,15 @@ any clock net whose wire is slow, not only one that drives registers, ahead
 of its hold sessions. Each can be judged on the global-route database of
 this run, where the hold figures above already show the fault.
 
+The routed top (``doc/images/cms17_routed.png``, written by
+``flow/cms/image.tcl`` and ``flow/cms/image.py`` from ``routed.odb``, the way
+``make cms-image-routed`` does from the final database) shows the keep-out in
+grey at the bottom, with the top's logic gathered east of it and round its
+north-east corner.
+
+.. image:: ../doc/images/cms17_routed.png
+   :width: 600
+
 Simulations on the routed netlist
 ---------------------------------
 
