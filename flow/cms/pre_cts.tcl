@@ -148,12 +148,31 @@ foreach port {qdr0_clk qdr1_clk axi_clk} {
 # Edge groups
 # Registers within 60 um of the core's west or east edge (the QDR port registers, beside their pins) are held
 # off the tree, which would span the die to reach them, and get a local tree and a branch of their own after it.
+# So are the registers in the channel west of the PLL keep-out, between the south lanes and the keep-out and below
+# its top, beside the clock root: the tree builder fed them from the keep-out's east side, straight through it, and
+# the router took those nets round over its top (run cms-17, 160 and 218 ps a stage at FF). Bridged round the
+# keep-out, they still came about 110 ps after their domain's mean at FF (run cms-18), since the tree was balanced
+# on the straight estimate. Their branch leaves the root on the keep-out's own side and waits there for the mean.
 set core_box [$block getCoreArea]
 set edge_reach [ord::microns_to_dbu 60.0]
+set channel_box ""
+set largest 0
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} continue
+  set box [$blockage getBBox]
+  set area [expr {double([$box getDX]) * [$box getDY]}]
+  if {$area > $largest} {
+    set largest $area
+    set channel_box [list [expr {[$box xMin] - $edge_reach}] [$box xMin] [$box yMax]]
+  }
+}
+if {$channel_box eq ""} { error "no placement blockage for the keep-out" }
+lassign $channel_box channel_west channel_east channel_top
 set ::edge_groups {}
 foreach {domain net_name} {core u_clocking.u_root_mux.u_mux_drive_net half u_clocking.u_half_mux.u_mux_drive_net} {
   set west {}
   set east {}
+  set keepout {}
   foreach iterm [[$block findNet $net_name] getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
@@ -163,9 +182,11 @@ foreach {domain net_name} {core u_clocking.u_root_mux.u_mux_drive_net half u_clo
       lappend west [list [$inst getName] [[$iterm getMTerm] getName]]
     } elseif {$x > [$core_box xMax] - $edge_reach} {
       lappend east [list [$inst getName] [[$iterm getMTerm] getName]]
+    } elseif {$x >= $channel_west && $x < $channel_east && $y < $channel_top} {
+      lappend keepout [list [$inst getName] [[$iterm getMTerm] getName]]
     }
   }
-  foreach side {west east} {
+  foreach side {west east keepout} {
     set members [set $side]
     if {![llength $members]} continue
     foreach member $members {
@@ -173,7 +194,7 @@ foreach {domain net_name} {core u_clocking.u_root_mux.u_mux_drive_net half u_clo
       [[$block findInst $name] findITerm $pin] disconnect
     }
     lappend ::edge_groups [list ${domain}_${side}_edge $domain $members]
-    puts "$domain clock, $side edge: [llength $members] registers held off the tree"
+    puts "$domain clock, $side [expr {$side eq "keepout" ? "channel" : "edge"}]: [llength $members] registers held off the tree"
   }
 }
 global_connect
