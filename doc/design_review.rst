@@ -874,8 +874,17 @@ committed; the column on the right says what has run it.
        on every clock wire that runs past both of them
        (``flow/cms/keepout_bridges.tcl``). At global route that took hold at
        FF from -125.7 to -44.2 ps and setup at SS from -192.2 to -139.3 ps
-       (run cms-18), but the bridged branches still arrive about 140 ps
-       after the earliest half register, since the tree was balanced before
-       the bridges. Balancing them is the next step.
+       (run cms-18, whose setup figure came from a session of two corners;
+       with the SS corner alone it reads -73.7 ps), but the bridged branches
+       still arrived about 140 ps after the earliest half register, since
+       the tree was balanced before the bridges. The tree stage's set-up
+       hook now holds the registers in the channel west of the keep-out off
+       the tree and gives them a branch of their own from the root, which
+       waits there for their domain's mean (run cms-19): the half
+       registers' spread at FF fell from 145 to 87 ps and the core
+       registers' from 199 to 114 ps at global route, while hold at FF
+       there reads -70.6 ps on 256 endpoints, between the request sample
+       gate's tree and a core branch east of the keep-out.
      - hold and clock-arrival probes on the routed and global-route
-       databases of run cms-17 and the global-route database of run cms-18
+       databases of run cms-17 and the global-route databases of runs
+       cms-18 and cms-19 (``flow/cms/probes/``)

@@ -54,6 +54,15 @@ global-route overflow                 0                   0
 hold stage, cells after               66,802              66,623
 ====================================  ==================  ==================
 
+The setup rows come from a session of both corners, in which a divided clock's
+latency mixes the corners, and they read the half clock too early at SS: a
+later probe of the same database with only the SS corner loaded
+(``flow/cms/probes/grt_setup_ss.tcl``, run beside run cms-19) reads setup at SS
+-73.7 ps, TNS -830.3 ps, worst on ``u_rotation.rot_lead[1]`` into
+``u_lane0/rot_slot[1]``. The half-clock path of -139.3 ps reads -31.3 ps
+there. The cms-17 column's setup rows were not read again, since its
+global-route database no longer exists.
+
 The bridges take about 80 ps off the late half-clock registers and 26 ps off
 the latest core register. They do not balance the tree. We take it that the
 tree builder balanced its branches on the straight estimate, and the bridged
@@ -67,5 +76,6 @@ Not done
 Timing at global route is still far from met, so no detailed route was run.
 The next step is to balance the bridged branches, either by bridging before
 the tree builder balances (a placement blockage that its clustering sees) or
-by delaying the rest of their parent's loads after it. Neither has been
-tried.
+by delaying the rest of their parent's loads after it. Run cms-19 takes a
+third way: the registers beside the keep-out are held off the tree and
+reached by a branch of their own.

@@ -43,4 +43,5 @@ lane-13,lane,signoff,102.7,0,10.0,0,0,1647,e5de2df,"release 1.0: make signoff fr
 cms-16,cms,signoff,17.8,0,1.8,0,0,7163,e5de2df,"release 1.0: the top of the same clean build, every database through final byte for byte cms-15's (both patch rounds made the same edits, round 3 skipped), built in 4 h 25 min; whole sign-off PASS, 29 pass; own checks as in cms-15"
 lane-14,lane,signoff,102.7,0,10.0,0,0,1647,4d619da,"make signoff from a clean clone at the view correction and the rotation change: the lane's sign-off PASS with lane-11's figures, views with the input tables over slew"
 cms-17,cms,eco-stopped,,,-117.2,0,0,,4d619da,"the top of the same build on the new views: placement +25.9 ps at SS, tree -1.1 ps, hold stage setup -21.9 ps at SS, no overflow, detailed route clean in 80 min; stopped in the first ECO session, whose routed hold at FF was -117.2 ps on 7,877 endpoints behind two clock nets routed at twice their pin box (design review F11); routed netlist passes the four-state, divider and scan runs"
-cms-18,cms,grt,-139.3,-9704.4,-44.2,0,,,c950842,"cms-17's placed top through the tree, hold and global-route stages with the tree stage bridging the two clock nets that run past both corners of the PLL keep-out (design review F11): at global route setup at SS -192.2 to -139.3 ps, hold at FF -125.7 to -44.2 ps, latest half register at FF 584.8 to 501.8 ps; not routed"
+cms-18,cms,grt,-139.3,-9704.4,-44.2,0,,,c950842,"cms-17's placed top through the tree, hold and global-route stages with the tree stage bridging the two clock nets that run past both corners of the PLL keep-out (design review F11): at global route setup at SS -192.2 to -139.3 ps in sessions of both corners (-73.7 ps with the SS corner alone), hold at FF -125.7 to -44.2 ps, latest half register at FF 584.8 to 501.8 ps; not routed"
+cms-19,cms,grt,-83.2,-1458.7,-70.6,0,,,8609e39,"cms-17's placed top through the tree, hold and global-route stages with the registers in the channel west of the PLL keep-out held off the tree and given a branch of their own (design review F11): at global route, one corner a session, half registers at FF spread 87 ps (cms-18: 145), core 114 ps (199), hold at FF -70.6 ps on 256 endpoints, setup at SS -83.2 ps on the lanes' rot_slot and core_rst inputs; detailed route started"
