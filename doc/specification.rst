@@ -796,6 +796,12 @@ by the clock-tree hook afterwards:
   tree and a branch for each side and clock (in run cms-08 only half
   registers, the PHY port registers and their neighbours in the sketch ports,
   152 on each side),
+* the registers in the channel west of the keep-out, within 60 um of its
+  west edge and below its top, on a local tree and a branch for each clock
+  (in run cms-19 the core reset synchronizer's first stage and 132 half
+  registers of ``sketch_update``), since the tree builder fed them from the
+  keep-out's east side and the router took those wires round over its top
+  (design review F11),
 * each SRAM, on a buffer of its own beside its clock pin, fed from the net
   above the nearest leaf, because its pin loads 25 fF and slowed a shared
   leaf past the clock slew limit (run cms-06),
