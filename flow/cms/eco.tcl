@@ -21,7 +21,8 @@
 #
 # Settings from flow/cms.mk: ECO_DB, ECO_OUT, ECO_STEP, ECO_MODE, ECO_CORNER, ECO_SDC, ECO_CLOCK_SLEW_PS (clock pin
 # slew above which a leaf net is split), ECO_MAX_FANOUT (the constraints' fanout limit), ECO_STRETCH_UM (longest
-# stretch from a driver to its keep-out bridge without a repeater), ECO_SETUP_MARGIN_PS, ECO_HOLD_MARGIN_PS, ECO_THREADS; from the
+# stretch from a driver to its keep-out bridge without a repeater), ECO_SETUP_MARGIN_PS, ECO_HOLD_MARGIN_PS,
+# ECO_HOLD_ITERATIONS (the bound on hold repair's iterations), ECO_THREADS; from the
 # configuration: SLOW_LIB_FILES, FAST_LIB_FILES, DONT_USE_CELLS, RCX_RULES, FILL_CELLS, PLATFORM_DIR.
 
 foreach name {ECO_DB ECO_OUT ECO_STEP ECO_THREADS DONT_USE_CELLS RCX_RULES FILL_CELLS PLATFORM_DIR SLOW_LIB_FILES
@@ -361,8 +362,51 @@ if {$::env(ECO_MODE) eq "func" && $corner eq "SS"} {
   # the third round, where this session had repaired all it saw)
   repair_design -slew_margin 15 -cap_margin 10 -verbose
 }
+# Hold repair can cycle on a few endpoints without gain: in run cms-19's first session it stood at -31.9 ps, TNS
+# -313.7 ps, on a bloom group's scan input from its 30th iteration to past its 800th, adding and taking back buffers,
+# as run cms-17's first session did before it was stopped. It is bounded, and each endpoint that it leaves below zero
+# gets delay buffers in front of its pin, as many as its miss and the margin need at the last stage's delay, in up
+# to three rounds.
+proc mend_hold_endpoints {margin_ps} {
+  set cell BUFx2_ASAP7_75t_R
+  set stage_ps 12.0
+  for {set round 0} {$round < 3} {incr round} {
+    set paths [find_timing_paths -path_delay min -slack_max 0 -group_path_count 10000 -endpoint_path_count 1]
+    puts "hold mend round $round: [llength $paths] endpoints below zero"
+    if {![llength $paths]} break
+    set gained 0.0
+    set stages 0
+    foreach path $paths {
+      set pin [get_property $path endpoint]
+      set name [get_full_name $pin]
+      if {[llength [get_ports -quiet $name]]} {
+        puts "hold mend: $name is a port, left as it is"
+        continue
+      }
+      set slack [get_property $path slack]
+      set count [expr {max(1, int(ceil(($margin_ps - $slack) / $stage_ps)))}]
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      for {set k 0} {$k < $count} {incr k} {
+        set net [get_full_name [get_nets -of_objects $pin]]
+        insert_buffer -net $net -load_pins [list $name] -buffer_cell $cell -location $location \
+          -buffer_name eco_hold_$::hold_mends -net_name eco_hold_${::hold_mends}_net
+        incr ::hold_mends
+      }
+      set after [get_property [lindex [find_timing_paths -path_delay min -to $pin] 0] slack]
+      puts [format "hold mend: %s %.1f ps, %d x %s, %.1f ps" $name $slack $count $cell $after]
+      set gained [expr {$gained + $after - $slack}]
+      incr stages $count
+    }
+    if {$stages > 0 && $gained / $stages > 3.0} { set stage_ps [expr {$gained / $stages}] }
+  }
+}
+set ::hold_mends 0
 # Margins are in the kit's time unit, ps
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -setup_margin $::env(ECO_SETUP_MARGIN_PS) -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -setup_margin $::env(ECO_SETUP_MARGIN_PS) \
+  -max_iterations $::env(ECO_HOLD_ITERATIONS) -verbose
+mend_hold_endpoints $::env(ECO_HOLD_MARGIN_PS)
+puts "hold mend buffers: $::hold_mends"
 detailed_placement
 check_placement -verbose
 slacks after
