@@ -77,3 +77,57 @@ those views, missed ``u_lane7/core_rst`` by -32.7 ps (run lane-12).
 Detailed routing was started on this database, since the hold misses are
 few and short and the ECO stage's first session repairs hold at FF on the
 extracted route.
+
+Why the register tree is late at global route
+---------------------------------------------
+
+A probe on the global-route database
+(``flow/cms/probes/clock_paths_two_estimates.tcl``) timed the clock paths of
+three registers at FF twice in one session, with the tree stage's placement
+estimate (clock wires at M5's resistance and capacitance) and with the
+estimate from the global routes. Up to the register tree's root buffer the
+two agree within 7 ps. The root's own net,
+``clknet_0_u_clocking.u_root_mux.u_mux_drive_net_regs``, runs from one
+BUFx12 at x 325, y 137 um to the four second-level buffers, a pin box of 110
+x 98 um, and its global routes take 267 um (157 on M5, 95 on M6, 15 on M4).
+On the two paths that pass through it to the second-level buffers at x 366,
+y 131 and x 395, y 97 um, its stage takes 41.7 and 48.4 ps on the placement
+estimate and 94.9 and 100.8 ps on the global-route estimate, and each later
+stage of those paths adds 3 to 26 ps more. By the register tree's sixteen
+third-level branches (``clkbuf_4_*``), the registers' mean arrival at FF
+(``clock_groups_two_estimates.tcl``) is 11 to 89 ps later on the
+global-route estimate than on the placement estimate: 70 to 89 ps for the
+eight below those two second-level buffers, 11 to 30 ps for the eight below
+the other two. The clock gates' copies hang on a separate tree from the root
+mux (``clkbuf_0_u_clocking.u_root_mux.u_mux_drive_net``, a 34 x 24 um net),
+and their registers move by -19 to +14 ps between the two estimates. The
+tree stage balances the two trees, the branches and the divider on the
+placement estimate, so the register tree comes out late against the gated
+registers once routed, and the hold misses at global route lie between them.
+
+A trial of the tree stage that gave each clock gate copy a wait at its clock
+input, aimed at the mean core register like the branches (run cms-19g),
+added no wait: on the tree stage's estimate every copy already arrived at or
+after the mean, 594.5 to 649.8 ps at SS for 599.3 ps wanted. It was stopped
+in its hold stage. Balancing in the tree stage needs an estimate of the
+register tree's root net that the routes keep: a global route of the clock
+nets inside the tree stage, a root net buffered short enough that its
+detours do not count, or the root net held to the layers that the estimate
+assumes. None has been tried.
+
+Detailed route and ECO
+----------------------
+
+Detailed routing ended with no violation after seven passes (10,341 after
+the first) in 79 minutes on twelve threads. On the extracted route, the ECO
+stage's first session (func, FF) read hold at -54.3 ps, TNS -2,440.4 ps
+(cms-17: -117.2 ps, TNS -4,614.7 ps), setup at FF +236.4 ps and 47 slew
+violations; hold repair found 7,833 endpoints under its 25 ps margin. Its
+TNS fell to -313.7 ps by about its 170th pass and then stood, with its worst
+slack at -31.9 ps on ``g_group[3].u_bloom_group.read_refused`` (a scan
+input) from its 30th pass, while it went on adding and taking back buffers
+past its 800th pass. It was stopped there. The ECO stage now bounds hold
+repair to 200 passes and gives each endpoint that it leaves below zero delay
+buffers in front of its pin (``mend_hold_endpoints`` in
+``flow/cms/eco.tcl``); a bound on iterations, tried first, did not stop the
+repair.
