@@ -105,15 +105,26 @@ tree stage balances the two trees, the branches and the divider on the
 placement estimate, so the register tree comes out late against the gated
 registers once routed, and the hold misses at global route lie between them.
 
+The root net's length is about the same under both estimates (39.9 fF of
+wire on the placement estimate, 46.6 fF on the global routes), but its
+delays are not. Its stage to the two second-level buffers to the north (x
+284 and 350, y 195 um) takes 60.5 and 53.5 ps on the placement estimate and
+64.4 and 69.7 ps on the global routes; to the two to the south-east (x 365,
+y 131 and x 394, y 97 um, 46 and 109 um from the driver) 41.7 and 48.4 ps
+against 94.9 and 100.8 ps. That the nearest load gains most suggests that
+the routed tree reaches the south-east loads by a longer way than the
+estimate's tree; the route itself was not traced. Taking the tree's
+non-default rule off the net changed neither estimate.
+
 A trial of the tree stage that gave each clock gate copy a wait at its clock
 input, aimed at the mean core register like the branches (run cms-19g),
 added no wait: on the tree stage's estimate every copy already arrived at or
 after the mean, 594.5 to 649.8 ps at SS for 599.3 ps wanted. It was stopped
 in its hold stage. Balancing in the tree stage needs an estimate of the
 register tree's root net that the routes keep: a global route of the clock
-nets inside the tree stage, a root net buffered short enough that its
-detours do not count, or the root net held to the layers that the estimate
-assumes. None has been tried.
+nets inside the tree stage, or a root net whose loads each take a driver of
+their own, so that the route cannot reach a near load through a far one.
+Neither has been tried.
 
 Detailed route and ECO
 ----------------------
