@@ -202,7 +202,7 @@ CMS_ECO_INPUTS := flow/cms/eco.tcl flow/cms/keepout_bridges.tcl
 CMS_ECO_ROUNDS ?= 1
 cms_eco = $(call cms_orfs,run RUN_SCRIPT=$(abspath flow/cms/eco.tcl) ECO_STEP=$(1) ECO_MODE=$(2) ECO_CORNER=$(3) \
   ECO_DB=$$(realpath -m $(4)) ECO_OUT=$$(realpath -m $(5)) ECO_SDC=$(abspath constraints/lucca_cms.$(2).sdc) \
-  ECO_CLOCK_SLEW_PS=60 ECO_MAX_FANOUT=24 ECO_STRETCH_UM=60 ECO_SETUP_MARGIN_PS=20 ECO_HOLD_MARGIN_PS=25 ECO_HOLD_PASSES=200 ECO_THREADS=12 \
+  ECO_CLOCK_SLEW_PS=60 ECO_MAX_FANOUT=24 ECO_STRETCH_UM=60 ECO_SETUP_MARGIN_PS=20 ECO_HOLD_MARGIN_PS=25 ECO_THREADS=12 \
   ECO_SPEF=$(if $(7),$$(realpath -m $(7))) RUN_LOG_NAME_STEM=6_eco$(6)_$(1)_$(2)_$(3))
 eco_clean = awk '/^before:/ { for (i = 2; i <= NF; i++) { if ($$i == "WNS" && $$(i + 1) + 0 < 0) dirty = 1; \
   if (($$i == "slew" || $$i == "fanout") && $$(i - 1) + 0 > 0) dirty = 1 } found++ } END { exit !(found == 3 && !dirty) }' $(1)

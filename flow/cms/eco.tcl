@@ -14,7 +14,7 @@
 # Steps (ECO_STEP):
 #   repair  in one mode and corner: in func at SS, split clock leaf nets whose far registers see too slow an edge,
 #           bridge nets that run round the keep-out, repair setup by sizing and Vt swap, then slew and capacitance;
-#           then hold in every session
+#           then hold, by delay buffers at the endpoints below zero, in every session
 #   route   global and detailed routing of every signal net, fill. Every net whose global-route guides from the
 #           routed database still cover all its pins keeps them, so that the detailed route follows the corridors
 #           that the repair sessions were timed on; only nets that the repairs made or moved take the new guides.
@@ -22,7 +22,7 @@
 # Settings from flow/cms.mk: ECO_DB, ECO_OUT, ECO_STEP, ECO_MODE, ECO_CORNER, ECO_SDC, ECO_CLOCK_SLEW_PS (clock pin
 # slew above which a leaf net is split), ECO_MAX_FANOUT (the constraints' fanout limit), ECO_STRETCH_UM (longest
 # stretch from a driver to its keep-out bridge without a repeater), ECO_SETUP_MARGIN_PS, ECO_HOLD_MARGIN_PS,
-# ECO_HOLD_PASSES (the bound on hold repair's passes), ECO_THREADS; from the
+# ECO_THREADS; from the
 # configuration: SLOW_LIB_FILES, FAST_LIB_FILES, DONT_USE_CELLS, RCX_RULES, FILL_CELLS, PLATFORM_DIR.
 
 foreach name {ECO_DB ECO_OUT ECO_STEP ECO_THREADS DONT_USE_CELLS RCX_RULES FILL_CELLS PLATFORM_DIR SLOW_LIB_FILES
@@ -362,12 +362,13 @@ if {$::env(ECO_MODE) eq "func" && $corner eq "SS"} {
   # the third round, where this session had repaired all it saw)
   repair_design -slew_margin 15 -cap_margin 10 -verbose
 }
-# Hold repair can cycle on a few endpoints without gain: in run cms-19's first session its worst slack stood at
-# -31.9 ps on a bloom group's scan input from its 30th pass, and its TNS at -313.7 ps from about its 170th, while it
-# went on past its 800th pass adding and taking back buffers, as run cms-17's first session did before it was
-# stopped (a bound on iterations did not stop it). Its passes are bounded, and each endpoint that it leaves below zero
-# gets delay buffers in front of its pin, as many as its miss and the margin need at the last stage's delay, in up
-# to three rounds.
+# Hold is mended by delay buffers in front of each endpoint below zero, as many as its miss and the margin need at
+# the last stage's delay, in up to three rounds. The resizer's hold repair cycled on a few endpoints without gain: in
+# run cms-19's first session its worst slack stood at -31.9 ps on a bloom group's scan input from its 30th pass, and
+# its TNS at -313.7 ps from about its 170th, while it went on past its 800th pass adding and taking back buffers, as
+# run cms-17's first session did before it was stopped; neither a bound on its iterations nor one on its passes
+# stopped it. That scan input shares its launching register's 18 fF net with a far load (102 ps of slew at FF).
+# Endpoints between zero and the margin are left to the swap stage's hold sessions.
 proc mend_hold_endpoints {margin_ps} {
   set cell BUFx2_ASAP7_75t_R
   set stage_ps 12.0
@@ -404,8 +405,6 @@ proc mend_hold_endpoints {margin_ps} {
 }
 set ::hold_mends 0
 # Margins are in the kit's time unit, ps
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -setup_margin $::env(ECO_SETUP_MARGIN_PS) \
-  -max_passes $::env(ECO_HOLD_PASSES) -verbose
 mend_hold_endpoints $::env(ECO_HOLD_MARGIN_PS)
 puts "hold mend buffers: $::hold_mends"
 detailed_placement
