@@ -137,8 +137,12 @@ violations; hold repair found 7,833 endpoints under its 25 ps margin. Its
 TNS fell to -313.7 ps by about its 170th pass and then stood, with its worst
 slack at -31.9 ps on ``g_group[3].u_bloom_group.read_refused`` (a scan
 input) from its 30th pass, while it went on adding and taking back buffers
-past its 800th pass. It was stopped there. The ECO stage now bounds hold
-repair to 200 passes and gives each endpoint that it leaves below zero delay
-buffers in front of its pin (``mend_hold_endpoints`` in
-``flow/cms/eco.tcl``); a bound on iterations, tried first, did not stop the
-repair.
+past its 800th pass. It was stopped there, and so were two more starts of
+the session with the repair bounded, first by iterations (300) and then by
+passes (200), since it went on past both bounds. The endpoint shares its
+launching register's 18 fF net with a far load, at 102 ps of slew at FF. The
+ECO stage now mends hold without the resizer's hold repair: each endpoint
+below zero gets delay buffers in front of its pin, as many as its miss and
+the 25 ps margin need (``mend_hold_endpoints`` in ``flow/cms/eco.tcl``). The
+routed database had 166 endpoints below zero at FF in func (a probe with the
+session's extraction).
