@@ -378,20 +378,21 @@ proc mend_hold_endpoints {margin_ps} {
     if {![llength $paths]} break
     set gained 0.0
     set stages 0
-    foreach path $paths {
-      set pin [get_property $path endpoint]
-      set name [get_full_name $pin]
+    # Paths are read before any edit, since an edit leaves the path objects stale (a segmentation fault in run
+    # cms-19's first try)
+    set misses [lmap path $paths {list [get_full_name [get_property $path endpoint]] [get_property $path slack]}]
+    foreach miss $misses {
+      lassign $miss name slack
       if {[llength [get_ports -quiet $name]]} {
         puts "hold mend: $name is a port, left as it is"
         continue
       }
-      set slack [get_property $path slack]
+      set pin [get_pins $name]
       set count [expr {max(1, int(ceil(($margin_ps - $slack) / $stage_ps)))}]
       lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
       set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
       for {set k 0} {$k < $count} {incr k} {
-        set net [get_full_name [get_nets -of_objects $pin]]
-        insert_buffer -net $net -load_pins [list $name] -buffer_cell $cell -location $location \
+        insert_buffer -load_pins [list $name] -buffer_cell $cell -location $location \
           -buffer_name eco_hold_$::hold_mends -net_name eco_hold_${::hold_mends}_net
         incr ::hold_mends
       }
