@@ -146,3 +146,23 @@ below zero gets delay buffers in front of its pin, as many as its miss and
 the 25 ps margin need (``mend_hold_endpoints`` in ``flow/cms/eco.tcl``). The
 routed database had 166 endpoints below zero at FF in func (a probe with the
 session's extraction).
+
+With that change the ECO stage's three repair sessions on the same routed
+database took about four minutes together:
+
+=====================  ======================================  ======================================
+Session                before                                  after
+=====================  ======================================  ======================================
+func, FF               hold -54.3 ps, TNS -2,440.4 ps          166 endpoints mended, 640 buffers;
+                                                               hold met on the session's estimate
+scan, FF               hold -47.8 ps, TNS -4,652.3 ps          164 endpoints mended, 812 buffers;
+                                                               hold met on the session's estimate
+func, SS               setup -108.6 ps, TNS -2,495.7 ps,       setup +3.5 ps, 59 slew pins, hold
+                       165 slew pins                           +14.5 ps; 13 clock leaves split,
+                                                               63 nets bridged at the keep-out
+=====================  ======================================  ======================================
+
+Each session reads the extracted routed wires for the nets it has not
+changed; a new buffer's nets have no wire until the route session that
+follows, so the after column is an estimate, which the next route and
+extraction settle.
