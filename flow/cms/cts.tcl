@@ -101,6 +101,57 @@ foreach entry $::held_clock_pins {
   puts "$name clock on [[[$launcher findITerm CLK] getNet] getName] with [$launcher getName]"
 }
 
+# Upper register tree nets: a driver of its own for each load
+# On the global routes the register tree's root net reached its two nearest loads last, 52 to 53 ps later than on
+# the placement estimate that the tree is balanced on, against 4 to 16 ps for the other two, and the register tree
+# came out late against the clock gates' trees (run cms-19). Each net of the core register tree whose loads are all
+# the tree builder's buffers and whose pins span more than 100 um (half perimeter) gets, for each load after the
+# first, a copy of its driver beside it on the same input, so that each load has a wire of its own. At global route
+# that took hold at FF from -70.6 to -51.0 ps and setup at SS from -83.2 to -51.6 ps (run cms-21). Splitting the
+# half tree's nets as well gave it a late tail of 172 registers (run cms-20).
+proc split_upper_nets {min_um} {
+  set block [ord::get_db_block]
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    if {![string match *u_root_mux.u_mux_drive_net_regs [$net getName]]} continue
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm } elseif {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    if {$driver eq "" || [llength $loads] < 2 || [llength [$net getBTerms]]} continue
+    set driver_inst [$driver getInst]
+    if {![string match clkbuf_* [$driver_inst getName]]} continue
+    set xs {}
+    set ys {}
+    set buffers 1
+    foreach iterm [concat [list $driver] $loads] {
+      if {![string match clkbuf_* [[$iterm getInst] getName]]} { set buffers 0 }
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    if {!$buffers} continue
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - \
+      [tcl::mathfunc::min {*}$ys]) / double([$block getDbUnitsPerMicron])}]
+    if {$span <= $min_um} continue
+    set input [[$driver_inst findITerm A] getNet]
+    lassign [$driver_inst getLocation] x y
+    set copy 0
+    foreach iterm [lrange $loads 1 end] {
+      set buffer [branch_buffer [$driver_inst getName]_split_$copy $x $y $input [[$driver_inst getMaster] getName]]
+      $iterm disconnect
+      $iterm connect [[$buffer findITerm Y] getNet]
+      incr copy
+    }
+    puts [format "upper tree net %s: %d loads over %.0f um, %d driver copies" [$net getName] [llength $loads] $span $copy]
+    incr split
+  }
+  puts "upper tree nets split: $split"
+}
+split_upper_nets 100.0
+
 # Clock nets round the keep-out
 # The tree builder buffers a net for the straight distance through the PLL keep-out, and the router goes round over
 # it (run cms-17: two nets with pin boxes of 132 and 145 um routed at 265 and 274 um, 160 and 218 ps at FF, which no
