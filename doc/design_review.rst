@@ -884,7 +884,12 @@ committed; the column on the right says what has run it.
        registers' spread at FF fell from 145 to 87 ps and the core
        registers' from 199 to 114 ps at global route, while hold at FF
        there reads -70.6 ps on 256 endpoints, between the request sample
-       gate's tree and a core branch east of the keep-out.
+       gate's tree and a core branch east of the keep-out. That lateness
+       comes from the register tree's root net, whose south-east loads take
+       52 to 53 ps more on the global routes than on the tree stage's
+       estimate; with a driver of its own for each load of the register
+       tree's long upper nets, hold at FF at global route reads -51.0 ps
+       on 97 endpoints and setup at SS -51.6 ps (run cms-21, not routed).
      - hold and clock-arrival probes on the routed and global-route
        databases of run cms-17 and the global-route databases of runs
-       cms-18 and cms-19 (``flow/cms/probes/``)
+       cms-18 to cms-21 (``flow/cms/probes/``)

@@ -32,9 +32,12 @@ is the cause of the flat setup miss, and the flow now writes them with each inpu
 RTL after the release also carries the F5 change. A rebuild of both (runs lane-14 and cms-17) took the top through
 its detailed route with no violation, and its routed netlist passes the four-state, divider and scan shift runs. It
 was stopped in the ECO stage, where two clock nets routed at twice their pin box left hold at FF at -117.2 ps
-(design review F11). The tree stage now bridges such clock nets at the keep-out's corners, which at global route
-took hold at FF from -125.7 to -44.2 ps and setup at SS from -192.2 to -139.3 ps (run cms-18); the bridged branches
-are not yet balanced. No layout after the release has been signed off.
+(design review F11). The tree stage now reaches the registers beside the keep-out by a branch of their own (run
+cms-19) and gives each load of the register tree's long upper nets a driver of its own (run cms-21), which at global
+route, one corner a session, took hold at FF from -125.7 ps (cms-17) to -51.0 ps and setup at SS to -51.6 ps. The ECO
+stage now mends hold by delay buffers at each missing endpoint, since the resizer's hold repair cycled without end on
+the routed top; on cms-19's route its three repair sessions took about four minutes. No layout after the release has
+been signed off.
 
 ## Release 1.0
 
