@@ -888,7 +888,8 @@ committed; the column on the right says what has run it.
        comes from the register tree's root net, whose south-east loads take
        52 to 53 ps more on the global routes than on the tree stage's
        estimate; with a driver of its own for each load of the register
-       tree's long upper nets, hold at FF at global route reads -51.0 ps
+       tree's long upper nets its branches keep their tree-stage arrivals
+       within 19 ps, and hold at FF at global route reads -51.0 ps
        on 97 endpoints and setup at SS -51.6 ps (run cms-21, not routed).
      - hold and clock-arrival probes on the routed and global-route
        databases of run cms-17 and the global-route databases of runs

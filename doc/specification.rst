@@ -815,8 +815,8 @@ its driver for each load after the first, beside it on the same input. On
 the global routes the register tree's root net reached its nearest loads
 52 to 53 ps later than on the tree stage's placement estimate, which the
 tree is balanced on, and with a wire of its own for each load the register
-tree's branches moved by 3 to 44 ps between the two estimates instead of 11
-to 89 ps (runs cms-19 to cms-21, design review F11).
+tree's branches moved by -1 to +19 ps between the two estimates instead of
++11 to +89 ps (runs cms-19 and cms-21, design review F11).
 
 Each of the two clock gates (request sample and lane answers) is copied into
 eight regions, two rows of four with equal register counts, so that no gated

@@ -36,10 +36,15 @@ core register clocks at FF            360.4 to 474.5 ps   354.3 to 495.5 ps
 core registers, 99th percentile       463.8 ps            446.8 ps
 half register clocks at FF            359.7 to 446.9 ps   361.2 to 443.6 ps
 half registers, 99th percentile       446.3 ps            442.6 ps
+register tree branches, global-route  +11 to +89 ps       -1 to +19 ps
+estimate less placement estimate
+clock gate copies, the same           -19 to +14 ps       -16 to +16 ps
 global-route overflow                 0                   0
 hold stage, cells after               67,122              68,432
 ====================================  ==================  ==================
 
-Every figure but the latest core register improves. The next step is to
+Every figure but the latest core register improves. The register tree's
+branches now keep their tree-stage arrivals within 19 ps once routed, as the
+clock gates' trees do (``clock_groups_two_estimates.tcl``). The next step is to
 route it, and to run the ECO stage with its hold mending (run cms-19) on
 that route.
