@@ -166,3 +166,15 @@ Each session reads the extracted routed wires for the nets it has not
 changed; a new buffer's nets have no wire until the route session that
 follows, so the after column is an estimate, which the next route and
 extraction settle.
+
+The ECO stage's route of all wires inside the kept guides ended with no
+violation after eight passes (11,167 after the first) in about 85 minutes,
+beside other runs. The swap stage's first sessions on its extraction read,
+before any swap, setup at SS -66.3 ps (TNS -178.5 ps) with 28 slew pins, and
+hold at FF in func -19.2 ps (TNS -174.7 ps). After 401 swaps to SLVT, setup
+at SS reads +20.4 ps with 26 slew pins; the hold session's swaps left hold
+at FF at -16.0 ps (TNS -91.5 ps), all on ``u_request_sample`` data inputs
+(the worst ``bloom_index[179]``). The run was stopped there, in the swap
+stage's scan session, when the working session ended; the patch rounds, the
+final database and sign-off were not run on it. Since run cms-21 the flow's
+tree stage differs from the one this route was built on.

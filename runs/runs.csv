@@ -44,7 +44,7 @@ cms-16,cms,signoff,17.8,0,1.8,0,0,7163,e5de2df,"release 1.0: the top of the same
 lane-14,lane,signoff,102.7,0,10.0,0,0,1647,4d619da,"make signoff from a clean clone at the view correction and the rotation change: the lane's sign-off PASS with lane-11's figures, views with the input tables over slew"
 cms-17,cms,eco-stopped,,,-117.2,0,0,,4d619da,"the top of the same build on the new views: placement +25.9 ps at SS, tree -1.1 ps, hold stage setup -21.9 ps at SS, no overflow, detailed route clean in 80 min; stopped in the first ECO session, whose routed hold at FF was -117.2 ps on 7,877 endpoints behind two clock nets routed at twice their pin box (design review F11); routed netlist passes the four-state, divider and scan runs"
 cms-18,cms,grt,-139.3,-9704.4,-44.2,0,,,c950842,"cms-17's placed top through the tree, hold and global-route stages with the tree stage bridging the two clock nets that run past both corners of the PLL keep-out (design review F11): at global route setup at SS -192.2 to -139.3 ps in sessions of both corners (-73.7 ps with the SS corner alone), hold at FF -125.7 to -44.2 ps, latest half register at FF 584.8 to 501.8 ps; not routed"
-cms-19,cms,grt,-83.2,-1458.7,-70.6,0,,,8609e39,"cms-17's placed top through the tree, hold and global-route stages with the registers in the channel west of the PLL keep-out held off the tree and given a branch of their own (design review F11): at global route, one corner a session, half registers at FF spread 87 ps (cms-18: 145), core 114 ps (199), hold at FF -70.6 ps on 256 endpoints, setup at SS -83.2 ps on the lanes' rot_slot and core_rst inputs; detailed route started"
+cms-19,cms,swap-stopped,-83.2,-1458.7,-70.6,0,,,8609e39,"cms-17's placed top through the tree, hold and global-route stages with the registers in the channel west of the PLL keep-out held off the tree and given a branch of their own (design review F11): at global route, one corner a session, half registers at FF spread 87 ps (cms-18: 145), core 114 ps (199), hold at FF -70.6 ps on 256 endpoints, setup at SS -83.2 ps on the lanes' rot_slot and core_rst inputs; detailed route clean in 79 min; ECO with hold mended by delay buffers (166 and 164 endpoints at FF), its route clean; on that route before swaps setup at SS -66.3 ps and hold at FF -19.2 ps, after 401 SLVT swaps setup +20.4 ps and hold -16.0 ps on u_request_sample inputs; stopped in the swap stage"
 cms-19g,cms,cts-stopped,,,,,,,8609e39,"trial of the tree stage on cms-19's placed top with each clock gate copy waiting at its clock input for the mean core register: no wait added, since on the tree stage's placement estimate every copy arrived at or after the mean (594.5 to 649.8 ps at SS for 599.3 ps); stopped in the hold stage; the register tree's lateness at global route comes from its root net, 42 to 48 ps on the placement estimate and 95 to 101 ps on the global-route estimate at FF (cms-19 record)"
 cms-20,cms,grt,-127.7,-2500.0,-82.8,0,,,9f70120,"trial on cms-19's placed top, change kept as runs/cms-20-upper-net-split.diff and not in the flow: each upper tree net over 100 um gets a driver copy for each load; the register tree's branches move by 3 to 44 ps between the placement and global-route estimates (cms-19: 11 to 89) and the core 99th percentile at FF falls from 463.8 to 409.4 ps, but the half tree gets a late tail (172 registers at 480 to 498 ps) and hold at FF reads -82.8 ps on 311 endpoints; not routed"
 cms-21,cms,grt,-51.6,-159.0,-51.0,0,,,a5db39d,"cms-19's placed top with each upper net of the core register tree over 100 um given a driver copy for each load (four nets): at global route, one corner a session, hold at FF -51.0 ps on 97 endpoints (cms-19: -70.6 on 256), setup at SS -51.6 ps (TNS -159.0), core 99th percentile at FF 446.8 ps, half 442.6 ps; not routed"
