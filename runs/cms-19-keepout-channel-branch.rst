@@ -168,7 +168,7 @@ follows, so the after column is an estimate, which the next route and
 extraction settle.
 
 The ECO stage's route of all wires inside the kept guides ended with no
-violation after eight passes (11,167 after the first) in about 85 minutes,
+violation after eight passes (11,167 after the first) in about 90 minutes,
 beside other runs. The swap stage's first sessions on its extraction read,
 before any swap, setup at SS -66.3 ps (TNS -178.5 ps) with 28 slew pins, and
 hold at FF in func -19.2 ps (TNS -174.7 ps). After 401 swaps to SLVT, setup
