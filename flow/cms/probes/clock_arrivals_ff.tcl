@@ -2,14 +2,8 @@
 # estimated from the global routes (PROBE_EST=placement for the placement estimate): the spread, percentiles and a
 # histogram in 20 ps bins, and the 40 latest and 10 earliest registers with the clock path's drivers and locations.
 # make cms-probe PROBE_DB=<database> PROBE_SCRIPT=flow/cms/probes/clock_arrivals_ff.tcl
-foreach library $::env(FAST_LIB_FILES) { read_liberty $library }
-read_db $::env(PROBE_DB)
-source $::env(PLATFORM_DIR)/setRC.tcl
-set ::clock_tree_built 1
-set ::env(SIGNOFF_MODE) func
-set ::env(SIGNOFF_CORNER) FF
-set ::env(SIGNOFF_ROLE) fast
-read_sdc $::env(PROJECT_ROOT)/constraints/lucca_cms.func.sdc
+set probe_corner FF
+source [file join [file dirname [info script]] session.tcl]
 if {[info exists ::env(PROBE_EST)]} { estimate_parasitics -$::env(PROBE_EST) } else { estimate_parasitics -global_routing }
 puts [format "FF func hold WNS %.1f ps TNS %.1f ps" [sta::worst_slack -min] [sta::total_negative_slack -min]]
 set block [ord::get_db_block]
@@ -23,19 +17,10 @@ foreach clk {core_clk half_clk} {
     set iterm [sta::sta_to_db_pin $pin]
     lassign [$iterm getAvgXY] ok x y
     # leaf driver and the chain up
-    set net [$iterm getNet]
     set path {}
-    for {set i 0} {$i < 12} {incr i} {
-      set drv ""
-      foreach it [$net getITerms] { if {[$it isOutputSignal]} { set drv $it } }
-      if {$drv eq ""} break
-      set inst [$drv getInst]
-      lassign [$drv getAvgXY] ok dx dy
-      lappend path [format "%s(%.0f,%.0f)" [$inst getName] [expr {$dx/1000.0}] [expr {$dy/1000.0}]]
-      set a [$inst findITerm A]
-      if {$a eq "NULL"} { set a [$inst findITerm CLK] }
-      if {$a eq "NULL" || [$a getNet] eq "NULL"} break
-      set net [$a getNet]
+    foreach driver [clock_path_drivers $iterm 12] {
+      lassign [$driver getAvgXY] ok dx dy
+      lappend path [format "%s(%.0f,%.0f)" [[$driver getInst] getName] [expr {$dx/1000.0}] [expr {$dy/1000.0}]]
     }
     lappend rows [list [get_property $pin arrival_max_rise] [expr {$x/1000.0}] [expr {$y/1000.0}] [get_full_name $pin] $path]
   }

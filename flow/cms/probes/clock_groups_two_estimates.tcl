@@ -2,31 +2,17 @@
 # group's mean arrival at FF on the tree stage's placement estimate (clock wires at M5) and on the estimate from the
 # global routes.
 # make cms-probe PROBE_DB=<global-route database> PROBE_SCRIPT=flow/cms/probes/clock_groups_two_estimates.tcl
-foreach library $::env(FAST_LIB_FILES) { read_liberty $library }
-read_db $::env(PROBE_DB)
-source $::env(PLATFORM_DIR)/setRC.tcl
+set probe_corner FF
+source [file join [file dirname [info script]] session.tcl]
 set_wire_rc -clock -layer M5
-set ::clock_tree_built 1
-set ::env(SIGNOFF_MODE) func
-set ::env(SIGNOFF_CORNER) FF
-set ::env(SIGNOFF_ROLE) fast
-read_sdc $::env(PROJECT_ROOT)/constraints/lucca_cms.func.sdc
 set block [ord::get_db_block]
 # group registers by clock root subtree: gate copy name or register-tree level-4 buffer
 proc group_of {iterm} {
-  set net [$iterm getNet]
-  for {set i 0} {$i < 15} {incr i} {
-    set drv ""
-    foreach it [$net getITerms] { if {[$it isOutputSignal]} { set drv $it } }
-    if {$drv eq ""} { return other }
-    set name [[$drv getInst] getName]
+  foreach driver [clock_path_drivers $iterm 15] {
+    set name [[$driver getInst] getName]
     if {[regexp {u_icg_copy[0-9]+$} $name]} { return $name }
     if {[regexp {^clkbuf_4_[0-9]+__f_u_clocking.u_root_mux.u_mux_drive_net_regs$} $name]} { return $name }
     if {[regexp {_edge_drive$} $name]} { return $name }
-    set a [[$drv getInst] findITerm A]
-    if {$a eq "NULL"} { set a [[$drv getInst] findITerm CLK] }
-    if {$a eq "NULL" || [$a getNet] eq "NULL"} { return other }
-    set net [$a getNet]
   }
   return other
 }

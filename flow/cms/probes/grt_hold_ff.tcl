@@ -2,14 +2,8 @@
 # Prints the WNS and TNS, the worst endpoints and paths of each group, and the missing endpoints counted by the top
 # module of their start and end points.
 # make cms-probe PROBE_DB=<database> PROBE_SCRIPT=flow/cms/probes/grt_hold_ff.tcl
-foreach library $::env(FAST_LIB_FILES) { read_liberty $library }
-read_db $::env(PROBE_DB)
-source $::env(PLATFORM_DIR)/setRC.tcl
-set ::clock_tree_built 1
-set ::env(SIGNOFF_MODE) func
-set ::env(SIGNOFF_CORNER) FF
-set ::env(SIGNOFF_ROLE) fast
-read_sdc $::env(PROJECT_ROOT)/constraints/lucca_cms.func.sdc
+set probe_corner FF
+source [file join [file dirname [info script]] session.tcl]
 estimate_parasitics -global_routing
 puts [format "FF func hold WNS %.1f ps TNS %.1f ps" [sta::worst_slack -min] [sta::total_negative_slack -min]]
 report_checks -path_delay min -group_path_count 15 -endpoint_path_count 1 -format end -digits 1
