@@ -22,8 +22,8 @@
 # Settings from flow/cms.mk: ECO_DB, ECO_OUT, ECO_STEP, ECO_MODE, ECO_CORNER, ECO_SDC, ECO_CLOCK_SLEW_PS (clock pin
 # slew above which a leaf net is split), ECO_MAX_FANOUT (the constraints' fanout limit), ECO_STRETCH_UM (longest
 # stretch from a driver to its keep-out bridge without a repeater), ECO_SETUP_MARGIN_PS, ECO_HOLD_MARGIN_PS,
-# ECO_THREADS; from the
-# configuration: SLOW_LIB_FILES, FAST_LIB_FILES, DONT_USE_CELLS, RCX_RULES, FILL_CELLS, PLATFORM_DIR.
+# ECO_THREADS; from the configuration: SLOW_LIB_FILES, FAST_LIB_FILES, DONT_USE_CELLS, RCX_RULES, FILL_CELLS,
+# PLATFORM_DIR.
 
 foreach name {ECO_DB ECO_OUT ECO_STEP ECO_THREADS DONT_USE_CELLS RCX_RULES FILL_CELLS PLATFORM_DIR SLOW_LIB_FILES
               FAST_LIB_FILES} {
@@ -368,10 +368,11 @@ if {$::env(ECO_MODE) eq "func" && $corner eq "SS"} {
 # its TNS at -313.7 ps from about its 170th, while it went on past its 800th pass adding and taking back buffers, as
 # run cms-17's first session did before it was stopped; neither a bound on its iterations nor one on its passes
 # stopped it. That scan input shares its launching register's 18 fF net with a far load (102 ps of slew at FF).
-# Endpoints between zero and the margin are left to the swap stage's hold sessions.
+# Endpoints between zero and the margin are left to the swap stage's hold sessions. Returns the number of buffers.
 proc mend_hold_endpoints {margin_ps} {
   set cell BUFx2_ASAP7_75t_R
   set stage_ps 12.0
+  set mends 0
   for {set round 0} {$round < 3} {incr round} {
     set paths [find_timing_paths -path_delay min -slack_max 0 -group_path_count 10000 -endpoint_path_count 1]
     puts "hold mend round $round: [llength $paths] endpoints below zero"
@@ -393,8 +394,8 @@ proc mend_hold_endpoints {margin_ps} {
       set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
       for {set k 0} {$k < $count} {incr k} {
         insert_buffer -load_pins [list $name] -buffer_cell $cell -location $location \
-          -buffer_name eco_hold_$::hold_mends -net_name eco_hold_${::hold_mends}_net
-        incr ::hold_mends
+          -buffer_name eco_hold_$mends -net_name eco_hold_${mends}_net
+        incr mends
       }
       set after [get_property [lindex [find_timing_paths -path_delay min -to $pin] 0] slack]
       puts [format "hold mend: %s %.1f ps, %d x %s, %.1f ps" $name $slack $count $cell $after]
@@ -403,11 +404,10 @@ proc mend_hold_endpoints {margin_ps} {
     }
     if {$stages > 0 && $gained / $stages > 3.0} { set stage_ps [expr {$gained / $stages}] }
   }
+  return $mends
 }
-set ::hold_mends 0
 # Margins are in the kit's time unit, ps
-mend_hold_endpoints $::env(ECO_HOLD_MARGIN_PS)
-puts "hold mend buffers: $::hold_mends"
+puts "hold mend buffers: [mend_hold_endpoints $::env(ECO_HOLD_MARGIN_PS)]"
 detailed_placement
 check_placement -verbose
 slacks after
