@@ -178,3 +178,12 @@ at FF at -16.0 ps (TNS -91.5 ps), all on ``u_request_sample`` data inputs
 stage's scan session, when the working session ended; the patch rounds, the
 final database and sign-off were not run on it. Since run cms-21 the flow's
 tree stage differs from the one this route was built on.
+
+The routed top after the ECO route (``doc/images/cms19_routed.png``, written
+by ``flow/cms/image.tcl`` and ``flow/cms/image.py`` from ``eco1_route.odb``,
+the way ``make cms-image-routed`` does from the final database) has the
+placement of run cms-17, which this run kept; the clock and hold buffers are
+too small to show at this scale.
+
+.. image:: ../doc/images/cms19_routed.png
+   :width: 600
