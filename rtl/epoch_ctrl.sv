@@ -79,7 +79,8 @@ module epoch_ctrl
   logic [3:0]             age_now;
   logic [3:0]             pass_age_now;
 
-  logic [2:0]             threshold_wait;
+  logic [THRESHOLD_ROTATIONS-1:0] threshold_queued;
+  logic [COUNT_BITS-1:0]  threshold_queue [THRESHOLD_ROTATIONS];
   logic [HASHES*32-1:0]   seed_term_next;
 
   // rot_slot is 0 in the cycle that ends at a rotation start
@@ -227,19 +228,33 @@ module epoch_ctrl
   end
 
   // Threshold
-  // A new value goes in at the fourth rotation start after its write, and a later write starts
-  // the wait again. sketch_update gives every key the value in force in its own rotation.
+  // Each write enters a queue of four stages with its own value, and a rotation start moves every
+  // entry one stage on, a write on a rotation start's own edge counting that start. The value goes
+  // in force at the fourth rotation start, so each write is applied on time whatever follows it;
+  // writes between the same two rotation starts share a stage, and the later value stays.
+  // sketch_update gives every key the value in force in its own rotation.
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
-      threshold_wait <= '0;
+      threshold_queued <= '0;
       threshold_active <= '1;
-    end else if (threshold_request) begin
-      threshold_wait <= rotation_end ? 3'(THRESHOLD_ROTATIONS - 1) : 3'(THRESHOLD_ROTATIONS);
-    end else if (rotation_end && (threshold_wait != '0)) begin
-      threshold_wait <= threshold_wait - 1'b1;
-      if (threshold_wait == 3'd1) begin
-        threshold_active <= threshold_staged;
+    end else if (rotation_end) begin
+      if (threshold_queued[THRESHOLD_ROTATIONS-1]) begin
+        threshold_active <= threshold_queue[THRESHOLD_ROTATIONS-1];
       end
+      threshold_queued <= {threshold_queued[THRESHOLD_ROTATIONS-2:1], threshold_request | threshold_queued[0], 1'b0};
+    end else if (threshold_request) begin
+      threshold_queued[0] <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (rotation_end) begin
+      for (int stage = THRESHOLD_ROTATIONS - 1; stage > 1; stage--) begin
+        threshold_queue[stage] <= threshold_queue[stage-1];
+      end
+      threshold_queue[1] <= threshold_request ? threshold_staged : threshold_queue[0];
+    end else if (threshold_request) begin
+      threshold_queue[0] <= threshold_staged;
     end
   end
 

@@ -29,12 +29,27 @@ module lane_clocking (
   // clock is low when test_mode falls and the bypass mux makes no edge.
   // The next-level flop is held too, or its last shift value would make
   // one short quarter phase at the first functional edges.
+  // Shift leaves the count at any value, so after it the next level also
+  // waits for an arming flop, which shift clears and which sets where
+  // rot_slot is 3 mod 4: the first quarter phase after shift then starts
+  // at count 0 mod 4, with a half clock rise, and lasts two core cycles.
+  // The arming flop is a kit flop out of the chains like the others.
+  logic divider_armed;
+  logic divider_arm_level;
   logic divider_lead_level;
   logic divider_next_level;
   logic divider_next;
   logic divider_level;
 
-  assign divider_lead_level = ~rot_slot[1] & ~scan_en;
+  assign divider_arm_level = (divider_armed | (rot_slot[1] & rot_slot[0])) & ~scan_en;
+
+  divider_flop u_divider_arm (
+    .clk        (core_clk),
+    .next_level (divider_arm_level),
+    .level      (divider_armed)
+  );
+
+  assign divider_lead_level = ~rot_slot[1] & divider_armed & ~scan_en;
 
   divider_flop u_divider_next (
     .clk        (core_clk),

@@ -82,9 +82,20 @@ module request_sample
     bloom_index <= bloom_seeded;
     sketch_index <= sketch_seeded;
     sketch_len <= sk_req_len;
-    sample_tag <= epoch_tag;
-    sample_in_sweep <= keys_in_sweep;
-    sample_refused <= keys_refused;
+  end
+
+  // Stamp. It is reset with the core, so the first slot after a reset already carries the stamp
+  // of after it, even where the reset spans no sample edge.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sample_tag <= '0;
+      sample_in_sweep <= 1'b0;
+      sample_refused <= 1'b0;
+    end else if (sample_enable) begin
+      sample_tag <= epoch_tag;
+      sample_in_sweep <= keys_in_sweep;
+      sample_refused <= keys_refused;
+    end
   end
 
   // Valid bits. The sketch copy is read on half edges, so an align event clears it on an odd edge.

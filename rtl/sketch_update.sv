@@ -150,9 +150,11 @@ module sketch_update
     if (half_rst) begin
       last_valid <= 1'b0;
       last_refused <= 1'b0;
+      last_tag <= '0;
     end else if (rotation_edge) begin
       last_valid <= req_valid[LAST_LANE];
       last_refused <= req_refused;
+      last_tag <= req_tag;
     end
   end
 
@@ -160,7 +162,6 @@ module sketch_update
     if (rotation_edge) begin
       last_index <= req_index[LAST_LANE*INDEX_BITS +: INDEX_BITS];
       last_len <= req_len[LAST_LANE*LEN_BITS +: LEN_BITS];
-      last_tag <= req_tag;
     end
   end
 

@@ -63,11 +63,11 @@ name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
-# The quarter divider and the register of its next level take the core clock at the pin, ahead of the rest of the
-# tree, so that the quarter clock comes back on qclk with the core registers' edge
+# The quarter divider, the register of its next level and its arming flop take the core clock at the pin, ahead of
+# the rest of the tree, so that the quarter clock comes back on qclk with the core registers' edge
 [[timing.offset]]
-name = ["u_clocking.u_divider.u_flop", "u_clocking.u_divider_next.u_flop"]
-reason = "the divider drives pclk, whose loop through the top to qclk stands in for the core tree's insertion delay, and its next level is registered from rot_slot on the same early tap so that the path between them stays on one clock net"
+name = ["u_clocking.u_divider.u_flop", "u_clocking.u_divider_next.u_flop", "u_clocking.u_divider_arm.u_flop"]
+reason = "the divider drives pclk, whose loop through the top to qclk stands in for the core tree's insertion delay, and its next level and arming flop are registered from rot_slot on the same early tap so that the paths between them stay on one clock net"
 
 # The lane reset meets only its two-flop synchronizer on the quarter clock
 [[crossing]]
