@@ -50,9 +50,12 @@ register on its own clock tap, loaded from the top's count two cycles ahead
 of ``rot``. The dividers and these registers are not in the scan chains, and
 the inputs of both are forced to 0 while ``scan_en`` is 1, so every divided
 clock is low when shift ends and none makes an edge when ``test_mode`` falls.
-After scan shift the rotation count holds shifted data. The divider flops
-follow the count from the first functional core edge, so the nine clocks
-agree, and the next sync pulse realigns the rotation to the chip.
+After scan shift the rotation count holds shifted data. The half divider
+follows it from the first functional core edge. Each quarter divider also
+waits for an arming flop that shift clears and that the count sets at 3 mod
+4, so its first rise comes where ``rot`` becomes 0 mod 4, with a half rise,
+and no first phase is short. The next sync pulse realigns the rotation to
+the chip.
 
 Each pulse is high for one core cycle. A pulse sampled during an align
 event (edges ``S + 1`` to ``S + 19``) is ignored both in and out of core
@@ -60,18 +63,18 @@ reset, so the chip may pulse ``sync`` as often as once a rotation. Because
 ``rot`` has no reset, the divided clocks are unknown in a four-state
 simulation until edge ``S + 19`` of the first pulse.
 
-The align window is cleared once, in the first core cycle of the internal
-core reset, and not for the rest of the reset, so that an event started by a
-pulse during the reset runs to its end. The clear needs the internal reset
-to have been seen low first, so it takes place when ``core_rst_n`` falls
-after at least three core edges have sampled it high. Until then, at
-power-up and after scan shift, the window holds arbitrary values and can
-look like an event in progress for up to 31 edges, during which a pulse is
-ignored. The first pulse must therefore be sampled no earlier than the
-fourth core edge that samples ``core_rst_n`` low after such a fall, or at
-least 32 core cycles after ``core_clk`` starts and after ``scan_en`` falls.
-After a clear, the pulse brings the window and the divided clocks to known
-values in a four-state simulation of the netlist as well as of the RTL.
+The align window is cleared once, at the fourth core edge that samples
+``core_rst_n`` low, which ends any align event in progress, so a pulse sampled
+on the second to fourth such edges may be lost. The clear needs the internal
+reset to have been seen low first, so it takes place when ``core_rst_n`` falls
+after at least three core edges have sampled it high. Until then, at power-up
+and after scan shift, the window holds arbitrary values and can look like an
+event in progress for up to 31 edges, during which a pulse is ignored. The
+first pulse must therefore be sampled no earlier than the fifth core edge that
+samples ``core_rst_n`` low after such a fall, or at least 32 core cycles after
+``core_clk`` starts and after ``scan_en`` falls. After a clear, the pulse
+brings the window and the divided clocks to known values in a four-state
+simulation of the netlist as well as of the RTL.
 
 Scan shift
 ~~~~~~~~~~
@@ -95,7 +98,8 @@ Resets
 ------
 
 Each reset input is asynchronous and is synchronized by two flops in its own
-domain before it is used.
+domain before it is used. Each reset must be sampled low on at least two
+edges of its own clock. A shorter pulse may or may not act.
 
 ========================  =============================================  ==========================================
 Input                     Synchronized on                                Effect
@@ -111,21 +115,24 @@ Input                     Synchronized on                                Effect
 The internal core reset takes effect at the second core edge that samples
 ``core_rst_n`` low, and ends at the second core edge that samples
 ``core_rst_n`` high (edge ``F``). The half-clock logic sees it at its next
-half edge on which the core copy is stable, so from the fourth core edge
-after it takes effect ``qdrN_rd_en`` and ``qdrN_wr_en`` are low and the AXI
-slave's readies are low. Commands driven in the three edges between are
-normal commands of keys already issued. Until the first rotation start at or
-after ``F + 16``:
+half edge on which the core copy is stable, so from the second rising edge of
+the half clock at or after it takes effect (the fourth core edge while the
+half clock runs) ``qdrN_rd_en`` and ``qdrN_wr_en`` are low and the AXI
+slave's readies are low. Commands driven before then are normal commands of
+keys already issued. The lanes take the core reset two core edges after it
+takes effect, and a report due at a quarter edge up to then may still come
+out. Until the first rotation start at or after ``F + 16``:
 
 * every lane behaves as in lane reset (keys ignored, no reports),
 * the AXI slave holds ``s_axi_awready``, ``s_axi_wready`` and
   ``s_axi_arready`` low.
 
-A read or write address, or a write data beat, accepted before the core
-reset began is kept. Its transfer completes after that rotation start, and
-its ``s_axi_rvalid`` or ``s_axi_bvalid`` rises no earlier than it. Such a
-read returns the register's value at that rotation start, which is its reset
-value.
+A read or write address, or a write data beat, accepted before the core reset
+began is kept. Its transfer completes after that rotation start, and its
+``s_axi_rvalid`` or ``s_axi_bvalid`` rises no earlier than it. Such a read
+returns the register's value at that rotation start, which is its reset
+value. A beat accepted after the reset takes effect and before the readies
+fall is kept like one accepted before the reset.
 
 A lane reset takes effect at the second rising edge of the lane's quarter
 clock that samples ``laneN_rst_n`` low. While it is in effect the lane
@@ -211,25 +218,34 @@ Epoch clear and bloom sweep
   epoch tag is one more (mod 16) and the staged seeds are in force. A seed
   write whose BVALID comes at least one rotation before ``B`` is in force
   from ``B``, one whose BVALID comes at or after ``B`` waits for the next
-  clear or start-up pass, and one in between may take either. The same holds
-  for the rotation start at which a start-up pass begins.
+  clear or start-up pass, and one in between may take either. The same seed
+  rule holds for the rotation start at which a start-up pass begins.
 
 Start-up pass
   Every sketch slot writes count 0 with the current tag at the next address,
   in both rows, whatever was read, for all 2M addresses (2M half cycles, 3.9
-  ms). A bloom sweep starts with it. Keys issued while it runs are refused:
-  they report estimate 0, ``rpt_new_flow`` 0 and ``rpt_heavy`` 0, touch
-  neither table, and are counted in ``REFUSED``.
+  ms). A bloom sweep starts with it, and it leaves the epoch tag unchanged.
+  Keys issued in rotations ``P`` to ``P + 2^18`` are refused, where ``P`` is
+  the rotation start at which the pass begins. They report estimate 0,
+  ``rpt_new_flow`` 0 and ``rpt_heavy`` 0, touch neither table, and are
+  counted in ``REFUSED``. A request that the pass holds takes effect at
+  ``P + 2^18 + 1`` at the earliest.
 
 Scrub
   Every sketch slot that carries no key rewrites one counter address in both
-  rows with the current tag (a stale count becomes 0). The scrub address
-  walks 0 to 2^21 - 1 and wraps. A pass starts at address 0.
+  rows with the tag of its rotation, as a key issued in it would (a stale
+  count becomes 0). The scrub address walks 0 to 2^21 - 1 and wraps, and a
+  pass starts at address 0. A slot of lane 6 or 7 whose scrub address would
+  be 0 carries nothing, so every pass starts in a slot of lanes 0 to 5. Core
+  reset sets the scrub address to 0, and after a start-up pass the walk goes
+  on from address 0.
 
 Hold of a clear
   A clear is allowed only when the scrub age is at most 14 (see Registers).
   A clear or a start-up request is also held while a bloom sweep or a
   start-up pass runs. While a clear is held, ``STATUS.clear_pending`` is 1.
+  A request held by the sweep that began at ``B`` takes effect at ``B + 129``
+  at the earliest.
   Keys refused by a start-up pass count only in ``REFUSED``, even in its
   sweep. A clear requested while another is held is merged with it, and so
   is a start-up request while another is held. When a clear and a start-up
@@ -240,7 +256,12 @@ Power-up
   start-up pass has finished, keys report arbitrary estimates and flags, and
   ``CORRECTED`` and ``UNCORRECTABLE`` may count. When the PHY has zeroed the
   rows, ``rows_clean`` followed by a clear serves instead, and keys issued
-  after that clear's sweep are handled exactly.
+  after that clear's sweep are handled exactly. ``qdrN_rd_en`` and
+  ``qdrN_wr_en`` carry arbitrary values until the first core reset has acted,
+  so rows count as zeroed only if the PHY zeroed them after that or ignored
+  its port until then. A core reset stops a sweep or start-up pass in
+  progress. Until the next start-up pass, the words and rows that it had not
+  reached keep their contents.
 
 SEC-DED
   A single-bit error in a bloom word is corrected and counted in
@@ -301,7 +322,9 @@ Registers (AXI4-Lite, half clock)
 The slave has a 12-bit byte address and 32-bit data, and takes one read and
 one write at a time. Write address and data may come in either order. Every
 response is OKAY. ``s_axi_wstrb`` is ignored, so every write sets a whole
-register. Unmapped addresses read as 0 and ignore writes.
+register. The two low address bits are ignored, so an unaligned address
+reaches the register of its word. Unmapped addresses read as 0 and ignore
+writes.
 
 ======  ==============  ====  ==========  =======================================================
 Offset  Name            Type  Reset       Fields
@@ -322,7 +345,10 @@ Offset  Name            Type  Reset       Fields
 
 A clear request takes effect at the first rotation start after the core
 edge at which its BVALID is first high, or later while it is held. After core
-reset the epoch tag is 0.
+reset the epoch tag is 0, the seeds in force are 0 and the threshold in force
+is 0xFFFFFFFF, and a threshold write not yet applied is dropped. Each
+``STATUS`` field is taken at the half edge at which RVALID rises.
+``sweep_busy`` is 1 in rotations ``B`` to ``B + 128`` of a sweep.
 
 The scrub age counts the clears since the later of the start of the newest
 complete scrub pass and the last ``rows_clean``. It saturates at 15 and is

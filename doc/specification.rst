@@ -355,10 +355,13 @@ Scrub
 ~~~~~
 
 Every sketch slot that carries no key carries a scrub operation, an update
-with length 0 and the current tag. It rewrites one address in both rows, so a
-stale count becomes 0 with the current tag. The scrub address walks 0 to
-2^21 - 1 and wraps, and a pass starts at address 0. The scrub goes through
-the window like a key.
+with length 0 and the tag of its rotation. It rewrites one address in both
+rows, so a stale count becomes 0 with the current tag. The scrub address
+walks 0 to 2^21 - 1 and wraps, and a pass starts at address 0. Slots of lanes
+6 and 7 skip address 0 (see *Lucca-CMS interface*, section Table behaviour),
+because they issue after the next rotation start, and a pass start must reach
+the epoch control ahead of a clear that changes the tag of later slots. The
+scrub goes through the window like a key.
 
 Hold of a clear
 ~~~~~~~~~~~~~~~
@@ -460,8 +463,9 @@ Reset            What it does alone
 ===============  =====================================================================
 ``core_rst_n``   Resets the core and half datapaths, all registers behind the AXI
                  slave and the core side of each lane. While it is asserted and for
-                 one rotation after, the parser side of each lane behaves as in lane
-                 reset and the AXI slave holds AWREADY, WREADY and ARREADY low. An
+                 about one rotation after (edges in *Lucca-CMS interface*, section
+                 Resets), the parser side of each lane behaves as in lane reset and
+                 the AXI slave holds AWREADY, WREADY and ARREADY low. An
                  address or data beat accepted before the reset is kept, and its read
                  or write completes after that rotation. A read then returns the
                  reset value. The PHY ports issue no command.
@@ -474,8 +478,9 @@ Reset            What it does alone
 ===============  =====================================================================
 
 The PHY enables (``qdrN_rd_en``, ``qdrN_wr_en``) and the AXI readies leave
-from half-clock registers, so they fall by the fourth core edge after the
-core reset takes effect.
+from half-clock registers, so they fall at the second rising edge of the half
+clock at or after the core reset takes effect, and keep their values while an
+align event or the power-up window holds the half clock.
 
 The core reset holds WREADY as well as the address readies, because a data
 beat accepted alone during the reset would otherwise be lost and the next
@@ -500,14 +505,15 @@ no hold that no pulse has opened since the reset ended can only be left over
 from power-up, and its load is skipped, so the count cannot jump outside an
 event. In core reset the load always goes ahead, because the four-state
 netlist simulation needs it to make the count known, and ``sync_phase`` is
-raised for that cycle so that the lanes see it as an event. Pulses inside an event are
-ignored both in and out of core reset, so a chip that pulses once a rotation
-cannot keep an event running, and the clocks stopped, through a reset. The
-window is cleared once, in the first cycle of the internal core reset, and not
-for the rest of it, since a longer clear would cut short the event of the
-pulse that the reset sequence sends. In a four-state simulation, where
-``rot`` starts unknown because it has no reset, the first pulse after that
-clear makes the count known. The load of 0 is kept apart from the count
+raised for that cycle so that the lanes see it as an event. Pulses inside an
+event are ignored both in and out of core reset, so a chip that pulses once a
+rotation cannot keep an event running, and the clocks stopped, through a
+reset. The window is cleared once, at the fourth core edge that samples
+``core_rst_n`` low (see *Lucca-CMS interface*, section Sync and align events),
+and not for the rest of the reset, since a longer clear would cut short the
+event of the pulse that the reset sequence sends. In a four-state simulation,
+where ``rot`` starts unknown because it has no reset, the first pulse after
+that clear makes the count known. The load of 0 is kept apart from the count
 logic in synthesis, because folded into it the upper bits of the count came
 out as functions of themselves and stayed unknown in the netlist.
 
@@ -520,18 +526,22 @@ known.
 Each of the nine dividers is a single flop fed by one gate from a next-level
 flop clocked with it (on the same buffer at the top, one buffer later in the
 lane, see Clock trees), which is loaded from the top's count two cycles ahead
-of ``rot`` (``rot_lead``, seen on ``rot_slot`` at the lanes). The half
-clock is high on even counts and each quarter clock is high on counts 0 and 1
-mod 4. A divider holds no state of its own, so the dividers cannot disagree
-with each other. After scan shift the count holds shifted data, the dividers
-follow it from the first functional edge, and the sync pulse of the reset
-sequence realigns the rotation to the chip. No align event depends on seeing
-``test_mode`` fall, because the synchronizer of ``test_mode`` is itself in a
-scan chain and its fall can be missed.
+of ``rot`` (``rot_lead``, seen on ``rot_slot`` at the lanes). The half clock
+is high on even counts and each quarter clock is high on counts 0 and 1 mod 4.
+Besides the lanes' arming flops, which every lane sets on the same count, a
+divider holds no state of its own, so the dividers cannot disagree with each
+other. After scan shift the count holds shifted data, and the sync pulse of
+the reset sequence realigns the rotation to the chip. The half divider follows
+the count from the first functional edge. A quarter divider that did the same
+would rise at once on a count of 1 mod 4 and make a high phase of one core
+cycle, so in each lane an arming flop, cleared in shift and set where
+``rot_slot`` is 3 mod 4, holds the quarter divider's next level low until the
+count has passed 3 mod 4. Its first rise then comes with a half rise. No align
+event depends on seeing ``test_mode`` fall.
 
-The nine divider flops and their next-level flops are not scan flops and are
-left out of the scan chains on purpose. The inputs of each divider and of its
-next-level flop are forced to 0 while ``scan_en`` is 1. All divided clocks are
+The nine divider flops, their next-level flops and the lanes' arming flops
+are not scan flops and are left out of the scan chains on purpose. The inputs
+of each of them are forced to 0 while ``scan_en`` is 1. All divided clocks are
 then low when shift ends, and no stale next level makes a short phase after
 it. When ``test_mode`` then falls, each bypass mux moves from a stopped low
 clock to a low divider, and no divided tree sees an edge. A divider loaded
