@@ -894,3 +894,106 @@ committed; the column on the right says what has run it.
      - hold and clock-arrival probes on the routed and global-route
        databases of run cms-17 and the global-route databases of runs
        cms-18 to cms-21 (``flow/cms/probes/``)
+
+Port cases after the closure pass
+---------------------------------
+
+Cases run at the block's ports against the RTL after release 1.0 found three
+faults in the RTL (F12 to F14) and one in the divider simulation (F15). The
+RTL mends were then reviewed from the requirements and the changed
+specification and interface alone, and that review found F16 to F18.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 33 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - F12
+     - THRESHOLD is written with 0 and, one rotation later, with 0xFFFFFFFF.
+       Every key of the fourth rotation after the first write reports heavy
+       0, because one wait counter was restarted by the second write, which
+       then took the first write's rotation start with its own value. The
+       same happens with two or three rotations between the writes.
+     - medium
+     - Each write enters a queue of four stages with its own value, and a
+       rotation start moves every entry one stage on.
+     - ``+test=seeds``
+   * - F13
+     - After a clear to tag 1, a core reset sampled low on 2 to 12 edges
+       from count 1 spans no sample edge of the request stamp, which had no
+       reset. The scrub's first slots after the reset rewrite counters with
+       tag 1, so counter 0, written with 1,000 before the reset, becomes 0
+       with tag 1, and a key of length 1 reports 1 where 1,001 is due.
+     - medium
+     - The stamp (tag, sweep and refusal) and lane 7's kept tag are reset
+       with the core.
+     - ``+test=resets``
+   * - F14
+     - Scan shift leaves the count at 1 mod 4. At the first functional edges
+       each quarter clock rises while the half clock is low and stays high
+       one core cycle (938 ps), so the parsers see a 2.81 ns cycle and the
+       quarter registers capture on an edge where the core registers that
+       they read change.
+     - high
+     - An arming flop in each lane, cleared in shift and set where
+       ``rot_slot`` is 3 mod 4, holds the quarter divider's next level low
+       until the count has passed 3 mod 4. The half divider's phases last
+       one core cycle, so it has no such case.
+     - ``make sim-dividers``
+   * - F15
+     - The divider simulation judged the clocks after scan only against each
+       other, judged phase lengths only from edge S + 19 of the next pulse,
+       and shifted 64 zeros, so every exit left the count at one value. F14
+       passed it.
+     - medium
+     - From the first functional edge after scan, every quarter rise must
+       come with a half rise and every phase must be nominal, and the
+       shifts leave each count mod 4.
+     - ``make sim-dividers`` on the RTL before F14's fix, which fails
+   * - F16
+     - After scan shift or at power-up, the rotation's window holds shifted
+       or arbitrary bits. With its opened flag set and no hold, the window's
+       load of 0 goes ahead up to 29 edges after the clock starts, from
+       whatever the count holds. With the count at 1 mod 4 a quarter clock
+       then has a low phase of one core cycle and rises without the half
+       clock.
+     - low
+     - None yet. The reset sequence's pulse follows and realigns every
+       clock, but a short phase before it is not timed. The specification
+       states the case, and it is open in the project's list of open items.
+     - none
+   * - F17
+     - A misaligned sync pulse holds the count, and ``core_rst_n`` is then
+       sampled low on two edges. The half-clock copy of the reset rises and
+       falls while the half clock is held, so no half edge sees it. The
+       scrub walk goes on from where it stood, THRESHOLD keeps its written
+       value while 0xFFFFFFFF is in force, and the PHY enables never fall.
+       Three low samples fail in the same way.
+     - medium
+     - None yet. The half-clock copy could be held until a half edge has
+       taken it. The interface states the case, and it is open in the
+       project's list of open items. The reset sequence of the integration
+       notes holds the reset for at least 20 core cycles after its pulse,
+       so it does not meet this case.
+     - none
+   * - F18
+     - The documents of the mends said that every quarter clock rises by the
+       sixth edge after scan, which a shifted window that holds the count
+       delays to edge 31, that the divided clocks are known in a four-state
+       simulation from S + 19, where the quarter clocks are known from
+       S + 21 and first rise at S + 23, and that the lanes' arming flops
+       always agree, which they do only once the count has passed 3 mod 4
+       after power-up. They did not say which of two threshold writes due
+       at one rotation start wins, and their rule on a threshold write
+       dropped by a reset could be read to take in a write completed after
+       the reset.
+     - low
+     - The interface, the specification and the integration notes state
+       each case. The lane resets of the reset sequence are released at
+       least 28 core cycles after the pulse, so that their synchronizers see
+       two quarter edges in a four-state simulation too.
+     - ``make sim-four-state``

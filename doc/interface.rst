@@ -54,14 +54,17 @@ After scan shift the rotation count holds shifted data. The half divider
 follows it from the first functional core edge. Each quarter divider also
 waits for an arming flop that shift clears and that the count sets at 3 mod
 4, so its first rise comes where ``rot`` becomes 0 mod 4, with a half rise,
-and no first phase is short. The next sync pulse realigns the rotation to
-the chip.
+and no first phase is short. At power-up the arming flops start arbitrary,
+so the quarter clocks can disagree until the count first passes 3 mod 4. The
+next sync pulse realigns the rotation to the chip.
 
 Each pulse is high for one core cycle. A pulse sampled during an align
 event (edges ``S + 1`` to ``S + 19``) is ignored both in and out of core
 reset, so the chip may pulse ``sync`` as often as once a rotation. Because
-``rot`` has no reset, the divided clocks are unknown in a four-state
-simulation until edge ``S + 19`` of the first pulse.
+``rot`` has no reset, the half clock is unknown in a four-state simulation
+until edge ``S + 19`` of the first pulse. The quarter clocks, whose arming
+flops also start unknown there, are known from ``S + 21`` and first rise at
+``S + 23``.
 
 The align window is cleared once, at the fourth core edge that samples
 ``core_rst_n`` low, which ends any align event in progress, so a pulse sampled
@@ -117,11 +120,14 @@ The internal core reset takes effect at the second core edge that samples
 ``core_rst_n`` high (edge ``F``). The half-clock logic sees it at its next
 half edge on which the core copy is stable, so from the second rising edge of
 the half clock at or after it takes effect (the fourth core edge while the
-half clock runs) ``qdrN_rd_en`` and ``qdrN_wr_en`` are low and the AXI
-slave's readies are low. Commands driven before then are normal commands of
-keys already issued. The lanes take the core reset two core edges after it
-takes effect, and a report due at a quarter edge up to then may still come
-out. Until the first rotation start at or after ``F + 16``:
+half clock runs) ``qdrN_rd_en`` and ``qdrN_wr_en`` are low and the AXI slave's
+readies are low. Commands driven before then are normal commands of keys
+already issued. The lanes take the core reset two core edges after it takes
+effect, and a report due at a quarter edge up to then may still come out. A
+core reset sampled low on two or three edges while an align event holds the
+half clock can end before the half clock restarts, and the half-clock logic
+then keeps its state (*Lucca-CMS design review*, item F17). Until the first
+rotation start at or after ``F + 16``:
 
 * every lane behaves as in lane reset (keys ignored, no reports),
 * the AXI slave holds ``s_axi_awready``, ``s_axi_wready`` and
@@ -208,7 +214,8 @@ Sketch
   threshold. A new threshold is applied at exactly the fourth rotation start
   after the core edge at which its write's BVALID rises. Keys issued before
   that rotation start use the old value, and keys issued from it on use the
-  new one.
+  new one. Of two writes that fall due at the same rotation start, the later
+  is in force from it.
 
 Epoch clear and bloom sweep
   A clear takes effect at a rotation start ``B``. Keys issued in rotations
@@ -346,7 +353,8 @@ Offset  Name            Type  Reset       Fields
 A clear request takes effect at the first rotation start after the core
 edge at which its BVALID is first high, or later while it is held. After core
 reset the epoch tag is 0, the seeds in force are 0 and the threshold in force
-is 0xFFFFFFFF, and a threshold write not yet applied is dropped. Each
+is 0xFFFFFFFF, and a threshold write whose BVALID rose before the reset
+took effect and that is not yet in force is dropped. Each
 ``STATUS`` field is taken at the half edge at which RVALID rises.
 ``sweep_busy`` is 1 in rotations ``B`` to ``B + 128`` of a sweep.
 

@@ -501,9 +501,12 @@ therefore shorter than nominal, and all nine dividers rise together.
 The event logic times its edges from the pulse, not from ``rot``, and loads
 ``rot`` with 0 at the end of the window after every pulse, aligned or not. For
 an aligned pulse that load changes nothing. Out of core reset, a window with
-no hold that no pulse has opened since the reset ended can only be left over
-from power-up, and its load is skipped, so the count cannot jump outside an
-event. In core reset the load always goes ahead, because the four-state
+no hold that no pulse has opened since the reset ended is skipped, so once a
+core reset has cleared the window the count cannot jump outside an event.
+Before that, at power-up and after scan shift, a window left with its opened
+flag set still loads the count once, up to 29 edges after the clock starts,
+and can give a divided clock one short phase (*Lucca-CMS design review*,
+item F16). In core reset the load always goes ahead, because the four-state
 netlist simulation needs it to make the count known, and ``sync_phase`` is
 raised for that cycle so that the lanes see it as an event. Pulses inside an
 event are ignored both in and out of core reset, so a chip that pulses once a
@@ -528,7 +531,8 @@ flop clocked with it (on the same buffer at the top, one buffer later in the
 lane, see Clock trees), which is loaded from the top's count two cycles ahead
 of ``rot`` (``rot_lead``, seen on ``rot_slot`` at the lanes). The half clock
 is high on even counts and each quarter clock is high on counts 0 and 1 mod 4.
-Besides the lanes' arming flops, which every lane sets on the same count, a
+Besides the lanes' arming flops, which agree once the count has passed 3 mod
+4 after power-up, a
 divider holds no state of its own, so the dividers cannot disagree with each
 other. After scan shift the count holds shifted data, and the sync pulse of
 the reset sequence realigns the rotation to the chip. The half divider follows
