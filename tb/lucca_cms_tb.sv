@@ -415,6 +415,10 @@ module lucca_cms_tb;
 
   threshold_write_t threshold_writes [$];
   logic [31:0] threshold_base = 32'hFFFF_FFFF;
+  // Reports checked against a threshold of 0, so that a run can tell how many keys met one
+  longint zero_threshold_reports = 0;
+  // Set while a core reset must leave the rows as they are, where the bench otherwise has the PHY zero them
+  bit rows_kept_in_reset = 1'b0;
 
   // Register histories for reads that meet writes
   typedef struct {
@@ -720,8 +724,10 @@ module lucca_cms_tb;
     core_reset_end_edge = core_edge;
     release_tracked = rot_known;
     // The PHY zeroes the rows while the block is in reset, so rows_clean may follow
-    row0.fill(0, 4'h0);
-    row1.fill(0, 4'h0);
+    if (!rows_kept_in_reset) begin
+      row0.fill(0, 4'h0);
+      row1.fill(0, 4'h0);
+    end
   endfunction
 
   // Epoch controls and the stamp of the rotation that starts now
@@ -874,6 +880,9 @@ module lucca_cms_tb;
       fail(rule, $sformatf("lane %0d heavy with estimate %0d below the threshold %0d", lane, estimate, record.outcome.threshold_low));
     end else if (!rpt_heavy[lane] && estimate >= record.outcome.threshold_high) begin
       fail(rule, $sformatf("lane %0d not heavy with estimate %0d at least the threshold %0d", lane, estimate, record.outcome.threshold_high));
+    end
+    if (!record.outcome.refused && record.outcome.threshold_low == 0 && record.outcome.threshold_high == 0) begin
+      zero_threshold_reports++;
     end
     latency_seen = int'(quarter - record.capture);
     reports_checked++;
@@ -1500,6 +1509,20 @@ module lucca_cms_tb;
     axi_wait(axi_start(1'b1, address, data, address_delay, data_delay));
   endtask
 
+  // A write started so that its BVALID rises at core edge 'bvalid_at', for a slave whose BVALID comes
+  // 'latency' edges after the start (measured beforehand, with BREADY always high)
+  task automatic axi_write_bvalid_at(input logic [11:0] address, input logic [31:0] data, input longint bvalid_at, input longint latency);
+    int id;
+    while (edge_count < bvalid_at - latency) begin
+      @(tick);
+    end
+    id = axi_start(1'b1, address, data, 0, 0);
+    axi_wait(id);
+    if (axi_ops[id].bvalid_edge != bvalid_at) begin
+      fail("bench", $sformatf("write of 0x%03h: BVALID at core edge %0d, aimed at %0d", address, axi_ops[id].bvalid_edge, bvalid_at));
+    end
+  endtask
+
   task automatic axi_read(input logic [11:0] address, output logic [31:0] data);
     int id;
     id = axi_start(1'b0, address, 32'h0, 0, 0);
@@ -1648,6 +1671,24 @@ module lucca_cms_tb;
     end
     mask[GROUPS + row] = 32'h1F_FFFF;
     want[GROUPS + row] = 32'(address);
+    while (!solve_key(random_key(), seeds_active, mask, want, key)) begin
+    end
+    return key;
+  endfunction
+
+  // A key whose counter is one address in both rows
+  function automatic logic [127:0] key_on_both_counters(input logic [20:0] address);
+    logic [31:0] mask [6];
+    logic [31:0] want [6];
+    logic [127:0] key;
+    for (int h = 0; h < 6; h++) begin
+      mask[h] = 32'h0;
+      want[h] = 32'h0;
+    end
+    for (int row = 0; row < 2; row++) begin
+      mask[GROUPS + row] = 32'h1F_FFFF;
+      want[GROUPS + row] = 32'(address);
+    end
     while (!solve_key(random_key(), seeds_active, mask, want, key)) begin
     end
     return key;
@@ -2356,6 +2397,10 @@ module lucca_cms_tb;
     logic [31:0] seeds [6];
     int id;
     logic [7:0] phases_seen;
+    longint write_start;
+    longint write_latency;
+    longint first_bvalid;
+    longint zero_before;
     start_up(1'b1);
     wait_sweep();
     returning_percent = 60;
@@ -2407,10 +2452,37 @@ module lucca_cms_tb;
       phases_seen[((axi_ops[id].bvalid_edge - rotation_start[rotation]) & 15) / 2] = 1'b1;
       rotations(6);
     end
-    ready_stall_percent = 20;
     if (phases_seen != '1) begin
       fail("bench", $sformatf("threshold writes met only the half edges %b", phases_seen));
     end
+
+    // A second threshold write one, two or three rotations after the first: 0 with BVALID at count 12 of
+    // rotation R, then all ones with BVALID at count 14 of rotation R + d. Each applies at exactly the fourth
+    // rotation start after its BVALID (interface, Sketch), so every key issued in rotations R + 4 to R + 3 + d
+    // reports heavy and every key issued before or after them does not. Every lane offers a fresh key in every
+    // rotation, and the model holds one threshold for each issue rotation, so each key's flag is checked exactly.
+    returning_percent = 0;
+    while (rot != 1) begin
+      @(tick);
+    end
+    write_start = edge_count;
+    id = axi_start(1'b1, REG_THRESHOLD, 32'hFFFF_FFFF, 0, 0);
+    axi_wait(id);
+    write_latency = axi_ops[id].bvalid_edge - write_start;
+    rotations(6);
+    for (int d = 1; d <= 3; d++) begin
+      zero_before = zero_threshold_reports;
+      first_bvalid = rotation_start[rotation] + 16 * 2 + 12;
+      axi_write_bvalid_at(REG_THRESHOLD, 32'h0, first_bvalid, write_latency);
+      axi_write_bvalid_at(REG_THRESHOLD, 32'hFFFF_FFFF, first_bvalid + 16 * d + 2, write_latency);
+      rotations(16);
+      if (zero_threshold_reports - zero_before != 8 * d) begin
+        fail("bench", $sformatf("%0d keys met a threshold of 0 with the second write %0d rotations after the first, expected %0d",
+             zero_threshold_reports - zero_before, d, 8 * d));
+      end
+    end
+    ready_stall_percent = 20;
+    returning_percent = 60;
   endtask
 
   // Keys at every phase, back to back across rotation edges, and more than one key in a rotation
@@ -2643,7 +2715,106 @@ module lucca_cms_tb;
     set_traffic(1);
     wait_sweep();
     rotations(20);
+
+    // Counts of tag 0 kept across an epoch of tag 1 and a short core reset. After core reset the tag is 0
+    // (interface, Registers), so these counts count again (Sketch), and the scrub rewrites them with the
+    // current tag, 0, keeping them (Scrub). A core reset with the rows zeroed comes first, so that every
+    // nonzero count carries tag 0 and rows_clean is allowed; then in each trial counters 0 to 15 of both
+    // rows get counts 1,000 to 1,015 with tag 0 as a PHY could write them, CTRL gets rows_clean and clear
+    // (tag 1), and with no keys offered core_rst_n falls at count 1 of a rotation for 2 or 8 core edges.
+    // The rows are kept through that reset. After the release a key of length 1 on counter 0 of both rows
+    // reports 1,001, and every write to counters 0 to 15 from the reset on carries tag 0 and the old count.
+    set_traffic(0);
+    drain();
+    while (rot != 3) begin
+      @(tick);
+    end
+    core_rst_n = 1'b0;
+    steps(6);
+    core_rst_n = 1'b1;
+    while (!lanes_released) begin
+      @(tick);
+    end
+    for (int trial = 0; trial < 2; trial++) begin
+      // the scrub restarted at address 0 has passed counters 0 to 15
+      rotations(8);
+      if (tag_of(epoch) != 0) begin
+        fail("bench", $sformatf("the model's tag is %0d after core reset", tag_of(epoch)));
+      end
+      for (int address = 0; address < 16; address++) begin
+        row0.poke(21'(address), {4'h0, 32'(1000 + address)});
+        row1.poke(21'(address), {4'h0, 32'(1000 + address)});
+        model.set_counter(0, 21'(address), epoch, 32'(1000 + address));
+        model.set_counter(1, 21'(address), epoch, 32'(1000 + address));
+      end
+      clears_before_write = clears_taken;
+      axi_write(REG_CTRL, CTRL_ROWS_CLEAN | CTRL_CLEAR);
+      while (clears_taken == clears_before_write) begin
+        @(tick);
+      end
+      rotations(2);
+      axi_read(REG_STATUS, status);
+      while (rot != 1) begin
+        @(tick);
+      end
+      rows_kept_in_reset = 1'b1;
+      row0.clear_log();
+      row1.clear_log();
+      row0.log_writes = 1'b1;
+      row1.log_writes = 1'b1;
+      core_rst_n = 1'b0;
+      steps(trial == 0 ? 2 : 8);
+      core_rst_n = 1'b1;
+      read_id = axi_start(1'b0, REG_STATUS, 32'h0, 0, 0);
+      while (!lanes_released) begin
+        @(tick);
+      end
+      axi_wait(read_id);
+      rows_kept_in_reset = 1'b0;
+      // tag 0 again: the kept counts are the new epoch's
+      for (int address = 0; address < 16; address++) begin
+        model.set_counter(0, 21'(address), epoch, 32'(1000 + address));
+        model.set_counter(1, 21'(address), epoch, 32'(1000 + address));
+      end
+      send(trial == 0 ? 7 : 0, rotation + 1, -1, key_on_both_counters(21'h0), 16'd1);
+      drain();
+      row0.log_writes = 1'b0;
+      row1.log_writes = 1'b0;
+      check_kept_counts(trial == 0 ? 2 : 8);
+      row0.clear_log();
+      row1.clear_log();
+    end
   endtask
+
+  // Writes to counters 0 to 15 since the log began: the scrub keeps each count of tag 0 with tag 0, and
+  // the one key on counter 0 raises it to 1,001
+  function automatic void check_kept_counts(input int low_edges);
+    logic [35:0] expected;
+    logic [35:0] word;
+    logic [20:0] address;
+    int seen;
+    seen = 0;
+    for (int row = 0; row < 2; row++) begin
+      for (int i = 0; i < (row == 0 ? row0.logged_address.size() : row1.logged_address.size()); i++) begin
+        address = row == 0 ? row0.logged_address[i] : row1.logged_address[i];
+        word = row == 0 ? row0.logged_data[i] : row1.logged_data[i];
+        if (address >= 16) begin
+          continue;
+        end
+        seen++;
+        expected = {4'h0, 32'(1000 + address)};
+        if (address == 0 && word == {4'h0, 32'd1001}) begin
+          continue;
+        end
+        if (word != expected) begin
+          fail("interface, Scrub", $sformatf("after a core reset of %0d edges row %0d counter %0d is written %h, expected %h (tag 0 after core reset, count kept)",
+               low_edges, row, address, word, expected));
+          return;
+        end
+      end
+    end
+    $display("resets: core reset of %0d edges, %0d writes to counters 0 to 15 of both rows after it", low_edges, seen);
+  endfunction
 
   // In shift every divider is bypassed, so each divided clock follows scan_clk
   function automatic void check_scan_clocks();
