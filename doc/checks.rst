@@ -172,6 +172,12 @@ and at a pseudo-random value from ``$urandom`` (``+start_random``). It does
 not start from unknown values, because the gates keep the rotation unknown
 from an unknown start. The four-state netlist simulation
 (``make sim-four-state-netlist``) is the run that starts from unknown values.
+Where the top is its RTL (``CMS_NETLIST=rtl``), whose registers would start
+unknown whatever the cell models do, the testbench gives the registers of
+``u_rotation`` that have no reset the same start (0, 1 or pseudo-random) at
+time 0. Without it the count stayed unknown through the power-up hold, and
+the lane's arming flop (commit f0a0994), which is set only where the count is
+seen at 3 mod 4, raised the quarter clocks first at S + 23 in place of S + 19.
 Each run goes through these steps:
 
 ===============  ========================================================  ==========================================
@@ -183,14 +189,21 @@ power-up sync    starts ``core_clk`` (0.938 ns) with ``core_rst_n``,       the e
                  the resets 40 edges after it
 aligned sync     a pulse on the running phase                              the same, with no change of phase
 misaligned sync  a pulse for another phase                                 all low at S + 18 and high at S + 19
-scan shift       stops ``core_clk`` low, raises ``test_mode`` and          every clock port follows ``scan_clk``
-                 ``scan_en``, and gives 64 ``scan_clk`` cycles of 10 ns    high and low in every cycle
-                 with ``scan_in`` at 0
-leaving shift    with both clocks stopped low, drops ``test_mode`` and     every clock port is low just after
-                 ``scan_en`` together                                      ``test_mode`` falls
+scan shift       four times, one for each value of the count mod 4:        every clock port follows ``scan_clk``
+                 stops ``core_clk`` low, raises ``test_mode`` and          high and low in every cycle
+                 ``scan_en``, and gives ``scan_clk`` cycles of 10 ns with
+                 a pseudo-random ``scan_in``: at least 64, and then
+                 until the top's lead count (``rot_lead`` in
+                 ``u_rotation``) is at the value that the exit needs
+leaving shift    stops ``scan_clk`` low after a shift edge and, with       every clock port is low just after
+                 both clocks stopped low, drops ``test_mode`` and          ``test_mode`` falls
+                 ``scan_en`` together; ``core_rst_n`` stays high
 after shift      restarts ``core_clk`` and sends a pulse 40 edges later    from the first functional edge the ports
-                                                                           are known and agree, and after the pulse
-                                                                           they rise at S + 19 in nominal phase
+                                                                           are known and agree, every quarter rise
+                                                                           comes on an edge where the three half
+                                                                           ports rise, no phase is off nominal, and
+                                                                           after the pulse they rise at S + 19 in
+                                                                           nominal phase
 ===============  ========================================================  ==========================================
 
 The eleven clock ports are ``qdr0_clk``, ``qdr1_clk`` and ``axi_clk``, which
@@ -199,15 +212,40 @@ eight quarter dividers. The testbench samples them 100 ps after every rising
 core edge. From each rise at S + 19 on it also checks that every port is
 known, that the three half ports agree and the eight quarter ports agree, and
 that no high phase differs from nominal and no low phase is shorter, so the
-hold of a misaligned pulse is allowed and a short phase is not. After scan
-shift, until the pulse, it checks only that the ports are known and agree.
-The pulse after power-up and the one after scan shift come 40 core edges
-after the clock starts, which the rule of 32 cycles in *Lucca-CMS
-interface*, section Sync and align events, allows. Each of the three runs
-ends in a ``DIVIDER SIM PASS`` line, which gives the ports, the four sync
-pulses and the core edges run, or in a ``DIVIDER SIM FAIL`` line with the
-number of failed checks. ``make sim-dividers`` then prints one
-``RESULT PASS sim-dividers`` or ``RESULT FAIL sim-dividers`` line.
+hold of a misaligned pulse is allowed and a short phase is not. After each
+scan exit it checks the same from the first functional core edge, through
+the pulse, to the end of that step: a high phase of the half clock lasts one
+core cycle and one of a quarter clock two, no low phase is shorter than
+nominal, and every quarter rise comes on an edge where all three half ports
+rise. The ports are low when ``test_mode`` falls, so the first functional
+edge is judged against a low level, and the low phase that the stop makes is
+not judged. Each port names its first fault of each kind, with the edge
+counted from the first functional edge and the length in core cycles and ps.
+
+The count left at the exit is read only to steer the shift and to name it in
+the log; every check reads the clock ports. In the top's RTL the count
+advances on every shift edge, so the shift length chooses it (64 to 67
+cycles). A top netlist holds it in its scan chains, and ``sim/simulate.py``
+reads it from the nets that keep the names ``u_rotation.rot_lead[0]`` and
+``[1]`` (in ``divider_probe.svh``, which it writes beside the run); where a
+netlist has lost those names the four exits shift 64 to 67 cycles and the
+log says that the count was not read. The step ``scan exits`` fails when the
+count was read and the four exits did not leave all four values. The pulse
+after power-up and the one after each scan exit come 40 core edges after the
+clock starts, which the rule of 32 cycles in *Lucca-CMS interface*, section
+Sync and align events, allows. Each of the three runs ends in a ``DIVIDER SIM
+PASS`` line, which gives the ports, the seven sync pulses, the scan exits
+with the values of the count mod 4 that they left, and the core edges run, or
+in a ``DIVIDER SIM FAIL`` line with the number of failed checks. ``make
+sim-dividers`` then prints one ``RESULT PASS sim-dividers`` or ``RESULT FAIL
+sim-dividers`` line.
+
+On the lane of commit bde53a7, whose quarter divider followed the count from
+the first functional edge, every run fails at the exit that leaves the count
+at 1 mod 4: each quarter port rises on functional edge 2, where the half
+clock does not, and stays high one core cycle (938 ps). The testbench before
+these checks passed that lane, since it saw one exit (at 2 mod 4) and judged
+only that the ports agreed.
 
 ``make sim-dividers-bad`` runs the same three starts with lane 3 replaced by
 a copy of the lane netlist whose quarter divider output is inverted

@@ -1,4 +1,5 @@
-// Phases of the nine divided clocks after sync pulses and after scan shift
+// Phases of the nine divided clocks after sync pulses and after scan shift, with scan exits that leave each
+// value of the rotation count mod 4
 `timescale 1ps/1ps
 
 module divider_tb;
@@ -10,8 +11,14 @@ module divider_tb;
   localparam int CHECKED_EDGES = 32;
   localparam int MAX_EDGES = 4096;
   localparam int PORTS = 11;
+  localparam int MAX_EXTRA_SHIFT = 2048;
 
   `include "cms_instance.svh"
+
+  // Written by sim/simulate.py for the top at hand: rot_lead_probe reads the top's lead count (u_rotation's
+  // rot_lead) where the top names it, and rot_lead_readable says whether it does. The probe only steers the shift
+  // and names the count reached at each scan exit; every check is made at the clock ports.
+  `include "divider_probe.svh"
 
   // Ports 0 to 2 carry the half clock, 3 to 10 the lanes' quarter clocks
   wire [PORTS-1:0] clocks = {pclk, axi_clk, qdr1_clk, qdr0_clk};
@@ -158,6 +165,186 @@ module divider_tb;
     failures += errors;
   endtask
 
+  function automatic string functional_edge(input int edge_number, input int first);
+    return $sformatf("edge %0d (functional edge %0d)", edge_number, edge_number - first + 1);
+  endfunction
+
+  function automatic string core_cycles(input int count);
+    if (count == 1) begin
+      return "1 core cycle";
+    end
+    return $sformatf("%0d core cycles", count);
+  endfunction
+
+  // From the first functional edge after scan exit (first) to last: every quarter rise comes on an edge where
+  // all three half ports rise, every high phase lasts its nominal length (one core cycle for the half clock, two
+  // for the quarter clock) and no low phase is shorter than nominal. The ports are low when test_mode falls (checked
+  // at the exit), so the level before the first edge is 0 and the low phase that the stop makes is not judged; a
+  // phase that the window's end cuts is not judged either. Each port reports its first fault of each kind.
+  task automatic check_after_scan(input string label, input int first, input int last);
+    int   errors;
+    int   nominal;
+    int   start;
+    int   length;
+    int   off_half;
+    bit   rise_reported;
+    bit   length_reported;
+    logic was;
+    logic is_now;
+    logic half_was;
+    errors = 0;
+    for (int port = 0; port < PORTS; port++) begin
+      nominal = is_half(port) ? 1 : 2;
+      start = -1;
+      rise_reported = 1'b0;
+      length_reported = 1'b0;
+      for (int e = first; e <= last; e++) begin
+        was = e == first ? 1'b0 : level[e - 1][port];
+        is_now = level[e][port];
+        // Icarus 13 reads $isunknown of a concatenation of automatic variables as 1, so the test is on the XOR
+        if ((was ^ is_now) === 1'b1) begin
+          // A quarter rise needs a rise of every half port on the same edge
+          if (is_now && !is_half(port) && !rise_reported) begin
+            off_half = -1;
+            for (int half = 2; half >= 0; half--) begin
+              half_was = e == first ? 1'b0 : level[e - 1][half];
+              if (half_was !== 1'b0 || level[e][half] !== 1'b1) begin
+                off_half = half;
+              end
+            end
+            if (off_half >= 0) begin
+              half_was = e == first ? 1'b0 : level[e - 1][off_half];
+              $display("%s: FAIL, %s rises at %s, where %s does not rise (%b before the edge, %b after)", label,
+                       port_name(port), functional_edge(e, first), port_name(off_half), half_was, level[e][off_half]);
+              errors++;
+              rise_reported = 1'b1;
+            end
+          end
+          // The phase that this edge ends, if it started inside the window
+          length = e - start;
+          if (start >= 0 && !length_reported && was && length != nominal) begin
+            $display("%s: FAIL, %s high for %s (%0d ps) from %s, nominal %s (%0d ps)", label, port_name(port),
+                     core_cycles(length), length * 2 * CORE_HALF_PS, functional_edge(start, first),
+                     core_cycles(nominal), nominal * 2 * CORE_HALF_PS);
+            errors++;
+            length_reported = 1'b1;
+          end else if (start >= 0 && !length_reported && !was && length < nominal) begin
+            $display("%s: FAIL, %s low for %s (%0d ps) from %s, nominal at least %s (%0d ps)", label,
+                     port_name(port), core_cycles(length), length * 2 * CORE_HALF_PS, functional_edge(start, first),
+                     core_cycles(nominal), nominal * 2 * CORE_HALF_PS);
+            errors++;
+            length_reported = 1'b1;
+          end
+          start = e;
+        end
+      end
+    end
+    failures += errors;
+    if (errors == 0) begin
+      $display("%s: from the first functional edge (%0d) to edge %0d every quarter rise comes with a half rise and no phase is off nominal",
+               label, first, last);
+    end
+  endtask
+
+  // The top's registers without a reset start as the cell models do (+start_zeros, +start_ones, +start_random) where
+  // the top is RTL, in which they would otherwise start unknown while a netlist top's flops start known. The count is
+  // never unknown on the chip, so an unknown count would stand for no state that the chip can be in.
+  task automatic start_rtl_top();
+`ifdef CMS_RTL
+    bit zeros;
+    bit ones;
+    zeros = $test$plusargs("start_zeros");
+    ones = $test$plusargs("start_ones");
+    if (zeros || ones || $test$plusargs("start_random")) begin
+      dut.u_rotation.rot_lead = zeros ? 4'h0 : ones ? 4'hf : $urandom;
+      dut.u_rotation.rot_slot = zeros ? 4'h0 : ones ? 4'hf : $urandom;
+      dut.u_rotation.rot = zeros ? 4'h0 : ones ? 4'hf : $urandom;
+      dut.u_rotation.window_remaining = zeros ? 5'h00 : ones ? 5'h1f : $urandom;
+      dut.u_rotation.holding = zeros ? 1'b0 : ones ? 1'b1 : $urandom;
+      dut.u_rotation.rst_seen = zeros ? 1'b0 : ones ? 1'b1 : $urandom;
+      dut.u_rotation.sync_phase_lead = zeros ? 1'b0 : ones ? 1'b1 : $urandom;
+      dut.u_rotation.sync_phase = zeros ? 1'b0 : ones ? 1'b1 : $urandom;
+      dut.u_rotation.align_start = zeros ? 1'b0 : ones ? 1'b1 : $urandom;
+      $display("top RTL: the rotation registers start at rot_lead = %0d", dut.u_rotation.rot_lead);
+    end
+`endif
+  endtask
+
+  // Pseudo-random scan_in, so that a shifted chain can leave any count in a top netlist's chains
+  logic [31:0] scan_state = 32'h2545F491;
+
+  function automatic logic [19:0] next_scan_in();
+    scan_state ^= scan_state << 13;
+    scan_state ^= scan_state >> 17;
+    scan_state ^= scan_state << 5;
+    return scan_state[19:0];
+  endfunction
+
+  // One scan pattern, in the order of the integration notes (Entering and leaving shift): core_clk stopped low,
+  // test_mode and scan_en raised, shift at scan_clk, scan_clk stopped low after a shift edge, scan_en and test_mode
+  // lowered together. The shift gives at least min_cycles and then goes on until the top's lead count is at target
+  // mod 4 (the count advances on every shift edge in the top's RTL and moves along its chain in a netlist). Where the
+  // count cannot be read, it gives exactly min_cycles. Returns the cycles given and the count left at the exit.
+  task automatic scan_pattern(input string label, input int min_cycles, input int target, output int cycles,
+                              output logic [3:0] count);
+    int shift_errors;
+    bit reached;
+    core_running = 1'b0;
+    #(4 * CORE_HALF_PS);
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    #(SCAN_HALF_PS);
+    shift_errors = 0;
+    cycles = 0;
+    reached = 1'b0;
+    while (!reached) begin
+      scan_in = next_scan_in();
+      #(SCAN_HALF_PS);
+      scan_clk = 1'b1;
+      #(SETTLE_PS);
+      if (clocks !== {PORTS{1'b1}} && shift_errors <= 4) begin
+        $display("%s: FAIL, the bypassed clocks do not follow scan_clk high in cycle %0d (%b)", label, cycles,
+                 clocks);
+        shift_errors++;
+      end
+      #(SCAN_HALF_PS - SETTLE_PS);
+      scan_clk = 1'b0;
+      #(SETTLE_PS);
+      if (clocks !== {PORTS{1'b0}} && shift_errors <= 4) begin
+        $display("%s: FAIL, the bypassed clocks do not follow scan_clk low in cycle %0d (%b)", label, cycles,
+                 clocks);
+        shift_errors++;
+      end
+      cycles++;
+      if (cycles >= min_cycles) begin
+        reached = !rot_lead_readable || rot_lead_probe[1:0] === target[1:0];
+        if (!reached && cycles >= min_cycles + MAX_EXTRA_SHIFT) begin
+          $display("%s: FAIL, the rotation count did not reach %0d mod 4 in %0d shift cycles", label, target, cycles);
+          shift_errors++;
+          break;
+        end
+      end
+    end
+    failures += shift_errors;
+    count = rot_lead_probe;
+    #(SCAN_HALF_PS - SETTLE_PS);
+    scan_in = '0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    #(SETTLE_PS);
+    if (clocks !== {PORTS{1'b0}}) begin
+      $display("%s: FAIL, clocks not low when test_mode falls (%b)", label, clocks);
+      failures++;
+    end else if (rot_lead_readable) begin
+      $display("%s: %0d shift cycles, rotation count at exit %0d (%0d mod 4), every clock low when test_mode falls",
+               label, cycles, count, count[1:0]);
+    end else begin
+      $display("%s: %0d shift cycles, rotation count at exit not readable in this top, every clock low when test_mode falls",
+               label, cycles);
+    end
+    #(SCAN_HALF_PS);
+  endtask
+
   initial begin
     int power_up_sync;
     int aligned_sync;
@@ -165,8 +352,14 @@ module divider_tb;
     int scan_sync;
     int scan_exit;
     int shift_cycles;
-    int shift_errors;
     int sync_wait;
+    int scan_exits;
+    int cycles;
+    int syncs;
+    logic [3:0] count;
+    bit [3:0] counts_left;
+    string label;
+    string left;
 
     if (!$value$plusargs("shift_cycles=%d", shift_cycles)) begin
       shift_cycles = 64;
@@ -174,6 +367,10 @@ module divider_tb;
     if (!$value$plusargs("sync_wait=%d", sync_wait)) begin
       sync_wait = 40;
     end
+    if (!$value$plusargs("scan_exits=%d", scan_exits)) begin
+      scan_exits = 4;
+    end
+    start_rtl_top();
 
     // Power-up from the start state of the cell models, and the sync pulse of the reset sequence while core
     // reset is held. The pulse comes sync_wait edges after the clock starts, as again after scan shift.
@@ -203,64 +400,62 @@ module divider_tb;
     wait_until_edge(misaligned_sync + ALIGN_EDGES + CHECKED_EDGES + 8);
     check_alignment("misaligned sync", misaligned_sync, 1'b0);
     check_phases("misaligned sync", aligned_sync + ALIGN_EDGES, core_edge, 1'b1);
+    syncs = 3;
 
-    // Scan shift: both clocks are stopped low while the mode changes. A short shift is enough to load the
-    // rotation registers with the values of the flops ahead of them in their chains.
-    core_running = 1'b0;
-    #(4 * CORE_HALF_PS);
-    test_mode = 1'b1;
-    scan_en = 1'b1;
-    scan_in = '0;
-    #(SCAN_HALF_PS);
-    shift_errors = 0;
-    for (int t = 0; t < shift_cycles; t++) begin
-      #(SCAN_HALF_PS);
-      scan_clk = 1'b1;
-      #(SETTLE_PS);
-      if (clocks !== {PORTS{1'b1}}) begin
-        $display("scan shift: FAIL, the bypassed clocks do not follow scan_clk high in cycle %0d (%b)", t, clocks);
-        shift_errors++;
+    // Scan patterns, each leaving the count at another value mod 4: both clocks are stopped low while the mode
+    // changes, and core_clk starts again with core_rst_n high. The dividers follow the shifted count from the first
+    // functional edge, and the pulse sync_wait edges later realigns them.
+    counts_left = '0;
+    for (int pattern = 0; pattern < scan_exits; pattern++) begin
+      scan_pattern($sformatf("scan exit %0d", pattern + 1), shift_cycles + (rot_lead_readable ? 0 : pattern),
+                   pattern % 4, cycles, count);
+      if (rot_lead_readable) begin
+        label = $sformatf("after scan %0d (count %0d mod 4)", pattern + 1, count[1:0]);
+      end else begin
+        label = $sformatf("after scan %0d", pattern + 1);
       end
-      #(SCAN_HALF_PS - SETTLE_PS);
-      scan_clk = 1'b0;
-      #(SETTLE_PS);
-      if (clocks !== {PORTS{1'b0}}) begin
-        $display("scan shift: FAIL, the bypassed clocks do not follow scan_clk low in cycle %0d (%b)", t, clocks);
-        shift_errors++;
+      if (rot_lead_readable && (^count[1:0]) !== 1'bx) begin
+        counts_left[count[1:0]] = 1'b1;
       end
-      if (shift_errors > 4) begin
-        break;
+      scan_exit = core_edge + 1;
+      core_running = 1'b1;
+      wait_edges(sync_wait);
+      pulse_sync(scan_sync);
+      wait_until_edge(scan_sync + ALIGN_EDGES + CHECKED_EDGES + 8);
+      syncs++;
+      check_phases(label, scan_exit, core_edge, 1'b0);
+      check_after_scan(label, scan_exit, core_edge);
+      check_alignment({"sync ", label}, scan_sync, 1'b0);
+      check_phases({"sync ", label}, scan_sync + ALIGN_EDGES, core_edge, 1'b1);
+    end
+    left = "";
+    for (int value = 0; value < 4; value++) begin
+      if (counts_left[value] && left.len() == 0) begin
+        left = $sformatf("%0d", value);
+      end else if (counts_left[value]) begin
+        left = $sformatf("%s, %0d", left, value);
       end
     end
-    failures += shift_errors;
-    #(SCAN_HALF_PS);
-    test_mode = 1'b0;
-    scan_en = 1'b0;
-    #(SETTLE_PS);
-    if (clocks !== {PORTS{1'b0}}) begin
-      $display("scan exit: FAIL, clocks not low when test_mode falls (%b)", clocks);
+    if (!rot_lead_readable) begin
+      $display("scan exits: %0d, the count left at each is not readable in this top", scan_exits);
+    end else if (scan_exits >= 4 && counts_left != 4'b1111) begin
+      $display("scan exits: FAIL, the count left %s mod 4 only", left);
       failures++;
     end else begin
-      $display("scan exit: %0d shift cycles, every clock low when test_mode falls", shift_cycles);
+      $display("scan exits: %0d, leaving the count at %s mod 4", scan_exits, left);
     end
-    #(SCAN_HALF_PS);
-
-    // The dividers follow the shifted count from the first functional edge, and a sync realigns them
-    scan_exit = core_edge + 1;
-    core_running = 1'b1;
-    wait_edges(sync_wait);
-    check_phases("after scan", scan_exit, core_edge, 1'b0);
-    pulse_sync(scan_sync);
-    wait_until_edge(scan_sync + ALIGN_EDGES + CHECKED_EDGES + 8);
-    check_alignment("sync after scan", scan_sync, 1'b0);
-    check_phases("sync after scan", scan_exit, core_edge, 1'b0);
-    check_phases("sync after scan", scan_sync + ALIGN_EDGES, core_edge, 1'b1);
 
     if (failures != 0) begin
       $display("DIVIDER SIM FAIL: %0d of the checks failed", failures);
       $fatal(1);
     end
-    $display("DIVIDER SIM PASS: %0d ports, 4 sync pulses, %0d core edges", PORTS, core_edge);
+    if (!rot_lead_readable) begin
+      left = "not read";
+    end else begin
+      left = {left, " mod 4"};
+    end
+    $display("DIVIDER SIM PASS: %0d ports, %0d sync pulses, %0d scan exits (count %s), %0d core edges", PORTS, syncs,
+             scan_exits, left, core_edge);
     $finish;
   end
 

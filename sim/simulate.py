@@ -126,10 +126,10 @@ def sram_model(folder):
     return out
 
 
-def simulate(folder, name, bench, sources, defines, plusargs, timeout):
+def simulate(folder, name, bench, sources, defines, plusargs, timeout, includes=()):
     """Compiles a bench once for each set of sources and runs it; returns (passed, log text)."""
     image = os.path.join(folder, f"{bench}.vvp")
-    command = ["iverilog", "-g2012", "-I", HERE, "-s", bench, "-o", image]
+    command = ["iverilog", "-g2012", "-I", HERE] + [f"-I{include}" for include in includes] + ["-s", bench, "-o", image]
     command += [f"-D{define}" for define in defines]
     command += sources + [os.path.join(HERE, f"{bench}.sv")]
     started = time.time()
@@ -223,10 +223,49 @@ def top_sources(args, folder):
     return sources
 
 
+ROT_LEAD = "u_rotation.rot_lead"
+
+
+def rotation_probe(args, folder):
+    """Writes divider_probe.svh, which reads the top's lead count for the divider bench: the scan patterns shift
+    until it is at the value mod 4 that each exit needs, and the log names the value left. The top's RTL has the
+    count as u_rotation.rot_lead, and a netlist has it where its nets keep that name, bit by bit and in the RTL's
+    polarity. The checks themselves read only the clock ports. Returns the defines for the bench."""
+    defines = []
+    if args.cms == "rtl":
+        lines = ["wire [3:0] rot_lead_probe = dut.u_rotation.rot_lead;", "localparam bit rot_lead_readable = 1'b1;"]
+        defines.append("CMS_RTL")
+        print(f"count probe: {ROT_LEAD} of the top's RTL")
+    else:
+        try:
+            _, modules = netlist.read(os.path.join(folder, "lucca_cms.v"))
+        except netlist.NetlistError as error:
+            raise Failure(str(error))
+        if "lucca_cms" not in modules:
+            raise Failure(f"{args.cms} has no module lucca_cms")
+        wires = modules["lucca_cms"].wires
+        bits = [f"{ROT_LEAD}[{bit}]" for bit in range(4)]
+        found = [bit in wires for bit in bits]
+        if found[0] and found[1]:
+            terms = [f"dut.\\{bit} " if present else "1'bx" for bit, present in zip(bits, found)]
+            lines = [f"wire [3:0] rot_lead_probe = {{{', '.join(reversed(terms))}}};",
+                     "localparam bit rot_lead_readable = 1'b1;"]
+            print(f"count probe: nets {', '.join(bit for bit, present in zip(bits, found) if present)} of the top netlist")
+        else:
+            lines = ["wire [3:0] rot_lead_probe = 4'bx;", "localparam bit rot_lead_readable = 1'b0;"]
+            print(f"count probe: none, the top netlist has no nets {bits[0]} and {bits[1]}, so each scan exit shifts a "
+                  f"fixed number of cycles and the count left is not named")
+    with open(os.path.join(folder, "divider_probe.svh"), "w") as out:
+        out.write("// Written by sim/simulate.py: the top's lead count for the divider bench\n" + "\n".join(lines) + "\n")
+    return defines
+
+
 def run_dividers(args, folder):
     """From three power-up states, because the gates keep the rotation unknown from an unknown start."""
     sources = top_sources(args, folder)
-    return [simulate(folder, f"dividers_{start}", "divider_tb", sources, [], [f"+start_{start}"], args.timeout)
+    defines = rotation_probe(args, folder)
+    return [simulate(folder, f"dividers_{start}", "divider_tb", sources, defines, [f"+start_{start}"], args.timeout,
+                     includes=[folder])
             for start in ("zeros", "ones", "random")]
 
 
