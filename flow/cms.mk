@@ -264,7 +264,7 @@ $(CMS_BUILD)/swap.odb: $(CMS_BUILD)/swap.hash $(CMS_BUILD)/eco.odb
 cms-swap: $(CMS_BUILD)/swap.odb
 
 # Patch (flow/cms/patch.tcl), in rounds: the setup and slew misses that the swaps leave, mended by resizing the
-# launching registers and by buffers on the slow wires, then the ECO stage's route session, which routes every wire
+# launching registers and by buffers on the slow wires, and any hold miss at FF (see hold_clean), then the ECO stage's route session, which routes every wire
 # again inside the kept global-route guides, and the swaps again on the new route (reswapN), whose database the next
 # round, or else the final database, takes. A new route moves wires, so a pin under the margin can come out over the
 # limit (run cms-15: round 1 mended two setup paths and five slew pins, and its route left one pin at 206.4 ps that
@@ -278,6 +278,11 @@ cms-swap: $(CMS_BUILD)/swap.odb
 # margin picks pins a little under the limit too, and a round for those alone would move every wire again for nothing
 # (run cms-15: round 2 left none over the limit, and round 3 found one at 195.7 ps).
 patch_clean = awk '/^after:/ { found = 1; clean = ($$6 + 0 >= 0 && $$(NF - 2) + 0 == 0) } END { exit !(found && clean) }' $(1)
+# $(call hold_clean,REPORTS): the swap stage's hold sessions at FF, in func and in scan, both end with hold met. A miss
+# that they leave gets delay buffers at its endpoints from the ECO stage's repair sessions at FF, on the swapped
+# database's extraction, ahead of the round's patch (run cms-19: its hold swaps left -16.0 ps on six of the request
+# sample's data inputs, which no swap on their paths could mend).
+hold_clean = awk '/^after:/ { found++; if ($$13 + 0 < 0) dirty = 1 } END { exit !(found == 2 && !dirty) }' $(1)
 CMS_PATCH_INPUTS := flow/cms/patch.tcl flow/cms/max_slew.tcl $(CMS_ECO_INPUTS)
 CMS_PATCH_ROUNDS ?= 1 2 3
 
@@ -289,23 +294,34 @@ $(CMS_BUILD)/reswap.hash: $(CMS_BUILD)/patch.hash rehash
 
 $(CMS_BUILD)/reswap.odb: $(CMS_BUILD)/reswap.hash $(CMS_BUILD)/swap.odb
 	set -e; input=$(CMS_BUILD)/swap.odb; spef=$(CMS_BUILD)/swap.spef; report=$(CMS_BUILD)/swap_report.rpt; \
+	holds="$(CMS_BUILD)/swap_func_ff.rpt $(CMS_BUILD)/swap_scan_ff.rpt"; \
 	for round in $(CMS_PATCH_ROUNDS); do \
 	  stem=$(CMS_BUILD)/patch$${round}; swapped=$(CMS_BUILD)/reswap$${round}.odb; \
-	  if $(call patch_clean,$$report); then \
-	    echo "patch round $$round: the last swaps left no setup miss and no slew pin at SS, and the stage ends"; break; \
+	  if $(call patch_clean,$$report) && $(call hold_clean,$$holds); then \
+	    echo "patch round $$round: the last swaps left no setup miss and no slew pin at SS and no hold miss at FF, and the stage ends"; \
+	    break; \
 	  fi; \
 	  if [ $$swapped -nt $(CMS_BUILD)/reswap.hash ] && [ $$swapped -nt $$input ]; then \
 	    echo "patch round $$round: its route and swaps of this stage's inputs are kept"; \
 	    input=$$swapped; spef=$(CMS_BUILD)/reswap$${round}.spef; report=$(CMS_BUILD)/reswap$${round}_report.rpt; \
+	    holds="$(CMS_BUILD)/reswap$${round}_func_ff.rpt $(CMS_BUILD)/reswap$${round}_scan_ff.rpt"; \
 	    continue; \
 	  fi; \
-	  rm -f $${stem}_place.odb $${stem}_route.odb $$swapped; \
-	  $(call cms_orfs,run RUN_SCRIPT=$(abspath flow/cms/patch.tcl) PATCH_DB=$$(realpath $$input) \
+	  rm -f $${stem}_hold_*.odb $${stem}_place.odb $${stem}_route.odb $$swapped; \
+	  patched=$$input; mended=0; \
+	  if ! $(call hold_clean,$$holds); then \
+	    $(call cms_eco,repair,func,FF,$$input,$${stem}_hold_func_ff.odb,patch$${round},$$spef) > $${stem}_hold_func_ff.rpt; \
+	    $(call cms_eco,repair,scan,FF,$${stem}_hold_func_ff.odb,$${stem}_hold_scan_ff.odb,patch$${round},$$spef) \
+	      > $${stem}_hold_scan_ff.rpt; \
+	    echo "patch round $$round:"; grep -h '^before:\|^after:\|^hold mend buffers' $${stem}_hold_*.rpt; \
+	    patched=$${stem}_hold_scan_ff.odb; mended=1; \
+	  fi; \
+	  $(call cms_orfs,run RUN_SCRIPT=$(abspath flow/cms/patch.tcl) PATCH_DB=$$(realpath $$patched) \
 	    PATCH_OUT=$$(realpath -m $${stem}_place.odb) PATCH_SPEF=$$(realpath $$spef) \
 	    PATCH_SDC=$(abspath constraints/lucca_cms.func.sdc) PATCH_SLEW_MARGIN_PS=5 PATCH_THREADS=12 \
 	    RUN_LOG_NAME_STEM=6_patch$${round}) > $$stem.rpt; \
 	  echo "patch round $$round:"; grep -h '^before:\|^setup:\|^slew:\|^cells changed' $$stem.rpt; \
-	  if grep -q '^cells changed: 0$$' $$stem.rpt; then \
+	  if grep -q '^cells changed: 0$$' $$stem.rpt && [ $$mended = 0 ]; then \
 	    echo "patch round $$round: nothing to mend, and the stage ends"; break; \
 	  fi; \
 	  $(call cms_eco,route,func,SS,$${stem}_place.odb,$${stem}_route.odb,patch$${round}) > $${stem}_route.rpt; \
@@ -313,6 +329,7 @@ $(CMS_BUILD)/reswap.odb: $(CMS_BUILD)/reswap.hash $(CMS_BUILD)/swap.odb
 	  $(call swap_stage,$${stem}_route.odb,reswap$${round}) || exit 1; \
 	  cp $(CMS_BUILD)/reswap$${round}_scan_ff.odb $$swapped; \
 	  input=$$swapped; spef=$(CMS_BUILD)/reswap$${round}.spef; report=$(CMS_BUILD)/reswap$${round}_report.rpt; \
+	  holds="$(CMS_BUILD)/reswap$${round}_func_ff.rpt $(CMS_BUILD)/reswap$${round}_scan_ff.rpt"; \
 	done; \
 	cp $$input $@
 
