@@ -282,7 +282,7 @@ module lucca_cms_tb;
   bit half_seen = 1'b0;
   bit [LANES-1:0] quarter_seen = '0;
   int half_run = 0;
-  int quarter_run = 0;
+  int quarter_run [LANES] = '{default: 0};
 
   // Resets as the bench models their synchronizers
   bit core_sync1 = 1'b0;
@@ -1035,16 +1035,21 @@ module lucca_cms_tb;
       end else begin
         half_run++;
       end
-      if (quarter_now[0] != quarter_seen[0]) begin
-        if (quarter_seen[0] && quarter_run != 2) begin
-          fail("interface, Sync and align events", $sformatf("quarter clock high for %0d core cycles", quarter_run));
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (quarter_rose[lane] && !half_rose) begin
+          fail("interface, Clocks and the rotation", $sformatf("lane%0d_pclk rises where the half clock does not", lane));
         end
-        if (!quarter_seen[0] && quarter_run < 2) begin
-          fail("interface, Sync and align events", $sformatf("quarter clock low for %0d core cycles", quarter_run));
+        if (quarter_now[lane] != quarter_seen[lane]) begin
+          if (quarter_seen[lane] && quarter_run[lane] != 2) begin
+            fail("interface, Sync and align events", $sformatf("lane%0d_pclk high for %0d core cycles", lane, quarter_run[lane]));
+          end
+          if (!quarter_seen[lane] && quarter_run[lane] < 2) begin
+            fail("interface, Sync and align events", $sformatf("lane%0d_pclk low for %0d core cycles", lane, quarter_run[lane]));
+          end
+          quarter_run[lane] = 1;
+        end else begin
+          quarter_run[lane]++;
         end
-        quarter_run = 1;
-      end else begin
-        quarter_run++;
       end
       if (rot_known) begin
         if (half_now != (rot % 2 == 0)) begin
@@ -1394,7 +1399,7 @@ module lucca_cms_tb;
         clocks_checked = 1'b1;
         clocks_agree = 1'b1;
         half_run = 4;
-        quarter_run = 4;
+        quarter_run = '{default: 4};
       end
     end
     if (sync && !(core_edge > event_from && core_edge <= event_until)) begin
@@ -2824,6 +2829,43 @@ module lucca_cms_tb;
     end
   endfunction
 
+  // Scan shift with both functional clocks stopped low
+  task automatic scan_shift(input int cycles);
+    core_running = 1'b0;
+    #(20.0);
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    #(10.0);
+    check_scan_clocks();
+    scan_running = 1'b1;
+    for (int i = 0; i < cycles; i++) begin
+      scan_in = 20'($urandom());
+      for (int half = 0; half < 2; half++) begin
+        @(scan_clk);
+        #(1.0);
+        check_scan_clocks();
+      end
+    end
+    scan_running = 1'b0;
+    #(20.0);
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    #(10.0);
+    if (axi_clk || qdr0_clk || qdr1_clk || pclk != '0) begin
+      fail("interface, Sync and align events", $sformatf("divided clocks high after scan shift with the core clock stopped: axi_clk %0d, qdr %0d%0d, pclk %b",
+           axi_clk, qdr0_clk, qdr1_clk, pclk));
+    end
+
+    // Phases are judged from the first functional edge. The clocks have been low since scan_clk stopped, so the
+    // first low phase counts as long.
+    clocks_checked = 1'b1;
+    clocks_agree = 1'b1;
+    half_seen = 1'b0;
+    quarter_seen = '0;
+    half_run = 4;
+    quarter_run = '{default: 4};
+  endtask
+
   // Aligned and misaligned sync pulses in traffic, and the first pulse after scan shift
   task automatic run_sync_align();
     int misaligned [9] = '{0, 2, 5, 8, 10, 14, 3, 15, 12};
@@ -2880,48 +2922,30 @@ module lucca_cms_tb;
       axi_read(REG_DROPPED, value);
     end
 
-    // scan shift with both functional clocks stopped, then core reset and the first sync
+    // Four scan shifts of 64 to 67 cycles with 16 core edges between them, then core reset and the first sync.
+    // The RTL's count runs on in shift, so the four exits leave it at every value mod 4. The first shift starts
+    // with the half and quarter clocks high.
     set_traffic(0);
     drain();
     rotations(4);
     check_rows();
-    core_running = 1'b0;
-    #(20.0);
-    test_mode = 1'b1;
-    scan_en = 1'b1;
-    #(10.0);
-    check_scan_clocks();
-    scan_running = 1'b1;
-    for (int i = 0; i < 64; i++) begin
-      scan_in = 20'($urandom());
-      for (int half = 0; half < 2; half++) begin
-        @(scan_clk);
-        #(1.0);
-        check_scan_clocks();
-      end
-    end
-    scan_running = 1'b0;
-    #(20.0);
-    scan_en = 1'b0;
-    test_mode = 1'b0;
-    #(10.0);
-    if (axi_clk || qdr0_clk || qdr1_clk || pclk != '0) begin
-      fail("interface, Sync and align events", $sformatf("divided clocks high after scan shift with the core clock stopped: axi_clk %0d, qdr %0d%0d, pclk %b",
-           axi_clk, qdr0_clk, qdr1_clk, pclk));
-    end
     rows_enabled = 1'b0;
     rot_known = 1'b0;
-    clocks_checked = 1'b0;
-    clocks_agree = 1'b0;
+    for (int shift = 0; shift < 4; shift++) begin
+      if (shift > 0) begin
+        settled_from = edge_count + RESET_SETTLE;
+        core_running = 1'b1;
+        steps(16);
+      end
+      scan_shift(64 + shift);
+    end
     core_rst_n = 1'b0;
     axi_aresetn = 1'b0;
     lane_rst_n = '0;
     model.forget_bloom();
     settled_from = edge_count + RESET_SETTLE;
     core_running = 1'b1;
-    steps(2);
-    clocks_agree = 1'b1;
-    steps(22);
+    steps(24);
     rows_enabled = 1'b1;
     core_rst_n = 1'b1;
     axi_aresetn = 1'b1;
