@@ -175,9 +175,15 @@ from an unknown start. The four-state netlist simulation
 Where the top is its RTL (``CMS_NETLIST=rtl``), whose registers would start
 unknown whatever the cell models do, the testbench gives the registers of
 ``u_rotation`` that have no reset the same start (0, 1 or pseudo-random) at
-time 0. Without it the count stayed unknown through the power-up hold, and
-the lane's arming flop (commit f0a0994), which is set only where the count is
-seen at 3 mod 4, raised the quarter clocks first at S + 23 in place of S + 19.
+time 0. An unknown count would keep the lanes' arming flops, which are set
+only where the count is seen at 3 mod 4, unknown through the power-up hold.
+The key ports are held at 0. The SRAM model's words and read register take
+the same start as the flops, its read register holds in a cycle without a
+read (the kit's model makes it unknown there), and every flop, latch or read
+register that a clock edge of time 0 left unknown takes its start again at
+1 ps. Without that, unknown data reached the scan chains from the ones and
+random starts, and shifts of a few hundred cycles brought it into the count.
+
 Each run goes through these steps:
 
 ===============  ========================================================  ==========================================
@@ -225,27 +231,26 @@ counted from the first functional edge and the length in core cycles and ps.
 The count left at the exit is read only to steer the shift and to name it in
 the log; every check reads the clock ports. In the top's RTL the count
 advances on every shift edge, so the shift length chooses it (64 to 67
-cycles). A top netlist holds it in its scan chains, and ``sim/simulate.py``
-reads it from the nets that keep the names ``u_rotation.rot_lead[0]`` and
-``[1]`` (in ``divider_probe.svh``, which it writes beside the run); where a
-netlist has lost those names the four exits shift 64 to 67 cycles and the
-log says that the count was not read. The step ``scan exits`` fails when the
-count was read and the four exits did not leave all four values. The pulse
-after power-up and the one after each scan exit come 40 core edges after the
-clock starts, which the rule of 32 cycles in *Lucca-CMS interface*, section
-Sync and align events, allows. Each of the three runs ends in a ``DIVIDER SIM
-PASS`` line, which gives the ports, the seven sync pulses, the scan exits
-with the values of the count mod 4 that they left, and the core edges run, or
-in a ``DIVIDER SIM FAIL`` line with the number of failed checks. ``make
-sim-dividers`` then prints one ``RESULT PASS sim-dividers`` or ``RESULT FAIL
-sim-dividers`` line.
+cycles). A top netlist holds it in its scan chains, so there the shift runs at
+least 64 cycles and then on until the pseudo-random data leave the count at
+the value wanted. ``sim/simulate.py`` reads the count from the outputs of the
+four flops that synthesis named after the bits of ``u_rotation.rot_lead`` (in
+``divider_probe.svh``, which it writes beside the run). It refuses a netlist
+without those flops, and the testbench fails when the probe does not read a
+running count after the power-up pulse or when the four exits did not leave
+all four values. The pulse after power-up and the one after each scan exit
+come 40 core edges after the clock starts, which the rule of 32 cycles in
+*Lucca-CMS interface*, section Sync and align events, allows. Each of the
+three runs ends in a ``DIVIDER SIM PASS`` line, which gives the ports, the
+seven sync pulses, the scan exits with the values of the count mod 4 that they
+left, and the core edges run, or in a ``DIVIDER SIM FAIL`` line with the
+number of failed checks. ``make sim-dividers`` then prints one ``RESULT PASS
+sim-dividers`` or ``RESULT FAIL sim-dividers`` line.
 
 On the lane of commit bde53a7, whose quarter divider followed the count from
 the first functional edge, every run fails at the exit that leaves the count
 at 1 mod 4: each quarter port rises on functional edge 2, where the half
-clock does not, and stays high one core cycle (938 ps). The testbench before
-these checks passed that lane, since it saw one exit (at 2 mod 4) and judged
-only that the ports agreed.
+clock does not, and stays high one core cycle (938 ps).
 
 ``make sim-dividers-bad`` runs the same three starts with lane 3 replaced by
 a copy of the lane netlist whose quarter divider output is inverted

@@ -16,8 +16,8 @@ module divider_tb;
   `include "cms_instance.svh"
 
   // Written by sim/simulate.py for the top at hand: rot_lead_probe reads the top's lead count (u_rotation's
-  // rot_lead) where the top names it, and rot_lead_readable says whether it does. The probe only steers the shift
-  // and names the count reached at each scan exit; every check is made at the clock ports.
+  // rot_lead). The probe only steers the shift and names the count reached at each scan exit; every check is made
+  // at the clock ports.
   `include "divider_probe.svh"
 
   // Ports 0 to 2 carry the half clock, 3 to 10 the lanes' quarter clocks
@@ -317,7 +317,7 @@ module divider_tb;
       end
       cycles++;
       if (cycles >= min_cycles) begin
-        reached = !rot_lead_readable || rot_lead_probe[1:0] === target[1:0];
+        reached = rot_lead_probe[1:0] === target[1:0];
         if (!reached && cycles >= min_cycles + MAX_EXTRA_SHIFT) begin
           $display("%s: FAIL, the rotation count did not reach %0d mod 4 in %0d shift cycles", label, target, cycles);
           shift_errors++;
@@ -335,12 +335,9 @@ module divider_tb;
     if (clocks !== {PORTS{1'b0}}) begin
       $display("%s: FAIL, clocks not low when test_mode falls (%b)", label, clocks);
       failures++;
-    end else if (rot_lead_readable) begin
+    end else begin
       $display("%s: %0d shift cycles, rotation count at exit %0d (%0d mod 4), every clock low when test_mode falls",
                label, cycles, count, count[1:0]);
-    end else begin
-      $display("%s: %0d shift cycles, rotation count at exit not readable in this top, every clock low when test_mode falls",
-               label, cycles);
     end
     #(SCAN_HALF_PS);
   endtask
@@ -357,6 +354,7 @@ module divider_tb;
     int cycles;
     int syncs;
     logic [3:0] count;
+    logic [3:0] count_seen;
     bit [3:0] counts_left;
     string label;
     string left;
@@ -371,6 +369,11 @@ module divider_tb;
       scan_exits = 4;
     end
     start_rtl_top();
+    // No keys: the parser ports are driven low
+    for (int lane = 0; lane < 8; lane++) begin
+      key_data[lane] = '0;
+      key_len[lane] = '0;
+    end
 
     // Power-up from the start state of the cell models, and the sync pulse of the reset sequence while core
     // reset is held. The pulse comes sync_wait edges after the clock starts, as again after scan shift.
@@ -386,6 +389,15 @@ module divider_tb;
     wait_until_edge(power_up_sync + ALIGN_EDGES + CHECKED_EDGES + 8);
     check_alignment("power-up sync", power_up_sync, 1'b1);
     check_phases("power-up sync", power_up_sync + ALIGN_EDGES, core_edge, 1'b1);
+
+    // The probe must read a running count, or the scan exits below would be steered on a wrong value
+    count_seen = rot_lead_probe;
+    wait_edges(1);
+    if (rot_lead_probe !== count_seen + 4'd1) begin
+      $display("count probe: FAIL, it reads %b and then %b one core edge later, not a running count", count_seen,
+               rot_lead_probe);
+      failures++;
+    end
 
     // A pulse for the running phase changes nothing: rot becomes 0 at S + 3 anyway
     wait_until_edge(power_up_sync + ALIGN_EDGES + 64 - 4);
@@ -407,14 +419,9 @@ module divider_tb;
     // functional edge, and the pulse sync_wait edges later realigns them.
     counts_left = '0;
     for (int pattern = 0; pattern < scan_exits; pattern++) begin
-      scan_pattern($sformatf("scan exit %0d", pattern + 1), shift_cycles + (rot_lead_readable ? 0 : pattern),
-                   pattern % 4, cycles, count);
-      if (rot_lead_readable) begin
-        label = $sformatf("after scan %0d (count %0d mod 4)", pattern + 1, count[1:0]);
-      end else begin
-        label = $sformatf("after scan %0d", pattern + 1);
-      end
-      if (rot_lead_readable && (^count[1:0]) !== 1'bx) begin
+      scan_pattern($sformatf("scan exit %0d", pattern + 1), shift_cycles, pattern % 4, cycles, count);
+      label = $sformatf("after scan %0d (count %0d mod 4)", pattern + 1, count[1:0]);
+      if ((^count[1:0]) !== 1'bx) begin
         counts_left[count[1:0]] = 1'b1;
       end
       scan_exit = core_edge + 1;
@@ -436,9 +443,7 @@ module divider_tb;
         left = $sformatf("%s, %0d", left, value);
       end
     end
-    if (!rot_lead_readable) begin
-      $display("scan exits: %0d, the count left at each is not readable in this top", scan_exits);
-    end else if (scan_exits >= 4 && counts_left != 4'b1111) begin
+    if (scan_exits >= 4 && counts_left != 4'b1111) begin
       $display("scan exits: FAIL, the count left %s mod 4 only", left);
       failures++;
     end else begin
@@ -449,11 +454,7 @@ module divider_tb;
       $display("DIVIDER SIM FAIL: %0d of the checks failed", failures);
       $fatal(1);
     end
-    if (!rot_lead_readable) begin
-      left = "not read";
-    end else begin
-      left = {left, " mod 4"};
-    end
+    left = {left, " mod 4"};
     $display("DIVIDER SIM PASS: %0d ports, %0d sync pulses, %0d scan exits (count %s), %0d core edges", PORTS, syncs,
              scan_exits, left, core_edge);
     $finish;

@@ -112,7 +112,13 @@ def cell_models(folder, netlists, cells):
 
 
 def sram_model(folder):
-    """The kit's model without its specify block, which Icarus cannot parse."""
+    """The kit's model without its specify block, which Icarus cannot parse. Under +start_zeros, +start_ones and
+    +start_random its words and its read register start as the flops do (the register again at 1 ps where a
+    clock edge at time 0 read an unsettled address), and an unknown address or enable, which the gates can give
+    before the first reset, no longer makes every word unknown, and the read register holds in a cycle without a
+    read where the model would make it unknown, since a chip's words and read data stay defined. Unknown read
+    data otherwise came back through the scan chains in the divider simulation and made the shifted count
+    unknown."""
     try:
         text = open(SRAM_MODEL).read()
     except OSError as error:
@@ -120,9 +126,36 @@ def sram_model(folder):
     text, count = re.subn(r"^\s*specify\b.*?^\s*endspecify\b", "", text, flags=re.S | re.M)
     if count != 1:
         raise Failure(f"{SRAM_MODEL} has {count} specify blocks, expected 1")
+    text, count = re.subn(r"\bif \(corrupt_mem_on_X_p &&", lambda match: match.group(0) + " !start_known &&", text)
+    if count != 1:
+        raise Failure(f"{SRAM_MODEL} has {count} tests of corrupt_mem_on_X_p, expected 1")
+    text, count = re.subn(r"^(\s*)rd_out <= 'x;", lambda match: match.group(1) + "if (!start_known) rd_out <= 'x;", text,
+                          flags=re.M)
+    if count != 1:
+        raise Failure(f"{SRAM_MODEL} has {count} unknown reads while disabled, expected 1")
+    known = ("   reg start_known = $test$plusargs(\"start_zeros\") || $test$plusargs(\"start_ones\") ||\n"
+             "     $test$plusargs(\"start_random\");\n")
+    text, count = re.subn(r"^\s*parameter corrupt_mem_on_X_p\b.*\n", lambda match: match.group(0) + known, text, flags=re.M)
+    if count != 1:
+        raise Failure(f"{SRAM_MODEL} has {count} parameters corrupt_mem_on_X_p, expected 1")
+    start = ("   integer start_word;\n"
+             "   initial for (start_word = 0; start_word < WORD_DEPTH; start_word = start_word + 1)\n"
+             "     if ($test$plusargs(\"start_zeros\")) mem[start_word] = {BITS{1'b0}};\n"
+             "     else if ($test$plusargs(\"start_ones\")) mem[start_word] = {BITS{1'b1}};\n"
+             "     else if ($test$plusargs(\"start_random\")) mem[start_word] = {$urandom, $urandom};\n"
+             "   integer start_pass;\n"
+             "   initial for (start_pass = 0; start_pass < 2; start_pass = start_pass + 1) begin\n"
+             "     if (start_pass == 1) #1;\n"
+             "     if (^rd_out === 1'bx && $test$plusargs(\"start_zeros\")) rd_out = {BITS{1'b0}};\n"
+             "     else if (^rd_out === 1'bx && $test$plusargs(\"start_ones\")) rd_out = {BITS{1'b1}};\n"
+             "     else if (^rd_out === 1'bx && $test$plusargs(\"start_random\")) rd_out = {$urandom, $urandom};\n"
+             "   end\n")
+    text, count = re.subn(r"^(\s*)endmodule\b", lambda match: start + match.group(0), text, count=1, flags=re.M)
+    if count != 1:
+        raise Failure(f"{SRAM_MODEL} has no endmodule")
     out = os.path.join(folder, f"{SRAM}.v")
     with open(out, "w") as handle:
-        handle.write(text)
+        handle.write("`timescale 1ps/1ps\n" + text)
     return out
 
 
@@ -223,19 +256,19 @@ def top_sources(args, folder):
     return sources
 
 
-ROT_LEAD = "u_rotation.rot_lead"
+ROT_LEAD = re.compile(r"^u_rotation\.rot_lead\[([0-3])\]\$")
 
 
 def rotation_probe(args, folder):
     """Writes divider_probe.svh, which reads the top's lead count for the divider bench: the scan patterns shift
     until it is at the value mod 4 that each exit needs, and the log names the value left. The top's RTL has the
-    count as u_rotation.rot_lead, and a netlist has it where its nets keep that name, bit by bit and in the RTL's
-    polarity. The checks themselves read only the clock ports. Returns the defines for the bench."""
+    count as u_rotation.rot_lead. A netlist has it in the flops that synthesis named after its bits, read here
+    from their outputs in the RTL's polarity. The checks themselves read only the clock ports."""
     defines = []
     if args.cms == "rtl":
-        lines = ["wire [3:0] rot_lead_probe = dut.u_rotation.rot_lead;", "localparam bit rot_lead_readable = 1'b1;"]
+        probe = "dut.u_rotation.rot_lead"
         defines.append("CMS_RTL")
-        print(f"count probe: {ROT_LEAD} of the top's RTL")
+        print("count probe: u_rotation.rot_lead of the top's RTL")
     else:
         try:
             _, modules = netlist.read(os.path.join(folder, "lucca_cms.v"))
@@ -243,20 +276,23 @@ def rotation_probe(args, folder):
             raise Failure(str(error))
         if "lucca_cms" not in modules:
             raise Failure(f"{args.cms} has no module lucca_cms")
-        wires = modules["lucca_cms"].wires
-        bits = [f"{ROT_LEAD}[{bit}]" for bit in range(4)]
-        found = [bit in wires for bit in bits]
-        if found[0] and found[1]:
-            terms = [f"dut.\\{bit} " if present else "1'bx" for bit, present in zip(bits, found)]
-            lines = [f"wire [3:0] rot_lead_probe = {{{', '.join(reversed(terms))}}};",
-                     "localparam bit rot_lead_readable = 1'b1;"]
-            print(f"count probe: nets {', '.join(bit for bit, present in zip(bits, found) if present)} of the top netlist")
-        else:
-            lines = ["wire [3:0] rot_lead_probe = 4'bx;", "localparam bit rot_lead_readable = 1'b0;"]
-            print(f"count probe: none, the top netlist has no nets {bits[0]} and {bits[1]}, so each scan exit shifts a "
-                  f"fixed number of cycles and the count left is not named")
+        terms = {}
+        for inst in modules["lucca_cms"].instances:
+            match = ROT_LEAD.match(inst.name)
+            if not match:
+                continue
+            if "QN" in inst.pins:
+                terms[int(match.group(1))] = f"~dut.\\{inst.name} .QN"
+            elif "Q" in inst.pins:
+                terms[int(match.group(1))] = f"dut.\\{inst.name} .Q"
+        if sorted(terms) != [0, 1, 2, 3]:
+            raise Failure(f"the top netlist has flops for bits {sorted(terms)} of u_rotation.rot_lead, not 0 to 3, so "
+                          f"the count left at each scan exit cannot be steered")
+        probe = "{" + ", ".join(terms[bit] for bit in (3, 2, 1, 0)) + "}"
+        print(f"count probe: {', '.join(sorted(inst for inst in terms.values()))}")
     with open(os.path.join(folder, "divider_probe.svh"), "w") as out:
-        out.write("// Written by sim/simulate.py: the top's lead count for the divider bench\n" + "\n".join(lines) + "\n")
+        out.write("// Written by sim/simulate.py: the top's lead count for the divider bench\n"
+                  f"wire [3:0] rot_lead_probe = {probe};\n")
     return defines
 
 
