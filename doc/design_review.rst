@@ -943,7 +943,8 @@ specification and interface alone, and that review found F16 to F18.
        ``rot_slot`` is 3 mod 4, holds the quarter divider's next level low
        until the count has passed 3 mod 4. The half divider's phases last
        one core cycle, so it has no such case.
-     - ``make sim-dividers``
+     - ``+test=sync_align`` (four shifts that leave each count mod 4),
+       ``make sim-dividers``
    * - F15
      - The divider simulation judged the clocks after scan only against each
        other, judged phase lengths only from edge S + 19 of the next pulse,

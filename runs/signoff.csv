@@ -16,16 +16,16 @@ lucca_cms,timed_endpoints,34737
 lucca_cms,wire_length_um,790970
 lucca_lane,bench_latency_qcycles,22
 lucca_lane,bench_throughput_mkeys,533.05
-lucca_lane,cell_area_um2,1647.19
+lucca_lane,cell_area_um2,1641.43
 lucca_lane,core_area_um2,2446.99
 lucca_lane,die_area_um2,2740.57
 lucca_lane,excepted_endpoints,2
 lucca_lane,exceptions,8
-lucca_lane,hold_slack_ns,0.010018
+lucca_lane,hold_slack_ns,0.010425
 lucca_lane,max_delays_ns,0.938
 lucca_lane,period_ns,0.938
-lucca_lane,power_mw,0.975255
-lucca_lane,setup_slack_ns,0.102697
-lucca_lane,synth_cells,6466
-lucca_lane,timed_endpoints,7684
-lucca_lane,wire_length_um,53073.3
+lucca_lane,power_mw,0.976819
+lucca_lane,setup_slack_ns,0.060445
+lucca_lane,synth_cells,6468
+lucca_lane,timed_endpoints,7690
+lucca_lane,wire_length_um,53439.4

@@ -101,7 +101,7 @@ Verilog, and rumur for `make model`. `build/` holds every output and is not part
 | `make clock-report-lane`, `clock-report-cms`, `clock-report-bad` | Insertion delay and skew per domain and across the cross-ratio pairs, at SS and FF |
 | `make flat-timing`, `flat-spef-bad`, `cross-ratio-table` | Flat timing of the top with every lane copy on one joined SPEF a corner, both modes and corners, the merge refusing a net cut at a lane pin, and the table in `doc/cross_ratio.rst` |
 | `make sim-scan-lane`, `sim-scan-cms`, `sim-dividers`, `sim-four-state` | Scan shift through every chain, the nine dividers after sync and after shift, and the four-state run, each with a `-bad` twin |
-| `tests/mutant93/prove.sh`, `tests/mutant92/prove.sh` | Proofs by SymbiYosys for the surviving control mutants: 93 in the lane (its request outputs equal the design's, by k-induction, about 17 minutes) and 92 at the top (the top drives every lane's rotation pins within the first proof's assumptions, from a start of zeros, a few seconds), each with a wrong variant that must fail |
+| `tests/mutant93/prove.sh`, `tests/mutant92/prove.sh`, `tests/mutant109/prove.sh` | Proofs by SymbiYosys for the surviving control mutants: 93 in the lane (its request outputs equal the design's, by k-induction, about 17 minutes), 92 at the top (the top drives every lane's rotation pins within the first proof's assumptions, from a start of zeros, a few seconds) and 109 at the top (every lane's clocking and the mutant's arming flop give equal outputs behind the rotation unit from starts of zeros and of ones, a few seconds), each with a wrong variant that must fail |
 | `make model` | The protocol models and the reference model's vectors (outside CI, about 5 minutes) |
 | `make handoff` | The views for chip integration in `build/handoff/` (the top's GDS with the lanes merged, the lane's LEF and Liberty, both netlists, SPEF, the SDC of both modes and the cross-ratio table) with a manifest of sizes, hashes and sources, refused when an input is missing or differs from what sign-off read |
 
