@@ -998,3 +998,20 @@ specification and interface alone, and that review found F16 to F18.
        least 28 core cycles after the pulse, so that their synchronizers see
        two quarter edges in a four-state simulation too.
      - ``make sim-four-state``
+   * - F19
+     - The arming flop of F14 reads ``rot_slot[0]`` as well as
+       ``rot_slot[1]`` on the early tap at the lane's pin, so the lane's view
+       gives ``rot_slot[0]`` the setup that only ``rot_slot[1]`` had
+       (182.1 ps at SS on lane 4). The top's path from ``rot_lead[0]`` to
+       lane 4 runs round the PLL keep-out and launches at 568.5 ps against
+       lane 4's pin clock at 318.0 ps, and after the ECO stage and its swaps
+       it misses setup at SS by 42.1 ps (run cms-22). In the lane the same
+       path is the worst, at +60.4 ps (run lane-15, lane-14: +102.7 ps on
+       another path).
+     - medium
+     - Not yet changed. For a count that runs on, an arming flop set where
+       ``rot_slot[1]`` is 1 (count 2 or 3 mod 4) gives the same first rise
+       at every exit and needs no ``rot_slot[0]``, which then returns to its
+       pin register alone; that is the next lane change, to be judged at the
+       top's global route.
+     - run cms-22's swap report at SS

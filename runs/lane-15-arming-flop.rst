@@ -14,7 +14,9 @@ flops (``FLW-0933``)::
 
 The run is ``make signoff`` from a clean clone at f0a0994 with an empty build
 folder. The lane took 20 minutes from synthesis to its views, and its
-sign-off ran beside the top's build in 31 minutes on four threads.
+sign-off ran beside the top's build in 31 minutes on four threads. The same
+databases were signed off again at 16bc196, whose bench adds the threshold,
+reset and scan-exit cases, with the same verdict and figures.
 
 Results
 -------

@@ -52,12 +52,12 @@ Figures come from the runs named, at the commit given. Run cms-16, the release b
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Throughput | at least 533 Mkeys/s | 533.05 Mkeys/s | bench `test=workload`, lane-07, d7134a5 |
-| Key-to-report latency | at most 24 quarter cycles | 22 for every key and lane | bench `test=workload`, lane-07, d7134a5 |
-| Bench runs | all pass | lane 16 of 16, top 16 of 16 | function runs of both levels, d7134a5 |
-| Mutants caught | 26 of 30, 14 of 20 control | lane 30 and 19, top 30 and 19 | function runs of both levels, d7134a5 |
-| Coverage | 90% of lines and branches | lane 100% and 100%, top 99.2% and 98.2% | function runs of both levels, d7134a5 |
-| Lane sign-off | SIGNOFF PASS | PASS, 27 checks, setup +102.7 ps, hold +10.0 ps | release build lane-13 (same figures as lane-09 and lane-11), e5de2df |
+| Throughput | at least 533 Mkeys/s | 533.05 Mkeys/s | bench `test=workload`, function run of the top in CI, 16bc196 |
+| Key-to-report latency | at most 24 quarter cycles | 22 for every key and lane | bench `test=workload`, function run of the top in CI, 16bc196 |
+| Bench runs | all pass | lane 16 of 16, top 16 of 16 | function runs of both levels in CI, 16bc196 |
+| Mutants caught | 26 of 30, 14 of 20 control | lane 30 and 19 (survivor 94), top 30 and 18 (survivors 92 and 109, one mutant set aside and redrawn) | function runs of both levels in CI, 16bc196 |
+| Coverage | 90% of lines and branches | lane 100% and 100%, top 99.3% and 98.3% | function runs of both levels in CI, 16bc196 |
+| Lane sign-off | SIGNOFF PASS | PASS, 27 checks, setup +60.4 ps, hold +10.4 ps (release: +102.7 and +10.0 ps) | lane-15, f0a0994 (release build lane-13, e5de2df) |
 | Top sign-off | SIGNOFF PASS | PASS, 29 checks: setup +17.8 ps at SS, hold +1.8 ps at FF, no slew pin; the lane views it reads are optimistic on inputs (design review F10) | release build cms-16, e5de2df (the same databases as cms-15, 32792cf) |
 | Insertion delay, lane alone (SS / FF) | 600 ps core, 710 ps divided | core 248.4 / 140.6 ps, quarter 325.3 / 186.6 ps | `make clock-report-lane CLOCK_STAGE=final`, cms-12, f410119 |
 | Insertion delay, whole block (SS / FF) | 600 ps core, 710 ps divided | core 728.2 / 461.2 ps, half 654.1 / 419.8 ps, quarter 736.0 ps at SS at worst (lane 1), routed and flat | `make clock-report-cms`, cms-15, 32792cf |
