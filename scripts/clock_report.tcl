@@ -192,17 +192,25 @@ foreach clock [all_clocks] {
   }
 }
 
-# The register that holds a divider's next level is clocked on or beside the divider's early tap, so it is part of
-# the root too
-foreach root [dict keys $roots] {
-  set root_pin [get_pins $root]
-  foreach data_pin [get_pins -of_objects [get_cells -of_objects $root_pin] -filter "direction==input"] {
-    if {[get_property $data_pin is_register_clock]} continue
-    foreach pin [get_fanin -to $data_pin -flat -startpoints_only] {
-      if {![get_property $pin is_register_clock]} continue
-      dict set roots [get_full_name $pin] 1
+# The registers that hold a divider's next level, and the lane's arming flop ahead of that, are clocked on or beside
+# the divider's early tap, so they are part of the root too. They are the divider flops that feed a root, named as
+# the dividers are, and the walk goes back through them alone.
+set added [dict keys $roots]
+while {[llength $added]} {
+  set next {}
+  foreach root $added {
+    set root_pin [get_pins $root]
+    foreach data_pin [get_pins -of_objects [get_cells -of_objects $root_pin] -filter "direction==input"] {
+      if {[get_property $data_pin is_register_clock]} continue
+      foreach pin [get_fanin -to $data_pin -flat -startpoints_only] {
+        if {![get_property $pin is_register_clock] || [dict exists $roots [get_full_name $pin]]} continue
+        if {![string match *divider* [get_full_name [get_cells -of_objects $pin]]]} continue
+        dict set roots [get_full_name $pin] 1
+        lappend next [get_full_name $pin]
+      }
     }
   }
+  set added $next
 }
 
 # Sinks by domain
