@@ -8,8 +8,12 @@ quarter divider's arming flop in each lane. The run is ``make signoff`` from a
 clean clone at f0a0994 with an empty build folder, on run lane-15's views,
 with the tree stage of runs cms-19 and cms-21 and the ECO stage's hold mend.
 Its patch stage was stopped at the start of its first route and taken up at
-9618615, whose patch rounds also mend a hold miss that the swaps leave (the
-flow files that the stages hash are the same at both commits).
+16bc196, whose patch rounds also mend a hold miss that the swaps leave (the
+flow files that the stages hash are the same at both commits). The second
+patch round, which could only add two slew buffers and had nothing for the
+setup miss, was stopped at the start of its route, and the final database
+took round 1 (``CMS_PATCH_ROUNDS=1`` in the environment). Sign-off and our own
+checks ran at b40e8c6 on that database.
 
 Stages
 ------
@@ -44,3 +48,46 @@ The ``rot_slot[0]`` path launches from ``u_rotation.rot_lead[0]`` at
 meets a lane view whose setup on that pin is now 182.1 ps, because the
 arming flop reads it on the early tap (design review F19). Lane 4's clock pin
 sees the edge at 318.0 ps.
+
+Patch round 1
+-------------
+
+The round's two hold sessions at FF mended the 14 endpoints below zero in
+func with 49 delay buffers (none in scan), and its patch at SS took
+``u_rotation.rot_lead[0]`` and two ``u_lane_answers.bl_rsp_old`` registers to
+SDFHx4 and put eight buffers on slow wires, five of them on the net of the
+request sample gate's copies' test enables (``net36342``, up to 341.8 ps).
+The route inside the kept guides was clean in 46 minutes, and the swaps
+after it read:
+
+=======================  ==================  ==================
+Figure                   swaps               patch round 1
+=======================  ==================  ==================
+setup at SS, func        -42.1 ps            -7.3 ps (TNS -9.4)
+slew pins at SS          9                   4
+hold at FF, func         -31.1 ps            +0.2 ps
+hold at FF, scan         +0.6 ps             +1.3 ps
+=======================  ==================  ==================
+
+Sign-off
+--------
+
+``signoff run signoff/lucca_cms.toml -j 8 --record`` on the final database
+fails two checks:
+
+* slack: setup at SS in func -7.3 ps from ``u_rotation.rot_lead[0]`` to
+  ``u_lane4/rot_slot[0]``, 2 of 16,696 endpoints, 9.4 ps in all; hold passes
+  at every corner;
+* electrical: 4 pins over the 200 ps slew limit at SS in both modes, the
+  worst ``eco_patch_536855/A`` at 219.8 ps, all on the test enable net of the
+  request sample gate's copies, which the patch buffered.
+
+The divider simulation with its four scan exits passes on the routed
+netlists of this run and run lane-15 from all three starts (482 s), and the
+scan shift and four-state runs pass. The lane's clock report passes at both
+corners once the clock report takes the arming flop as a tree root (it
+failed first at FF on a core skew of 109.1 ps from that flop's pin).
+
+Not done: a second patch round, and a round of the ECO stage's setup repair
+on the final database, which could size the buffers on the path to lane 4.
+Both need a route of about 45 minutes and a new sign-off.

@@ -11,39 +11,39 @@ OpenROAD-flow-scripts and our own Tcl. The lane (`lucca_lane`) is hardened once 
 
 ![Routed lane](doc/images/lane_routed.png)
 
-The routed top of run cms-15 (`make cms-image-routed`: lanes in orange, SRAMs in red, the keep-out in grey, the top's
+The routed top of run cms-22, not signed off (`make cms-image-routed`: lanes in orange, SRAMs in red, the keep-out in grey, the top's
 cells in blue, M7 straps in green), and the routed lane of run lane-07, the flow's own routing picture scaled down
 (`make lane-image`).
 
-**Status: release 1.0 (commit e5de2df) is not signed off.** `make signoff` from a clean clone of it with an empty
-build folder (runs lane-13 and cms-16) rebuilt both levels byte for byte as runs lane-11 and cms-15, and both levels'
-`signoff run` give SIGNOFF PASS: the lane with 27 checks, the top with 29 (setup +17.8 ps at SS, hold +1.8 ps at FF,
-no slew pin over 200 ps). Our own checks, which measure what sign-off does not, still miss four items, each in
-`signoff/pending` with its figure:
+**Status: no layout of main is signed off.** Main carries three RTL mends found at the block's ports after release
+1.0: a threshold write lost when another followed within three rotations, a stale epoch tag in the scrub after a
+short core reset, and a short quarter-clock phase after scan shift when the count was 1 mod 4 (design review F12 to
+F14). `make signoff` from a clean clone at f0a0994 (runs lane-15 and cms-22, with the top's last steps at 16bc196)
+gives the lane SIGNOFF PASS (27 checks, setup +60.4 ps at SS, hold +10.4 ps). The top misses two sign-off checks:
 
-- the clock tree's insertion and skew across the hierarchy at SS (core 728.2 ps against 600, skews up to 155.9 ps
-  against 100), missed in three attempts;
-- flat timing: func setup -30.3 ps at SS on the core reset into lane 7, and scan hold at the PHY 0 outputs;
-- the rotation's power-up from an arbitrary state (design review F5);
-- control mutant 92's argument for power-up states and the restart after scan shift.
+- slack: setup at SS -7.3 ps on 2 endpoints, from the rotation's lead count into lane 4's `rot_slot[0]`, which the
+  lane's arming flop for F14 now reads on the early tap of its clock (design review F19);
+- electrical: 4 pins over the 200 ps slew limit (worst 219.8 ps), on the test-enable net of the request sample
+  gate's copies.
 
-After the release, run lane-12 found the lane's timing views optimistic on every input (design review F10), which
-is the cause of the flat setup miss, and the flow now writes them with each input's checks as tables over slew. The
-RTL after the release also carries the F5 change. A rebuild of both (runs lane-14 and cms-17) took the top through
-its detailed route with no violation, and its routed netlist passes the four-state, divider and scan shift runs. It
-was stopped in the ECO stage, where two clock nets routed at twice their pin box left hold at FF at -117.2 ps
-(design review F11). The tree stage now reaches the registers beside the keep-out by a branch of their own (run
-cms-19) and gives each load of the register tree's long upper nets a driver of its own (run cms-21), which at global
-route, one corner a session, took hold at FF from -125.7 ps (cms-17) to -51.0 ps and setup at SS to -51.6 ps. The ECO
-stage now mends hold by delay buffers at each missing endpoint, since the resizer's hold repair cycled without end on
-the routed top; on cms-19's route its three repair sessions took about four minutes. No layout after the release has
-been signed off.
+Hold passes at every corner, and the routed netlists pass the divider simulation with its four scan exits, the scan
+shift and the four-state runs. Each miss stands in `signoff/pending` with its figure, with the own-check items that
+release 1.0 left open (clock insertion and skew across the hierarchy, flat timing, mutant 92's argument) and two
+faults found in the review of the mends (F16, F17). The next step is the lane's arming flop on `rot_slot[1]` alone,
+which for a running count gives the same first rise at every scan exit and takes `rot_slot[0]` off the early tap
+(F19).
 
 ## Release 1.0
 
-Commit e5de2df, tag `v1.0`. Built from a clean checkout by `make signoff` in 6 h 6 min (record in
-`runs/release-1.0.rst`). It is not signed off, with the four open items above. The hand-off views of `make handoff`
-come from that build.
+Commit e5de2df, tag `v1.0`. Built from a clean checkout by `make signoff` in 6 h 6 min (runs lane-13 and cms-16,
+record in `runs/release-1.0.rst`), which rebuilt both levels byte for byte as runs lane-11 and cms-15. Both levels'
+`signoff run` give SIGNOFF PASS: the lane with 27 checks, the top with 29 (setup +17.8 ps at SS, hold +1.8 ps at FF,
+no slew pin over 200 ps). It is not signed off, since our own checks miss four items: the clock tree's insertion and
+skew across the hierarchy at SS (core 728.2 ps against 600, skews up to 155.9 ps against 100), flat timing (func
+setup -30.3 ps at SS on the core reset into lane 7, and scan hold at the PHY 0 outputs), the rotation's power-up
+from an arbitrary state (design review F5) and control mutant 92's argument. After it, its lane views were found
+optimistic on every input (F10), and the three RTL faults above were found at its ports. The hand-off views of
+`make handoff` come from that build.
 
 ## Targets and measured results
 
