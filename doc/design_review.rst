@@ -987,8 +987,8 @@ specification and interface alone, and that review found F16 to F18.
        delays to edge 31, that the divided clocks are known in a four-state
        simulation from S + 19, where the quarter clocks are known from
        S + 21 and first rise at S + 23, and that the lanes' arming flops
-       always agree, which they do only once the count has passed 3 mod 4
-       after power-up. They did not say which of two threshold writes due
+       always agree, which they do only once the count has set them after
+       power-up. They did not say which of two threshold writes due
        at one rotation start wins, and their rule on a threshold write
        dropped by a reset could be read to take in a write completed after
        the reset.
@@ -1009,9 +1009,16 @@ specification and interface alone, and that review found F16 to F18.
        path is the worst, at +60.4 ps (run lane-15, lane-14: +102.7 ps on
        another path).
      - medium
-     - Not yet changed. For a count that runs on, an arming flop set where
-       ``rot_slot[1]`` is 1 (count 2 or 3 mod 4) gives the same first rise
-       at every exit and needs no ``rot_slot[0]``, which then returns to its
-       pin register alone; that is the next lane change, to be judged at the
-       top's global route.
+     - Not yet changed. An arming flop set where ``rot_slot[1]`` is 1 (a
+       count of 2 or 3 mod 4) needs no ``rot_slot[0]`` and, for a count that
+       runs on, gives the same first rise at every scan exit (all 16 counts,
+       and 192 align events after an exit, simulated with both rules). The
+       same review found it worse than the present rule where a window left
+       by shift loads the count (F16): in 36 of 2,048 exit states the window
+       loads 0 from a count of 2 mod 4 within five edges, after the new flop
+       is already set, and the first quarter rise comes without a half rise,
+       also with the window's hold flag set, where the present rule has no
+       fault. It waits for F16's mend, or for a flop that sets only where
+       ``rot_slot[1]`` has been 1 on two edges (simulated, but it moves the
+       first rise after an exit at 3 mod 4 from edge 3 to edge 7).
      - run cms-22's swap report at SS

@@ -1,4 +1,5 @@
-# One core flop of lane 3 gets 200 ps on the wire to its clock pin, where the flat SPEF gives a few picoseconds
+# One core flop of lane 3 gets a wire delay to its clock pin that makes it 200 ps later than the latest core register
+# of the top, where the flat SPEF gives a few picoseconds, so that it is the worst insertion whatever the tree gives
 
 set late_pin ""
 foreach pin [all_registers -edge_triggered -clock_pins] {
@@ -16,7 +17,12 @@ foreach pin [get_pins -of_objects [get_nets -of_objects $late_pin]] {
 if {$driver eq ""} { error "no driver on the clock net of [get_full_name $late_pin]" }
 
 set before [get_property $late_pin arrival_max_rise]
-set_assigned_delay -net -from $driver -to $late_pin 200
+set latest $before
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival ne "" && $arrival > $latest} { set latest $arrival }
+}
+set_assigned_delay -net -from $driver -to $late_pin [expr {$latest - $before + 200}]
 set after [get_property $late_pin arrival_max_rise]
 puts [format "test case: %s clocked %.1f ps late (%.1f to %.1f ps at the pin)" [get_full_name $late_pin] \
   [expr {$after - $before}] $before $after]

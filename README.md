@@ -29,9 +29,9 @@ gives the lane SIGNOFF PASS (27 checks, setup +60.4 ps at SS, hold +10.4 ps). Th
 Hold passes at every corner, and the routed netlists pass the divider simulation with its four scan exits, the scan
 shift and the four-state runs. Each miss stands in `signoff/pending` with its figure, with the own-check items that
 release 1.0 left open (clock insertion and skew across the hierarchy, flat timing, mutant 92's argument) and two
-faults found in the review of the mends (F16, F17). The next step is the lane's arming flop on `rot_slot[1]` alone,
-which for a running count gives the same first rise at every scan exit and takes `rot_slot[0]` off the early tap
-(F19).
+faults found in the review of the mends (F16, F17). An arming flop set from `rot_slot[1]` alone would take
+`rot_slot[0]` off the early tap, but a review found it worse than the present one where a window left by shift loads
+the count, so it waits for the mend of F16 (F19).
 
 ## Release 1.0
 
