@@ -59,19 +59,19 @@ Figures come from the runs named, at the commit given. Run cms-16, the release b
 | Coverage | 90% of lines and branches | lane 100% and 100%, top 99.3% and 98.3% | function runs of both levels in CI, 16bc196 |
 | Lane sign-off | SIGNOFF PASS | PASS, 27 checks, setup +60.4 ps, hold +10.4 ps (release: +102.7 and +10.0 ps) | lane-15, f0a0994 (release build lane-13, e5de2df) |
 | Top sign-off | SIGNOFF PASS | PASS, 29 checks: setup +17.8 ps at SS, hold +1.8 ps at FF, no slew pin; the lane views it reads are optimistic on inputs (design review F10) | release build cms-16, e5de2df (the same databases as cms-15, 32792cf) |
-| Insertion delay, lane alone (SS / FF) | 600 ps core, 710 ps divided | core 248.4 / 140.6 ps, quarter 325.3 / 186.6 ps | `make clock-report-lane CLOCK_STAGE=final`, cms-12, f410119 |
-| Insertion delay, whole block (SS / FF) | 600 ps core, 710 ps divided | core 728.2 / 461.2 ps, half 654.1 / 419.8 ps, quarter 736.0 ps at SS at worst (lane 1), routed and flat | `make clock-report-cms`, cms-15, 32792cf |
-| Skew in each domain and across cross-ratio paths | at most 100 ps | core 155.9 / 99.7 ps (SS / FF), half 131.7 / 108.4 ps, core to half pairs 114.8 ps at SS | `make clock-report-cms`, cms-15, 32792cf |
-| Flat timing across the hierarchy | no violation | func setup -30.3 ps (SS) on 7 endpoints from the core reset into lane 7, func at FF met (hold +1.8 ps); scan hold -6.5 / -20.2 ps (SS / FF) on PHY 0 outputs; no open endpoint; cross-ratio setup +20.8 ps core to half and +18.9 ps half to core at SS, in `doc/cross_ratio.rst` | `make flat-timing`, cms-15, 32792cf |
+| Insertion delay, lane alone (SS / FF) | 600 ps core, 710 ps divided | core 248.2 / 140.5 ps, quarter 324.4 / 184.4 ps | `make clock-report-lane CLOCK_STAGE=final`, lane-15, 1d8f194 |
+| Insertion delay, whole block (SS / FF) | 600 ps core, 710 ps divided | core 1,004.9 / 661.2 ps at worst (mean 594.4 ps at SS), half 615.2 ps and quarter 691.6 ps at SS at worst, routed and flat; the late core registers were not traced | `make clock-report-cms`, cms-22, b40e8c6 |
+| Skew in each domain and across cross-ratio paths | at most 100 ps | core 617.8 / 323.3 ps (SS / FF), half 61.8 ps and quarter 48.5 ps at SS, half to core pairs -429.3 ps at SS | `make clock-report-cms`, cms-22, b40e8c6 |
+| Flat timing across the hierarchy | no violation | met in every mode and corner: func setup +12.1 ps at SS, hold +0.2 ps at FF, scan hold +1.2 ps at FF, no open endpoint; the cross-ratio table in `doc/cross_ratio.rst` fails on the skew of its pairs | `make flat-timing`, `make cross-ratio-table`, cms-22, b40e8c6 |
 | SLVT share | at most 35% | worst the lane, 18.6% of cells and 19.4% of area (routed) | `make check-vt`, cms-15, 32792cf |
 | Lane utilization | 56% | 55% placed, 67.8% routed with hold buffers | lane-07, d7134a5 |
 | Channels between lanes | at most 12 um | 10.8 um | cms-08, 21dadab |
 | Static IR drop | 3% per rail (0.5% lane, 2.5% top) | lane 0.17%, top 1.22% (VDD) and 1.24% (VSS), sum 1.39% on VDD and 1.41% on VSS | sign-off and `make check-ir-sum`, cms-15, 32792cf |
 | Bloom read-to-write loop | at most 5 core cycles | 5 in all 8 bloom macros, routed netlist | `make check-bloom-loop`, cms-15, 32792cf |
 | PHY port registers | within 20 um of their pins | 10.2 um at worst, routed top | `make check-phy-registers`, cms-15, 32792cf |
-| Scan chains | 2 a lane and 4 at the top, balanced, a lockup at every step between trees | all 20 chains shift through the routed top and lanes | `make sim-scan-cms`, cms-15, 32792cf |
-| Dividers | all nine rise on one core edge after sync and after shift | all nine together, from zero, one and random starts, routed netlists, no delays annotated | `make sim-dividers`, cms-15, 32792cf |
-| Four-state run | no control output unknown after reset and sync | RTL and routed netlists of both levels pass | `make sim-four-state`, `sim-four-state-netlist`, cms-15, 32792cf |
+| Scan chains | 2 a lane and 4 at the top, balanced, a lockup at every step between trees | all 20 chains shift through the routed top and lanes | `make sim-scan-cms`, cms-22, b40e8c6 |
+| Dividers | all nine rise on one core edge after sync and after shift | from zero, one and random starts: all nine rise together at S + 19 after the power-up, an aligned and a misaligned pulse, and after four scan exits that leave the count at 0, 1, 2 and 3 mod 4 every port is known from the first functional edge, every quarter rise comes on an edge where the three half ports rise, every high phase is nominal and no low phase is short, through the next pulse; routed netlists, no delays annotated | `make sim-dividers`, cms-22 and lane-15, b40e8c6 |
+| Four-state run | no control output unknown after reset and sync | RTL and routed netlists of both levels pass | `make sim-four-state`, `sim-four-state-netlist`, cms-22, b40e8c6 |
 | Die and lane | about twice as wide as tall | die 643.68 x 321.84 um, lane 114.048 x 24.03 um | cms-08, 37a499f; lane-07, d7134a5 |
 
 ## Documents
