@@ -419,6 +419,8 @@ module lucca_cms_tb;
   longint zero_threshold_reports = 0;
   // Set while a core reset must leave the rows as they are, where the bench otherwise has the PHY zero them
   bit rows_kept_in_reset = 1'b0;
+  // Set from a scan shift until the AXI reset acts: in a netlist the slave's handshake flops hold shift data
+  bit axi_shifted = 1'b0;
 
   // Register histories for reads that meet writes
   typedef struct {
@@ -1204,6 +1206,9 @@ module lucca_cms_tb;
     axi_sync1 = axi_aresetn;
     axi_reset_seen = axi_in_reset;
     axi_in_reset = !axi_sync2;
+    if (axi_in_reset) begin
+      axi_shifted = 1'b0;
+    end
     // The readies fall from the fourth core edge after the core reset takes effect, and from the
     // axi_clk edge after the AXI reset takes effect (interface, Resets)
     ready_check = (core_in_reset && core_edge >= core_reset_begin_edge + 4)
@@ -1245,7 +1250,7 @@ module lucca_cms_tb;
         end
         axi_ops[write_current] = op;
       end
-    end else if (s_axi_bready && bvalid_before) begin
+    end else if (s_axi_bready && bvalid_before && !axi_shifted) begin
       fail("AXI4-Lite", "write response with no write");
     end
     if (read_current >= 0) begin
@@ -1269,7 +1274,7 @@ module lucca_cms_tb;
         read_current = -1;
       end
       axi_ops[read_id] = op;
-    end else if (s_axi_rready && rvalid_before) begin
+    end else if (s_axi_rready && rvalid_before && !axi_shifted) begin
       fail("AXI4-Lite", "read data with no read");
     end
 
@@ -2831,6 +2836,7 @@ module lucca_cms_tb;
 
   // Scan shift with both functional clocks stopped low
   task automatic scan_shift(input int cycles);
+    axi_shifted = 1'b1;
     core_running = 1'b0;
     #(20.0);
     test_mode = 1'b1;
