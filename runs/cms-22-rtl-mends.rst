@@ -73,14 +73,25 @@ Sign-off
 --------
 
 ``signoff run signoff/lucca_cms.toml -j 8 --record`` on the final database
-fails two checks:
+fails four checks:
 
 * slack: setup at SS in func -7.3 ps from ``u_rotation.rot_lead[0]`` to
   ``u_lane4/rot_slot[0]``, 2 of 16,696 endpoints, 9.4 ps in all; hold passes
   at every corner;
 * electrical: 4 pins over the 200 ps slew limit at SS in both modes, the
   worst ``eco_patch_536855/A`` at 219.8 ps, all on the test enable net of the
-  request sample gate's copies, which the patch buffered.
+  request sample gate's copies, which the patch buffered;
+* clocks: the port skew of ``core_clk`` at SS in func is 47.7 ps against
+  46.9 ps, on one of 15 port registers;
+* gatesim: run sync_align on the final netlist from seed 2 and from all ones
+  reads a write response with no write between its four scan shifts, where
+  the netlist's AXI slave holds shift data until the AXI reset. The bench at
+  7d5e103 leaves such a response unjudged until the AXI reset acts, and with
+  it that run passes on the same netlist from seeds 1, 2 and 3 and from all
+  ones (by hand, not a whole gatesim check).
+
+Bench, coverage, mutants, equivalence, LVS, routing, IR, power and the SDC
+checks pass.
 
 The divider simulation with its four scan exits passes on the routed
 netlists of this run and run lane-15 from all three starts (482 s), and the

@@ -19,17 +19,22 @@ cells in blue, M7 straps in green), and the routed lane of run lane-07, the flow
 1.0: a threshold write lost when another followed within three rotations, a stale epoch tag in the scrub after a
 short core reset, and a short quarter-clock phase after scan shift when the count was 1 mod 4 (design review F12 to
 F14). `make signoff` from a clean clone at f0a0994 (runs lane-15 and cms-22, with the top's last steps at 16bc196)
-gives the lane SIGNOFF PASS (27 checks, setup +60.4 ps at SS, hold +10.4 ps). The top misses two sign-off checks:
+gives the lane SIGNOFF PASS (27 checks, setup +60.4 ps at SS, hold +10.4 ps). The top misses four sign-off checks:
 
 - slack: setup at SS -7.3 ps on 2 endpoints, from the rotation's lead count into lane 4's `rot_slot[0]`, which the
   lane's arming flop for F14 now reads on the early tap of its clock (design review F19);
 - electrical: 4 pins over the 200 ps slew limit (worst 219.8 ps), on the test-enable net of the request sample
-  gate's copies.
+  gate's copies;
+- clocks: port skew of the core clock 47.7 ps against 46.9 ps;
+- gatesim: run sync_align on the final netlist, between its scan shifts, where the bench judged the AXI slave
+  before its reset; the bench since leaves that unjudged, and the run then passes on the same netlist, but the
+  whole check has not been run again.
 
-Hold passes at every corner, and the routed netlists pass the divider simulation with its four scan exits, the scan
-shift and the four-state runs. Each miss stands in `signoff/pending` with its figure, with the own-check items that
-release 1.0 left open (clock insertion and skew across the hierarchy, flat timing, mutant 92's argument) and two
-faults found in the review of the mends (F16, F17). An arming flop set from `rot_slot[1]` alone would take
+Hold passes at every corner, and flat timing across the hierarchy now passes in every mode and corner. The routed
+netlists pass the divider simulation with its four scan exits, the scan shift and the four-state runs. Each miss
+stands in `signoff/pending` with its figure, with the own-check items still open (the core clock's insertion and
+skew across the hierarchy and the cross-ratio table, mutant 92's and 109's arguments) and two faults found in the
+review of the mends (F16, F17). An arming flop set from `rot_slot[1]` alone would take
 `rot_slot[0]` off the early tap, but a review found it worse than the present one where a window left by shift loads
 the count, so it waits for the mend of F16 (F19).
 
@@ -58,7 +63,7 @@ Figures come from the runs named, at the commit given. Run cms-16, the release b
 | Mutants caught | 26 of 30, 14 of 20 control | lane 30 and 19 (survivor 94), top 30 and 18 (survivors 92 and 109, one mutant set aside and redrawn) | function runs of both levels in CI, 16bc196 |
 | Coverage | 90% of lines and branches | lane 100% and 100%, top 99.3% and 98.3% | function runs of both levels in CI, 16bc196 |
 | Lane sign-off | SIGNOFF PASS | PASS, 27 checks, setup +60.4 ps, hold +10.4 ps (release: +102.7 and +10.0 ps) | lane-15, f0a0994 (release build lane-13, e5de2df) |
-| Top sign-off | SIGNOFF PASS | PASS, 29 checks: setup +17.8 ps at SS, hold +1.8 ps at FF, no slew pin; the lane views it reads are optimistic on inputs (design review F10) | release build cms-16, e5de2df (the same databases as cms-15, 32792cf) |
+| Top sign-off | SIGNOFF PASS | FAIL: slack (setup -7.3 ps at SS on 2 endpoints), electrical (4 slew pins, worst 219.8 ps), clocks (core port skew 47.7 ps against 46.9 ps) and gatesim (run sync_align, since answered in the bench); hold +0.2 ps at FF; release 1.0: PASS, 29 checks, setup +17.8 ps, hold +1.8 ps | cms-22, b40e8c6 (release build cms-16, e5de2df) |
 | Insertion delay, lane alone (SS / FF) | 600 ps core, 710 ps divided | core 248.2 / 140.5 ps, quarter 324.4 / 184.4 ps | `make clock-report-lane CLOCK_STAGE=final`, lane-15, 1d8f194 |
 | Insertion delay, whole block (SS / FF) | 600 ps core, 710 ps divided | core 1,004.9 / 661.2 ps at worst (mean 594.4 ps at SS), half 615.2 ps and quarter 691.6 ps at SS at worst, routed and flat; the late core registers were not traced | `make clock-report-cms`, cms-22, b40e8c6 |
 | Skew in each domain and across cross-ratio paths | at most 100 ps | core 617.8 / 323.3 ps (SS / FF), half 61.8 ps and quarter 48.5 ps at SS, half to core pairs -429.3 ps at SS | `make clock-report-cms`, cms-22, b40e8c6 |
