@@ -49,3 +49,4 @@ cms-19g,cms,cts-stopped,,,,,,,8609e39,"trial of the tree stage on cms-19's place
 cms-20,cms,grt,-127.7,-2500.0,-82.8,0,,,9f70120,"trial on cms-19's placed top, change kept as runs/cms-20-upper-net-split.diff and not in the flow: each upper tree net over 100 um gets a driver copy for each load; the register tree's branches move by 3 to 44 ps between the placement and global-route estimates (cms-19: 11 to 89) and the core 99th percentile at FF falls from 463.8 to 409.4 ps, but the half tree gets a late tail (172 registers at 480 to 498 ps) and hold at FF reads -82.8 ps on 311 endpoints; not routed"
 cms-21,cms,grt,-51.6,-159.0,-51.0,0,,,a5db39d,"cms-19's placed top with each upper net of the core register tree over 100 um given a driver copy for each load (four nets): at global route, one corner a session, hold at FF -51.0 ps on 97 endpoints (cms-19: -70.6 on 256), setup at SS -51.6 ps (TNS -159.0), core 99th percentile at FF 446.8 ps, half 442.6 ps; not routed"
 lane-15,lane,signoff,60.4,0,10.4,0,0,1641,f0a0994,"make signoff from a clean clone at the three RTL mends (design review F12 to F14): the lane with the quarter divider's arming flop, built in 20 minutes, whole sign-off PASS, 27 checks; the worst setup path is the new one from rot_slot[0] into the arming flop on the early tap (+60.4 ps at SS, lane-14: +102.7 ps on another path)"
+cms-22,cms,signoff,-7.3,-9.4,,0,,,b40e8c6,"make signoff from a clean clone at f0a0994 (the three RTL mends, design review F12 to F14), patch stage taken up at 16bc196 with its hold mend and ended after round 1: detailed route clean in 52 min, ECO route in 39 min, patch route in 46 min; whole sign-off fails slack (setup -7.3 ps at SS from rot_lead[0] into u_lane4/rot_slot[0], design review F19), electrical (4 slew pins, worst 219.8 ps), clocks (port skew 47.7 ps against 46.9) and gatesim (run sync_align between its scan shifts, answered in the bench at 7d5e103); hold passes; flat timing passes in every mode and corner; routed netlists pass the divider, scan and four-state runs"

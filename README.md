@@ -68,12 +68,12 @@ Figures come from the runs named, at the commit given. Run cms-16, the release b
 | Insertion delay, whole block (SS / FF) | 600 ps core, 710 ps divided | core 1,004.9 / 661.2 ps at worst (mean 594.4 ps at SS), half 615.2 ps and quarter 691.6 ps at SS at worst, routed and flat; the late core registers were not traced | `make clock-report-cms`, cms-22, b40e8c6 |
 | Skew in each domain and across cross-ratio paths | at most 100 ps | core 617.8 / 323.3 ps (SS / FF), half 61.8 ps and quarter 48.5 ps at SS, half to core pairs -429.3 ps at SS | `make clock-report-cms`, cms-22, b40e8c6 |
 | Flat timing across the hierarchy | no violation | met in every mode and corner: func setup +12.1 ps at SS, hold +0.2 ps at FF, scan hold +1.2 ps at FF, no open endpoint; the cross-ratio table in `doc/cross_ratio.rst` fails on the skew of its pairs | `make flat-timing`, `make cross-ratio-table`, cms-22, b40e8c6 |
-| SLVT share | at most 35% | worst the lane, 18.6% of cells and 19.4% of area (routed) | `make check-vt`, cms-15, 32792cf |
+| SLVT share | at most 35% | worst the lane, 17.5% of cells and 18.0% of area (routed) | `make check-vt`, lane-15 and cms-22, b40e8c6 |
 | Lane utilization | 56% | 55% placed, 67.8% routed with hold buffers | lane-07, d7134a5 |
 | Channels between lanes | at most 12 um | 10.8 um | cms-08, 21dadab |
-| Static IR drop | 3% per rail (0.5% lane, 2.5% top) | lane 0.17%, top 1.22% (VDD) and 1.24% (VSS), sum 1.39% on VDD and 1.41% on VSS | sign-off and `make check-ir-sum`, cms-15, 32792cf |
-| Bloom read-to-write loop | at most 5 core cycles | 5 in all 8 bloom macros, routed netlist | `make check-bloom-loop`, cms-15, 32792cf |
-| PHY port registers | within 20 um of their pins | 10.2 um at worst, routed top | `make check-phy-registers`, cms-15, 32792cf |
+| Static IR drop | 3% per rail (0.5% lane, 2.5% top) | lane 0.19% (VDD) and 0.20% (VSS), top 1.15% and 1.24%, sum 1.34% on VDD and 1.44% on VSS | sign-off and `make check-ir-sum`, lane-15 and cms-22, b40e8c6 |
+| Bloom read-to-write loop | at most 5 core cycles | 5 in all 8 bloom macros, routed netlist | `make check-bloom-loop`, cms-22, b40e8c6 |
+| PHY port registers | within 20 um of their pins | 10.4 um at worst, routed top | `make check-phy-registers`, cms-22, b40e8c6 |
 | Scan chains | 2 a lane and 4 at the top, balanced, a lockup at every step between trees | all 20 chains shift through the routed top and lanes | `make sim-scan-cms`, cms-22, b40e8c6 |
 | Dividers | all nine rise on one core edge after sync and after shift | from zero, one and random starts: all nine rise together at S + 19 after the power-up, an aligned and a misaligned pulse, and after four scan exits that leave the count at 0, 1, 2 and 3 mod 4 every port is known from the first functional edge, every quarter rise comes on an edge where the three half ports rise, every high phase is nominal and no low phase is short, through the next pulse; routed netlists, no delays annotated | `make sim-dividers`, cms-22 and lane-15, b40e8c6 |
 | Four-state run | no control output unknown after reset and sync | RTL and routed netlists of both levels pass | `make sim-four-state`, `sim-four-state-netlist`, cms-22, b40e8c6 |
