@@ -14,12 +14,10 @@ VT_OF_SUFFIX = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
 # Flops and latches start unknown, or all at 0, all at 1 or at random with +start_zeros, +start_ones, +start_random.
 # Every net leaves x at time 0, so a clock net that settles at 1 makes an edge there, and its flops take data that
 # has not settled yet. Such a flop takes its start again at 1 ps, when no clock moves.
-START = ("  initial if ($test$plusargs(\"start_zeros\")) {state} = 1'b0; "
-         "else if ($test$plusargs(\"start_ones\")) {state} = 1'b1; "
-         "else if ($test$plusargs(\"start_random\")) {state} = $urandom;\n"
-         "  initial #1 if ({state} === 1'bx && $test$plusargs(\"start_zeros\")) {state} = 1'b0; "
-         "else if ({state} === 1'bx && $test$plusargs(\"start_ones\")) {state} = 1'b1; "
-         "else if ({state} === 1'bx && $test$plusargs(\"start_random\")) {state} = $urandom;")
+START_VALUE = ("if ($test$plusargs(\"start_zeros\")) {state} = 1'b0; "
+               "else if ($test$plusargs(\"start_ones\")) {state} = 1'b1; "
+               "else if ($test$plusargs(\"start_random\")) {state} = $urandom;")
+START = f"  initial begin {START_VALUE} #1 if ({{state}} === 1'bx) begin {START_VALUE} end end"
 
 
 def fail(message):

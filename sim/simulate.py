@@ -138,17 +138,16 @@ def sram_model(folder):
     text, count = re.subn(r"^\s*parameter corrupt_mem_on_X_p\b.*\n", lambda match: match.group(0) + known, text, flags=re.M)
     if count != 1:
         raise Failure(f"{SRAM_MODEL} has {count} parameters corrupt_mem_on_X_p, expected 1")
-    start = ("   integer start_word;\n"
-             "   initial for (start_word = 0; start_word < WORD_DEPTH; start_word = start_word + 1)\n"
-             "     if ($test$plusargs(\"start_zeros\")) mem[start_word] = {BITS{1'b0}};\n"
-             "     else if ($test$plusargs(\"start_ones\")) mem[start_word] = {BITS{1'b1}};\n"
-             "     else if ($test$plusargs(\"start_random\")) mem[start_word] = {$urandom, $urandom};\n"
-             "   integer start_pass;\n"
-             "   initial for (start_pass = 0; start_pass < 2; start_pass = start_pass + 1) begin\n"
-             "     if (start_pass == 1) #1;\n"
-             "     if (^rd_out === 1'bx && $test$plusargs(\"start_zeros\")) rd_out = {BITS{1'b0}};\n"
-             "     else if (^rd_out === 1'bx && $test$plusargs(\"start_ones\")) rd_out = {BITS{1'b1}};\n"
-             "     else if (^rd_out === 1'bx && $test$plusargs(\"start_random\")) rd_out = {$urandom, $urandom};\n"
+    start = ("   function [BITS-1:0] start_value(input integer unused);\n"
+             "     if ($test$plusargs(\"start_zeros\")) start_value = {BITS{1'b0}};\n"
+             "     else if ($test$plusargs(\"start_ones\")) start_value = {BITS{1'b1}};\n"
+             "     else start_value = {$urandom, $urandom};\n"
+             "   endfunction\n"
+             "   integer start_word;\n"
+             "   initial if (start_known) begin\n"
+             "     for (start_word = 0; start_word < WORD_DEPTH; start_word = start_word + 1) mem[start_word] = start_value(0);\n"
+             "     if (^rd_out === 1'bx) rd_out = start_value(0);\n"
+             "     #1 if (^rd_out === 1'bx) rd_out = start_value(0);\n"
              "   end\n")
     text, count = re.subn(r"^(\s*)endmodule\b", lambda match: start + match.group(0), text, count=1, flags=re.M)
     if count != 1:
