@@ -102,8 +102,8 @@ failed first at FF on a core skew of 109.1 ps from that flop's pin).
 The flat top's late-leaf case of ``make clock-report-bad`` was not rejected at
 first, because this top's latest core register (1,004.9 ps at SS) lies beyond
 the case's 200 ps on a lane flop at 624.0 ps. The case now delays that flop
-to 200 ps past the latest core register (607.9 ps here), and the check
-rejects it again.
+to 200 ps past the latest register of any clock (by 607.9 ps here, to
+1,231.9 ps), and the check rejects it again.
 
 Not done: a second patch round, and a round of the ECO stage's setup repair
 on the final database, which could size the buffers on the path to lane 4.

@@ -1,5 +1,5 @@
-# One core flop of lane 3 gets a wire delay to its clock pin that makes it 200 ps later than the latest core register
-# of the top, where the flat SPEF gives a few picoseconds, so that it is the worst insertion whatever the tree gives
+# One core flop of lane 3 gets a wire delay to its clock pin that makes it 200 ps later than the latest register of
+# any clock, where the flat SPEF gives a few picoseconds, so that it is the worst insertion whatever the tree gives
 
 set late_pin ""
 foreach pin [all_registers -edge_triggered -clock_pins] {
