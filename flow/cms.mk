@@ -264,9 +264,10 @@ $(CMS_BUILD)/swap.odb: $(CMS_BUILD)/swap.hash $(CMS_BUILD)/eco.odb
 cms-swap: $(CMS_BUILD)/swap.odb
 
 # Patch (flow/cms/patch.tcl), in rounds: the setup and slew misses that the swaps leave, mended by resizing the
-# launching registers and by buffers on the slow wires, and any hold miss at FF (see hold_clean), then the ECO stage's route session, which routes every wire
-# again inside the kept global-route guides, and the swaps again on the new route (reswapN), whose database the next
-# round, or else the final database, takes. A new route moves wires, so a pin under the margin can come out over the
+# launching registers and the buffers on the failing paths, by stronger drivers or buffers on the slow wires, a delay
+# buffer at each clock pin that flow/cms/clock_delays.tcl names, and any hold miss at FF (see hold_clean), then the
+# ECO stage's route session, which routes every wire again inside the kept global-route guides, and the swaps again on
+# the new route (reswapN), whose database the next round, or else the final database, takes. A new route moves wires, so a pin under the margin can come out over the
 # limit (run cms-15: round 1 mended two setup paths and five slew pins, and its route left one pin at 206.4 ps that
 # had been under 195 ps). A round that finds nothing to mend ends the stage and skips its route. A round whose swapped
 # database is newer than the stage's hash and than its input is kept, so that a stopped stage goes on from its last
@@ -283,7 +284,8 @@ patch_clean = awk '/^after:/ { found = 1; clean = ($$6 + 0 >= 0 && $$(NF - 2) + 
 # database's extraction, ahead of the round's patch (run cms-19: its hold swaps left -16.0 ps on six of the request
 # sample's data inputs, which no swap on their paths could mend).
 hold_clean = awk '/^after:/ { found++; if ($$13 + 0 < 0) dirty = 1 } END { exit !(found == 2 && !dirty) }' $(1)
-CMS_PATCH_INPUTS := flow/cms/patch.tcl flow/cms/max_slew.tcl $(CMS_ECO_INPUTS)
+CMS_PATCH_INPUTS := flow/cms/patch.tcl flow/cms/patch_sizing.tcl flow/cms/clock_delays.tcl flow/cms/max_slew.tcl \
+  $(CMS_ECO_INPUTS)
 CMS_PATCH_ROUNDS ?= 1 2 3
 
 $(CMS_BUILD)/patch.hash: $(CMS_BUILD)/swap.hash rehash
@@ -318,7 +320,7 @@ $(CMS_BUILD)/reswap.odb: $(CMS_BUILD)/reswap.hash $(CMS_BUILD)/swap.odb
 	  fi; \
 	  $(call cms_orfs,run RUN_SCRIPT=$(abspath flow/cms/patch.tcl) PATCH_DB=$$(realpath $$patched) \
 	    PATCH_OUT=$$(realpath -m $${stem}_place.odb) PATCH_SPEF=$$(realpath $$spef) \
-	    PATCH_SDC=$(abspath constraints/lucca_cms.func.sdc) PATCH_SLEW_MARGIN_PS=5 PATCH_THREADS=12 \
+	    PATCH_SDC=$(abspath constraints/lucca_cms.func.sdc) PATCH_SETUP_MARGIN_PS=20 PATCH_SLEW_MARGIN_PS=5 PATCH_THREADS=12 \
 	    RUN_LOG_NAME_STEM=6_patch$${round}) > $$stem.rpt; \
 	  echo "patch round $$round:"; grep -h '^before:\|^setup:\|^slew:\|^cells changed' $$stem.rpt; \
 	  if grep -q '^cells changed: 0$$' $$stem.rpt && [ $$mended = 0 ]; then \

@@ -1,10 +1,13 @@
-# Patch of the swapped top: the last setup and slew misses mended with cells that move
+# Patch of the swapped top: the last setup, slew and clock-pin misses mended with cells that move
 #
 # After the threshold-voltage swaps of run cms-14 the top missed setup at SS on two endpoints (-15.6 ps and
 # -11.6 ps), both launched by a lead count register (SDFHx1) whose output drives six loads with an 88 ps edge, and
 # five pins stayed over the slew limit on long wires whose drivers were already SLVT. Each register that launches a
-# failing setup path takes the SDFHx4 of its own flavour, and each data pin over the slew limit less the margin gets a
-# buffer halfway along its wire, which drives it and the loads within 15 um of it. The new and resized cells are
+# failing setup path takes the SDFHx4 of its own flavour. Each buffer and inverter on a path under the setup margin
+# then tries stronger sizes (flow/cms/patch_sizing.tcl). A net with a data pin over the slew limit less the margin
+# first tries a stronger driver; where none serves, each such pin gets a buffer halfway along its wire, which drives
+# it and the loads within 15 um of it. Each register that flow/cms/clock_delays.tcl names gets one delay buffer in
+# front of its clock pin, once. The new and resized cells are
 # legalised with every other cell locked, and the database is written without fill, for the ECO stage's route
 # session (flow/cms/eco.tcl, ECO_STEP route), which routes every wire again inside the kept global-route guides.
 #
@@ -14,10 +17,11 @@
 #
 # A database with nothing to mend is written as it came, with "cells changed: 0", and the stage's route is skipped.
 #
-# Settings: PATCH_DB, PATCH_OUT, PATCH_SPEF, PATCH_SDC, PATCH_SLEW_MARGIN_PS, PATCH_THREADS; from the
-# configuration: SLOW_LIB_FILES, DONT_USE_CELLS.
+# Settings: PATCH_DB, PATCH_OUT, PATCH_SPEF, PATCH_SDC, PATCH_SETUP_MARGIN_PS, PATCH_SLEW_MARGIN_PS,
+# PATCH_THREADS; from the configuration: SLOW_LIB_FILES, DONT_USE_CELLS.
 
-foreach name {PATCH_DB PATCH_OUT PATCH_SPEF PATCH_SDC PATCH_SLEW_MARGIN_PS PATCH_THREADS SLOW_LIB_FILES} {
+foreach name {PATCH_DB PATCH_OUT PATCH_SPEF PATCH_SDC PATCH_SETUP_MARGIN_PS PATCH_SLEW_MARGIN_PS PATCH_THREADS
+              SLOW_LIB_FILES DONT_USE_CELLS} {
   if {![info exists ::env($name)] || $::env($name) eq ""} { error "$name is not set" }
 }
 foreach library $::env(SLOW_LIB_FILES) { read_liberty $library }
@@ -30,6 +34,7 @@ set ::env(SIGNOFF_ROLE) slow
 read_sdc $::env(PATCH_SDC)
 if {![file readable $::env(PATCH_SPEF)]} { error "PATCH_SPEF $::env(PATCH_SPEF) cannot be read" }
 read_spef $::env(PATCH_SPEF)
+set_dont_use $::env(DONT_USE_CELLS)
 set_thread_count $::env(PATCH_THREADS)
 
 proc slacks {when} {
@@ -42,9 +47,11 @@ proc xy {iterm} {
   return [list $x $y]
 }
 source $::env(PROJECT_ROOT)/flow/cms/max_slew.tcl
+source $::env(PROJECT_ROOT)/flow/cms/patch_sizing.tcl
+source $::env(PROJECT_ROOT)/flow/cms/clock_delays.tcl
 slacks before
 
-# Targets, found before any edit: the registers that launch failing setup paths, and the data pins near the slew limit
+# Registers that launch failing setup paths, found before any edit
 # The start points are read from the path ends first, and only then are their pins queried: with a path end at a
 # lane's input pin, the lane view's constraint tables made the next path end's query crash (signal 11 in
 # sta::Path::vertex) once the loop had read properties of the first path's pins (run lane-12)
@@ -63,20 +70,6 @@ foreach name [lsort -unique $starts] {
   lappend registers [get_full_name [get_cells -of_objects $start]]
 }
 set registers [lsort -unique $registers]
-set slew_pins {}
-set limit [expr {200.0 - $::env(PATCH_SLEW_MARGIN_PS)}]
-foreach pin [get_pins -hierarchical *] {
-  if {[get_property $pin direction] ne "input"} continue
-  set slew [max_slew $pin]
-  if {$slew eq "" || $slew < $limit || [llength [get_property $pin clocks]]} continue
-  lappend slew_pins [get_full_name $pin] $slew
-}
-# Output ports are left to the swaps, which take their drivers to SLVT
-foreach port [get_ports -quiet * -filter "direction==output"] {
-  set slew [max_slew $port]
-  if {$slew ne "" && $slew >= 200.0} { puts "slew: port [get_full_name $port] at $slew ps is not patched" }
-}
-
 set changed {}
 
 # Registers to their strongest drive
@@ -92,11 +85,48 @@ foreach name $registers {
   puts "setup: $name from $master to $twin"
 }
 
+# Buffers and inverters on the paths under the setup margin to stronger sizes
+set changed [concat $changed [size_failing_paths $::env(PATCH_SETUP_MARGIN_PS) 3]]
+
+# Clock pins to delay
+set changed [concat $changed [delay_clock_pins $clock_delay_registers]]
+
+# Slew targets, read after the sizing, which loads the sized cells' drivers more
+set slew_pins {}
+set limit [expr {200.0 - $::env(PATCH_SLEW_MARGIN_PS)}]
+foreach pin [get_pins -hierarchical *] {
+  if {[get_property $pin direction] ne "input"} continue
+  set slew [max_slew $pin]
+  if {$slew eq "" || $slew < $limit || [llength [get_property $pin clocks]]} continue
+  lappend slew_pins [get_full_name $pin] $slew
+}
+# Output ports are left to the swaps, which take their drivers to SLVT
+foreach port [get_ports -quiet * -filter "direction==output"] {
+  set slew [max_slew $port]
+  if {$slew ne "" && $slew >= 200.0} { puts "slew: port [get_full_name $port] at $slew ps is not patched" }
+}
+
+# Drivers of the nets with slow pins to a stronger size, where one serves. The new size keeps 30 ps under the limit,
+# since the far pins sit on long wires that the round's route lays again.
+set slew_nets {}
+foreach {pin_name slew} $slew_pins {
+  lappend slew_nets [get_full_name [get_nets -of_objects [get_pins $pin_name]]]
+}
+set sized_nets [dict create]
+foreach net_name [lsort -unique $slew_nets] {
+  set driver [size_driver_for_slew $net_name 170.0]
+  if {$driver ne ""} {
+    lappend changed $driver
+    dict set sized_nets $net_name 1
+  }
+}
+
 # Buffers halfway along the wires to the slow pins
 set index 0
 set done [dict create]
 foreach {pin_name slew} $slew_pins {
   if {[dict exists $done $pin_name]} continue
+  if {[dict exists $sized_nets [get_full_name [get_nets -of_objects [get_pins $pin_name]]]]} continue
   set load [sta::sta_to_db_pin [get_pins $pin_name]]
   set net [$load getNet]
   set driver ""
@@ -128,6 +158,7 @@ foreach {pin_name slew} $slew_pins {
     [$net getName] [llength $pins] [$buffer getName] $x $y [expr {$dx / 1000.0}] [expr {$dy / 1000.0}]]
   incr index
 }
+set changed [lsort -unique $changed]
 puts "cells changed: [llength $changed]"
 if {![llength $changed]} {
   write_db $::env(PATCH_OUT)
