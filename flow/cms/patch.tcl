@@ -5,8 +5,8 @@
 # five pins stayed over the slew limit on long wires whose drivers were already SLVT. Each register that launches a
 # failing setup path takes the SDFHx4 of its own flavour. Each buffer and inverter on a path under the setup margin
 # then tries stronger sizes (flow/cms/patch_sizing.tcl). A net with a data pin over the slew limit less the margin
-# first tries a stronger driver; where none serves, each such pin gets a buffer halfway along its wire, which drives
-# it and the loads within 15 um of it. Each register that flow/cms/clock_delays.tcl names gets one delay buffer in
+# first tries a stronger driver; where none serves alone, each such pin also gets a buffer halfway along its wire,
+# which drives it and the loads within 15 um of it. Each register that flow/cms/clock_delays.tcl names gets one delay buffer in
 # front of its clock pin, once. The new and resized cells are
 # legalised with every other cell locked, and the database is written without fill, for the ECO stage's route
 # session (flow/cms/eco.tcl, ECO_STEP route), which routes every wire again inside the kept global-route guides.
@@ -114,11 +114,9 @@ foreach {pin_name slew} $slew_pins {
 }
 set sized_nets [dict create]
 foreach net_name [lsort -unique $slew_nets] {
-  set driver [size_driver_for_slew $net_name 170.0]
-  if {$driver ne ""} {
-    lappend changed $driver
-    dict set sized_nets $net_name 1
-  }
+  lassign [size_driver_for_slew $net_name 170.0] driver met
+  if {$driver ne ""} { lappend changed $driver }
+  if {$met} { dict set sized_nets $net_name 1 }
 }
 
 # Buffers halfway along the wires to the slow pins

@@ -77,43 +77,64 @@ proc size_failing_paths {margin_ps max_steps} {
 }
 
 # size_driver_for_slew: the far pins of a net over the slew limit less the margin, where the net's driver is a buffer
-# or an inverter. After run cms-22's first patch round, five single-load buffers on the request sample gates' test
-# enable (net36342) still saw up to 219.8 ps, 55 to 65 um from its BUFx4 driver, which also drives eighteen scan
-# enables beside it: a buffer halfway to each far pin left the driver with the same long wire. A BUFx12f driver
-# brought every pin of that net under 160 ps in a trial on the same extraction. The driver takes the weakest size of
-# its kind and threshold voltage that puts every input pin of the net under the limit, as long as the design's worst
-# setup slack does not get worse; returns the driver (odb), or "" where no size does, and the driver is left as it was.
+# or an inverter. In run cms-22 the request sample gates' test enable (net36342) ran 55 to 65 um from its BUFx4
+# driver, which also drives eighteen scan enables beside it, to five gates at up to 341.8 ps. The first patch round
+# gave each far gate a buffer halfway along the wire, and their inputs still saw up to 219.8 ps after the round's
+# route, since the driver kept the same long wire; on that route a BUFx10 driver brought every pin under 162.4 ps in a
+# trial. The driver takes the weakest size of its kind and threshold voltage that puts every input pin of the net
+# under the limit; where none does, the size that gives the slowest pin the least slew, if that is at least 10% less
+# than now, and the slow pins then get their buffers as well. A size that makes the design's worst setup slack worse
+# is not taken. Returns a list of the driver (odb, or "" where it keeps its size) and whether every pin is now under
+# the limit.
 proc size_driver_for_slew {net_name limit_ps} {
   set net [get_nets $net_name]
   set driver ""
   foreach pin [get_pins -quiet -of_objects $net] {
     if {[get_property $pin direction] eq "output"} { set driver [get_cells -of_objects $pin] }
   }
-  if {$driver eq ""} { return "" }
+  if {$driver eq ""} { return [list "" 0] }
   set master [get_property $driver ref_name]
-  if {![regexp {^(BUF|INV)(x[0-9]+f?)_(ASAP7_75t_[A-Z]+)$} $master -> kind size flavour]} { return "" }
+  if {![regexp {^(BUF|INV)(x[0-9]+f?)_(ASAP7_75t_[A-Z]+)$} $master -> kind size flavour]} { return [list "" 0] }
   set ladder [dict get $::patch_ladders $kind]
   set at [lsearch -exact $ladder $kind$size]
-  if {$at < 0} { return "" }
+  if {$at < 0} { return [list "" 0] }
   set wns [sta::worst_slack -max]
+  set start [slowest_input $net]
+  set best $master
+  set best_slew $start
   foreach step [lrange $ladder [expr {$at + 1}] end] {
     set candidate [lindex [get_lib_cells -quiet */${step}_$flavour] 0]
     if {$candidate eq ""} continue
     replace_cell $driver $candidate
-    set worst 0.0
-    foreach pin [get_pins -quiet -of_objects $net] {
-      if {[get_property $pin direction] ne "input"} continue
-      set slew [max_slew $pin]
-      if {$slew ne "" && $slew > $worst} { set worst $slew }
+    set worst [slowest_input $net]
+    if {[sta::worst_slack -max] < $wns - 0.01} continue
+    if {$worst < $limit_ps} {
+      puts [format "slew: driver %s of %s from %s to %s, slowest pin from %.1f to %.1f ps" [get_full_name $driver] \
+        $net_name $master ${step}_$flavour $start $worst]
+      return [list [sta::sta_to_db_inst $driver] 1]
     }
-    if {$worst < $limit_ps && [sta::worst_slack -max] >= $wns - 0.01} {
-      puts [format "slew: driver %s of %s from %s to %s, slowest pin %.1f ps" [get_full_name $driver] $net_name \
-        $master ${step}_$flavour $worst]
-      return [sta::sta_to_db_inst $driver]
+    if {$worst < $best_slew} {
+      set best ${step}_$flavour
+      set best_slew $worst
     }
   }
+  replace_cell $driver [lindex [get_lib_cells */$best] 0]
+  if {$best ne $master && $best_slew < 0.9 * $start} {
+    puts [format "slew: driver %s of %s from %s to %s, slowest pin from %.1f to %.1f ps, and buffers too" \
+      [get_full_name $driver] $net_name $master $best $start $best_slew]
+    return [list [sta::sta_to_db_inst $driver] 0]
+  }
   replace_cell $driver [lindex [get_lib_cells */$master] 0]
-  return ""
+  return [list "" 0]
+}
+proc slowest_input {net} {
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects $net] {
+    if {[get_property $pin direction] ne "input"} continue
+    set slew [max_slew $pin]
+    if {$slew ne "" && $slew > $worst} { set worst $slew }
+  }
+  return $worst
 }
 
 # delay_clock_pins: one BUFx2 of the tree's threshold voltage in front of each named register's clock pin, beside
