@@ -100,10 +100,11 @@ foreach pin [get_pins -hierarchical *] {
   if {$slew eq "" || $slew < $limit || [llength [get_property $pin clocks]]} continue
   lappend slew_pins [get_full_name $pin] $slew
 }
-# Output ports are left to the swaps, which take their drivers to SLVT
+# Output ports over the limit less the margin take a stronger driver alone (the swaps take it to SLVT as well)
+set slow_ports {}
 foreach port [get_ports -quiet * -filter "direction==output"] {
   set slew [max_slew $port]
-  if {$slew ne "" && $slew >= 200.0} { puts "slew: port [get_full_name $port] at $slew ps is not patched" }
+  if {$slew ne "" && $slew >= $limit} { lappend slow_ports $port $slew }
 }
 
 # Drivers of the nets with slow pins to a stronger size, where one serves. The new size keeps 30 ps under the limit,
@@ -113,6 +114,15 @@ foreach {pin_name slew} $slew_pins {
   lappend slew_nets [get_full_name [get_nets -of_objects [get_pins $pin_name]]]
 }
 set sized_nets [dict create]
+foreach {port slew} $slow_ports {
+  set net_name [[[$block findBTerm [get_full_name $port]] getNet] getName]
+  lassign [size_driver_for_slew $net_name 170.0] driver met
+  if {$driver ne ""} { lappend changed $driver }
+  if {!$met} {
+    puts [format "slew: port %s at %.1f ps has no driver size under the limit, left to the swaps" \
+      [get_full_name $port] $slew]
+  }
+}
 foreach net_name [lsort -unique $slew_nets] {
   lassign [size_driver_for_slew $net_name 170.0] driver met
   if {$driver ne ""} { lappend changed $driver }

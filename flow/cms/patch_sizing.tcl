@@ -85,7 +85,8 @@ proc size_failing_paths {margin_ps max_steps} {
 # under the limit; where none does, the size that gives the slowest pin the least slew, if that is at least 10% less
 # than now, and the slow pins then get their buffers as well. A size that makes the design's worst setup slack worse
 # is not taken. Returns a list of the driver (odb, or "" where it keeps its size) and whether every pin is now under
-# the limit.
+# the limit. An output port's net is sized the same way (run cms-23: scan_out[7] at 203.3 ps at SS, 114 um from its
+# BUFx3 port buffer).
 proc size_driver_for_slew {net_name limit_ps} {
   set net [get_nets $net_name]
   set driver ""
@@ -127,11 +128,15 @@ proc size_driver_for_slew {net_name limit_ps} {
   replace_cell $driver [lindex [get_lib_cells */$master] 0]
   return [list "" 0]
 }
+# The slowest edge at a load of the net: a cell's input pin or an output port
 proc slowest_input {net} {
   set worst 0.0
+  set loads [get_ports -quiet -of_objects $net -filter "direction==output"]
   foreach pin [get_pins -quiet -of_objects $net] {
-    if {[get_property $pin direction] ne "input"} continue
-    set slew [max_slew $pin]
+    if {[get_property $pin direction] eq "input"} { lappend loads $pin }
+  }
+  foreach load $loads {
+    set slew [max_slew $load]
     if {$slew ne "" && $slew > $worst} { set worst $slew }
   }
   return $worst
