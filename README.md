@@ -101,7 +101,7 @@ Verilog, and rumur for `make model`. `build/` holds every output and is not part
 | `make ci` | The test command: the checks run at every landing (see below) |
 | `make signoff` | Both levels from a clean checkout to GDS, `signoff run` on each with `--record`, then every own check and simulation below (outside CI, about six hours (6 h 6 min for the release build, runs lane-13 and cms-16): in run cms-13 the lane's sign-off took 30 minutes beside the top's build, the top 84 minutes to its first route with detailed routing on twelve threads, ECO round 1 about 65 (sessions 25, route 39), the swap stage 4 (run cms-14), each patch round about 55 (route 47 to 58, run cms-15), and the top's sign-off 60; a round that finds the last route clean ends the ECO stage, and `CMS_ECO_ROUNDS` in the environment sets the rounds, one by default. The stage has no limit on the router's time: cms-13's second round stalled there for over two hours and was stopped) |
 | `make lane-synth`, `lane-floorplan`, `lane-place`, `lane-cts`, `lane-grt`, `lane-final`, `lane-views` | The lane's stages to GDS and its timing and LEF views |
-| `make cms-synth`, `cms-floorplan`, `cms-place`, `cms-cts`, `cms-hold`, `cms-grt`, `cms-routed`, `cms-eco`, `cms-swap`, `cms-patch`, `cms-final` | The top's stages to GDS, with the lane's views and GDS. `cms-eco` is the ECO stage on the routed top: rounds (one by default, `CMS_ECO_ROUNDS` in the environment) of repair sessions (hold at FF in both modes, then setup, slew and hold at SS) on the extracted wires of the last route, each followed by a new route inside the old global-route guides of every net that the repairs left in place. `cms-swap` then swaps cells between the kit's threshold-voltage flavours on the routed database, which share one layout: data cells of failing setup paths and drivers of slow pins to SLVT at SS, back or to RVT for hold at FF in both modes, with the swaps listed in `build/cms/swap.list`. `cms-patch` then runs rounds (three at most, `CMS_PATCH_ROUNDS` in the environment) while the last swaps leave a setup miss or a slew pin at SS: it resizes the registers that launch failing paths, buffers the slow wires, routes every wire again inside the kept guides and swaps again |
+| `make cms-synth`, `cms-floorplan`, `cms-place`, `cms-cts`, `cms-hold`, `cms-grt`, `cms-routed`, `cms-eco`, `cms-swap`, `cms-patch`, `cms-final` | The top's stages to GDS, with the lane's views and GDS. `cms-eco` is the ECO stage on the routed top: rounds (one by default, `CMS_ECO_ROUNDS` in the environment) of repair sessions (hold at FF in both modes, then setup, slew and hold at SS) on the extracted wires of the last route, each followed by a new route inside the old global-route guides of every net that the repairs left in place. `cms-swap` then swaps cells between the kit's threshold-voltage flavours on the routed database, which share one layout: data cells of failing setup paths and drivers of slow pins to SLVT at SS, back or to RVT for hold at FF in both modes, with the swaps listed in `build/cms/swap.list`. `cms-patch` then runs rounds (three at most, `CMS_PATCH_ROUNDS` in the environment) while the last swaps leave a setup miss or a slew pin at SS or a hold miss at FF: it mends hold misses with the ECO stage's delay buffers, resizes the registers that launch failing paths and the buffers and inverters on paths under 20 ps, gives slow nets and output ports a stronger driver or buffers, puts a delay buffer at each clock pin that `flow/cms/clock_delays.tcl` names, routes every wire again inside the kept guides and swaps again |
 | `make checks`, `make checks-bad` | SLVT share, routed layers, the sum of the levels' IR drop and the bloom loop, and each on a bad input |
 | `make clock-report-lane`, `clock-report-cms`, `clock-report-bad` | Insertion delay and skew per domain and across the cross-ratio pairs, at SS and FF |
 | `make flat-timing`, `flat-spef-bad`, `cross-ratio-table` | Flat timing of the top with every lane copy on one joined SPEF a corner, both modes and corners, the merge refusing a net cut at a lane pin, and the table in `doc/cross_ratio.rst` |
@@ -110,7 +110,9 @@ Verilog, and rumur for `make model`. `build/` holds every output and is not part
 | `make model` | The protocol models and the reference model's vectors (outside CI, about 5 minutes) |
 | `make handoff` | The views for chip integration in `build/handoff/` (the top's GDS with the lanes merged, the lane's LEF and Liberty, both netlists, SPEF, the SDC of both modes and the cross-ratio table) with a manifest of sizes, hashes and sources, refused when an input is missing or differs from what sign-off read |
 
-Each stage keeps its database under `build/` and is redone only when the content of its inputs changes.
+Each stage keeps its database under `build/` and is redone only when the content of its inputs changes. Two trial
+changes to the top's tree stage that the flow does not take stay in `runs/` as diffs, outside the build and CI:
+`runs/cms-10t-clock-tree.diff` applies at 14047ba and `runs/cms-20-upper-net-split.diff` at 9f70120.
 
 `make ci` runs `signoff run --only lock,design,bench,mutants,coverage` for both levels, the lane through global
 placement, `signoff run --early` on the placed lane and on the top's synthesized netlist, and
