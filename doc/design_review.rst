@@ -1009,7 +1009,12 @@ specification and interface alone, and that review found F16 to F18.
        path is the worst, at +60.4 ps (run lane-15, lane-14: +102.7 ps on
        another path).
      - medium
-     - Not yet changed. An arming flop set where ``rot_slot[1]`` is 1 (a
+     - The lane is not changed. The top's patch stage now sizes the buffers
+       and inverters on each path under 20 ps: the path from
+       ``rot_lead[0]`` to lane 4 takes stronger sizes on six of its
+       repeaters, and in run cms-23's sign-off it meets setup at SS by
+       39.6 ps (the top's worst path, from the core reset into lane 0, by
+       24.0 ps). An arming flop set where ``rot_slot[1]`` is 1 (a
        count of 2 or 3 mod 4) needs no ``rot_slot[0]`` and, for a count that
        runs on, gives the same first rise at every scan exit (all 16 counts,
        and 192 align events after an exit, simulated with both rules). The
@@ -1021,4 +1026,5 @@ specification and interface alone, and that review found F16 to F18.
        fault. It waits for F16's mend, or for a flop that sets only where
        ``rot_slot[1]`` has been 1 on two edges (simulated, but it moves the
        first rise after an exit at 3 mod 4 from edge 3 to edge 7).
-     - run cms-22's swap report at SS
+     - run cms-22's swap report at SS; the slack check of the top's
+       sign-off

@@ -11,7 +11,7 @@ OpenROAD-flow-scripts and our own Tcl. The lane (`lucca_lane`) is hardened once 
 
 ![Routed lane](doc/images/lane_routed.png)
 
-The routed top of run cms-22, not signed off (`make cms-image-routed`: lanes in orange, SRAMs in red, the keep-out in grey, the top's
+The routed top of run cms-24 (`make cms-image-routed`: lanes in orange, SRAMs in red, the keep-out in grey, the top's
 cells in blue, M7 straps in green), and the routed lane of run lane-07, the flow's own routing picture scaled down
 (`make lane-image`).
 
