@@ -112,3 +112,34 @@ round 2: swaps                          setup at SS +21.0 ps, no slew pin; hold 
                                         FF +0.3 ps, scan hold +2.3 ps; no swap
 round 3                                 nothing left to mend, and the stage ended
 ======================================  ============================================
+
+``signoff run signoff/lucca_cms.toml -j 12 --record`` at 552c9ba, with run
+lane-15's sign-off report at 852aef4 beside it, gives **SIGNOFF PASS
+lucca_cms: 29 passed** in 50 minutes:
+
+=============================  ==================  ==================
+Figure                         cms-22              cms-24
+=============================  ==================  ==================
+setup at SS, func              -7.3 ps             +21.0 ps
+hold at FF                     +0.2 ps             +0.3 ps
+slew pins over 200 ps          4                   0 (worst
+                                                   ``scan_out[1]``,
+                                                   194.3 ps)
+core port skew at SS           47.7 ps             36.2 ps
+IR drop, top (VDD / VSS)       1.15 / 1.24%        1.16 / 1.24%
+=============================  ==================  ==================
+
+Mutants 92 and 109 survive as before. With the sign-off in place, the own
+checks ran on this database: SLVT share, routed layers, IR sum, bloom loop,
+PHY port registers, both floorplan checks and the lane's clock report pass.
+Flat timing passes in every mode and corner (func setup +20.6 ps at SS,
+hold +0.3 ps at FF, scan hold +0.3 ps at FF). The divider simulation with
+four scan exits (558 s, all three starts), the scan shift and the four-state
+netlist runs pass on the routed netlists. The top's clock report still
+fails on the core clock (1,007.5 ps insertion and 459.4 ps skew at SS), from
+the registers behind the answer gate's copy 1, whose tree branch crosses the
+PLL keep-out and back; so does the cross-ratio table.
+
+Not done: a build of cms-24 from an empty build folder. Its stages before
+the patch are cms-22's clean build, whose content hashes matched, and the
+patch stage ran whole from its first round.

@@ -50,3 +50,5 @@ cms-20,cms,grt,-127.7,-2500.0,-82.8,0,,,9f70120,"trial on cms-19's placed top, c
 cms-21,cms,grt,-51.6,-159.0,-51.0,0,,,a5db39d,"cms-19's placed top with each upper net of the core register tree over 100 um given a driver copy for each load (four nets): at global route, one corner a session, hold at FF -51.0 ps on 97 endpoints (cms-19: -70.6 on 256), setup at SS -51.6 ps (TNS -159.0), core 99th percentile at FF 446.8 ps, half 442.6 ps; not routed"
 lane-15,lane,signoff,60.4,0,10.4,0,0,1641,f0a0994,"make signoff from a clean clone at the three RTL mends (design review F12 to F14): the lane with the quarter divider's arming flop, built in 20 minutes, whole sign-off PASS, 27 checks; the worst setup path is the new one from rot_slot[0] into the arming flop on the early tap (+60.4 ps at SS, lane-14: +102.7 ps on another path)"
 cms-22,cms,signoff,-7.3,-9.4,,0,,,b40e8c6,"make signoff from a clean clone at f0a0994 (the three RTL mends, design review F12 to F14), patch stage taken up at 16bc196 with its hold mend and ended after round 1: detailed route clean in 52 min, ECO route in 39 min, patch route in 46 min; whole sign-off fails slack (setup -7.3 ps at SS from rot_lead[0] into u_lane4/rot_slot[0], design review F19), electrical (4 slew pins, worst 219.8 ps), clocks (port skew 47.7 ps against 46.9) and gatesim (run sync_align between its scan shifts, answered in the bench at 7d5e103); hold passes; flat timing passes in every mode and corner; routed netlists pass the divider, scan and four-state runs"
+cms-23,cms,signoff,24.0,0,0.1,0,,,852aef4,"cms-22's stages to its swaps, patch stage again from round 1 with path sizing (31 buffers on 6 paths into lane 4), net36342's driver to BUFx16f with its halfway buffers, and one clock-pin delay buffer: route clean in 52 min, swaps give setup +24.0 ps at SS and hold +0.1 ps at FF; sign-off stopped after 27 checks: slack, clocks and gatesim pass (failed only on their stale pending rows), electrical fails on scan_out[7] alone (203.3 ps)"
+cms-24,cms,signoff,21.0,0,0.3,0,,,552c9ba,"as cms-23 with output ports over the slew margin given a stronger driver (80946a5, scan_out[7] BUFx3 to BUFx6f): two patch rounds (round 2: 3 hold buffers and one driver), routes clean in 37 and 41 min; whole sign-off at 552c9ba: SIGNOFF PASS, 29 checks, setup +21.0 ps at SS, hold +0.3 ps at FF, port skew 36.2 ps, worst slew 194.3 ps (scan_out[1]); flat timing passes in every mode and corner (func setup +20.6 ps at SS, hold +0.3 ps at FF); routed netlists pass the divider, scan and four-state runs"

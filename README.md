@@ -15,28 +15,27 @@ The routed top of run cms-24 (`make cms-image-routed`: lanes in orange, SRAMs in
 cells in blue, M7 straps in green), and the routed lane of run lane-07, the flow's own routing picture scaled down
 (`make lane-image`).
 
-**Status: no layout of main is signed off.** Main carries three RTL mends found at the block's ports after release
-1.0: a threshold write lost when another followed within three rotations, a stale epoch tag in the scrub after a
-short core reset, and a short quarter-clock phase after scan shift when the count was 1 mod 4 (design review F12 to
-F14). `make signoff` from a clean clone at f0a0994 (runs lane-15 and cms-22, with the top's last steps at 16bc196)
-gives the lane SIGNOFF PASS (27 checks, setup +60.4 ps at SS, hold +10.4 ps). The top misses four sign-off checks:
+**Status: both levels of main give SIGNOFF PASS (runs lane-15 and cms-24), but our own checks still miss the core
+clock's insertion and skew across the hierarchy, so the layout is not signed off as a whole.** Main carries three RTL
+mends found at the block's ports after release 1.0: a threshold write lost when another followed within three
+rotations, a stale epoch tag in the scrub after a short core reset, and a short quarter-clock phase after scan shift
+when the count was 1 mod 4 (design review F12 to F14).
 
-- slack: setup at SS -7.3 ps on 2 endpoints, from the rotation's lead count into lane 4's `rot_slot[0]`, which the
-  lane's arming flop for F14 now reads on the early tap of its clock (design review F19);
-- electrical: 4 pins over the 200 ps slew limit (worst 219.8 ps), on the test-enable net of the request sample
-  gate's copies;
-- clocks: port skew of the core clock 47.7 ps against 46.9 ps;
-- gatesim: run sync_align on the final netlist, between its scan shifts, where the bench judged the AXI slave
-  before its reset; the bench since leaves that unjudged, and the run then passes on the same netlist, but the
-  whole check has not been run again.
+- The lane is run lane-15, from `make signoff` on a clean clone at f0a0994: SIGNOFF PASS, 27 checks, setup +60.4 ps at
+  SS, hold +10.4 ps at FF (signed off again at 852aef4 with the same figures).
+- The top is run cms-24: the stages of that clean build (run cms-22) up to its threshold-voltage swaps, then the
+  patch stage at 80946a5, which now sizes the buffers on paths under 20 ps, gives slow nets and output ports a
+  stronger driver, and delays one port register's clock pin (record in `runs/cms-23-patch-sizing.rst`). Its sign-off
+  at 552c9ba gives SIGNOFF PASS with 29 checks: setup +21.0 ps at SS, hold +0.3 ps at FF.
+- Flat timing across the hierarchy passes in every mode and corner (func setup +20.6 ps at SS, hold +0.3 ps at FF).
+  The routed netlists pass the divider simulation with its four scan exits, the scan shift and the four-state runs.
 
-Hold passes at every corner, and flat timing across the hierarchy now passes in every mode and corner. The routed
-netlists pass the divider simulation with its four scan exits, the scan shift and the four-state runs. Each miss
-stands in `signoff/pending` with its figure, with the own-check items still open (the core clock's insertion and
-skew across the hierarchy and the cross-ratio table, mutant 92's and 109's arguments) and two faults found in the
-review of the mends (F16, F17). An arming flop set from `rot_slot[1]` alone would take
-`rot_slot[0]` off the early tap, but a review found it worse than the present one where a window left by shift loads
-the count, so it waits for the mend of F16 (F19).
+Open, each in `signoff/pending` with its figure: the core clock's insertion and skew across the hierarchy (1,007.5 ps
+and 459.4 ps at SS, from the registers behind one answer gate copy, whose tree branch crosses the PLL keep-out and
+back) and with it the cross-ratio table, mutant 92's and 109's arguments, and two faults found in the review of the
+mends (F16, F17). The lane's arming flop reads `rot_slot[0]` on the early tap of its clock (F19), which the top now
+meets by sizing; an arming flop set from `rot_slot[1]` alone would take it off that tap, but a review found it worse
+than the present one where a window left by shift loads the count, so it waits for the mend of F16.
 
 ## Release 1.0
 
@@ -62,21 +61,21 @@ Figures come from the runs named, at the commit given. Run cms-16, the release b
 | Bench runs | all pass | lane 16 of 16, top 16 of 16 | function runs of both levels in CI, 16bc196 |
 | Mutants caught | 26 of 30, 14 of 20 control | lane 30 and 19 (survivor 94), top 30 and 18 (survivors 92 and 109, one mutant set aside and redrawn) | function runs of both levels in CI, 16bc196 |
 | Coverage | 90% of lines and branches | lane 100% and 100%, top 99.3% and 98.3% | function runs of both levels in CI, 16bc196 |
-| Lane sign-off | SIGNOFF PASS | PASS, 27 checks, setup +60.4 ps, hold +10.4 ps (release: +102.7 and +10.0 ps) | lane-15, f0a0994 (release build lane-13, e5de2df) |
-| Top sign-off | SIGNOFF PASS | FAIL: slack (setup -7.3 ps at SS on 2 endpoints), electrical (4 slew pins, worst 219.8 ps), clocks (core port skew 47.7 ps against 46.9 ps) and gatesim (run sync_align, since answered in the bench); hold +0.2 ps at FF; release 1.0: PASS, 29 checks, setup +17.8 ps, hold +1.8 ps | cms-22, b40e8c6 (release build cms-16, e5de2df) |
+| Lane sign-off | SIGNOFF PASS | PASS, 27 checks, setup +60.4 ps, hold +10.4 ps (release: +102.7 and +10.0 ps) | lane-15, f0a0994, again at 852aef4 (release build lane-13, e5de2df) |
+| Top sign-off | SIGNOFF PASS | PASS, 29 checks, setup +21.0 ps at SS, hold +0.3 ps at FF, core port skew 36.2 ps against 46.9 ps, worst slew 194.3 ps (release 1.0: PASS, 29 checks, setup +17.8 ps, hold +1.8 ps) | cms-24, 552c9ba (release build cms-16, e5de2df) |
 | Insertion delay, lane alone (SS / FF) | 600 ps core, 710 ps divided | core 248.2 / 140.5 ps, quarter 324.4 / 184.4 ps | `make clock-report-lane CLOCK_STAGE=final`, lane-15, 1d8f194 |
-| Insertion delay, whole block (SS / FF) | 600 ps core, 710 ps divided | core 1,004.9 / 661.2 ps at worst (mean 594.4 ps at SS), half 615.2 ps and quarter 691.6 ps at SS at worst, routed and flat; the late core registers were not traced | `make clock-report-cms`, cms-22, b40e8c6 |
-| Skew in each domain and across cross-ratio paths | at most 100 ps | core 617.8 / 323.3 ps (SS / FF), half 61.8 ps and quarter 48.5 ps at SS, half to core pairs -429.3 ps at SS | `make clock-report-cms`, cms-22, b40e8c6 |
-| Flat timing across the hierarchy | no violation | met in every mode and corner: func setup +12.1 ps at SS, hold +0.2 ps at FF, scan hold +1.2 ps at FF, no open endpoint; the cross-ratio table in `doc/cross_ratio.rst` fails on the skew of its pairs | `make flat-timing`, `make cross-ratio-table`, cms-22, b40e8c6 |
-| SLVT share | at most 35% | worst the lane, 17.5% of cells and 18.0% of area (routed) | `make check-vt`, lane-15 and cms-22, b40e8c6 |
+| Insertion delay, whole block (SS / FF) | 600 ps core, 710 ps divided | core 1,007.5 / 663.2 ps at worst (mean 595.0 ps at SS), half 615.3 ps and quarter 691.5 ps at SS at worst, routed and flat; the late core registers sit behind the answer gate's copy 1, whose tree branch crosses the PLL keep-out and back | `make clock-report-cms`, cms-24, 552c9ba |
+| Skew in each domain and across cross-ratio paths | at most 100 ps | core 459.4 / 325.2 ps (SS / FF), half 61.5 ps and quarter 48.5 ps at SS, half to core pairs -431.6 ps at SS | `make clock-report-cms`, cms-24, 552c9ba |
+| Flat timing across the hierarchy | no violation | met in every mode and corner: func setup +20.6 ps at SS, hold +0.3 ps at FF, scan hold +0.3 ps at FF, no open endpoint; the cross-ratio table in `doc/cross_ratio.rst` fails on the skew of its pairs | `make flat-timing`, `make cross-ratio-table`, cms-24, 552c9ba |
+| SLVT share | at most 35% | worst the lane, 17.5% of cells and 18.0% of area (routed) | `make check-vt`, lane-15 and cms-24, 552c9ba |
 | Lane utilization | 56% | 55% placed, 67.8% routed with hold buffers | lane-07, d7134a5 |
 | Channels between lanes | at most 12 um | 10.8 um | cms-08, 21dadab |
-| Static IR drop | 3% per rail (0.5% lane, 2.5% top) | lane 0.19% (VDD) and 0.20% (VSS), top 1.15% and 1.24%, sum 1.34% on VDD and 1.44% on VSS | sign-off and `make check-ir-sum`, lane-15 and cms-22, b40e8c6 |
-| Bloom read-to-write loop | at most 5 core cycles | 5 in all 8 bloom macros, routed netlist | `make check-bloom-loop`, cms-22, b40e8c6 |
-| PHY port registers | within 20 um of their pins | 10.4 um at worst, routed top | `make check-phy-registers`, cms-22, b40e8c6 |
-| Scan chains | 2 a lane and 4 at the top, balanced, a lockup at every step between trees | all 20 chains shift through the routed top and lanes | `make sim-scan-cms`, cms-22, b40e8c6 |
-| Dividers | all nine rise on one core edge after sync and after shift | from zero, one and random starts: all nine rise together at S + 19 after the power-up, an aligned and a misaligned pulse, and after four scan exits that leave the count at 0, 1, 2 and 3 mod 4 every port is known from the first functional edge, every quarter rise comes on an edge where the three half ports rise, every high phase is nominal and no low phase is short, through the next pulse; routed netlists, no delays annotated | `make sim-dividers`, cms-22 and lane-15, b40e8c6 |
-| Four-state run | no control output unknown after reset and sync | RTL and routed netlists of both levels pass | `make sim-four-state`, `sim-four-state-netlist`, cms-22, b40e8c6 |
+| Static IR drop | 3% per rail (0.5% lane, 2.5% top) | lane 0.19% (VDD) and 0.20% (VSS), top 1.16% and 1.24%, sum 1.35% on VDD and 1.44% on VSS | sign-off and `make check-ir-sum`, lane-15 and cms-24, 552c9ba |
+| Bloom read-to-write loop | at most 5 core cycles | 5 in all 8 bloom macros, routed netlist | `make check-bloom-loop`, cms-24, 552c9ba |
+| PHY port registers | within 20 um of their pins | 10.4 um at worst, routed top | `make check-phy-registers`, cms-24, 552c9ba |
+| Scan chains | 2 a lane and 4 at the top, balanced, a lockup at every step between trees | all 20 chains shift through the routed top and lanes | `make sim-scan-cms`, cms-24 and lane-15, 552c9ba |
+| Dividers | all nine rise on one core edge after sync and after shift | from zero, one and random starts: all nine rise together at S + 19 after the power-up, an aligned and a misaligned pulse, and after four scan exits that leave the count at 0, 1, 2 and 3 mod 4 every port is known from the first functional edge, every quarter rise comes on an edge where the three half ports rise, every high phase is nominal and no low phase is short, through the next pulse; routed netlists, no delays annotated | `make sim-dividers`, cms-24 and lane-15, 552c9ba |
+| Four-state run | no control output unknown after reset and sync | RTL and routed netlists of both levels pass | `make sim-four-state` (RTL) at b40e8c6; `sim-four-state-netlist`, cms-24 and lane-15, 552c9ba |
 | Die and lane | about twice as wide as tall | die 643.68 x 321.84 um, lane 114.048 x 24.03 um | cms-08, 37a499f; lane-07, d7134a5 |
 
 ## Documents
