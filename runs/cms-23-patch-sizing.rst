@@ -133,12 +133,14 @@ Mutants 92 and 109 survive as before. With the sign-off in place, the own
 checks ran on this database: SLVT share, routed layers, IR sum, bloom loop,
 PHY port registers, both floorplan checks and the lane's clock report pass.
 Flat timing passes in every mode and corner (func setup +20.6 ps at SS,
-hold +0.3 ps at FF, scan hold +0.3 ps at FF). The divider simulation with
-four scan exits (558 s, all three starts), the scan shift and the four-state
-netlist runs pass on the routed netlists. The top's clock report still
-fails on the core clock (1,007.5 ps insertion and 459.4 ps skew at SS), from
-the registers behind the answer gate's copy 1, whose tree branch crosses the
-PLL keep-out and back; so does the cross-ratio table.
+hold +0.3 ps at FF, scan hold +0.3 ps at FF). The divider simulation with four scan
+exits (558 s, all three starts), the scan shift and the four-state netlist
+runs pass on the routed netlists, and ``make handoff`` wrote its 20 files. Of
+the 20 steps that ``make signoff`` runs after the sign-off, 18 passed and 2
+failed, the top's clock report and the cross-ratio table. The top's clock
+report still fails on the core clock (1,007.5 ps insertion and 459.4 ps skew
+at SS), from the registers behind the answer gate's copy 1, whose tree branch
+crosses the PLL keep-out and back; so does the cross-ratio table.
 
 Not done: a build of cms-24 from an empty build folder. Its stages before
 the patch are cms-22's clean build, whose content hashes matched, and the

@@ -75,7 +75,7 @@ Figures come from the runs named, at the commit given. Run cms-16, the release b
 | PHY port registers | within 20 um of their pins | 10.4 um at worst, routed top | `make check-phy-registers`, cms-24, 552c9ba |
 | Scan chains | 2 a lane and 4 at the top, balanced, a lockup at every step between trees | all 20 chains shift through the routed top and lanes | `make sim-scan-cms`, cms-24 and lane-15, 552c9ba |
 | Dividers | all nine rise on one core edge after sync and after shift | from zero, one and random starts: all nine rise together at S + 19 after the power-up, an aligned and a misaligned pulse, and after four scan exits that leave the count at 0, 1, 2 and 3 mod 4 every port is known from the first functional edge, every quarter rise comes on an edge where the three half ports rise, every high phase is nominal and no low phase is short, through the next pulse; routed netlists, no delays annotated | `make sim-dividers`, cms-24 and lane-15, 552c9ba |
-| Four-state run | no control output unknown after reset and sync | RTL and routed netlists of both levels pass | `make sim-four-state` (RTL) at b40e8c6; `sim-four-state-netlist`, cms-24 and lane-15, 552c9ba |
+| Four-state run | no control output unknown after reset and sync | RTL and routed netlists of both levels pass | `make sim-four-state`, `sim-four-state-netlist`, cms-24 and lane-15, 552c9ba |
 | Die and lane | about twice as wide as tall | die 643.68 x 321.84 um, lane 114.048 x 24.03 um | cms-08, 37a499f; lane-07, d7134a5 |
 
 ## Documents
