@@ -66,18 +66,20 @@ until edge ``S + 19`` of the first pulse. The quarter clocks, whose arming
 flops also start unknown there, are known from ``S + 21`` and first rise at
 ``S + 23``.
 
-The align window is cleared once, at the fourth core edge that samples
-``core_rst_n`` low, which ends any align event in progress, so a pulse sampled
-on the second to fourth such edges may be lost. The clear needs the internal
-reset to have been seen low first, so it takes place when ``core_rst_n`` falls
-after at least three core edges have sampled it high. Until then, at power-up
-and after scan shift, the window holds arbitrary values and can look like an
-event in progress for up to 31 edges, during which a pulse is ignored. The
-first pulse must therefore be sampled no earlier than the fifth core edge that
-samples ``core_rst_n`` low after such a fall, or at least 32 core cycles after
-``core_clk`` starts and after ``scan_en`` falls. After a clear, the pulse
-brings the window and the divided clocks to known values in a four-state
-simulation of the netlist as well as of the RTL.
+The align window is cleared once, two core edges after the core reset takes
+effect (the fourth edge that samples ``core_rst_n`` low where the reset is
+that long), which ends any align event in progress, so a pulse sampled from
+the second edge that samples ``core_rst_n`` low up to that edge may be lost.
+The clear needs the internal reset to have been seen low first, so it takes
+place when ``core_rst_n`` falls after at least three core edges have sampled
+it high. Until then, at power-up and after scan shift, the window holds
+arbitrary values and can look like an event in progress for up to 31 edges,
+during which a pulse is ignored. The first pulse must therefore be sampled no
+earlier than the fifth core edge that samples ``core_rst_n`` low after such a
+fall, or at least 32 core cycles after ``core_clk`` starts and after
+``scan_en`` falls. After a clear, the pulse brings the window and the divided
+clocks to known values in a four-state simulation of the netlist as well as of
+the RTL.
 
 Scan shift
 ~~~~~~~~~~

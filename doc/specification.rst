@@ -511,9 +511,9 @@ netlist simulation needs it to make the count known, and ``sync_phase`` is
 raised for that cycle so that the lanes see it as an event. Pulses inside an
 event are ignored both in and out of core reset, so a chip that pulses once a
 rotation cannot keep an event running, and the clocks stopped, through a
-reset. The window is cleared once, at the fourth core edge that samples
-``core_rst_n`` low (see *Lucca-CMS interface*, section Sync and align events),
-and not for the rest of the reset, since a longer clear would cut short the
+reset. The window is cleared once, two core edges after the core reset takes
+effect (see *Lucca-CMS interface*, section Sync and align events), and not for
+the rest of the reset, since a longer clear would cut short the
 event of the pulse that the reset sequence sends. In a four-state simulation,
 where ``rot`` starts unknown because it has no reset, the first pulse after
 that clear makes the count known. The load of 0 is kept apart from the count
