@@ -7,6 +7,7 @@ BUILD := build
 
 include flow/lane.mk
 include flow/cms.mk
+include flow/eco.mk
 include model/model.mk
 include scripts/checks.mk
 include scripts/timing.mk

@@ -5,6 +5,7 @@ CHECKS_BUILD := $(BUILD)/checks
 VT_STAGE ?= placed
 LAYERS_STAGE ?= placed
 BLOOM_NETLIST ?= $(BUILD)/cms/synth.v
+CHECKS_CMS_BUILD ?= $(BUILD)/cms
 SIGNOFF_RUNS ?= $(BUILD)/signoff
 OPENROAD_CHECK := openroad -threads 2 -no_init -exit
 ASAP7_LIBERTY = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_*.lib*) \
@@ -30,21 +31,22 @@ checks-bad: check-vt-bad check-layers-bad check-ir-sum-fixture check-ir-sum-bad 
 # SLVT share of the lane, the top and the whole block
 check-vt:
 	@$(call run_check,$(CHECKS_BUILD)/vt.txt,CHECK_LANE_ODB=$(BUILD)/lane/$(VT_STAGE).odb \
-	  CHECK_CMS_ODB=$(BUILD)/cms/$(VT_STAGE).odb $(OPENROAD_CHECK) -python scripts/check_vt.py)
+	  CHECK_CMS_ODB=$(CHECKS_CMS_BUILD)/$(VT_STAGE).odb $(OPENROAD_CHECK) -python scripts/check_vt.py)
 
 check-vt-bad:
 	mkdir -p $(CHECKS_BUILD)
 	CASE_IN=$(BUILD)/lane/$(VT_STAGE).odb CASE_OUT=$(CHECKS_BUILD)/lane_slvt.odb \
 	  $(OPENROAD_CHECK) tests/cases/lane_rvt_to_slvt.tcl > $(CHECKS_BUILD)/lane_slvt.log 2>&1
 	@$(call must_fail,$(CHECKS_BUILD)/vt_bad.txt,CHECK_LANE_ODB=$(CHECKS_BUILD)/lane_slvt.odb \
-	  CHECK_CMS_ODB=$(BUILD)/cms/$(VT_STAGE).odb $(OPENROAD_CHECK) -python scripts/check_vt.py,SLVT share above 35%)
+	  CHECK_CMS_ODB=$(CHECKS_CMS_BUILD)/$(VT_STAGE).odb $(OPENROAD_CHECK) -python scripts/check_vt.py,SLVT share above 35%)
 
 # Routed layers: the routed-layers item of the floorplan check, on both levels' databases before the final one
 check-layers:
 	@mkdir -p $(CHECKS_BUILD); verdict=PASS; \
 	for level in lane cms; do \
 	  log=$(CHECKS_BUILD)/layers_$$level.txt; \
-	  CHECK_LEVEL=$$level CHECK_ODB=$(BUILD)/$$level/$(LAYERS_STAGE).odb CHECK_CONFIG=flow/$$level/config.mk \
+	  odb=$(BUILD)/lane/$(LAYERS_STAGE).odb; [ $$level = cms ] && odb=$(CHECKS_CMS_BUILD)/$(LAYERS_STAGE).odb; \
+	  CHECK_LEVEL=$$level CHECK_ODB=$$odb CHECK_CONFIG=flow/$$level/config.mk \
 	    $(OPENROAD_CHECK) -python scripts/check_floorplan.py > $$log 2>&1; \
 	  line=$$(grep -E '^(pass|FAIL): routed layers' $$log); \
 	  grep -Eq '^[0-9]+ passed, [0-9]+ failed' $$log && case "$$line" in pass:*) ;; *) verdict=FAIL ;; esac || verdict=FAIL; \
@@ -90,12 +92,12 @@ check-bloom-loop-bad:
 PHY_REGISTERS_STAGE ?= placed
 
 check-phy-registers:
-	@$(call run_check,$(CHECKS_BUILD)/phy_registers.txt,CHECK_ODB=$(BUILD)/cms/$(PHY_REGISTERS_STAGE).odb \
+	@$(call run_check,$(CHECKS_BUILD)/phy_registers.txt,CHECK_ODB=$(CHECKS_CMS_BUILD)/$(PHY_REGISTERS_STAGE).odb \
 	  $(OPENROAD_CHECK) -python scripts/check_phy_registers.py)
 
 check-phy-registers-bad:
 	mkdir -p $(CHECKS_BUILD)
-	CASE_IN=$(BUILD)/cms/$(PHY_REGISTERS_STAGE).odb CASE_OUT=$(CHECKS_BUILD)/phy_register_far.odb \
+	CASE_IN=$(CHECKS_CMS_BUILD)/$(PHY_REGISTERS_STAGE).odb CASE_OUT=$(CHECKS_BUILD)/phy_register_far.odb \
 	  $(OPENROAD_CHECK) tests/cases/phy_register_far.tcl > $(CHECKS_BUILD)/phy_register_far.log 2>&1
 	@$(call must_fail,$(CHECKS_BUILD)/phy_registers_bad.txt,CHECK_ODB=$(CHECKS_BUILD)/phy_register_far.odb \
 	  $(OPENROAD_CHECK) -python scripts/check_phy_registers.py,PHY port registers. register or repeater farther than 20 um .*qdr0_wr_data.5..$$)

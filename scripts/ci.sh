@@ -52,6 +52,10 @@ lockup_removed_fails() {
 # Function of both levels
 step cms-function signoff_step "$out/cms-function.txt" signoff/lucca_cms.toml --only lock,design,bench,mutants,coverage \
   --out "$out/signoff-cms-function" -j 8
+# The top as the ECO of eco/ leaves it: the patched RTL and bench
+step eco-source make eco-source
+step cms-eco-function signoff_step "$out/cms-eco-function.txt" signoff/lucca_cms_eco.toml \
+  --only lock,design,bench,mutants,coverage --out "$out/signoff-cms-eco-function" -j 8
 step lane-function signoff_step "$out/lane-function.txt" signoff/lucca_lane.toml --only lock,design,bench,mutants,coverage \
   --out "$out/signoff-lane-function" -j 8
 

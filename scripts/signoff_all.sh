@@ -33,6 +33,8 @@ step lane-build make lane-views
 step lane-signoff signoff run signoff/lucca_lane.toml -j 4 --record >"$out/lane-signoff.step" &
 lane_signoff=$!
 step cms-build make cms-final
+# The functional ECO of eco/ on the top's final database, which is the top that is signed off and handed over
+step eco-build make eco-synth eco-final
 wait $lane_signoff
 cat "$out/lane-signoff.step"
 if grep -q '^pass: lane-signoff' "$out/lane-signoff.step"; then
@@ -42,22 +44,23 @@ else
   failures+=(lane-signoff)
 fi
 
-step cms-signoff signoff run signoff/lucca_cms.toml -j 8 --record
+step cms-signoff signoff run signoff/lucca_cms_eco.toml -j 8 --record
 
-# Own checks of the targets that signoff does not measure, then each on its bad input
-step checks make checks VT_STAGE=final LAYERS_STAGE=final BLOOM_NETLIST=build/cms/final.v
+# Own checks of the targets that signoff does not measure, then each on its bad input, on the ECO's top
+top=build/eco
+step checks make checks VT_STAGE=final LAYERS_STAGE=final CHECKS_CMS_BUILD=$top BLOOM_NETLIST=$top/final.v
 # The bloom loop's bad inputs are edits of the synthesized netlist, whose flops the seds name
-step checks-bad make checks-bad VT_STAGE=final LAYERS_STAGE=final
+step checks-bad make checks-bad VT_STAGE=final LAYERS_STAGE=final CHECKS_CMS_BUILD=$top
 # The lane's utilization target holds at placement, ahead of the tree and the hold buffers, which the routed lane has
 step lane-floorplan-targets env CHECK_LEVEL=lane CHECK_ODB=build/lane/placed.odb CHECK_CONFIG=flow/lane/config.mk \
   CHECK_CHAINS=1 openroad -python -exit scripts/check_floorplan.py
-step cms-floorplan-targets env CHECK_LEVEL=cms CHECK_ODB=build/cms/final.odb CHECK_CONFIG=flow/cms/config.mk \
+step cms-floorplan-targets env CHECK_LEVEL=cms CHECK_ODB=$top/final.odb CHECK_CONFIG=flow/cms/config.mk \
   CHECK_CHAINS=1 openroad -python -exit scripts/check_floorplan.py
 
 # Clock trees, flat timing and the cross-ratio table
 step clock-report-lane make clock-report-lane CLOCK_STAGE=final
-step clock-report-cms make clock-report-cms CLOCK_STAGE=final
-step clock-report-bad make clock-report-bad CLOCK_STAGE=final
+step clock-report-cms make clock-report-cms CLOCK_STAGE=final CLOCK_CMS_DB=$top/final.odb
+step clock-report-bad make clock-report-bad CLOCK_STAGE=final CLOCK_CMS_DB=$top/final.odb
 step flat-timing make flat-timing
 step flat-spef-bad make flat-spef-bad
 step cross-ratio-table make cross-ratio-table
@@ -65,16 +68,16 @@ step cross-ratio-table-bad make cross-ratio-table-bad
 
 # Netlist simulations
 step sim-scan-lane make sim-scan-lane
-step sim-scan-cms make sim-scan-cms
-step sim-scan-bad make sim-scan-bad
-step sim-dividers make sim-dividers
-step sim-dividers-bad make sim-dividers-bad
-step sim-four-state make sim-four-state
-step sim-four-state-netlist make sim-four-state-netlist
-step sim-four-state-bad make sim-four-state-bad
+step sim-scan-cms make sim-scan-cms CMS_NETLIST=$top/final.v CMS_DESIGN=lucca_cms_eco
+step sim-scan-bad make sim-scan-bad CMS_NETLIST=$top/final.v CMS_DESIGN=lucca_cms_eco
+step sim-dividers make sim-dividers CMS_NETLIST=$top/final.v CMS_DESIGN=lucca_cms_eco
+step sim-dividers-bad make sim-dividers-bad CMS_NETLIST=$top/final.v CMS_DESIGN=lucca_cms_eco
+step sim-four-state make sim-four-state CMS_NETLIST=$top/final.v CMS_DESIGN=lucca_cms_eco
+step sim-four-state-netlist make sim-four-state-netlist CMS_NETLIST=$top/final.v CMS_DESIGN=lucca_cms_eco
+step sim-four-state-bad make sim-four-state-bad CMS_NETLIST=$top/final.v CMS_DESIGN=lucca_cms_eco
 
 # Views for chip integration
-step handoff make handoff
+step handoff make handoff HANDOFF_CMS_BUILD=$top
 
 for level in lucca_lane lucca_cms; do
   echo "$level: $(tail -n 1 "$out/${level#lucca_}-signoff.log")"

@@ -6,8 +6,9 @@ BUILD ?= build
 SIM_BUILD := $(BUILD)/sim
 LANE_NETLIST ?= $(BUILD)/lane/final.v
 CMS_NETLIST ?= $(BUILD)/cms/final.v
+CMS_DESIGN ?= lucca_cms
 SIM_TIMEOUT ?= 1200
-SIMULATE := python3 sim/simulate.py --build $(SIM_BUILD) --timeout $(SIM_TIMEOUT)
+SIMULATE := python3 sim/simulate.py --build $(SIM_BUILD) --timeout $(SIM_TIMEOUT) --cms-design $(CMS_DESIGN)
 SIM_NETLISTS := $(filter $(SIM_BUILD)/%,$(LANE_NETLIST) $(CMS_NETLIST))
 
 .PHONY: sim sim-bad sim-scan-lane sim-scan-cms sim-scan-bad sim-dividers sim-dividers-bad sim-four-state sim-four-state-netlist \

@@ -242,7 +242,7 @@ def top_sources(args, folder):
         raise Failure("needs the top's netlist, or rtl for its RTL")
     if args.cms == "rtl":
         print("top: RTL with the lane netlist")
-        files = [file for file in design_files("lucca_cms") if os.path.basename(file) != "lucca_lane.sv"]
+        files = [file for file in design_files(args.cms_design) if os.path.basename(file) != "lucca_lane.sv"]
         rtl = copy_rtl(files, os.path.join(folder, "rtl"), args.top_edit)
         netlists = [lane] + variants
         cells = kit_cells(rtl)
@@ -315,7 +315,7 @@ def run_four_state(args, folder):
             sources = [cell_models(part_folder, [], kit_cells(rtl))] + rtl
             defines = []
         elif part == "cms-rtl":
-            rtl = copy_rtl(design_files("lucca_cms"), os.path.join(part_folder, "rtl"), args.rtl_edit)
+            rtl = copy_rtl(design_files(args.cms_design), os.path.join(part_folder, "rtl"), args.rtl_edit)
             sources = [sram_model(part_folder), cell_models(part_folder, [], kit_cells(rtl))] + rtl
             defines = ["FOUR_STATE_CMS"]
         elif part == "lane-netlist":
@@ -339,6 +339,7 @@ def main():
     parser.add_argument("--lane", help="lane netlist")
     parser.add_argument("--cms", help="top netlist, or rtl for the top's RTL over the lane netlist")
     parser.add_argument("--parts", default="lane-rtl,cms-rtl,lane-netlist,cms-netlist")
+    parser.add_argument("--cms-design", default="lucca_cms", help="the design file under designs/ of the top's RTL")
     # Bad inputs: sed scripts for the copies of the lane netlist, the top (netlist or RTL) and the RTL,
     # and for extra copies of the lane netlist, which must rename their module
     parser.add_argument("--lane-edit", action="append", default=[])
