@@ -6,6 +6,7 @@ HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_LANE_BUILD ?= $(BUILD)/lane
 HANDOFF_LANE_VIEWS ?= $(HANDOFF_LANE_BUILD)/views
 HANDOFF_CMS_BUILD ?= $(BUILD)/cms
+HANDOFF_CMS_CONFIG ?= signoff/lucca_cms.toml
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff
 HANDOFF_TIMING ?= $(BUILD)/timing
 HANDOFF_CROSS_RATIO ?= doc/cross_ratio.rst
@@ -17,5 +18,5 @@ HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 handoff:
 	@$(HANDOFF_PYTHON) scripts/handoff.py --out $(HANDOFF_DIR) --lane-build $(HANDOFF_LANE_BUILD) \
-	  --lane-views $(HANDOFF_LANE_VIEWS) --cms-build $(HANDOFF_CMS_BUILD) --signoff $(HANDOFF_SIGNOFF) \
+	  --lane-views $(HANDOFF_LANE_VIEWS) --cms-build $(HANDOFF_CMS_BUILD) --cms-config $(HANDOFF_CMS_CONFIG) --signoff $(HANDOFF_SIGNOFF) \
 	  --timing $(HANDOFF_TIMING) --cross-ratio $(HANDOFF_CROSS_RATIO) --lane-count $(FLAT_LANE_COUNT)
