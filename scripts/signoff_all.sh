@@ -48,9 +48,10 @@ step cms-signoff signoff run signoff/lucca_cms_eco.toml -j 8 --record
 
 # Own checks of the targets that signoff does not measure, then each on its bad input, on the ECO's top
 top=build/eco
-step checks make checks VT_STAGE=final LAYERS_STAGE=final CHECKS_CMS_BUILD=$top BLOOM_NETLIST=$top/final.v
+step checks make checks VT_STAGE=final LAYERS_STAGE=final PHY_REGISTERS_STAGE=final CHECKS_CMS_BUILD=$top \
+  BLOOM_NETLIST=$top/final.v
 # The bloom loop's bad inputs are edits of the synthesized netlist, whose flops the seds name
-step checks-bad make checks-bad VT_STAGE=final LAYERS_STAGE=final CHECKS_CMS_BUILD=$top
+step checks-bad make checks-bad VT_STAGE=final LAYERS_STAGE=final PHY_REGISTERS_STAGE=final CHECKS_CMS_BUILD=$top
 # The lane's utilization target holds at placement, ahead of the tree and the hold buffers, which the routed lane has
 step lane-floorplan-targets env CHECK_LEVEL=lane CHECK_ODB=build/lane/placed.odb CHECK_CONFIG=flow/lane/config.mk \
   CHECK_CHAINS=1 openroad -python -exit scripts/check_floorplan.py
@@ -77,7 +78,7 @@ step sim-four-state-netlist make sim-four-state-netlist CMS_NETLIST=$top/final.v
 step sim-four-state-bad make sim-four-state-bad CMS_NETLIST=$top/final.v CMS_DESIGN=lucca_cms_eco
 
 # Views for chip integration
-step handoff make handoff HANDOFF_CMS_BUILD=$top
+step handoff make handoff HANDOFF_CMS_BUILD=$top HANDOFF_CMS_CONFIG=signoff/lucca_cms_eco.toml
 
 for level in lucca_lane lucca_cms; do
   echo "$level: $(tail -n 1 "$out/${level#lucca_}-signoff.log")"

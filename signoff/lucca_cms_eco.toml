@@ -17,12 +17,12 @@ synth = "build/eco/synth.v"
 odb = "build/eco/final.odb"
 gds = "build/eco/final.gds"
 
-# The ECO keeps the top's ports, pin shapes, outline, clock tree and every placed cell but the fill
+# The ECO keeps the top's ports, pin shapes, outline, clock tree and every placed cell
 [frozen]
 start = "build/cms/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["FILLER*"]
-reason = "the fill is taken out for the ECO's three cells and placed again after the route"
+except = ["u_rotation.rot[0]$_DFF_P_"]
+reason = "rot[0] is a register that the ECO adds beside rot_slot[0], on its clock net"
 
 # The ECO's own targets: its three cells and nothing else moved or removed, and the top's timing kept
 [[goal]]
