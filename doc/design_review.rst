@@ -901,7 +901,10 @@ Port cases after the closure pass
 Cases run at the block's ports against the RTL after release 1.0 found three
 faults in the RTL (F12 to F14) and one in the divider simulation (F15). The
 RTL mends were then reviewed from the requirements and the changed
-specification and interface alone, and that review found F16 to F18.
+specification and interface alone, and that review found F16 to F18. The
+mend of F17, made as a functional ECO of the routed top, was reviewed in the
+same way, with the interface and a sweep of the rotation and clocking RTL,
+and that review found F20 and F21.
 
 .. list-table::
    :header-rows: 1
@@ -975,12 +978,11 @@ specification and interface alone, and that review found F16 to F18.
        value while 0xFFFFFFFF is in force, and the PHY enables never fall.
        Three low samples fail in the same way.
      - medium
-     - None yet. The half-clock copy could be held until a half edge has
-       taken it. The interface states the case, and it is open in the
-       project's list of open items. The reset sequence of the integration
-       notes holds the reset for at least 20 core cycles after its pulse,
-       so it does not meet this case.
-     - none
+     - The half-clock copy of the reset falls only on an edge where
+       ``rot`` becomes odd and was even before, which follows a half rise
+       that has taken it, so it holds through the event. The mend is a
+       functional ECO of the routed top (run cms-25).
+     - ``+test=resets`` of the ECO's bench, run cms-25
    * - F18
      - The documents of the mends said that every quarter clock rises by the
        sixth edge after scan, which a shifted window that holds the count
@@ -1028,3 +1030,32 @@ specification and interface alone, and that review found F16 to F18.
        first rise after an exit at 3 mod 4 from edge 3 to edge 7).
      - run cms-22's swap report at SS; the slack check of the top's
        sign-off
+   * - F20
+     - After scan shift or at power-up, before a core reset has cleared the
+       window, the window's load of 0 (F16) can fall on an even count, so
+       ``rot_slot`` is even on two edges in a row. A core reset sampled low
+       on exactly those two edges never sets the half-clock copy, and the
+       half-clock logic keeps its shifted state. A sweep of 252,000 exit
+       and power-up states found 93 such resets with the mend of F17, and
+       32,894 without it.
+     - low
+     - None yet. Mending F16 closes it, and so would a core flag that keeps
+       a reset seen on an even edge until the next odd one (simulated by
+       the review). The reset sequence of the integration notes holds the
+       reset much longer, so it does not meet this case. It is open in the
+       project's list of open items.
+     - none
+   * - F21
+     - After the mend of F17, a reset of two or three low samples inside an
+       align event ends in the core domain one or two edges before the
+       first half edge takes it. A ``startup_done`` pulse that the event
+       froze high is then taken again by ``epoch_ctrl``, so STATUS reads a
+       scrub age of 0 where 15 is due. The stale ``scrub_pass_start`` and
+       ``scrub_pass_done`` do no harm, and after a start-up pass the rows
+       are clean, so no estimate is wrong.
+     - low
+     - None yet. Gating the three progress pulses with the half-clock copy
+       of the reset in ``epoch_ctrl`` mends it (simulated by the review on
+       the whole top's RTL). It is open in the project's list of open
+       items, and the interface states the case.
+     - none

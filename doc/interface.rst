@@ -125,11 +125,13 @@ the half clock at or after it takes effect (the fourth core edge while the
 half clock runs) ``qdrN_rd_en`` and ``qdrN_wr_en`` are low and the AXI slave's
 readies are low. Commands driven before then are normal commands of keys
 already issued. The lanes take the core reset two core edges after it takes
-effect, and a report due at a quarter edge up to then may still come out. A
-core reset sampled low on two or three edges while an align event holds the
-half clock can end before the half clock restarts, and the half-clock logic
-then keeps its state (*Lucca-CMS design review*, item F17). Until the first
-rotation start at or after ``F + 16``:
+effect, and a report due at a quarter edge up to then may still come out. The
+core copy of the reset stays asserted until a half edge has taken it, so a
+reset that begins and ends while an align event holds the half clock acts at
+the first half edge after the event. After scan shift or at power-up, until a
+core reset has cleared the align window, a reset sampled low on only two
+edges can still pass unseen by the half-clock logic (*Lucca-CMS design
+review*, item F20). Until the first rotation start at or after ``F + 16``:
 
 * every lane behaves as in lane reset (keys ignored, no reports),
 * the AXI slave holds ``s_axi_awready``, ``s_axi_wready`` and
@@ -367,6 +369,9 @@ an epoch (rotations ``B`` to ``B + 3`` of the clear at ``B``) counts as begun
 in the previous epoch, so its age starts at 1, not 0. A pass that began
 before a ``rows_clean`` and finishes after it leaves the age as
 ``rows_clean`` set it. A start-up pass sets the age to 0 when it finishes.
+A core reset of two or three low samples inside an align event that began
+within a half cycle of a start-up pass's end leaves the age at 0, not 15
+(*Lucca-CMS design review*, item F21).
 
 ``rows_clean`` sets the scrub age to 0. Software may write it only when every
 nonzero count in both rows carries the current tag, as after the PHY has

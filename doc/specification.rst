@@ -480,7 +480,13 @@ Reset            What it does alone
 The PHY enables (``qdrN_rd_en``, ``qdrN_wr_en``) and the AXI readies leave
 from half-clock registers, so they fall at the second rising edge of the half
 clock at or after the core reset takes effect, and keep their values while an
-align event or the power-up window holds the half clock.
+align event or the power-up window holds the half clock. The core register
+that carries the reset to the half clock changes only on edges where ``rot``
+becomes odd, so no half edge reads it as it changes, and once set it falls
+only on such an edge before which ``rot`` was even, which in running order
+follows a half rise. A reset of two or three low samples inside an align
+event therefore acts at the first half edge after the event instead of
+passing unseen.
 
 The core reset holds WREADY as well as the address readies, because a data
 beat accepted alone during the reset would otherwise be lost and the next
@@ -1172,8 +1178,11 @@ The reference model and this specification come before the RTL. The top's
 testbench drives the top with its eight lanes and checks every report, counter
 and PHY command against the reference model. It has a QDR-II+ row model whose
 12 half-cycle return is counted in ``qdrN_clk`` edges, eight parser drivers
-and an AXI master. All twelve runs below pass on the RTL of release 1.0, in
-the bench check of the release build's sign-off (run cms-16). The lane has a
+and an AXI master. The twelve runs below are those of the top as its ECO
+leaves it (the patches in ``eco/``), and pass in the bench check of run
+cms-25's sign-off. The short core resets inside an align event in the resets
+run fail on the RTL before the ECO, and every other run passed on the RTL of
+release 1.0 in the release build's sign-off (run cms-16). The lane has a
 separate testbench for its boundary with the top, its resets and the short
 lane reset (``boundary``, ``resets`` and ``short_reset``).
 
@@ -1195,7 +1204,10 @@ seeds              hash vectors of every polynomial with seeds, seeds applied at
                    threshold writes against the keys issued on each side of the switch
 ingress            keys at every phase, back to back across rotation edges, a second key in one
                    rotation, ``DROPPED``
-resets             each reset alone in mid-traffic and an access in the first cycle after it ends
+resets             each reset alone in mid-traffic and an access in the first cycle after it ends,
+                   and core resets of two and three low samples inside an align event at every
+                   count of the sync pulse: the scrub walk, THRESHOLD, the seeds and the counters
+                   after them
 sync_align         aligned and misaligned sync pulses, the first pulse after scan shift
 secded             single and double errors through the SRAM model on a word in flight
 =================  =============================================================================
