@@ -52,3 +52,4 @@ lane-15,lane,signoff,60.4,0,10.4,0,0,1641,f0a0994,"make signoff from a clean clo
 cms-22,cms,signoff,-7.3,-9.4,,0,,,b40e8c6,"make signoff from a clean clone at f0a0994 (the three RTL mends, design review F12 to F14), patch stage taken up at 16bc196 with its hold mend and ended after round 1: detailed route clean in 52 min, ECO route in 39 min, patch route in 46 min; whole sign-off fails slack (setup -7.3 ps at SS from rot_lead[0] into u_lane4/rot_slot[0], design review F19), electrical (4 slew pins, worst 219.8 ps), clocks (port skew 47.7 ps against 46.9) and gatesim (run sync_align between its scan shifts, answered in the bench at 7d5e103); hold passes; flat timing passes in every mode and corner; routed netlists pass the divider, scan and four-state runs"
 cms-23,cms,signoff,24.0,0,0.1,0,,,852aef4,"cms-22's stages to its swaps, patch stage again from round 1 with path sizing (31 buffers on 6 paths into lane 4), net36342's driver to BUFx16f with its halfway buffers, and one clock-pin delay buffer: route clean in 52 min, swaps give setup +24.0 ps at SS and hold +0.1 ps at FF; sign-off stopped after 27 checks: slack, clocks and gatesim pass (failed only on their stale pending rows), electrical fails on scan_out[7] alone (203.3 ps)"
 cms-24,cms,signoff,21.0,0,0.3,0,,,552c9ba,"as cms-23 with output ports over the slew margin given a stronger driver (80946a5, scan_out[7] BUFx3 to BUFx6f): two patch rounds (round 2: 3 hold buffers and one driver), routes clean in 37 and 41 min; whole sign-off at 552c9ba: SIGNOFF PASS, 29 checks, setup +21.0 ps at SS, hold +0.3 ps at FF, port skew 36.2 ps, worst slew 194.3 ps (scan_out[1]); flat timing passes in every mode and corner (func setup +20.6 ps at SS, hold +0.3 ps at FF); routed netlists pass the divider, scan and four-state runs"
+cms-25,cms,signoff,20.1,0,1.4,0,0,,d9174d7,"functional ECO of cms-24's final database for design review F17 (eco/short_reset_hold.patch, flow/cms/eco_half_reset.tcl): an OA21 on half_rst's load pin, an inverter and rot[0] as a scan flop after rot_slot[0] in chain 17, judged by the equivalence check on the edited database (two earlier forms failed it); an incremental route of the touched nets stopped on DRT-1231 in its third iteration, and the route session inside the kept guides was clean in 56 minutes; no swap needed; whole sign-off of signoff/lucca_cms_eco.toml: SIGNOFF PASS, 30 checks, setup +20.1 ps at SS, hold +1.4 ps at FF, frozen with 3 cells added and none moved or removed; the scan chains come out 1841, 1842, 1841 and 1840 flops, one over the balance target"
