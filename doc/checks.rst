@@ -144,7 +144,9 @@ whose path reaches no placed register fails it, and a register shared by both
 PHYs fails on its distance. Its bad input moves the register of
 ``qdr0_wr_data[5]`` to the east side of the die, and the check must name that
 port. The database is the placed top (``PHY_REGISTERS_STAGE = placed``)
-unless the stage is named.
+unless the stage is named. ``make signoff`` names the final stage, and on the
+routed top of run cms-25 the worst is 12.2 um (``qdr1_rd_data[15]``), where
+the placed top gives 10.4 um.
 
 Divider simulation
 ------------------
@@ -268,7 +270,10 @@ register check, which read the placed top because that command leaves
 ``PHY_REGISTERS_STAGE`` at placed. All five checks passed. The release record
 gives only the IR drop on VSS, so the other figures below are those of run
 cms-15, whose databases run cms-16 repeats byte for byte, unless the table
-names another run.
+names another run. Since the functional ECO of run cms-25, ``make signoff``
+runs every check and simulation on the ECO's top (``build/eco``, with
+``designs/lucca_cms_eco.json`` for the top's RTL), and the README gives that
+run's figures.
 
 =============  ==============================================  ========================
 Check          Result                                          Figure from
