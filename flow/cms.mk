@@ -34,10 +34,13 @@ $(CMS_LANE_LEF) $(CMS_LANE_LIBS) &: $(CMS_BUILD)/lane_views.hash
 	cp $(CMS_LANE_SOURCE) $(CMS_BUILD)/lane_views/
 endif
 
-cms_orfs = $(call orfs,flow/cms/config.mk,$(CMS_WORK),CMS_LANE_PORTS=$(abspath $(CMS_LANE_PORTS)) \
+# top_orfs: $(call top_orfs,WORK_HOME,TARGETS) runs ORFS targets for the top with the lane's views; cms_orfs in the
+# top's own work folder
+top_orfs = $(call orfs,flow/cms/config.mk,$(1),CMS_LANE_PORTS=$(abspath $(CMS_LANE_PORTS)) \
   CMS_LANE_LEF=$(abspath $(CMS_LANE_LEF)) \
   $(if $(CMS_LANE_LIBS),CMS_LANE_SLOW_LIB=$(abspath $(word 1,$(CMS_LANE_LIBS))) CMS_LANE_FAST_LIB=$(abspath $(word 2,$(CMS_LANE_LIBS))) \
-  CMS_LANE_GDS=$(abspath $(BUILD)/lane/final.gds)) $(1))
+  CMS_LANE_GDS=$(abspath $(BUILD)/lane/final.gds)) $(2))
+cms_orfs = $(call top_orfs,$(CMS_WORK),$(1))
 
 CMS_RTL := $(filter-out rtl/lucca_lane.sv,$(sort $(wildcard rtl/*.sv)))
 CMS_SDC := constraints/lucca_cms.func.sdc constraints/lucca_cms.scan.sdc
@@ -240,25 +243,27 @@ cms-eco: $(CMS_BUILD)/eco.odb
 # the extraction stays the routed database's own. The list of swaps is the stage's record. It runs on the ECO's
 # database (swap), whose result the final database takes, and in cms-patch again on the patched one (reswap).
 CMS_SWAP_INPUTS := flow/cms/vt_swap.tcl flow/cms/max_slew.tcl
-cms_swap = $(call cms_orfs,run RUN_SCRIPT=$(abspath flow/cms/vt_swap.tcl) SWAP_STEP=$(1) SWAP_MODE=$(2) SWAP_CORNER=$(3) \
-  SWAP_DB=$(abspath $(4)) SWAP_OUT=$(abspath $(5)) SWAP_SPEF=$(abspath $(CMS_BUILD)/$(6).spef) \
-  SWAP_SDC=$(abspath constraints/lucca_cms.$(2).sdc) SWAP_LIST=$(abspath $(CMS_BUILD)/$(6).list) \
-  SWAP_SETUP_MARGIN_PS=15 SWAP_HOLD_MARGIN_PS=10 SWAP_SLEW_MARGIN_PS=10 RUN_LOG_NAME_STEM=6_$(6)_$(1)_$(2)_$(3))
-# $(call swap_stage,INPUT,TAG): the five sessions, with TAG's files under build/cms
-swap_stage = rm -f $(CMS_BUILD)/$(2).list $(CMS_BUILD)/$(2)_*.odb && \
-  $(call cms_swap,extract,func,SS,$(1),$(CMS_BUILD)/$(2)_extract.odb,$(2)) > $(CMS_BUILD)/$(2)_extract.rpt && \
-  $(call cms_swap,setup,func,SS,$(1),$(CMS_BUILD)/$(2)_func_ss.odb,$(2)) > $(CMS_BUILD)/$(2)_func_ss.rpt && \
-  $(call cms_swap,hold,func,FF,$(CMS_BUILD)/$(2)_func_ss.odb,$(CMS_BUILD)/$(2)_func_ff.odb,$(2)) > $(CMS_BUILD)/$(2)_func_ff.rpt && \
-  $(call cms_swap,hold,scan,FF,$(CMS_BUILD)/$(2)_func_ff.odb,$(CMS_BUILD)/$(2)_scan_ff.odb,$(2)) > $(CMS_BUILD)/$(2)_scan_ff.rpt && \
-  $(call cms_swap,report,func,SS,$(CMS_BUILD)/$(2)_scan_ff.odb,$(CMS_BUILD)/$(2)_report.odb,$(2)) > $(CMS_BUILD)/$(2)_report.rpt && \
-  grep -h '^before:\|^after:\|^pass\|^swaps taken\|^cells\|miss ' $(CMS_BUILD)/$(2)_func_ss.rpt $(CMS_BUILD)/$(2)_func_ff.rpt \
-    $(CMS_BUILD)/$(2)_scan_ff.rpt $(CMS_BUILD)/$(2)_report.rpt
+# $(call top_swap,STEP,MODE,CORNER,INPUT,OUTPUT,STEM,WORK_HOME): one session, with the extraction and the list of
+# swaps in STEM.spef and STEM.list
+top_swap = $(call top_orfs,$(7),run RUN_SCRIPT=$(abspath flow/cms/vt_swap.tcl) SWAP_STEP=$(1) SWAP_MODE=$(2) \
+  SWAP_CORNER=$(3) SWAP_DB=$(abspath $(4)) SWAP_OUT=$(abspath $(5)) SWAP_SPEF=$(abspath $(6).spef) \
+  SWAP_SDC=$(abspath constraints/lucca_cms.$(2).sdc) SWAP_LIST=$(abspath $(6).list) \
+  SWAP_SETUP_MARGIN_PS=15 SWAP_HOLD_MARGIN_PS=10 SWAP_SLEW_MARGIN_PS=10 RUN_LOG_NAME_STEM=6_$(notdir $(6))_$(1)_$(2)_$(3))
+# $(call swap_stage,INPUT,STEM,WORK_HOME): the five sessions, with their databases and reports named after STEM
+swap_stage = rm -f $(2).list $(2)_*.odb && \
+  $(call top_swap,extract,func,SS,$(1),$(2)_extract.odb,$(2),$(3)) > $(2)_extract.rpt && \
+  $(call top_swap,setup,func,SS,$(1),$(2)_func_ss.odb,$(2),$(3)) > $(2)_func_ss.rpt && \
+  $(call top_swap,hold,func,FF,$(2)_func_ss.odb,$(2)_func_ff.odb,$(2),$(3)) > $(2)_func_ff.rpt && \
+  $(call top_swap,hold,scan,FF,$(2)_func_ff.odb,$(2)_scan_ff.odb,$(2),$(3)) > $(2)_scan_ff.rpt && \
+  $(call top_swap,report,func,SS,$(2)_scan_ff.odb,$(2)_report.odb,$(2),$(3)) > $(2)_report.rpt && \
+  grep -h '^before:\|^after:\|^pass\|^swaps taken\|^cells\|miss ' $(2)_func_ss.rpt $(2)_func_ff.rpt \
+    $(2)_scan_ff.rpt $(2)_report.rpt
 
 $(CMS_BUILD)/swap.hash: $(CMS_BUILD)/eco.hash rehash
 	@$(call content_hash,$(CMS_BUILD)/eco.hash $(CMS_SWAP_INPUTS))
 
 $(CMS_BUILD)/swap.odb: $(CMS_BUILD)/swap.hash $(CMS_BUILD)/eco.odb
-	$(call swap_stage,$(CMS_BUILD)/eco.odb,swap)
+	$(call swap_stage,$(CMS_BUILD)/eco.odb,$(CMS_BUILD)/swap,$(CMS_WORK))
 	cp $(CMS_BUILD)/swap_scan_ff.odb $@
 
 cms-swap: $(CMS_BUILD)/swap.odb
@@ -328,7 +333,7 @@ $(CMS_BUILD)/reswap.odb: $(CMS_BUILD)/reswap.hash $(CMS_BUILD)/swap.odb
 	  fi; \
 	  $(call cms_eco,route,func,SS,$${stem}_place.odb,$${stem}_route.odb,patch$${round}) > $${stem}_route.rpt; \
 	  grep -h '^wires removed\|^guides kept' $${stem}_route.rpt; \
-	  $(call swap_stage,$${stem}_route.odb,reswap$${round}) || exit 1; \
+	  $(call swap_stage,$${stem}_route.odb,$(CMS_BUILD)/reswap$${round},$(CMS_WORK)) || exit 1; \
 	  cp $(CMS_BUILD)/reswap$${round}_scan_ff.odb $$swapped; \
 	  input=$$swapped; spef=$(CMS_BUILD)/reswap$${round}.spef; report=$(CMS_BUILD)/reswap$${round}_report.rpt; \
 	  holds="$(CMS_BUILD)/reswap$${round}_func_ff.rpt $(CMS_BUILD)/reswap$${round}_scan_ff.rpt"; \
@@ -341,14 +346,20 @@ cms-patch: $(CMS_BUILD)/reswap.odb
 $(CMS_BUILD)/final.hash: $(CMS_BUILD)/reswap.hash rehash
 	@$(call content_hash,$(CMS_BUILD)/reswap.hash flow/cms/write_final.tcl)
 
+# $(call final_stage,INPUT,FOLDER,WORK_HOME): INPUT written as FOLDER/final.odb, final.v and final.gds
+define final_stage
+rm -f $(3)/results/asap7/lucca_cms/base/6_1_* $(3)/results/asap7/lucca_cms/base/6_final.*
+$(call top_orfs,$(3),run RUN_SCRIPT=$(abspath flow/cms/write_final.tcl) FINAL_DB=$(abspath $(1)) \
+  FINAL_ODB=$(abspath $(3)/results/asap7/lucca_cms/base/6_final.odb) \
+  FINAL_DEF=$(abspath $(3)/results/asap7/lucca_cms/base/6_final.def) FINAL_VERILOG=$(abspath $(2)/final.v) \
+  RUN_LOG_NAME_STEM=6_write_final)
+$(call top_orfs,$(3),do-gds)
+cp $(3)/results/asap7/lucca_cms/base/6_final.gds $(2)/final.gds
+cp $(3)/results/asap7/lucca_cms/base/6_final.odb $(2)/final.odb
+endef
+
 $(CMS_BUILD)/final.odb: $(CMS_BUILD)/final.hash $(CMS_BUILD)/reswap.odb
-	rm -f $(CMS_RESULTS)/6_1_* $(CMS_RESULTS)/6_final.*
-	$(call cms_orfs,run RUN_SCRIPT=$(abspath flow/cms/write_final.tcl) FINAL_DB=$(abspath $(CMS_BUILD)/reswap.odb) \
-	  FINAL_ODB=$(abspath $(CMS_RESULTS)/6_final.odb) FINAL_DEF=$(abspath $(CMS_RESULTS)/6_final.def) \
-	  FINAL_VERILOG=$(abspath $(CMS_BUILD)/final.v) RUN_LOG_NAME_STEM=6_write_final)
-	$(call cms_orfs,do-gds)
-	cp $(CMS_RESULTS)/6_final.gds $(CMS_BUILD)/final.gds
-	cp $(CMS_RESULTS)/6_final.odb $@
+	$(call final_stage,$(CMS_BUILD)/reswap.odb,$(CMS_BUILD),$(CMS_WORK))
 
 cms-final: $(CMS_BUILD)/final.odb
 

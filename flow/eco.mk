@@ -26,10 +26,7 @@ $(ECO_BUILD)/source.done: $(ECO_BUILD)/source.hash
 eco-source: $(ECO_BUILD)/source.done
 
 # Synthesis of the patched RTL, as the top's own, for sign-off's equivalence check
-eco_orfs = $(call orfs,flow/cms/config.mk,$(ECO_WORK),CMS_LANE_PORTS=$(abspath $(CMS_LANE_PORTS)) \
-  CMS_LANE_LEF=$(abspath $(CMS_LANE_LEF)) \
-  $(if $(CMS_LANE_LIBS),CMS_LANE_SLOW_LIB=$(abspath $(word 1,$(CMS_LANE_LIBS))) CMS_LANE_FAST_LIB=$(abspath $(word 2,$(CMS_LANE_LIBS))) \
-  CMS_LANE_GDS=$(abspath $(BUILD)/lane/final.gds)) $(1))
+eco_orfs = $(call top_orfs,$(ECO_WORK),$(1))
 
 $(ECO_BUILD)/synth.hash: $(ECO_BUILD)/source.done rehash | $(CMS_LANE_PORTS) $(CMS_VIEWS)
 	@$(call content_hash,$(ECO_RTL) $(CMS_LANE_PORTS) $(CMS_SDC) $(CMS_VIEWS) $(CMS_CONFIG))
@@ -65,23 +62,11 @@ $(ECO_BUILD)/routed.odb: $(ECO_BUILD)/routed.hash $(ECO_BUILD)/placed.odb
 eco-routed: $(ECO_BUILD)/routed.odb
 
 # Threshold-voltage swaps on the new route, as after each of the top's routes (flow/cms/vt_swap.tcl)
-eco_swap = $(call eco_orfs,run RUN_SCRIPT=$(abspath flow/cms/vt_swap.tcl) SWAP_STEP=$(1) SWAP_MODE=$(2) SWAP_CORNER=$(3) \
-  SWAP_DB=$(abspath $(4)) SWAP_OUT=$(abspath $(5)) SWAP_SPEF=$(abspath $(ECO_BUILD)/swap.spef) \
-  SWAP_SDC=$(abspath constraints/lucca_cms.$(2).sdc) SWAP_LIST=$(abspath $(ECO_BUILD)/swap.list) \
-  SWAP_SETUP_MARGIN_PS=15 SWAP_HOLD_MARGIN_PS=10 SWAP_SLEW_MARGIN_PS=10 RUN_LOG_NAME_STEM=7_swap_$(1)_$(2)_$(3))
-
 $(ECO_BUILD)/swap.hash: $(ECO_BUILD)/routed.hash rehash
 	@$(call content_hash,$(ECO_BUILD)/routed.hash $(CMS_SWAP_INPUTS))
 
 $(ECO_BUILD)/swap.odb: $(ECO_BUILD)/swap.hash $(ECO_BUILD)/routed.odb
-	rm -f $(ECO_BUILD)/swap.list $(ECO_BUILD)/swap_*.odb
-	$(call eco_swap,extract,func,SS,$(ECO_BUILD)/routed.odb,$(ECO_BUILD)/swap_extract.odb) > $(ECO_BUILD)/swap_extract.rpt
-	$(call eco_swap,setup,func,SS,$(ECO_BUILD)/routed.odb,$(ECO_BUILD)/swap_func_ss.odb) > $(ECO_BUILD)/swap_func_ss.rpt
-	$(call eco_swap,hold,func,FF,$(ECO_BUILD)/swap_func_ss.odb,$(ECO_BUILD)/swap_func_ff.odb) > $(ECO_BUILD)/swap_func_ff.rpt
-	$(call eco_swap,hold,scan,FF,$(ECO_BUILD)/swap_func_ff.odb,$(ECO_BUILD)/swap_scan_ff.odb) > $(ECO_BUILD)/swap_scan_ff.rpt
-	$(call eco_swap,report,func,SS,$(ECO_BUILD)/swap_scan_ff.odb,$(ECO_BUILD)/swap_report.odb) > $(ECO_BUILD)/swap_report.rpt
-	grep -h '^before:\|^after:\|^pass\|^swaps taken\|^cells\|miss ' $(ECO_BUILD)/swap_func_ss.rpt \
-	  $(ECO_BUILD)/swap_func_ff.rpt $(ECO_BUILD)/swap_scan_ff.rpt $(ECO_BUILD)/swap_report.rpt
+	$(call swap_stage,$(ECO_BUILD)/routed.odb,$(ECO_BUILD)/swap,$(ECO_WORK))
 	cp $(ECO_BUILD)/swap_scan_ff.odb $@
 
 eco-swap: $(ECO_BUILD)/swap.odb
@@ -91,12 +76,6 @@ $(ECO_BUILD)/final.hash: $(ECO_BUILD)/swap.hash rehash
 	@$(call content_hash,$(ECO_BUILD)/swap.hash flow/cms/write_final.tcl)
 
 $(ECO_BUILD)/final.odb: $(ECO_BUILD)/final.hash $(ECO_BUILD)/swap.odb
-	rm -f $(ECO_RESULTS)/6_1_* $(ECO_RESULTS)/6_final.*
-	$(call eco_orfs,run RUN_SCRIPT=$(abspath flow/cms/write_final.tcl) FINAL_DB=$(abspath $(ECO_BUILD)/swap.odb) \
-	  FINAL_ODB=$(abspath $(ECO_RESULTS)/6_final.odb) FINAL_DEF=$(abspath $(ECO_RESULTS)/6_final.def) \
-	  FINAL_VERILOG=$(abspath $(ECO_BUILD)/final.v) RUN_LOG_NAME_STEM=7_write_final)
-	$(call eco_orfs,do-gds)
-	cp $(ECO_RESULTS)/6_final.gds $(ECO_BUILD)/final.gds
-	cp $(ECO_RESULTS)/6_final.odb $@
+	$(call final_stage,$(ECO_BUILD)/swap.odb,$(ECO_BUILD),$(ECO_WORK))
 
 eco-final: $(ECO_BUILD)/final.odb

@@ -67,15 +67,16 @@ step flat-spef-bad make flat-spef-bad
 step cross-ratio-table make cross-ratio-table
 step cross-ratio-table-bad make cross-ratio-table-bad
 
-# Netlist simulations
+# Netlist simulations, the top's on the ECO's netlist and RTL
+top_sim=(CMS_NETLIST=$top/final.v CMS_DESIGN=lucca_cms_eco)
 step sim-scan-lane make sim-scan-lane
-step sim-scan-cms make sim-scan-cms CMS_NETLIST=$top/final.v CMS_DESIGN=lucca_cms_eco
-step sim-scan-bad make sim-scan-bad CMS_NETLIST=$top/final.v CMS_DESIGN=lucca_cms_eco
-step sim-dividers make sim-dividers CMS_NETLIST=$top/final.v CMS_DESIGN=lucca_cms_eco
-step sim-dividers-bad make sim-dividers-bad CMS_NETLIST=$top/final.v CMS_DESIGN=lucca_cms_eco
-step sim-four-state make sim-four-state CMS_NETLIST=$top/final.v CMS_DESIGN=lucca_cms_eco
-step sim-four-state-netlist make sim-four-state-netlist CMS_NETLIST=$top/final.v CMS_DESIGN=lucca_cms_eco
-step sim-four-state-bad make sim-four-state-bad CMS_NETLIST=$top/final.v CMS_DESIGN=lucca_cms_eco
+step sim-scan-cms make sim-scan-cms "${top_sim[@]}"
+step sim-scan-bad make sim-scan-bad "${top_sim[@]}"
+step sim-dividers make sim-dividers "${top_sim[@]}"
+step sim-dividers-bad make sim-dividers-bad "${top_sim[@]}"
+step sim-four-state make sim-four-state "${top_sim[@]}"
+step sim-four-state-netlist make sim-four-state-netlist "${top_sim[@]}"
+step sim-four-state-bad make sim-four-state-bad "${top_sim[@]}"
 
 # Views for chip integration
 step handoff make handoff HANDOFF_CMS_BUILD=$top HANDOFF_CMS_CONFIG=signoff/lucca_cms_eco.toml
