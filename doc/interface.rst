@@ -121,10 +121,10 @@ The internal core reset takes effect at the second core edge that samples
 ``core_rst_n`` low, and ends at the second core edge that samples
 ``core_rst_n`` high (edge ``F``). The half-clock logic sees it at its next
 half edge on which the core copy is stable, so from the second rising edge of
-the half clock at or after it takes effect (the fourth core edge while the
-half clock runs) ``qdrN_rd_en`` and ``qdrN_wr_en`` are low and the AXI slave's
-readies are low. Commands driven before then are normal commands of keys
-already issued. The lanes take the core reset two core edges after it takes
+the half clock at or after it takes effect (two or three core edges later
+while the half clock runs) ``qdrN_rd_en`` and ``qdrN_wr_en`` are low and the
+AXI slave's readies are low. Commands driven before then are normal commands
+of keys already issued. The lanes take the core reset two core edges after it takes
 effect, and a report due at a quarter edge up to then may still come out. The
 core copy of the reset stays asserted until a half edge has taken it, so a
 reset that begins and ends while an align event holds the half clock acts at
