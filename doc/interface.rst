@@ -369,9 +369,6 @@ an epoch (rotations ``B`` to ``B + 3`` of the clear at ``B``) counts as begun
 in the previous epoch, so its age starts at 1, not 0. A pass that began
 before a ``rows_clean`` and finishes after it leaves the age as
 ``rows_clean`` set it. A start-up pass sets the age to 0 when it finishes.
-A core reset of two or three low samples inside an align event that began
-within a half cycle of a start-up pass's end leaves the age at 0, not 15
-(*Lucca-CMS design review*, item F21).
 
 ``rows_clean`` sets the scrub age to 0. Software may write it only when every
 nonzero count in both rows carries the current tag, as after the PHY has

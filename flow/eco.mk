@@ -39,17 +39,24 @@ $(ECO_BUILD)/synth.v: $(ECO_BUILD)/synth.hash
 
 eco-synth: $(ECO_BUILD)/synth.v
 
-# The netlist edit on the top's final database (flow/cms/eco_half_reset.tcl), then the ECO stage's route session,
-# which routes every wire again inside the kept global-route guides, on twelve threads
-ECO_INPUTS := flow/cms/eco_half_reset.tcl
+# The netlist edits on the top's final database, one session each: the half copy of the core reset
+# (flow/cms/eco_half_reset.tcl), the progress gates (flow/cms/eco_progress_gate.tcl) and the scan chains' balance
+# (flow/cms/eco_scan_balance.tcl). Then the ECO stage's route session, which routes every wire again inside the kept
+# global-route guides, on twelve threads.
+ECO_INPUTS := flow/cms/eco_netlist.tcl flow/cms/eco_half_reset.tcl flow/cms/eco_progress_gate.tcl \
+  flow/cms/eco_scan_balance.tcl
+eco_edit = $(call eco_orfs,run RUN_SCRIPT=$(abspath flow/cms/eco_$(1).tcl) ECO_DB=$(abspath $(2)) ECO_OUT=$(abspath $(3)) \
+  RUN_LOG_NAME_STEM=7_eco_$(1)) > $(ECO_BUILD)/placed_$(1).rpt
 
 $(ECO_BUILD)/placed.hash: $(CMS_BUILD)/final.hash rehash
 	@$(call content_hash,$(CMS_BUILD)/final.hash $(ECO_INPUTS))
 
 $(ECO_BUILD)/placed.odb: $(ECO_BUILD)/placed.hash $(CMS_BUILD)/final.odb
-	$(call eco_orfs,run RUN_SCRIPT=$(abspath flow/cms/eco_half_reset.tcl) ECO_DB=$(abspath $(CMS_BUILD)/final.odb) \
-	  ECO_OUT=$(abspath $@) RUN_LOG_NAME_STEM=7_eco_half_reset) > $(ECO_BUILD)/placed.rpt
-	grep -h '^half_rst QN\|^placed' $(ECO_BUILD)/placed.rpt
+	$(call eco_edit,half_reset,$(CMS_BUILD)/final.odb,$(ECO_BUILD)/placed_half_reset.odb)
+	$(call eco_edit,progress_gate,$(ECO_BUILD)/placed_half_reset.odb,$(ECO_BUILD)/placed_progress_gate.odb)
+	$(call eco_edit,scan_balance,$(ECO_BUILD)/placed_progress_gate.odb,$@)
+	grep -h '^half_rst QN\|^placed\|loads moved\|^chain' $(ECO_BUILD)/placed_half_reset.rpt \
+	  $(ECO_BUILD)/placed_progress_gate.rpt $(ECO_BUILD)/placed_scan_balance.rpt
 
 $(ECO_BUILD)/routed.hash: $(ECO_BUILD)/placed.hash rehash
 	@$(call content_hash,$(ECO_BUILD)/placed.hash $(CMS_ECO_INPUTS))

@@ -1,4 +1,4 @@
-# The top after the functional ECO of eco/ (flow/eco.mk): the RTL and bench as patched, the netlist edit and its
+# The top after the functional ECO of eco/ (flow/eco.mk): the RTL and bench as patched, the netlist edits and their
 # route on the database that signoff/lucca_cms.toml signs off
 include = "signoff/lucca_cms.limits.toml"
 name = "lucca_cms"
@@ -24,10 +24,10 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = ["u_rotation.rot[0]$_DFF_P_"]
 reason = "rot[0] is a register that the ECO adds beside rot_slot[0], on its clock net"
 
-# The ECO's own targets: its three cells and nothing else moved or removed, and the top's timing kept
+# The ECO's own targets: its seven cells and nothing else moved or removed, and the top's timing kept
 [[goal]]
 figure = "cells_added"
-max = 3
+max = 7
 
 [[goal]]
 figure = "cells_removed"

@@ -13,11 +13,12 @@
 # so an inverter gives rot[0]'s D, and rot[0]'s QN gives ~rot[0]. rot[0] joins the scan chain right after
 # rot_slot[0], whose QN feeds its SI. Every other cell stays.
 #
-# The two cells are legalised with every other cell locked, and the database is written without fill for the ECO
-# stage's route session (flow/cms/eco.tcl, ECO_STEP route), which routes every wire again inside the kept global-route
-# guides, as after each patch round. An incremental route of the touched nets alone, with every other wire in place,
-# went over the whole die in each iteration and stopped in its third on DRT-1231 at a scan pin that no edit touched
-# (run cms-25). The script stops on any structure other than the one above.
+# The three cells are legalised with every other cell locked, and the database is written without fill. The ECO's
+# other edits follow, and the ECO stage's route session (flow/cms/eco.tcl, ECO_STEP route) then routes every wire
+# again inside the kept global-route guides, as after each patch round. An incremental route of the touched nets
+# alone, with every other wire in place, went over the whole die in each iteration and stopped in its third on
+# DRT-1231 at a scan pin that no edit touched (run cms-25). The script stops on any structure other than the one
+# above.
 #
 # Settings: ECO_DB, ECO_OUT.
 
@@ -25,44 +26,9 @@ foreach name {ECO_DB ECO_OUT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} { error "$name is not set" }
 }
 source $::env(FLOW_HOME)/scripts/util.tcl
+source [file join [file dirname [info script]] eco_netlist.tcl]
 read_db $::env(ECO_DB)
 set block [ord::get_db_block]
-
-proc driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return $iterm }
-  }
-  return NULL
-}
-
-# The source of a net behind buffers and inverters, and the number of inverters passed
-proc source_of {net} {
-  set inversions 0
-  while {1} {
-    set iterm [driver $net]
-    if {$iterm eq "NULL"} { return [list $net $inversions] }
-    set master [[[$iterm getInst] getMaster] getName]
-    if {[string match BUF* $master]} {
-      set net [[[$iterm getInst] findITerm A] getNet]
-    } elseif {[string match INV* $master]} {
-      set net [[[$iterm getInst] findITerm A] getNet]
-      incr inversions
-    } else {
-      return [list $net $inversions]
-    }
-  }
-}
-
-proc only_inst {pattern} {
-  set found [lsearch -all -inline -glob [lmap inst [[ord::get_db_block] getInsts] {$inst getName}] $pattern]
-  if {[llength $found] != 1} { error "expected one instance like $pattern, found [llength $found]" }
-  return [[ord::get_db_block] findInst [lindex $found 0]]
-}
-
-proc xy {inst} {
-  lassign [$inst getLocation] x y
-  return [list $x $y]
-}
 
 # Objects
 set reset_flop [only_inst {u_clocking.half_rst*}]
@@ -126,10 +92,7 @@ foreach pin {CLK SE} {
 $chain_next disconnect
 $chain_next connect $parity_n
 set added [list $hold_gate $inverter $parity_flop]
-foreach inst $added {
-  [$inst findITerm VDD] connect [$block findNet VDD]
-  [$inst findITerm VSS] connect [$block findNet VSS]
-}
+foreach inst $added { connect_supply $inst }
 
 # Places: the gate beside the OAI21, rot[0] and its inverter beside rot_slot[0]
 lassign [xy $gate] gx gy
@@ -137,22 +100,6 @@ lassign [xy $slot_flop] sx sy
 $hold_gate setLocation $gx $gy
 $inverter setLocation $sx $sy
 $parity_flop setLocation $sx $sy
-foreach inst $added { $inst setPlacementStatus PLACED }
-set locked {}
-foreach inst [$block getInsts] {
-  if {$inst in $added} continue
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement -verbose
-foreach inst $added {
-  lassign [xy $inst] x y
-  puts [format "placed %s (%s) at (%.2f, %.2f)" [$inst getName] [[$inst getMaster] getName] [expr {$x / 1000.0}] \
-    [expr {$y / 1000.0}]]
-}
+legalize_added $added
 
 write_db $::env(ECO_OUT)
