@@ -1,5 +1,5 @@
-The progress pulses of the half-clock logic are ignored in epoch_ctrl while the half copy of the core reset is set
-(design review F21). Applied by flow/eco.mk after short_reset_hold.patch.
+The progress pulses of the half-clock logic are ignored in epoch_ctrl while the half copy of the core reset is set,
+and the start-up run of the testbench checks a short core reset inside an align event at the end of a start-up pass.
 
 diff --git a/rtl/epoch_ctrl.sv b/rtl/epoch_ctrl.sv
 index e19ab7d..aa70663 100644
@@ -71,3 +71,67 @@ index 85f5fad..572147d 100644
      .rot                (rot),
      .rot_slot           (rot_slot),
      .clear_request      (clear_request),
+diff --git a/tb/lucca_cms_tb.sv b/tb/lucca_cms_tb.sv
+index f2830bd..e770361 100644
+--- a/tb/lucca_cms_tb.sv
++++ b/tb/lucca_cms_tb.sv
+@@ -2280,6 +2280,40 @@ module lucca_cms_tb;
+     end
+   endfunction
+ 
++  // A pulse sampled where rot becomes 0 in rotation P + 2^18 starts an align event, and core_rst_n low on its
++  // edges S + 6 and S + 7 gives a core reset that begins and ends while the event holds the half clock. No
++  // start-up pass finishes after that reset, so STATUS must read tag 0 and scrub age 15.
++  task automatic reset_at_startup_end();
++    logic [31:0] status;
++    longint pulse_edge;
++    string label;
++    label = "sync at count 0 of rotation P + 2^18, core_rst_n low on 2 edges";
++
++    // Aim the pulse by the rotation count. The pass's last reads leave the PHY ports a few half cycles after
++    // their slots, so just before the pulse the ports must still carry one of its last eight addresses.
++    until_rotation(startup_first + STARTUP_ROTATIONS - 1);
++    pulse_sync(0);
++    pulse_edge = edge_count + 1;
++    if (!qdr0_rd_en || !qdr1_rd_en || qdr0_rd_addr != qdr1_rd_addr || qdr0_rd_addr < 21'h1F_FFF8) begin
++      fail("bench", $sformatf("%s: rows 0 and 1 read %h and %h before the pulse, expected one of the start-up pass's last eight addresses",
++           label, qdr0_rd_addr, qdr1_rd_addr));
++    end
++    short_reset(2, pulse_edge + 6, label);
++
++    // STATUS after the release
++    axi_read(REG_STATUS, status);
++    if (status[7:4] != 4'h0 || status[12:8] != 5'd15) begin
++      fail("interface, Registers", $sformatf("%s: STATUS reads %h (tag %0d, scrub age %0d) after the core reset, expected tag 0 and scrub age 15 (15 after core reset, and no start-up pass finishes after it)",
++           label, status, status[7:4], status[12:8]));
++    end
++
++    // find the count again
++    pulse_sync(-1);
++    while (!rot_known || !lanes_released) begin
++      @(tick);
++    end
++  endtask
++
+   // The start-up pass over rows with random and matching tags
+   task automatic run_startup();
+     logic [31:0] status;
+@@ -2399,6 +2433,9 @@ module lucca_cms_tb;
+     row1.clear_log();
+     // counts stay unknown to the model until the pass ends
+     tag_anchored = 1'b0;
++
++    // short core reset as the pass ends
++    reset_at_startup_end();
+   endtask
+ 
+   // Seeds staged, read back and applied at a clear, then threshold switches on every half edge
+@@ -3384,7 +3421,7 @@ module lucca_cms_tb;
+         run_clear_hold();
+       end
+       "startup": begin
+-        watchdog_edges = 4400000;
++        watchdog_edges = 8800000;
+         run_startup();
+       end
+       "seeds": begin
