@@ -904,7 +904,9 @@ RTL mends were then reviewed from the requirements and the changed
 specification and interface alone, and that review found F16 to F18. The
 mend of F17, made as a functional ECO of the routed top, was reviewed in the
 same way, with the interface and a sweep of the rotation and clocking RTL,
-and that review found F20 and F21.
+and that review found F20 and F21. The mend of F21 was reviewed in the same
+way, with about 47,000 simulated trials of the top's RTL around stubbed lanes
+and bloom groups, and that review found F22 and F23.
 
 .. list-table::
    :header-rows: 1
@@ -1054,8 +1056,41 @@ and that review found F20 and F21.
        ``scrub_pass_done`` do no harm, and after a start-up pass the rows
        are clean, so no estimate is wrong.
      - low
-     - None yet. Gating the three progress pulses with the half-clock copy
-       of the reset in ``epoch_ctrl`` mends it (simulated by the review on
-       the whole top's RTL). It is open in the project's list of open
-       items, and the interface states the case.
+     - ``epoch_ctrl`` ignores the three progress pulses while the half-clock
+       copy of the reset is set. The AXI slave's half registers, which core
+       registers cleared by the reset also read, act only through a request
+       pulse, and the core copy of the request toggle gives its stale pulse
+       while ``epoch_ctrl`` is still in reset, so they need no change. The
+       mend is part of the functional ECO of run cms-26.
+     - ``+test=startup`` of the ECO's bench, run cms-26
+   * - F22
+     - The specification said that a short reset inside an align event ends
+       in the core domain one or two edges before the first half edge, and
+       that the lanes' first keys after it meet half logic that has long
+       been reset. A misaligned pulse at S, ``core_rst_n`` low on S + 12 and
+       S + 13 (F = S + 15) and the chip's next pulse at S + 16 hold the half
+       clock until S + 35, so ``epoch_ctrl`` runs 20 edges ahead of it, and
+       the first rotation start at or after F + 16 is S + 35 itself.
+     - low
+     - The specification gives up to 20 edges, and says that the rotation
+       start comes no earlier than the first half edge, since the event holds
+       the count too. The mend of F21 follows the half-clock copy of the
+       reset, not an edge count, and passed 2,156 such trials in the review.
+     - the review's simulation
+   * - F23
+     - A pulse sampled at the last half rise before an align event's hold,
+       AWVALID and WVALID of a THRESHOLD write raised after it, and
+       ``core_rst_n`` low on the fifth and sixth edges after the pulse. The
+       readies are half registers and stay high through the hold, and the
+       first half rise after it (F + 3) takes both beats, although the
+       interface held the readies low from F until the first rotation start
+       at or after F + 16. The write is kept and completes after that start,
+       as for a beat accepted before the reset.
+     - low
+     - The interface states that the second half rise after the reset takes
+       effect can come after F, and that a beat can then be taken at the
+       first half rise after the event. The readies are not gated with the
+       half copy of the reset, because that core register would then drive
+       the pins through a gate after the port registers with one core cycle
+       to reach them.
      - none

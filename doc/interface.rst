@@ -142,7 +142,10 @@ began is kept. Its transfer completes after that rotation start, and its
 ``s_axi_rvalid`` or ``s_axi_bvalid`` rises no earlier than it. Such a read
 returns the register's value at that rotation start, which is its reset
 value. A beat accepted after the reset takes effect and before the readies
-fall is kept like one accepted before the reset.
+fall is kept like one accepted before the reset. Where an align event holds
+the half clock through a short core reset, that second rising edge comes
+after ``F``, so the readies can still take such a beat at the first half
+rise after the event.
 
 A lane reset takes effect at the second rising edge of the lane's quarter
 clock that samples ``laneN_rst_n`` low. While it is in effect the lane

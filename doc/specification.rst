@@ -488,12 +488,14 @@ follows a half rise. A reset of two or three low samples inside an align
 event therefore acts at the first half edge after the event instead of
 passing unseen.
 
-Such a reset can end in the core domain one or two edges before that first
-half edge, while the half registers still hold their values from before it.
-``epoch_ctrl`` therefore ignores the scrub progress pulses of
-``sketch_update`` (``startup_done``, ``scrub_pass_start`` and
-``scrub_pass_done``) while the half copy of the reset is set, so that a pulse
-frozen high by the event does not finish a start-up pass after the reset. The
+Such a reset ends in the core domain before that first half edge, while the
+half registers still hold their values from before it. It ends one or two
+edges earlier for a reset inside one event, and up to 20 where a pulse
+sampled after the window clear starts another event. ``epoch_ctrl`` therefore
+ignores the scrub progress pulses of ``sketch_update`` (``startup_done``,
+``scrub_pass_start`` and ``scrub_pass_done``) while the half copy of the
+reset is set, so that a pulse frozen high by the event does not finish a
+start-up pass after the reset. The
 other half registers that reach core registers cleared by the reset are those
 of the AXI slave (the request toggle and kind, the staged seeds and
 threshold), and they act only through a request pulse. The core copy of the
@@ -501,8 +503,10 @@ toggle leaves reset one edge before ``epoch_ctrl`` does, so a stale toggle
 gives its pulse while ``epoch_ctrl`` is still in reset, and the half edge that
 later clears the toggle clears the request kind with it, so that change makes
 no request either. The answers to the lanes pass through registers without a
-reset, and the lanes take no key until the first rotation start at or after
-``F + 16``, when the half logic has long been reset.
+reset, and the lanes take no key before the first rotation start at or after
+``F + 16``. An event holds the count as well as the half clock, so that
+rotation start comes no earlier than the first half edge after the reset, and
+every key taken from it meets half logic that has been reset.
 
 The core reset holds WREADY as well as the address readies, because a data
 beat accepted alone during the reset would otherwise be lost and the next
