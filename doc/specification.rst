@@ -1200,9 +1200,9 @@ and PHY command against the reference model. It has a QDR-II+ row model whose
 12 half-cycle return is counted in ``qdrN_clk`` edges, eight parser drivers
 and an AXI master. The twelve runs below are those of the top as its ECO
 leaves it (the patches in ``eco/``), and pass in the bench check of run
-cms-25's sign-off. The short core resets inside an align event in the resets
-run fail on the RTL before the ECO, and every other run passed on the RTL of
-release 1.0 in the release build's sign-off (run cms-16). The lane has a
+cms-26's sign-off. The short core resets inside an align event in the resets
+and start-up runs fail on the RTL before the ECO, and every other run passed
+on the RTL of release 1.0 in the release build's sign-off (run cms-16). The lane has a
 separate testbench for its boundary with the top, its resets and the short
 lane reset (``boundary``, ``resets`` and ``short_reset``).
 
@@ -1219,7 +1219,8 @@ sweep              flags during and after a sweep, ``SWEEP_KEYS``, the history r
                    a sweep
 epoch_clear        an elephant flow across a clear, epoch stamps in both tables
 clear_hold         back-to-back clears at full load, the hold and its release, scrub age
-startup            the start-up pass over rows with matching tags, refused keys, ``rows_clean``
+startup            the start-up pass over rows with matching tags, refused keys, ``rows_clean``,
+                   and a core reset of two low samples inside an align event at the pass's end
 seeds              hash vectors of every polynomial with seeds, seeds applied at a clear,
                    threshold writes against the keys issued on each side of the switch
 ingress            keys at every phase, back to back across rotation edges, a second key in one
@@ -1234,7 +1235,7 @@ secded             single and double errors through the SRAM model on a word in 
 
 A full scrub or start-up pass is 2^21 half cycles, about 4.2 million core
 cycles, which dominates the testbench run time. Only the startup and
-clear_hold runs wait for one.
+clear_hold runs wait for one, and the startup run for two.
 
 The sync_align run is an RTL run. The dividers are simulated on the routed
 netlists by a separate testbench (``make sim-dividers``), which checks that
