@@ -1,19 +1,19 @@
 name,figure,value
 lucca_cms,bench_latency_qcycles,22
 lucca_cms,bench_throughput_mkeys,533.05
-lucca_cms,cell_area_um2,6720.02
+lucca_cms,cell_area_um2,6720.36
 lucca_cms,core_area_um2,203010
 lucca_cms,die_area_um2,207162
 lucca_cms,excepted_endpoints,20
 lucca_cms,exceptions,12
-lucca_cms,hold_slack_ns,0.001353
+lucca_cms,hold_slack_ns,0.000689
 lucca_cms,max_delays_ns,6.566
 lucca_cms,period_ns,0.938
-lucca_cms,power_mw,88.423
-lucca_cms,setup_slack_ns,0.020065
-lucca_cms,synth_cells,26621
+lucca_cms,power_mw,88.4264
+lucca_cms,setup_slack_ns,0.021136
+lucca_cms,synth_cells,26634
 lucca_cms,timed_endpoints,35261
-lucca_cms,wire_length_um,787743
+lucca_cms,wire_length_um,787788
 lucca_lane,bench_latency_qcycles,22
 lucca_lane,bench_throughput_mkeys,533.05
 lucca_lane,cell_area_um2,1641.43
