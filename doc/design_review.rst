@@ -982,9 +982,9 @@ and bloom groups, and that review found F22 and F23.
      - medium
      - The half-clock copy of the reset falls only on an edge where
        ``rot`` becomes odd and was even before, which follows a half rise
-       that has taken it, so it holds through the event. The mend is a
-       functional ECO of the routed top (run cms-25).
-     - ``+test=resets`` of the ECO's bench, run cms-25
+       that has taken it, so it holds through the event. The mend is part
+       of the functional ECO of the routed top (runs cms-25 and cms-26).
+     - ``+test=resets`` of the ECO's bench, runs cms-25 and cms-26
    * - F18
      - The documents of the mends said that every quarter clock rises by the
        sixth edge after scan, which a shifted window that holds the count

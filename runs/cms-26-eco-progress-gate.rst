@@ -91,7 +91,51 @@ swaps                                  none needed: setup at SS +21.1 ps, hold a
 Sign-off
 --------
 
-SIGNOFF_RESULT
+``signoff run signoff/lucca_cms_eco.toml -j 12 --record`` at b83815d, with run
+lane-15's sign-off report beside it, gives **SIGNOFF PASS lucca_cms: 30
+passed; not applicable: antenna, rebuilt, faults, record** in 67 minutes.
+The configuration's goals now allow seven added cells.
+
+============================  ==========================  ==========================
+Figure                        cms-25                      cms-26
+============================  ==========================  ==========================
+setup at SS (func)            +20.1 ps                    +21.1 ps (``core_rst`` into
+                                                          lane 0)
+hold at FF (func and scan)    +1.4 ps                     +0.7 ps
+                                                          (``sk_rsp_estimate[177]``
+                                                          to a scan input in bloom
+                                                          group 0)
+core port skew at SS          36.5 ps                     36.3 ps
+worst slew                    194.3 ps (``scan_out[1]``)  194.3 ps (``scan_out[1]``)
+static IR drop (top)          1.16% and 1.24%             1.15% and 1.24%
+power                         88.42 mW                    88.43 mW
+wire                          787,743 um                  787,790 um
+synthesized cells             26,621                      26,634
+frozen                        3 added                     7 added, none moved or
+                                                          removed
+coverage, lines and branches  99.3% and 98.3%             99.6% and 98.7%
+mutants                       30 of 30, 18 of 20          30 of 30, 18 of 20
+                                                          (survivors 92 and 109)
+bench runs together           about 80 s                  94 s
+gatesim and mutants checks    1,480 s and 2,690 s         2,230 s and 3,133 s
+============================  ==========================  ==========================
+
+The bench's runs now take 94 s together against the 40 s that sign-off
+advises, and the start-up run is the longest, so the gate-level and mutant
+checks took half as long again.
+
+Our own checks on the ECO's top (``make signoff``'s steps after the top's
+sign-off, run by hand on ``build/eco``) gave:
+
+* floorplan and scan targets: 47 of 47, chains 1,841 flops each;
+* flat timing: func setup +21.3 ps at SS, hold +0.7 ps at FF, scan hold
+  +0.7 ps at FF;
+* SLVT share, routed layers, IR drop sum (1.345% on VDD, 1.439% on VSS),
+  bloom loop and PHY registers (12.2 um): pass;
+* clock report of the top: fails as on cms-25, core insertion 1,005.9 ps
+  and skew 458.2 ps at SS (``u_lane_answers.sk_rsp_estimate[190]``), half to
+  core pairs -430.3 ps, and with it the cross-ratio table;
+* scan shift, divider and four-state simulations: OWN_SIMS.
 
 Not run here
 ------------
