@@ -135,7 +135,13 @@ sign-off, run by hand on ``build/eco``) gave:
 * clock report of the top: fails as on cms-25, core insertion 1,005.9 ps
   and skew 458.2 ps at SS (``u_lane_answers.sk_rsp_estimate[190]``), half to
   core pairs -430.3 ps, and with it the cross-ratio table;
-* scan shift, divider and four-state simulations: OWN_SIMS.
+* scan shift through every chain, the divider simulation with its four scan
+  exits and the four-state runs on the routed netlists, each with its bad
+  twin: pass;
+* ``make handoff`` from ``build/eco``: 20 files.
+
+The IR drop sum first failed because it ran before the top's sign-off had
+written its report, and passed when run again after it.
 
 Not run here
 ------------
