@@ -124,12 +124,12 @@ half edge on which the core copy is stable, so from the second rising edge of
 the half clock at or after it takes effect (two or three core edges later
 while the half clock runs) ``qdrN_rd_en`` and ``qdrN_wr_en`` are low and the
 AXI slave's readies are low. Commands driven before then are normal commands
-of keys already issued. The lanes take the core reset two core edges after it takes
-effect, and a report due at a quarter edge up to then may still come out. The
-core copy of the reset stays asserted until a half edge has taken it, so a
-reset that begins and ends while an align event holds the half clock acts at
-the first half edge after the event. After scan shift or at power-up, until a
-core reset has cleared the align window, a reset sampled low on only two
+of keys already issued. The lanes take the core reset two core edges after it
+takes effect, and a report due at a quarter edge up to then may still come
+out. The core copy of the reset stays asserted until a half edge has taken it,
+so a reset that begins and ends while an align event holds the half clock acts
+at the first half edge after the event. After scan shift or at power-up, until
+a core reset has cleared the align window, a reset sampled low on only two
 edges can still pass unseen by the half-clock logic (*Lucca-CMS design
 review*, item F20). Until the first rotation start at or after ``F + 16``:
 

@@ -490,23 +490,22 @@ passing unseen.
 
 Such a reset ends in the core domain before that first half edge, while the
 half registers still hold their values from before it. It ends one or two
-edges earlier for a reset inside one event, and up to 20 where a pulse
-sampled after the window clear starts another event. ``epoch_ctrl`` therefore
-ignores the scrub progress pulses of ``sketch_update`` (``startup_done``,
-``scrub_pass_start`` and ``scrub_pass_done``) while the half copy of the
-reset is set, so that a pulse frozen high by the event does not finish a
-start-up pass after the reset. The
-other half registers that reach core registers cleared by the reset are those
-of the AXI slave (the request toggle and kind, the staged seeds and
-threshold), and they act only through a request pulse. The core copy of the
-toggle leaves reset one edge before ``epoch_ctrl`` does, so a stale toggle
-gives its pulse while ``epoch_ctrl`` is still in reset, and the half edge that
-later clears the toggle clears the request kind with it, so that change makes
-no request either. The answers to the lanes pass through registers without a
-reset, and the lanes take no key before the first rotation start at or after
-``F + 16``. An event holds the count as well as the half clock, so that
-rotation start comes no earlier than the first half edge after the reset, and
-every key taken from it meets half logic that has been reset.
+edges earlier for a reset inside one event, and up to 20 where a pulse sampled
+after the window clear starts another event. ``epoch_ctrl`` therefore ignores
+the scrub progress pulses of ``sketch_update`` (``startup_done``,
+``scrub_pass_start`` and ``scrub_pass_done``) while the half copy of the reset
+is set, so that a pulse frozen high by the event does not finish a start-up
+pass after the reset. The other half registers that reach core registers
+cleared by the reset are those of the AXI slave (the request toggle and kind,
+the staged seeds and threshold), and they act only through a request pulse.
+The core copy of the toggle leaves reset one edge before ``epoch_ctrl`` does,
+so a stale toggle gives its pulse while ``epoch_ctrl`` is still in reset, and
+the half edge that later clears the toggle clears the request kind with it, so
+that change makes no request either. The answers to the lanes pass through
+registers without a reset, and the lanes take no key before the first rotation
+start at or after ``F + 16``. An event holds the count as well as the half
+clock, so that rotation start comes no earlier than the first half edge after
+the reset, and every key taken from it meets half logic that has been reset.
 
 The core reset holds WREADY as well as the address readies, because a data
 beat accepted alone during the reset would otherwise be lost and the next
@@ -1201,10 +1200,12 @@ and PHY command against the reference model. It has a QDR-II+ row model whose
 and an AXI master. The twelve runs below are those of the top as its ECO
 leaves it (the patches in ``eco/``), and pass in the bench check of run
 cms-26's sign-off. The short core resets inside an align event in the resets
-and start-up runs fail on the RTL before the ECO, and every other run passed
-on the RTL of release 1.0 in the release build's sign-off (run cms-16). The lane has a
-separate testbench for its boundary with the top, its resets and the short
-lane reset (``boundary``, ``resets`` and ``short_reset``).
+run fail on the RTL before the ECO, the one at the end of the start-up pass in
+the startup run fails on run cms-25's RTL, which has the F17 mend alone, and
+every other run passed on the RTL of release 1.0 in the release build's
+sign-off (run cms-16). The lane has a separate testbench for its boundary with
+the top, its resets and the short lane reset (``boundary``, ``resets`` and
+``short_reset``).
 
 =================  =============================================================================
 Run                What it checks
