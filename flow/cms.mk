@@ -11,7 +11,7 @@ CMS_RESULTS := $(CMS_WORK)/results/asap7/lucca_cms/base
 CMS_PROVISIONAL := $(CMS_BUILD)/provisional
 CMS_LANE_VIEWS := $(BUILD)/lane/views
 
-.PHONY: cms-synth cms-floorplan cms-place cms-image cms-image-routed cms-cts cms-hold cms-grt cms-routed cms-eco cms-swap cms-patch cms-final
+.PHONY: cms-synth cms-floorplan cms-place cms-image cms-cts cms-hold cms-grt cms-routed cms-eco cms-swap cms-patch cms-final
 
 # Lane views
 # A copy of the lane's own abstract and timing views once the lane flow has written them, taken
@@ -105,15 +105,6 @@ doc/images/cms_placed.png: $(CMS_BUILD)/placed.odb flow/cms/image.tcl flow/cms/i
 	klayout -zz -rd def=$(CMS_BUILD)/placed.def -rd image=$@ -r flow/cms/image.py
 
 cms-image: doc/images/cms_placed.png
-
-# Layout picture of the routed top
-doc/images/cms_routed.png: $(CMS_BUILD)/final.odb flow/cms/image.tcl flow/cms/image.py
-	mkdir -p $(dir $@)
-	$(call cms_orfs,run RUN_SCRIPT=$(abspath flow/cms/image.tcl) IMAGE_DB=$(abspath $<) \
-	  IMAGE_DEF=$(abspath $(CMS_BUILD)/final.def) RUN_LOG_NAME_STEM=6_image)
-	klayout -zz -rd def=$(CMS_BUILD)/final.def -rd image=$@ -r flow/cms/image.py
-
-cms-image-routed: doc/images/cms_routed.png
 
 # Clock tree, with the SRAMs joined to the register tree and timing repaired against the tree
 CMS_CTS_INPUTS := flow/cms/pre_cts.tcl flow/cms/cts.tcl flow/cms/clock_branches.tcl flow/common/clock_edits.tcl \

@@ -10,7 +10,7 @@ ECO_RESULTS := $(ECO_WORK)/results/asap7/lucca_cms/base
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_RTL := $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(CMS_RTL))
 
-.PHONY: eco-source eco-synth eco-routed eco-swap eco-final
+.PHONY: eco-source eco-synth eco-routed eco-swap eco-final cms-image-routed
 
 # Patched sources
 $(ECO_BUILD)/source.hash: rehash
@@ -86,3 +86,12 @@ $(ECO_BUILD)/final.odb: $(ECO_BUILD)/final.hash $(ECO_BUILD)/swap.odb
 	$(call final_stage,$(ECO_BUILD)/swap.odb,$(ECO_BUILD),$(ECO_WORK))
 
 eco-final: $(ECO_BUILD)/final.odb
+
+# Layout picture of the routed top as the ECO leaves it, which is the top handed over
+doc/images/cms_routed.png: $(ECO_BUILD)/final.odb flow/cms/image.tcl flow/cms/image.py
+	mkdir -p $(dir $@)
+	$(call eco_orfs,run RUN_SCRIPT=$(abspath flow/cms/image.tcl) IMAGE_DB=$(abspath $<) \
+	  IMAGE_DEF=$(abspath $(ECO_BUILD)/final.def) RUN_LOG_NAME_STEM=7_image)
+	klayout -zz -rd def=$(ECO_BUILD)/final.def -rd image=$@ -r flow/cms/image.py
+
+cms-image-routed: doc/images/cms_routed.png

@@ -11,7 +11,7 @@ OpenROAD-flow-scripts and our own Tcl. The lane (`lucca_lane`) is hardened once 
 
 ![Routed lane](doc/images/lane_routed.png)
 
-The routed top of run cms-24, to which the ECO of run cms-26 adds seven cells (`make cms-image-routed`: lanes in
+The routed top of run cms-26, the ECO of run cms-24's routed top (`make cms-image-routed`: lanes in
 orange, SRAMs in red, the keep-out in grey, the top's cells in blue, M7 straps in green), and the routed lane of run
 lane-07, the flow's own routing picture scaled down (`make lane-image`).
 
@@ -83,9 +83,9 @@ Figures come from the runs named, at the commit given. Run cms-16, the release b
 | Static IR drop | 3% per rail (0.5% lane, 2.5% top) | lane 0.19% (VDD) and 0.20% (VSS), top 1.15% and 1.24%, sum 1.35% on VDD and 1.44% on VSS | sign-off and `make check-ir-sum`, lane-15 and cms-26, b83815d |
 | Bloom read-to-write loop | at most 5 core cycles | 5 in all 8 bloom macros, routed netlist | `make check-bloom-loop`, cms-26, b83815d |
 | PHY port registers | within 20 um of their pins | 12.2 um at worst (`qdr1_rd_data[15]`), routed top | `make check-phy-registers PHY_REGISTERS_STAGE=final`, cms-26, b83815d |
-| Scan chains | 2 a lane and 4 at the top, balanced, a lockup at every step between trees | all 20 chains shift through the routed top and lanes; the top's are 1,841 flops each and the lane's 939 and 938, with a lockup latch at every step between trees | `make sim-scan-cms`, `scripts/check_floorplan.py`, cms-26, b83815d and lane-15 |
-| Dividers | all nine rise on one core edge after sync and after shift | from zero, one and random starts: all nine rise together at S + 19 after the power-up, an aligned and a misaligned pulse, and after four scan exits that leave the count at 0, 1, 2 and 3 mod 4 every port is known from the first functional edge, every quarter rise comes on an edge where the three half ports rise, every high phase is nominal and no low phase is short, through the next pulse; routed netlists, no delays annotated | `make sim-dividers`, cms-26, b83815d and lane-15 |
-| Four-state run | no control output unknown after reset and sync | RTL (the ECO's) and routed netlists of both levels pass | `make sim-four-state`, `sim-four-state-netlist`, cms-26, b83815d and lane-15 |
+| Scan chains | 2 a lane and 4 at the top, balanced, a lockup at every step between trees | all 20 chains shift through the routed top and lanes; the top's are 1,841 flops each and the lane's 939 and 938, with a lockup latch at every step between trees | `make sim-scan-cms`, `scripts/check_floorplan.py`, cms-26 and lane-15, b83815d |
+| Dividers | all nine rise on one core edge after sync and after shift | from zero, one and random starts: all nine rise together at S + 19 after the power-up, an aligned and a misaligned pulse, and after four scan exits that leave the count at 0, 1, 2 and 3 mod 4 every port is known from the first functional edge, every quarter rise comes on an edge where the three half ports rise, every high phase is nominal and no low phase is short, through the next pulse; routed netlists, no delays annotated | `make sim-dividers`, cms-26 and lane-15, b83815d |
+| Four-state run | no control output unknown after reset and sync | RTL (the ECO's) and routed netlists of both levels pass | `make sim-four-state`, `sim-four-state-netlist`, cms-26 and lane-15, b83815d |
 | Die and lane | about twice as wide as tall | die 643.68 x 321.84 um, lane 114.048 x 24.03 um | cms-08, 37a499f; lane-07, d7134a5 |
 
 ## Documents
@@ -112,7 +112,7 @@ repository.
 | `make signoff` | Both levels from a clean checkout to GDS, the top's ECO of `eco/`, `signoff run` on the lane and on the ECO's top (`signoff/lucca_cms_eco.toml`) with `--record`, then every own check and simulation below on the ECO's top (outside CI, about seven hours: 6 h 6 min for the release build, runs lane-13 and cms-16, which had no ECO, and about 1 h 10 min for the ECO's stages in run cms-26; in run cms-13 the lane's sign-off took 30 minutes beside the top's build, the top 84 minutes to its first route with detailed routing on twelve threads, ECO round 1 about 65 (sessions 25, route 39), the swap stage 4 (run cms-14), each patch round about 55 (route 47 to 58, run cms-15), and the top's sign-off 60; a round that finds the last route clean ends the ECO stage, and `CMS_ECO_ROUNDS` in the environment sets the rounds, one by default. The stage has no limit on the router's time: cms-13's second round stalled there for over two hours and was stopped) |
 | `make lane-synth`, `lane-floorplan`, `lane-place`, `lane-cts`, `lane-grt`, `lane-final`, `lane-views` | The lane's stages to GDS and its timing and LEF views |
 | `make cms-synth`, `cms-floorplan`, `cms-place`, `cms-cts`, `cms-hold`, `cms-grt`, `cms-routed`, `cms-eco`, `cms-swap`, `cms-patch`, `cms-final` | The top's stages to GDS, with the lane's views and GDS. `cms-eco` is the ECO stage on the routed top: rounds (one by default, `CMS_ECO_ROUNDS` in the environment) of repair sessions (hold at FF in both modes, then setup, slew and hold at SS) on the extracted wires of the last route, each followed by a new route inside the old global-route guides of every net that the repairs left in place. `cms-swap` then swaps cells between the kit's threshold-voltage flavours on the routed database, which share one layout: data cells of failing setup paths and drivers of slow pins to SLVT at SS, back or to RVT for hold at FF in both modes, with the swaps listed in `build/cms/swap.list`. `cms-patch` then runs rounds (three at most, `CMS_PATCH_ROUNDS` in the environment) while the last swaps leave a setup miss or a slew pin at SS or a hold miss at FF: it mends hold misses with the ECO stage's delay buffers, resizes the registers that launch failing paths and the buffers and inverters on paths under 20 ps, gives slow nets and output ports a stronger driver or buffers, puts a delay buffer at each clock pin that `flow/cms/clock_delays.tcl` names, routes every wire again inside the kept guides and swaps again |
-| `make eco-source`, `eco-synth`, `eco-routed`, `eco-swap`, `eco-final` | The functional ECO of the top in `build/eco`: the patches of `eco/` applied to a copy of `rtl/` and `tb/`, that copy synthesized as the top (the netlist that sign-off's equivalence check compares with), the netlist edits of `flow/cms/eco_half_reset.tcl`, `eco_progress_gate.tcl` and `eco_scan_balance.tcl` on the top's final database, the ECO stage's route session, the threshold-voltage swaps and the final views. About 1 h 10 min, most of it the route (run cms-26) |
+| `make eco-source`, `eco-synth`, `eco-routed`, `eco-swap`, `eco-final` | The functional ECO of the top in `build/eco`: the patches of `eco/` applied to a copy of `rtl/` and `tb/`, that copy synthesized as the top (the netlist that sign-off's equivalence check compares with), the netlist edits of `flow/cms/eco_half_reset.tcl`, `eco_progress_gate.tcl` and `eco_scan_balance.tcl` on the top's final database, the ECO stage's route session, the threshold-voltage swaps and the final views. About 1 h 10 min, most of it the route (run cms-26). `make cms-image-routed` draws the README's picture from the ECO's final database |
 | `make checks`, `make checks-bad` | SLVT share, routed layers, the sum of the levels' IR drop and the bloom loop, and each on a bad input |
 | `make clock-report-lane`, `clock-report-cms`, `clock-report-bad` | Insertion delay and skew per domain and across the cross-ratio pairs, at SS and FF |
 | `make flat-timing`, `flat-spef-bad`, `cross-ratio-table` | Flat timing of the top with every lane copy on one joined SPEF a corner, both modes and corners, the merge refusing a net cut at a lane pin, and the table in `doc/cross_ratio.rst` |
