@@ -1199,13 +1199,17 @@ and PHY command against the reference model. It has a QDR-II+ row model whose
 12 half-cycle return is counted in ``qdrN_clk`` edges, eight parser drivers
 and an AXI master. The twelve runs below are those of the top as its ECO
 leaves it (the patches in ``eco/``), and pass in the bench check of run
-cms-26's sign-off. The short core resets inside an align event in the resets
-run fail on the RTL before the ECO, the one at the end of the start-up pass in
-the startup run fails on run cms-25's RTL, which has the F17 mend alone, and
-every other run passed on the RTL of release 1.0 in the release build's
-sign-off (run cms-16). The lane has a separate testbench for its boundary with
-the top, its resets and the short lane reset (``boundary``, ``resets`` and
-``short_reset``).
+cms-26's sign-off, except the clear_hold run's pass end with lane 6 alone
+idle, which came after it. That part passes in the bench check of ``signoff
+run --only bench`` on the RTL, on the ECO's RTL (as CI runs both) and on the
+RTL of release 1.0, and fails when the walk's wait at address 0 is narrowed to
+lane 7's slot; no gate-level simulation has run it. The short core resets
+inside an align event in the resets run fail on the RTL before the ECO, the
+one at the end of the start-up pass in the startup run fails on run cms-25's
+RTL, which has the F17 mend alone, and every other run passed on the RTL of
+release 1.0 in the release build's sign-off (run cms-16). The lane has a
+separate testbench for its boundary with the top, its resets and the short
+lane reset (``boundary``, ``resets`` and ``short_reset``).
 
 =================  =============================================================================
 Run                What it checks
@@ -1219,7 +1223,9 @@ sketch_window      back-to-back keys to one counter from several lanes, window f
 sweep              flags during and after a sweep, ``SWEEP_KEYS``, the history register after
                    a sweep
 epoch_clear        an elephant flow across a clear, epoch stamps in both tables
-clear_hold         back-to-back clears at full load, the hold and its release, scrub age
+clear_hold         back-to-back clears at full load, the hold and its release, scrub age, and
+                   the end of a pass with a key in every slot but lane 6's, after which the
+                   walk waits at address 0 and no slot scrubs
 startup            the start-up pass over rows with matching tags, refused keys, ``rows_clean``,
                    and a core reset of two low samples inside an align event at the pass's end
 seeds              hash vectors of every polynomial with seeds, seeds applied at a clear,

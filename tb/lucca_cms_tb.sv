@@ -406,6 +406,9 @@ module lucca_cms_tb;
   int passes_finished = 0;
   longint age_set_edge = 0;
   longint startup_end_edge = -1000000;
+  // The count of scrub reads seen at the PHY ports, and the address of the last
+  longint scrub_reads = 0;
+  logic [20:0] scrub_last_address = '0;
 
   typedef struct {
     longint bvalid;
@@ -1334,6 +1337,8 @@ module lucca_cms_tb;
     if (!qdr0_rd_en || !qdr1_rd_en || qdr0_rd_addr != qdr1_rd_addr || startup_running) begin
       return;
     end
+    scrub_reads++;
+    scrub_last_address = qdr0_rd_addr;
 
     // Pass start
     if (qdr0_rd_addr == 21'h0) begin
@@ -2216,12 +2221,50 @@ module lucca_cms_tb;
     // the later clears set it. Every clear of the run falls inside that pass.
     set_traffic(0);
     drain();
-    wait_scrub_pass();
+    wait_scrub_pass_wrap_on_lane6();
     rotations(8);
     axi_read(REG_STATUS, status);
     if (status[12:8] != 5'(scrub_age)) begin
       fail("interface, Registers, STATUS scrub age", $sformatf("%0d after a pass that began before rows_clean, expected %0d", status[12:8], scrub_age));
     end
+  endtask
+
+  // The last addresses of a pass with a key in every slot but lane 6's: the walk then steps only in
+  // lane 6's slot, so address 0 comes up in that slot, which carries nothing, and no slot scrubs
+  // until the keys stop (interface, Scrub). The keys start 512 addresses before the pass's last.
+  task automatic wait_scrub_pass_wrap_on_lane6();
+    longint reads_before;
+    longint reads_at_end;
+    longint target;
+    longint first_address;
+    while (scrub_last_address < 21'h1F_FE00) begin
+      @(tick);
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      traffic[lane] = lane == 6 ? 0 : 1;
+    end
+    rotations(4);
+    reads_before = scrub_reads;
+    wait_scrub_pass();
+    reads_at_end = scrub_reads;
+    if (reads_at_end - reads_before < 64) begin
+      fail("bench", $sformatf("%0d scrub reads before the pass's last address with keys in every slot but lane 6's",
+           reads_at_end - reads_before));
+    end
+    target = rotation + 64;
+    first_address = -1;
+    while (rotation < target) begin
+      @(tick);
+      if (first_address < 0 && scrub_reads != reads_at_end) begin
+        first_address = scrub_last_address;
+      end
+    end
+    if (scrub_reads != reads_at_end) begin
+      fail("interface, Scrub", $sformatf("%0d scrub reads in 64 rotations after the pass's last address, the first of address %0d, with keys in every slot but lane 6's, expected none",
+           scrub_reads - reads_at_end, first_address));
+    end
+    set_traffic(0);
+    drain();
   endtask
 
   function automatic void check_scrub(input logic [3:0] tag);

@@ -40,12 +40,15 @@ has taken it (F17), and `epoch_ctrl` ignores the scrub progress pulses while tha
 Open, each in `signoff/pending` with its figure: the core clock's insertion and skew across the hierarchy (1,005.9 ps
 and 458.2 ps at SS, from the registers behind one answer gate copy, whose tree branch crosses the PLL keep-out and
 back) and with it the cross-ratio table, mutant 92's and 109's arguments, a fault found in the review of the mends
-(F16), and one found in the review of the F17 mend: a two-sample core reset that a window load left by shift can
-still hide from the half-clock logic (F20). The start-up run checks one case of F21 (a sync pulse at count 0 after the
+(F16), and one found in the review of the F17 mend: a two-sample core reset that a window load left by shift can still
+hide from the half-clock logic (F20). The start-up run checks one case of F21 (a sync pulse at count 0 after the
 pass's last rotation, two low samples), and the bench's model ends a start-up pass one rotation before the interface
-does, which no run meets. The lane's arming flop reads `rot_slot[0]` on the early tap of its clock (F19), which the
-top now meets by sizing; an arming flop set from `rot_slot[1]` alone would take it off that tap, but a review found it
-worse than the present one where a window left by shift loads the count, so it waits for the mend of F16.
+does, which no run meets. The clear_hold run's last part, the end of a scrub pass with a key in every slot but lane
+6's, after which the walk must wait at address 0, came after run cms-26's sign-off: it passes on the RTL and on the
+ECO's RTL in CI's bench check, but the gate-level simulation of sign-off has not run it. The lane's arming flop reads
+`rot_slot[0]` on the early tap of its clock (F19), which the top now meets by sizing; an arming flop set from
+`rot_slot[1]` alone would take it off that tap, but a review found it worse than the present one where a window left
+by shift loads the count, so it waits for the mend of F16.
 
 ## Release 1.0
 
