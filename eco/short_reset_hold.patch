@@ -41,10 +41,10 @@ index b03c352..85f5fad 100644
      .rot_lead_odd (rot_lead[0]),
      .core_rst_n   (core_rst_n),
 diff --git a/tb/lucca_cms_tb.sv b/tb/lucca_cms_tb.sv
-index f5fbf77..d65ef3a 100644
+index ac888de..8ed29ec 100644
 --- a/tb/lucca_cms_tb.sv
 +++ b/tb/lucca_cms_tb.sv
-@@ -2837,6 +2837,19 @@ module lucca_cms_tb;
+@@ -2836,6 +2836,19 @@ module lucca_cms_tb;
        row0.clear_log();
        row1.clear_log();
      end
@@ -64,7 +64,7 @@ index f5fbf77..d65ef3a 100644
    endtask
  
    // Writes to counters 0 to 15 since the log began: the scrub keeps each count of tag 0 with tag 0, and
-@@ -2869,6 +2882,209 @@ module lucca_cms_tb;
+@@ -2868,6 +2881,209 @@ module lucca_cms_tb;
      $display("resets: core reset of %0d edges, %0d writes to counters 0 to 15 of both rows after it", low_edges, seen);
    endfunction
  

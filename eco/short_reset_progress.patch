@@ -72,10 +72,10 @@ index 85f5fad..572147d 100644
      .rot_slot           (rot_slot),
      .clear_request      (clear_request),
 diff --git a/tb/lucca_cms_tb.sv b/tb/lucca_cms_tb.sv
-index d65ef3a..1977f35 100644
+index 8ed29ec..5e84245 100644
 --- a/tb/lucca_cms_tb.sv
 +++ b/tb/lucca_cms_tb.sv
-@@ -2323,6 +2323,40 @@ module lucca_cms_tb;
+@@ -2322,6 +2322,40 @@ module lucca_cms_tb;
      end
    endfunction
  
@@ -116,7 +116,7 @@ index d65ef3a..1977f35 100644
    // The start-up pass over rows with random and matching tags
    task automatic run_startup();
      logic [31:0] status;
-@@ -2442,6 +2476,9 @@ module lucca_cms_tb;
+@@ -2441,6 +2475,9 @@ module lucca_cms_tb;
      row1.clear_log();
      // counts stay unknown to the model until the pass ends
      tag_anchored = 1'b0;
@@ -126,7 +126,7 @@ index d65ef3a..1977f35 100644
    endtask
  
    // Seeds staged, read back and applied at a clear, then threshold switches on every half edge
-@@ -3427,7 +3464,7 @@ module lucca_cms_tb;
+@@ -3426,7 +3463,7 @@ module lucca_cms_tb;
          run_clear_hold();
        end
        "startup": begin

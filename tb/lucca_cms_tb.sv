@@ -2240,9 +2240,8 @@ module lucca_cms_tb;
     while (scrub_last_address < 21'h1F_FE00) begin
       @(tick);
     end
-    for (int lane = 0; lane < LANES; lane++) begin
-      traffic[lane] = lane == 6 ? 0 : 1;
-    end
+    set_traffic(1);
+    traffic[6] = 0;
     rotations(4);
     reads_before = scrub_reads;
     wait_scrub_pass();
