@@ -54,3 +54,4 @@ cms-23,cms,signoff,24.0,0,0.1,0,,,852aef4,"cms-22's stages to its swaps, patch s
 cms-24,cms,signoff,21.0,0,0.3,0,,,552c9ba,"as cms-23 with output ports over the slew margin given a stronger driver (80946a5, scan_out[7] BUFx3 to BUFx6f): two patch rounds (round 2: 3 hold buffers and one driver), routes clean in 37 and 41 min; whole sign-off at 552c9ba: SIGNOFF PASS, 29 checks, setup +21.0 ps at SS, hold +0.3 ps at FF, port skew 36.2 ps, worst slew 194.3 ps (scan_out[1]); flat timing passes in every mode and corner (func setup +20.6 ps at SS, hold +0.3 ps at FF); routed netlists pass the divider, scan and four-state runs"
 cms-25,cms,signoff,20.1,0,1.4,0,0,,d9174d7,"functional ECO of cms-24's final database for design review F17 (eco/short_reset_hold.patch, flow/cms/eco_half_reset.tcl): an OA21 on half_rst's load pin, an inverter and rot[0] as a scan flop after rot_slot[0] in chain 17, judged by the equivalence check on the edited database (two earlier forms failed it); an incremental route of the touched nets stopped on DRT-1231 in its third iteration, and the route session inside the kept guides was clean in 56 minutes; no swap needed; whole sign-off of signoff/lucca_cms_eco.toml: SIGNOFF PASS, 30 checks, setup +20.1 ps at SS, hold +1.4 ps at FF, frozen with 3 cells added and none moved or removed; the scan chains come out 1841, 1842, 1841 and 1840 flops, one over the balance target"
 cms-26,cms,signoff,21.1,0,0.7,0,0,,b83815d,"functional ECO of cms-24's final database for design review F17 and F21 (eco/short_reset_hold.patch and short_reset_progress.patch; flow/cms/eco_half_reset.tcl, eco_progress_gate.tcl and eco_scan_balance.tcl): cms-25's three cells, three AND2 gates on the progress pulses and a buffer of half_rst's QN, and two flops moved between scan chains so that the four are 1,841 flops each; a first form of the gates on a copy of half_rst five buffers down missed setup at SS by 147.8 ps in a placement estimate and its route was stopped; equivalence check passed on the edited database; the route session inside the kept guides was clean in 56 minutes; no swap needed; whole sign-off of signoff/lucca_cms_eco.toml: SIGNOFF PASS, 30 checks, setup +21.1 ps at SS, hold +0.7 ps at FF, frozen with 7 cells added and none moved or removed"
+rtl-02,cms,function,,,,,,,7661baf,"clear_hold run ends its last scrub pass with a key in every slot but lane 6's: bench passes on the RTL, the ECO's RTL and release 1.0's; a copy with walk_wait narrowed to lane 7 fails (63 scrub reads in 64 rotations); a CI trial of an unlanded commit failed on a scratch edit of designs/lucca_cms.json; CI at 7661baf 12 of 12 in 54 min 9 s"
